@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed before design work began, from the requirements and
+the plan alone. Each finding of the plan's review is a concrete case that
+broke the plan. The table gives the case, its severity, the fix now in the
+*Specification* and the test or run that covers it. High means lost or wrong
+data or a missed rate, medium a fault confined to a reset, an option or a
+late change, and low a fault that the flow would catch, but late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - One-packet puts, each ack passing one signal with more pending. The
+       walker read all four queue banks, spent a stop read and a discarded
+       read on every walk and kept waiting walks in the ack buffer. Acks and
+       releases ran at about 0.33 per cycle, and enqueue writes found no free
+       cycle.
+     - high
+     - The chip enable is decoded from the pointer's bank bits. A walk
+       continues past a released entry only when the ack's PSN lies after
+       it, and stops at the tail without a read. Waiting walks sit in a walk
+       list, and the next walk starts in the cycle after a stop. Enqueue rows
+       go through a write buffer into banks the walker is not reading.
+     - Workload run, one-packet-put pattern (``acks_per_cycle``,
+       ``signals_per_cycle``)
+   * - DR-2
+     - One busy connection. Its acks and descriptors read and wrote one row
+       of one table bank, acks won every cycle and ``signal_ready`` stayed
+       low. Under uniform traffic descriptors reached at most 0.75 per cycle.
+     - high
+     - Tail records live in a store of flops, so descriptors never read the
+       table. A list keeps its reserved slot when it empties, so only the
+       first enqueue of a connection writes its ack record.
+     - Workload run, busy-connection and uniform phases, intake rate printed
+   * - DR-3
+     - Enqueue onto the connection being walked. The walker read the
+       reserved slot before the descriptor's write landed, took a stale row,
+       and could release an old signal twice or follow a stale pointer into
+       another list. Freeing the reserved slot of an emptied list raced the
+       same write.
+     - high
+     - Enqueue rows stay in a write buffer that the walker reads instead of
+       the memory when its next address equals that slot. Reserved slots are
+       freed only by the close command.
+     - Fence pipeline model. Directed test with an ack and a descriptor of
+       one connection in one cycle, at each offset
+   * - DR-4
+     - A signal that satisfied four bucket waiters while the wake queue had
+       one free entry lost three wake-ups. Write-throughs from four lanes,
+       two per cycle, overran the one east port.
+     - high
+     - A lane issues only with room for every output of the new operation
+       and of the one in flight. Bucket wake-ups queue as one group entry,
+       overflow wake-ups wait in the overflow store, and each lane has its
+       own write-through queue.
+     - Stall test with ``wake_ready`` and ``word_ready`` low for long
+       stretches during traffic, all wake-ups and write-throughs checked
+   * - DR-5
+     - Twelve releases to one lane after one coalesced ack filled its
+       4-entry signal queue, and the walker, which had no stall, dropped the
+       seventh. An immediate release and a walker release in one cycle shared
+       one register.
+     - high
+     - A four-entry release queue, into which the walker reads only with
+       room for every read in flight. A descriptor passed on arrival is
+       released by a recheck walk through the same queue.
+     - Directed test with one ack releasing 16 signals to one index, waits
+       pending on that lane
+   * - DR-6
+     - Core reset alone in mid-traffic left every acknowledged PSN at 0. A
+       descriptor at PSN 0x900010 counted as passed and was released without
+       an ack, and later acks compared as stale.
+     - high
+     - An ack seen bit per connection, cleared by initialisation and by the
+       close command. The first ack loads the PSN without comparison, and
+       nothing is passed before it.
+     - Reset test, core reset alone in mid-traffic at PSNs above 0x800000
+   * - DR-7
+     - ``wait_ready`` fell only below two free entries. With the lane not
+       popping for three cycles, three waits to one lane arrived and the
+       fifth entry was lost.
+     - high
+     - ``wait_ready`` falls when any lane's wait queue has fewer than three
+       free entries, and the queues are 8 deep.
+     - Directed test with waits to one index every cycle while that lane is
+       stalled
+   * - DR-8
+     - Core reset between the core-side acknowledge and the cfg-side
+       capture. ``csr_ack`` reached the cfg side with the read data already
+       cleared.
+     - medium
+     - The core side of the handshake follows only the four-phase protocol
+       and is not cleared by a core reset.
+     - Reset test, core reset between acknowledge and capture, read value
+       checked
+   * - DR-9
+     - ``LANES`` = 3 had no one-to-one hash and no even share of 8 word and
+       12 bucket macros. ``LANES`` = 2 mapped indices 0 and 3 to one word.
+     - medium
+     - ``LANES`` takes 4 or 2. With 2, parity selects the lane and bits 10 to
+       1 the word, and each lane has 4 word and 6 bucket macros.
+     - Model and testbench with ``LANES`` = 2, run once if trial synthesis
+       calls for it
+   * - DR-10
+     - A 95 um fence plus four 58 um slices left lane 3's right macro column
+       3 um from the east edge, where rows get no taps.
+     - low
+     - Slice and fence widths are computed from the outline, with lane 3's
+       right column flush with the edge.
+     - Floorplan check in CI (keep-outs and edge rule), early sign-off tap
+       check
+   * - DR-11
+     - Hold at the SRAM inputs (50 ps, 55 ps derated, plus 8 ps
+       uncertainty) against a 30 ps flop clock-to-output at the fast corner
+       needed about three buffers per input, about 9,400 in all.
+     - low
+     - SRAM clock pins are hung about 40 ps ahead of the registers. The
+       remaining buffers are counted in the size estimate.
+     - Placed and routed runs, hold at the fast corner and buffer count in
+       the run table
+   * - DR-12
+     - Two descriptors of one connection with equal PSNs and an ack of
+       exactly that PSN. The walk released the first and stopped, because
+       the ack's PSN did not lie after it, and the second stayed pending
+       until a later ack.
+     - high
+     - A walk that stops on an entry with its own PSN posts the connection on
+       a recheck list, which the walker serves when it has no other walk.
+       Descriptors of one connection must arrive in non-decreasing serial
+       order of PSN.
+     - Directed test, equal-PSN release
+   * - DR-13
+     - A waiter could receive its wake-up before the write-through of the
+       word had left the word port, and a read of the word from memory then
+       found the old value.
+     - high
+     - Each lane counts write-throughs queued and accepted at the east port.
+       A wake-up leaves the lane only when the accepted count has reached
+       the queued count taken when the wake-up was queued.
+     - Directed test of wake-up after write-through order, word port
+       stalled
+   * - DR-14
+     - Tail records sat in the table bank of another connection's ack
+       record, and a descriptor that lost the read port once won it next.
+       Acks on one connection and descriptors on a connection whose tail
+       record shared that bank halved the ack rate.
+     - high
+     - Tail records live in a flop store, and acks own the table's read
+       port. Only the first enqueue of a connection writes its ack record,
+       in a cycle that no ack or walker write uses.
+     - Workload run with descriptors arriving throughout and the shared-bank
+       pattern
+   * - DR-15
+     - An ack on a connection whose list had emptied read the head, which was
+       the reserved slot, and took the stale row left there for a pending
+       signal.
+     - high
+     - The walker compares head with tail through the tail store before
+       every head read and reads nothing when they are equal.
+     - Directed test, ack on an emptied list
+   * - DR-16
+     - ECO 1 as first planned had no path for the flushed signals' error
+       status, and its estimate exceeded the specification's 250-cell limit.
+     - medium
+     - ECO 1 is a flush of the signal path. The base provides status 2 on
+       ``word_status`` and the unit idle bits in ``STATUS``. The estimate is
+       120 to 180 cells.
+     - ECO 1 cell count on the trial netlist
+
+The review also recomputed, and found sound, the macro area
+(29,213 um\ :sup:`2`) and power (90 mW), the 330 x 220 um core at 55%, the
+lane port schedule and operation order, the one-to-one lane hash, row
+widths, the 256-cycle initialisation, the credit loop, the SRAM-to-SRAM stage
+budget at the slow corner (about 465 ps of logic), the west, north and east
+port paths, the 10-cycle path from ack to wake-up, the pins per edge and
+the ECO 2 estimate. IR drop was not judged, because the plan gave no bump
+pitch. *Integration notes* now state the pitch that the analysis assumes.

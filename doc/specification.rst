@@ -1,0 +1,462 @@
+Specification
+=============
+
+The signal and wait engine is the put-with-signal and remote-wait engine of
+an 800G HPC NIC, one instance per NIC. A put carries a signal descriptor, and
+the signal may take effect only once the transport has acknowledged the
+put's last payload packet. The fence unit holds each descriptor in a queue
+per connection until an ack passes its PSN, then releases it. The lane
+crossbar steers released signals and remote wait requests to four match
+lanes by a hash of the signal index. Each lane keeps 512 signal words and
+256 buckets of four sleeping waiters, applies signals to their words and
+wakes the waiters whose conditions are met. Wake-ups and word write-throughs
+leave on the east edge, and a register block on a separate clock gives
+control, status and counters.
+
+We build the block as one flat level, ``signal_wait_engine``, in ASAP7 at
+1.25 GHz with 28 SRAM macros and about 80,000 placed cells. It is well inside
+what one level of sign-off holds, and both planned ECOs cross the fence,
+crossbar, lanes and register block. Lane partitions would need new partition
+pins for the ECOs, and pins are frozen after netlist freeze.
+
+What is seen at the ports and registers is specified in *Interface*. The
+floorplan, pin placement and power grid are in *Floorplan*, and chip-level
+needs are in *Integration notes*.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` runs all units except the cfg side of the register port, which
+runs on ``cfg_clk``. The two clocks are asynchronous.
+
+=====  ==================  ===========  ===================================
+Mode   ``core_clk``        ``cfg_clk``  Settings
+=====  ==================  ===========  ===================================
+func   800 ps (1.25 GHz)   10 ns        ``scan_en`` = 0, ``test_mode`` = 0
+shift  10 ns               10 ns        ``scan_en`` = 1, ``test_mode`` = 1
+=====  ==================  ===========  ===================================
+
+The register handshake is the only crossing besides the resets. The request
+level and the acknowledge level each pass a two-flop synchronizer, and the
+address, write flag and write data are captured on the cfg side and held
+stable while the request is high. Those held fields and the core side's read
+data cross unsynchronized under a maximum delay of one core_clk period
+(0.8 ns), which the synchronizers' two cycles cover.
+
+Each reset passes a two-flop synchronizer in its domain and is then used
+synchronously, because ASAP7 has no scan flop with an asynchronous reset. In
+test mode the synchronized reset is replaced by the port.
+
+After a core reset the fence clears the connection table, tail store and
+free-slot map, and the lanes clear the bucket valid bits and the signal
+words. The largest memories have 256 rows, so initialisation takes 256
+cycles. Until it ends no credit is returned, both north readies are low, both
+east valids are low and the core side starts no register access. The core
+side of the register handshake (acknowledge level and read-data hold) is not
+cleared by a core reset, so that a read in flight completes with the value
+it read. The effects of each reset alone are listed in *Interface*, section
+Resets.
+
+Units
+-----
+
+================  ===================  ========================================================  ==============
+Unit              Module               Contents                                                  Cells
+================  ===================  ========================================================  ==============
+Fence unit        ``fence_unit``       Ack buffer, connection table, tail store, signal queue,   14,000 + store
+                                       free-slot map, walker, intake
+Lane crossbar     ``lane_crossbar``    Lane hash, signal and wait queues per lane                8,000
+Match lane (x4)   ``match_lane``       Word and bucket read-modify-write, four compares,         11,000 each
+                                       overflow store, wake and write-through queues
+Arbiters          ``wake_arbiter``     Round-robin onto the east ports, skid buffers             4,000
+Register block    ``register_block``   cfg_clk port, handshake, close command, status, counters  5,000
+================  ===================  ========================================================  ==============
+
+These estimates sum to about 75,000 cells before scan and repair. The tail
+store adds about 5,600 flops and two 11-bit 512:1 read multiplexers, up to
+17,000 cells, which brings the total to about 92,000. One level of sign-off
+holds about 110,000 synthesized cells on our machine. Memories, clock gates and
+synchronizers sit behind the wrappers ``sram_sp_256x64``,
+``sram_sp_256x128``, ``sram_tp_128x64``, ``clock_gate`` and
+``synchronizer``, one module per file.
+
+Fence unit
+~~~~~~~~~~
+
+The fence keeps three structures per connection.
+
+- The ack record lies in the connection table, four two-port 128x64
+  register files with bank ``connection[1:0]`` and row ``connection[8:2]``.
+  It holds the ack seen bit, the acknowledged PSN (24 bits), the head slot
+  (10 bits) and the head distance. Writes use the register file's bit mask,
+  so the ack path and the walker write separate fields.
+- The tail record (tail slot, 10 bits, and list in use, 1 bit) lies in a
+  store of flops, 512 x 11 bits, with one write port and two read ports (the
+  intake and the walker). Rows are clock gated in groups to save power.
+- The list itself runs through the signal queue, four 256x128 single-port
+  macros that together give 1,024 slots. A slot holds the PSN, index, op,
+  operand and next slot, 110 bits.
+
+**Ack path.** The ack buffer has 8 slots, one per credit. Acks own the
+connection table's read port, so an ack reads its record in the cycle after
+it is sampled and its slot is freed then. The next cycle updates the
+acknowledged PSN in serial arithmetic and decides from the head distance
+whether the head can be passed. The head distance is the head entry's PSN
+less the acknowledged PSN, saturating, or unknown. An ack that cannot pass
+the head needs no queue read. An ack that passes the head, or whose
+connection has an unknown or saturated distance, posts a walk. Waiting walks
+sit in a walk list, not in the ack buffer, so acks keep flowing.
+
+**Ack seen.** The ack seen bit is cleared by initialisation and by a close.
+The first ack after that loads the acknowledged PSN without comparison, and
+no descriptor counts as passed before it. A core reset alone therefore can
+never release a signal early, whatever PSNs were in use before it.
+
+**Intake and enqueue.** Descriptors do not read the connection table. Each
+list ends in an empty reserved slot. An enqueue writes the descriptor, with
+the index of a newly allocated slot as its next pointer, into the reserved
+slot, and the new slot becomes the reserved tail. Each enqueue is one
+whole-row write, because the queue macros have no write mask. Only the first
+enqueue of a connection after reset or close writes its ack record (the
+head), through the table's write port in a cycle that no ack or walker write
+uses, and the intake waits for such a cycle. A list that empties keeps its
+reserved slot, and only the close command frees it. The capacity rule in
+*Interface* follows from this. Free slots are tracked in a 1,024-bit map with
+a small prefetch of free indices, giving one allocation and one release per
+cycle.
+
+**Walker.** The walker reads one queue entry per cycle, from the one bank
+that the pointer names. The entry's next pointer goes from the read data
+straight to the next read address.
+
+- Before each head read it compares head with tail through its port on
+  the tail store, and it issues no read when they are equal. A stale row in a
+  reserved slot is therefore never taken for a pending descriptor.
+- It continues past a released entry only when the walk's PSN lies after
+  that entry's PSN. Otherwise it stops without a read and leaves the
+  distance unknown. A walk that reaches the tail also stops without a read.
+  A release costs one read, and the next walk starts in the cycle after a
+  stop.
+- When a walk stops on an entry whose PSN equals the walk's PSN and the list
+  is not empty, the connection is posted on a recheck list, a 512-bit map.
+  The walker serves it only in cycles without another walk. A recheck reads
+  the ack record in a cycle in which no ack reads that bank, then walks with
+  the acknowledged PSN.
+- An enqueue onto an empty list also posts a recheck, because the intake
+  does not know the acknowledged PSN. A descriptor that is passed on arrival
+  is released by that recheck.
+
+Enqueue rows go through a two-entry write buffer into a bank that the walker
+does not read in that cycle. The walker takes a buffered row instead of the
+memory when its next address equals that slot. Released signals enter a
+four-entry release queue toward the crossbar, and the walker issues a read
+only when the queue has room for every read in flight.
+
+**Same-row hazards.** These are resolved as follows, and the pipeline model
+checks them.
+
+- A table write is forwarded to a read of the same record in the next two
+  cycles.
+- An ack for the connection being walked forwards its PSN to the walker and
+  posts no walk.
+- An enqueue for that connection forwards its new tail and its buffered row
+  to the walker.
+- The walker's write at a stop and an ack's write to another row of the same
+  bank are ordered with the walker first.
+
+**Close.** A close of connection C waits for a cycle in which the fence can
+read C's ack record and write it back. It holds the ack buffer for at most
+two cycles to get one. It succeeds only if C's list is empty or not in use.
+It then clears the ack seen bit, frees the reserved slot and clears list in
+use. With descriptors pending it changes nothing and reports a refusal.
+
+Lane crossbar
+~~~~~~~~~~~~~
+
+The lane is the XOR fold of the 2-bit groups of the 11-bit signal index, and
+bits 10 to 2 address the word within the lane. The mapping is one to one.
+Each lane has an 8-entry signal queue and an 8-entry wait queue.
+``wait_ready`` is registered and falls when any lane's wait queue has fewer
+than three free entries. The release queue stalls on the signal queues by the
+same rule. The depth and the threshold are derived under Sizes and margins.
+
+``LANES`` takes 4 or 2. With 2 lanes the lane bit is the parity of the index,
+bits 10 to 1 address the word, and each lane has 4 word macros and 6 bucket
+macros (512 buckets), so the macro count and the capacity stay the same. No
+other value has a one-to-one hash and an even share of the macros.
+
+Match lane
+~~~~~~~~~~
+
+A lane issues one operation every other cycle and alternates between its
+signal and wait queues when both hold work. Word and bucket memories are
+single-port, read in one cycle and written in the next.
+
+=====  ====================================================  ==========================================
+Cycle  Signal                                                Wait
+=====  ====================================================  ==========================================
+0      Word read                                             Word read
+1      New word (set or add), word write, write-through      Condition check against the word
+       registered
+2      Bucket read (four waiters, 384 bits from three        Bucket read if unmet, else wake-up queued
+       macros), overflow store compared
+3      Four compares against the new word, satisfied         Insert into a free way and bucket write,
+       waiters cleared, bucket write, wake-ups queued        or spill to the overflow store, or reject
+=====  ====================================================  ==========================================
+
+Because the phases are fixed and operations issue in order, a wait always
+sees the word of every earlier signal, and every later signal sees the
+inserted waiter. The overflow store holds 8 waiters in flops and is compared
+on each signal. A wait that finds its bucket and the overflow store full is
+answered at once with the rejected status.
+
+A lane issues only when its wake queue and its write-through queue can take
+every output of the new operation and of the one in flight. A signal's
+bucket wake-ups are queued as one group entry (word, index and up to four
+tags), which the lane sends one by one. Overflow waiters that a signal
+satisfies are marked in the store and drain into the wake queue as room
+allows. No wake-up or write-through is ever dropped, and a stalled east port
+stops issue.
+
+**Write-through before wake-up.** Each lane counts write-throughs queued and
+write-throughs accepted at the east word port. The arbiter returns an
+accepted pulse per lane from its output handshake. Each wake-up, immediate
+ones included, carries the queued count at the time it is queued, and leaves
+the lane only when the accepted count has reached it. A waiter that is woken
+and then reads the word from memory therefore sees the updated word. In the
+uncontended case the write-through leaves at cycle 1 of the lane and the
+wake-up at cycle 3 or later, so the rule adds no cycle when ``word_ready`` is
+high.
+
+Arbiters and register block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wake-up arbiter and the write-through arbiter are round-robin over the
+lanes, each with a two-entry skid buffer at its east port.
+
+The register block holds the identifier, status, the close command and its
+result, the dropped-ack counter, the free-slot count and five counters per
+lane. Each unit exports an idle signal, which ``STATUS`` shows. The register
+map is in *Interface*, section Registers.
+
+Memories
+--------
+
+==================  =====  ======================  ============  =====================  ========  =========
+Use                 Count  Kit macro               Size (um)     Wrapper                Per lane  IR figure
+==================  =====  ======================  ============  =====================  ========  =========
+Signal words        8      ``fakeram_256x64``      16.72 x 42.0  ``sram_sp_256x64``     2         2.5 mW
+Wait buckets        12     ``fakeram_256x128``     16.72 x 84.0  ``sram_sp_256x128``    3         4 mW
+Signal queue        4      ``fakeram_256x128``     16.72 x 84.0  ``sram_sp_256x128``              4 mW
+Connection table    4      ``fakeregfile_128x64``  8.36 x 33.6   ``sram_tp_128x64``               1.5 mW
+==================  =====  ======================  ============  =====================  ========  =========
+
+The macros cover 29,213 um\ :sup:`2` and draw about 90 mW by the IR figures
+in the table (20 mW of words, 64 mW of buckets and queue, 6 mW of table),
+which the IR analysis uses. All their pins lie on one vertical edge on M4. Their Liberty views
+are typical-only abstracts (0.7 V, 25 C) with a clock-to-output time of
+218 ps and 50 ps of setup and hold on all inputs. Sign-off derates them by
+10%, and any figure that rests on them is an estimate. The register file's
+shipped simulation model has the wrong ports, so the project keeps a
+corrected one.
+
+Sizes and margins
+-----------------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+We expect about 11,000 um\ :sup:`2` of standard cells after scan and repair.
+With the macros' 29,213 um\ :sup:`2`, a starting utilization of 55% gives a
+core of (11,000 + 29,213) / 0.55 = 73,100 um\ :sup:`2`, or 330 x 220 um at
+1.5:1. The tail store was not in that estimate. At 0.36 um\ :sup:`2` per scan
+flop and about 800 um\ :sup:`2` of read multiplexers it adds about
+2,900 um\ :sup:`2`, which would raise the core to about 78,400 um\ :sup:`2`
+(343 x 229 um). Trial synthesis measures the real figure, and the outline is
+fixed from it at RTL freeze.
+
+Queue depths
+~~~~~~~~~~~~
+
+The crossbar's ready register is loaded from the free count as it stood
+before the edge. Three requests can therefore be written after a count of
+three free entries is seen: the one held in the port register and the two
+accepted while the ready register still shows the old count. A threshold of
+three free entries thus loses nothing, and 8 entries leave five for the
+short runs of requests to one lane that an even spread of indices gives.
+
+The release queue has four entries, enough for the two reads the walker can
+have in flight, the release register and a recheck release. Each east skid
+buffer has two entries, which lets the port register run at one transfer
+per cycle behind a registered ready.
+
+Credit count
+~~~~~~~~~~~~
+
+Credits must cover the loop from an ack being sampled to the next ack that
+reuses its credit. Counting edges from the one that samples the ack:
+
+====  ==============================================================
+Edge  Step
+====  ==============================================================
+0     Ack sampled in the west port register
+1     Ack record read, ack buffer slot freed
+2     ``credit_return`` register set
+3     Transport samples the credit
+3..8  Transport's credit logic and send path, and the 520 ps wire
+8     Block samples the ack sent with that credit
+====  ==============================================================
+
+With 8 credits the transport keeps one ack per cycle flowing as long as its
+part of the loop is at most 5 cycles. A credit register feeding the send
+register takes 2 of them, so the transport has 3 cycles to spare. Fewer credits would tie the rate to the
+transport's pipeline, and more buy nothing at one ack per cycle.
+
+Latency
+~~~~~~~
+
+Ack to wake-up, with no contention, counted from the edge that samples the
+ack:
+
+======  ====================================================================
+Cycle   Step
+======  ====================================================================
+0       Ack port register
+1       Ack record read
+2       PSN update, head passed, head compared with tail, queue read issued
+3       Entry out, serial compare, release register
+4       Crossbar queue
+5 to 8  Lane cycles 0 to 3
+9       Wake queue and arbiter
+10      ``wake_valid`` at the east port
+======  ====================================================================
+
+The path takes 10 of the 12 cycles allowed. The two spare cycles are kept
+for stages that placed timing may call for, most likely between the lanes
+and the east edge. The latency run prints the worst case it sees as
+``ack_to_wake_cycles``.
+
+Throughput
+~~~~~~~~~~
+
+Acks own the table's read port, so they run at one per cycle whatever the
+descriptors do. A release costs one queue read, so the walker releases one
+signal per cycle. Each lane issues an operation every other cycle and
+alternates between signals and waits, so four lanes take one signal and one
+wait per cycle when indices are spread evenly. Descriptor intake runs at one
+per cycle unless the queue is full or the release path stalls.
+
+The workload run feeds descriptors, acks and waits together, not from a
+backlog, for a steady window of at least 8,000 cycles. It includes acks on
+one connection with descriptors on another whose ack record shares the
+bank. It prints ``acks_per_cycle``, ``signals_per_cycle`` and
+``waits_per_cycle``, and the descriptor intake rate.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets are external delays from the mean clock arrival at the port
+registers, so the block's share is the period less the budget.
+
+=====  ===========  ===========  ===========================================
+Edge   Budget (ps)  Inside (ps)  Use
+=====  ===========  ===========  ===========================================
+West   520          280          Flop at the pin, no logic
+North  320          480          Port register, intake decode
+East   360          440          Skid buffer and ready register
+South  5,000        5,000        Register port on cfg_clk
+=====  ===========  ===========  ===========================================
+
+The west edge is the tight one, because the transport sits across the die
+with no room for a repeater flop. Of its 280 ps, setup uncertainty takes 25 ps
+and the 5% derate takes about 10 ps of a 200 ps clock tree, leaving about
+245 ps. An LVT flop at the slow corner needs 13 to 20 ps of setup and has a
+clock-to-output time of 52 to 67 ps at light loads. The ack inputs therefore
+go straight into flops placed at the west pins, and ``credit_return`` comes
+straight from a flop there, with one buffer at most on either side.
+
+SRAM timing
+~~~~~~~~~~~
+
+The macros' clock pins are taken off the macro tree and hung on the register
+tree about 40 ps ahead of the registers. With the derated macro figures
+(240 ps clock-to-output, 55 ps setup and hold) and 25 ps of setup
+uncertainty, the stages leave the following time for logic and wire:
+
+=================  ============================================  ======
+Path               Arithmetic                                    Logic
+=================  ============================================  ======
+SRAM to register   800 − 25 − 15 − (240 − 40)                    560 ps
+Register to SRAM   800 − 40 − 55 − 25 − 60                       620 ps
+SRAM to SRAM       800 − 40 − 55 − 25 − (240 − 40), less OCV     465 ps
+=================  ============================================  ======
+
+The SRAM-to-SRAM stages are the walker's next pointer and the lanes' bucket
+update, and 465 ps holds them. The early macro clock costs 40 ps on the
+register-to-SRAM paths, which have the most room. In return, hold at the
+macro inputs needs 55 + 8 − 40 = 23 ps, which a flop's clock-to-output time
+of about 30 ps at the fast corner covers. With the macros clocked alongside
+the registers, each of the 3,376 macro inputs would need about three hold
+buffers.
+
+Test and scan
+-------------
+
+- 16 chains of muxed scan flops, stitched by location after the first
+  global placement. Chains 0 to 14 hold core_clk flops and chain 15 the
+  cfg_clk flops, so no chain crosses domains. No chain ends on the first
+  stage of a synchronizer.
+- Shift runs at 100 MHz with both clocks at 10 ns. The RTL instantiates
+  ``clock_gate`` for the lane pipeline stages, the crossbar queues, the tail
+  store rows and the counters, and ``scan_en`` opens these gates.
+- In test mode the resets come from the ports. In functional mode the scan
+  outputs are held low.
+- LVT is used for flops, clock buffers and logic. SLVT goes only where repair
+  needs it and stays below 25% of cells, counted by a project script.
+
+Late changes
+------------
+
+Both changes are scripts on the routed base. Macros, pins, power grid and
+clock tree stay as they are, each change adds or moves at most 250 cells,
+and new flops join existing clock leaves and scan chains.
+
+**Ack flush (ECO 1).** When an ack carries ``ack_reserved``, the ack stage
+holds acks and waits until the signal path is empty (walk and recheck lists,
+walker, release queue, crossbar signal queues and lane signal pipelines). It
+then sets one shared flush flag and walks that connection, releasing every
+pending descriptor regardless of PSN. While the flag is set the lanes skip
+the word update and write through with status 2. When the path is empty again
+the flag clears and acks resume. The base carries the hooks: ``ack_reserved``
+is a buffered port that the base leaves unread, each unit exports an idle
+signal that ``STATUS`` shows, and the word status output already has code 2
+reserved. We estimate 120 to 180 cells for the flush state machine and flag,
+the walker's PSN override and the lanes' status and update suppression, plus
+a few for the ``FLUSH_STATUS`` bit.
+
+**Spill flags (ECO 2).** A sticky flag per lane is set when a waiter spills
+to the overflow store and is read and cleared through ``SPILL_FLAGS``. The
+spill event already exists in each lane, because it feeds the spill counter.
+We estimate about 30 cells and one bit of the read multiplexer per lane.
+
+The register addresses of both changes are reserved in the base and read
+zero. Placement density stays low along the fence, crossbar and lane
+channels so that the new cells can be placed without moving many others.
+
+Model checking
+--------------
+
+The fence protocol is checked with two Murphi models at the smallest size at
+which requests collide. ``make model`` runs them outside CI.
+
+- The message model covers acks (reordered and duplicated), descriptors,
+  releases, signals and waits, and treats any message that a state does not
+  expect as an error.
+- The pipeline model follows the fence cycle by cycle, with the connection
+  table, tail store, walker, write buffer, recheck list and the forwarding
+  listed under Fence unit, and with only the stalls and bypasses stated
+  there.
+
+Both check that each descriptor is released exactly once, only after it is
+passed and in enqueue order per connection, and that no state deadlocks.
+Each counterexample becomes a directed test in the testbench.
