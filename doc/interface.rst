@@ -428,7 +428,8 @@ East port order
 ~~~~~~~~~~~~~~~
 
 A wake-up is transferred at a later edge than the write-through of every
-signal that its lane issued before the operation that produced the wake-up.
+signal that its lane issued up to and including the operation that produced
+the wake-up.
 A waiter that is woken and then reads the word from memory therefore finds
 the word of its wake-up or a later one. Apart from this rule the order on
 the east ports is free, including the order of the wake-ups of one signal

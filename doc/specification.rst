@@ -218,15 +218,17 @@ satisfies are marked in the store and drain into the wake queue as room
 allows. No wake-up or write-through is ever dropped, and a stalled east port
 stops issue.
 
-**Write-through before wake-up.** Each lane counts write-throughs queued and
-write-throughs accepted at the east word port. The arbiter returns an
-accepted pulse per lane from its output handshake. Each wake-up, immediate
-ones included, carries the queued count at the time it is queued, and leaves
-the lane only when the accepted count has reached it. A waiter that is woken
-and then reads the word from memory therefore sees the updated word. In the
-uncontended case the write-through leaves at cycle 1 of the lane and the
-wake-up at cycle 3 or later, so the rule adds no cycle when ``word_ready`` is
-high.
+**Write-through before wake-up.** The arbiter returns an accepted pulse to a
+lane for each of its write-throughs that leaves the east word port. Each
+wake-up, immediate ones included, is queued with the number of the lane's
+write-throughs that are queued but not yet accepted, counting the one of its
+own operation. That number counts down on every accepted pulse and stops at
+zero, and the wake-up is presented only at zero. A waiter that is woken and
+then reads the word from memory therefore sees the updated word. Because
+each entry counts down, no count wraps, however long the word port stalls.
+In the uncontended case the write-through leaves at cycle 1 of the lane and
+the wake-up at cycle 3 or later, so the rule adds no cycle when
+``word_ready`` is high.
 
 Arbiters and register block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,1175 @@
+-- Fence pipeline, cycle by cycle, at the smallest size where its requests collide.
+--
+-- Two connections share one connection-table bank, five queue slots lie in two
+-- queue banks, PSNs have three bits (window of four) and the head distance
+-- saturates at two. Left out: the ack buffer and credits (an ack enters the
+-- table read stage when the buffer may pop), the descriptor port register and
+-- skid (a descriptor enters the intake register when it is free), the prefetch
+-- of free slots (the lowest free slot is taken), and the descriptor operand.
+
+const
+  CONNS      : 2;
+  TABLE_BANKS: 1;
+  SLOTS      : 4;
+  QUEUE_BANKS: 2;
+  PSN_MOD    : 8;
+  PSN_HALF   : 4;
+  DIST_MAX   : 2;
+  WALKS      : 2;
+  BUFFERS    : 2;
+  RELEASES   : 2;
+  SEQ_MOD    : 4;
+  PENDING_MAX: 3;
+  ACK_ONLY   : 1;                     -- connection that gets no descriptors
+
+type
+  conn_t    : 0..CONNS-1;
+  slot_t    : 0..SLOTS-1;
+  psn_t     : 0..PSN_MOD-1;
+  dist_t    : 0..DIST_MAX;
+  seq_t     : 0..SEQ_MOD-1;
+  walk_n    : 0..WALKS;
+  walk_i    : 0..WALKS-1;
+  buffer_n  : 0..BUFFERS;
+  buffer_i  : 0..BUFFERS-1;
+  release_n : 0..RELEASES;
+  pending_n : 0..PENDING_MAX;
+  pending_i : 0..PENDING_MAX-1;
+  owner_t   : 0..CONNS;                 -- CONNS means free
+
+  kind_t : enum { ACK, RECHECK, CLOSE };
+  mask_t : enum { MASK_FULL, MASK_ACK, MASK_ACK_UNUSED, MASK_HEAD };
+  mode_t : enum { WALK_IDLE, WALK_READ, WALK_HOLD };
+  copy_t : enum { COPY_TABLE, COPY_WALKER, COPY_LIST };
+
+  ack_record_t : record
+    seen : boolean;
+    psn  : psn_t;
+    head : slot_t;
+    dist : dist_t;                      -- 0 unknown
+  end;
+
+  row_t : record
+    psn  : psn_t;
+    seq  : seq_t;
+    next : slot_t;
+  end;
+
+  table_write_t : record
+    valid : boolean;
+    conn  : conn_t;
+    mask  : mask_t;
+    value : ack_record_t;
+  end;
+
+  walk_entry_t : record
+    conn       : conn_t;
+    value      : ack_record_t;
+    head_valid : boolean;
+  end;
+
+  buffer_entry_t : record
+    slot : slot_t;
+    row  : row_t;
+  end;
+
+  stage_t : record
+    valid  : boolean;
+    kind   : kind_t;
+    conn   : conn_t;
+    psn    : psn_t;
+    value  : ack_record_t;
+    in_use : boolean;
+  end;
+
+  walker_t : record
+    mode : mode_t;
+    conn : conn_t;
+    psn  : psn_t;
+    slot : slot_t;
+    data : row_t;
+  end;
+
+  intake_t : record
+    valid : boolean;
+    conn  : conn_t;
+    psn   : psn_t;
+    seq   : seq_t;
+  end;
+
+  update_t : record
+    value   : ack_record_t;
+    changed : boolean;
+    walk    : boolean;
+  end;
+
+var
+  -- DESIGN STATE
+  table        : array [conn_t] of ack_record_t;
+  forward      : array [0..2] of table_write_t;   -- walker, ack stage, intake
+  stage        : stage_t;
+  walk_list    : array [walk_i] of walk_entry_t;
+  walk_count   : walk_n;
+  walker       : walker_t;
+  queue        : array [slot_t] of row_t;
+  write_buffer : array [buffer_i] of buffer_entry_t;
+  buffer_count : buffer_n;
+  tail         : array [conn_t] of slot_t;
+  in_use       : array [conn_t] of boolean;
+  free_map     : array [slot_t] of boolean;
+  recheck      : array [conn_t] of boolean;
+  release_count: release_n;
+  intake       : intake_t;
+  close_pending: boolean;
+  close_conn   : conn_t;
+
+  -- REFERENCE STATE
+  sent         : array [conn_t] of psn_t;
+  acked        : array [conn_t] of psn_t;
+  acked_seen   : array [conn_t] of boolean;
+  pending      : array [conn_t] of array [pending_i] of psn_t;
+  pending_count: array [conn_t] of pending_n;
+  next_seq     : array [conn_t] of seq_t;
+  release_seq  : array [conn_t] of seq_t;
+  owner        : array [slot_t] of owner_t;
+  slot_seq     : array [slot_t] of seq_t;
+
+-- SERIAL ARITHMETIC
+
+function difference(a: psn_t; b: psn_t): psn_t;
+begin
+  return (a + PSN_MOD - b) % PSN_MOD;
+end;
+
+function is_after(a: psn_t; b: psn_t): boolean;
+begin
+  return difference(a, b) >= 1 & difference(a, b) < PSN_HALF;
+end;
+
+function is_passed(acked_psn: psn_t; psn: psn_t): boolean;
+begin
+  return difference(acked_psn, psn) < PSN_HALF;
+end;
+
+function distance(acked_psn: psn_t; psn: psn_t): dist_t;
+begin
+  if difference(psn, acked_psn) >= DIST_MAX then
+    return DIST_MAX;
+  end;
+  return difference(psn, acked_psn);
+end;
+
+function table_bank(c: conn_t): 0..TABLE_BANKS-1;
+begin
+  return c % TABLE_BANKS;
+end;
+
+function queue_bank(s: slot_t): 0..QUEUE_BANKS-1;
+begin
+  return s % QUEUE_BANKS;
+end;
+
+-- RECORD MERGE
+
+function apply_write(value: ack_record_t; w: table_write_t): ack_record_t;
+var result: ack_record_t;
+begin
+  result := value;
+  switch w.mask
+  case MASK_FULL:
+    result := w.value;
+  case MASK_ACK:
+    result.seen := w.value.seen;
+    result.psn  := w.value.psn;
+    result.dist := w.value.dist;
+  case MASK_ACK_UNUSED:
+    result.seen := w.value.seen;
+    result.psn  := w.value.psn;
+  case MASK_HEAD:
+    result.head := w.value.head;
+    result.dist := w.value.dist;
+  endswitch;
+  return result;
+end;
+
+function ack_update(kind: kind_t; psn: psn_t; value: ack_record_t; head_valid: boolean): update_t;
+var result: update_t;
+var delta: psn_t;
+begin
+  result.value   := value;
+  result.changed := false;
+  result.walk    := false;
+  if kind = ACK then
+    if !value.seen then
+      result.value.seen := true;
+      result.value.psn  := psn;
+      result.value.dist := 0;
+      result.changed    := true;
+      result.walk       := head_valid;
+    elsif is_after(psn, value.psn) then
+      delta := difference(psn, value.psn);
+      result.value.psn := psn;
+      result.changed   := true;
+      if value.dist != 0 & delta < value.dist then
+        result.value.dist := value.dist - delta;
+      else
+        result.value.dist := 0;
+        result.walk       := head_valid;
+      end;
+    end;
+  elsif kind = RECHECK then
+    result.walk := head_valid & value.seen & value.dist = 0;
+  end;
+  return result;
+end;
+
+-- QUEUE CONTENTS AS THE WALKER WOULD SEE THEM
+
+function newest_row(s: slot_t): row_t;
+var result: row_t;
+begin
+  undefine result;
+  for i: buffer_i do
+    if i < buffer_count & write_buffer[i].slot = s then
+      result := write_buffer[i].row;
+    end;
+  end;
+  if isundefined(result.psn) then
+    result := queue[s];
+  end;
+  return result;
+end;
+
+function free_count(): 0..SLOTS;
+var n: 0..SLOTS;
+begin
+  n := 0;
+  for s: slot_t do
+    if free_map[s] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function lowest_free(): slot_t;
+begin
+  for s: slot_t do
+    if free_map[s] then
+      return s;
+    end;
+  end;
+  error "no free slot";
+end;
+
+-- INPUT RULES OF THE ENVIRONMENT
+
+function oldest_pending_ok(c: conn_t; psn: psn_t): boolean;
+begin
+  if pending_count[c] = 0 then
+    return true;
+  end;
+  return difference(psn, pending[c][0]) != PSN_HALF;
+end;
+
+function ack_choice(c: conn_t; step: 0..2): psn_t;
+begin
+  if acked_seen[c] then
+    return (acked[c] + step) % PSN_MOD;
+  end;
+  return (sent[c] + step + PSN_MOD - 1) % PSN_MOD;
+end;
+
+function ack_allowed(c: conn_t; step: 0..2): boolean;
+var psn: psn_t;
+begin
+  if !acked_seen[c] & step > 1 then
+    return false;
+  end;
+  if acked_seen[c] & step = 0 then
+    return false;
+  end;
+  psn := ack_choice(c, step);
+  return (c = ACK_ONLY | difference(sent[c], psn) < PSN_HALF) & oldest_pending_ok(c, psn);
+end;
+
+function descriptor_allowed(c: conn_t; step: 0..1): boolean;
+var psn: psn_t;
+begin
+  if c = ACK_ONLY then
+    return false;
+  end;
+  psn := (sent[c] + step) % PSN_MOD;
+  if acked_seen[c] & difference(psn, acked[c]) = PSN_HALF then
+    return false;
+  end;
+  if pending_count[c] = PENDING_MAX then
+    return false;
+  end;
+  if pending_count[c] > 0 & difference(psn, pending[c][0]) >= PSN_HALF then
+    return false;
+  end;
+  return true;
+end;
+
+-- DESIGN DECISIONS THAT ONLY READ REGISTERS
+
+function intake_enqueues(): boolean;
+begin
+  return intake.valid & in_use[intake.conn] & free_count() > 0 & buffer_count <= BUFFERS - 1
+         & !close_pending & !(stage.valid & stage.kind = CLOSE);
+end;
+
+function ack_may_enter(): boolean;
+begin
+  return WALKS - walk_count >= 2 & !close_pending & !(stage.valid & stage.kind = CLOSE);
+end;
+
+function descriptor_may_enter(): boolean;
+var room: 0..SLOTS;
+begin
+  if intake.valid & !intake_enqueues() then
+    return false;
+  end;
+  room := free_count();
+  if intake_enqueues() then
+    room := room - 1;
+  end;
+  return room >= 2;
+end;
+
+function fence_quiet(): boolean;
+begin
+  return !stage.valid & walk_count = 0 & walker.mode = WALK_IDLE;
+end;
+
+-- NORMALISATION
+-- Serial arithmetic only looks at differences, so every PSN of a connection is
+-- shifted to put its last sent PSN at zero, and every sequence number to put
+-- its next release at zero. Table fields that no stage can read are cleared.
+
+function shift(value: psn_t; offset: psn_t): psn_t;
+begin
+  return (value + PSN_MOD - offset) % PSN_MOD;
+end;
+
+function shift_seq(value: seq_t; offset: seq_t): seq_t;
+begin
+  return (value + SEQ_MOD - offset) % SEQ_MOD;
+end;
+
+procedure normalise();
+var offset: psn_t;
+var seq_offset: seq_t;
+begin
+  for c: conn_t do
+    offset := sent[c];
+    seq_offset := release_seq[c];
+
+    if table[c].seen then
+      table[c].psn := shift(table[c].psn, offset);
+    else
+      table[c].psn := 0;
+    end;
+    if !in_use[c] then
+      tail[c] := 0;
+    end;
+
+    for f: 0..2 do
+      if forward[f].valid & forward[f].conn = c & forward[f].mask != MASK_HEAD then
+        if forward[f].value.seen then
+          forward[f].value.psn := shift(forward[f].value.psn, offset);
+        end;
+      end;
+    end;
+
+    if stage.valid & stage.conn = c then
+      if stage.kind = ACK then
+        stage.psn := shift(stage.psn, offset);
+      end;
+      if stage.value.seen then
+        stage.value.psn := shift(stage.value.psn, offset);
+      end;
+    end;
+
+    for i: walk_i do
+      if i < walk_count & walk_list[i].conn = c & walk_list[i].value.seen then
+        walk_list[i].value.psn := shift(walk_list[i].value.psn, offset);
+      end;
+    end;
+
+    if walker.mode != WALK_IDLE & walker.conn = c then
+      walker.psn := shift(walker.psn, offset);
+      if walker.mode = WALK_READ then
+        walker.data.psn := shift(walker.data.psn, offset);
+        walker.data.seq := shift_seq(walker.data.seq, seq_offset);
+      end;
+    end;
+
+    for s: slot_t do
+      if owner[s] = c then
+        if !isundefined(queue[s].psn) then
+          queue[s].psn := shift(queue[s].psn, offset);
+          queue[s].seq := shift_seq(queue[s].seq, seq_offset);
+        end;
+        if !isundefined(slot_seq[s]) then
+          slot_seq[s] := shift_seq(slot_seq[s], seq_offset);
+        end;
+      end;
+    end;
+
+    for i: buffer_i do
+      if i < buffer_count & owner[write_buffer[i].slot] = c then
+        write_buffer[i].row.psn := shift(write_buffer[i].row.psn, offset);
+        write_buffer[i].row.seq := shift_seq(write_buffer[i].row.seq, seq_offset);
+      end;
+    end;
+
+    if intake.valid & intake.conn = c then
+      intake.psn := shift(intake.psn, offset);
+      intake.seq := shift_seq(intake.seq, seq_offset);
+    end;
+
+    for i: pending_i do
+      if i < pending_count[c] then
+        pending[c][i] := shift(pending[c][i], offset);
+      end;
+    end;
+
+    if acked_seen[c] then
+      acked[c] := shift(acked[c], offset);
+    else
+      acked[c] := 0;
+    end;
+    sent[c] := 0;
+    next_seq[c] := shift_seq(next_seq[c], seq_offset);
+    release_seq[c] := 0;
+  end;
+
+  for s: slot_t do
+    if owner[s] = CONNS then
+      undefine queue[s];
+    end;
+  end;
+
+  for f: 0..2 do
+    if forward[f].valid & !(stage.valid & stage.conn = forward[f].conn) then
+      undefine forward[f];
+      forward[f].valid := false;
+    end;
+  end;
+
+  if !close_pending then
+    close_conn := 0;
+  end;
+end;
+
+-- ONE CLOCK CYCLE
+
+procedure cycle(ack_conn: conn_t; ack_step: 0..2; ack_in: boolean;
+                desc_conn: conn_t; desc_step: 0..1; desc_in: boolean;
+                release_pop: boolean; close_in: boolean; close_target: conn_t);
+var
+  -- intake
+  enqueue      : boolean;
+  enqueue_conn : conn_t;
+  enqueue_slot : slot_t;
+  enqueue_new  : slot_t;
+  enqueue_row  : row_t;
+  first        : boolean;
+  first_slot   : slot_t;
+  -- walker
+  next_walker  : walker_t;
+  busy         : boolean;
+  read         : boolean;
+  read_slot    : slot_t;
+  walker_write : table_write_t;
+  released     : boolean;
+  release_slot : slot_t;
+  release_row  : row_t;
+  release_conn : conn_t;
+  stopped      : boolean;
+  stop_conn    : conn_t;
+  started      : boolean;
+  start_entry  : walk_entry_t;
+  start_reads  : boolean;
+  popped       : boolean;
+  tail_now     : slot_t;
+  room         : release_n;
+  pushes       : 0..1;
+  -- ack stage
+  ack_write    : table_write_t;
+  intake_write : table_write_t;
+  copy         : copy_t;
+  copy_index   : walk_i;
+  value        : ack_record_t;
+  update       : update_t;
+  push         : boolean;
+  push_entry   : walk_entry_t;
+  bypass       : boolean;
+  close_done   : boolean;
+  -- next stage
+  next_stage   : stage_t;
+  recheck_conn : conn_t;
+  recheck_pick : boolean;
+  recheck_set  : array [conn_t] of boolean;
+  psn          : psn_t;
+  drained      : array [buffer_i] of boolean;
+  bank_used    : array [0..QUEUE_BANKS-1] of boolean;
+  count        : buffer_n;
+  new_buffer   : array [buffer_i] of buffer_entry_t;
+begin
+  -- TABLE READ STAGE, FROM THE REGISTERS BEFORE THIS CYCLE
+  undefine next_stage;
+  next_stage.valid := false;
+  recheck_pick := false;
+  if ack_in then
+    next_stage.valid := true;
+    next_stage.kind  := ACK;
+    next_stage.conn  := ack_conn;
+    next_stage.psn   := ack_choice(ack_conn, ack_step);
+  elsif close_pending & fence_quiet() then
+    next_stage.valid := true;
+    next_stage.kind  := CLOSE;
+    next_stage.conn  := close_conn;
+  elsif walk_count = 0 & !close_pending & !(stage.valid & stage.kind = CLOSE) then
+    for c: conn_t do
+      if !recheck_pick & recheck[c] then
+        recheck_pick := true;
+        recheck_conn := c;
+      end;
+    end;
+    if recheck_pick then
+      cover "recheck reads the table" true;
+      next_stage.valid := true;
+      next_stage.kind  := RECHECK;
+      next_stage.conn  := recheck_conn;
+    end;
+  end;
+  if next_stage.valid then
+    next_stage.value  := table[next_stage.conn];
+    next_stage.in_use := in_use[next_stage.conn];
+  end;
+  for c: conn_t do
+    recheck_set[c] := false;
+  end;
+
+  undefine walker_write;
+  undefine ack_write;
+  undefine intake_write;
+  walker_write.valid := false;
+  ack_write.valid    := false;
+  intake_write.valid := false;
+
+  -- INTAKE, NORMAL ENQUEUE
+  enqueue := intake_enqueues();
+  if enqueue then
+    enqueue_conn := intake.conn;
+    enqueue_slot := tail[intake.conn];
+    enqueue_new  := lowest_free();
+    enqueue_row.psn  := intake.psn;
+    enqueue_row.seq  := intake.seq;
+    enqueue_row.next := enqueue_new;
+  end;
+
+  -- WALKER, STEP OF THE CURRENT WALK
+  room        := RELEASES - release_count;
+  pushes      := 0;
+  next_walker := walker;
+  busy        := false;
+  read        := false;
+  released    := false;
+  stopped     := false;
+  started     := false;
+  popped      := false;
+
+  if walker.mode = WALK_READ then
+    if !is_passed(walker.psn, walker.data.psn) then
+      stopped   := true;
+      stop_conn := walker.conn;
+      walker_write.valid      := true;
+      walker_write.conn       := walker.conn;
+      walker_write.mask       := MASK_FULL;
+      walker_write.value.seen := true;
+      walker_write.value.psn  := walker.psn;
+      walker_write.value.head := walker.slot;
+      walker_write.value.dist := distance(walker.psn, walker.data.psn);
+    else
+      released     := true;
+      release_slot := walker.slot;
+      release_row  := walker.data;
+      release_conn := walker.conn;
+      pushes       := 1;
+      if enqueue & enqueue_conn = walker.conn then
+        tail_now := enqueue_new;
+      else
+        tail_now := tail[walker.conn];
+      end;
+      cover "enqueue forwards its tail to the walker"
+        enqueue & enqueue_conn = walker.conn & walker.data.next = enqueue_slot;
+      if is_after(walker.psn, walker.data.psn) & walker.data.next != tail_now then
+        busy := true;
+        next_walker.slot := walker.data.next;
+        if room >= 2 then
+          read      := true;
+          read_slot := walker.data.next;
+          next_walker.mode := WALK_READ;
+        else
+          cover "walker holds for release room" true;
+          next_walker.mode := WALK_HOLD;
+        end;
+      else
+        stopped   := true;
+        stop_conn := walker.conn;
+        walker_write.valid      := true;
+        walker_write.conn       := walker.conn;
+        walker_write.mask       := MASK_FULL;
+        walker_write.value.seen := true;
+        walker_write.value.psn  := walker.psn;
+        walker_write.value.head := walker.data.next;
+        walker_write.value.dist := 0;
+        if walker.psn = walker.data.psn & walker.data.next != tail_now then
+          cover "equal PSN posts a recheck" true;
+          recheck_set[walker.conn] := true;
+        end;
+      end;
+    end;
+  elsif walker.mode = WALK_HOLD then
+    busy := true;
+    if room >= 1 then
+      read      := true;
+      read_slot := walker.slot;
+      next_walker.mode := WALK_READ;
+    end;
+  end;
+
+  if !busy & !stopped then
+    undefine next_walker;
+    next_walker.mode := WALK_IDLE;
+  end;
+  if stopped then
+    undefine next_walker;
+    next_walker.mode := WALK_IDLE;
+  end;
+
+  -- WALKER, START FROM THE WALK LIST
+  if !busy & walk_count > 0 then
+    start_entry := walk_list[0];
+    if enqueue & enqueue_conn = start_entry.conn then
+      tail_now := enqueue_new;
+    else
+      tail_now := tail[start_entry.conn];
+    end;
+    start_reads := start_entry.value.seen & start_entry.head_valid & in_use[start_entry.conn]
+                   & start_entry.value.head != tail_now & start_entry.value.dist = 0;
+    cover "walk finds head equal to tail"
+      start_entry.value.seen & start_entry.head_valid & in_use[start_entry.conn]
+      & start_entry.value.head = tail_now & start_entry.value.dist = 0;
+    if start_reads then
+      if room >= pushes + 1 then
+        started := true;
+        popped  := true;
+        read      := true;
+        read_slot := start_entry.value.head;
+        next_walker.mode := WALK_READ;
+        next_walker.conn := start_entry.conn;
+        next_walker.psn  := start_entry.value.psn;
+        next_walker.slot := start_entry.value.head;
+      end;
+    elsif !walker_write.valid then
+      popped := true;
+      walker_write.valid := true;
+      walker_write.conn  := start_entry.conn;
+      walker_write.value := start_entry.value;
+      if start_entry.head_valid then
+        walker_write.mask := MASK_FULL;
+      else
+        walker_write.mask := MASK_ACK_UNUSED;
+      end;
+    end;
+  end;
+
+  -- ACK STAGE
+  push   := false;
+  bypass := false;
+  close_done := false;
+  if stage.valid & stage.kind = CLOSE then
+    value := stage.value;
+    for f: 0..2 do
+      if forward[f].valid & forward[f].conn = stage.conn then
+        value := apply_write(value, forward[f]);
+      end;
+    end;
+    close_done := true;
+    if !in_use[stage.conn] | value.head = tail[stage.conn] then
+      assert pending_count[stage.conn] = 0 | (pending_count[stage.conn] = 1 & intake.valid & intake.conn = stage.conn)
+        "close accepted with signals queued";
+      cover "close accepted on a used list" in_use[stage.conn];
+      if in_use[stage.conn] then
+        assert owner[tail[stage.conn]] = stage.conn "close frees a slot it does not own";
+        free_map[tail[stage.conn]] := true;
+        owner[tail[stage.conn]] := CONNS;
+        in_use[stage.conn] := false;
+      end;
+      ack_write.valid := true;
+      ack_write.conn  := stage.conn;
+      ack_write.mask  := MASK_FULL;
+      ack_write.value.seen := false;
+      ack_write.value.psn  := 0;
+      undefine ack_write.value.head;
+      ack_write.value.dist := 0;
+      acked_seen[stage.conn] := false;
+    else
+      assert pending_count[stage.conn] > 1 | (pending_count[stage.conn] = 1 & !(intake.valid & intake.conn = stage.conn))
+        "close refused on an empty list";
+      cover "close refused" true;
+    end;
+  elsif stage.valid then
+    copy := COPY_TABLE;
+    if walker.mode != WALK_IDLE & walker.conn = stage.conn then
+      copy := COPY_WALKER;
+    else
+      for i: walk_i do
+        if i < walk_count & walk_list[i].conn = stage.conn then
+          copy := COPY_LIST;
+          copy_index := i;
+        end;
+      end;
+    end;
+
+    if copy = COPY_WALKER then
+      if stage.kind = ACK & is_after(stage.psn, walker.psn) then
+        cover "ack meets the walker at a stop" stopped;
+        cover "ack forwards its PSN to the walker" !stopped;
+        if stopped then
+          push := true;
+          push_entry.conn       := stage.conn;
+          push_entry.head_valid := true;
+          push_entry.value      := walker_write.value;
+          push_entry.value.psn  := stage.psn;
+          push_entry.value.dist := 0;
+        else
+          next_walker.psn := stage.psn;
+        end;
+      end;
+    elsif copy = COPY_LIST then
+      update := ack_update(stage.kind, stage.psn, walk_list[copy_index].value, walk_list[copy_index].head_valid);
+      cover "ack updates a waiting walk" update.changed & !(copy_index = 0 & popped);
+      cover "ack meets a walk as it starts" update.changed & copy_index = 0 & popped & started;
+      cover "ack meets a walk as it is written" update.changed & copy_index = 0 & popped & !started;
+      if copy_index = 0 & popped then
+        if started then
+          if update.changed then
+            next_walker.psn := update.value.psn;
+          end;
+        elsif update.changed then
+          push := true;
+          push_entry := walk_list[0];
+          push_entry.value := update.value;
+        end;
+      else
+        walk_list[copy_index].value := update.value;
+      end;
+    else
+      value := stage.value;
+      for f: 0..2 do
+        if forward[f].valid & forward[f].conn = stage.conn then
+          cover "table write forwarded to the ack stage" true;
+          value := apply_write(value, forward[f]);
+        end;
+      end;
+      update := ack_update(stage.kind, stage.psn, value, stage.in_use);
+      if update.walk then
+        push := true;
+        push_entry.conn       := stage.conn;
+        push_entry.value      := update.value;
+        push_entry.head_valid := stage.in_use;
+      elsif update.changed then
+        if walker_write.valid & table_bank(walker_write.conn) = table_bank(stage.conn) then
+          cover "walker write ordered before an ack write" true;
+          push := true;
+          push_entry.conn       := stage.conn;
+          push_entry.value      := update.value;
+          push_entry.head_valid := stage.in_use;
+        else
+          ack_write.valid := true;
+          ack_write.conn  := stage.conn;
+          ack_write.value := update.value;
+          if stage.in_use then
+            ack_write.mask := MASK_ACK;
+          else
+            ack_write.mask := MASK_ACK_UNUSED;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- WALKER, START FROM THE ACK STAGE
+  if push & walker.mode = WALK_IDLE & walk_count = 0 & !popped then
+    if enqueue & enqueue_conn = push_entry.conn then
+      tail_now := enqueue_new;
+    else
+      tail_now := tail[push_entry.conn];
+    end;
+    start_reads := push_entry.value.seen & push_entry.head_valid & in_use[push_entry.conn]
+                   & push_entry.value.head != tail_now & push_entry.value.dist = 0;
+    if start_reads & room >= 1 then
+      cover "ack starts the walker directly" true;
+      bypass  := true;
+      push    := false;
+      started := true;
+      read      := true;
+      read_slot := push_entry.value.head;
+      next_walker.mode := WALK_READ;
+      next_walker.conn := push_entry.conn;
+      next_walker.psn  := push_entry.value.psn;
+      next_walker.slot := push_entry.value.head;
+    end;
+  end;
+
+  -- INTAKE, FIRST ENQUEUE OF A CONNECTION
+  first := false;
+  cover "first enqueue waits for a write cycle"
+    intake.valid & !in_use[intake.conn] & !close_pending & !(stage.valid & stage.kind = CLOSE)
+    & (walker_write.valid | ack_write.valid);
+  if intake.valid & !in_use[intake.conn] & free_count() > 0 & !close_pending
+     & !(stage.valid & stage.kind = CLOSE)
+     & !(walker_write.valid & table_bank(walker_write.conn) = table_bank(intake.conn))
+     & !(ack_write.valid & table_bank(ack_write.conn) = table_bank(intake.conn)) then
+    first      := true;
+    first_slot := lowest_free();
+    intake_write.valid := true;
+    intake_write.conn  := intake.conn;
+    intake_write.mask  := MASK_HEAD;
+    intake_write.value.head := first_slot;
+    intake_write.value.dist := 0;
+  end;
+
+  -- WALKER READ DATA
+  if read then
+    cover "walker takes the row being enqueued" enqueue & enqueue_slot = read_slot;
+    cover "walker takes a buffered row"
+      exists i: buffer_i do i < buffer_count & write_buffer[i].slot = read_slot end;
+    if enqueue & enqueue_slot = read_slot then
+      next_walker.data := enqueue_row;
+    else
+      next_walker.data := newest_row(read_slot);
+    end;
+    assert !isundefined(next_walker.data.psn) "walker reads a row that was never written";
+  end;
+
+  -- RELEASE
+  if released then
+    assert owner[release_slot] = release_conn "released slot is not on this list";
+    assert slot_seq[release_slot] = release_row.seq "released row is stale";
+    assert pending_count[release_conn] > 0 "release with nothing pending";
+    assert release_seq[release_conn] = release_row.seq "release out of order or twice";
+    assert pending[release_conn][0] = release_row.psn "released PSN differs";
+    assert acked_seen[release_conn] & is_passed(acked[release_conn], release_row.psn)
+      "release before the ack passed it";
+    for i: 0..PENDING_MAX-2 do
+      if i + 1 < pending_count[release_conn] then
+        pending[release_conn][i] := pending[release_conn][i + 1];
+      end;
+    end;
+    undefine pending[release_conn][pending_count[release_conn] - 1];
+    pending_count[release_conn] := pending_count[release_conn] - 1;
+    release_seq[release_conn] := (release_seq[release_conn] + 1) % SEQ_MOD;
+    assert release_count < RELEASES "release queue overflow";
+    release_count := release_count + 1;
+    free_map[release_slot] := true;
+    owner[release_slot] := CONNS;
+    undefine slot_seq[release_slot];
+    undefine queue[release_slot];
+  end;
+  if release_pop then
+    release_count := release_count - 1;
+  end;
+
+  -- WALK LIST
+  if popped then
+    for i: 0..WALKS-2 do
+      if i + 1 < walk_count then
+        walk_list[i] := walk_list[i + 1];
+      end;
+    end;
+    undefine walk_list[walk_count - 1];
+    walk_count := walk_count - 1;
+  end;
+  if push then
+    for i: walk_i do
+      if i < walk_count then
+        assert walk_list[i].conn != push_entry.conn "two walks of one connection";
+      end;
+    end;
+    assert walk_count < WALKS "walk list overflow";
+    walk_list[walk_count] := push_entry;
+    walk_count := walk_count + 1;
+  end;
+
+  -- TABLE WRITES
+  if walker_write.valid then
+    table[walker_write.conn] := apply_write(table[walker_write.conn], walker_write);
+  end;
+  if ack_write.valid then
+    assert !(walker_write.valid & table_bank(walker_write.conn) = table_bank(ack_write.conn))
+      "two writes on one table bank";
+    table[ack_write.conn] := apply_write(table[ack_write.conn], ack_write);
+  end;
+  if intake_write.valid then
+    table[intake_write.conn] := apply_write(table[intake_write.conn], intake_write);
+  end;
+
+  -- WRITE BUFFER DRAIN
+  for b: 0..QUEUE_BANKS-1 do
+    bank_used[b] := false;
+  end;
+  if read then
+    bank_used[queue_bank(read_slot)] := true;
+  end;
+  count := 0;
+  undefine new_buffer;
+  for i: buffer_i do
+    if i < buffer_count then
+      if !bank_used[queue_bank(write_buffer[i].slot)] then
+        queue[write_buffer[i].slot] := write_buffer[i].row;
+        bank_used[queue_bank(write_buffer[i].slot)] := true;
+      else
+        bank_used[queue_bank(write_buffer[i].slot)] := true;
+        new_buffer[count] := write_buffer[i];
+        count := count + 1;
+      end;
+    end;
+  end;
+  if enqueue then
+    new_buffer[count].slot := enqueue_slot;
+    new_buffer[count].row  := enqueue_row;
+    count := count + 1;
+  end;
+  write_buffer := new_buffer;
+  buffer_count := count;
+
+  -- INTAKE COMMIT
+  if enqueue then
+    assert free_map[enqueue_new] & owner[enqueue_new] = CONNS "allocated slot is not free";
+    free_map[enqueue_new] := false;
+    owner[enqueue_new] := enqueue_conn;
+    slot_seq[enqueue_slot] := enqueue_row.seq;
+    tail[enqueue_conn] := enqueue_new;
+    recheck_set[enqueue_conn] := true;
+    undefine intake;
+    intake.valid := false;
+  end;
+  if first then
+    assert free_map[first_slot] & owner[first_slot] = CONNS "allocated slot is not free";
+    free_map[first_slot] := false;
+    owner[first_slot] := intake.conn;
+    tail[intake.conn] := first_slot;
+    in_use[intake.conn] := true;
+  end;
+
+  -- NEXT ACK STAGE
+  if ack_in then
+    psn := ack_choice(ack_conn, ack_step);
+    if !acked_seen[ack_conn] then
+      acked[ack_conn] := psn;
+      acked_seen[ack_conn] := true;
+    elsif is_after(psn, acked[ack_conn]) then
+      acked[ack_conn] := psn;
+    end;
+    if ack_conn = ACK_ONLY then
+      sent[ack_conn] := acked[ack_conn];
+    end;
+  end;
+  if next_stage.valid & next_stage.kind = CLOSE then
+    close_pending := false;
+  end;
+  if recheck_pick then
+    recheck[recheck_conn] := false;
+  end;
+  for c: conn_t do
+    if recheck_set[c] then
+      recheck[c] := true;
+    end;
+  end;
+
+  stage := next_stage;
+  forward[0] := walker_write;
+  forward[1] := ack_write;
+  forward[2] := intake_write;
+  walker := next_walker;
+
+  -- NEW DESCRIPTOR
+  if desc_in then
+    psn := (sent[desc_conn] + desc_step) % PSN_MOD;
+    sent[desc_conn] := psn;
+    pending[desc_conn][pending_count[desc_conn]] := psn;
+    pending_count[desc_conn] := pending_count[desc_conn] + 1;
+    intake.valid := true;
+    intake.conn  := desc_conn;
+    intake.psn   := psn;
+    intake.seq   := next_seq[desc_conn];
+    next_seq[desc_conn] := (next_seq[desc_conn] + 1) % SEQ_MOD;
+  end;
+
+  -- CLOSE REQUEST
+  if close_in then
+    close_pending := true;
+    close_conn    := close_target;
+  end;
+
+  normalise();
+end;
+
+-- RULES
+
+ruleset ack_choice_index: 0..CONNS*3; desc_choice_index: 0..CONNS*2; release_pop: boolean do
+  rule "cycle"
+    (ack_choice_index = 0 | (ack_may_enter() & ack_allowed((ack_choice_index - 1) / 3, (ack_choice_index - 1) % 3)))
+    & (desc_choice_index = 0 | (descriptor_may_enter() & descriptor_allowed((desc_choice_index - 1) / 2, (desc_choice_index - 1) % 2)))
+    & (!release_pop | release_count > 0)
+  ==>
+  begin
+    if ack_choice_index = 0 then
+      if desc_choice_index = 0 then
+        cycle(0, 0, false, 0, 0, false, release_pop, false, 0);
+      else
+        cycle(0, 0, false, (desc_choice_index - 1) / 2, (desc_choice_index - 1) % 2, true, release_pop, false, 0);
+      end;
+    else
+      if desc_choice_index = 0 then
+        cycle((ack_choice_index - 1) / 3, (ack_choice_index - 1) % 3, true, 0, 0, false, release_pop, false, 0);
+      else
+        cycle((ack_choice_index - 1) / 3, (ack_choice_index - 1) % 3, true,
+              (desc_choice_index - 1) / 2, (desc_choice_index - 1) % 2, true, release_pop, false, 0);
+      end;
+    end;
+  end;
+end;
+
+ruleset close_target: conn_t do
+  rule "close request"
+    !close_pending & !(stage.valid & stage.kind = CLOSE)
+  ==>
+  begin
+    cycle(0, 0, false, 0, 0, false, false, true, close_target);
+  end;
+end;
+
+startstate "after initialisation"
+begin
+  for c: conn_t do
+    table[c].seen := false;
+    table[c].psn  := 0;
+    undefine table[c].head;
+    table[c].dist := 0;
+    tail[c]       := 0;
+    in_use[c]     := false;
+    recheck[c]    := false;
+    sent[c]       := 0;
+    acked[c]      := 0;
+    acked_seen[c] := false;
+    undefine pending[c];
+    pending_count[c] := 0;
+    next_seq[c]      := 0;
+    release_seq[c]   := 0;
+  end;
+  for f: 0..2 do
+    undefine forward[f];
+    forward[f].valid := false;
+  end;
+  undefine stage;
+  stage.valid := false;
+  undefine walk_list;
+  walk_count := 0;
+  undefine walker;
+  walker.mode := WALK_IDLE;
+  undefine queue;
+  undefine write_buffer;
+  buffer_count := 0;
+  for s: slot_t do
+    free_map[s] := true;
+    owner[s]    := CONNS;
+  end;
+  undefine slot_seq;
+  release_count := 0;
+  undefine intake;
+  intake.valid := false;
+  close_pending := false;
+  close_conn    := 0;
+end;
+
+-- PROPERTIES
+
+function list_matches(c: conn_t): boolean;
+var s: slot_t;
+var row: row_t;
+var queued: pending_n;
+begin
+  queued := pending_count[c];
+  if intake.valid & intake.conn = c then
+    queued := queued - 1;
+  end;
+  if !in_use[c] then
+    return queued = 0;
+  end;
+  s := table[c].head;
+  for i: pending_i do
+    if i < queued then
+      if s = tail[c] | owner[s] != c then
+        return false;
+      end;
+      row := newest_row(s);
+      if isundefined(row.psn) then
+        return false;
+      end;
+      if row.psn != pending[c][i] then
+        return false;
+      end;
+      s := row.next;
+    end;
+  end;
+  return s = tail[c] & owner[s] = c;
+end;
+
+invariant "free map agrees with slot owners"
+  forall s: slot_t do free_map[s] = (owner[s] = CONNS) end;
+
+invariant "one copy of each record"
+  forall i: walk_i do
+    i < walk_count -> !(walker.mode != WALK_IDLE & walker.conn = walk_list[i].conn)
+  end;
+
+invariant "lists hold exactly the pending signals when quiet"
+  fence_quiet() -> forall c: conn_t do list_matches(c) end;
+
+invariant "acknowledged PSN is recorded when quiet"
+  fence_quiet() -> forall c: conn_t do
+    table[c].seen = acked_seen[c] & (acked_seen[c] -> table[c].psn = acked[c])
+  end;
+
+function distance_holds(c: conn_t): boolean;
+var row: row_t;
+begin
+  if !in_use[c] | table[c].dist = 0 then
+    return true;
+  end;
+  if table[c].head = tail[c] then
+    return false;
+  end;
+  row := newest_row(table[c].head);
+  return difference(row.psn, table[c].psn) >= table[c].dist
+         & difference(row.psn, table[c].psn) < PSN_HALF;
+end;
+
+invariant "head distance is a lower bound when quiet"
+  fence_quiet() -> forall c: conn_t do distance_holds(c) end;
+
+liveness "every passed signal is released"
+  forall c: conn_t do
+    pending_count[c] = 0 | !acked_seen[c] | !is_passed(acked[c], pending[c][0])
+  end;
+
+liveness "the intake drains"
+  !intake.valid;
