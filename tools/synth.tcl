@@ -1,0 +1,56 @@
+set top $::env(DESIGN)
+set out_dir $::env(SYNTH_DIR)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+file mkdir $out_dir
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# LIBRARIES
+# The slow corner sets the netlist. LVT comes first and gives the flops and
+# buffers; the RVT buffers are read for the port drivers that the SDC names.
+# The macro views are in ns and pF, so they come last.
+foreach group {AO INVBUF OA SIMPLE SEQ} {
+  read_liberty [glob $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib*]
+}
+read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*]
+read_liberty [lmap macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} { file join $lib_dir $macro.lib }]
+
+# CELLS
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN, which the layout swaps
+# for SDFH. Clock gates stay as the RTL instantiates them, and no others are
+# inferred. The RVT cells serve only as port drivers here.
+set_dont_use {
+  *x1p*_ASAP7_75t_*
+  *xp*_ASAP7_75t_*
+  DFFHQx4_ASAP7_75t_*
+  DFFLQx4_ASAP7_75t_*
+  DFFASRHQNx1_ASAP7_75t_*
+  SDF*_ASAP7_75t_*
+  ICG*_ASAP7_75t_*
+  *_ASAP7_75t_R
+}
+
+# REGISTERS
+# Registers keep their names and their polarity, so that sign-off can pair
+# them with the RTL and the scan chains can be traced.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# DESIGN
+# The fence keeps its 512 tail records (5,632 bits) in flops, above the
+# default limit for arrays built from registers.
+set_memory_limit 8192
+read_rtl -top $top -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+set_layout_estimate -no_port_buffers
+
+synthesize -effort medium
+
+# RESULTS
+report_results > $out_dir/results.txt
+report_cell_usage -flat > $out_dir/cells.txt
+report_checks -path_count 20 -format end > $out_dir/ends.txt
+report_checks -path_count 5 > $out_dir/paths.txt
+write_register_record -flat $out_dir/registers.tsv
+write_netlist -flat $out_dir/$top.v
