@@ -3,33 +3,94 @@
   "files": [
     "rtl/swe_pkg.sv",
     "rtl/clock_gate.sv",
-    "rtl/synchronizer.sv",
-    "rtl/sram_sp_256x64.sv",
+    "rtl/event_counter.sv",
+    "rtl/fence_ack_buffer.sv",
+    "rtl/fence_connection_table.sv",
+    "rtl/fence_first_set.sv",
+    "rtl/fence_free_map.sv",
+    "rtl/fence_recheck_map.sv",
+    "rtl/fence_release_queue.sv",
+    "rtl/fence_signal_queue.sv",
+    "rtl/fence_tail_store.sv",
+    "rtl/fence_unit.sv",
+    "rtl/fence_walk_list.sv",
+    "rtl/fence_write_buffer.sv",
+    "rtl/lane_condition.sv",
+    "rtl/lane_crossbar.sv",
+    "rtl/lane_overflow_store.sv",
+    "rtl/lane_wake_queue.sv",
+    "rtl/lane_word_queue.sv",
+    "rtl/match_lane.sv",
+    "rtl/register_block.sv",
+    "rtl/round_robin_arbiter.sv",
+    "rtl/signal_wait_engine.sv",
+    "rtl/skid_buffer.sv",
     "rtl/sram_sp_256x128.sv",
+    "rtl/sram_sp_256x64.sv",
     "rtl/sram_tp_128x64.sv",
-    "rtl/signal_wait_engine.sv"
+    "rtl/sync_fifo.sv",
+    "rtl/synchronizer.sv",
+    "rtl/wake_arbiter.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.8, "target_ns": 0.8},
-    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "signal_wait_engine_tb",
-    "files": ["tb/signal_wait_engine_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/signal_wait_engine_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/engine.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_acks_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_acks_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

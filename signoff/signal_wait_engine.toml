@@ -37,3 +37,82 @@ sdc = ["constraints/shift.sdc"]
 macro_mw.fakeram_256x64 = 2.5
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeregfile_128x64 = 1.5
+
+# PORTS OUTSIDE THEIR MODE
+# Scan ports are only shifted in the shift mode, but every port must be
+# constrained in each mode. In func they get half a core_clk period, and in
+# shift the functional ports get the shift budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "ack_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "credit_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "signal_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "wait_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "wake_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "word_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test mode takes the resets from the ports, bypassing their synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.request_level", "u_registers.acknowledge_level"]
+reason = "four-phase register handshake, each level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.cfg_write", "u_registers.cfg_address", "u_registers.cfg_write_data", "u_registers.read_hold"]
+reason = "held stable while the request or acknowledge level is high, captured behind the synchronized level"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ack_reserved", "wait_request[15:14]", "signal_descriptor[47:45]", "scan_in"]
+reason = "ack_reserved is kept for the ack flush revision; the others are reserved fields, and scan_in is read only by the stitched chains"

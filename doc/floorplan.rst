@@ -1,0 +1,211 @@
+Floorplan
+=========
+
+The engine is one flat block of 28 SRAM macros and its logic, laid out as
+the data flows. Acks enter on the west edge into the fence unit, signal
+descriptors and wait requests come down from the north edge, and wake-ups
+and word write-throughs leave on the east edge. The macros stand in
+columns on the south edge, one group for the fence and one slice for each
+lane, and a band along the north edge holds the descriptor intake, the lane
+crossbar and the arbiters.
+
+.. code-block:: text
+
+    north pins: signal_* over the fence, wait_* over the crossbar
+   +------------------------------------------------------------------+
+   | intake          | crossbar over the lane channels      | arbiters |-> wake_*, word_*
+   |                     north band, 52.3 um                          |
+   +----+--+----+------+----+----+-----+----+----+-----+ ... +---+----+
+   |ack |CT|Q0  |walker|Q2  |B0  |lane |B2  |B0  |lane |     |   |B2  |
+   |    |  |Q1  |      |Q3  |B1  |  0  |W0  |B1  |  1  |     |   |W0  |
+   |<-- |  |    |      |    |    |     |W1  |    |     |     |   |W1  |
+   +----+--+----+------+----+----+-----+----+----+-----+ ... +---+----+
+    south pins: csr_*, scan_*, test_mode, clocks and resets, in the channels
+
+The scripts find every object by query. Macros are found by their master
+(``fakeram_256x64`` for signal words, ``fakeram_256x128`` for the signal
+queue in ``u_fence`` and for buckets in ``g_lane[N]``, and
+``fakeregfile_128x64`` for the connection table) and by the unit in their
+instance name. Within a unit they are taken in name order, so that the
+first two bucket macros of a lane become B0 and B1.
+
+Outline
+-------
+
+We size the core from the cell estimate of the architecture plan, about
+11,000 um2 of cells after scan and repair, and from the macros.
+
+============================== =========== =============== ============
+Macro                          Count       Size (um)       Area (um2)
+============================== =========== =============== ============
+``fakeram_256x64``             8           16.72 x 42.0    5,618
+``fakeram_256x128``            16          16.72 x 84.0    22,472
+``fakeregfile_128x64``         4           8.36 x 33.6     1,123
+Total                          28                          29,213
+============================== =========== =============== ============
+
+At 55% starting utilization the core needs (11,000 + 29,213) / 0.55 =
+73,115 um2. At 1.5:1 that is 331.2 um by 220.8 um. We round both sides to
+whole sites (0.054 um) and rows (0.27 um), with no margin between core and
+die:
+
+- width 6,112 sites, 330.048 um
+- height 816 rows, 220.32 um
+- area 72,716 um2, aspect 1.498, utilization 55.3% at the estimate
+
+The outline is set in ``flow/settings.tcl`` and is fixed at RTL freeze.
+
+Columns and widths
+------------------
+
+Every macro column is 168 um high and stands on the south edge. A lane's
+left column holds two 256x128 bucket macros (2 x 84 um), and its right
+column one bucket macro and the two word macros (84 + 2 x 42 um). The fence
+has the same height in its two queue columns. The table column holds four
+register files, 4 x 33.6 = 134.4 um. The band above the columns is
+220.32 - 168 = 52.32 um high.
+
+The fence keeps the 95 um of the plan. From west to east it holds:
+
+=================== =========== ============================================
+Part                Width (um)  Contents
+=================== =========== ============================================
+ack logic           22.0        port flops, ack buffer, table read and PSN update
+table column        8.36        CT0 to CT3, pins facing west
+queue column        16.72       Q0 and Q1, mirrored, pins facing east
+walker channel      31.2        walker and tail store
+queue column        16.72       Q2 and Q3, pins facing west
+=================== =========== ============================================
+
+The table column abuts the west queue column back to back, and the east
+queue column abuts lane 0 in the same way. The four lane slices share the
+remaining width. Each is (330.048 - 95) / 4 = 58.762 um wide, with a
+channel of 58.762 - 2 x 16.72 = 25.322 um between its columns. Neighbouring
+slices meet back to back, and lane 3's right column is flush with the east
+edge by construction. The plan's fixed 58 um slices would have left that
+column 3 um from the edge, where its rows would get no taps. If the lane
+count drops to two, each lane takes two slices of the same shape, so the
+floorplan does not change.
+
+Keep-outs and edges
+-------------------
+
+Rows are cut 2.16 um (8 rows, 40 sites) around every macro. This gives the
+M4 pin escapes and their vias room on the pin side, and keeps cells off the
+other edges. Abutted sides have no gap, so they lose nothing.
+
+Every macro either touches a core edge or keeps at least 14 um of rows to
+it, because shorter row pieces beside a macro get no taps. The floorplan
+script stops on a macro that breaks this. The table column is 22 um from
+the west edge, and the column tops are 52.3 um below the north edge.
+
+After the keep-outs, the rows give:
+
+=================== ======================= ==============
+Region              Rows (um)               Area (um2)
+=================== ======================= ==============
+ack logic           19.84 x 168, and above  3,300 + 870
+                    the table column
+walker channel      26.88 x 168             4,520
+each lane channel   21.0 x 168              3,530
+north band          330.0 x 50.16           16,550
+=================== ======================= ==============
+
+Taps stand every 25 um in each row, with a tap cell at each row end.
+
+Pins
+----
+
+========================== ======== ======== ==========================================
+Ports                      Edge     Layer    Place
+========================== ======== ======== ==========================================
+``ack_*``, credit_return   west     M4       y 40 to 130 um, beside the ack logic
+``signal_*``               north    M3       x 0 to 95 um, over the descriptor intake
+``wait_*``                 north    M3       x 95 to 271 um, over the crossbar
+``wake_*``, ``word_*``     east     M4       y 172 to 218 um, on the band only
+``csr_*``, ``scan_*``,     south    M3       in the channels, clear of the macros
+test_mode, resets,
+``cfg_clk``
+``core_clk``               south    M3       channel point nearest the middle
+========================== ======== ======== ==========================================
+
+South pins keep to the channels, because the macros on the south edge
+block M1 to M4. Vertical pins use M3 rather than M5 so that they never meet
+the M5 straps. The 184 east pins take 46 um at about 0.25 um each, well
+above the M4 pitch of 48 nm. The clock pin lands at x = 173 um, 8 um east
+of the middle, at the west end of lane 1's channel.
+
+Power grid
+----------
+
+========= =============== ============ ==========================================
+Layer     Width (um)      Pitch (um)   Use
+========= =============== ============ ==========================================
+M1, M2    0.018           row          rails along every row
+M5        0.12            5.4          block straps, also over the macros
+M6        0.288           5.4          block straps
+M7        0.544           21.6         block straps
+M8        1.6             50           top grid, horizontal
+M9        1.6             50           top grid, vertical, the block's supply pins
+========= =============== ============ ==========================================
+
+Each pitch holds one VDD and one VSS strap, half a pitch apart. The SRAM
+supply pins are horizontal M4 bars across each macro. The M5 straps cross
+them at 5.4 um, so each macro is fed by at least three pairs of straps.
+
+The vias between M6 and M7 and between M7 and M8 are spread to an 80 nm
+cut pitch, and those between M8 and M9 to 114 nm. The generator's default
+arrays break the technology's cut spacing on these layers.
+
+M8 and M9 are the top level's grid over the block, drawn at the chip's
+pitch. We assume that the chip's bumps of each rail stand 50 um apart and
+land on the M9 straps, so the static drop is judged from feed points on M9
+at 50 um per rail, never from every strap.
+
+Scan
+----
+
+The floorplan stage swaps every flop for its scan twin (``DFFHQN`` to
+``SDFH`` of the same drive, under the same name). After global placement
+the chains are stitched by location:
+
+- 16 chains. Chain 15 holds the cfg_clk registers alone, and chains 0 to 14
+  share the core_clk registers in vertical stripes of equal count.
+- Each core chain runs north through the west half of its stripe and back
+  south through the east half, so it starts and ends near the south edge.
+  Its scan pins are then moved to the channel points nearest its first and
+  last registers. They had no loads when the pins were first placed.
+- A register that samples another clock domain or a reset port is followed
+  directly by the register that it feeds, and never ends a chain.
+- ``SDFH`` has only QN, so data inverts at every stage. A shift test must
+  expect that.
+- Each ``scan_out`` leaves through an AND gate with ``test_mode``, so the
+  scan outputs stay low in functional mode.
+- ``scan_en`` reaches every scan register and clock gate through a buffer
+  tree of at most 24 loads a net, built by location.
+
+Placement
+---------
+
+Placement runs at the slow corner with ideal clocks, the functional
+constraints and the test controls left free, so that shift paths and the
+reset bypass are timed with the rest. The steps are:
+
+- timing-driven global placement at a target density of 0.55
+- scan stitching, the scan pins moved next to their chains, and the enable
+  tree
+- electrical repair, legalization, setup repair and a second legalization
+
+Repair may use LVT and SLVT cells. RVT cells are barred, because with them
+free the repair moved thousands of cells to RVT and left some of them on
+failing paths.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` reads the placed DEF and the flow settings.
+It fails on a wrong outline, a utilization outside 50% to 62%, a row or cell
+inside a keep-out, a macro off its column, edge rule or orientation, a pin
+on the wrong edge or layer, signal layers above M7, more than 25% SLVT
+cells, and on scan chains that are not 16, cross a clock domain or end on a
+synchronizer's first stage.

@@ -1,0 +1,66 @@
+ifndef SYNTH_RUN
+include tools/tools.mk
+endif
+
+FLOW_DESIGN := signal_wait_engine
+FLOW_BUILD := build/flow
+FLOW_LANES ?= 4
+FLOW_SDC := constraints/func.sdc
+FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_NETLIST := $(FLOW_BUILD)/synth/$(FLOW_DESIGN).v
+FLOW_FLOORPLAN := $(FLOW_BUILD)/floorplan/$(FLOW_DESIGN).odb
+FLOW_PLACED := $(FLOW_BUILD)/place/$(FLOW_DESIGN).def
+
+.PHONY: synth floorplan place floorplan-check
+
+# CONTENT STAMPS
+# A stage reruns only when the content of its inputs or its command changes.
+# Newer dates alone lead to a hash check, and the stage's stamp is touched
+# when nothing changed, so that later stages see it as done.
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/$(1)
+	@hash=$$( { echo '$(3)'; sha256sum $(2); } | sha256sum | cut -c1-64 ); \
+	stamp=$(FLOW_BUILD)/$(1)/inputs.sha256; \
+	if [ -f $@ ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged"; touch $@; \
+	else \
+	  rm -f $$stamp; echo "$(1): running, log in $(FLOW_BUILD)/$(1)/log.txt"; \
+	  if { $(3); } > $(FLOW_BUILD)/$(1)/log.txt 2>&1; then echo "$$hash" > $$stamp; touch $@; \
+	  else tail -20 $(FLOW_BUILD)/$(1)/log.txt; echo "$(1): failed"; exit 1; fi; \
+	fi
+endef
+
+# SYNTHESIS
+SYNTH_INPUTS := $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
+SYNTH_ENV := DESIGN=$(FLOW_DESIGN) LANES=$(FLOW_LANES) SYNTH_DIR=$(FLOW_BUILD)/synth \
+  SYNTH_THREADS=$(SYNTH_THREADS) SDC_FILE=$(FLOW_SDC) RTL_FILES="$(FLOW_RTL)"
+
+synth: $(FLOW_NETLIST)
+$(FLOW_NETLIST): $(SYNTH_INPUTS)
+	$(call run_stage,synth,$(SYNTH_INPUTS),env $(SYNTH_ENV) $(SYNTH_RUN))
+
+# FLOORPLAN, POWER GRID AND SCAN SWAP
+FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC) flow/settings.tcl flow/floorplan.tcl \
+  flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk
+FLOORPLAN_ENV := DESIGN=$(FLOW_DESIGN) FLOORPLAN_DIR=$(FLOW_BUILD)/floorplan \
+  NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC)
+
+floorplan: $(FLOW_FLOORPLAN)
+$(FLOW_FLOORPLAN): $(FLOORPLAN_INPUTS)
+	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),env $(FLOORPLAN_ENV) $(PNR_RUN) flow/floorplan.tcl)
+
+# PLACEMENT, SCAN CHAINS AND PICTURE
+PLACE_INPUTS := $(FLOW_FLOORPLAN) $(FLOW_SDC) flow/settings.tcl flow/place.tcl \
+  flow/scan_stitch.tcl flow/picture.tcl tools/tools.mk
+PLACE_ENV := DESIGN=$(FLOW_DESIGN) PLACE_DIR=$(FLOW_BUILD)/place \
+  FLOORPLAN_DB=$(FLOW_FLOORPLAN) SDC_FILE=$(FLOW_SDC)
+PICTURE_ENV := QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_PLACED) \
+  PICTURE=$(abspath $(FLOW_BUILD))/place/$(FLOW_DESIGN).png
+
+place: $(FLOW_PLACED)
+$(FLOW_PLACED): $(PLACE_INPUTS)
+	$(call run_stage,place,$(PLACE_INPUTS),env $(PLACE_ENV) $(PNR_RUN) flow/place.tcl && env $(PICTURE_ENV) openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl)
+
+# FLOORPLAN CHECK
+floorplan-check: $(FLOW_PLACED)
+	python3 scripts/check_floorplan.py --def $(FLOW_PLACED) --settings flow/settings.tcl

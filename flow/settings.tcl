@@ -1,0 +1,79 @@
+# PLATFORM
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_128x64}
+set macro_lefs [lmap macro $macro_masters { file join $platform lef $macro.lef }]
+set site asap7sc7p5t
+
+# Slow corner only until the clock tree is built. LVT comes first and SLVT is
+# there for repair. Only the RVT buffers are read, for the port drivers that
+# the SDC names, and they are barred: with all of RVT free, repair swapped
+# thousands of cells to it and left some on failing paths.
+set slow_libs {}
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*]
+foreach macro $macro_masters { lappend slow_libs $platform/lib/NLDM/$macro.lib }
+
+set dont_use_cells {
+  *x1p*_ASAP7_75t_*
+  *xp*_ASAP7_75t_*
+  DFFHQx4_ASAP7_75t_*
+  DFFLQx4_ASAP7_75t_*
+  DFFASRHQNx1_ASAP7_75t_*
+  *_ASAP7_75t_R
+}
+
+# FLOORPLAN
+# Outline and column sizes are derived in the floorplan notes. The core is a
+# whole number of sites (0.054 um) and rows (0.27 um), with no margin to the die.
+set core_sites 6112                      ;# 330.048 um
+set core_rows 816                        ;# 220.32 um
+set column_height 168.0                  ;# two 256x128 macros, or one and two 256x64
+set fence_width 95.0                     ;# fence unit, west of lane 0
+set ack_width 22.0                       ;# ack logic between the west pins and the table column
+set macro_halo 2.16                      ;# rows kept clear around every macro
+set edge_clearance 14.0                  ;# least gap between a macro and a core edge it does not touch
+
+# PINS
+set pin_hor_layer M4
+set pin_ver_layer M3
+set west_pin_span {40 130}               ;# ack inputs and credit return, y in um
+set east_pin_span {172 218}              ;# wake-ups and write-through, y in um, on the band
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 21.6
+# M8 and M9 carry the top grid at the chip's pitch. Each rail has a strap
+# every 50 um on both layers, and the bumps land on the M9 straps.
+set top_width 1.6
+set top_pitch 50.0
+
+# ROUTING
+set min_signal_layer M2
+set max_signal_layer M7
+
+# PLACEMENT
+set place_density 0.55
+set scan_chains 16
+set scan_cfg_chain 15
+set scan_buffer BUFx4_ASAP7_75t_L
+set scan_max_fanout 24
+set scan_gate AND2x2_ASAP7_75t_L
+set scan_flops {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
