@@ -68,7 +68,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=resets",
+      "+test=limits",
+      "+test=stalls",
+      "+test=registers",
+      "+test=directed",
+      "+test=model_cases",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,6 +34,9 @@ sdc = ["constraints/shift.sdc"]
 # POWER
 # Macro powers are the specification's figures for the IR analysis.
 [power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 macro_mw.fakeram_256x64 = 2.5
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeregfile_128x64 = 1.5

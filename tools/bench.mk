@@ -6,7 +6,7 @@ BENCH_FILES   ?= tb/files.f
 BENCH_DESIGN  ?= rtl/swe_pkg.sv $(filter-out rtl/swe_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
                  macros/fakeram_256x64.v macros/fakeram_256x128.v macros/fakeregfile_128x64.v \
                  macros/ICGx1_ASAP7_75t_L.v
-BENCH_BUILD   ?= build/bench
+BENCH_BUILD   ?= build/tb
 BENCH_PERIOD  ?= 0.8
 BENCH_THREADS ?= 4
 BENCH_RUNS    ?= test=workload test=latency test=resets test=limits test=stalls test=registers \

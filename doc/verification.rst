@@ -1,0 +1,195 @@
+Verification
+============
+
+The testbench drives the engine only at its ports and judges it against the
+*Interface* note. Its top is ``signal_wait_engine_tb`` in ``tb/``, and it
+instantiates the design once, as ``dut``, with its default ``LANES`` = 4.
+
+Testbench
+---------
+
+The bench is made of a few parts, each in its own file:
+
+- A transport model holds the credit count, starts with none at every core
+  reset, and sends acks only with a credit. Acks are scheduled a chosen
+  number of cycles after the descriptors that they pass, or held back for a
+  test to release.
+- Sources for descriptors and wait requests hold valid and data until the
+  transfer, with optional idle cycles. Receivers on the two east ports are
+  always ready, randomly ready, or stalled for long stretches.
+- A register driver performs four-phase accesses on ``cfg_clk`` and can
+  abandon one when the register port is reset.
+- A reference model, written from the *Interface* note, keeps each
+  connection's ack seen bit, acknowledged PSN and list of descriptors, each
+  index's history of words, and every wait request.
+- One monitor samples every port at each rising edge of ``core_clk`` and
+  feeds the reference model in a fixed order: east transfers first, then
+  acks, descriptors and wait requests.
+
+Every run starts with both resets low and judges no output before the core
+reset has taken effect, because netlist runs start from random states. The
+bench draws its own random numbers from ``+seed=N`` (default 1), so a run
+repeats in any simulator. A watchdog ends every run after a fixed number of
+cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
+
+Checks
+------
+
+The reference model does not predict the order of events that the
+*Interface* note leaves free. It checks instead that every output is one
+that the rules allow, and that nothing the rules require is missing.
+
+- A write-through must match the oldest unwritten descriptor of some
+  connection for that index, with the value of a set or of an add to the
+  previous word. That descriptor, and every one ahead of it on its
+  connection, must already be passed. Operands are drawn so that at most one
+  candidate can give the value.
+- A wake-up must carry the tag of a waiting request and its index. Its word
+  must be one that was written through at an earlier edge and not before the
+  wait was accepted. For status 0 the word must meet the condition, for
+  status 1 it must not, and status 2 is given exactly to condition codes 6
+  and 7.
+- A rejection needs at least 12 unanswered waits in the lane and 4 on the
+  bucket.
+- Whenever the bench has seen the lanes idle, every unanswered wait has been
+  checked against its word. From then on every later word that meets it must
+  wake it, and the wake-up must carry the first such word.
+- Each settled point checks that every passed descriptor was written
+  through, every wait met by its index's word was answered, and the
+  transport holds all 8 credits.
+- At settled points ``STATUS`` must reach 0x1F within forty reads. The
+  bench then compares ``FREE_SLOTS``, ``DROPPED_ACKS`` and every lane's
+  ``SIGNALS``, ``WAITS``, ``WAKES`` and ``REJECTS`` with the model's counts.
+
+The monitor also checks the port rules that need no model:
+
+- ``wake_valid`` and ``word_valid`` hold their data and status until the
+  transfer, zero bits stay zero, and no control output is unknown once the
+  core reset has acted.
+- A reset takes effect at the third rising edge after its input falls. From
+  then on ``signal_ready``, ``wait_ready``, ``credit_return``, ``wake_valid``
+  and ``word_valid`` stay low until at least 256 edges after the input rises,
+  and the readies and the first of 8 consecutive credits come no later than
+  264 edges after it. ``csr_ack`` stays low while the register port is in
+  reset.
+- After the initial credits, each credit comes back three edges after its
+  ack, except while a close is carried out.
+- ``scan_out`` is zero in functional mode.
+
+Runs
+----
+
+The sign-off bench check runs the list below, with ``+period_ns=0.8`` added
+to each. ``make bench-verilator`` builds and runs the same list with
+Verilator, and ``make bench-sim`` runs it in the four-state simulator (see
+``tools/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - What it checks
+     - Rules and findings
+   * - ``+test=workload``
+     - Acks, descriptors and wait requests arrive every cycle for a steady
+       window of 8,784 cycles, with descriptors ahead of the acks that pass
+       them and indices spread evenly over the lanes. The window has a
+       uniform phase on all 512 connections, a phase with acks on connection
+       0 and descriptors on connection 2 every cycle (ack records in one
+       table bank), and a phase of one-packet puts on eight connections in
+       which each ack passes one signal with more pending. The east ports are
+       always ready. Prints the rates below and the window's start and end in
+       ns for the power analysis.
+     - *Interface* (Throughput and latency), DR-1, DR-2 and DR-14
+   * - ``+test=latency``
+     - 24 isolated acks, each releasing one signal whose waiter sleeps in
+       its bucket, over all lanes, with and without an earlier ack on the
+       connection. Fails above 12 cycles.
+     - *Interface* (Throughput and latency)
+   * - ``+test=resets``
+     - Core reset alone in mid-traffic with PSNs above 0x800000, with a
+       register read, a descriptor, a wait and an ack offered in reset and
+       in the first cycle after it. First acks load without comparison.
+       Register port reset alone in mid-traffic at eight points of an
+       access, then a request in its first cycle. Core reset at eight points
+       of a register read.
+     - *Interface* (Resets), DR-6 and DR-8
+   * - ``+test=limits``
+     - Queue at capacity on three connections, with waits still served and
+       nothing lost. Bucket ways, overflow store and rejection, waiters of
+       two indices in one bucket, invalid condition codes. PSN wrap, the
+       half-range case, stale, duplicate and reordered acks. Acks at full
+       rate while a close is carried out.
+     - *Interface* (Queue slots and the close command, PSN arithmetic,
+       Signals and waits)
+   * - ``+test=stalls``
+     - A signal that meets 12 waiters and 16 further signals while the wake
+       port is held. Wake-ups, immediate ones included, held behind the
+       write-throughs of their words while the word port is held. Random
+       traffic with both east ports stalled for up to 1,500 cycles.
+     - *Interface* (East port order), DR-4 and DR-13
+   * - ``+test=registers``
+     - Identifier, reset values, reserved and unmapped addresses, writes to
+       read-only registers, exact counts after traffic, counter reads and a
+       clear during traffic, close accepted, refused and of a connection
+       never used.
+     - *Interface* (Registers)
+   * - ``+test=directed``
+     - Review findings as directed sequences: one-packet puts, one busy
+       connection, an ack and a descriptor of one connection at every offset
+       from -3 to 3 cycles in four list states, one ack releasing 16 signals
+       to one index, waits to a stalled lane every cycle, acks and
+       descriptors in one table bank, acks on emptied lists, equal PSNs with
+       the connection going idle, and a wake-up held behind its
+       write-through.
+     - DR-1 to DR-3, DR-5, DR-7 and DR-12 to DR-15
+   * - ``+test=model_cases``
+     - The counterexamples of the message and pipeline models, typed in as
+       directed sequences.
+     - *Specification* (Model checking)
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - Three phases of random traffic with drawn settings: connections in
+       use, ack delays, equal PSNs, coalesced, stale and repeated acks,
+       invalid and random conditions, reserved bits set, idle cycles and
+       east stalls. Counters are read during traffic, and idle connections
+       are closed between phases.
+     - All of the above
+
+Figures
+-------
+
+The workload run measures each rate as the events in the steady window
+divided by the cycles from the window's first such event to its last.
+
+=========================  ==========================================================
+Figure                     Measured
+=========================  ==========================================================
+``acks_per_cycle``         Acks sampled at the west port, whole window
+``signals_per_cycle``      Write-throughs taken at the east port, whole window
+``waits_per_cycle``        Wait requests taken at the north port, whole window
+``descriptors_per_cycle``  Descriptors taken at the north port, uniform phase
+``ack_to_wake_cycles``     Worst over the latency run's samples, from the edge that
+                           samples ``ack_valid`` to the edge after which
+                           ``wake_valid`` is high
+=========================  ==========================================================
+
+The rates of each phase are printed as well. ``FIGURE cycles`` gives each
+run's length.
+
+Not covered
+-----------
+
+- A dropped ack cannot be produced at the ports. By the *Interface* note an
+  ack leaves the buffer within three cycles, or five during a close, so a
+  sender of one ack per cycle never finds the eight slots occupied. The bench
+  checks only that ``DROPPED_ACKS`` stays zero and that acks during reset and
+  initialisation are ignored.
+- An event in the same cycle as a clearing write cannot be placed from the
+  register port, so clears during traffic are checked against bounds only.
+- Counter wrap, ``LANES`` = 2, scan and test mode are not run.
+- Counter reads during traffic have an upper bound only while both east
+  ports are always ready.
+
+Runs that fail on the design stay in the list, and each miss is listed in
+``tb/pending`` with its cause.

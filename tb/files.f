@@ -1,0 +1,2 @@
++incdir+tb
+tb/signal_wait_engine_tb.sv

@@ -1,0 +1,2223 @@
+`timescale 1ns/1ps
+
+`include "bench_pkg.sv"
+`include "reference_model.sv"
+`include "stream_source.sv"
+`include "stream_sink.sv"
+`include "transport_model.sv"
+`include "register_driver.sv"
+
+module signal_wait_engine_tb;
+
+  import swe_pkg::*;
+  import bench_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic core_clk;
+  logic cfg_clk;
+  logic core_rst_n;
+  logic cfg_rst_n;
+  real  core_period;
+  real  cfg_period;
+  real  cfg_phase;
+
+  // PORTS
+  logic         ack_valid;
+  logic [8:0]   ack_connection;
+  logic [23:0]  ack_psn;
+  logic         ack_reserved;
+  logic         credit_return;
+  logic         signal_valid;
+  logic [111:0] signal_descriptor;
+  logic         signal_ready;
+  logic         wait_valid;
+  logic [95:0]  wait_request;
+  logic         wait_ready;
+  logic         wake_valid;
+  logic [95:0]  wake_data;
+  logic [1:0]   wake_status;
+  logic         wake_ready;
+  logic         word_valid;
+  logic [79:0]  word_data;
+  logic [1:0]   word_status;
+  logic         word_ready;
+  logic         csr_req;
+  logic         csr_write;
+  logic [11:0]  csr_address;
+  logic [31:0]  csr_write_data;
+  logic         csr_ack;
+  logic [31:0]  csr_read_data;
+  logic [15:0]  scan_in;
+  logic         scan_en;
+  logic         test_mode;
+  logic [15:0]  scan_out;
+
+  signal_wait_engine dut (
+    .core_clk         (core_clk),
+    .cfg_clk          (cfg_clk),
+    .core_rst_n       (core_rst_n),
+    .cfg_rst_n        (cfg_rst_n),
+    .ack_valid        (ack_valid),
+    .ack_connection   (ack_connection),
+    .ack_psn          (ack_psn),
+    .ack_reserved     (ack_reserved),
+    .credit_return    (credit_return),
+    .signal_valid     (signal_valid),
+    .signal_descriptor(signal_descriptor),
+    .signal_ready     (signal_ready),
+    .wait_valid       (wait_valid),
+    .wait_request     (wait_request),
+    .wait_ready       (wait_ready),
+    .wake_valid       (wake_valid),
+    .wake_data        (wake_data),
+    .wake_status      (wake_status),
+    .wake_ready       (wake_ready),
+    .word_valid       (word_valid),
+    .word_data        (word_data),
+    .word_status      (word_status),
+    .word_ready       (word_ready),
+    .csr_req          (csr_req),
+    .csr_write        (csr_write),
+    .csr_address      (csr_address),
+    .csr_write_data   (csr_write_data),
+    .csr_ack          (csr_ack),
+    .csr_read_data    (csr_read_data),
+    .scan_in          (scan_in),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_out         (scan_out)
+  );
+
+  // DRIVERS AND RECEIVERS
+  transport_model u_transport (
+    .clk           (core_clk),
+    .ack_valid     (ack_valid),
+    .ack_connection(ack_connection),
+    .ack_psn       (ack_psn),
+    .ack_reserved  (ack_reserved),
+    .credit_return (credit_return)
+  );
+
+  stream_source #(.WIDTH(112)) u_descriptors (
+    .clk  (core_clk),
+    .valid(signal_valid),
+    .data (signal_descriptor),
+    .ready(signal_ready)
+  );
+
+  stream_source #(.WIDTH(96)) u_waits (
+    .clk  (core_clk),
+    .valid(wait_valid),
+    .data (wait_request),
+    .ready(wait_ready)
+  );
+
+  stream_sink u_wake_sink (
+    .clk  (core_clk),
+    .ready(wake_ready)
+  );
+
+  stream_sink u_word_sink (
+    .clk  (core_clk),
+    .ready(word_ready)
+  );
+
+  register_driver u_registers (
+    .clk        (cfg_clk),
+    .request    (csr_req),
+    .write      (csr_write),
+    .address    (csr_address),
+    .write_data (csr_write_data),
+    .acknowledge(csr_ack),
+    .read_data  (csr_read_data)
+  );
+
+  // RUN STATE
+  localparam int RESET_EDGES    = 3;     // a reset acts at the third edge after its input falls
+  localparam int READY_EARLIEST = 256;
+  localparam int READY_LATEST   = 264;
+  localparam int CREDIT_DELAY   = 3;     // ack sampled at edge 0, credit seen at edge 3
+  localparam int LEAD_DEFERRED  = -2;    // ack held until the test releases it
+  localparam int LEAD_NONE      = -1;    // no ack of its own
+
+  bit     run_finished;
+  bit     checking;                      // the first core reset has acted
+  bit     core_in_reset;                 // from the input falling until both readies rise
+  longint core_fall_cycle;
+  longint core_rise_cycle;               // -1 while the input is low
+  bit     signal_ready_risen;
+  bit     wait_ready_risen;
+  bit     late_reported;
+  int     credit_state;                  // 0 before the first credit, 1 in the first run, 2 after
+  int     credit_run;
+
+  bit     cfg_checking;
+  bit     cfg_in_reset;
+  longint cfg_cycle;
+  longint cfg_fall_cycle;
+  bit     csr_ack_previous;
+  bit     csr_ack_cfg_previous;
+  bit     csr_req_cfg_previous;
+  longint request_edge;                  // cfg_clk edge that first saw csr_req high
+  longint release_edge;
+  bit     request_timed;
+  bit     release_timed;
+  bit     after_cfg_reset;
+  longint csr_ack_rise_cycle;            // core_clk cycle of the last csr_ack rise
+
+  // EAST PORT HOLD CHECK
+  bit           wake_waiting;
+  logic [97:0]  wake_held;
+  bit           word_waiting;
+  logic [81:0]  word_held;
+  bit           wake_valid_previous;
+  longint       wake_rise_edge;
+  longint       last_ack_edge;
+
+  // CREDIT TIMING
+  longint credited_edges[$];             // edges of acks whose credit is still out
+  int     credit_allowance;              // cycles a credit may lag after the initial run and closes
+  bit     close_in_flight;
+  longint late_credit_edge;
+  longint late_credits;
+  longint longest_credit_lag;
+
+  // TRAFFIC BOOKKEEPING
+  typedef struct {
+    logic [8:0]  connection;
+    logic [23:0] ack_psn;
+    int          lead;
+  } put_plan;
+
+  put_plan     descriptor_plans[$];
+  bit          tag_queued[65536];
+  int          tag_next;
+  logic [23:0] next_psn[CONNECTIONS];
+  logic [23:0] deferred_acks[CONNECTIONS][$];
+  logic [63:0] added_total[INDICES];
+  logic [63:0] last_set[INDICES];
+  bit          has_set[INDICES];
+  int          recent_adds[$];
+  longint      operand_sequence;
+
+  // TRAFFIC SETTINGS
+  typedef enum int {
+    TRAFFIC_OFF,
+    TRAFFIC_UNIFORM,
+    TRAFFIC_SHARED_BANK,
+    TRAFFIC_ONE_PACKET,
+    TRAFFIC_RANDOM
+  } traffic_kind;
+
+  traffic_kind traffic_mode;
+  bit          waits_on;
+  bit          descriptors_on;
+  int          ack_lead;
+  int          bank_connection;
+  int          one_packet_connections[8];
+  int          one_packet_turn;
+  int          random_first_connection;
+  int          random_connection_count;
+  int          random_lead_limit;
+  int          equal_percent;
+  int          coalesce_percent;
+  int          stale_percent;
+  int          invalid_percent;
+  int          loose_wait_percent;
+  bit          reserved_bits;
+  int          index_first;
+  int          index_count;
+
+  // RATE WINDOWS
+  // Window 0 is the whole steady window, 1 to 3 its phases.
+  localparam int EVENT_ACK        = 0;
+  localparam int EVENT_SIGNAL     = 1;
+  localparam int EVENT_WAIT       = 2;
+  localparam int EVENT_DESCRIPTOR = 3;
+  localparam int STALL_CREDIT     = 0;    // an ack is due and the transport holds no credit
+  localparam int STALL_SIGNAL     = 1;    // a descriptor is offered and signal_ready is low
+  localparam int STALL_WAIT       = 2;    // a wait request is offered and wait_ready is low
+
+  bit     window_open[4];
+  longint window_events[4][4];
+  longint window_first[4][4];
+  longint window_last[4][4];
+  longint window_stalls[4][3];
+  longint window_start_cycle;
+  longint window_end_cycle;
+
+  // COUNTER BASELINES
+  longint baseline_signals[LANE_COUNT];
+  longint baseline_waits[LANE_COUNT];
+  longint baseline_wakes[LANE_COUNT];
+  longint baseline_rejects[LANE_COUNT];
+
+
+  // START
+  function automatic void clear_traffic_state();
+    descriptor_plans.delete();
+    recent_adds.delete();
+    for (int t = 0; t < 65536; t++)
+      tag_queued[t] = 1'b0;
+    for (int c = 0; c < CONNECTIONS; c++)
+      deferred_acks[c].delete();
+    for (int i = 0; i < INDICES; i++) begin
+      added_total[i] = '0;
+      last_set[i]    = '0;
+      has_set[i]     = 1'b0;
+    end
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      baseline_signals[lane] = 0;
+      baseline_waits[lane]   = 0;
+      baseline_wakes[lane]   = 0;
+      baseline_rejects[lane] = 0;
+    end
+    credited_edges.delete();
+    credit_allowance = ACK_SLOTS + 4;
+    late_credit_edge = -1;
+  endfunction
+
+  function automatic void start_bench(int seed);
+    cycle          = 0;
+    last_step      = "start";
+    error_count    = 0;
+    error_limit    = 40;
+    run_finished   = 1'b0;
+    core_rst_n     = 1'b0;
+    cfg_rst_n      = 1'b0;
+    scan_in        = '0;
+    scan_en        = 1'b0;
+    test_mode      = 1'b0;
+
+    checking           = 1'b0;
+    core_in_reset      = 1'b1;
+    core_fall_cycle    = 0;
+    core_rise_cycle    = -1;
+    signal_ready_risen = 1'b0;
+    wait_ready_risen   = 1'b0;
+    late_reported      = 1'b0;
+    credit_state       = 0;
+    credit_run         = 0;
+    cfg_checking       = 1'b0;
+    cfg_in_reset       = 1'b1;
+    cfg_cycle          = 0;
+    cfg_fall_cycle     = 0;
+    csr_ack_previous   = 1'b0;
+    csr_ack_cfg_previous = 1'b0;
+    csr_req_cfg_previous = 1'b0;
+    request_edge         = 0;
+    release_edge         = 0;
+    request_timed        = 1'b0;
+    release_timed        = 1'b0;
+    after_cfg_reset      = 1'b0;
+    csr_ack_rise_cycle = 0;
+    wake_waiting        = 1'b0;
+    word_waiting        = 1'b0;
+    wake_held           = '0;
+    word_held           = '0;
+    wake_valid_previous = 1'b0;
+    wake_rise_edge      = 0;
+    last_ack_edge       = 0;
+    late_credits        = 0;
+    close_in_flight     = 1'b0;
+    longest_credit_lag  = 0;
+
+    traffic_mode            = TRAFFIC_OFF;
+    waits_on                = 1'b0;
+    descriptors_on          = 1'b1;
+    ack_lead                = 48;
+    bank_connection         = 0;
+    one_packet_turn         = 0;
+    random_first_connection = 0;
+    random_connection_count = CONNECTIONS;
+    random_lead_limit       = 64;
+    equal_percent           = 0;
+    coalesce_percent        = 0;
+    stale_percent           = 0;
+    invalid_percent         = 0;
+    loose_wait_percent      = 0;
+    reserved_bits           = 1'b0;
+    index_first             = 0;
+    index_count             = INDICES;
+    operand_sequence        = 1;
+    tag_next                = 0;
+    for (int k = 0; k < 8; k++)
+      one_packet_connections[k] = 3 + 65 * k;
+    for (int c = 0; c < CONNECTIONS; c++)
+      next_psn[c] = 24'(random64());
+    for (int w = 0; w < 4; w++) begin
+      window_open[w] = 1'b0;
+      for (int kind = 0; kind < 4; kind++) begin
+        window_events[w][kind] = 0;
+        window_first[w][kind]  = 0;
+        window_last[w][kind]   = 0;
+      end
+      for (int kind = 0; kind < 3; kind++)
+        window_stalls[w][kind] = 0;
+    end
+    window_start_cycle = 0;
+    window_end_cycle   = 0;
+
+    u_descriptors.seed(seed * 3 + 1);
+    u_waits.seed(seed * 5 + 2);
+    u_wake_sink.seed(seed * 7 + 3);
+    u_word_sink.seed(seed * 11 + 4);
+    u_wake_sink.always_ready();
+    u_word_sink.always_ready();
+    reference_model::strict_timing = 1'b0;
+    reference_model::settle_cycles = 400;
+    reference_model::clear();
+    clear_traffic_state();
+  endfunction
+
+  // CORE MONITOR
+  always @(posedge core_clk) begin
+    cycle++;
+    if (!run_finished)
+      monitor_core();
+  end
+
+  function automatic void monitor_core();
+    bit     effect;
+    bit     live;
+    longint since_rise;
+
+    // RESET AND INITIALISATION
+    effect = core_in_reset && cycle > core_fall_cycle + RESET_EDGES;
+    since_rise = core_rise_cycle < 0 ? -1 : cycle - 1 - core_rise_cycle;
+    if (effect) begin
+      checking = 1'b1;
+      u_transport.counting = 1'b1;
+      if (wake_valid !== 1'b0 || word_valid !== 1'b0)
+        report_error($sformatf("wake_valid %b word_valid %b in reset or initialisation", wake_valid, word_valid));
+      if (since_rise < READY_EARLIEST) begin
+        if (signal_ready !== 1'b0 || wait_ready !== 1'b0 || credit_return !== 1'b0)
+          report_error($sformatf("signal_ready %b wait_ready %b credit_return %b in reset or initialisation (%0d edges after core_rst_n rose)",
+                                 signal_ready, wait_ready, credit_return, since_rise));
+      end else begin
+        if ($isunknown({signal_ready, wait_ready}))
+          report_error("signal_ready or wait_ready unknown after initialisation");
+        if (signal_ready === 1'b1 && !signal_ready_risen) begin
+          signal_ready_risen = 1'b1;
+          if (since_rise > READY_LATEST)
+            report_error($sformatf("signal_ready rose %0d edges after core_rst_n rose", since_rise));
+        end
+        if (wait_ready === 1'b1 && !wait_ready_risen) begin
+          wait_ready_risen = 1'b1;
+          if (since_rise > READY_LATEST)
+            report_error($sformatf("wait_ready rose %0d edges after core_rst_n rose", since_rise));
+        end
+        if (signal_ready_risen && wait_ready_risen)
+          core_in_reset = 1'b0;
+        else if (since_rise > READY_LATEST + 16 && !late_reported) begin
+          late_reported = 1'b1;
+          report_error($sformatf("readies still low %0d edges after core_rst_n rose", since_rise));
+        end
+      end
+    end
+
+    // INITIAL CREDITS
+    if (checking && (effect || !core_in_reset) && credit_state == 0 && credit_return === 1'b1) begin
+      credit_state = 1;
+      credit_run   = 0;
+      if (since_rise < READY_EARLIEST || since_rise > READY_LATEST)
+        report_error($sformatf("first credit returned %0d edges after core_rst_n rose", since_rise));
+    end
+    if (credit_state == 1) begin
+      if (credit_return === 1'b1) begin
+        credit_run++;
+        if (credit_run == ACK_SLOTS)
+          credit_state = 2;
+      end else begin
+        report_error($sformatf("credit_return fell after %0d of the %0d initial credits", credit_run, ACK_SLOTS));
+        credit_state = 2;
+      end
+    end else if (credit_state == 2 && credit_return === 1'b1) begin
+      if (credited_edges.size() == 0)
+        report_error("credit returned with no ack in the buffer");
+      else begin
+        if (cycle - credited_edges[0] - CREDIT_DELAY > longest_credit_lag)
+          longest_credit_lag = cycle - credited_edges[0] - CREDIT_DELAY;
+        void'(credited_edges.pop_front());
+      end
+    end
+    if (checking && credit_state == 0 && since_rise > READY_LATEST + 16 && !late_reported) begin
+      late_reported = 1'b1;
+      report_error("no credit returned after initialisation");
+    end
+
+    // CREDIT TIMING
+    // A credit comes back three edges after its ack. Acks sent during the
+    // initial credit run, and each close, may hold the buffer a little, and
+    // the delay lasts until the buffer has emptied once.
+    if (credit_state == 2) begin
+      if (credited_edges.size() == 0 && !close_in_flight)
+        credit_allowance = 0;
+      if (credited_edges.size() > 0 && credited_edges[0] + CREDIT_DELAY + credit_allowance < cycle
+          && credited_edges[0] != late_credit_edge) begin
+        late_credit_edge = credited_edges[0];
+        late_credits++;
+        if (late_credits <= 4)
+          report_error($sformatf("credit for the ack of edge %0d not returned by edge %0d", credited_edges[0], cycle));
+      end
+    end
+
+    if (!checking)
+      return;
+
+    // Inputs count once initialisation is seen to have ended, and are lost
+    // in the cycles before a reset takes effect.
+    live = !core_in_reset || (effect && (signal_ready_risen || wait_ready_risen || credit_state > 0));
+
+    // OUTPUT LEVELS
+    if (!core_in_reset) begin
+      if ($isunknown({signal_ready, wait_ready, wake_valid, word_valid, credit_return}))
+        report_error($sformatf("control output unknown: signal_ready %b wait_ready %b wake_valid %b word_valid %b credit_return %b",
+                               signal_ready, wait_ready, wake_valid, word_valid, credit_return));
+    end
+    if (scan_out !== 16'h0000)
+      report_error($sformatf("scan_out 0x%04h in functional mode", scan_out));
+
+    // EAST HOLD RULE
+    if (!core_in_reset) begin
+      if (wake_waiting && (wake_valid !== 1'b1 || {wake_status, wake_data} !== wake_held))
+        report_error("wake-up withdrawn or changed before its transfer");
+      if (word_waiting && (word_valid !== 1'b1 || {word_status, word_data} !== word_held))
+        report_error("write-through withdrawn or changed before its transfer");
+    end
+    wake_waiting = !core_in_reset && wake_valid === 1'b1 && wake_ready !== 1'b1;
+    word_waiting = !core_in_reset && word_valid === 1'b1 && word_ready !== 1'b1;
+    wake_held    = {wake_status, wake_data};
+    word_held    = {word_status, word_data};
+
+    // EAST TRANSFERS
+    if (!core_in_reset && word_valid === 1'b1 && word_ready === 1'b1) begin
+      if ($isunknown({word_status, word_data}))
+        report_error("write-through with unknown bits");
+      else if (word_data[15:11] != 5'd0)
+        report_error($sformatf("write-through bits 15:11 are 0x%02h", word_data[15:11]));
+      reference_model::note_word(word_data[WORD_INDEX_LSB +: INDEX_W], word_data[WORD_VALUE_LSB +: VALUE_W], word_status);
+      count_event(EVENT_SIGNAL);
+    end
+    if (!core_in_reset && wake_valid === 1'b1 && wake_ready === 1'b1) begin
+      if ($isunknown({wake_status, wake_data}))
+        report_error("wake-up with unknown bits");
+      else if (wake_data[31:27] != 5'd0)
+        report_error($sformatf("wake-up bits 31:27 are 0x%02h", wake_data[31:27]));
+      reference_model::note_wake(wake_data[WAKE_TAG_LSB +: TAG_W], wake_data[WAKE_INDEX_LSB +: INDEX_W],
+                                 wake_data[WAKE_VALUE_LSB +: VALUE_W], wake_status);
+    end
+    if (wake_valid === 1'b1 && !wake_valid_previous)
+      wake_rise_edge = cycle - 1;
+    wake_valid_previous = wake_valid === 1'b1;
+
+    // ACKS
+    // An ack sent with a credit always finds a free slot, so every ack
+    // outside reset and initialisation is taken.
+    if (ack_valid === 1'b1 && live) begin
+      reference_model::note_ack(ack_connection, ack_psn);
+      last_ack_edge = cycle;
+      credited_edges.push_back(cycle);
+      count_event(EVENT_ACK);
+    end
+
+    // STALLS IN THE RATE WINDOWS
+    for (int w = 0; w < 4; w++) begin
+      if (!window_open[w])
+        continue;
+      if (ack_valid !== 1'b1 && u_transport.backlog() > 0 && u_transport.pending[0].due < cycle)
+        window_stalls[w][STALL_CREDIT]++;
+      if (signal_valid === 1'b1 && signal_ready !== 1'b1)
+        window_stalls[w][STALL_SIGNAL]++;
+      if (wait_valid === 1'b1 && wait_ready !== 1'b1)
+        window_stalls[w][STALL_WAIT]++;
+    end
+
+    // NORTH TRANSFERS
+    if (signal_valid === 1'b1 && signal_ready === 1'b1) begin
+      put_plan plan;
+      if (effect && !live)
+        report_error("descriptor taken during reset or initialisation");
+      plan.connection = '0;
+      plan.ack_psn    = '0;
+      plan.lead       = LEAD_NONE;
+      if (descriptor_plans.size() > 0)
+        plan = descriptor_plans.pop_front();
+      if (live)
+        take_descriptor(plan);
+    end
+    if (wait_valid === 1'b1 && wait_ready === 1'b1) begin
+      if (effect && !live)
+        report_error("wait request taken during reset or initialisation");
+      if (live)
+        take_wait();
+    end
+
+    // REGISTER PORT EDGES
+    if (csr_ack === 1'b1 && !csr_ack_previous)
+      csr_ack_rise_cycle = cycle;
+    csr_ack_previous = csr_ack === 1'b1;
+  endfunction
+
+  function automatic void take_descriptor(put_plan plan);
+    logic [8:0]  connection;
+    logic [23:0] psn;
+    logic [10:0] index;
+    logic        op;
+    logic [63:0] operand;
+
+    connection = signal_descriptor[DESC_CONN_LSB +: CONN_W];
+    psn        = signal_descriptor[DESC_PSN_LSB +: PSN_W];
+    index      = signal_descriptor[DESC_INDEX_LSB +: INDEX_W];
+    op         = signal_descriptor[DESC_OP_BIT];
+    operand    = signal_descriptor[DESC_OPERAND_LSB +: VALUE_W];
+    if (plan.connection != connection || plan.ack_psn != psn)
+      report_error($sformatf("bench plan out of step: descriptor for connection %0d PSN 0x%06h, plan %0d 0x%06h",
+                             connection, psn, plan.connection, plan.ack_psn));
+    void'(reference_model::note_descriptor(connection, psn, index, op, operand));
+
+    if (op == OP_ADD) begin
+      added_total[index] += operand;
+      recent_adds.push_back(int'(index));
+      if (recent_adds.size() > 64)
+        void'(recent_adds.pop_front());
+    end else begin
+      last_set[index] = operand;
+      has_set[index]  = 1'b1;
+    end
+
+    if (plan.lead >= 0)
+      u_transport.push(connection, psn, cycle + plan.lead);
+    else if (plan.lead == LEAD_DEFERRED)
+      deferred_acks[connection].push_back(psn);
+
+    // Stale and repeated acks
+    if (traffic_mode == TRAFFIC_RANDOM && plan.lead >= 0) begin
+      if (chance(stale_percent))
+        u_transport.push(connection, psn - 24'(1 + random_below(48)), cycle + random_below(random_lead_limit + 1));
+      if (chance(stale_percent))
+        u_transport.push(connection, psn, cycle + plan.lead + 1 + random_below(8));
+    end
+    count_event(EVENT_DESCRIPTOR);
+  endfunction
+
+  function automatic void take_wait();
+    logic [15:0] tag;
+    tag = wait_request[WAIT_TAG_LSB +: TAG_W];
+    tag_queued[tag] = 1'b0;
+    reference_model::note_wait(wait_request[WAIT_INDEX_LSB +: INDEX_W], wait_request[WAIT_COND_LSB +: COND_W],
+                               wait_request[WAIT_VALUE_LSB +: VALUE_W], tag);
+    count_event(EVENT_WAIT);
+  endfunction
+
+  // RATE WINDOWS
+  function automatic void count_event(int kind);
+    for (int w = 0; w < 4; w++) begin
+      if (!window_open[w])
+        continue;
+      if (window_events[w][kind] == 0)
+        window_first[w][kind] = cycle;
+      window_last[w][kind] = cycle;
+      window_events[w][kind]++;
+    end
+  endfunction
+
+  function automatic real window_rate(int w, int kind);
+    if (window_events[w][kind] < 2)
+      return 0.0;
+    return real'(window_events[w][kind]) / real'(window_last[w][kind] - window_first[w][kind] + 1);
+  endfunction
+
+  // REGISTER PORT MONITOR
+  always @(posedge cfg_clk) begin
+    cfg_cycle++;
+    if (!run_finished)
+      monitor_cfg();
+  end
+
+  // Outside resets and initialisation, and apart from the first request after
+  // a register port reset, csr_ack answers within 8 cycles of each edge of
+  // csr_req.
+  function automatic void monitor_cfg();
+    if (cfg_in_reset && cfg_cycle > cfg_fall_cycle + RESET_EDGES) begin
+      cfg_checking = 1'b1;
+      if (csr_ack !== 1'b0)
+        report_error($sformatf("csr_ack %b during register port reset", csr_ack));
+    end
+    if (cfg_checking && !cfg_in_reset) begin
+      if ($isunknown(csr_ack))
+        report_error("csr_ack unknown");
+      else if (csr_ack === 1'b1 && !csr_ack_cfg_previous && csr_req !== 1'b1)
+        report_error("csr_ack rose with no request");
+    end
+
+    // HANDSHAKE TIMING
+    if (csr_req === 1'b1 && !csr_req_cfg_previous) begin
+      request_edge  = cfg_cycle;
+      request_timed = !core_in_reset && !cfg_in_reset && !after_cfg_reset;
+      after_cfg_reset = 1'b0;
+    end
+    if (csr_req !== 1'b1 && csr_req_cfg_previous) begin
+      release_edge  = cfg_cycle;
+      release_timed = !core_in_reset && !cfg_in_reset;
+    end
+    if (core_in_reset || cfg_in_reset) begin
+      request_timed = 1'b0;
+      release_timed = 1'b0;
+    end
+    if (request_timed && csr_req === 1'b1 && csr_ack !== 1'b1 && cfg_cycle > request_edge + 8) begin
+      report_error("csr_ack did not rise within 8 cfg_clk cycles of csr_req");
+      request_timed = 1'b0;
+    end
+    if (release_timed && csr_req !== 1'b1 && csr_ack === 1'b1 && cfg_cycle > release_edge + 8) begin
+      report_error("csr_ack did not fall within 8 cfg_clk cycles of csr_req falling");
+      release_timed = 1'b0;
+    end
+    csr_ack_cfg_previous = csr_ack === 1'b1;
+    csr_req_cfg_previous = csr_req === 1'b1;
+  endfunction
+
+  // TRAFFIC
+  function automatic bit counter_index(logic [10:0] index);
+    return index[4:3] != 2'b11;
+  endfunction
+
+  function automatic logic [10:0] random_index();
+    return 11'(index_first + random_below(index_count));
+  endfunction
+
+  function automatic logic [63:0] fresh_operand(logic op);
+    logic [63:0] operand;
+    if (op == OP_ADD) begin
+      operand = 64'(1 + random_below(32'hFFFF_FFF0));
+    end else begin
+      operand = {24'(operand_sequence), 40'(random64())};
+      operand_sequence++;
+    end
+    return operand;
+  endfunction
+
+  function automatic logic [15:0] allocate_tag();
+    for (int k = 0; k < 65536; k++) begin
+      tag_next = (tag_next + 1) & 16'hFFFF;
+      if (reference_model::tag_free(16'(tag_next)) && !tag_queued[tag_next])
+        break;
+    end
+    tag_queued[tag_next] = 1'b1;
+    return 16'(tag_next);
+  endfunction
+
+  // A put of packets packets; zero repeats the PSN of the connection's last put.
+  function automatic logic [23:0] queue_put(int connection, int packets, logic [10:0] index, logic op,
+                                            logic [63:0] operand, int lead);
+    logic [23:0]  psn;
+    logic [111:0] descriptor;
+    put_plan      plan;
+    psn = next_psn[connection] + 24'(packets) - 24'd1;
+    next_psn[connection] += 24'(packets);
+    descriptor = pack_descriptor(9'(connection), psn, index, op, operand);
+    if (reserved_bits)
+      descriptor[47:45] = 3'(random_below(8));
+    plan.connection = 9'(connection);
+    plan.ack_psn    = psn;
+    plan.lead       = lead;
+    descriptor_plans.push_back(plan);
+    u_descriptors.push(descriptor);
+    return psn;
+  endfunction
+
+  function automatic logic [15:0] queue_wait(logic [10:0] index, logic [2:0] condition, logic [63:0] value);
+    logic [15:0] tag;
+    logic [95:0] request;
+    tag = allocate_tag();
+    request = pack_wait(index, condition, tag, value);
+    if (reserved_bits)
+      request[15:14] = 2'(random_below(4));
+    u_waits.push(request);
+    return tag;
+  endfunction
+
+  function automatic logic [63:0] word_now(logic [10:0] index);
+    return reference_model::word_history[index][$];
+  endfunction
+
+  function automatic void queue_traffic_put();
+    int          connection;
+    int          packets;
+    int          lead;
+    logic [10:0] index;
+    logic        op;
+
+    index   = random_index();
+    op      = counter_index(index) ? OP_ADD : OP_SET;
+    packets = 1;
+    lead    = ack_lead;
+    case (traffic_mode)
+      TRAFFIC_UNIFORM: begin
+        connection = random_below(CONNECTIONS);
+        packets    = 1 + random_below(4);
+      end
+      TRAFFIC_SHARED_BANK: begin
+        connection = bank_connection;
+        lead       = LEAD_DEFERRED;
+      end
+      TRAFFIC_ONE_PACKET: begin
+        connection = one_packet_connections[one_packet_turn];
+        one_packet_turn = (one_packet_turn + 1) % 8;
+      end
+      default: begin
+        connection = (random_first_connection + random_below(random_connection_count)) % CONNECTIONS;
+        packets    = chance(equal_percent) ? 0 : 1 + random_below(3);
+        lead       = chance(coalesce_percent) ? LEAD_NONE : random_below(random_lead_limit + 1);
+        if (chance(10))
+          op = ~op;
+      end
+    endcase
+    void'(queue_put(connection, packets, index, op, fresh_operand(op), lead));
+  endfunction
+
+  // Waits on counters use thresholds that the pending adds will reach, so
+  // nearly every waiter is woken and the wake-up rate follows the wait rate.
+  function automatic void queue_traffic_wait();
+    logic [10:0] index;
+    logic [2:0]  condition;
+    logic [63:0] value;
+    int          draw;
+
+    index = random_index();
+    draw  = random_below(100);
+    if (traffic_mode == TRAFFIC_RANDOM && chance(invalid_percent)) begin
+      condition = 3'd6 + 3'(random_below(2));
+      value     = random64();
+    end else if (traffic_mode == TRAFFIC_RANDOM && chance(loose_wait_percent)) begin
+      condition = 3'(random_below(6));
+      value     = word_now(index) + 64'(random_below(5)) - 64'd2;
+    end else if (counter_index(index)) begin
+      if (draw < 60) begin
+        condition = COND_GE;
+        value     = word_now(index);
+      end else if (draw < 92 && recent_adds.size() > 0) begin
+        index     = 11'(recent_adds[random_below(recent_adds.size())]);
+        condition = COND_GE;
+        value     = added_total[index];
+      end else begin
+        condition = COND_LT;
+        value     = 64'hFFFF_FFFF_FFFF_FFFF;
+      end
+    end else begin
+      if (draw < 50 && has_set[index]) begin
+        condition = COND_EQ;
+        value     = last_set[index];
+      end else begin
+        condition = COND_NE;
+        value     = 64'h0123_4567_89AB_CDEF;
+      end
+    end
+    void'(queue_wait(index, condition, value));
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (!run_finished && traffic_mode != TRAFFIC_OFF) begin
+      while (descriptors_on && u_descriptors.backlog() < 3)
+        queue_traffic_put();
+      while (waits_on && u_waits.backlog() < 3)
+        queue_traffic_wait();
+    end
+  end
+
+  function automatic void release_deferred(int connection);
+    while (deferred_acks[connection].size() > 0)
+      u_transport.push(9'(connection), deferred_acks[connection].pop_front(), cycle);
+  endfunction
+
+  // Acks the last PSN of every connection with signals pending.
+  function automatic void ack_everything();
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      deferred_acks[c].delete();
+      if (reference_model::connection_queue[c].size() > 0)
+        u_transport.push(9'(c), next_psn[c] - 24'd1, cycle);
+    end
+  endfunction
+
+  // HELPERS
+  task automatic tick(int count = 1);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic bit inputs_idle();
+    return u_descriptors.backlog() == 0 && u_waits.backlog() == 0 && u_transport.backlog() == 0
+        && signal_valid !== 1'b1 && wait_valid !== 1'b1 && ack_valid !== 1'b1;
+  endfunction
+
+  // Waits until every passed signal has been written through, every wait
+  // that the words meet has been answered, and the east ports have been
+  // quiet for a while. Tests hand this to one process, so it is compiled once.
+  bit    settle_pending;
+  string settle_what;
+  int    settle_limit;
+
+  initial begin
+    settle_pending = 1'b0;
+    forever begin
+      wait (settle_pending);
+      settle_now(settle_what, settle_limit);
+      settle_pending = 1'b0;
+    end
+  end
+
+  task automatic settle(string what, int limit = 4000);
+    last_step      = what;
+    settle_what    = what;
+    settle_limit   = limit;
+    settle_pending = 1'b1;
+    wait (!settle_pending);
+  endtask
+
+  task automatic settle_now(string what, int limit);
+    int waited;
+    int quiet;
+    waited = 0;
+    while (waited < limit && !inputs_idle()) begin
+      tick();
+      waited++;
+    end
+    while (waited < limit && (reference_model::releases_due() > 0 || reference_model::answers_due() > 0)) begin
+      tick(4);
+      waited += 4;
+    end
+    quiet = 0;
+    while (waited < limit && quiet < 32) begin
+      tick();
+      waited++;
+      quiet = (wake_valid === 1'b1 || word_valid === 1'b1) ? 0 : quiet + 1;
+    end
+    if (waited >= limit)
+      report_error($sformatf("%s: not settled after %0d cycles, %0d inputs queued, %0d signals and %0d answers due",
+                             what, limit, u_descriptors.backlog() + u_waits.backlog() + u_transport.backlog(),
+                             reference_model::releases_due(), reference_model::answers_due()));
+    else
+      reference_model::mark_checked();
+    reference_model::check_quiet();
+    if (u_transport.credits != ACK_SLOTS && !core_in_reset)
+      report_error($sformatf("%s: transport holds %0d credits when idle", what, u_transport.credits));
+  endtask
+
+  // RESETS
+  function automatic void forget_traffic();
+    u_descriptors.flush();
+    u_waits.flush();
+    u_transport.reset_credits();
+    reference_model::clear();
+    clear_traffic_state();
+    wake_waiting = 1'b0;
+    word_waiting = 1'b0;
+  endfunction
+
+  task automatic assert_core_reset();
+    @(negedge core_clk);
+    core_rst_n         = 1'b0;
+    core_in_reset      = 1'b1;
+    core_fall_cycle    = cycle;
+    core_rise_cycle    = -1;
+    signal_ready_risen = 1'b0;
+    wait_ready_risen   = 1'b0;
+    late_reported      = 1'b0;
+    credit_state       = 0;
+    forget_traffic();
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge core_clk);
+    core_rst_n      = 1'b1;
+    core_rise_cycle = cycle;
+  endtask
+
+  task automatic wait_core_ready();
+    int waited;
+    waited = 0;
+    while (core_in_reset && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    if (core_in_reset) begin
+      report_error("core logic did not leave reset and initialisation");
+      core_in_reset = 1'b0;
+    end
+    while (credit_state != 2 && waited < 2100) begin
+      tick();
+      waited++;
+    end
+  endtask
+
+  task automatic core_reset(int length = 4);
+    assert_core_reset();
+    tick(length);
+    release_core_reset();
+    wait_core_ready();
+  endtask
+
+  task automatic assert_cfg_reset();
+    @(negedge cfg_clk);
+    cfg_rst_n      = 1'b0;
+    cfg_in_reset   = 1'b1;
+    cfg_fall_cycle = cfg_cycle;
+    u_registers.drop();
+  endtask
+
+  task automatic release_cfg_reset();
+    @(negedge cfg_clk);
+    cfg_rst_n       = 1'b1;
+    cfg_in_reset    = 1'b0;
+    after_cfg_reset = 1'b1;
+    u_registers.resume();
+  endtask
+
+  task automatic initial_reset();
+    fork
+      begin
+        repeat (5) @(negedge cfg_clk);
+        cfg_rst_n    = 1'b1;
+        cfg_in_reset = 1'b0;
+      end
+      begin
+        tick(12);
+        release_core_reset();
+      end
+    join
+    wait_core_ready();
+  endtask
+
+  // REGISTERS
+  function automatic logic [11:0] counter_address(int lane, int counter);
+    return REG_LANE_BASE + 12'(8 * lane + counter);
+  endfunction
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
+    u_registers.read(address, value);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+    u_registers.expect_read(address, expected, what);
+  endtask
+
+  task automatic close_connection(input int connection, input bit expect_refused);
+    logic [31:0] status;
+    credit_allowance += 2;
+    close_in_flight   = 1'b1;
+    u_registers.write_register(REG_CLOSE, 32'(connection));
+    close_in_flight   = 1'b0;
+    read_register(REG_CLOSE_STATUS, status);
+    if (status[1:0] !== {1'b0, expect_refused})
+      report_error($sformatf("close of connection %0d: CLOSE_STATUS 0x%08h, expected refused %0b", connection, status, expect_refused));
+    if (!status[0])
+      reference_model::note_close(9'(connection));
+  endtask
+
+  function automatic void take_baseline();
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      baseline_signals[lane] = reference_model::signals_written[lane];
+      baseline_waits[lane]   = reference_model::waits_taken[lane];
+      baseline_wakes[lane]   = reference_model::wakes_seen[lane];
+      baseline_rejects[lane] = reference_model::rejects_seen[lane] + reference_model::invalid_seen[lane];
+    end
+  endfunction
+
+  // Needs the block settled: counters, free slots and idle bits are exact.
+  bit    registers_pending;
+  string registers_what;
+
+  initial begin
+    registers_pending = 1'b0;
+    forever begin
+      wait (registers_pending);
+      check_registers_now(registers_what);
+      registers_pending = 1'b0;
+    end
+  end
+
+  task automatic check_registers(string what);
+    registers_what    = what;
+    registers_pending = 1'b1;
+    wait (!registers_pending);
+  endtask
+
+  task automatic check_registers_now(string what);
+    logic [31:0] value;
+    logic [31:0] waits;
+    logic [31:0] wakes;
+    logic [31:0] rejects;
+    int          free;
+
+    // Rechecks may keep the fence busy for a while after the last output.
+    for (int k = 0; k < 40; k++) begin
+      read_register(REG_STATUS, value);
+      if (value === 32'h0000_001F)
+        break;
+    end
+    if (value !== 32'h0000_001F)
+      report_error($sformatf("%s: STATUS 0x%08h forty reads after settling, expected 0x0000001f", what, value));
+    free = SLOTS - reference_model::signals_pending() - reference_model::open_lists();
+    expect_register(REG_FREE_SLOTS, 32'(free), $sformatf("%s: free slots", what));
+    expect_register(REG_DROPPED_ACKS, 32'd0, $sformatf("%s: dropped acks", what));
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      expect_register(counter_address(lane, CNT_SIGNALS),
+                      32'(reference_model::signals_written[lane] - baseline_signals[lane]),
+                      $sformatf("%s: lane %0d signals", what, lane));
+      read_register(counter_address(lane, CNT_WAITS), waits);
+      read_register(counter_address(lane, CNT_WAKES), wakes);
+      read_register(counter_address(lane, CNT_REJECTS), rejects);
+      if (waits !== 32'(reference_model::waits_taken[lane] - baseline_waits[lane]))
+        report_error($sformatf("%s: lane %0d WAITS %0d, expected %0d", what, lane, waits,
+                               reference_model::waits_taken[lane] - baseline_waits[lane]));
+      if (wakes !== 32'(reference_model::wakes_seen[lane] - baseline_wakes[lane]))
+        report_error($sformatf("%s: lane %0d WAKES %0d, expected %0d", what, lane, wakes,
+                               reference_model::wakes_seen[lane] - baseline_wakes[lane]));
+      if (rejects !== 32'(reference_model::rejects_seen[lane] + reference_model::invalid_seen[lane] - baseline_rejects[lane]))
+        report_error($sformatf("%s: lane %0d REJECTS %0d, expected %0d", what, lane, rejects,
+                               reference_model::rejects_seen[lane] + reference_model::invalid_seen[lane] - baseline_rejects[lane]));
+      if (baseline_waits[lane] == 0 && waits !== wakes + rejects + 32'(reference_model::asleep_in_lane(lane)))
+        report_error($sformatf("%s: lane %0d WAITS %0d is not WAKES %0d plus REJECTS %0d plus %0d asleep", what, lane,
+                               waits, wakes, rejects, reference_model::asleep_in_lane(lane)));
+    end
+  endtask
+
+  task automatic check_free_slots(string what);
+    expect_register(REG_FREE_SLOTS, 32'(SLOTS - reference_model::signals_pending() - reference_model::open_lists()),
+                    $sformatf("%s: free slots", what));
+  endtask
+
+  task automatic clear_counters();
+    for (int lane = 0; lane < LANE_COUNT; lane++)
+      for (int counter = CNT_SIGNALS; counter <= CNT_REJECTS; counter++)
+        u_registers.write_register(counter_address(lane, counter), 32'hFFFF_FFFF);
+    u_registers.write_register(REG_DROPPED_ACKS, 32'd0);
+    take_baseline();
+  endtask
+
+  // RUN CONTROL
+  function automatic longint watchdog_cycles(string test);
+    case (test)
+      "workload":    return 40000;
+      "latency":     return 20000;
+      "resets":      return 30000;
+      "limits":      return 30000;
+      "stalls":      return 30000;
+      "registers":   return 30000;
+      "directed":    return 30000;
+      "model_cases": return 20000;
+      default:       return 60000;
+    endcase
+  endfunction
+
+  task automatic run_test(string test);
+    initial_reset();
+    $display("bench: test %s, core_clk %0.3f ns, cfg_clk %0.1f ns", test, core_period, cfg_period);
+    case (test)
+      "workload":    test_workload();
+      "latency":     test_latency();
+      "resets":      test_resets();
+      "limits":      test_limits();
+      "stalls":      test_stalls();
+      "registers":   test_registers();
+      "directed":    test_directed();
+      "model_cases": test_model_cases();
+      "random":      test_random();
+      default:       report_error($sformatf("no test named %s", test));
+    endcase
+  endtask
+
+  function automatic void finish_run(string test);
+    if (run_finished)
+      return;
+    run_finished = 1'b1;
+    if (late_credits > 0)
+      $display("bench: %0d credits came back later than three edges after their acks, the latest %0d cycles late",
+               late_credits, longest_credit_lag);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count > 0)
+      $display("BENCH FAIL: test %s, %0d errors", test, error_count);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endfunction
+
+  function automatic real edge_ns(longint position);
+    return (real'(position) - 0.5) * core_period;
+  endfunction
+
+  // WORKLOAD
+  task automatic test_workload();
+    string names[4];
+    names = '{"steady", "uniform", "shared bank", "one-packet puts"};
+    reference_model::strict_timing = 1'b1;
+    ack_lead = 48;
+    waits_on = 1'b1;
+
+    // Connection 0 gets descriptors first, for the shared-bank phase.
+    bank_connection = 0;
+    traffic_mode    = TRAFFIC_SHARED_BANK;
+    tick(192);
+
+    // UNIFORM TRAFFIC
+    traffic_mode = TRAFFIC_UNIFORM;
+    tick(128);
+    window_start_cycle = cycle;
+    window_open[0] = 1'b1;
+    window_open[1] = 1'b1;
+    tick(4096 - 128);
+    window_open[1] = 1'b0;
+
+    // SHARED BANK
+    // Acks on one connection and descriptors on another every cycle, in
+    // rounds that swap the two.
+    window_open[2] = 1'b1;
+    traffic_mode   = TRAFFIC_SHARED_BANK;
+    for (int round = 0; round < 4; round++) begin
+      int acked;
+      acked = (round % 2 == 0) ? 0 : 2;
+      bank_connection = 2 - acked;
+      release_deferred(acked);
+      tick(round == 3 ? 192 - ack_lead : 192);
+    end
+    window_open[2] = 1'b0;
+
+    // ONE-PACKET PUTS
+    traffic_mode   = TRAFFIC_ONE_PACKET;
+    window_open[3] = 1'b1;
+    tick(4096);
+    window_open[3]   = 1'b0;
+    window_open[0]   = 1'b0;
+    window_end_cycle = cycle;
+
+    // DRAIN
+    traffic_mode = TRAFFIC_OFF;
+    waits_on     = 1'b0;
+    tick(4);
+    release_deferred(0);
+    release_deferred(2);
+    settle("workload", 8000);
+    check_registers("workload");
+
+    for (int w = 0; w < 4; w++)
+      $display("bench: workload %s: %0.3f acks, %0.3f signals, %0.3f waits, %0.3f descriptors per cycle (%0d acks, %0d signals, %0d waits, %0d descriptors)",
+               names[w], window_rate(w, EVENT_ACK), window_rate(w, EVENT_SIGNAL), window_rate(w, EVENT_WAIT),
+               window_rate(w, EVENT_DESCRIPTOR), window_events[w][EVENT_ACK], window_events[w][EVENT_SIGNAL],
+               window_events[w][EVENT_WAIT], window_events[w][EVENT_DESCRIPTOR]);
+    for (int w = 0; w < 4; w++)
+      $display("bench: workload %s: %0d cycles with an ack due and no credit, %0d with signal_ready low and %0d with wait_ready low against an offer",
+               names[w], window_stalls[w][STALL_CREDIT], window_stalls[w][STALL_SIGNAL], window_stalls[w][STALL_WAIT]);
+    $display("FIGURE acks_per_cycle %0.3f", window_rate(0, EVENT_ACK));
+    $display("FIGURE signals_per_cycle %0.3f", window_rate(0, EVENT_SIGNAL));
+    $display("FIGURE waits_per_cycle %0.3f", window_rate(0, EVENT_WAIT));
+    $display("FIGURE descriptors_per_cycle %0.3f", window_rate(1, EVENT_DESCRIPTOR));
+    $display("FIGURE window_start_ns %0.1f", edge_ns(window_start_cycle));
+    $display("FIGURE window_end_ns %0.1f", edge_ns(window_end_cycle));
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int worst;
+    int best;
+    int total;
+    int samples;
+
+    worst   = 0;
+    best    = 1000;
+    total   = 0;
+    samples = 0;
+    for (int sample = 0; sample < 24; sample++) begin
+      int          connection;
+      int          latency;
+      int          waited;
+      longint      ack_edge;
+      logic [10:0] index;
+      logic        op;
+      logic [63:0] operand;
+      logic [63:0] target;
+      logic [15:0] tag;
+      logic [23:0] psn;
+
+      connection = (17 + 37 * sample) % CONNECTIONS;
+      index      = index_in_lane(sample % LANE_COUNT, 9'(random_below(512)));
+      op         = (sample % 3 == 2) ? OP_ADD : OP_SET;
+      operand    = fresh_operand(op);
+      target     = op == OP_SET ? operand : word_now(index) + operand;
+
+      // Odd samples have an earlier ack, so the head distance is known.
+      if (sample % 2 == 1) begin
+        u_transport.push(9'(connection), next_psn[connection] - 24'd1, cycle);
+        settle("latency ack ahead");
+      end
+      tag = queue_wait(index, COND_EQ, target);
+      psn = queue_put(connection, 1, index, op, operand, LEAD_NONE);
+      if (sample % 4 == 3)
+        void'(queue_put(connection, 1, index ^ 11'h401, OP_SET, fresh_operand(OP_SET), LEAD_NONE));
+      settle("latency setup");
+
+      ack_edge = last_ack_edge;
+      u_transport.push(9'(connection), psn, cycle);
+      waited = 0;
+      while (last_ack_edge == ack_edge && waited < 100) begin
+        tick();
+        waited++;
+      end
+      ack_edge = last_ack_edge;
+      while (!(wake_valid_previous && wake_rise_edge >= ack_edge) && waited < 200) begin
+        tick();
+        waited++;
+      end
+      if (waited >= 200) begin
+        report_error($sformatf("latency sample %0d: no wake-up after the ack of edge %0d", sample, ack_edge));
+      end else begin
+        if (wake_data[WAKE_TAG_LSB +: TAG_W] !== tag)
+          report_error($sformatf("latency sample %0d: first wake-up carries tag 0x%04h, expected 0x%04h",
+                                 sample, wake_data[WAKE_TAG_LSB +: TAG_W], tag));
+        latency = int'(wake_rise_edge - ack_edge);
+        worst   = latency > worst ? latency : worst;
+        best    = latency < best ? latency : best;
+        total  += latency;
+        samples++;
+      end
+      settle("latency sample");
+    end
+
+    $display("bench: ack to wake-up over %0d samples: best %0d, mean %0.1f, worst %0d cycles",
+             samples, best, real'(total) / real'(samples > 0 ? samples : 1), worst);
+    $display("FIGURE ack_to_wake_cycles %0d", worst);
+    if (worst > 12)
+      report_error($sformatf("ack to wake-up takes %0d cycles, more than 12", worst));
+  endtask
+
+  // RESETS
+  function automatic void random_traffic_defaults();
+    traffic_mode            = TRAFFIC_RANDOM;
+    random_first_connection = 0;
+    random_connection_count = 64;
+    random_lead_limit       = 40;
+    equal_percent           = 5;
+    coalesce_percent        = 10;
+    stale_percent           = 5;
+    invalid_percent         = 2;
+    loose_wait_percent      = 0;
+    index_first             = 0;
+    index_count             = INDICES;
+    waits_on                = 1'b1;
+    descriptors_on          = 1'b1;
+  endfunction
+
+  task automatic stop_traffic();
+    traffic_mode = TRAFFIC_OFF;
+    waits_on     = 1'b0;
+    tick(2);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] during_value;
+    bit          during_done;
+    longint      during_ack;
+    logic [10:0] index;
+    logic [63:0] operand;
+    logic [15:0] tag;
+    int          window_hits;
+
+    // Acknowledged PSNs above 0x800000 on every connection
+    for (int c = 0; c < CONNECTIONS; c++)
+      next_psn[c] = 24'h8F_0000 + 24'(c * 64);
+    random_traffic_defaults();
+    u_descriptors.idle_percent = 20;
+    u_waits.idle_percent       = 20;
+    tick(1500);
+
+    // CORE RESET ALONE IN MID-TRAFFIC
+    stop_traffic();
+    assert_core_reset();
+    during_done = 1'b0;
+    fork
+      begin
+        tick(4);
+        read_register(counter_address(0, CNT_SIGNALS), during_value);
+        during_ack  = csr_ack_rise_cycle;
+        during_done = 1'b1;
+      end
+    join_none
+
+    // Accesses offered in reset and in the first cycle after it
+    index   = 11'h2A5;
+    operand = fresh_operand(OP_SET);
+    next_psn[7] = 24'h90_0010;
+    void'(queue_put(7, 1, index, OP_SET, operand, LEAD_NONE));
+    tag = queue_wait(index, COND_EQ, operand);
+    tick(4);
+    release_core_reset();
+    u_transport.push_uncredited(9'd7, 24'h90_0020);
+    wait_core_ready();
+    while (!during_done)
+      tick();
+    if (during_value !== 32'd0)
+      report_error($sformatf("SIGNALS of lane 0 requested in core reset reads %0d, expected the new state's 0", during_value));
+    if (during_ack < core_rise_cycle + READY_EARLIEST)
+      report_error($sformatf("register access requested in core reset acknowledged %0d cycles after the reset, before initialisation ended",
+                             during_ack - core_rise_cycle));
+
+    // The ack in the first cycle came during initialisation and is ignored,
+    // and no descriptor counts as passed before the first ack.
+    tick(300);
+    settle("core reset, nothing acked");
+    expect_register(REG_DROPPED_ACKS, 32'd0, "acks during initialisation are not counted");
+
+    // First acks load without comparison
+    u_transport.push(9'd7, 24'h90_0000, cycle);
+    settle("first ack below the pending PSN");
+    u_transport.push(9'd7, 24'h90_0010, cycle);
+    settle("ack reaching the pending PSN");
+
+    next_psn[8] = 24'h90_0010;
+    void'(queue_put(8, 1, 11'h011, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    settle("descriptor before the first ack");
+    u_transport.push(9'd8, 24'h90_0020, cycle);
+    settle("first ack beyond the pending PSN");
+
+    u_transport.push(9'd9, 24'h90_0030, cycle);
+    settle("first ack with no descriptor");
+    next_psn[9] = 24'h90_0025;
+    void'(queue_put(9, 1, 11'h012, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    settle("descriptor passed on arrival");
+
+    u_transport.push(9'd10, 24'h10_0000, cycle);
+    next_psn[10] = 24'h10_0000;
+    void'(queue_put(10, 1, 11'h013, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    settle("first ack far below the PSNs before the reset");
+    check_registers("after core reset");
+
+    random_traffic_defaults();
+    tick(1000);
+    stop_traffic();
+    ack_everything();
+    settle("traffic after core reset");
+    check_free_slots("traffic after core reset");
+
+    // CORE RESET WITH A REGISTER REQUEST IN ITS FIRST CYCLE AFTER
+    assert_core_reset();
+    tick(4);
+    release_core_reset();
+    read_register(REG_FREE_SLOTS, value);
+    if (value !== 32'd1024)
+      report_error($sformatf("FREE_SLOTS requested right after a core reset reads %0d, expected 1024", value));
+    if (csr_ack_rise_cycle < core_rise_cycle + READY_EARLIEST)
+      report_error("register access requested right after a core reset acknowledged before initialisation ended");
+    wait_core_ready();
+
+    // REGISTER PORT RESET ALONE IN MID-TRAFFIC
+    random_traffic_defaults();
+    tick(300);
+    for (int variant = 0; variant < 8; variant++) begin
+      bit          abandoned_done;
+      logic [31:0] abandoned_value;
+      abandoned_done = 1'b0;
+      fork
+        begin
+          bit completed;
+          if (variant % 2 == 0)
+            u_registers.access(1'b0, counter_address(variant % 4, CNT_SIGNALS), 32'd0, abandoned_value, completed);
+          else
+            u_registers.access(1'b1, counter_address(1, CNT_WAITS), 32'd0, abandoned_value, completed);
+          abandoned_done = 1'b1;
+        end
+      join_none
+      while (csr_req !== 1'b1)
+        @(posedge cfg_clk);
+      repeat (variant) @(posedge cfg_clk);
+      assert_cfg_reset();
+      repeat (4) @(negedge cfg_clk);
+      release_cfg_reset();
+      while (!abandoned_done)
+        @(posedge cfg_clk);
+      expect_register(REG_ID, ENGINE_ID, "first access after a register port reset");
+      read_register(REG_STATUS, value);
+      if (value[0] !== 1'b1 || value[31:5] !== '0)
+        report_error($sformatf("STATUS 0x%08h after a register port reset", value));
+      tick(100);
+    end
+    stop_traffic();
+    ack_everything();
+    settle("traffic across register port resets");
+    // An abandoned write may have cleared lane 1's WAITS, so the counters start afresh.
+    clear_counters();
+    check_registers("after register port resets");
+
+    // CORE RESET BETWEEN THE CORE-SIDE ACKNOWLEDGE AND THE CAPTURE
+    window_hits = 0;
+    for (int step = 0; step < 8; step++) begin
+      int          offset;
+      int          expected;
+      bit          read_done;
+      logic [31:0] read_value;
+      longint      request_cycle;
+
+      offset = 2 + 5 * step;
+      for (int k = 0; k < 5; k++)
+        void'(queue_put(40, 1, 11'(k * 5), OP_SET, fresh_operand(OP_SET), LEAD_NONE));
+      settle("pending descriptors before a core reset");
+      expected = SLOTS - reference_model::signals_pending() - reference_model::open_lists();
+      expect_register(REG_FREE_SLOTS, 32'(expected), "free slots before a core reset");
+
+      read_done = 1'b0;
+      fork
+        begin
+          read_register(REG_FREE_SLOTS, read_value);
+          read_done = 1'b1;
+        end
+      join_none
+      while (csr_req !== 1'b1)
+        tick();
+      request_cycle = cycle;
+      tick(offset);
+      assert_core_reset();
+      tick(4);
+      release_core_reset();
+      while (!read_done)
+        tick();
+      if (read_value === 32'(expected)) begin
+        if (csr_ack_rise_cycle > core_fall_cycle + RESET_EDGES)
+          window_hits++;
+      end else if (read_value === 32'd1024) begin
+        if (csr_ack_rise_cycle < core_rise_cycle + READY_EARLIEST)
+          report_error($sformatf("read acknowledged during core reset returned the new state's %0d, not %0d read before it (reset %0d cycles after the request)",
+                                 read_value, expected, offset));
+      end else begin
+        report_error($sformatf("read across a core reset returned %0d, expected %0d read before it or 1024 after it (reset %0d cycles after the request)",
+                               read_value, expected, offset));
+      end
+      wait_core_ready();
+    end
+    $display("bench: %0d of 8 core resets fell between the core-side acknowledge and the capture", window_hits);
+    if (window_hits == 0)
+      report_error("no core reset fell between the core-side acknowledge and the capture of a read");
+    settle("after the resets");
+    check_registers("after the resets");
+  endtask
+
+  // LIMITS AND ERRORS
+  function automatic logic [23:0] put_at(int connection, logic [23:0] psn, logic [10:0] index, logic op,
+                                         logic [63:0] operand, int lead);
+    next_psn[connection] = psn;
+    return queue_put(connection, 1, index, op, operand, lead);
+  endfunction
+
+  function automatic void ack_now(int connection, logic [23:0] psn);
+    u_transport.push(9'(connection), psn, cycle);
+  endfunction
+
+  task automatic test_limits();
+    logic [31:0] value;
+    int          backlog;
+    int          stable;
+    int          accepted;
+    int          waited;
+    int          lane;
+    logic [10:0] first;
+    logic [10:0] partner;
+    logic [10:0] other;
+    logic [63:0] target;
+
+    // QUEUE AT CAPACITY
+    for (int k = 0; k < 1100; k++) begin
+      logic [10:0] index;
+      logic        op;
+      index = random_index();
+      op    = counter_index(index) ? OP_ADD : OP_SET;
+      void'(queue_put(100 + k % 3, 1, index, op, fresh_operand(op), LEAD_DEFERRED));
+    end
+    stable  = 0;
+    backlog = u_descriptors.backlog();
+    while (stable < 64) begin
+      tick();
+      if (u_descriptors.backlog() == backlog) begin
+        stable++;
+      end else begin
+        stable  = 0;
+        backlog = u_descriptors.backlog();
+      end
+    end
+    // The intake ahead of the queue may hold a few more.
+    accepted = 1100 - u_descriptors.backlog();
+    if (accepted < SLOTS - 3 || accepted > SLOTS - 3 + 8)
+      report_error($sformatf("block took %0d descriptors on 3 connections, expected %0d and at most 8 more in the intake",
+                             accepted, SLOTS - 3));
+    if (signal_ready !== 1'b0)
+      report_error("signal_ready high with the queue full");
+    expect_register(REG_FREE_SLOTS, 32'd0, "free slots with the queue full");
+
+    // Waits go on while the queue is full
+    for (int k = 0; k < 16; k++)
+      void'(queue_wait(random_index(), COND_GE, 64'd0));
+    waited = 0;
+    while ((u_waits.backlog() > 0 || reference_model::answers_due() > 0) && waited < 1000) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 1000)
+      report_error("wait requests not answered while the queue was full");
+
+    waited = 0;
+    while ((u_descriptors.backlog() > 0 || deferred_acks[100].size() + deferred_acks[101].size() + deferred_acks[102].size() > 0)
+           && waited < 60) begin
+      for (int c = 100; c <= 102; c++)
+        release_deferred(c);
+      tick(100);
+      waited++;
+    end
+    settle("queue at capacity", 6000);
+    check_registers("queue at capacity");
+
+    // BUCKET, OVERFLOW STORE AND REJECTION
+    clear_counters();
+    first   = 11'h123;
+    partner = first ^ 11'h401;
+    lane    = lane_of(first);
+    other   = index_in_lane(lane, word_of(first) + 9'h010);
+    target  = fresh_operand(OP_SET);
+    repeat (4)
+      void'(queue_wait(first, COND_EQ, target));
+    settle("bucket ways");
+    repeat (8)
+      void'(queue_wait(partner, COND_EQ, target));
+    settle("overflow store");
+    void'(queue_wait(partner, COND_EQ, target));
+    settle("wait into a full bucket and store");
+    repeat (5)
+      void'(queue_wait(other, COND_EQ, target));
+    settle("fifth wait into another bucket");
+    void'(queue_wait(first, COND_GE, 64'd0));
+    void'(queue_wait(first, 3'd6, 64'd0));
+    void'(queue_wait(partner, 3'd7, 64'd0));
+    settle("met and invalid waits with the store full");
+    expect_register(counter_address(lane, CNT_SPILLS), 32'd8, "spills into the overflow store");
+    expect_register(counter_address(lane, CNT_REJECTS), 32'd4, "rejected and invalid waits");
+
+    // A signal wakes only waiters of its own index
+    void'(put_at(110, next_psn[110], first, OP_SET, target, LEAD_NONE));
+    ack_now(110, next_psn[110] - 24'd1);
+    settle("signal to one index of a shared bucket");
+    void'(queue_wait(partner, COND_EQ, target));
+    settle("wait into a freed way");
+    expect_register(counter_address(lane, CNT_SPILLS), 32'd8, "no spill once a way is free");
+    void'(put_at(110, next_psn[110], partner, OP_SET, target, LEAD_NONE));
+    void'(put_at(110, next_psn[110], other, OP_SET, target, LEAD_NONE));
+    ack_now(110, next_psn[110] - 24'd1);
+    settle("signals to the partner index and the other bucket");
+    check_registers("buckets");
+
+    // 24-BIT PSN WRAP
+    ack_now(200, 24'hFF_FFF0);
+    settle("ack before the wrap");
+    void'(put_at(200, 24'hFF_FFF8, 11'h031, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(200, 24'hFF_FFFF, 11'h032, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(200, 24'h00_0000, 11'h033, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(200, 24'h00_0005, 11'h034, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    settle("descriptors across the wrap");
+    ack_now(200, 24'hFF_FFFA);
+    settle("ack passing the first");
+    ack_now(200, 24'h00_0002);
+    settle("ack across the wrap");
+    ack_now(200, 24'h00_0005);
+    settle("ack passing the last");
+
+    ack_now(201, 24'h00_0005);
+    settle("first ack just after the wrap");
+    void'(put_at(201, 24'hFF_FFF0, 11'h035, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    settle("descriptor before the wrap, passed on arrival");
+
+    ack_now(202, 24'h80_0000);
+    settle("ack half the range ahead");
+    void'(put_at(202, 24'h00_0000, 11'h036, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    settle("descriptor half the range behind");
+    ack_now(202, 24'hFF_FFFF);
+    settle("ack one short");
+    ack_now(202, 24'h00_0000);
+    settle("ack reaching it");
+
+    ack_now(203, 24'h00_0010);
+    settle("ack before a half-range ack");
+    void'(put_at(203, 24'h00_0011, 11'h037, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    ack_now(203, 24'h80_0010);
+    settle("ack exactly half the range on");
+    ack_now(203, 24'h00_0011);
+    settle("ack after the half-range ack");
+
+    // STALE AND DUPLICATE ACKS
+    ack_now(210, 24'h00_0100);
+    void'(put_at(210, 24'h00_0105, 11'h041, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    settle("descriptor ahead of the acks");
+    ack_now(210, 24'h00_00F0);
+    ack_now(210, 24'h00_0100);
+    ack_now(210, 24'h00_0104);
+    settle("stale and duplicate acks");
+    ack_now(210, 24'h00_0105);
+    ack_now(210, 24'h00_0105);
+    settle("ack and its duplicate");
+
+    ack_now(211, 24'h00_02FF);
+    void'(put_at(211, 24'h00_0300, 11'h042, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(211, 24'h00_0301, 11'h043, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(211, 24'h00_0302, 11'h044, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    settle("three descriptors");
+    ack_now(211, 24'h00_0302);
+    ack_now(211, 24'h00_0301);
+    ack_now(211, 24'h00_0300);
+    settle("acks in reverse order");
+
+    // ACKS AT FULL RATE DURING A CLOSE
+    // With every slot free an ack is never dropped, so the dropped-ack
+    // counter stays at zero even while a close holds acks in the buffer.
+    for (int k = 0; k < 96; k++)
+      void'(put_at(220, next_psn[220], 11'(k * 7 + 1), OP_ADD, fresh_operand(OP_ADD), LEAD_DEFERRED));
+    settle("descriptors for the close");
+    fork
+      close_connection(221, 1'b0);
+      begin
+        while (csr_req !== 1'b1)
+          tick();
+        release_deferred(220);
+      end
+    join
+    settle("acks during a close");
+    check_registers("limits");
+  endtask
+
+  // EAST PORT STALLS
+  task automatic test_stalls();
+    logic [10:0] index;
+    logic [63:0] target;
+    logic [63:0] targets[8];
+    logic [10:0] indices[8];
+    longint      wakes_before;
+
+    // WAKE PORT HELD WHILE ONE SIGNAL MEETS TWELVE WAITERS
+    index  = 11'h0C3;
+    target = fresh_operand(OP_SET);
+    repeat (12)
+      void'(queue_wait(index, COND_EQ, target));
+    for (int k = 0; k < 16; k++)
+      void'(queue_wait(index_in_lane(k % LANE_COUNT, 9'(40 + k)), COND_GE, 64'd1));
+    settle("waiters before the wake port stalls");
+    u_wake_sink.hold_low = 1'b1;
+    void'(put_at(120, next_psn[120], index, OP_SET, target, LEAD_DEFERRED));
+    for (int k = 0; k < 16; k++)
+      void'(put_at(120, next_psn[120], index_in_lane(k % LANE_COUNT, 9'(40 + k)), OP_ADD, fresh_operand(OP_ADD), LEAD_DEFERRED));
+    tick(20);
+    release_deferred(120);
+    tick(600);
+    u_wake_sink.hold_low = 1'b0;
+    settle("wake port held");
+
+    // WORD PORT HELD: WAKE-UPS WAIT FOR THEIR WRITE-THROUGHS
+    for (int k = 0; k < 8; k++) begin
+      indices[k] = index_in_lane(k % LANE_COUNT, 9'(100 + 3 * k));
+      targets[k] = fresh_operand(OP_SET);
+      void'(queue_wait(indices[k], COND_EQ, targets[k]));
+    end
+    settle("waiters before the word port stalls");
+    u_word_sink.hold_low = 1'b1;
+    wakes_before = 0;
+    for (int lane = 0; lane < LANE_COUNT; lane++)
+      wakes_before += reference_model::wakes_seen[lane];
+    for (int k = 0; k < 8; k++) begin
+      void'(put_at(121, next_psn[121], indices[k], OP_SET, targets[k], LEAD_DEFERRED));
+    end
+    tick(20);
+    release_deferred(121);
+    tick(60);
+    for (int k = 0; k < 8; k++)
+      void'(queue_wait(indices[k], COND_EQ, targets[k]));
+    tick(400);
+    for (int lane = 0; lane < LANE_COUNT; lane++)
+      wakes_before -= reference_model::wakes_seen[lane];
+    if (wakes_before != 0)
+      report_error($sformatf("%0d wake-ups left while the write-throughs of their words were held", -wakes_before));
+    u_word_sink.hold_low = 1'b0;
+    settle("word port held");
+
+    // LONG STALLS ON BOTH PORTS UNDER TRAFFIC
+    random_traffic_defaults();
+    u_wake_sink.ready_percent  = 70;
+    u_wake_sink.stall_permille = 4;
+    u_wake_sink.stall_shortest = 100;
+    u_wake_sink.stall_longest  = 1500;
+    u_word_sink.ready_percent  = 80;
+    u_word_sink.stall_permille = 3;
+    u_word_sink.stall_shortest = 200;
+    u_word_sink.stall_longest  = 1200;
+    tick(5000);
+    stop_traffic();
+    u_wake_sink.always_ready();
+    u_word_sink.always_ready();
+    ack_everything();
+    settle("stalls", 8000);
+    check_registers("stalls");
+  endtask
+
+  // REGISTERS
+  function automatic longint counter_seen(int lane, int counter);
+    if (counter == CNT_SIGNALS)
+      return reference_model::signals_written[lane] - baseline_signals[lane];
+    return reference_model::wakes_seen[lane] - baseline_wakes[lane];
+  endfunction
+
+  function automatic bit east_always_ready();
+    return u_wake_sink.ready_percent == 100 && u_wake_sink.stall_permille == 0 && !u_wake_sink.hold_low
+        && u_word_sink.ready_percent == 100 && u_word_sink.stall_permille == 0 && !u_word_sink.hold_low;
+  endfunction
+
+  // A lane counts an event before the east port shows it, so a count read
+  // during traffic is at least what was seen when the request rose. With the
+  // east ports always ready it is also at most what is seen 200 cycles later.
+  task automatic read_counter_bounded(int lane, int counter);
+    logic [31:0] value;
+    longint      low;
+    longint      high;
+    bit          bounded;
+
+    bounded = east_always_ready();
+    low = counter_seen(lane, counter);
+    read_register(counter_address(lane, counter), value);
+    if (bounded)
+      tick(200);
+    high = counter_seen(lane, counter);
+    if (longint'(value) < low || (bounded && longint'(value) > high))
+      report_error($sformatf("lane %0d counter %0d reads %0d during traffic, outside %0d to %0d",
+                             lane, counter, value, low, bounded ? high : 64'hFFFF_FFFF));
+  endtask
+
+  task automatic test_registers();
+    logic [31:0]  value;
+    logic [11:0]  unused[14];
+    longint       before_clear;
+    longint       after_clear;
+    logic [23:0]  psn;
+
+    // IDENTIFIER, STATUS AND RESET VALUES
+    expect_register(REG_ID, ENGINE_ID, "ID");
+    u_registers.write_register(REG_ID, 32'h0);
+    expect_register(REG_ID, ENGINE_ID, "ID after a write");
+    expect_register(REG_STATUS, 32'h0000_001F, "STATUS after initialisation");
+    expect_register(REG_CLOSE, 32'd0, "CLOSE reads zero");
+    expect_register(REG_CLOSE_STATUS, 32'd0, "CLOSE_STATUS after reset");
+    expect_register(REG_DROPPED_ACKS, 32'd0, "DROPPED_ACKS after reset");
+    expect_register(REG_FREE_SLOTS, 32'd1024, "FREE_SLOTS after reset");
+    for (int lane = 0; lane < LANE_COUNT; lane++)
+      for (int counter = CNT_SIGNALS; counter <= CNT_REJECTS; counter++)
+        expect_register(counter_address(lane, counter), 32'd0, "counter after reset");
+
+    // RESERVED AND UNMAPPED ADDRESSES
+    unused = '{12'h006, 12'h00F, 12'h015, 12'h016, 12'h017, 12'h02D, 12'h02F,
+               REG_SPILL_FLAGS, REG_FLUSH_STATUS, 12'h032, 12'h040, 12'h100, 12'h7FF, 12'hFFF};
+    foreach (unused[k]) begin
+      u_registers.write_register(unused[k], 32'hFFFF_FFFF);
+      expect_register(unused[k], 32'd0, "reserved address");
+    end
+    u_registers.write_register(REG_FREE_SLOTS, 32'd5);
+    u_registers.write_register(REG_STATUS, 32'd0);
+    u_registers.write_register(REG_CLOSE_STATUS, 32'd3);
+    check_registers("after writes to read-only registers");
+
+    // EXACT COUNTS AFTER TRAFFIC
+    random_traffic_defaults();
+    tick(1500);
+    stop_traffic();
+    ack_everything();
+    settle("register traffic");
+    check_registers("after traffic");
+
+    // READS DURING TRAFFIC
+    random_traffic_defaults();
+    random_lead_limit = 8;
+    coalesce_percent  = 0;
+    tick(200);
+    for (int k = 0; k < 8; k++) begin
+      read_counter_bounded(k % LANE_COUNT, k < 4 ? CNT_SIGNALS : CNT_WAKES);
+      read_register(REG_STATUS, value);
+      if (value[0] !== 1'b1 || value[31:5] !== '0)
+        report_error($sformatf("STATUS 0x%08h during traffic", value));
+    end
+
+    // CLEAR DURING TRAFFIC
+    before_clear = reference_model::signals_written[2];
+    u_registers.write_register(counter_address(2, CNT_SIGNALS), 32'h1234_5678);
+    tick(200);
+    after_clear = reference_model::signals_written[2];
+    stop_traffic();
+    ack_everything();
+    settle("clear during traffic");
+    read_register(counter_address(2, CNT_SIGNALS), value);
+    if (longint'(value) > reference_model::signals_written[2] - before_clear
+        || longint'(value) < reference_model::signals_written[2] - after_clear)
+      report_error($sformatf("lane 2 SIGNALS cleared during traffic reads %0d, outside %0d to %0d", value,
+                             reference_model::signals_written[2] - after_clear, reference_model::signals_written[2] - before_clear));
+    clear_counters();
+    check_registers("after clearing every counter");
+
+    // CLOSE ACCEPTED
+    psn = put_at(300, 24'h00_4000, 11'h155, OP_ADD, fresh_operand(OP_ADD), 0);
+    settle("signal before a close");
+    check_free_slots("connection in use");
+    close_connection(300, 1'b0);
+    check_free_slots("connection closed");
+    // Its ack seen bit is clear, so a lower PSN now loads.
+    ack_now(300, 24'h00_3F00);
+    settle("first ack after the close");
+    void'(put_at(300, 24'h00_3F80, 11'h156, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    settle("descriptor above the new PSN");
+    ack_now(300, 24'h00_3F80);
+    settle("ack after the close");
+
+    // CLOSE REFUSED
+    void'(put_at(301, 24'h00_5000, 11'h157, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    settle("pending descriptor");
+    close_connection(301, 1'b1);
+    check_free_slots("close refused");
+    expect_register(REG_CLOSE, 32'd0, "CLOSE reads zero");
+    ack_now(301, 24'h00_5000);
+    settle("ack after a refused close");
+    close_connection(301, 1'b0);
+    close_connection(302, 1'b0);
+    check_free_slots("close of a connection never used");
+
+    // COUNTERS OF EVERY KIND
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      logic [10:0] index;
+      index = index_in_lane(lane, 9'(200 + lane));
+      for (int k = 0; k <= lane; k++)
+        void'(queue_wait(index, COND_EQ, 64'hFEED_0000 + 64'(k)));
+      void'(queue_wait(index, 3'd6, 64'd0));
+    end
+    settle("waits of every kind");
+    check_registers("counters of every kind");
+  endtask
+
+  // DIRECTED CASES OF THE DESIGN REVIEW
+  task automatic test_directed();
+    logic [10:0] index;
+    logic [63:0] total;
+    logic [23:0] psn;
+    int          connection;
+
+    // DR-15 after reset: one signal on a fresh connection, then the first
+    // enqueue of another connection once that list has emptied
+    psn = put_at(301, 24'h00_5000, 11'h157, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE);
+    settle("DR-15 first signal pending");
+    ack_now(301, psn);
+    settle("DR-15 first list emptied");
+    void'(put_at(302, 24'h00_5000, 11'h158, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    settle("DR-15 first enqueue of a second connection");
+    ack_now(302, 24'h00_5000);
+    settle("DR-15 second list emptied");
+
+    // DR-1: one-packet puts, each ack passing one signal with more pending
+    for (int k = 0; k < 32; k++)
+      void'(put_at(17, next_psn[17], index_in_lane(k % LANE_COUNT, 9'(k)), OP_ADD, fresh_operand(OP_ADD), LEAD_DEFERRED));
+    settle("DR-1 descriptors");
+    window_open[1] = 1'b1;
+    release_deferred(17);
+    settle("DR-1 releases");
+    window_open[1] = 1'b0;
+    $display("bench: DR-1: %0.3f releases per cycle from one-packet acks", window_rate(1, EVENT_SIGNAL));
+    if (window_rate(1, EVENT_SIGNAL) < 0.5)
+      report_error($sformatf("DR-1: one-packet acks release only %0.3f signals per cycle", window_rate(1, EVENT_SIGNAL)));
+
+    // DR-2: acks and descriptors of one busy connection every cycle
+    for (int k = 0; k < 8; k++)
+      one_packet_connections[k] = 40;
+    ack_lead     = 8;
+    traffic_mode = TRAFFIC_ONE_PACKET;
+    tick(64);
+    window_open[2] = 1'b1;
+    tick(512);
+    window_open[2] = 1'b0;
+    stop_traffic();
+    settle("DR-2");
+    $display("bench: DR-2: %0.3f descriptors and %0.3f acks per cycle on one connection",
+             window_rate(2, EVENT_DESCRIPTOR), window_rate(2, EVENT_ACK));
+    if (window_rate(2, EVENT_DESCRIPTOR) < 0.5)
+      report_error($sformatf("DR-2: descriptor intake on a busy connection is %0.3f per cycle", window_rate(2, EVENT_DESCRIPTOR)));
+
+    // DR-3: ack and descriptor of one connection at every offset
+    // Variants: the ack passes the pending head only, passes both, meets an
+    // emptied list, or is the first ack of a connection never used.
+    for (int variant = 0; variant < 4; variant++) begin
+      for (int offset = -3; offset <= 3; offset++) begin
+        logic [23:0] base;
+        logic [23:0] ack_psn;
+        logic [23:0] put_psn;
+        connection = 100 + 8 * variant + offset + 3;
+        base = next_psn[connection];
+        if (variant != 3) begin
+          ack_now(connection, base);
+          void'(put_at(connection, variant == 2 ? base : base + 24'd1, 11'(connection), OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+          settle("DR-3 setup");
+        end
+        ack_psn = variant == 1 ? base + 24'd2 : base + 24'd1;
+        put_psn = variant <= 1 ? base + 24'd2 : base + 24'd1;
+        if (offset <= 0)
+          ack_now(connection, ack_psn);
+        tick(offset < 0 ? -offset : 0);
+        void'(put_at(connection, put_psn, 11'(connection + 1), OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+        tick(offset > 0 ? offset : 0);
+        if (offset > 0)
+          ack_now(connection, ack_psn);
+        settle("DR-3 ack and descriptor together");
+        ack_now(connection, base + 24'd2);
+        settle("DR-3 rest");
+      end
+    end
+
+    // DR-5: one ack releasing sixteen signals to one index, waits on its lane
+    index = 11'h2D6;
+    total = word_now(index);
+    for (int k = 0; k < 16; k++) begin
+      logic [63:0] operand;
+      operand = fresh_operand(OP_ADD);
+      total  += operand;
+      void'(put_at(70, next_psn[70], index, OP_ADD, operand, LEAD_DEFERRED));
+      if (k % 4 == 3)
+        void'(queue_wait(index, COND_GE, total));
+    end
+    void'(queue_wait(index, COND_EQ, total));
+    for (int k = 0; k < 4; k++)
+      void'(queue_wait(index_in_lane(lane_of(index), 9'(300 + k)), COND_NE, 64'd0));
+    settle("DR-5 setup");
+    release_deferred(70);
+    tick(4);
+    for (int k = 0; k < 8; k++)
+      void'(queue_wait(index, COND_GE, 64'd0));
+    settle("DR-5 releases");
+
+    // DR-7: waits to one index every cycle while that lane is stalled
+    u_wake_sink.hold_low = 1'b1;
+    for (int k = 0; k < 200; k++)
+      void'(queue_wait(11'h0E1, COND_GE, 64'd0));
+    tick(400);
+    u_wake_sink.hold_low = 1'b0;
+    settle("DR-7 waits to a stalled lane");
+
+    // DR-14: acks on one connection, descriptors on a connection of the same bank
+    for (int k = 0; k < 128; k++)
+      void'(put_at(4, next_psn[4], index_in_lane(k % LANE_COUNT, 9'(k + 64)), OP_ADD, fresh_operand(OP_ADD), LEAD_DEFERRED));
+    settle("DR-14 setup");
+    bank_connection = 8;
+    traffic_mode    = TRAFFIC_SHARED_BANK;
+    waits_on        = 1'b1;
+    release_deferred(4);
+    window_open[3] = 1'b1;
+    tick(128);
+    window_open[3] = 1'b0;
+    stop_traffic();
+    release_deferred(8);
+    settle("DR-14 shared bank");
+    $display("bench: DR-14: %0.3f acks and %0.3f descriptors per cycle in one bank",
+             window_rate(3, EVENT_ACK), window_rate(3, EVENT_DESCRIPTOR));
+
+    // DR-15: an ack on an emptied list releases nothing
+    psn = put_at(80, next_psn[80], 11'h061, OP_ADD, fresh_operand(OP_ADD), 0);
+    settle("DR-15 list emptied");
+    ack_now(80, psn + 24'd5);
+    settle("DR-15 ack on an empty list");
+    void'(put_at(80, psn + 24'd3, 11'h062, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    settle("DR-15 descriptor passed on arrival");
+    ack_now(80, psn + 24'd6);
+    settle("DR-15 second ack on an empty list");
+    void'(put_at(80, psn + 24'd10, 11'h063, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    settle("DR-15 descriptor ahead");
+    ack_now(80, psn + 24'd10);
+    settle("DR-15 ack reaching it");
+
+    // DR-12: equal PSNs, then the connection goes idle
+    psn = next_psn[90];
+    ack_now(90, psn - 24'd1);
+    for (int k = 0; k < 3; k++)
+      void'(put_at(90, psn, 11'(k * 9 + 2), OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(90, psn + 24'd1, 11'h070, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    settle("DR-12 setup");
+    ack_now(90, psn);
+    settle("DR-12 equal PSNs with no further ack");
+    void'(put_at(90, psn + 24'd1, 11'h071, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(90, psn + 24'd1, 11'h072, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    ack_now(90, psn + 24'd1);
+    settle("DR-12 equal PSNs arriving with their ack");
+
+    // DR-13: a wake-up never overtakes the write-through of its word
+    index = 11'h3B4;
+    total = fresh_operand(OP_SET);
+    void'(queue_wait(index, COND_EQ, total));
+    settle("DR-13 waiter");
+    u_word_sink.hold_low = 1'b1;
+    void'(put_at(95, next_psn[95], index, OP_SET, total, 0));
+    tick(200);
+    if (wake_valid === 1'b1)
+      report_error("DR-13: wake-up offered while the write-through of its word is held");
+    u_word_sink.hold_low = 1'b0;
+    settle("DR-13 write-through released");
+    check_registers("directed");
+  endtask
+
+  // RANDOM TRAFFIC
+  bit polling;
+
+  task automatic poll_registers();
+    logic [31:0] value;
+    while (polling) begin
+      int lane;
+      lane = random_below(LANE_COUNT);
+      read_counter_bounded(lane, chance(50) ? CNT_SIGNALS : CNT_WAKES);
+      read_register(REG_STATUS, value);
+      if (value[0] !== 1'b1 || value[31:5] !== '0)
+        report_error($sformatf("STATUS 0x%08h during traffic", value));
+      tick(100 + random_below(200));
+    end
+  endtask
+
+  task automatic test_random();
+    int sizes[4];
+    int leads[4];
+
+    sizes = '{1, 4, 16, 512};
+    leads = '{0, 8, 64, 200};
+    reserved_bits = 1'b1;
+    u_transport.reserved_percent = 10;
+    for (int phase = 0; phase < 3; phase++) begin
+      int closes;
+      random_traffic_defaults();
+      random_first_connection    = random_below(CONNECTIONS);
+      random_connection_count    = sizes[random_below(4)];
+      random_lead_limit          = leads[random_below(4)];
+      equal_percent              = random_below(25);
+      coalesce_percent           = random_below(30);
+      stale_percent              = random_below(20);
+      invalid_percent            = random_below(5);
+      loose_wait_percent         = random_below(30);
+      index_count                = chance(30) ? 8 << random_below(6) : INDICES;
+      index_first                = random_below(INDICES - index_count + 1);
+      u_descriptors.idle_percent = random_below(60);
+      u_waits.idle_percent       = random_below(60);
+      u_wake_sink.ready_percent  = 50 + random_below(51);
+      u_word_sink.ready_percent  = 50 + random_below(51);
+      u_wake_sink.stall_permille = random_below(3);
+      u_word_sink.stall_permille = random_below(3);
+      u_wake_sink.stall_shortest = 20;
+      u_wake_sink.stall_longest  = 400;
+      u_word_sink.stall_shortest = 20;
+      u_word_sink.stall_longest  = 400;
+      $display("bench: random phase %0d: %0d connections from %0d, ack lead up to %0d, indices %0d from %0d, equal %0d%%, coalesced %0d%%, stale %0d%%",
+               phase, random_connection_count, random_first_connection, random_lead_limit, index_count, index_first,
+               equal_percent, coalesce_percent, stale_percent);
+
+      polling = 1'b1;
+      fork
+        poll_registers();
+      join_none
+      tick(2000);
+      polling = 1'b0;
+      stop_traffic();
+      u_wake_sink.always_ready();
+      u_word_sink.always_ready();
+      ack_everything();
+      while (u_registers.busy)
+        tick();
+      settle($sformatf("random phase %0d", phase), 8000);
+
+      // Close a few idle connections of this phase
+      closes = 0;
+      for (int k = 0; k < random_connection_count && closes < 3; k++) begin
+        int c;
+        c = (random_first_connection + k) % CONNECTIONS;
+        if (reference_model::list_open[c]) begin
+          close_connection(c, 1'b0);
+          closes++;
+        end
+      end
+      check_free_slots($sformatf("closes after random phase %0d", phase));
+    end
+    check_registers("random");
+  endtask
+
+  // MODEL COUNTEREXAMPLES
+  // Two wake-ups of lane 0 wait at a stalled wake port while 300 signals to
+  // their index are written through. Both must leave, each after the
+  // write-throughs that preceded it.
+  task automatic model_wake_stamp_wrap();
+    clear_counters();
+    ack_now(1, 24'h00_0010);
+    settle("stamp wrap: first ack");
+    u_wake_sink.hold_low = 1'b1;
+    void'(queue_wait(11'd5, COND_EQ, 64'h0));
+    void'(queue_wait(11'd5, COND_EQ, 64'h1));
+    tick(40);
+    repeat (300)
+      void'(put_at(1, 24'h00_0010, 11'd5, OP_ADD, 64'h1, LEAD_NONE));
+    while (u_descriptors.backlog() > 0)
+      tick();
+    tick(200);
+    u_wake_sink.hold_low = 1'b0;
+    settle("stamp wrap: wake port open again");
+    if (word_now(11'd5) !== 64'h12C)
+      report_error($sformatf("stamp wrap: word 5 is 0x%0h, expected 0x12c", word_now(11'd5)));
+    expect_register(counter_address(0, CNT_SIGNALS), 32'd300, "stamp wrap: lane 0 signals");
+    expect_register(counter_address(0, CNT_WAITS), 32'd2, "stamp wrap: lane 0 waits");
+    expect_register(counter_address(0, CNT_WAKES), 32'd2, "stamp wrap: lane 0 wake-ups");
+    check_registers("stamp wrap");
+  endtask
+
+  task automatic test_model_cases();
+    model_wake_stamp_wrap();
+  endtask
+
+  // CLOCK GENERATION
+  // The clocks read their own plusargs, so they never depend on the order in
+  // which processes start. cfg_clk starts at a phase that follows the seed.
+  initial begin
+    core_period = 0.8;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_clk = 1'b0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    cfg_period = 10.0;
+    cfg_phase  = 1.0 + real'((seed * 7919) % 8000) / 1000.0;
+    cfg_clk    = 1'b0;
+    #(cfg_phase);
+    forever #(cfg_period / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  // RUN
+  string  test_name;
+  longint watchdog_limit;
+
+  initial begin
+    int seed;
+
+    test_name = "workload";
+    seed      = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+
+    start_bench(seed);
+    watchdog_limit = watchdog_cycles(test_name);
+    run_test(test_name);
+    finish_run(test_name);
+  end
+
+  // WATCHDOG
+  always @(posedge core_clk) begin
+    if (!run_finished && watchdog_limit > 0 && cycle >= watchdog_limit) begin
+      report_error($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_limit));
+      finish_run(test_name);
+    end
+  end
+
+endmodule
