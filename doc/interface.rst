@@ -210,11 +210,22 @@ when it holds a credit, which the ack uses up.
 - Acks presented during reset or initialisation are ignored and not counted.
 
 An ack sampled at edge 0 normally leaves the buffer at once, and
-``credit_return`` is high for it in the cycle after edge 2. It waits in the
-buffer only while a close command is carried out, for at most two cycles per
-close. A transport that takes at most 5 cycles from sampling
-``credit_return`` high to the edge at which the block samples the ack sent
-with that credit can therefore send one ack per cycle without a pause.
+``credit_return`` is high for it in the cycle after edge 2. A transport that
+takes at most 5 cycles from sampling ``credit_return`` high to the edge at
+which the block samples the ack sent with that credit can therefore send one
+ack per cycle without a pause.
+
+An ack waits in the buffer, and its credit with it, in these cases only:
+
+- while a close command is carried out, for at most two cycles per close;
+- for one cycle when a recheck, a first enqueue or a close has waited 32
+  cycles for its table bank and takes it from the ack stage;
+- while the walk list is full. This happens only when the release path is
+  held back, because an east port is stalled or the lanes' signal queues are
+  full, and it is how back-pressure reaches the transport.
+
+With the east ports ready, every credit comes back within 64 cycles of its
+ack, and acks run at one per cycle under the traffic of *Throughput*.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
@@ -492,6 +503,14 @@ Wait requests      1 per cycle         Sustained at the same time, indices sprea
 Descriptor intake  up to 1 per cycle   While the queue has room and the release path runs
 Ack to wake-up     at most 12 cycles   No contention
 =================  ==================  ========================================================
+
+Each lane starts one operation every other cycle, so the four lanes
+together take exactly one signal and one wait request per cycle, with no
+spare. Spread evenly means that consecutive released signals, and
+consecutive wait requests, visit the lanes in turn (lane 0, 1, 2, 3, 0, ...)
+and that wake-ups stay below one per cycle. Indices drawn at random load the
+lanes unevenly, and then the rates fall below one per cycle, because a lane
+that falls behind cannot catch up.
 
 Ack to wake-up is counted from the edge at which the block samples
 ``ack_valid`` high (cycle 0) to the edge after which ``wake_valid`` is high.

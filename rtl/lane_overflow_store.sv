@@ -33,8 +33,9 @@ module lane_overflow_store (
   logic [ENTRIES-1:0]        insert_pick;
   logic [ENTRIES-1:0]        drain_pick;
   logic [ENTRIES-1:0]        condition_met;
+  logic [ENTRIES-1:0]        matched;       // index and condition, registered
+  logic                      compared;
   logic [ENTRIES-1:0]        hit;
-  logic [ENTRIES-1:0]        mark;
 
   logic [ENTRIES-1:0][10:0]  entry_index;
   logic [ENTRIES-1:0][2:0]   entry_condition;
@@ -48,6 +49,25 @@ module lane_overflow_store (
 
   assign full        = &occupied;
   assign drain_valid = |satisfied;
+
+  // COMPARE
+  // The compare is registered, and its hits are marked in the next cycle,
+  // which is the signal's stage 3. No insert or mark falls between the two,
+  // because operations issue at most every other cycle, so every waiter
+  // inserted before the signal is compared and no later one is.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      compared <= 1'b0;
+      matched  <= '0;
+    end else begin
+      compared <= compare;
+      if (compare) begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          matched[entry] <= (entry_index[entry] == compare_index) & condition_met[entry];
+        end
+      end
+    end
+  end
 
   // ENTRIES
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
@@ -67,24 +87,13 @@ module lane_overflow_store (
       .met      (condition_met[entry])
     );
 
-    assign hit[entry] = compare
+    assign hit[entry] = compared
                       & occupied[entry]
                       & ~satisfied[entry]
-                      & (entry_index[entry] == compare_index)
-                      & condition_met[entry];
+                      & matched[entry];
 
     assign insert_here = insert & insert_pick[entry];
-    assign value_load  = insert_here | mark[entry];
-
-    // A hit is marked in the next cycle, which keeps the compare off the
-    // clock gate's enable. The entry cannot change in between.
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        mark[entry] <= 1'b0;
-      end else begin
-        mark[entry] <= hit[entry];
-      end
-    end
+    assign value_load  = insert_here | hit[entry];
 
     // Flags
     always_ff @(posedge clk) begin
@@ -94,7 +103,7 @@ module lane_overflow_store (
       end else if (insert_here) begin
         occupied[entry]  <= 1'b1;
         satisfied[entry] <= 1'b0;
-      end else if (mark[entry]) begin
+      end else if (hit[entry]) begin
         satisfied[entry] <= 1'b1;
       end else if (drain_take & drain_pick[entry]) begin
         occupied[entry]  <= 1'b0;
@@ -124,8 +133,10 @@ module lane_overflow_store (
       .gated_clk  (value_clk)
     );
 
+    // A hit and an insert never meet in one cycle, and the hit comes from
+    // flops, so it selects the value and the late insert does not.
     always_ff @(posedge value_clk) begin
-      value <= insert_here ? insert_value : compare_word;
+      value <= hit[entry] ? compare_word : insert_value;
     end
 
     assign entry_index[entry]     = index;

@@ -8,7 +8,7 @@ module lane_wake_queue
 
   // WRITE-THROUGH ORDER
   input  logic        word_pushed,
-  input  logic        word_accepted,
+  input  logic        word_accepted,    // straight from the east port, late in the cycle
 
   // OVERFLOW DRAIN
   input  logic        drain_push,
@@ -18,7 +18,7 @@ module lane_wake_queue
 
   // PIPELINE ENTRY
   input  logic        entry_write,      // the slot may be written, known early in the cycle
-  input  logic        entry_push,       // the slot is kept
+  input  logic        entry_push,       // the slot is kept, known late in the cycle
   input  logic [63:0] entry_value,
   input  logic [10:0] entry_index,
   input  logic [63:0] entry_tags,       // four tags, way 0 lowest
@@ -32,12 +32,15 @@ module lane_wake_queue
   input  logic        wake_ready,
 
   output logic [2:0]  used,
+  output logic        kept,             // one more entry, not yet counted in used
   output logic        empty,
   output logic        woken              // one wake-up with status met has left
 );
 
   localparam int DEPTH   = 4;
   localparam int AHEAD_W = 5;
+
+  logic                      accepted_last;
 
   // Write-throughs queued but not yet accepted stay below 2^AHEAD_W, because
   // the lane queue and the arbiter together hold far fewer.
@@ -46,6 +49,7 @@ module lane_wake_queue
 
   logic [1:0]                head;
   logic [1:0]                tail;
+  logic [1:0]                drain_slot;
   logic [1:0]                entry_slot;
   logic                      take;
   logic                      fire;
@@ -81,21 +85,37 @@ module lane_wake_queue
   endfunction
 
   // WRITE-THROUGHS NOT YET ACCEPTED
+  // The accepted pulse is registered before any use, because it comes from
+  // the east port through the arbiter. A wake-up held back by its
+  // write-through therefore leaves one cycle later.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      accepted_last <= 1'b0;
+    end else begin
+      accepted_last <= word_accepted;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       outstanding <= '0;
-    end else if (word_pushed & ~word_accepted) begin
+    end else if (word_pushed & ~accepted_last) begin
       outstanding <= outstanding + 1'b1;
-    end else if (word_accepted & ~word_pushed) begin
+    end else if (accepted_last & ~word_pushed) begin
       outstanding <= outstanding - 1'b1;
     end
   end
 
   // A write-through pushed in the same cycle belongs to a later operation.
-  assign ahead_start = count_down(outstanding, word_accepted);
+  assign ahead_start = count_down(outstanding, accepted_last);
 
   // SLOTS
-  assign entry_slot = tail + {1'b0, drain_push};
+  // An entry is written at once and kept or dropped by the next cycle's
+  // pointer update, so the late keep decision reaches only one flop. A kept
+  // entry lies at the tail, where it can already be taken, and later writes
+  // go behind it.
+  assign drain_slot = tail + {1'b0, kept};
+  assign entry_slot = drain_slot + {1'b0, drain_push};
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
     logic drain_here;
@@ -106,7 +126,7 @@ module lane_wake_queue
     logic [63:0] tags;
     logic [1:0]  status;
 
-    assign drain_here = drain_push & (tail == 2'(slot));
+    assign drain_here = drain_push & (drain_slot == 2'(slot));
     assign entry_here = entry_write & (entry_slot == 2'(slot));
 
     clock_gate u_gate (
@@ -144,7 +164,7 @@ module lane_wake_queue
         if (take && head == 2'(slot)) begin
           slot_mask[slot] <= slot_mask[slot] & ~head_pick;
         end
-        slot_ahead[slot] <= count_down(slot_ahead[slot], word_accepted);
+        slot_ahead[slot] <= count_down(slot_ahead[slot], accepted_last);
       end
     end
   end
@@ -168,20 +188,22 @@ module lane_wake_queue
       head <= '0;
       tail <= '0;
       used <= '0;
+      kept <= 1'b0;
     end else begin
       head <= head + {1'b0, take & head_last};
-      tail <= tail + {1'b0, drain_push} + {1'b0, entry_push};
-      used <= used + {2'b0, drain_push} + {2'b0, entry_push} - {2'b0, take & head_last};
+      tail <= tail + {1'b0, kept} + {1'b0, drain_push};
+      used <= used + {2'b0, kept} + {2'b0, drain_push} - {2'b0, take & head_last};
+      kept <= entry_push;
     end
   end
 
   // OUTPUT REGISTER
   assign fire = wake_valid & wake_ready;
-  assign take = (~output_valid | fire) & (used != 3'd0);
+  assign take = (~output_valid | fire) & ((used != 3'd0) | kept);
 
   assign output_valid_next = take | (output_valid & ~fire);
-  assign output_ahead_next = take ? count_down(head_ahead, word_accepted)
-                                  : count_down(output_ahead, word_accepted);
+  assign output_ahead_next = take ? count_down(head_ahead, accepted_last)
+                                  : count_down(output_ahead, accepted_last);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -213,6 +235,6 @@ module lane_wake_queue
 
   assign wake_data   = {output_value, 5'b0, output_index, output_tag};
   assign wake_status = output_status;
-  assign empty       = (used == 3'd0) & ~output_valid;
+  assign empty       = (used == 3'd0) & ~kept & ~output_valid;
 
 endmodule

@@ -76,6 +76,7 @@ module match_lane
   logic                         prefer_wait;
   logic                         pipeline_free;
   logic [3:0]                   wake_committed;
+  logic [3:0]                   issue_committed;
   logic                         wake_room;
   logic                         signal_can_go;
   logic                         choose_signal;
@@ -143,7 +144,6 @@ module match_lane
   logic [WAYS-1:0]              insert_pick;
   logic                         any_satisfied;
   logic                         has_vacancy;
-  logic                         bucket_change;
   logic [WAITER_W-1:0]          new_waiter;
   logic [63:0]                  way_tags;
 
@@ -162,6 +162,7 @@ module match_lane
   logic [3:0]                   entry_mask;
   logic [1:0]                   entry_status;
   logic [2:0]                   wake_used;
+  logic                         wake_kept;
   logic                         wake_empty;
   logic                         word_full;
   logic                         word_empty;
@@ -185,12 +186,22 @@ module match_lane
   // Room counts every operation in flight as one wake-up entry, and ignores
   // this cycle's departures so that the east ports stay off the issue path.
   assign wake_committed = {1'b0, wake_used}
+                        + {3'b0, wake_kept}
                         + {3'b0, stage1_valid}
                         + {3'b0, stage2_valid}
                         + {3'b0, stage3_valid};
   assign drain_push     = drain_valid & (wake_committed < WAKE_DEPTH);
-  assign wake_room      = (wake_committed + {3'b0, drain_push}) < WAKE_DEPTH;
   assign pipeline_free  = init_done & ~reset & ~stage1_valid;
+
+  // An issue needs stage 1 empty, and then the room test can count a waiting
+  // drain in place of its push, with the same outcome and without the
+  // compare behind the push.
+  assign issue_committed = {1'b0, wake_used}
+                         + {3'b0, wake_kept}
+                         + {3'b0, stage2_valid}
+                         + {3'b0, stage3_valid}
+                         + {3'b0, drain_valid};
+  assign wake_room       = issue_committed < WAKE_DEPTH;
 
   assign signal_can_go  = signal_valid & ~word_full;
   assign choose_signal  = signal_can_go & (~wait_valid | ~prefer_wait);
@@ -341,9 +352,11 @@ module match_lane
   assign bucket_write      = initialising | stage3_valid;
   assign bucket_write_data = initialising ? '0 : updated_row;
 
+  // Every operation in stage 3 writes its row back, changed or not, so that
+  // the enable does not wait for the compares.
   for (genvar bank = 0; bank < BUCKET_BANKS; bank++) begin : g_bucket_bank
     assign bucket_enable[bank] = initialising
-                               | ((stage2_bucket | bucket_change) & stage2_bucket_select[bank]);
+                               | ((stage2_bucket | stage3_valid) & stage2_bucket_select[bank]);
 
     for (genvar part = 0; part < 3; part++) begin : g_part
       sram_sp_256x128 u_bucket (
@@ -369,6 +382,7 @@ module match_lane
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way
     logic [WAITER_W-1:0] waiter;
+    logic [WAITER_W-1:0] wake_clear;
     logic                valid;
     logic                met;
 
@@ -388,12 +402,14 @@ module match_lane
     assign vacant[way]    = ~valid;
     assign way_tags[16*way +: 16] = waiter[WAITER_TAG_LSB +: 16];
 
+    // A woken waiter only loses its valid bit.
+    assign wake_clear = {stage3_signal & satisfied[way], {(WAITER_W - 1){1'b0}}};
+
     always_comb begin
       if (stage3_wait & insert_pick[way]) begin
         updated_row[WAITER_W*way +: WAITER_W] = new_waiter;
       end else begin
-        updated_row[WAITER_W*way +: WAITER_W] = {valid & ~(stage3_signal & satisfied[way]),
-                                                 waiter[WAITER_VALID_BIT-1:0]};
+        updated_row[WAITER_W*way +: WAITER_W] = waiter & ~wake_clear;
       end
     end
   end
@@ -401,9 +417,6 @@ module match_lane
   assign insert_pick   = vacant & (~vacant + 1'b1);
   assign any_satisfied = |satisfied;
   assign has_vacancy   = |vacant;
-
-  // A signal writes its bucket back only when it wakes a waiter.
-  assign bucket_change = stage3_update ? any_satisfied : (stage3_wait & has_vacancy);
 
   assign spill  = stage3_wait & ~has_vacancy & ~overflow_full;
   assign reject = stage3_wait & ~has_vacancy & overflow_full;
@@ -431,7 +444,8 @@ module match_lane
 
   // WAKE-UP QUEUE
   // An answered wait pushes from stage 2, any other operation from stage 3,
-  // and a single wake-up takes the first slot of the group entry.
+  // and a single wake-up takes the first slot of the group entry. The queue
+  // registers the push, so the compares end in flops.
   assign entry_write = stage2_answer | stage3_valid;
   assign entry_push  = stage2_answer | (stage3_update & any_satisfied) | reject;
   assign entry_tags  = {way_tags[63:16], stage3_update ? way_tags[15:0] : stage2_tag};
@@ -471,6 +485,7 @@ module match_lane
     .wake_status  (wake_status),
     .wake_ready   (wake_ready),
     .used         (wake_used),
+    .kept         (wake_kept),
     .empty        (wake_empty),
     .woken        (count_wake)
   );
