@@ -1,11 +1,16 @@
 -- Fence pipeline, cycle by cycle, at the smallest size where its requests collide.
 --
--- Two connections share one connection-table bank, five queue slots lie in two
--- queue banks, PSNs have three bits (window of four) and the head distance
--- saturates at two. Left out: the ack buffer and credits (an ack enters the
--- table read stage when the buffer may pop), the descriptor port register and
--- skid (a descriptor enters the intake register when it is free), the prefetch
--- of free slots (the lowest free slot is taken), and the descriptor operand.
+-- Two connections share one connection-table bank and four queue slots lie in
+-- two queue banks. PSNs have three bits (a window of four) and the head
+-- distance saturates at two. The walk list, write buffer and release queue have
+-- two entries each. Connection 1 only receives acks, so its record meets the
+-- walker's writes on the shared bank but it never holds a list. Left out: the
+-- ack buffer and credits (an ack enters the table read stage whenever the
+-- fence may take one), the descriptor queue in front of the intake register,
+-- the prefetch of free slots (the lowest free slot is taken at once), the
+-- registered pick of the recheck list, the descriptor index and operand, and
+-- stale acks, which take the same path as duplicates and are sent only as
+-- duplicates.
 
 const
   CONNS      : 2;
@@ -133,6 +138,7 @@ var
   release_seq  : array [conn_t] of seq_t;
   owner        : array [slot_t] of owner_t;
   slot_seq     : array [slot_t] of seq_t;
+  inputs_ended : boolean;               -- no ack, descriptor or close arrives any more
 
 -- SERIAL ARITHMETIC
 
@@ -464,6 +470,15 @@ begin
   end;
 end;
 
+function fence_drained(): boolean;
+begin
+  return fence_quiet() & release_count = 0 & !close_pending & !intake.valid
+         & (forall c: conn_t do !recheck[c] end)
+         & (forall c: conn_t do
+              pending_count[c] = 0 | !acked_seen[c] | !is_passed(acked[c], pending[c][0])
+            end);
+end;
+
 -- ONE CLOCK CYCLE
 
 procedure cycle(ack_conn: conn_t; ack_step: 0..2; ack_in: boolean;
@@ -491,6 +506,7 @@ var
   stopped      : boolean;
   stop_conn    : conn_t;
   started      : boolean;
+  claimed      : boolean;
   start_entry  : walk_entry_t;
   start_reads  : boolean;
   popped       : boolean;
@@ -506,15 +522,14 @@ var
   update       : update_t;
   push         : boolean;
   push_entry   : walk_entry_t;
-  bypass       : boolean;
-  close_done   : boolean;
+  speculative_read : boolean;
+  speculative_slot : slot_t;
   -- next stage
   next_stage   : stage_t;
   recheck_conn : conn_t;
   recheck_pick : boolean;
   recheck_set  : array [conn_t] of boolean;
   psn          : psn_t;
-  drained      : array [buffer_i] of boolean;
   bank_used    : array [0..QUEUE_BANKS-1] of boolean;
   count        : buffer_n;
   new_buffer   : array [buffer_i] of buffer_entry_t;
@@ -652,8 +667,13 @@ begin
     next_walker.mode := WALK_IDLE;
   end;
 
+  -- An ack with a later PSN for the walker's connection claims the walker: it
+  -- starts no other walk in this cycle, and a stop turns into a restart.
+  claimed := stage.valid & stage.kind = ACK & walker.mode != WALK_IDLE & walker.conn = stage.conn
+             & is_after(stage.psn, walker.psn);
+
   -- WALKER, START FROM THE WALK LIST
-  if !busy & walk_count > 0 then
+  if !busy & walk_count > 0 & !claimed then
     start_entry := walk_list[0];
     if enqueue & enqueue_conn = start_entry.conn then
       tail_now := enqueue_new;
@@ -676,7 +696,7 @@ begin
         next_walker.psn  := start_entry.value.psn;
         next_walker.slot := start_entry.value.head;
       end;
-    elsif !walker_write.valid then
+    elsif walker.mode = WALK_IDLE then
       popped := true;
       walker_write.valid := true;
       walker_write.conn  := start_entry.conn;
@@ -691,8 +711,6 @@ begin
 
   -- ACK STAGE
   push   := false;
-  bypass := false;
-  close_done := false;
   if stage.valid & stage.kind = CLOSE then
     value := stage.value;
     for f: 0..2 do
@@ -700,7 +718,6 @@ begin
         value := apply_write(value, forward[f]);
       end;
     end;
-    close_done := true;
     if !in_use[stage.conn] | value.head = tail[stage.conn] then
       assert pending_count[stage.conn] = 0 | (pending_count[stage.conn] = 1 & intake.valid & intake.conn = stage.conn)
         "close accepted with signals queued";
@@ -738,16 +755,30 @@ begin
     end;
 
     if copy = COPY_WALKER then
-      if stage.kind = ACK & is_after(stage.psn, walker.psn) then
+      if claimed then
         cover "ack meets the walker at a stop" stopped;
         cover "ack forwards its PSN to the walker" !stopped;
         if stopped then
-          push := true;
-          push_entry.conn       := stage.conn;
-          push_entry.head_valid := true;
-          push_entry.value      := walker_write.value;
-          push_entry.value.psn  := stage.psn;
-          push_entry.value.dist := 0;
+          if enqueue & enqueue_conn = walker.conn then
+            tail_now := enqueue_new;
+          else
+            tail_now := tail[walker.conn];
+          end;
+          if walker_write.value.head != tail_now then
+            -- restart at the stop slot with the later PSN, and write nothing
+            cover "walker restarts on a later PSN" true;
+            recheck_set[walker.conn] := false;
+            next_walker.mode := WALK_HOLD;
+            next_walker.conn := walker.conn;
+            next_walker.psn  := stage.psn;
+            next_walker.slot := walker_write.value.head;
+            undefine next_walker.data;
+            walker_write.valid := false;
+          else
+            cover "claimed walker stops on an emptied list" true;
+            walker_write.value.psn  := stage.psn;
+            walker_write.value.dist := 0;
+          end;
         else
           next_walker.psn := stage.psn;
         end;
@@ -785,7 +816,10 @@ begin
         push_entry.value      := update.value;
         push_entry.head_valid := stage.in_use;
       elsif update.changed then
-        if walker_write.valid & table_bank(walker_write.conn) = table_bank(stage.conn) then
+        -- The test uses registers only: a walker reading on this bank may stop
+        -- and write, and a write-only walk at the head writes.
+        if (walker.mode = WALK_READ & table_bank(walker.conn) = table_bank(stage.conn))
+           | (popped & !started & table_bank(walk_list[0].conn) = table_bank(stage.conn)) then
           cover "walker write ordered before an ack write" true;
           push := true;
           push_entry.conn       := stage.conn;
@@ -805,8 +839,26 @@ begin
     end;
   end;
 
+  -- An idle walker reads the head of the ack stage's record before the walk is
+  -- decided. The read gives way to the oldest buffered row of that bank, and
+  -- only a walk whose head was read this way starts at once.
+  speculative_read := false;
+  if stage.valid & stage.kind != CLOSE & stage.in_use & walker.mode = WALK_IDLE & walk_count = 0
+     & room >= 1 then
+    value := stage.value;
+    for f: 0..2 do
+      if forward[f].valid & forward[f].conn = stage.conn then
+        value := apply_write(value, forward[f]);
+      end;
+    end;
+    if !(buffer_count > 0 & queue_bank(write_buffer[0].slot) = queue_bank(value.head)) then
+      speculative_read := true;
+      speculative_slot := value.head;
+    end;
+  end;
+
   -- WALKER, START FROM THE ACK STAGE
-  if push & walker.mode = WALK_IDLE & walk_count = 0 & !popped then
+  if push & walker.mode = WALK_IDLE & walk_count = 0 & !popped & speculative_read then
     if enqueue & enqueue_conn = push_entry.conn then
       tail_now := enqueue_new;
     else
@@ -816,7 +868,6 @@ begin
                    & push_entry.value.head != tail_now & push_entry.value.dist = 0;
     if start_reads & room >= 1 then
       cover "ack starts the walker directly" true;
-      bypass  := true;
       push    := false;
       started := true;
       read      := true;
@@ -832,11 +883,18 @@ begin
   first := false;
   cover "first enqueue waits for a write cycle"
     intake.valid & !in_use[intake.conn] & !close_pending & !(stage.valid & stage.kind = CLOSE)
-    & (walker_write.valid | ack_write.valid);
+    & (walker.mode = WALK_READ | walk_count > 0 | stage.valid);
+  -- The first enqueue is decided from registers alone: it waits while the
+  -- walker, the head of the walk list or the ack stage could write its bank.
   if intake.valid & !in_use[intake.conn] & free_count() > 0 & !close_pending
      & !(stage.valid & stage.kind = CLOSE)
-     & !(walker_write.valid & table_bank(walker_write.conn) = table_bank(intake.conn))
-     & !(ack_write.valid & table_bank(ack_write.conn) = table_bank(intake.conn)) then
+     & !(walker.mode = WALK_READ & table_bank(walker.conn) = table_bank(intake.conn))
+     & !(walk_count > 0 & table_bank(walk_list[0].conn) = table_bank(intake.conn))
+     & !(stage.valid & table_bank(stage.conn) = table_bank(intake.conn)) then
+    assert !(walker_write.valid & table_bank(walker_write.conn) = table_bank(intake.conn))
+      "first enqueue meets a walker write";
+    assert !(ack_write.valid & table_bank(ack_write.conn) = table_bank(intake.conn))
+      "first enqueue meets an ack write";
     first      := true;
     first_slot := lowest_free();
     intake_write.valid := true;
@@ -922,11 +980,16 @@ begin
   end;
 
   -- WRITE BUFFER DRAIN
+  -- A walker with nothing else to do reads the head of the ack stage's record
+  -- before the walk is decided, so that bank takes no buffered row this cycle.
   for b: 0..QUEUE_BANKS-1 do
     bank_used[b] := false;
   end;
   if read then
     bank_used[queue_bank(read_slot)] := true;
+  end;
+  if speculative_read then
+    bank_used[queue_bank(speculative_slot)] := true;
   end;
   count := 0;
   undefine new_buffer;
@@ -1029,6 +1092,7 @@ ruleset ack_choice_index: 0..CONNS*3; desc_choice_index: 0..CONNS*2; release_pop
     (ack_choice_index = 0 | (ack_may_enter() & ack_allowed((ack_choice_index - 1) / 3, (ack_choice_index - 1) % 3)))
     & (desc_choice_index = 0 | (descriptor_may_enter() & descriptor_allowed((desc_choice_index - 1) / 2, (desc_choice_index - 1) % 2)))
     & (!release_pop | release_count > 0)
+    & (!inputs_ended | (ack_choice_index = 0 & desc_choice_index = 0))
   ==>
   begin
     if ack_choice_index = 0 then
@@ -1048,9 +1112,25 @@ ruleset ack_choice_index: 0..CONNS*3; desc_choice_index: 0..CONNS*2; release_pop
   end;
 end;
 
+rule "inputs end"
+  !inputs_ended
+==>
+begin
+  inputs_ended := true;
+end;
+
+-- Inputs resume only from a drained fence, so the liveness checks below cannot
+-- be met by leaving the drained mode early.
+rule "inputs resume"
+  inputs_ended & fence_drained()
+==>
+begin
+  inputs_ended := false;
+end;
+
 ruleset close_target: conn_t do
   rule "close request"
-    !close_pending & !(stage.valid & stage.kind = CLOSE)
+    !close_pending & !(stage.valid & stage.kind = CLOSE) & !inputs_ended
   ==>
   begin
     cycle(0, 0, false, 0, 0, false, false, true, close_target);
@@ -1098,6 +1178,7 @@ begin
   intake.valid := false;
   close_pending := false;
   close_conn    := 0;
+  inputs_ended  := false;
 end;
 
 -- PROPERTIES
@@ -1166,10 +1247,15 @@ end;
 invariant "head distance is a lower bound when quiet"
   fence_quiet() -> forall c: conn_t do distance_holds(c) end;
 
-liveness "every passed signal is released"
-  forall c: conn_t do
+-- Once inputs end, the fence must release every passed signal by itself.
+liveness "every passed signal is released without further input"
+  inputs_ended -> forall c: conn_t do
     pending_count[c] = 0 | !acked_seen[c] | !is_passed(acked[c], pending[c][0])
   end;
 
-liveness "the intake drains"
-  !intake.valid;
+liveness "the intake drains without further input"
+  inputs_ended -> !intake.valid;
+
+liveness "the pipeline empties without further input"
+  inputs_ended -> (fence_quiet() & release_count = 0 & !close_pending
+                   & forall c: conn_t do !recheck[c] end);

@@ -1,0 +1,1076 @@
+// Fence unit: holds signal descriptors per connection and releases each one once an ack passes its PSN.
+module fence_unit
+  import swe_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  output logic         init_done,
+  input  logic         core_ready,
+
+  // ACK UPDATES
+  input  logic         ack_valid,
+  input  logic [8:0]   ack_connection,
+  input  logic [23:0]  ack_psn,
+  input  logic         ack_reserved,
+  output logic         credit_return,
+
+  // SIGNAL DESCRIPTORS
+  input  logic         signal_valid,
+  input  logic [111:0] signal_descriptor,
+  output logic         signal_ready,
+
+  // RELEASED SIGNALS
+  output logic         release_valid,
+  output logic [10:0]  release_index,
+  output logic         release_op,
+  output logic [63:0]  release_operand,
+  input  logic         release_ready,
+
+  // CLOSE COMMAND AND STATUS
+  input  logic         close_request,
+  input  logic [8:0]   close_connection,
+  output logic         close_done,
+  output logic         close_refused,
+  output logic         ack_dropped,
+  output logic [10:0]  free_slots,
+  output logic         idle
+);
+
+  typedef struct packed {
+    logic        seen;
+    logic [23:0] psn;
+    logic [9:0]  head;
+    logic [7:0]  distance;      // 0 unknown, else a lower bound
+  } ack_record_t;
+
+  typedef struct packed {
+    logic [9:0]  next;
+    logic [63:0] operand;
+    logic        op;
+    logic [10:0] index;
+    logic [23:0] psn;
+  } queue_row_t;
+
+  typedef struct packed {
+    ack_record_t value;
+    logic        changed;
+  } update_t;
+
+  localparam logic [1:0] KIND_ACK     = 2'd0;
+  localparam logic [1:0] KIND_RECHECK = 2'd1;
+  localparam logic [1:0] KIND_CLOSE   = 2'd2;
+
+  localparam logic [1:0] WALK_IDLE = 2'd0;
+  localparam logic [1:0] WALK_READ = 2'd1;
+  localparam logic [1:0] WALK_HOLD = 2'd2;
+
+  localparam logic [1:0] MASK_FULL       = 2'd0;
+  localparam logic [1:0] MASK_ACK        = 2'd1;
+  localparam logic [1:0] MASK_ACK_UNUSED = 2'd2;
+  localparam logic [1:0] MASK_HEAD       = 2'd3;
+
+  // SERIAL ARITHMETIC ON PSNS
+
+  function automatic logic is_after(input logic [23:0] later, input logic [23:0] earlier);
+    logic [23:0] difference;
+    difference = later - earlier;
+    return (difference != 24'd0) & !difference[23];
+  endfunction
+
+  function automatic logic is_passed(input logic [23:0] acked, input logic [23:0] psn);
+    logic [23:0] difference;
+    difference = acked - psn;
+    return difference < 24'h800000;
+  endfunction
+
+  function automatic logic [7:0] distance_to(input logic [23:0] acked, input logic [23:0] psn);
+    logic [23:0] difference;
+    difference = psn - acked;
+    return (difference[23:8] != 16'd0) ? 8'hff : difference[7:0];
+  endfunction
+
+  // ACK RECORD UPDATE
+
+  // A later PSN wins and a stale or duplicate one changes nothing. The first
+  // ack after initialisation or close is taken without a comparison.
+  function automatic update_t ack_update(input logic [1:0] kind, input logic [23:0] psn,
+                                         input ack_record_t value);
+    update_t     result;
+    logic [23:0] delta;
+    result.value   = value;
+    result.changed = 1'b0;
+    delta          = psn - value.psn;
+    if (kind == KIND_ACK) begin
+      if (!value.seen) begin
+        result.value.seen     = 1'b1;
+        result.value.psn      = psn;
+        result.value.distance = 8'd0;
+        result.changed        = 1'b1;
+      end else if (is_after(psn, value.psn)) begin
+        result.value.psn = psn;
+        result.changed   = 1'b1;
+        if ((value.distance != 8'd0) & (delta[23:8] == 16'd0) & (delta[7:0] < value.distance)) begin
+          result.value.distance = value.distance - delta[7:0];
+        end else begin
+          result.value.distance = 8'd0;
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // An ack that may pass the head, or a recheck of an unknown head, posts a walk.
+  function automatic logic walk_needed(input logic [1:0] kind, input update_t update, input logic head_valid);
+    return head_valid & update.value.seen & (update.value.distance == 8'd0)
+           & (update.changed | (kind == KIND_RECHECK));
+  endfunction
+
+  function automatic ack_record_t apply_write(input ack_record_t value, input logic [1:0] mask,
+                                              input ack_record_t written);
+    ack_record_t result;
+    result = value;
+    case (mask)
+      MASK_FULL: begin
+        result = written;
+      end
+      MASK_ACK: begin
+        result.seen     = written.seen;
+        result.psn      = written.psn;
+        result.distance = written.distance;
+      end
+      MASK_ACK_UNUSED: begin
+        result.seen = written.seen;
+        result.psn  = written.psn;
+      end
+      default: begin
+        result.head     = written.head;
+        result.distance = written.distance;
+      end
+    endcase
+    return result;
+  endfunction
+
+  function automatic logic [63:0] mask_bits(input logic [1:0] mask);
+    logic [63:0] bits;
+    case (mask)
+      MASK_FULL:       bits = '1;
+      MASK_ACK:        bits = {21'd0, 8'hff, 10'd0, {24{1'b1}}, 1'b1};
+      MASK_ACK_UNUSED: bits = {21'd0, 8'd0, 10'd0, {24{1'b1}}, 1'b1};
+      default:         bits = {21'd0, 8'hff, 10'h3ff, 24'd0, 1'b0};
+    endcase
+    return bits;
+  endfunction
+
+  function automatic ack_record_t record_of(input logic [42:0] row);
+    ack_record_t value;
+    value.seen     = row[0];
+    value.psn      = row[24:1];
+    value.head     = row[34:25];
+    value.distance = row[42:35];
+    return value;
+  endfunction
+
+  function automatic logic [63:0] row_of(input ack_record_t value);
+    return {21'd0, value.distance, value.head, value.psn, value.seen};
+  endfunction
+
+  // ACK PORT REGISTER
+  // The west interface leaves little of the cycle, so the pins go straight into flops.
+  logic        ack_port_valid;
+  logic [8:0]  ack_port_connection;
+  logic [23:0] ack_port_psn;
+  logic        ack_port_clk;
+
+  clock_gate u_ack_port_gate (
+    .clk        (clk),
+    .enable     (ack_valid),
+    .test_enable(scan_en),
+    .gated_clk  (ack_port_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ack_port_valid <= 1'b0;
+    end else begin
+      ack_port_valid <= ack_valid;
+    end
+  end
+
+  always_ff @(posedge ack_port_clk) begin
+    ack_port_connection <= ack_connection;
+    ack_port_psn        <= ack_psn;
+  end
+
+  // ACK BUFFER
+  logic        ack_pop;
+  logic        ack_head_valid;
+  logic [8:0]  ack_head_connection;
+  logic [23:0] ack_head_psn;
+
+  fence_ack_buffer u_ack_buffer (
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .core_ready     (core_ready),
+    .push           (ack_port_valid),
+    .push_connection(ack_port_connection),
+    .push_psn       (ack_port_psn),
+    .pop            (ack_pop),
+    .head_valid     (ack_head_valid),
+    .head_connection(ack_head_connection),
+    .head_psn       (ack_head_psn),
+    .dropped        (ack_dropped),
+    .credit_return  (credit_return)
+  );
+
+  // DESCRIPTOR INTAKE QUEUE
+  logic         intake_push;
+  logic         intake_pop;
+  logic [111:0] intake_entry [2];
+  logic [1:0]   intake_entry_clk;
+  logic         intake_write_pointer;
+  logic         intake_read_pointer;
+  logic [1:0]   intake_count;
+  logic [1:0]   intake_count_next;
+  logic         queue_valid;
+  logic [111:0] queue_descriptor;
+  logic [8:0]   queue_connection;
+
+  assign intake_push = signal_valid & signal_ready;
+
+  for (genvar i = 0; i < 2; i++) begin : g_intake
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (intake_push & (intake_write_pointer == 1'(i))),
+      .test_enable(scan_en),
+      .gated_clk  (intake_entry_clk[i])
+    );
+
+    logic [111:0] descriptor;
+
+    always_ff @(posedge intake_entry_clk[i]) begin
+      descriptor <= signal_descriptor;
+    end
+
+    assign intake_entry[i] = descriptor;
+  end
+
+  assign queue_valid       = intake_count != 2'd0;
+  assign queue_descriptor  = intake_entry[intake_read_pointer];
+  assign queue_connection  = queue_descriptor[DESC_CONN_LSB +: CONN_W];
+  assign intake_count_next = intake_count + 2'(intake_push) - 2'(intake_pop);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      intake_count         <= '0;
+      intake_write_pointer <= 1'b0;
+      intake_read_pointer  <= 1'b0;
+    end else begin
+      intake_count <= intake_count_next;
+      if (intake_push) begin
+        intake_write_pointer <= !intake_write_pointer;
+      end
+      if (intake_pop) begin
+        intake_read_pointer <= !intake_read_pointer;
+      end
+    end
+  end
+
+  // TABLE READ STAGE AND ACK STAGE REGISTERS
+  logic        stage_valid;
+  logic [1:0]  stage_kind;
+  logic [8:0]  stage_connection;
+  logic [23:0] stage_psn;
+  logic        stage_in_use;
+  logic [9:0]  stage_tail;
+
+  logic        take_ack;
+  logic        take_close;
+  logic        take_recheck;
+  logic        take_any;
+  logic [8:0]  read_connection;
+  logic [9:0]  read_tail;
+  logic        read_in_use;
+
+  // CLOSE STATE
+  logic        close_pending;
+  logic [8:0]  close_target;
+  logic        close_block;
+  logic        close_free;          // accepted close frees its slot next cycle
+  logic [8:0]  close_free_connection;
+  logic [9:0]  close_free_slot;
+
+  // WALKER STATE
+  logic [1:0]       walker_mode;
+  logic [8:0]       walker_connection;
+  logic [23:0]      walker_psn;
+  logic [9:0]       walker_slot;
+  logic [9:0]       walker_tail;
+  logic             bypass_valid;
+  queue_row_t       bypass_row;
+  logic             bypass_clk;
+
+  // FORWARDED TABLE WRITES OF THE LAST CYCLE
+  logic             forward_hit [3];            // last cycle's write was to the ack stage's record
+  logic [1:0]       forward_mask [3];
+  ack_record_t      forward_value [3];
+
+  // SUPPORTING UNITS
+  logic             walk_push;
+  logic [8:0]       walk_push_connection;
+  ack_record_t      walk_push_value;
+  logic             walk_push_head_valid;
+  logic [9:0]       walk_push_tail;
+  logic             walk_pop;
+  logic             walk_head_valid;
+  logic [8:0]       walk_head_connection;
+  ack_record_t      walk_head_value;
+  logic             walk_head_head_valid;
+  logic [9:0]       walk_head_tail;
+  logic             walk_head_reads;
+  logic             walk_hit;
+  logic             walk_hit_head;
+  ack_record_t      walk_hit_value;
+  logic             walk_update;
+  logic [3:0]       walk_free;
+
+  logic             release_push;
+  logic [2:0]       release_free;
+  logic             free_allocate;
+  logic             free_available;
+  logic [9:0]       free_slot;
+  logic             free_release;
+  logic [9:0]       free_release_slot;
+
+  logic             recheck_pick_valid;
+  logic [8:0]       recheck_pick_connection;
+  logic             recheck_any;
+  logic             recheck_from_walker;
+
+  logic [1:0]       buffer_count;
+  logic             buffer_oldest_valid;
+  logic [1:0]       buffer_oldest_bank;
+  logic             buffer_hit;
+  logic [109:0]     buffer_row;
+  logic [3:0]       buffer_bank_write;
+  logic [7:0]       buffer_bank_address [4];
+  logic [109:0]     buffer_bank_data [4];
+
+  logic [63:0]      table_read_data [4];
+  logic [127:0]     queue_read_data [4];
+
+  // INITIALISATION
+  // After reset every table row is cleared, one row per cycle in all four banks.
+  logic [6:0] init_row;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      init_row  <= '0;
+      init_done <= 1'b0;
+    end else if (!init_done) begin
+      init_row <= init_row + 7'd1;
+      if (init_row == 7'd127) begin
+        init_done <= 1'b1;
+      end
+    end
+  end
+
+  // TAIL STORE
+  logic       tail_write;
+  logic [8:0] tail_write_connection;
+  logic [9:0] tail_write_tail;
+  logic       tail_write_in_use;
+  logic [9:0] lookup_tail;
+  logic       lookup_in_use;
+
+  fence_tail_store u_tail_store (
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .intake_connection(queue_connection),
+    .intake_tail      (lookup_tail),
+    .intake_in_use    (lookup_in_use),
+    .stage_connection (read_connection),
+    .stage_tail       (read_tail),
+    .stage_in_use     (read_in_use),
+    .write            (tail_write),
+    .write_connection (tail_write_connection),
+    .write_tail       (tail_write_tail),
+    .write_in_use     (tail_write_in_use)
+  );
+
+  // INTAKE STAGE
+  // The tail of the descriptor's connection is looked up as it enters this
+  // stage, and every tail store write to that connection is copied here.
+  logic         intake_valid;
+  logic [111:0] intake_descriptor;
+  logic [8:0]   intake_connection;
+  logic [9:0]   intake_tail;
+  logic         intake_in_use;
+  logic         intake_load;
+  logic         intake_clk;
+
+  assign intake_connection = intake_descriptor[DESC_CONN_LSB +: CONN_W];
+  assign intake_load       = queue_valid & (!intake_valid | enqueue);
+  assign intake_pop        = intake_load;
+
+  clock_gate u_intake_gate (
+    .clk        (clk),
+    .enable     (intake_load),
+    .test_enable(scan_en),
+    .gated_clk  (intake_clk)
+  );
+
+  always_ff @(posedge intake_clk) begin
+    intake_descriptor <= queue_descriptor;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      intake_valid <= 1'b0;
+    end else begin
+      intake_valid <= intake_load | (intake_valid & !enqueue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (intake_load) begin
+      intake_tail   <= (tail_write & (tail_write_connection == queue_connection)) ? tail_write_tail : lookup_tail;
+      intake_in_use <= (tail_write & (tail_write_connection == queue_connection)) ? tail_write_in_use : lookup_in_use;
+    end else if (tail_write & (tail_write_connection == intake_connection)) begin
+      intake_tail   <= tail_write_tail;
+      intake_in_use <= tail_write_in_use;
+    end
+  end
+
+  // INTAKE, NORMAL ENQUEUE
+  // An enqueue writes the descriptor into the list's reserved tail slot and
+  // links a newly allocated slot as the next reserved tail.
+  logic        enqueue;
+  logic [9:0]  enqueue_slot;
+  logic [9:0]  enqueue_new;
+  queue_row_t  enqueue_row;
+
+  assign close_block  = close_pending | (stage_valid & (stage_kind == KIND_CLOSE)) | close_free;
+  assign enqueue      = intake_valid & intake_in_use & free_available & (buffer_count <= 2'd1) & !close_block;
+  assign enqueue_slot = intake_tail;
+  assign enqueue_new  = free_slot;
+
+  always_comb begin
+    enqueue_row.psn     = intake_descriptor[DESC_PSN_LSB +: PSN_W];
+    enqueue_row.index   = intake_descriptor[DESC_INDEX_LSB +: INDEX_W];
+    enqueue_row.op      = intake_descriptor[DESC_OP_BIT];
+    enqueue_row.operand = intake_descriptor[DESC_OPERAND_LSB +: VALUE_W];
+    enqueue_row.next    = enqueue_new;
+  end
+
+  // WALKER, STEP OF THE CURRENT WALK
+  queue_row_t  walker_data;
+  logic [9:0]  walker_tail_now;
+  logic        walker_passed;
+  logic        walker_continue;
+  logic        stopped;
+  logic        busy;
+  ack_record_t stop_value;
+  logic        read;
+  logic [9:0]  read_slot;
+  logic [8:0]  next_connection;
+  logic [23:0] next_psn;
+  logic [9:0]  next_slot;
+  logic [9:0]  next_tail;
+  logic [1:0]  next_mode;
+
+  assign walker_data     = bypass_valid ? bypass_row : queue_row_t'(queue_read_data[walker_slot[1:0]][109:0]);
+  assign walker_tail_now = (enqueue & (intake_connection == walker_connection)) ? enqueue_new : walker_tail;
+  assign walker_passed   = is_passed(walker_psn, walker_data.psn);
+  assign walker_continue = is_after(walker_psn, walker_data.psn) & (walker_data.next != walker_tail_now);
+
+  always_comb begin
+    stopped             = 1'b0;
+    busy                = 1'b0;
+    release_push        = 1'b0;
+    recheck_from_walker = 1'b0;
+    stop_value.seen     = 1'b1;
+    stop_value.psn      = walker_psn;
+    stop_value.head     = walker_data.next;
+    stop_value.distance = 8'd0;
+    if (walker_mode == WALK_READ) begin
+      if (!walker_passed) begin
+        stopped             = 1'b1;
+        stop_value.head     = walker_slot;
+        stop_value.distance = distance_to(walker_psn, walker_data.psn);
+      end else begin
+        release_push = 1'b1;
+        if (walker_continue) begin
+          busy = 1'b1;
+        end else begin
+          stopped             = 1'b1;
+          recheck_from_walker = (walker_psn == walker_data.psn) & (walker_data.next != walker_tail_now)
+                                & !walker_claimed;
+        end
+      end
+    end else if (walker_mode == WALK_HOLD) begin
+      busy = 1'b1;
+    end
+  end
+
+  // WALKER CLAIM
+  // An ack with a later PSN for the walker's connection claims the walker: it
+  // starts no other walk in this cycle, and a stop on a list that is not empty
+  // becomes a restart at the stop slot with the later PSN.
+  logic walker_claimed;
+  logic restart;
+
+  assign walker_claimed = stage_valid & (stage_kind == KIND_ACK) & (walker_mode != WALK_IDLE)
+                          & (walker_connection == stage_connection) & is_after(stage_psn, walker_psn);
+  assign restart        = walker_claimed & stopped & (stop_value.head != walker_tail_now);
+
+  // WALKER, START FROM THE WALK LIST
+  // A walk reads its head only when the list is not empty, so the reserved
+  // tail slot is never read as a pending signal.
+  logic [9:0]  start_tail_now;
+  logic        start_reads;
+  logic        start_from_list;
+  logic        write_only;
+
+  assign start_tail_now  = (enqueue & (intake_connection == walk_head_connection)) ? enqueue_new : walk_head_tail;
+  assign start_reads     = walk_head_reads;
+  assign start_from_list = !busy & !walker_claimed & walk_head_valid & start_reads
+                           & (release_free >= 3'(release_push) + 3'd1);
+  assign write_only      = (walker_mode == WALK_IDLE) & walk_head_valid & !start_reads;
+  assign walk_pop        = start_from_list | write_only;
+
+  // ACK STAGE
+  ack_record_t stage_value;
+  update_t     list_update;
+  update_t     table_update;
+  logic        hit_walker;
+  logic        walker_write;
+  logic [8:0]  walker_write_connection;
+  logic [1:0]  walker_write_mask;
+  ack_record_t walker_write_value;
+  logic        ack_write;
+  logic [1:0]  ack_write_mask;
+  ack_record_t ack_write_value;
+  logic [9:0]  stage_tail_now;
+  logic        walker_psn_forward;
+  logic        close_accepted;
+  logic        push_request;
+  logic        bypass_start;
+
+  logic        walker_may_write;
+
+  // Only the enable and the data of the walker's write depend on the queue read.
+  assign walker_write            = (stopped & !restart) | write_only;
+  assign walker_may_write        = (walker_mode == WALK_READ) | write_only;
+  assign walker_write_connection = (walker_mode == WALK_READ) ? walker_connection : walk_head_connection;
+  assign walker_write_mask       = ((walker_mode == WALK_READ) | walk_head_head_valid) ? MASK_FULL : MASK_ACK_UNUSED;
+  always_comb begin
+    walker_write_value = (walker_mode == WALK_READ) ? stop_value : walk_head_value;
+    if (walker_claimed) begin
+      walker_write_value.psn      = stage_psn;
+      walker_write_value.distance = 8'd0;
+    end
+  end
+
+  assign hit_walker     = (walker_mode != WALK_IDLE) & (walker_connection == stage_connection);
+  assign stage_tail_now = (enqueue & (intake_connection == stage_connection)) ? enqueue_new : stage_tail;
+  assign list_update    = ack_update(stage_kind, stage_psn, walk_hit_value);
+  assign table_update   = ack_update(stage_kind, stage_psn, stage_value);
+  assign close_accepted = !stage_in_use | (stage_value.head == stage_tail);
+
+  always_comb begin
+    stage_value = record_of(table_read_data[stage_connection[1:0]][42:0]);
+    for (int source = 0; source < 3; source++) begin
+      if (forward_hit[source]) begin
+        stage_value = apply_write(stage_value, forward_mask[source], forward_value[source]);
+      end
+    end
+  end
+
+  always_comb begin
+    push_request         = 1'b0;
+    walk_push_connection = stage_connection;
+    walk_push_value      = table_update.value;
+    walk_push_head_valid = stage_in_use;
+    walk_push_tail       = stage_tail_now;
+    walk_update          = 1'b0;
+    walker_psn_forward   = 1'b0;
+    ack_write            = 1'b0;
+    ack_write_mask       = stage_in_use ? MASK_ACK : MASK_ACK_UNUSED;
+    ack_write_value      = table_update.value;
+    free_release         = release_push | close_free;
+    free_release_slot    = close_free ? close_free_slot : walker_slot;
+
+    if (stage_valid & (stage_kind == KIND_CLOSE)) begin
+      ack_write       = close_accepted;
+      ack_write_mask  = MASK_FULL;
+      ack_write_value = '0;
+    end else if (stage_valid & hit_walker) begin
+      // The walker holds the newest copy, and a claim forwards the PSN to it.
+      walker_psn_forward = walker_claimed & !stopped;
+    end else if (stage_valid & walk_hit) begin
+      // A waiting walk holds the newest copy and is updated in place. An entry
+      // that leaves this cycle passes the update on: to the walker when it
+      // starts reading, or as a new entry when it was only written back.
+      walk_update        = list_update.changed;
+      walker_psn_forward = walk_hit_head & start_from_list & list_update.changed;
+      if (walk_hit_head & write_only & list_update.changed) begin
+        push_request         = 1'b1;
+        walk_push_value      = list_update.value;
+        walk_push_value.head = walk_head_value.head;
+        walk_push_head_valid = walk_head_head_valid;
+        walk_push_tail       = start_tail_now;
+      end
+    end else if (stage_valid) begin
+      if (walk_needed(stage_kind, table_update, stage_in_use)) begin
+        push_request = 1'b1;
+      end else if (table_update.changed) begin
+        // The walker writes first. An ack that may meet its write on the same
+        // bank goes to the walk list as a write of its own.
+        if (walker_may_write & (walker_write_connection[1:0] == stage_connection[1:0])) begin
+          push_request = 1'b1;
+        end else begin
+          ack_write = 1'b1;
+        end
+      end
+    end
+  end
+
+  // WALKER, START FROM THE ACK STAGE
+  // An idle walker reads the head of the ack stage's record before the walk is
+  // decided, which keeps the walk decision off the queue address. The decision
+  // then only loads the walker. The read gives way to the oldest buffered row
+  // of its bank, and only a walk whose head was read this way starts at once.
+  logic speculative_read;
+
+  assign speculative_read = stage_valid & (stage_kind != KIND_CLOSE) & stage_in_use & (walker_mode == WALK_IDLE)
+                            & !walk_head_valid & (release_free != 3'd0)
+                            & !(buffer_oldest_valid & (buffer_oldest_bank == stage_value.head[1:0]));
+  assign bypass_start = push_request & speculative_read
+                        & walk_push_value.seen & walk_push_head_valid
+                        & (walk_push_value.head != walk_push_tail) & (walk_push_value.distance == 8'd0)
+                        & (release_free != 3'd0);
+  assign walk_push    = push_request & !bypass_start;
+
+  // WALKER READ AND NEXT STATE
+  always_comb begin
+    read            = 1'b0;
+    read_slot       = walker_data.next;
+    next_mode       = WALK_IDLE;
+    next_connection = walker_connection;
+    next_psn        = walker_psn;
+    next_slot       = walker_slot;
+    next_tail       = walker_tail_now;
+    if ((walker_mode == WALK_READ) & walker_passed & walker_continue) begin
+      next_slot = walker_data.next;
+      if (release_free >= 3'd2) begin
+        read      = 1'b1;
+        read_slot = walker_data.next;
+        next_mode = WALK_READ;
+      end else begin
+        next_mode = WALK_HOLD;
+      end
+    end else if (walker_mode == WALK_HOLD) begin
+      read_slot = walker_slot;
+      next_mode = WALK_HOLD;
+      if (release_free != 3'd0) begin
+        read      = 1'b1;
+        next_mode = WALK_READ;
+      end
+    end
+    if (start_from_list) begin
+      read            = 1'b1;
+      read_slot       = walk_head_value.head;
+      next_mode       = WALK_READ;
+      next_connection = walk_head_connection;
+      next_psn        = walk_head_value.psn;
+      next_slot       = walk_head_value.head;
+      next_tail       = start_tail_now;
+    end else if (speculative_read) begin
+      read      = 1'b1;
+      read_slot = stage_value.head;
+    end
+    // A walk started by an ack, or an ack forwarded to the walker, carries that
+    // ack's PSN, which saves waiting for the record update.
+    if (bypass_start) begin
+      next_mode       = WALK_READ;
+      next_connection = stage_connection;
+      next_psn        = (stage_kind == KIND_ACK) ? stage_psn : stage_value.psn;
+      next_slot       = walk_push_value.head;
+      next_tail       = walk_push_tail;
+    end
+    if (restart) begin
+      next_mode = WALK_HOLD;
+      next_slot = stop_value.head;
+      next_psn  = stage_psn;
+    end
+    if (walker_psn_forward) begin
+      next_psn = stage_psn;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walker_mode  <= WALK_IDLE;
+      bypass_valid <= 1'b0;
+    end else begin
+      walker_mode  <= next_mode;
+      bypass_valid <= read & ((enqueue & (enqueue_slot == read_slot)) | buffer_hit);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walker_connection <= next_connection;
+    walker_psn        <= next_psn;
+    walker_slot       <= next_slot;
+    walker_tail       <= next_tail;
+  end
+
+  // Rows still on their way to a bank are taken from the intake or the write buffer.
+  logic bypass_may_load;
+
+  assign bypass_may_load = (walker_mode != WALK_IDLE) | walk_head_valid | stage_valid;
+
+  clock_gate u_bypass_gate (
+    .clk        (clk),
+    .enable     (bypass_may_load),
+    .test_enable(scan_en),
+    .gated_clk  (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    if (enqueue & (enqueue_slot == read_slot)) begin
+      bypass_row <= enqueue_row;
+    end else begin
+      bypass_row <= queue_row_t'(buffer_row);
+    end
+  end
+
+  // INTAKE, FIRST ENQUEUE OF A CONNECTION
+  // The first descriptor after reset or close allocates the reserved slot and
+  // writes the head into the ack record, in a cycle that leaves its bank free.
+  logic first_enqueue;
+
+  // It is decided from registers alone and waits while the walker, the head of
+  // the walk list or the ack stage could write the same bank.
+  assign first_enqueue = intake_valid & !intake_in_use & free_available & !close_block
+                         & !((walker_mode == WALK_READ) & (walker_connection[1:0] == intake_connection[1:0]))
+                         & !(walk_head_valid & (walk_head_connection[1:0] == intake_connection[1:0]))
+                         & !(stage_valid & (stage_connection[1:0] == intake_connection[1:0]));
+  assign free_allocate = enqueue | first_enqueue;
+
+  always_comb begin
+    tail_write            = 1'b0;
+    tail_write_connection = intake_connection;
+    tail_write_tail       = free_slot;
+    tail_write_in_use     = 1'b1;
+    if (enqueue | first_enqueue) begin
+      tail_write = 1'b1;
+    end
+    if (close_free) begin
+      tail_write            = 1'b1;
+      tail_write_connection = close_free_connection;
+      tail_write_tail       = close_free_slot;
+      tail_write_in_use     = 1'b0;
+    end
+  end
+
+  // CONNECTION TABLE
+  logic [3:0]  table_read;
+  logic [3:0]  table_write;
+  logic [6:0]  table_write_address [4];
+  logic [63:0] table_write_mask [4];
+  logic [63:0] table_write_data [4];
+  ack_record_t intake_write_value;
+
+  always_comb begin
+    intake_write_value          = '0;
+    intake_write_value.head     = free_slot;
+    intake_write_value.distance = 8'd0;
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      table_read[bank]          = take_any & (read_connection[1:0] == 2'(bank));
+      table_write[bank]         = 1'b0;
+      table_write_address[bank] = init_row;
+      table_write_mask[bank]    = '1;
+      table_write_data[bank]    = '0;
+      if (!init_done) begin
+        table_write[bank] = 1'b1;
+      end
+      if (first_enqueue & (intake_connection[1:0] == 2'(bank))) begin
+        table_write[bank]         = 1'b1;
+        table_write_address[bank] = intake_connection[8:2];
+        table_write_mask[bank]    = mask_bits(MASK_HEAD);
+        table_write_data[bank]    = row_of(intake_write_value);
+      end
+      if (ack_write & (stage_connection[1:0] == 2'(bank))) begin
+        table_write[bank]         = 1'b1;
+        table_write_address[bank] = stage_connection[8:2];
+        table_write_mask[bank]    = mask_bits(ack_write_mask);
+        table_write_data[bank]    = row_of(ack_write_value);
+      end
+      if (walker_write & (walker_write_connection[1:0] == 2'(bank))) begin
+        table_write[bank]         = 1'b1;
+        table_write_address[bank] = walker_write_connection[8:2];
+        table_write_mask[bank]    = mask_bits(walker_write_mask);
+        table_write_data[bank]    = row_of(walker_write_value);
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_table
+    sram_tp_128x64 u_table (
+      .clk          (clk),
+      .read         (table_read[bank]),
+      .read_address (read_connection[8:2]),
+      .read_data    (table_read_data[bank]),
+      .write        (table_write[bank]),
+      .write_address(table_write_address[bank]),
+      .write_mask   (table_write_mask[bank]),
+      .write_data   (table_write_data[bank])
+    );
+  end
+
+  // The hit is taken against the connection entering the table read stage.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int source = 0; source < 3; source++) begin
+        forward_hit[source] <= 1'b0;
+      end
+    end else begin
+      forward_hit[0] <= walker_write & (walker_write_connection == read_connection);
+      forward_hit[1] <= ack_write & (stage_connection == read_connection);
+      forward_hit[2] <= first_enqueue & (intake_connection == read_connection);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    forward_mask[0]  <= walker_write_mask;
+    forward_value[0] <= walker_write_value;
+    forward_mask[1]  <= ack_write_mask;
+    forward_value[1] <= ack_write_value;
+    forward_mask[2]  <= MASK_HEAD;
+    forward_value[2] <= intake_write_value;
+  end
+
+  // TABLE READ STAGE
+  // Acks own the table's read port. A close waits for a quiet pipeline, and a
+  // recheck takes a cycle with no ack waiting and no walk posted.
+  logic pipeline_quiet;
+  logic ack_may_pop;
+
+  assign pipeline_quiet  = !stage_valid & !walk_head_valid & (walker_mode == WALK_IDLE);
+  assign ack_may_pop     = core_ready & (walk_free >= 4'd2) & !close_block;
+  assign take_ack        = ack_head_valid & ack_may_pop;
+  assign take_close      = close_pending & pipeline_quiet & init_done;
+  assign take_recheck    = !ack_head_valid & recheck_pick_valid & !walk_head_valid & !close_block & core_ready;
+  assign take_any        = take_ack | take_close | take_recheck;
+  assign ack_pop         = take_ack;
+  assign read_connection = take_ack ? ack_head_connection : (take_close ? close_target : recheck_pick_connection);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= take_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_kind       <= take_ack ? KIND_ACK : (take_close ? KIND_CLOSE : KIND_RECHECK);
+    stage_connection <= read_connection;
+    stage_psn        <= ack_head_psn;
+    stage_in_use     <= read_in_use;
+    stage_tail       <= (enqueue & (intake_connection == read_connection)) ? enqueue_new : read_tail;
+  end
+
+  // CLOSE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      close_pending <= 1'b0;
+      close_done    <= 1'b0;
+      close_refused <= 1'b0;
+    end else begin
+      if (close_request) begin
+        close_pending <= 1'b1;
+      end else if (take_close) begin
+        close_pending <= 1'b0;
+      end
+      close_done <= stage_valid & (stage_kind == KIND_CLOSE);
+      if (stage_valid & (stage_kind == KIND_CLOSE)) begin
+        close_refused <= !close_accepted;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_request) begin
+      close_target <= close_connection;
+    end
+    close_free_connection <= stage_connection;
+    close_free_slot       <= stage_tail;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      close_free <= 1'b0;
+    end else begin
+      close_free <= stage_valid & (stage_kind == KIND_CLOSE) & close_accepted & stage_in_use;
+    end
+  end
+
+  // WALK LIST
+  fence_walk_list u_walk_list (
+    .clk               (clk),
+    .reset             (reset),
+    .scan_en           (scan_en),
+    .push              (walk_push),
+    .push_connection   (walk_push_connection),
+    .push_seen         (walk_push_value.seen),
+    .push_psn          (walk_push_value.psn),
+    .push_head         (walk_push_value.head),
+    .push_distance     (walk_push_value.distance),
+    .push_head_valid   (walk_push_head_valid),
+    .push_tail         (walk_push_tail),
+    .pop               (walk_pop),
+    .head_valid        (walk_head_valid),
+    .head_connection   (walk_head_connection),
+    .head_seen         (walk_head_value.seen),
+    .head_psn          (walk_head_value.psn),
+    .head_head         (walk_head_value.head),
+    .head_distance     (walk_head_value.distance),
+    .head_head_valid   (walk_head_head_valid),
+    .head_tail         (walk_head_tail),
+    .head_reads        (walk_head_reads),
+    .next_search_connection(read_connection),
+    .push_matches_next (stage_connection == read_connection),
+    .search_hit        (walk_hit),
+    .search_hit_head   (walk_hit_head),
+    .search_seen       (walk_hit_value.seen),
+    .search_psn        (walk_hit_value.psn),
+    .search_distance   (walk_hit_value.distance),
+    .update            (walk_update & stage_valid),
+    .stage_valid       (stage_valid),
+    .update_seen       (list_update.value.seen),
+    .update_psn        (list_update.value.psn),
+    .update_distance   (list_update.value.distance),
+    .enqueue           (enqueue),
+    .enqueue_connection(intake_connection),
+    .enqueue_tail      (enqueue_new),
+    .free_entries      (walk_free)
+  );
+
+  assign walk_hit_value.head = '0;
+
+  // RECHECK LIST
+  fence_recheck_map u_recheck (
+    .clk               (clk),
+    .reset             (reset),
+    .set_enqueue       (enqueue),
+    .enqueue_connection(intake_connection),
+    .set_walker        (recheck_from_walker),
+    .walker_connection (walker_connection),
+    .take              (take_recheck),
+    .pick_valid        (recheck_pick_valid),
+    .pick_connection   (recheck_pick_connection),
+    .any               (recheck_any)
+  );
+
+  // FREE SLOTS
+  fence_free_map u_free_map (
+    .clk          (clk),
+    .reset        (reset),
+    .allocate     (free_allocate),
+    .available    (free_available),
+    .slot         (free_slot),
+    .release_valid(free_release),
+    .release_slot (free_release_slot),
+    .free_count   (free_slots)
+  );
+
+  // WRITE BUFFER
+  fence_write_buffer u_write_buffer (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .push        (enqueue),
+    .push_slot   (enqueue_slot),
+    .push_row    (enqueue_row),
+    .read        (read),
+    .read_bank   (read_slot[1:0]),
+    .lookup_slot (read_slot),
+    .lookup_hit  (buffer_hit),
+    .lookup_row  (buffer_row),
+    .bank_write  (buffer_bank_write),
+    .bank_address(buffer_bank_address),
+    .bank_data   (buffer_bank_data),
+    .count       (buffer_count),
+    .oldest_valid(buffer_oldest_valid),
+    .oldest_bank (buffer_oldest_bank)
+  );
+
+  // SIGNAL QUEUE
+  for (genvar bank = 0; bank < 4; bank++) begin : g_queue
+    logic       read_here;
+    logic [7:0] address;
+
+    assign read_here = read & (read_slot[1:0] == 2'(bank));
+    assign address   = read_here ? read_slot[9:2] : buffer_bank_address[bank];
+
+    sram_sp_256x128 u_queue (
+      .clk       (clk),
+      .enable    (read_here | buffer_bank_write[bank]),
+      .write     (buffer_bank_write[bank]),
+      .address   (address),
+      .write_data({18'd0, buffer_bank_data[bank]}),
+      .read_data (queue_read_data[bank])
+    );
+  end
+
+  // RELEASE QUEUE
+  fence_release_queue u_release_queue (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .may_push    (walker_mode == WALK_READ),
+    .push        (release_push),
+    .push_index  (walker_data.index),
+    .push_op     (walker_data.op),
+    .push_operand(walker_data.operand),
+    .head_valid  (release_valid),
+    .head_index  (release_index),
+    .head_op     (release_op),
+    .head_operand(release_operand),
+    .pop         (release_valid & release_ready),
+    .free_entries(release_free)
+  );
+
+  // DESCRIPTOR READY
+  // Ready is registered, so it leaves room for one more descriptor, and for
+  // the two slots a first enqueue can take per waiting descriptor. Reset also
+  // masks it, so that no descriptor is taken at the edge where reset starts.
+  logic [10:0] free_slots_next;
+  logic        ready_register;
+
+  assign free_slots_next = free_slots + 11'(free_release) - 11'(free_allocate);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_register <= 1'b0;
+    end else begin
+      ready_register <= core_ready & (intake_count_next <= 2'd1)
+                        & (free_slots_next >= 11'(6) + 11'(intake_count_next) * 11'd2);
+    end
+  end
+
+  assign signal_ready = ready_register & !reset;
+
+  // IDLE
+  assign idle = !ack_port_valid & !ack_head_valid & !stage_valid & !walk_head_valid
+                & (walker_mode == WALK_IDLE) & !recheck_any & !release_valid;
+
+endmodule

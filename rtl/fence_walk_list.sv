@@ -1,0 +1,210 @@
+// Walk list: waiting walks, each carrying the newest copy of its connection's ack record.
+module fence_walk_list (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+
+  // PUSH
+  input  logic        push,
+  input  logic [8:0]  push_connection,
+  input  logic        push_seen,
+  input  logic [23:0] push_psn,
+  input  logic [9:0]  push_head,
+  input  logic [7:0]  push_distance,
+  input  logic        push_head_valid,
+  input  logic [9:0]  push_tail,
+
+  // HEAD ENTRY
+  input  logic        pop,
+  output logic        head_valid,
+  output logic [8:0]  head_connection,
+  output logic        head_seen,
+  output logic [23:0] head_psn,
+  output logic [9:0]  head_head,
+  output logic [7:0]  head_distance,
+  output logic        head_head_valid,
+  output logic [9:0]  head_tail,
+  output logic        head_reads,       // the head walk reads the queue this cycle
+
+  // SEARCH AND UPDATE IN PLACE
+  // The search is registered: it is set up for the connection that enters the
+  // table read stage, and the push and pop of that cycle are applied to it.
+  input  logic [8:0]  next_search_connection,
+  input  logic        push_matches_next,
+  output logic        search_hit,
+  output logic        search_hit_head,
+  output logic        search_seen,
+  output logic [23:0] search_psn,
+  output logic [7:0]  search_distance,
+  input  logic        update,
+  input  logic        stage_valid,      // a push or an update is possible
+  input  logic        update_seen,
+  input  logic [23:0] update_psn,
+  input  logic [7:0]  update_distance,
+
+  // TAIL FORWARDING FROM THE INTAKE
+  input  logic        enqueue,
+  input  logic [8:0]  enqueue_connection,
+  input  logic [9:0]  enqueue_tail,
+
+  output logic [3:0]  free_entries
+);
+
+  localparam int DEPTH = 8;
+
+  logic [DEPTH-1:0] valid;
+  logic [8:0]       connection [DEPTH];
+  logic             seen [DEPTH];
+  logic [23:0]      psn [DEPTH];
+  logic [9:0]       head [DEPTH];
+  logic [7:0]       distance [DEPTH];
+  logic             head_ok [DEPTH];
+  logic [9:0]       tail [DEPTH];
+  logic             would_read [DEPTH];  // seen, head valid and distance unknown
+  logic             not_empty [DEPTH];   // head differs from tail
+  logic [DEPTH-1:0] enqueue_match;
+  logic [2:0]       read_pointer;
+  logic [2:0]       write_pointer;
+  logic [3:0]       count;
+  logic [DEPTH-1:0] hit;
+  logic [DEPTH-1:0] load;
+  logic [DEPTH-1:0] push_here;
+  logic [DEPTH-1:0] update_here;
+  logic [DEPTH-1:0] tail_here;
+  logic [DEPTH-1:0] entry_clk;
+
+  // SEARCH
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hit <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        hit[i] <= (push_here[i] & push_matches_next)
+                  | (valid[i] & !push_here[i] & !(pop & (read_pointer == 3'(i)))
+                     & (connection[i] == next_search_connection));
+      end
+    end
+  end
+
+  // At most one entry holds a connection, so the hit entry is selected by AND-OR.
+  always_comb begin
+    search_seen     = 1'b0;
+    search_psn      = '0;
+    search_distance = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      search_seen     = search_seen | (hit[i] & seen[i]);
+      search_psn      = search_psn | ({24{hit[i]}} & psn[i]);
+      search_distance = search_distance | ({8{hit[i]}} & distance[i]);
+    end
+  end
+
+  assign search_hit      = |hit;
+  assign search_hit_head = hit[read_pointer];
+
+  // ENTRY LOADS
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      push_here[i]   = push & (write_pointer == 3'(i));
+      update_here[i] = update & hit[i];
+      tail_here[i]   = enqueue & valid[i] & (connection[i] == enqueue_connection);
+      load[i]        = tail_here[i] | (stage_valid & ((write_pointer == 3'(i)) | hit[i]));
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (load[i]),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk[i])
+    );
+
+    logic [8:0]  entry_connection;
+    logic        entry_seen;
+    logic [23:0] entry_psn;
+    logic [9:0]  entry_head;
+    logic [7:0]  entry_distance;
+    logic        entry_head_valid;
+    logic [9:0]  entry_tail;
+    logic        entry_would_read;
+    logic        entry_not_empty;
+
+    always_ff @(posedge entry_clk[i]) begin
+      if (push_here[i]) begin
+        entry_connection <= push_connection;
+        entry_seen       <= push_seen;
+        entry_psn        <= push_psn;
+        entry_head       <= push_head;
+        entry_distance   <= push_distance;
+        entry_head_valid <= push_head_valid;
+        entry_tail       <= push_tail;
+        entry_would_read <= push_seen & push_head_valid & (push_distance == 8'd0);
+        entry_not_empty  <= push_head != push_tail;
+      end else begin
+        if (update_here[i]) begin
+          entry_seen       <= update_seen;
+          entry_psn        <= update_psn;
+          entry_distance   <= update_distance;
+          entry_would_read <= update_seen & entry_head_valid & (update_distance == 8'd0);
+        end
+        // A new tail is a slot just taken from the free map, never the head.
+        if (tail_here[i]) begin
+          entry_tail      <= enqueue_tail;
+          entry_not_empty <= 1'b1;
+        end
+      end
+    end
+
+    assign connection[i] = entry_connection;
+    assign seen[i]       = entry_seen;
+    assign psn[i]        = entry_psn;
+    assign head[i]       = entry_head;
+    assign distance[i]   = entry_distance;
+    assign head_ok[i]    = entry_head_valid;
+    assign tail[i]       = entry_tail;
+    assign would_read[i] = entry_would_read;
+    assign not_empty[i]  = entry_not_empty;
+    assign enqueue_match[i] = enqueue & (entry_connection == enqueue_connection);
+  end
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid         <= '0;
+      read_pointer  <= '0;
+      write_pointer <= '0;
+      count         <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push_here[i]) begin
+          valid[i] <= 1'b1;
+        end else if (pop & (read_pointer == 3'(i))) begin
+          valid[i] <= 1'b0;
+        end
+      end
+
+      if (push) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+
+      if (pop) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+
+      count <= count + 4'(push) - 4'(pop);
+    end
+  end
+
+  assign head_valid      = valid[read_pointer];
+  assign head_connection = connection[read_pointer];
+  assign head_seen       = seen[read_pointer];
+  assign head_psn        = psn[read_pointer];
+  assign head_head       = head[read_pointer];
+  assign head_distance   = distance[read_pointer];
+  assign head_head_valid = head_ok[read_pointer];
+  assign head_tail       = tail[read_pointer];
+  assign head_reads      = valid[read_pointer] & would_read[read_pointer]
+                           & (not_empty[read_pointer] | enqueue_match[read_pointer]);
+  assign free_entries    = 4'd8 - count;
+
+endmodule
