@@ -210,8 +210,8 @@ when it holds a credit, which the ack uses up.
 - Acks presented during reset or initialisation are ignored and not counted.
 
 An ack sampled at edge 0 normally leaves the buffer at once, and
-``credit_return`` is high for it in the cycle after edge 2. A transport that
-takes at most 5 cycles from sampling ``credit_return`` high to the edge at
+``credit_return`` is high for it in the cycle after edge 3. A transport that
+takes at most 4 cycles from sampling ``credit_return`` high to the edge at
 which the block samples the ack sent with that credit can therefore send one
 ack per cycle without a pause.
 
@@ -327,8 +327,10 @@ Queue slots and the close command
 ---------------------------------
 
 The signal queue has 1,024 slots. Each connection in use keeps one reserved
-slot at the end of its list, so the queue holds 1,024 pending descriptors
-less the number of connections in use, and never fewer than 512.
+slot at the end of its list, and the intake keeps 4 free slots in hand for
+the descriptors it has in flight. The queue therefore holds 1,020 pending
+descriptors less the number of connections in use, and never fewer than
+508. ``signal_ready`` falls when no more than 4 slots are free.
 
 - A connection comes into use with its first descriptor that is queued. That
   descriptor takes two slots, and each later one takes one.

@@ -302,17 +302,19 @@ reuses its credit. Counting edges from the one that samples the ack:
 Edge  Step
 ====  ==============================================================
 0     Ack sampled in the west port register
-1     Ack record read, ack buffer slot freed
-2     ``credit_return`` register set
-3     Transport samples the credit
-3..8  Transport's credit logic and send path, and the 520 ps wire
+1     Ack buffer slot taken by the ack stage
+2     Ack record read, slot freed
+3     ``credit_return`` register set
+4     Transport samples the credit
+4..8  Transport's credit logic and send path, and the 520 ps wire
 8     Block samples the ack sent with that credit
 ====  ==============================================================
 
 With 8 credits the transport keeps one ack per cycle flowing as long as its
-part of the loop is at most 5 cycles. A credit register feeding the send
-register takes 2 of them, so the transport has 3 cycles to spare. Fewer credits would tie the rate to the
-transport's pipeline, and more buy nothing at one ack per cycle.
+part of the loop is at most 4 cycles. A credit register feeding the send
+register takes 2 of them, so the transport has 2 cycles to spare. Fewer
+credits would tie the rate to the transport's pipeline, and more buy nothing
+at one ack per cycle.
 
 Latency
 ~~~~~~~

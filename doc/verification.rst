@@ -13,7 +13,7 @@ The bench is made of a few parts, each in its own file:
 - A transport model holds the credit count, starts with none at every core
   reset, and sends acks only with a credit. Acks are scheduled a chosen
   number of cycles after the descriptors that they pass, or held back for a
-  test to release.
+  test to release. A test can also send one ack at once without a credit.
 - Sources for descriptors and wait requests hold valid and data until the
   transfer, with optional idle cycles. Receivers on the two east ports are
   always ready, randomly ready, or stalled for long stretches.
@@ -29,8 +29,12 @@ The bench is made of a few parts, each in its own file:
 Every run starts with both resets low and judges no output before the core
 reset has taken effect, because netlist runs start from random states. The
 bench draws its own random numbers from ``+seed=N`` (default 1), so a run
-repeats in any simulator. A watchdog ends every run after a fixed number of
-cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
+repeats from any start state. The port models draw from a generator of
+their own. Runs with random traffic can still take another path in the
+four-state simulator than in Verilator, because the two order the bench's
+processes of one clock edge differently. A watchdog ends every run after a
+fixed number of cycles, and the last line is ``BENCH PASS`` or
+``BENCH FAIL``.
 
 Checks
 ------
@@ -60,6 +64,8 @@ that the rules allow, and that nothing the rules require is missing.
 - At settled points ``STATUS`` must reach 0x1F within forty reads. The
   bench then compares ``FREE_SLOTS``, ``DROPPED_ACKS`` and every lane's
   ``SIGNALS``, ``WAITS``, ``WAKES`` and ``REJECTS`` with the model's counts.
+- An ack sent without a credit while all 8 credits are out must be dropped.
+  The model does not apply it, and ``DROPPED_ACKS`` must count it.
 
 The monitor also checks the port rules that need no model:
 
@@ -72,9 +78,35 @@ The monitor also checks the port rules that need no model:
   and the readies and the first of 8 consecutive credits come no later than
   264 edges after it. ``csr_ack`` stays low while the register port is in
   reset.
-- After the initial credits, each credit comes back three edges after its
-  ack, except while a close is carried out.
 - ``scan_out`` is zero in functional mode.
+
+Credits
+-------
+
+A credit carries no name, so the bench cannot tell which ack it returns.
+It keeps a deadline for every ack whose credit is out, and gives each
+credit to the outstanding ack with the earliest deadline. If any pairing
+meets every deadline, this one does. The deadlines follow *Interface*
+(Credits on the west edge):
+
+- In the latency, directed and model-case runs, an ack that finds the block
+  idle must get its credit at exactly the third edge after the edge that
+  sampled it. Idle means that no other credit is out, that no valid and no
+  credit was high in the 16 edges before the ack, that both east ports are
+  ready and that no close is in progress.
+- Elsewhere, while both east ports are ready, a credit must come back within
+  64 cycles of its ack.
+- From the first edge at which an east port is not ready, the block may keep
+  every credit that is out, and those of later acks. They are all due within
+  64 cycles of the first edge at which both ports are ready again and all
+  traffic, acks included, has stopped, because the block may still be
+  draining what the stall held back.
+- A credit with no ack outstanding, or a ninth credit in the transport, is an
+  error. Every settled point waits for all 8 credits, and the end of a run
+  finds them all back.
+
+Each run prints how many credits were checked in each way and the longest
+wait seen.
 
 Runs
 ----
@@ -92,21 +124,29 @@ Verilator, and ``make bench-sim`` runs it in the four-state simulator (see
      - What it checks
      - Rules and findings
    * - ``+test=workload``
-     - Acks, descriptors and wait requests arrive every cycle for a steady
-       window of 8,784 cycles, with descriptors ahead of the acks that pass
-       them and indices spread evenly over the lanes. The window has a
-       uniform phase on all 512 connections, a phase with acks on connection
-       0 and descriptors on connection 2 every cycle (ack records in one
-       table bank), and a phase of one-packet puts on eight connections in
-       which each ack passes one signal with more pending. The east ports are
-       always ready. Prints the rates below and the window's start and end in
-       ns for the power analysis.
-     - *Interface* (Throughput and latency), DR-1, DR-2 and DR-14
+     - A steady window of 8,192 cycles in which descriptors, acks and wait
+       requests are offered every cycle, spread evenly as *Interface*
+       defines it. Put k and wait request k go to lane k mod 4, each put has
+       one ack, 48 cycles after its descriptor, so releases visit the lanes
+       in turn. A quarter of the waits are never met and fill the buckets
+       evenly, which keeps wake-ups near 0.75 per cycle. Connections are
+       drawn from all 512, after a warm-up of 1,024 cycles that brings every
+       connection into use. Three phases follow: acks on connection 0 and
+       descriptors on connection 2 every cycle and the reverse (ack records
+       in one table bank), one-packet puts on eight connections in which each
+       ack passes one signal with more pending, both in lane rotation, and a
+       phase with indices drawn at random over all connections. The east
+       ports are always ready. Prints the figures below, the other phases'
+       rates, and the steady window's start and end in ns for the power
+       analysis.
+     - *Interface* (Throughput and latency, Credits on the west edge), DR-1,
+       DR-2 and DR-14
    * - ``+test=latency``
      - 24 isolated acks, each releasing one signal whose waiter sleeps in
        its bucket, over all lanes, with and without an earlier ack on the
-       connection. Fails above 12 cycles.
-     - *Interface* (Throughput and latency)
+       connection. Fails above 12 cycles. All 36 acks find the block idle,
+       so each credit must come at the third edge.
+     - *Interface* (Throughput and latency, Credits on the west edge)
    * - ``+test=resets``
      - Core reset alone in mid-traffic with PSNs above 0x800000, with a
        register read, a descriptor, a wait and an ack offered in reset and
@@ -126,9 +166,13 @@ Verilator, and ``make bench-sim`` runs it in the four-state simulator (see
    * - ``+test=stalls``
      - A signal that meets 12 waiters and 16 further signals while the wake
        port is held. Wake-ups, immediate ones included, held behind the
-       write-throughs of their words while the word port is held. Random
-       traffic with both east ports stalled for up to 1,500 cycles.
-     - *Interface* (East port order), DR-4 and DR-13
+       write-throughs of their words while the word port is held. Both east
+       ports held while acks on 256 connections each release a signal, until
+       the block keeps all 8 credits, then an ack without a credit, which
+       must be dropped and counted. Random traffic with both east ports
+       stalled for up to 1,500 cycles.
+     - *Interface* (East port order, Credits on the west edge), DR-4 and
+       DR-13
    * - ``+test=registers``
      - Identifier, reset values, reserved and unmapped addresses, writes to
        read-only registers, exact counts after traffic, counter reads and a
@@ -142,7 +186,8 @@ Verilator, and ``make bench-sim`` runs it in the four-state simulator (see
        to one index, waits to a stalled lane every cycle, acks and
        descriptors in one table bank, acks on emptied lists, equal PSNs with
        the connection going idle, and a wake-up held behind its
-       write-through.
+       write-through. Acks into the idle block get their credits at the
+       third edge.
      - DR-1 to DR-3, DR-5, DR-7 and DR-12 to DR-15
    * - ``+test=model_cases``
      - The counterexamples of the message and pipeline models, typed in as
@@ -159,32 +204,37 @@ Verilator, and ``make bench-sim`` runs it in the four-state simulator (see
 Figures
 -------
 
-The workload run measures each rate as the events in the steady window
-divided by the cycles from the window's first such event to its last.
+The workload run measures each rate as the events in a window divided by
+the cycles from the window's first such event to its last. The three goal
+rates come from the steady window of lane rotation alone.
 
 =========================  ==========================================================
 Figure                     Measured
 =========================  ==========================================================
-``acks_per_cycle``         Acks sampled at the west port, whole window
-``signals_per_cycle``      Write-throughs taken at the east port, whole window
-``waits_per_cycle``        Wait requests taken at the north port, whole window
-``descriptors_per_cycle``  Descriptors taken at the north port, uniform phase
-``ack_to_wake_cycles``     Worst over the latency run's samples, from the edge that
-                           samples ``ack_valid`` to the edge after which
+``acks_per_cycle``         Acks sampled at the west port, steady window
+``signals_per_cycle``      Write-throughs taken at the east port, steady window
+``waits_per_cycle``        Wait requests taken at the north port, steady window
+``descriptors_per_cycle``  Descriptors taken at the north port, phase of random
+                           indices
+``window_start_ns``,       Start and end of the steady window, which is the power
+``window_end_ns``          analysis window
+``ack_to_wake_cycles``     Latency run only. Worst over its samples, from the edge
+                           that samples ``ack_valid`` to the edge after which
                            ``wake_valid`` is high
 =========================  ==========================================================
 
-The rates of each phase are printed as well. ``FIGURE cycles`` gives each
-run's length.
+The rates of the other phases, the wake-up rate and the count of
+write-throughs that went to the lane after the one before are printed as
+plain lines. ``FIGURE cycles`` gives each run's length.
 
 Not covered
 -----------
 
-- A dropped ack cannot be produced at the ports. By the *Interface* note an
-  ack leaves the buffer within three cycles, or five during a close, so a
-  sender of one ack per cycle never finds the eight slots occupied. The bench
-  checks only that ``DROPPED_ACKS`` stays zero and that acks during reset and
-  initialisation are ignored.
+- The ack buffer is filled only by holding both east ports. Back-pressure
+  from full signal queues of the lanes alone is not driven to that point.
+- The runs rest on the deadlines above and do not check that acks stay in
+  the buffer only in the cases that *Interface* lists, since the buffer
+  cannot be seen at the ports.
 - An event in the same cycle as a clearing write cannot be placed from the
   register port, so clears during traffic are checked against bounds only.
 - Counter wrap, ``LANES`` = 2, scan and test mode are not run.

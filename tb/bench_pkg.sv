@@ -24,14 +24,20 @@ package bench_pkg;
   endfunction
 
   // RANDOM NUMBERS
-  // The bench draws from its own generator, so a seed repeats a run in every
-  // simulator and from any start state.
+  // The bench draws from its own generators, so a seed repeats a run from any
+  // start state. The port models draw from a second generator, because they
+  // run at the same edges as the tests and the traffic, and simulators order
+  // processes of one edge differently.
   longint unsigned random_state;
+  longint unsigned port_state;
 
   function automatic void seed_random(int unsigned seed);
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    port_state   = 64'h94D0_49BB_1331_11EB ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     if (random_state == 0)
       random_state = 64'h1;
+    if (port_state == 0)
+      port_state = 64'h1;
   endfunction
 
   function automatic longint unsigned random64();
@@ -39,6 +45,13 @@ package bench_pkg;
     random_state ^= random_state << 25;
     random_state ^= random_state >> 27;
     return random_state * 64'h2545_F491_4F6C_DD1D;
+  endfunction
+
+  function automatic longint unsigned port_random64();
+    port_state ^= port_state >> 12;
+    port_state ^= port_state << 25;
+    port_state ^= port_state >> 27;
+    return port_state * 64'h2545_F491_4F6C_DD1D;
   endfunction
 
   function automatic int unsigned random_below(int unsigned limit);
@@ -49,6 +62,16 @@ package bench_pkg;
 
   function automatic bit chance(int unsigned percent);
     return random_below(100) < percent;
+  endfunction
+
+  function automatic int unsigned port_random_below(int unsigned limit);
+    if (limit <= 1)
+      return 0;
+    return int'((port_random64() >> 16) % 64'(limit));
+  endfunction
+
+  function automatic bit port_chance(int unsigned percent);
+    return port_random_below(100) < percent;
   endfunction
 
   // SERIAL ARITHMETIC

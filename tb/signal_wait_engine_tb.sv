@@ -137,6 +137,8 @@ module signal_wait_engine_tb;
   localparam int READY_EARLIEST = 256;
   localparam int READY_LATEST   = 264;
   localparam int CREDIT_DELAY   = 3;     // ack sampled at edge 0, credit seen at edge 3
+  localparam int CREDIT_LIMIT   = 64;    // ack to credit with the east ports ready
+  localparam int IDLE_EDGES     = 16;    // quiet edges before an ack into an idle block
   localparam int LEAD_DEFERRED  = -2;    // ack held until the test releases it
   localparam int LEAD_NONE      = -1;    // no ack of its own
 
@@ -175,12 +177,35 @@ module signal_wait_engine_tb;
   longint       last_ack_edge;
 
   // CREDIT TIMING
-  longint credited_edges[$];             // edges of acks whose credit is still out
-  int     credit_allowance;              // cycles a credit may lag after the initial run and closes
+  localparam longint NO_DEADLINE = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  typedef struct {
+    longint      ack_edge;               // edge that sampled the ack
+    longint      deadline;               // last edge for its credit
+    bit          exact;                  // due at the third edge
+    bit          held;                   // met east back-pressure
+    bit          late;                   // already reported
+    logic [8:0]  connection;
+    logic [23:0] psn;
+  } credit_entry;
+
+  credit_entry credits_out[$];           // acks whose credit is still out
+  bit     exact_credits;                 // the test checks acks into an idle block exactly
+  bit     east_held;                     // an east port was not ready since traffic last stopped
+  longint east_clear_edge;
+  longint last_busy_edge;
+  longint last_credit_edge;
   bit     close_in_flight;
-  longint late_credit_edge;
   longint late_credits;
-  longint longest_credit_lag;
+  longint latest_late_lag;
+  longint credits_exact;
+  longint credits_prompt;
+  longint credits_held;
+  longint longest_prompt_lag;
+  longint longest_held_lag;
+  longint longest_after_clear;
+  longint acks_dropped;
+  longint baseline_dropped;
 
   // TRAFFIC BOOKKEEPING
   typedef struct {
@@ -197,7 +222,7 @@ module signal_wait_engine_tb;
   logic [63:0] added_total[INDICES];
   logic [63:0] last_set[INDICES];
   bit          has_set[INDICES];
-  int          recent_adds[$];
+  int          recent_adds[LANE_COUNT][$];  // indices of recent adds, by lane
   longint      operand_sequence;
 
   // TRAFFIC SETTINGS
@@ -227,24 +252,35 @@ module signal_wait_engine_tb;
   bit          reserved_bits;
   int          index_first;
   int          index_count;
+  bit          rotate_lanes;              // put k and wait k go to lane k mod 4
+  int          put_turn;
+  int          wait_turn;
+  int          sleeper_percent;           // waits that are never met
+  int          open_next;                 // uniform puts open connections in turn up to here
+  int          sleepers[LANE_COUNT];
 
   // RATE WINDOWS
-  // Window 0 is the whole steady window, 1 to 3 its phases.
+  // The workload measures its steady window in window 0 and its other phases
+  // in 1 to 3. Directed cases use 1 to 3 for their own rates.
   localparam int EVENT_ACK        = 0;
   localparam int EVENT_SIGNAL     = 1;
   localparam int EVENT_WAIT       = 2;
   localparam int EVENT_DESCRIPTOR = 3;
+  localparam int EVENT_WAKE       = 4;
+  localparam int EVENT_KINDS      = 5;
   localparam int STALL_CREDIT     = 0;    // an ack is due and the transport holds no credit
   localparam int STALL_SIGNAL     = 1;    // a descriptor is offered and signal_ready is low
   localparam int STALL_WAIT       = 2;    // a wait request is offered and wait_ready is low
 
   bit     window_open[4];
-  longint window_events[4][4];
-  longint window_first[4][4];
-  longint window_last[4][4];
+  longint window_events[4][EVENT_KINDS];
+  longint window_first[4][EVENT_KINDS];
+  longint window_last[4][EVENT_KINDS];
   longint window_stalls[4][3];
   longint window_start_cycle;
   longint window_end_cycle;
+  int     last_word_lane;
+  longint rotation_steps;                 // write-throughs to the lane after the one before
 
   // COUNTER BASELINES
   longint baseline_signals[LANE_COUNT];
@@ -256,7 +292,8 @@ module signal_wait_engine_tb;
   // START
   function automatic void clear_traffic_state();
     descriptor_plans.delete();
-    recent_adds.delete();
+    for (int lane = 0; lane < LANE_COUNT; lane++)
+      recent_adds[lane].delete();
     for (int t = 0; t < 65536; t++)
       tag_queued[t] = 1'b0;
     for (int c = 0; c < CONNECTIONS; c++)
@@ -271,10 +308,12 @@ module signal_wait_engine_tb;
       baseline_waits[lane]   = 0;
       baseline_wakes[lane]   = 0;
       baseline_rejects[lane] = 0;
+      sleepers[lane]         = 0;
     end
-    credited_edges.delete();
-    credit_allowance = ACK_SLOTS + 4;
-    late_credit_edge = -1;
+    credits_out.delete();
+    east_held        = 1'b0;
+    acks_dropped     = 0;
+    baseline_dropped = 0;
   endfunction
 
   function automatic void start_bench(int seed);
@@ -318,9 +357,19 @@ module signal_wait_engine_tb;
     wake_valid_previous = 1'b0;
     wake_rise_edge      = 0;
     last_ack_edge       = 0;
-    late_credits        = 0;
+    exact_credits       = 1'b0;
+    east_clear_edge     = 0;
+    last_busy_edge      = 0;
+    last_credit_edge    = 0;
     close_in_flight     = 1'b0;
-    longest_credit_lag  = 0;
+    late_credits        = 0;
+    latest_late_lag     = 0;
+    credits_exact       = 0;
+    credits_prompt      = 0;
+    credits_held        = 0;
+    longest_prompt_lag  = 0;
+    longest_held_lag    = 0;
+    longest_after_clear = 0;
 
     traffic_mode            = TRAFFIC_OFF;
     waits_on                = 1'b0;
@@ -339,6 +388,11 @@ module signal_wait_engine_tb;
     reserved_bits           = 1'b0;
     index_first             = 0;
     index_count             = INDICES;
+    rotate_lanes            = 1'b0;
+    put_turn                = 0;
+    wait_turn               = 0;
+    sleeper_percent         = 0;
+    open_next               = CONNECTIONS;
     operand_sequence        = 1;
     tag_next                = 0;
     for (int k = 0; k < 8; k++)
@@ -347,7 +401,7 @@ module signal_wait_engine_tb;
       next_psn[c] = 24'(random64());
     for (int w = 0; w < 4; w++) begin
       window_open[w] = 1'b0;
-      for (int kind = 0; kind < 4; kind++) begin
+      for (int kind = 0; kind < EVENT_KINDS; kind++) begin
         window_events[w][kind] = 0;
         window_first[w][kind]  = 0;
         window_last[w][kind]   = 0;
@@ -357,6 +411,8 @@ module signal_wait_engine_tb;
     end
     window_start_cycle = 0;
     window_end_cycle   = 0;
+    last_word_lane     = 0;
+    rotation_steps     = 0;
 
     u_descriptors.seed(seed * 3 + 1);
     u_waits.seed(seed * 5 + 2);
@@ -433,13 +489,7 @@ module signal_wait_engine_tb;
         credit_state = 2;
       end
     end else if (credit_state == 2 && credit_return === 1'b1) begin
-      if (credited_edges.size() == 0)
-        report_error("credit returned with no ack in the buffer");
-      else begin
-        if (cycle - credited_edges[0] - CREDIT_DELAY > longest_credit_lag)
-          longest_credit_lag = cycle - credited_edges[0] - CREDIT_DELAY;
-        void'(credited_edges.pop_front());
-      end
+      return_credit();
     end
     if (checking && credit_state == 0 && since_rise > READY_LATEST + 16 && !late_reported) begin
       late_reported = 1'b1;
@@ -447,20 +497,10 @@ module signal_wait_engine_tb;
     end
 
     // CREDIT TIMING
-    // A credit comes back three edges after its ack. Acks sent during the
-    // initial credit run, and each close, may hold the buffer a little, and
-    // the delay lasts until the buffer has emptied once.
-    if (credit_state == 2) begin
-      if (credited_edges.size() == 0 && !close_in_flight)
-        credit_allowance = 0;
-      if (credited_edges.size() > 0 && credited_edges[0] + CREDIT_DELAY + credit_allowance < cycle
-          && credited_edges[0] != late_credit_edge) begin
-        late_credit_edge = credited_edges[0];
-        late_credits++;
-        if (late_credits <= 4)
-          report_error($sformatf("credit for the ack of edge %0d not returned by edge %0d", credited_edges[0], cycle));
-      end
-    end
+    if (credit_state == 2)
+      check_credit_deadlines();
+    if (checking && !core_in_reset)
+      track_back_pressure();
 
     if (!checking)
       return;
@@ -498,6 +538,9 @@ module signal_wait_engine_tb;
         report_error($sformatf("write-through bits 15:11 are 0x%02h", word_data[15:11]));
       reference_model::note_word(word_data[WORD_INDEX_LSB +: INDEX_W], word_data[WORD_VALUE_LSB +: VALUE_W], word_status);
       count_event(EVENT_SIGNAL);
+      if (window_open[0] && lane_of(word_data[WORD_INDEX_LSB +: INDEX_W]) == (last_word_lane + 1) % LANE_COUNT)
+        rotation_steps++;
+      last_word_lane = lane_of(word_data[WORD_INDEX_LSB +: INDEX_W]);
     end
     if (!core_in_reset && wake_valid === 1'b1 && wake_ready === 1'b1) begin
       if ($isunknown({wake_status, wake_data}))
@@ -506,6 +549,7 @@ module signal_wait_engine_tb;
         report_error($sformatf("wake-up bits 31:27 are 0x%02h", wake_data[31:27]));
       reference_model::note_wake(wake_data[WAKE_TAG_LSB +: TAG_W], wake_data[WAKE_INDEX_LSB +: INDEX_W],
                                  wake_data[WAKE_VALUE_LSB +: VALUE_W], wake_status);
+      count_event(EVENT_WAKE);
     end
     if (wake_valid === 1'b1 && !wake_valid_previous)
       wake_rise_edge = cycle - 1;
@@ -513,11 +557,18 @@ module signal_wait_engine_tb;
 
     // ACKS
     // An ack sent with a credit always finds a free slot, so every ack
-    // outside reset and initialisation is taken.
+    // outside reset and initialisation is taken. One sent without a credit
+    // while eight credits are out finds every slot occupied and is dropped.
     if (ack_valid === 1'b1 && live) begin
-      reference_model::note_ack(ack_connection, ack_psn);
+      if (!u_transport.credited && credits_out.size() >= ACK_SLOTS) begin
+        acks_dropped++;
+      end else begin
+        if (!u_transport.credited)
+          report_error($sformatf("bench sent an ack without a credit while only %0d credits were out", credits_out.size()));
+        reference_model::note_ack(ack_connection, ack_psn);
+        take_credit();
+      end
       last_ack_edge = cycle;
-      credited_edges.push_back(cycle);
       count_event(EVENT_ACK);
     end
 
@@ -557,6 +608,112 @@ module signal_wait_engine_tb;
     if (csr_ack === 1'b1 && !csr_ack_previous)
       csr_ack_rise_cycle = cycle;
     csr_ack_previous = csr_ack === 1'b1;
+
+    // ACTIVITY
+    if (signal_valid === 1'b1 || wait_valid === 1'b1 || ack_valid === 1'b1 || credit_return === 1'b1
+        || wake_valid === 1'b1 || word_valid === 1'b1)
+      last_busy_edge = cycle;
+  endfunction
+
+  // CREDITS
+  // Credits carry no name, so a credit goes to the outstanding ack with the
+  // earliest deadline. If any assignment meets every deadline, this one does.
+  function automatic void take_credit();
+    credit_entry entry;
+    entry.ack_edge   = cycle;
+    entry.connection = ack_connection;
+    entry.psn        = ack_psn;
+    entry.late       = 1'b0;
+    entry.held       = east_held;
+    entry.exact      = exact_credits && !east_held && credits_out.size() == 0 && !close_in_flight
+                       && cycle - last_busy_edge > IDLE_EDGES && signal_valid !== 1'b1 && wait_valid !== 1'b1;
+    if (entry.exact) begin
+      entry.deadline = cycle + CREDIT_DELAY;
+      credits_exact++;
+    end else if (east_held) begin
+      entry.deadline = NO_DEADLINE;
+    end else begin
+      entry.deadline = cycle + CREDIT_LIMIT;
+    end
+    credits_out.push_back(entry);
+  endfunction
+
+  function automatic void return_credit();
+    int     pick;
+    longint lag;
+    last_credit_edge = cycle;
+    if (credits_out.size() == 0) begin
+      report_error("credit returned with no ack in the buffer");
+      return;
+    end
+    pick = 0;
+    foreach (credits_out[k])
+      if (credits_out[k].deadline < credits_out[pick].deadline)
+        pick = k;
+    lag = cycle - credits_out[pick].ack_edge;
+    if (credits_out[pick].late) begin
+      latest_late_lag = lag > latest_late_lag ? lag : latest_late_lag;
+    end else if (credits_out[pick].exact) begin
+      if (lag != CREDIT_DELAY)
+        report_error($sformatf("credit for the ack of edge %0d (connection %0d PSN 0x%06h) came at edge %0d, %0d edges after it into an idle block, expected %0d",
+                               credits_out[pick].ack_edge, credits_out[pick].connection, credits_out[pick].psn, cycle, lag, CREDIT_DELAY));
+    end else if (credits_out[pick].held) begin
+      credits_held++;
+      longest_held_lag = lag > longest_held_lag ? lag : longest_held_lag;
+      if (!east_held && cycle - east_clear_edge > longest_after_clear)
+        longest_after_clear = cycle - east_clear_edge;
+    end else begin
+      credits_prompt++;
+      longest_prompt_lag = lag > longest_prompt_lag ? lag : longest_prompt_lag;
+    end
+    credits_out.delete(pick);
+  endfunction
+
+  function automatic void check_credit_deadlines();
+    foreach (credits_out[k]) begin
+      if (credits_out[k].late || credits_out[k].deadline >= cycle)
+        continue;
+      credits_out[k].late = 1'b1;
+      late_credits++;
+      if (late_credits > 4)
+        continue;
+      if (credits_out[k].exact)
+        report_error($sformatf("credit for the ack of edge %0d (connection %0d PSN 0x%06h) not returned by edge %0d, the third edge, with the block idle",
+                               credits_out[k].ack_edge, credits_out[k].connection, credits_out[k].psn, credits_out[k].deadline));
+      else if (credits_out[k].held)
+        report_error($sformatf("credit for the ack of edge %0d (connection %0d PSN 0x%06h) not returned by edge %0d, %0d cycles after back-pressure ended at edge %0d, %0d credits out",
+                               credits_out[k].ack_edge, credits_out[k].connection, credits_out[k].psn, credits_out[k].deadline,
+                               CREDIT_LIMIT, east_clear_edge, credits_out.size()));
+      else
+        report_error($sformatf("credit for the ack of edge %0d (connection %0d PSN 0x%06h) not returned by edge %0d, %0d cycles after it with the east ports ready, %0d credits out",
+                               credits_out[k].ack_edge, credits_out[k].connection, credits_out[k].psn, credits_out[k].deadline,
+                               CREDIT_LIMIT, credits_out.size()));
+    end
+  endfunction
+
+  // While an east port is not ready the block may keep credits. They are
+  // due again once both ports are ready and all traffic, acks included, has
+  // stopped, since the block may still be draining what the stall held.
+  function automatic void track_back_pressure();
+    bit ready;
+    ready = wake_ready === 1'b1 && word_ready === 1'b1;
+    if (!ready && !east_held) begin
+      east_held = 1'b1;
+      foreach (credits_out[k]) begin
+        if (credits_out[k].late)
+          continue;
+        credits_out[k].held     = 1'b1;
+        credits_out[k].exact    = 1'b0;
+        credits_out[k].deadline = NO_DEADLINE;
+      end
+    end
+    if (east_held && ready && traffic_mode == TRAFFIC_OFF && !waits_on && inputs_idle()) begin
+      east_held       = 1'b0;
+      east_clear_edge = cycle;
+      foreach (credits_out[k])
+        if (credits_out[k].deadline == NO_DEADLINE)
+          credits_out[k].deadline = cycle + CREDIT_LIMIT;
+    end
   endfunction
 
   function automatic void take_descriptor(put_plan plan);
@@ -578,9 +735,9 @@ module signal_wait_engine_tb;
 
     if (op == OP_ADD) begin
       added_total[index] += operand;
-      recent_adds.push_back(int'(index));
-      if (recent_adds.size() > 64)
-        void'(recent_adds.pop_front());
+      recent_adds[lane_of(index)].push_back(int'(index));
+      if (recent_adds[lane_of(index)].size() > 16)
+        void'(recent_adds[lane_of(index)].pop_front());
     end else begin
       last_set[index] = operand;
       has_set[index]  = 1'b1;
@@ -593,10 +750,10 @@ module signal_wait_engine_tb;
 
     // Stale and repeated acks
     if (traffic_mode == TRAFFIC_RANDOM && plan.lead >= 0) begin
-      if (chance(stale_percent))
-        u_transport.push(connection, psn - 24'(1 + random_below(48)), cycle + random_below(random_lead_limit + 1));
-      if (chance(stale_percent))
-        u_transport.push(connection, psn, cycle + plan.lead + 1 + random_below(8));
+      if (port_chance(stale_percent))
+        u_transport.push(connection, psn - 24'(1 + port_random_below(48)), cycle + port_random_below(random_lead_limit + 1));
+      if (port_chance(stale_percent))
+        u_transport.push(connection, psn, cycle + plan.lead + 1 + port_random_below(8));
     end
     count_event(EVENT_DESCRIPTOR);
   endfunction
@@ -741,6 +898,12 @@ module signal_wait_engine_tb;
     return reference_model::word_history[index][$];
   endfunction
 
+  // In lane rotation the releases follow the acks, and the acks follow the
+  // puts, so put k goes to lane k mod 4.
+  function automatic logic [10:0] traffic_index(int lane);
+    return index_in_lane(lane, 9'(random_below(512)));
+  endfunction
+
   function automatic void queue_traffic_put();
     int          connection;
     int          packets;
@@ -748,13 +911,23 @@ module signal_wait_engine_tb;
     logic [10:0] index;
     logic        op;
 
-    index   = random_index();
+    if (rotate_lanes) begin
+      index    = traffic_index(put_turn % LANE_COUNT);
+      put_turn = put_turn + 1;
+    end else begin
+      index = random_index();
+    end
     op      = counter_index(index) ? OP_ADD : OP_SET;
     packets = 1;
     lead    = ack_lead;
     case (traffic_mode)
       TRAFFIC_UNIFORM: begin
-        connection = random_below(CONNECTIONS);
+        if (open_next < CONNECTIONS) begin
+          connection = open_next;
+          open_next  = open_next + 1;
+        end else begin
+          connection = random_below(CONNECTIONS);
+        end
         packets    = 1 + random_below(4);
       end
       TRAFFIC_SHARED_BANK: begin
@@ -778,15 +951,30 @@ module signal_wait_engine_tb;
 
   // Waits on counters use thresholds that the pending adds will reach, so
   // nearly every waiter is woken and the wake-up rate follows the wait rate.
+  // Sleepers are never met and hold that rate below the wait rate. They fill
+  // each lane's buckets in turn, so that no bucket overflows.
   function automatic void queue_traffic_wait();
     logic [10:0] index;
     logic [2:0]  condition;
     logic [63:0] value;
     int          draw;
+    int          lane;
 
-    index = random_index();
-    draw  = random_below(100);
-    if (traffic_mode == TRAFFIC_RANDOM && chance(invalid_percent)) begin
+    if (rotate_lanes) begin
+      lane      = wait_turn % LANE_COUNT;
+      wait_turn = wait_turn + 1;
+      index     = traffic_index(lane);
+    end else begin
+      index = random_index();
+      lane  = lane_of(index);
+    end
+    draw = random_below(100);
+    if (sleeper_percent > 0 && chance(sleeper_percent)) begin
+      index     = index_in_lane(lane, 9'(sleepers[lane] % 512));
+      condition = COND_LT;
+      value     = 64'd0;
+      sleepers[lane]++;
+    end else if (traffic_mode == TRAFFIC_RANDOM && chance(invalid_percent)) begin
       condition = 3'd6 + 3'(random_below(2));
       value     = random64();
     end else if (traffic_mode == TRAFFIC_RANDOM && chance(loose_wait_percent)) begin
@@ -796,8 +984,8 @@ module signal_wait_engine_tb;
       if (draw < 60) begin
         condition = COND_GE;
         value     = word_now(index);
-      end else if (draw < 92 && recent_adds.size() > 0) begin
-        index     = 11'(recent_adds[random_below(recent_adds.size())]);
+      end else if (draw < 92 && recent_adds[lane].size() > 0) begin
+        index     = 11'(recent_adds[lane][random_below(recent_adds[lane].size())]);
         condition = COND_GE;
         value     = added_total[index];
       end else begin
@@ -839,7 +1027,7 @@ module signal_wait_engine_tb;
     end
   endfunction
 
-  // HELPERS
+  // TICKS AND SETTLING
   task automatic tick(int count = 1);
     repeat (count) @(posedge core_clk);
   endtask
@@ -886,15 +1074,15 @@ module signal_wait_engine_tb;
       waited += 4;
     end
     quiet = 0;
-    while (waited < limit && quiet < 32) begin
+    while (waited < limit && (quiet < 32 || credits_out.size() > 0)) begin
       tick();
       waited++;
       quiet = (wake_valid === 1'b1 || word_valid === 1'b1) ? 0 : quiet + 1;
     end
     if (waited >= limit)
-      report_error($sformatf("%s: not settled after %0d cycles, %0d inputs queued, %0d signals and %0d answers due",
+      report_error($sformatf("%s: not settled after %0d cycles, %0d inputs queued, %0d signals and %0d answers due, %0d credits out",
                              what, limit, u_descriptors.backlog() + u_waits.backlog() + u_transport.backlog(),
-                             reference_model::releases_due(), reference_model::answers_due()));
+                             reference_model::releases_due(), reference_model::answers_due(), credits_out.size()));
     else
       reference_model::mark_checked();
     reference_model::check_quiet();
@@ -1002,7 +1190,6 @@ module signal_wait_engine_tb;
 
   task automatic close_connection(input int connection, input bit expect_refused);
     logic [31:0] status;
-    credit_allowance += 2;
     close_in_flight   = 1'b1;
     u_registers.write_register(REG_CLOSE, 32'(connection));
     close_in_flight   = 1'b0;
@@ -1058,7 +1245,7 @@ module signal_wait_engine_tb;
       report_error($sformatf("%s: STATUS 0x%08h forty reads after settling, expected 0x0000001f", what, value));
     free = SLOTS - reference_model::signals_pending() - reference_model::open_lists();
     expect_register(REG_FREE_SLOTS, 32'(free), $sformatf("%s: free slots", what));
-    expect_register(REG_DROPPED_ACKS, 32'd0, $sformatf("%s: dropped acks", what));
+    expect_register(REG_DROPPED_ACKS, 32'(acks_dropped - baseline_dropped), $sformatf("%s: dropped acks", what));
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
       expect_register(counter_address(lane, CNT_SIGNALS),
                       32'(reference_model::signals_written[lane] - baseline_signals[lane]),
@@ -1091,13 +1278,14 @@ module signal_wait_engine_tb;
       for (int counter = CNT_SIGNALS; counter <= CNT_REJECTS; counter++)
         u_registers.write_register(counter_address(lane, counter), 32'hFFFF_FFFF);
     u_registers.write_register(REG_DROPPED_ACKS, 32'd0);
+    baseline_dropped = acks_dropped;
     take_baseline();
   endtask
 
   // RUN CONTROL
   function automatic longint watchdog_cycles(string test);
     case (test)
-      "workload":    return 40000;
+      "workload":    return 50000;
       "latency":     return 20000;
       "resets":      return 30000;
       "limits":      return 30000;
@@ -1130,9 +1318,15 @@ module signal_wait_engine_tb;
     if (run_finished)
       return;
     run_finished = 1'b1;
+    $display("bench: credits: %0d checked at the third edge into an idle block, %0d with the east ports ready (longest %0d cycles), %0d under back-pressure (longest %0d cycles, %0d after it ended)",
+             credits_exact, credits_prompt, longest_prompt_lag, credits_held, longest_held_lag, longest_after_clear);
     if (late_credits > 0)
-      $display("bench: %0d credits came back later than three edges after their acks, the latest %0d cycles late",
-               late_credits, longest_credit_lag);
+      $display("bench: %0d credits late, the latest came %0d cycles after its ack", late_credits, latest_late_lag);
+    if (acks_dropped > 0)
+      $display("bench: %0d acks dropped for want of a credit", acks_dropped);
+    if (!core_in_reset && credit_state == 2 && credits_out.size() > 0)
+      report_error($sformatf("%0d credits still out at the end of the run, the oldest for the ack of edge %0d",
+                             credits_out.size(), credits_out[0].ack_edge));
     $display("FIGURE cycles %0d", cycle);
     if (error_count > 0)
       $display("BENCH FAIL: test %s, %0d errors", test, error_count);
@@ -1146,48 +1340,65 @@ module signal_wait_engine_tb;
   endfunction
 
   // WORKLOAD
+  // Window 0 is the steady window of lane rotation that the throughput
+  // figures and the power window come from, 1 to 3 are the other phases.
+  localparam int STEADY_CYCLES = 8192;
+  localparam int PHASE_CYCLES  = 1024;
+  localparam int BANK_ROUND    = 192;
+
   task automatic test_workload();
     string names[4];
-    names = '{"steady", "uniform", "shared bank", "one-packet puts"};
+    names = '{"steady", "shared bank", "one-packet puts", "uniform"};
     reference_model::strict_timing = 1'b1;
-    ack_lead = 48;
-    waits_on = 1'b1;
+    ack_lead        = 48;
+    waits_on        = 1'b1;
+    rotate_lanes    = 1'b1;
+    sleeper_percent = 25;
 
-    // Connection 0 gets descriptors first, for the shared-bank phase.
-    bank_connection = 0;
-    traffic_mode    = TRAFFIC_SHARED_BANK;
-    tick(192);
-
-    // UNIFORM TRAFFIC
+    // STEADY LANE ROTATION
+    // The first puts bring every connection into use, so that the window
+    // sees no first enqueue.
+    open_next    = 0;
     traffic_mode = TRAFFIC_UNIFORM;
-    tick(128);
+    tick(1024);
     window_start_cycle = cycle;
     window_open[0] = 1'b1;
-    window_open[1] = 1'b1;
-    tick(4096 - 128);
-    window_open[1] = 1'b0;
+    tick(STEADY_CYCLES);
+    window_open[0]   = 1'b0;
+    window_end_cycle = cycle;
 
     // SHARED BANK
-    // Acks on one connection and descriptors on another every cycle, in
-    // rounds that swap the two.
-    window_open[2] = 1'b1;
-    traffic_mode   = TRAFFIC_SHARED_BANK;
+    // Connection 0 is filled first. Then acks on one connection and
+    // descriptors on the other arrive every cycle, in rounds that swap the
+    // two, and each round acks the puts of the round before in put order.
+    bank_connection = 0;
+    traffic_mode    = TRAFFIC_SHARED_BANK;
+    tick(BANK_ROUND);
+    window_open[1] = 1'b1;
     for (int round = 0; round < 4; round++) begin
       int acked;
       acked = (round % 2 == 0) ? 0 : 2;
       bank_connection = 2 - acked;
       release_deferred(acked);
-      tick(round == 3 ? 192 - ack_lead : 192);
+      tick(BANK_ROUND);
     end
-    window_open[2] = 1'b0;
+    window_open[1] = 1'b0;
+    release_deferred(0);
 
     // ONE-PACKET PUTS
     traffic_mode   = TRAFFIC_ONE_PACKET;
+    window_open[2] = 1'b1;
+    tick(PHASE_CYCLES);
+    window_open[2] = 1'b0;
+
+    // UNIFORM RANDOM INDICES
+    rotate_lanes    = 1'b0;
+    sleeper_percent = 0;
+    traffic_mode    = TRAFFIC_UNIFORM;
+    tick(ack_lead);
     window_open[3] = 1'b1;
-    tick(4096);
-    window_open[3]   = 1'b0;
-    window_open[0]   = 1'b0;
-    window_end_cycle = cycle;
+    tick(PHASE_CYCLES);
+    window_open[3] = 1'b0;
 
     // DRAIN
     traffic_mode = TRAFFIC_OFF;
@@ -1198,18 +1409,22 @@ module signal_wait_engine_tb;
     settle("workload", 8000);
     check_registers("workload");
 
+    $display("bench: workload steady window: %0d cycles of lane rotation, edges %0d to %0d, %0d of %0d write-throughs in the lane after the one before",
+             window_end_cycle - window_start_cycle, window_start_cycle, window_end_cycle, rotation_steps,
+             window_events[0][EVENT_SIGNAL]);
     for (int w = 0; w < 4; w++)
-      $display("bench: workload %s: %0.3f acks, %0.3f signals, %0.3f waits, %0.3f descriptors per cycle (%0d acks, %0d signals, %0d waits, %0d descriptors)",
+      $display("bench: workload %s: %0.3f acks, %0.3f signals, %0.3f waits, %0.3f descriptors, %0.3f wake-ups per cycle (%0d acks, %0d signals, %0d waits, %0d descriptors, %0d wake-ups)",
                names[w], window_rate(w, EVENT_ACK), window_rate(w, EVENT_SIGNAL), window_rate(w, EVENT_WAIT),
-               window_rate(w, EVENT_DESCRIPTOR), window_events[w][EVENT_ACK], window_events[w][EVENT_SIGNAL],
-               window_events[w][EVENT_WAIT], window_events[w][EVENT_DESCRIPTOR]);
+               window_rate(w, EVENT_DESCRIPTOR), window_rate(w, EVENT_WAKE), window_events[w][EVENT_ACK],
+               window_events[w][EVENT_SIGNAL], window_events[w][EVENT_WAIT], window_events[w][EVENT_DESCRIPTOR],
+               window_events[w][EVENT_WAKE]);
     for (int w = 0; w < 4; w++)
       $display("bench: workload %s: %0d cycles with an ack due and no credit, %0d with signal_ready low and %0d with wait_ready low against an offer",
                names[w], window_stalls[w][STALL_CREDIT], window_stalls[w][STALL_SIGNAL], window_stalls[w][STALL_WAIT]);
     $display("FIGURE acks_per_cycle %0.3f", window_rate(0, EVENT_ACK));
     $display("FIGURE signals_per_cycle %0.3f", window_rate(0, EVENT_SIGNAL));
     $display("FIGURE waits_per_cycle %0.3f", window_rate(0, EVENT_WAIT));
-    $display("FIGURE descriptors_per_cycle %0.3f", window_rate(1, EVENT_DESCRIPTOR));
+    $display("FIGURE descriptors_per_cycle %0.3f", window_rate(3, EVENT_DESCRIPTOR));
     $display("FIGURE window_start_ns %0.1f", edge_ns(window_start_cycle));
     $display("FIGURE window_end_ns %0.1f", edge_ns(window_end_cycle));
   endtask
@@ -1225,6 +1440,7 @@ module signal_wait_engine_tb;
     best    = 1000;
     total   = 0;
     samples = 0;
+    exact_credits = 1'b1;
     for (int sample = 0; sample < 24; sample++) begin
       int          connection;
       int          latency;
@@ -1286,6 +1502,10 @@ module signal_wait_engine_tb;
     $display("FIGURE ack_to_wake_cycles %0d", worst);
     if (worst > 12)
       report_error($sformatf("ack to wake-up takes %0d cycles, more than 12", worst));
+
+    // Every ack of this run reaches an idle block: 24 samples and 12 acks ahead.
+    if (credits_exact != 36)
+      report_error($sformatf("latency: %0d acks found the block idle and were checked at the third edge, expected 36", credits_exact));
   endtask
 
   // RESETS
@@ -1693,6 +1913,9 @@ module signal_wait_engine_tb;
     logic [63:0] targets[8];
     logic [10:0] indices[8];
     longint      wakes_before;
+    logic [23:0] guard_psn;
+    longint      dropped_before;
+    int          waited;
 
     // WAKE PORT HELD WHILE ONE SIGNAL MEETS TWELVE WAITERS
     index  = 11'h0C3;
@@ -1738,6 +1961,44 @@ module signal_wait_engine_tb;
       report_error($sformatf("%0d wake-ups left while the write-throughs of their words were held", -wakes_before));
     u_word_sink.hold_low = 1'b0;
     settle("word port held");
+
+    // DROPPED ACK
+    // Both east ports are held while acks on 256 connections release one
+    // signal each, until the block has kept every credit for a while. Acks of
+    // one connection would share a walk, so each ack has its own connection.
+    // An ack sent then without a credit finds the eight slots occupied. Its
+    // PSN would pass a pending descriptor, so an ack that is not dropped
+    // shows as an early release.
+    for (int k = 0; k < 256; k++)
+      void'(put_at(256 + k, next_psn[256 + k], index_in_lane(k % LANE_COUNT, 9'(k)), OP_ADD, fresh_operand(OP_ADD), LEAD_DEFERRED));
+    guard_psn = put_at(123, next_psn[123], 11'h1A7, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE);
+    settle("descriptors for the dropped ack");
+    u_wake_sink.hold_low = 1'b1;
+    u_word_sink.hold_low = 1'b1;
+    for (int k = 0; k < 256; k++)
+      release_deferred(256 + k);
+    waited = 0;
+    while (waited < 4000 && !(u_transport.credits == 0 && u_transport.backlog() > 0 && cycle - last_credit_edge > 100)) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 4000) begin
+      report_error($sformatf("ack buffer never full with both east ports held: %0d of 256 acks still to send, %0d credits in hand",
+                             u_transport.backlog(), u_transport.credits));
+    end else begin
+      dropped_before = acks_dropped;
+      u_transport.push_uncredited(9'd123, guard_psn);
+      tick(8);
+      if (acks_dropped != dropped_before + 1)
+        report_error("ack sent without a credit to a full buffer was not seen by the bench");
+      expect_register(REG_DROPPED_ACKS, 32'(acks_dropped - baseline_dropped), "ack sent without a credit to a full buffer");
+    end
+    u_wake_sink.hold_low = 1'b0;
+    u_word_sink.hold_low = 1'b0;
+    settle("east ports open after the dropped ack", 8000);
+    check_free_slots("descriptor of the dropped ack still pending");
+    ack_now(123, guard_psn);
+    settle("ack after the dropped one");
 
     // LONG STALLS ON BOTH PORTS UNDER TRAFFIC
     random_traffic_defaults();
@@ -1902,6 +2163,8 @@ module signal_wait_engine_tb;
     logic [63:0] total;
     logic [23:0] psn;
     int          connection;
+
+    exact_credits = 1'b1;
 
     // DR-15 after reset: one signal on a fresh connection, then the first
     // enqueue of another connection once that list has emptied
@@ -2169,6 +2432,7 @@ module signal_wait_engine_tb;
   endtask
 
   task automatic test_model_cases();
+    exact_credits = 1'b1;
     model_wake_stamp_wrap();
   endtask
 

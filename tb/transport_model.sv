@@ -47,14 +47,15 @@ module transport_model (
     pending.push_back(entry);
   endfunction
 
-  // Offered at once, and without a credit when none is in hand.
+  // Offered at once, ahead of acks that wait for a credit, and without a
+  // credit when none is in hand.
   function automatic void push_uncredited(logic [8:0] connection, logic [23:0] psn);
     ack_entry entry;
     entry.connection = connection;
     entry.psn        = psn;
     entry.due        = 0;
     entry.uncredited = 1'b1;
-    pending.push_back(entry);
+    pending.push_front(entry);
   endfunction
 
   function automatic int backlog();
@@ -88,6 +89,7 @@ module transport_model (
       ack_valid      <= 1'b1;
       ack_connection <= pending[0].connection;
       ack_psn        <= pending[0].psn;
+      ack_reserved   <= 1'b0;
       credited       = credits > 0;
       if (credits > 0)
         credits--;
@@ -96,7 +98,7 @@ module transport_model (
       ack_valid      <= 1'b1;
       ack_connection <= pending[0].connection;
       ack_psn        <= pending[0].psn;
-      ack_reserved   <= reserved_percent > 0 && chance(reserved_percent);
+      ack_reserved   <= reserved_percent > 0 && port_chance(reserved_percent);
       credited       = 1'b1;
       credits--;
       void'(pending.pop_front());

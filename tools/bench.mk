@@ -1,3 +1,9 @@
+SHELL := /bin/bash
+
+ifndef SIM_RUN
+include tools/tools.mk
+endif
+
 # TESTBENCH
 # The same runs as the sign-off bench check, built once and run one by one.
 # Run names join their plusargs with commas (test=random,seed=1).
