@@ -174,8 +174,66 @@ late change, and low a fault that the flow would catch, but late.
        ``word_status`` and the unit idle bits in ``STATUS``. The estimate is
        120 to 180 cells.
      - ECO 1 cell count on the trial netlist
+   * - DR-17
+     - A descriptor whose PSN had already been acknowledged, arriving on an
+       empty list, could not be released, because the intake no longer
+       reads the ack record, and no later ack came.
+     - high
+     - An enqueue onto an empty list posts a recheck of its connection,
+       which reads the ack record and releases what is passed.
+     - Directed run, descriptor passed on arrival (with DR-15)
+   * - DR-18
+     - A first enqueue, a recheck or a close waiting for a table bank that
+       a stream of acks kept busy could wait forever, and the register port
+       with it.
+     - high
+     - Each uses its bank in any cycle the ack stage and walker leave it
+       free, and takes it after 32 cycles, stalling acks for one cycle.
+     - Workload, shared-bank pattern; registers run with closes in traffic
+   * - DR-19
+     - With acks stalled during the ECO 1 flush, the walker served another
+       connection's recheck and released its signal under the error flag.
+     - high
+     - The ECO 1 flush also blocks rechecks and intake releases until the
+       flag clears.
+     - ECO 1 bench, when the revision is built
+   * - DR-20
+     - Checking the write-through order in the lane, with the accepted pulse
+       returned across the die, could push ack to wake-up past 12 cycles.
+     - medium
+     - The lane registers the accepted pulse, and the uncontended wake-up
+       still leaves two cycles after its write-through.
+     - Latency run (11 cycles)
+   * - DR-21
+     - The 5,632-bit tail store was missing from the area estimate, so the
+       core sized at 55% from the estimate came out above 60%.
+     - medium
+     - The outline is sized from the measured synthesis area.
+     - Floorplan check, placed utilization
+   * - DR-22
+     - A recheck bit left set after its list emptied, then a close and a
+       reopening, could release the new connection's first descriptor
+       against the old PSN.
+     - medium
+     - A recheck walks only with ack seen set. Its bit clears when a walk
+       of the connection reaches the tail and on close.
+     - Pipeline model (close with a recheck posted); no directed test yet
+   * - DR-23
+     - A walk that released one signal and stopped left the next cycle
+       without a read, so one-packet puts ran at half rate.
+     - medium
+     - The next walk's head read is issued in the stop cycle.
+     - Workload, one-packet-put pattern
+   * - DR-24
+     - Clocking the SRAMs early was argued as helping SRAM-to-register
+       paths only, while register-to-SRAM paths lose the same time.
+     - low
+     - The specification budgets register-to-SRAM paths at 735 ps less
+       derates.
+     - Placement and routing timing
 
-The review also recomputed, and found sound, the macro area
+A review of the revised plan added DR-17 to DR-24. The first review also
+recomputed, and found sound, the macro area
 (29,213 um\ :sup:`2`) and power (90 mW), the 330 x 220 um core at 55%, the
 lane port schedule and operation order, the one-to-one lane hash, row
 widths, the 256-cycle initialisation, the credit loop, the SRAM-to-SRAM stage
