@@ -90,7 +90,7 @@ meets every deadline, this one does. The deadlines follow *Interface*
 (Credits on the west edge):
 
 - In the latency, directed and model-case runs, an ack that finds the block
-  idle must get its credit at exactly the third edge after the edge that
+  idle must get its credit at exactly the fourth edge after the edge that
   sampled it. Idle means that no other credit is out, that no valid and no
   credit was high in the 16 edges before the ack, that both east ports are
   ready and that no close is in progress.
@@ -145,7 +145,7 @@ Verilator, and ``make bench-sim`` runs it in the four-state simulator (see
      - 24 isolated acks, each releasing one signal whose waiter sleeps in
        its bucket, over all lanes, with and without an earlier ack on the
        connection. Fails above 12 cycles. All 36 acks find the block idle,
-       so each credit must come at the third edge.
+       so each credit must come at the fourth edge.
      - *Interface* (Throughput and latency, Credits on the west edge)
    * - ``+test=resets``
      - Core reset alone in mid-traffic with PSNs above 0x800000, with a
@@ -187,7 +187,7 @@ Verilator, and ``make bench-sim`` runs it in the four-state simulator (see
        descriptors in one table bank, acks on emptied lists, equal PSNs with
        the connection going idle, and a wake-up held behind its
        write-through. Acks into the idle block get their credits at the
-       third edge.
+       fourth edge.
      - DR-1 to DR-3, DR-5, DR-7 and DR-12 to DR-15
    * - ``+test=model_cases``
      - The counterexamples of the message and pipeline models, typed in as

@@ -136,8 +136,9 @@ module signal_wait_engine_tb;
   localparam int RESET_EDGES    = 3;     // a reset acts at the third edge after its input falls
   localparam int READY_EARLIEST = 256;
   localparam int READY_LATEST   = 264;
-  localparam int CREDIT_DELAY   = 3;     // ack sampled at edge 0, credit seen at edge 3
+  localparam int CREDIT_DELAY   = 4;     // ack sampled at edge 0, credit seen at edge 4
   localparam int CREDIT_LIMIT   = 64;    // ack to credit with the east ports ready
+  localparam int INTAKE_SLOTS   = 4;     // free slots the intake keeps in hand
   localparam int IDLE_EDGES     = 16;    // quiet edges before an ack into an idle block
   localparam int LEAD_DEFERRED  = -2;    // ack held until the test releases it
   localparam int LEAD_NONE      = -1;    // no ack of its own
@@ -182,7 +183,7 @@ module signal_wait_engine_tb;
   typedef struct {
     longint      ack_edge;               // edge that sampled the ack
     longint      deadline;               // last edge for its credit
-    bit          exact;                  // due at the third edge
+    bit          exact;                  // due at the fourth edge
     bit          held;                   // met east back-pressure
     bit          late;                   // already reported
     logic [8:0]  connection;
@@ -678,7 +679,7 @@ module signal_wait_engine_tb;
       if (late_credits > 4)
         continue;
       if (credits_out[k].exact)
-        report_error($sformatf("credit for the ack of edge %0d (connection %0d PSN 0x%06h) not returned by edge %0d, the third edge, with the block idle",
+        report_error($sformatf("credit for the ack of edge %0d (connection %0d PSN 0x%06h) not returned by edge %0d, the fourth edge, with the block idle",
                                credits_out[k].ack_edge, credits_out[k].connection, credits_out[k].psn, credits_out[k].deadline));
       else if (credits_out[k].held)
         report_error($sformatf("credit for the ack of edge %0d (connection %0d PSN 0x%06h) not returned by edge %0d, %0d cycles after back-pressure ended at edge %0d, %0d credits out",
@@ -1318,7 +1319,7 @@ module signal_wait_engine_tb;
     if (run_finished)
       return;
     run_finished = 1'b1;
-    $display("bench: credits: %0d checked at the third edge into an idle block, %0d with the east ports ready (longest %0d cycles), %0d under back-pressure (longest %0d cycles, %0d after it ended)",
+    $display("bench: credits: %0d checked at the fourth edge into an idle block, %0d with the east ports ready (longest %0d cycles), %0d under back-pressure (longest %0d cycles, %0d after it ended)",
              credits_exact, credits_prompt, longest_prompt_lag, credits_held, longest_held_lag, longest_after_clear);
     if (late_credits > 0)
       $display("bench: %0d credits late, the latest came %0d cycles after its ack", late_credits, latest_late_lag);
@@ -1505,7 +1506,7 @@ module signal_wait_engine_tb;
 
     // Every ack of this run reaches an idle block: 24 samples and 12 acks ahead.
     if (credits_exact != 36)
-      report_error($sformatf("latency: %0d acks found the block idle and were checked at the third edge, expected 36", credits_exact));
+      report_error($sformatf("latency: %0d acks found the block idle and were checked at the fourth edge, expected 36", credits_exact));
   endtask
 
   // RESETS
@@ -1760,14 +1761,14 @@ module signal_wait_engine_tb;
         backlog = u_descriptors.backlog();
       end
     end
-    // The intake ahead of the queue may hold a few more.
+    // Descriptors in flight land in the slots that the intake keeps in hand.
     accepted = 1100 - u_descriptors.backlog();
-    if (accepted < SLOTS - 3 || accepted > SLOTS - 3 + 8)
-      report_error($sformatf("block took %0d descriptors on 3 connections, expected %0d and at most 8 more in the intake",
-                             accepted, SLOTS - 3));
+    if (accepted != SLOTS - INTAKE_SLOTS - 3)
+      report_error($sformatf("block took %0d descriptors on 3 connections, expected %0d",
+                             accepted, SLOTS - INTAKE_SLOTS - 3));
     if (signal_ready !== 1'b0)
       report_error("signal_ready high with the queue full");
-    expect_register(REG_FREE_SLOTS, 32'd0, "free slots with the queue full");
+    expect_register(REG_FREE_SLOTS, 32'(INTAKE_SLOTS), "free slots with the queue full");
 
     // Waits go on while the queue is full
     for (int k = 0; k < 16; k++)
