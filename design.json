@@ -5,12 +5,9 @@
     "rtl/clock_gate.sv",
     "rtl/event_counter.sv",
     "rtl/fence_ack_buffer.sv",
-    "rtl/fence_connection_table.sv",
-    "rtl/fence_first_set.sv",
     "rtl/fence_free_map.sv",
     "rtl/fence_recheck_map.sv",
     "rtl/fence_release_queue.sv",
-    "rtl/fence_signal_queue.sv",
     "rtl/fence_tail_store.sv",
     "rtl/fence_unit.sv",
     "rtl/fence_walk_list.sv",

@@ -146,9 +146,12 @@ straight to the next read address.
   does not know the acknowledged PSN. A descriptor that is passed on arrival
   is released by that recheck.
 
-Enqueue rows go through a two-entry write buffer into a bank that the walker
-does not read in that cycle. The walker takes a buffered row instead of the
-memory when its next address equals that slot. Released signals enter a
+Enqueue rows go through a five-entry write buffer. Each bank writes its
+oldest buffered row in any cycle in which the walker leaves that bank free,
+and an idle walker's head read gives way to a buffered row of its bank. With
+two entries a row that met the walker's bank held the next enqueue back, and
+the intake lost one cycle in six under full load. The walker takes a
+buffered row instead of the memory when its next address equals that slot. Released signals enter a
 four-entry release queue toward the crossbar, and the walker issues a read
 only when the queue has room for every read in flight.
 

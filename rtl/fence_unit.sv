@@ -308,8 +308,6 @@ module fence_unit
   logic [9:0]       walker_slot;
   logic [9:0]       walker_tail;
   logic             bypass_valid;
-  queue_row_t       bypass_row;
-  logic             bypass_clk;
 
   // FORWARDED TABLE WRITES OF THE LAST CYCLE
   logic             forward_hit [3];            // last cycle's write was to the ack stage's record
@@ -348,9 +346,8 @@ module fence_unit
   logic             recheck_any;
   logic             recheck_from_walker;
 
-  logic [1:0]       buffer_count;
-  logic             buffer_oldest_valid;
-  logic [1:0]       buffer_oldest_bank;
+  logic             buffer_full;
+  logic [3:0]       buffer_banks_waiting;
   logic             buffer_hit;
   logic [109:0]     buffer_row;
   logic [3:0]       buffer_bank_write;
@@ -453,7 +450,7 @@ module fence_unit
   queue_row_t  enqueue_row;
 
   assign close_block  = close_pending | (stage_valid & (stage_kind == KIND_CLOSE)) | close_free;
-  assign enqueue      = intake_valid & intake_in_use & free_available & (buffer_count <= 2'd1) & !close_block;
+  assign enqueue      = intake_valid & intake_in_use & free_available & !buffer_full & !close_block;
   assign enqueue_slot = intake_tail;
   assign enqueue_new  = free_slot;
 
@@ -481,7 +478,9 @@ module fence_unit
   logic [9:0]  next_tail;
   logic [1:0]  next_mode;
 
-  assign walker_data     = bypass_valid ? bypass_row : queue_row_t'(queue_read_data[walker_slot[1:0]][109:0]);
+  // A row still in the write buffer when it was read is taken from there.
+  assign bypass_valid    = (walker_mode == WALK_READ) & buffer_hit;
+  assign walker_data     = bypass_valid ? queue_row_t'(buffer_row) : queue_row_t'(queue_read_data[walker_slot[1:0]][109:0]);
   assign walker_tail_now = (enqueue & (intake_connection == walker_connection)) ? enqueue_new : walker_tail;
   assign walker_passed   = is_passed(walker_psn, walker_data.psn);
   assign walker_continue = is_after(walker_psn, walker_data.psn) & (walker_data.next != walker_tail_now);
@@ -647,7 +646,7 @@ module fence_unit
 
   assign speculative_read = stage_valid & (stage_kind != KIND_CLOSE) & stage_in_use & (walker_mode == WALK_IDLE)
                             & !walk_head_valid & (release_free != 3'd0)
-                            & !(buffer_oldest_valid & (buffer_oldest_bank == stage_value.head[1:0]));
+                            & !buffer_banks_waiting[stage_value.head[1:0]];
   assign bypass_start = push_request & speculative_read
                         & walk_push_value.seen & walk_push_head_valid
                         & (walk_push_value.head != walk_push_tail) & (walk_push_value.distance == 8'd0)
@@ -713,11 +712,9 @@ module fence_unit
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      walker_mode  <= WALK_IDLE;
-      bypass_valid <= 1'b0;
+      walker_mode <= WALK_IDLE;
     end else begin
-      walker_mode  <= next_mode;
-      bypass_valid <= read & ((enqueue & (enqueue_slot == read_slot)) | buffer_hit);
+      walker_mode <= next_mode;
     end
   end
 
@@ -726,26 +723,6 @@ module fence_unit
     walker_psn        <= next_psn;
     walker_slot       <= next_slot;
     walker_tail       <= next_tail;
-  end
-
-  // Rows still on their way to a bank are taken from the intake or the write buffer.
-  logic bypass_may_load;
-
-  assign bypass_may_load = (walker_mode != WALK_IDLE) | walk_head_valid | stage_valid;
-
-  clock_gate u_bypass_gate (
-    .clk        (clk),
-    .enable     (bypass_may_load),
-    .test_enable(scan_en),
-    .gated_clk  (bypass_clk)
-  );
-
-  always_ff @(posedge bypass_clk) begin
-    if (enqueue & (enqueue_slot == read_slot)) begin
-      bypass_row <= enqueue_row;
-    end else begin
-      bypass_row <= queue_row_t'(buffer_row);
-    end
   end
 
   // INTAKE, FIRST ENQUEUE OF A CONNECTION
@@ -994,23 +971,22 @@ module fence_unit
 
   // WRITE BUFFER
   fence_write_buffer u_write_buffer (
-    .clk         (clk),
-    .reset       (reset),
-    .scan_en     (scan_en),
-    .push        (enqueue),
-    .push_slot   (enqueue_slot),
-    .push_row    (enqueue_row),
-    .read        (read),
-    .read_bank   (read_slot[1:0]),
-    .lookup_slot (read_slot),
-    .lookup_hit  (buffer_hit),
-    .lookup_row  (buffer_row),
-    .bank_write  (buffer_bank_write),
-    .bank_address(buffer_bank_address),
-    .bank_data   (buffer_bank_data),
-    .count       (buffer_count),
-    .oldest_valid(buffer_oldest_valid),
-    .oldest_bank (buffer_oldest_bank)
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .push         (enqueue),
+    .push_slot    (enqueue_slot),
+    .push_row     (enqueue_row),
+    .read         (read),
+    .read_bank    (read_slot[1:0]),
+    .lookup_slot  (read_slot),
+    .lookup_hit   (buffer_hit),
+    .lookup_row   (buffer_row),
+    .bank_write   (buffer_bank_write),
+    .bank_address (buffer_bank_address),
+    .bank_data    (buffer_bank_data),
+    .full         (buffer_full),
+    .banks_waiting(buffer_banks_waiting)
   );
 
   // SIGNAL QUEUE

@@ -1,4 +1,4 @@
-// Two-entry buffer that holds enqueued queue rows until their bank has a free cycle.
+// Five-entry buffer that holds enqueued queue rows until their bank has a free cycle.
 module fence_write_buffer (
   input  logic         clk,
   input  logic         reset,
@@ -23,127 +23,164 @@ module fence_write_buffer (
   output logic [7:0]   bank_address [4],
   output logic [109:0] bank_data [4],
 
-  output logic [1:0]   count,
-  output logic         oldest_valid,
-  output logic [1:0]   oldest_bank
+  output logic         full,
+  output logic [3:0]   banks_waiting
 );
 
-  logic [9:0]   entry_slot [2];
-  logic [109:0] entry_row [2];
-  logic [1:0]   entry_valid;
-  logic [1:0]   drain;
-  logic [1:0]   entry_clk;
-  logic [1:0]   entry_load;
-  logic [1:0]   bank_of [2];
-  logic         keep_first;
-  logic         keep_second;
-  logic [1:0]   kept;
+  localparam int DEPTH = 5;
 
-  assign bank_of[0] = entry_slot[0][1:0];
-  assign bank_of[1] = entry_slot[1][1:0];
+  // A new row takes any free entry, and rows drain out of order, so an age
+  // matrix keeps their order (older[i][j] set when entry i came first).
+  logic [9:0]       entry_slot [DEPTH];
+  logic [109:0]     entry_row [DEPTH];
+  logic [DEPTH-1:0] entry_valid;
+  logic [DEPTH-1:0] entry_clk;
+  logic [DEPTH-1:0] drain;
+  logic [DEPTH-1:0] push_here;
+  logic [DEPTH-1:0] older [DEPTH];
+  logic [1:0]       bank_of [DEPTH];
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      bank_of[i] = entry_slot[i][1:0];
+    end
+  end
+
+  // FREE ENTRY
+  always_comb begin
+    push_here = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (!entry_valid[i]) begin
+        push_here    = '0;
+        push_here[i] = push;
+      end
+    end
+  end
 
   // DRAIN
-  // The older row goes first, and a younger row never passes an older one
-  // waiting on the same bank.
-  assign drain[0] = entry_valid[0] & !(read & (bank_of[0] == read_bank));
-  assign drain[1] = entry_valid[1] & !(read & (bank_of[1] == read_bank))
-                    & !(entry_valid[0] & (bank_of[0] == bank_of[1]));
+  // Each bank takes its oldest row whenever the walker leaves it free, so a
+  // younger row never passes an older one of the same bank.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      drain[i] = entry_valid[i] & !(read & (bank_of[i] == read_bank));
+      for (int j = 0; j < DEPTH; j++) begin
+        if ((j != i) & entry_valid[j] & (bank_of[j] == bank_of[i]) & older[j][i]) begin
+          drain[i] = 1'b0;
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       bank_write[bank]   = 1'b0;
-      bank_address[bank] = entry_slot[0][9:2];
-      bank_data[bank]    = entry_row[0];
-      if (drain[1] & (bank_of[1] == 2'(bank))) begin
-        bank_write[bank]   = 1'b1;
-        bank_address[bank] = entry_slot[1][9:2];
-        bank_data[bank]    = entry_row[1];
-      end
-      if (drain[0] & (bank_of[0] == 2'(bank))) begin
-        bank_write[bank]   = 1'b1;
-        bank_address[bank] = entry_slot[0][9:2];
-        bank_data[bank]    = entry_row[0];
+      bank_address[bank] = '0;
+      bank_data[bank]    = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (drain[i] & (bank_of[i] == 2'(bank))) begin
+          bank_write[bank]   = 1'b1;
+          bank_address[bank] = bank_address[bank] | entry_slot[i][9:2];
+          bank_data[bank]    = bank_data[bank] | entry_row[i];
+        end
       end
     end
   end
 
   // LOOKUP, NEWEST FIRST
+  // The entry that holds the slot being read is registered, and the walker
+  // takes its row in the next cycle. That row cannot drain in the read cycle,
+  // because its bank is being read, and a valid entry is never overwritten.
+  logic [DEPTH-1:0] match;
+  logic [DEPTH-1:0] pick;
+  logic [DEPTH-1:0] hit_entry;
+  logic             push_match;
+
+  assign push_match = push & (push_slot == lookup_slot);
+
   always_comb begin
-    lookup_hit = 1'b0;
-    lookup_row = entry_row[0];
-    if (entry_valid[0] & (entry_slot[0] == lookup_slot)) begin
-      lookup_hit = 1'b1;
-      lookup_row = entry_row[0];
+    for (int i = 0; i < DEPTH; i++) begin
+      match[i] = entry_valid[i] & (entry_slot[i] == lookup_slot);
     end
-    if (entry_valid[1] & (entry_slot[1] == lookup_slot)) begin
-      lookup_hit = 1'b1;
-      lookup_row = entry_row[1];
+    for (int i = 0; i < DEPTH; i++) begin
+      pick[i] = read & (push_match ? push_here[i] : (match[i] & !(|(match & older[i]))));
     end
   end
 
-  // COMPACTION
-  assign keep_first  = entry_valid[0] & !drain[0];
-  assign keep_second = entry_valid[1] & !drain[1];
-  assign kept        = 2'(keep_first) + 2'(keep_second);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hit_entry <= '0;
+    end else begin
+      hit_entry <= pick;
+    end
+  end
 
-  // Entry 0 takes the oldest row left, entry 1 the next one.
-  assign entry_load[0] = (!keep_first & keep_second) | (kept == 2'd0 & push);
-  assign entry_load[1] = (kept == 2'd1) & push;
+  always_comb begin
+    lookup_row = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      lookup_row = lookup_row | ({110{hit_entry[i]}} & entry_row[i]);
+    end
+  end
 
-  // The gates open on register state alone, and the late drain decision only
-  // selects between holding and loading.
-  logic [1:0] may_load;
+  assign lookup_hit = |hit_entry;
 
-  assign may_load[0] = entry_valid[1] | push;
-  assign may_load[1] = push;
-
-  for (genvar i = 0; i < 2; i++) begin : g_entry
+  // ENTRIES
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (may_load[i]),
+      .enable     (push_here[i]),
       .test_enable(scan_en),
       .gated_clk  (entry_clk[i])
     );
-  end
 
-  logic [9:0]   first_slot;
-  logic [109:0] first_row;
-  logic [9:0]   second_slot;
-  logic [109:0] second_row;
+    logic [9:0]   slot;
+    logic [109:0] row;
 
-  always_ff @(posedge entry_clk[0]) begin
-    if (!keep_first & keep_second) begin
-      first_slot <= second_slot;
-      first_row  <= second_row;
-    end else if (entry_load[0]) begin
-      first_slot <= push_slot;
-      first_row  <= push_row;
+    always_ff @(posedge entry_clk[i]) begin
+      slot <= push_slot;
+      row  <= push_row;
     end
-  end
 
-  always_ff @(posedge entry_clk[1]) begin
-    if (entry_load[1]) begin
-      second_slot <= push_slot;
-      second_row  <= push_row;
-    end
+    assign entry_slot[i] = slot;
+    assign entry_row[i]  = row;
   end
-
-  assign entry_slot[0] = first_slot;
-  assign entry_row[0]  = first_row;
-  assign entry_slot[1] = second_slot;
-  assign entry_row[1]  = second_row;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_valid <= '0;
     end else begin
-      entry_valid[0] <= (kept != 2'd0) | push;
-      entry_valid[1] <= (kept == 2'd2) | ((kept == 2'd1) & push);
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push_here[i]) begin
+          entry_valid[i] <= 1'b1;
+        end else if (drain[i]) begin
+          entry_valid[i] <= 1'b0;
+        end
+      end
     end
   end
 
-  assign count        = 2'(entry_valid[0]) + 2'(entry_valid[1]);
-  assign oldest_valid = entry_valid[0];
-  assign oldest_bank  = bank_of[0];
+  // AGE ORDER
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        if (push_here[i]) begin
+          older[i][j] <= 1'b0;
+        end else if (push_here[j]) begin
+          older[i][j] <= entry_valid[i];
+        end
+      end
+    end
+  end
+
+  // STATUS
+  assign full = &entry_valid;
+
+  always_comb begin
+    banks_waiting = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (entry_valid[i]) begin
+        banks_waiting[bank_of[i]] = 1'b1;
+      end
+    end
+  end
 
 endmodule

@@ -840,8 +840,8 @@ begin
   end;
 
   -- An idle walker reads the head of the ack stage's record before the walk is
-  -- decided. The read gives way to the oldest buffered row of that bank, and
-  -- only a walk whose head was read this way starts at once.
+  -- decided. The read gives way to every buffered row of that bank, and only
+  -- a walk whose head was read this way starts at once.
   speculative_read := false;
   if stage.valid & stage.kind != CLOSE & stage.in_use & walker.mode = WALK_IDLE & walk_count = 0
      & room >= 1 then
@@ -851,7 +851,7 @@ begin
         value := apply_write(value, forward[f]);
       end;
     end;
-    if !(buffer_count > 0 & queue_bank(write_buffer[0].slot) = queue_bank(value.head)) then
+    if !(exists i: buffer_i do i < buffer_count & queue_bank(write_buffer[i].slot) = queue_bank(value.head) end) then
       speculative_read := true;
       speculative_slot := value.head;
     end;
