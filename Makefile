@@ -19,7 +19,7 @@ include tools/equivalence.mk
 test: function model-tests place early floorplan-check slack equivalence
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,goals,mutants
 
 model-tests:
 	python3 -m pytest -q tests

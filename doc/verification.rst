@@ -188,7 +188,24 @@ Verilator, and ``make bench-sim`` runs it in the four-state simulator (see
        the connection going idle, and a wake-up held behind its
        write-through. Acks into the idle block get their credits at the
        fourth edge.
-     - DR-1 to DR-3, DR-5, DR-7 and DR-12 to DR-15
+
+       Then four port-level sequences. Overflow conditions: in every lane
+       four waiters of the sibling index (i ^ 0x401) fill one bucket, and in
+       six rounds eight waiters of one condition code (EQ, NE, GT, GE, LT,
+       LE) fill the overflow store with a compare value of 0x2 in every
+       nibble; words that differ from it in one nibble only, from the low
+       nibble to the high one, must leave them asleep, and the next word
+       that meets them must wake each with that word. Arbiter idle: while a
+       wake-up, then a write-through, is held at the east edge, ``STATUS``
+       reads bit 4 clear. Busy fence: in four rounds, twelve connections of
+       one table bank get their acks back to back while the write-through
+       port is held, so walks queue, and meanwhile further descriptors of
+       the same connections and first descriptors of other connections of
+       that bank arrive; every passed descriptor must then be released.
+       Test mode: with ``scan_en`` low and ``test_mode`` high, the register
+       port and a put with its ack work as in functional mode.
+     - DR-1 to DR-3, DR-5, DR-7 and DR-12 to DR-15; *Interface* (Signals
+       and waits, Codes, Registers, Ordering, Resets)
    * - ``+test=model_cases``
      - The counterexamples of the message and pipeline models, typed in as
        directed sequences.

@@ -2159,6 +2159,151 @@ module signal_wait_engine_tb;
   endtask
 
   // DIRECTED CASES OF THE DESIGN REVIEW
+  // OVERFLOW CONDITIONS
+  // Every lane fills one bucket with waiters of the sibling index, so the
+  // next eight waiters land in its overflow store. Each round gives them one
+  // condition code and a compare value of 0x2 nibbles, then sets words that
+  // differ from the value in one nibble at a time, low nibble to high, before
+  // the word that meets them.
+  function automatic logic [63:0] nibble_word(int nibble, logic [3:0] digit);
+    logic [63:0] word;
+    word = {16{4'h2}};
+    if (nibble >= 0)
+      word[4*nibble +: 4] = digit;
+    return word;
+  endfunction
+
+  task automatic overflow_round(logic [2:0] condition);
+    logic [10:0] index;
+    logic [63:0] start;
+    logic [63:0] met;
+    // Starting word, unmet
+    case (condition)
+      COND_NE:          start = nibble_word(-1, 4'h2);
+      COND_GT, COND_GE: start = nibble_word(15, 4'h1);
+      default:          start = nibble_word(15, 4'h3);
+    endcase
+    for (int lane = 0; lane < LANE_COUNT; lane++)
+      void'(put_at(200 + lane, next_psn[200 + lane], index_in_lane(lane, 9'(480 + lane)), OP_SET, start, 0));
+    settle("overflow start words");
+    // Overflow waiters
+    for (int lane = 0; lane < LANE_COUNT; lane++)
+      for (int entry = 0; entry < 8; entry++)
+        void'(queue_wait(index_in_lane(lane, 9'(480 + lane)), condition, nibble_word(-1, 4'h2)));
+    settle("overflow waiters");
+    // Unmet words, one nibble apart
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      index = index_in_lane(lane, 9'(480 + lane));
+      for (int nibble = 0; nibble < 16; nibble++) begin
+        if (condition inside {COND_EQ, COND_GT, COND_GE})
+          void'(put_at(200 + lane, next_psn[200 + lane], index, OP_SET, nibble_word(nibble, 4'h1), 0));
+        if (condition inside {COND_EQ, COND_LT, COND_LE})
+          void'(put_at(200 + lane, next_psn[200 + lane], index, OP_SET, nibble_word(nibble, 4'h3), 0));
+        if (condition == COND_NE)
+          void'(put_at(200 + lane, next_psn[200 + lane], index, OP_SET, nibble_word(-1, 4'h2), 0));
+      end
+      if (condition inside {COND_GT, COND_LT})
+        void'(put_at(200 + lane, next_psn[200 + lane], index, OP_SET, nibble_word(-1, 4'h2), 0));
+    end
+    settle("overflow unmet words");
+    // Meeting word
+    case (condition)
+      COND_NE: met = nibble_word(0, 4'h3);
+      COND_GT: met = nibble_word(0, 4'h3);
+      COND_LT: met = nibble_word(0, 4'h1);
+      default: met = nibble_word(-1, 4'h2);
+    endcase
+    for (int lane = 0; lane < LANE_COUNT; lane++)
+      void'(put_at(200 + lane, next_psn[200 + lane], index_in_lane(lane, 9'(480 + lane)), OP_SET, met, 0));
+    settle("overflow meeting words");
+  endtask
+
+  task automatic directed_overflow();
+    logic [10:0] sibling;
+    // Bucket fillers, never met
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      sibling = index_in_lane(lane, 9'(480 + lane)) ^ 11'h401;
+      for (int way = 0; way < 4; way++)
+        void'(queue_wait(sibling, COND_EQ, ~word_now(sibling)));
+    end
+    settle("overflow bucket fillers");
+    for (int condition = COND_EQ; condition <= COND_LE; condition++)
+      overflow_round(3'(condition));
+  endtask
+
+  // ARBITER IDLE
+  // A wake-up or write-through held at the east edge keeps STATUS bit 4 low.
+  task automatic directed_arbiter_idle();
+    logic [31:0] status;
+    u_wake_sink.hold_low = 1'b1;
+    void'(queue_wait(11'h0A3, 3'd6, 64'd0));
+    while (wake_valid !== 1'b1)
+      tick();
+    read_register(REG_STATUS, status);
+    if (status[4] !== 1'b0 || status[0] !== 1'b1)
+      report_error($sformatf("STATUS 0x%08h while a wake-up is held", status));
+    u_wake_sink.hold_low = 1'b0;
+    settle("held wake-up");
+    u_word_sink.hold_low = 1'b1;
+    void'(put_at(96, next_psn[96], 11'h0A5, OP_ADD, fresh_operand(OP_ADD), 0));
+    while (word_valid !== 1'b1)
+      tick();
+    read_register(REG_STATUS, status);
+    if (status[4] !== 1'b0 || status[0] !== 1'b1)
+      report_error($sformatf("STATUS 0x%08h while a write-through is held", status));
+    u_word_sink.hold_low = 1'b0;
+    settle("held write-through");
+  endtask
+
+  // TEST MODE
+  // With scan_en low, test mode takes the resets straight from the ports;
+  // the register port and traffic work as in functional mode.
+  task automatic directed_test_mode();
+    test_mode = 1'b1;
+    tick(4);
+    expect_register(REG_ID, ENGINE_ID, "ID in test mode");
+    void'(put_at(97, next_psn[97], 11'h0B6, OP_ADD, fresh_operand(OP_ADD), 0));
+    settle("traffic in test mode");
+    check_registers("test mode");
+    test_mode = 1'b0;
+    tick(4);
+  endtask
+
+  // BUSY FENCE
+  // Walks pile up behind a held write-through port while acks, descriptors
+  // of the same connections and first descriptors of fresh connections
+  // arrive; rows of one table bank and one queue bank meet in the walker.
+  task automatic directed_busy_fence();
+    int connection;
+    for (int round = 0; round < 4; round++) begin
+      // Pending lists
+      for (int k = 0; k < 12; k++) begin
+        connection = 320 + 4 * k + round;
+        for (int n = 0; n < 3; n++)
+          void'(put_at(connection, next_psn[connection], index_in_lane((k + n) % LANE_COUNT, 9'(k * 3 + n)),
+                       OP_ADD, fresh_operand(OP_ADD), LEAD_DEFERRED));
+      end
+      settle("busy fence lists");
+      u_word_sink.hold_low = 1'b1;
+      // Acks back to back
+      for (int k = 0; k < 12; k++)
+        release_deferred(320 + 4 * k + round);
+      tick(24);
+      // Same connections, and fresh ones of the same bank
+      for (int k = 0; k < 12; k++) begin
+        connection = 320 + 4 * k + round;
+        void'(put_at(connection, next_psn[connection], index_in_lane(k % LANE_COUNT, 9'(k + 40)),
+                     OP_ADD, fresh_operand(OP_ADD), 2 + k % 3));
+        connection = 384 + 4 * ((k + 3 * round) % 32) + round;
+        void'(put_at(connection, next_psn[connection] + 24'd16, index_in_lane(k % LANE_COUNT, 9'(k + 60)),
+                     OP_ADD, fresh_operand(OP_ADD), 1));
+      end
+      tick(48);
+      u_word_sink.hold_low = 1'b0;
+      settle("busy fence drained");
+    end
+  endtask
+
   task automatic test_directed();
     logic [10:0] index;
     logic [63:0] total;
@@ -2322,6 +2467,12 @@ module signal_wait_engine_tb;
       report_error("DR-13: wake-up offered while the write-through of its word is held");
     u_word_sink.hold_low = 1'b0;
     settle("DR-13 write-through released");
+
+    // Port-level checks of stores and status
+    directed_overflow();
+    directed_arbiter_idle();
+    directed_busy_fence();
+    directed_test_mode();
     check_registers("directed");
   endtask
 
