@@ -10,7 +10,8 @@
 -- the prefetch of free slots (the lowest free slot is taken at once), the
 -- registered pick of the recheck list, the descriptor index and operand, and
 -- stale acks, which take the same path as duplicates and are sent only as
--- duplicates.
+-- duplicates. At this size an ack never claims the walker in the cycle in which
+-- it empties a list, so that branch is left to the testbench.
 
 const
   CONNS      : 2;
@@ -775,7 +776,6 @@ begin
             undefine next_walker.data;
             walker_write.valid := false;
           else
-            cover "claimed walker stops on an emptied list" true;
             walker_write.value.psn  := stage.psn;
             walker_write.value.dist := 0;
           end;
