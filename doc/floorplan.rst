@@ -14,7 +14,7 @@ crossbar and the arbiters.
     north pins: signal_* over the fence, wait_* over the crossbar
    +------------------------------------------------------------------+
    | intake          | crossbar over the lane channels      | arbiters |-> wake_*, word_*
-   |                     north band, 52.3 um                          |
+   |                     north band, 61.8 um                          |
    +----+--+----+------+----+----+-----+----+----+-----+ ... +---+----+
    |ack |CT|Q0  |walker|Q2  |B0  |lane |B2  |B0  |lane |     |   |B2  |
    |    |  |Q1  |      |Q3  |B1  |  0  |W0  |B1  |  1  |     |   |W0  |
@@ -32,8 +32,13 @@ first two bucket macros of a lane become B0 and B1.
 Outline
 -------
 
-We size the core from the cell estimate of the architecture plan, about
-11,000 um2 of cells after scan and repair, and from the macros.
+We size the core from the measured area of the synthesized netlist and
+from the macros. The plan's estimate of about 11,000 um2 of cells left out
+the tail-record store of the fence (512 records of 11 bits in flops), so
+the first core, sized from it, placed at 63% utilization. Synthesis of the
+RTL with the store now gives 14,374 um2 of standard cells at the slow
+corner. This is the netlist's total area less the macros' Liberty area
+(28,620 um2), which is smaller than their LEF outlines below.
 
 ============================== =========== =============== ============
 Macro                          Count       Size (um)       Area (um2)
@@ -44,14 +49,20 @@ Macro                          Count       Size (um)       Area (um2)
 Total                          28                          29,213
 ============================== =========== =============== ============
 
-At 55% starting utilization the core needs (11,000 + 29,213) / 0.55 =
-73,115 um2. At 1.5:1 that is 331.2 um by 220.8 um. We round both sides to
-whole sites (0.054 um) and rows (0.27 um), with no margin between core and
-die:
+At 55% starting utilization the core needs (14,374 + 29,213) / 0.55 =
+79,249 um2. At 1.5:1 that is 344.78 um by 229.85 um. We round both sides to
+the nearest whole sites (0.054 um) and rows (0.27 um), with no margin
+between core and die:
 
-- width 6,112 sites, 330.048 um
-- height 816 rows, 220.32 um
-- area 72,716 um2, aspect 1.498, utilization 55.3% at the estimate
+- width 6,385 sites, 344.790 um
+- height 851 rows, 229.770 um
+- area 79,222 um2, aspect 1.501, utilization 55.0% at the synthesized area
+
+The figures above come from the synthesis of commit ace8193. Later fence
+changes brought the standard cells to 14,614 um2, which fill 55.3% of this
+core, so the outline stands. The scan swap, placement repair and taps add
+about 3,350 um2, and the placed design fills 58.5% to 59% of the core. The
+floorplan check allows 50% to 62%.
 
 The outline is set in ``flow/settings.tcl`` and is fixed at RTL freeze.
 
@@ -63,9 +74,15 @@ left column holds two 256x128 bucket macros (2 x 84 um), and its right
 column one bucket macro and the two word macros (84 + 2 x 42 um). The fence
 has the same height in its two queue columns. The table column holds four
 register files, 4 x 33.6 = 134.4 um. The band above the columns is
-220.32 - 168 = 52.32 um high.
+229.77 - 168 = 61.77 um high.
 
-The fence keeps the 95 um of the plan. From west to east it holds:
+The fence keeps the share of the core width that it had in the first
+placement, 95 of 330.048 um (28.8%). That placement filled the fence to
+40% of its free area (5,620 of 14,190 um2) and the lane slices to 39% on
+the mean, so the share balances the two. Of the new width, 28.8% is
+99.24 um. We round it to 1,837 sites, 99.198 um, so that the four slices
+take whole sites as well: (6,385 - 1,837) / 4 = 1,137 sites, 61.398 um.
+From west to east the fence holds:
 
 =================== =========== ============================================
 Part                Width (um)  Contents
@@ -73,17 +90,22 @@ Part                Width (um)  Contents
 ack logic           22.0        port flops, ack buffer, table read and PSN update
 table column        8.36        CT0 to CT3, pins facing west
 queue column        16.72       Q0 and Q1, mirrored, pins facing east
-walker channel      31.2        walker and tail store
+walker channel      35.398      walker, below the tail store in the band
 queue column        16.72       Q2 and Q3, pins facing west
 =================== =========== ============================================
 
+The tail store serves two read ports, the descriptor intake in the band
+and the walker. Placement puts every register of the store in the band,
+two thirds of them over the fence and the rest over lane 0.
+
 The table column abuts the west queue column back to back, and the east
 queue column abuts lane 0 in the same way. The four lane slices share the
-remaining width. Each is (330.048 - 95) / 4 = 58.762 um wide, with a
-channel of 58.762 - 2 x 16.72 = 25.322 um between its columns. Neighbouring
-slices meet back to back, and lane 3's right column is flush with the east
-edge by construction. The plan's fixed 58 um slices would have left that
-column 3 um from the edge, where its rows would get no taps. If the lane
+remaining width. Each is 61.398 um wide, with a channel of
+61.398 - 2 x 16.72 = 27.958 um between its columns. Neighbouring slices
+meet back to back, and lane 3's right column is flush with the east edge by
+construction, because the floorplan script computes the slice width from
+the outline and the fence width. Slices of a fixed width would leave that
+column off the edge, with a strip of short rows beside it. If the lane
 count drops to two, each lane takes two slices of the same shape, so the
 floorplan does not change.
 
@@ -97,19 +119,24 @@ other edges. Abutted sides have no gap, so they lose nothing.
 Every macro either touches a core edge or keeps at least 14 um of rows to
 it, because shorter row pieces beside a macro get no taps. The floorplan
 script stops on a macro that breaks this. The table column is 22 um from
-the west edge, and the column tops are 52.3 um below the north edge.
+the west edge, its top is 95.4 um below the north edge, and the other
+column tops are 61.77 um below it. Lane 3's right column touches the east
+edge, and every column touches the south edge.
 
 After the keep-outs, the rows give:
 
 =================== ======================= ==============
 Region              Rows (um)               Area (um2)
 =================== ======================= ==============
-ack logic           19.84 x 168, and above  3,300 + 870
+ack logic           19.82 x 168, and above  3,600
                     the table column
-walker channel      26.88 x 168             4,520
-each lane channel   21.0 x 168              3,530
-north band          330.0 x 50.16           16,550
+walker channel      31.05 x 168             5,220
+each lane channel   23.60 x 168             3,970
+north band          344.79 x 61.6           20,810
 =================== ======================= ==============
+
+Row widths are whole sites, so they differ from the column gaps less the
+keep-outs by up to one site. The rows hold 45,511 um2 in all.
 
 Taps stand every 25 um in each row, with a tap cell at each row end.
 
@@ -120,9 +147,9 @@ Pins
 Ports                      Edge     Layer    Place
 ========================== ======== ======== ==========================================
 ``ack_*``, credit_return   west     M4       y 40 to 130 um, beside the ack logic
-``signal_*``               north    M3       x 0 to 95 um, over the descriptor intake
-``wait_*``                 north    M3       x 95 to 271 um, over the crossbar
-``wake_*``, ``word_*``     east     M4       y 172 to 218 um, on the band only
+``signal_*``               north    M3       x 0 to 99.2 um, over the descriptor intake
+``wait_*``                 north    M3       x 99.2 to 283.4 um, over the crossbar
+``wake_*``, ``word_*``     east     M4       y 172 to 227 um, on the band only
 ``csr_*``, ``scan_*``,     south    M3       in the channels, clear of the macros
 test_mode, resets,
 ``cfg_clk``
@@ -131,9 +158,9 @@ test_mode, resets,
 
 South pins keep to the channels, because the macros on the south edge
 block M1 to M4. Vertical pins use M3 rather than M5 so that they never meet
-the M5 straps. The 184 east pins take 46 um at about 0.25 um each, well
-above the M4 pitch of 48 nm. The clock pin lands at x = 173 um, 8 um east
-of the middle, at the west end of lane 1's channel.
+the M5 straps. The 184 east pins take 55 um at about 0.3 um each, well
+above the M4 pitch of 48 nm. The clock pin lands at x = 179.8 um, 7.4 um
+east of the middle, at the west end of lane 1's channel.
 
 Power grid
 ----------
@@ -199,6 +226,17 @@ reset bypass are timed with the rest. The steps are:
 Repair may use LVT and SLVT cells. RVT cells are barred, because with them
 free the repair moved thousands of cells to RVT and left some of them on
 failing paths.
+
+Synthesis aims at 90% of the period, 720 ps, and leaves the other 80 ps
+for the wires that placement adds, because slack that synthesis sees as
+spare goes to smaller cells. Placement and sign-off time the full 800 ps
+with the constraints' 25 ps of setup uncertainty.
+
+Placement also writes ``timing.rpt`` with the worst setup slack, the total
+negative slack and the worst hold slack, in ps, which
+``scripts/check_slack.py`` holds against ``signoff/pending``. Hold is not
+repaired before the clock tree is built, so the hold figure there is
+ideal-clock hold at the ports and between registers.
 
 Checks
 ------

@@ -11,7 +11,7 @@ FLOW_NETLIST := $(FLOW_BUILD)/synth/$(FLOW_DESIGN).v
 FLOW_FLOORPLAN := $(FLOW_BUILD)/floorplan/$(FLOW_DESIGN).odb
 FLOW_PLACED := $(FLOW_BUILD)/place/$(FLOW_DESIGN).def
 
-.PHONY: synth floorplan place floorplan-check
+.PHONY: synth floorplan place floorplan-check layout-picture
 
 # CONTENT STAMPS
 # A stage reruns only when the content of its inputs or its command changes.
@@ -64,3 +64,10 @@ $(FLOW_PLACED): $(PLACE_INPUTS)
 # FLOORPLAN CHECK
 floorplan-check: $(FLOW_PLACED)
 	python3 scripts/check_floorplan.py --def $(FLOW_PLACED) --settings flow/settings.tcl
+
+# LAYOUT PICTURE
+# The README's copy of the placement picture, made on request. The viewer
+# leaves out cells smaller than a few pixels, so the picture is drawn large
+# with the placement and scaled down here to a small palette image.
+layout-picture: $(FLOW_PLACED)
+	convert $(FLOW_BUILD)/place/$(FLOW_DESIGN).png -resize 640x -colors 32 PNG8:doc/layout.png

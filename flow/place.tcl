@@ -3,6 +3,9 @@ set design $::env(DESIGN)
 set out_dir $::env(PLACE_DIR)
 file mkdir $out_dir
 
+# A failed run must leave no old summary for the slack check.
+file delete -force $out_dir/timing.rpt
+
 # READ
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }

@@ -34,10 +34,10 @@ set dont_use_cells {
 # FLOORPLAN
 # Outline and column sizes are derived in the floorplan notes. The core is a
 # whole number of sites (0.054 um) and rows (0.27 um), with no margin to the die.
-set core_sites 6112                      ;# 330.048 um
-set core_rows 816                        ;# 220.32 um
+set core_sites 6385                      ;# 344.790 um
+set core_rows 851                        ;# 229.770 um
 set column_height 168.0                  ;# two 256x128 macros, or one and two 256x64
-set fence_width 95.0                     ;# fence unit, west of lane 0
+set fence_width 99.198                   ;# fence unit, west of lane 0, 1,837 sites
 set ack_width 22.0                       ;# ack logic between the west pins and the table column
 set macro_halo 2.16                      ;# rows kept clear around every macro
 set edge_clearance 14.0                  ;# least gap between a macro and a core edge it does not touch
@@ -46,7 +46,7 @@ set edge_clearance 14.0                  ;# least gap between a macro and a core
 set pin_hor_layer M4
 set pin_ver_layer M3
 set west_pin_span {40 130}               ;# ack inputs and credit return, y in um
-set east_pin_span {172 218}              ;# wake-ups and write-through, y in um, on the band
+set east_pin_span {172 227}              ;# wake-ups and write-through, y in um, on the band
 
 # POWER GRID
 set rail_width 0.018
