@@ -43,7 +43,11 @@ set_design_rules -same_polarity
 set_memory_limit 8192
 read_rtl -top $top -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
-set_layout_estimate -no_port_buffers
+
+# Synthesis aims at 720 ps, holding about 80 ps of the period back for the
+# wires that placement adds, because spare slack would otherwise go to area.
+# The SDC keeps its 25 ps of setup uncertainty for layout and sign-off.
+set_layout_estimate -no_port_buffers -figures {aim 0.9}
 
 synthesize -effort medium
 
