@@ -58,11 +58,11 @@ between core and die:
 - height 851 rows, 229.770 um
 - area 79,222 um2, aspect 1.501, utilization 55.0% at the synthesized area
 
-The figures above come from the synthesis of commit ace8193. Later fence
-changes brought the standard cells to 14,614 um2, which fill 55.3% of this
-core, so the outline stands. The scan swap, placement repair and taps add
-about 3,350 um2, and the placed design fills 58.5% to 59% of the core. The
-floorplan check allows 50% to 62%.
+The figures above come from the synthesis of commit ace8193. The fence of
+commit d5023d5 brings the standard cells to 14,602 um2, which fill 55.3%
+of this core, so the outline stands. The scan swap, placement repair and
+taps add about 3,350 um2, and the placed design fills 58.5% to 59% of the
+core. The floorplan check allows 50% to 62%.
 
 The outline is set in ``flow/settings.tcl`` and is fixed at RTL freeze.
 

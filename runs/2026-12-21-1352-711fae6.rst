@@ -46,24 +46,24 @@ check's limit of 62%.
 The fixes that followed were a shorter bucket and overflow path in the lane
 RTL (commit 61e5c03), a synthesis aim of 720 ps that leaves 80 ps for
 placement's wires, and an outline sized from the measured cell area. Their
-result is in the record of the run of 14:37.
+results are in the records of the runs of 14:37 and 15:50.
 
-=================== ============ ============
-Figure              This run     Run of 14:37
-=================== ============ ============
-Core (um)           330.0 x 220.3 344.8 x 229.8
-Synthesized cells   87,901       91,100
-Placed cells        97,283       99,375
-Utilization         63.4%        58.5%
-WNS (ps)            -180.2       0.0
-TNS (ps)            -340,786     0
-Worst hold (ps)     -2.0         -1.4
-SLVT share          15.1%        17.8%
-=================== ============ ============
+=================== ============= ============= =============
+Figure              This run      Run of 14:37  Run of 15:50
+=================== ============= ============= =============
+Core (um)           330.0 x 220.3 344.8 x 229.8 344.8 x 229.8
+Synthesized cells   87,901        91,100        93,093
+Placed cells        97,283        99,375        101,941
+Utilization         63.4%         58.5%         58.9%
+WNS (ps)            -180.2        0.0 (+9.6)    -1.65
+TNS (ps)            -340,786      0             -1.65
+Worst hold (ps)     -2.0          -1.4          -3.5
+SLVT share          15.1%         17.8%         17.5%
+=================== ============= ============= =============
 
 Placed cells count standard cells without taps and macros. Hold is with
 ideal clocks and before any hold repair.
 
-Unchecked: the early sign-off run and equivalence were not run on this
-placement, and no clock tree or routing was built. The timing rests on the
+Unchecked: we have no record of the early sign-off run or of equivalence
+on this placement, and no clock tree or routing was built. The timing rests on the
 macros' typical-only views with a 10% derate, so it is an estimate.

@@ -41,9 +41,9 @@ and the block must take one released signal and one wait request per
 cycle. We keep four lanes, which take exactly that rate, and work on the
 paths instead.
 
-Unchecked: the floorplan check, the early sign-off run and equivalence were
-not run on this placement. Its SLVT share of 26.4% would have failed the
-25% limit. The fence RTL had changed between the two runs (the fence unit
-had three more lines), so the comparison of the fence's paths is not
-exact. The timing rests on the macros' typical-only views and is an
-estimate.
+Unchecked: we have no record of the floorplan check, the early sign-off
+run or equivalence on this placement. Its SLVT share of 26.4% would have
+failed the 25% limit. The fence RTL had changed between the two runs (the
+fence unit had three more lines), so the comparison of the fence's paths
+is not exact. The timing rests on the macros' typical-only views and is
+an estimate.

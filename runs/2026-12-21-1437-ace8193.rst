@@ -33,7 +33,8 @@ end at the connection table's write address and data, with 9.6 to 20 ps
 of slack. Every lane path has more. The worst hold slack is a scan input
 straight into the first register of its chain with ideal clocks
 (``scan_in[9]`` to ``u_wake_queue.output_value[35]``, SI pin). Hold is
-repaired after the clock tree, so it is listed in ``signoff/pending``.
+repaired after the clock tree, so the figure was then listed in
+``signoff/pending``.
 
 =================== ============== ==============
 Figure              Run of 13:52   This run
@@ -50,7 +51,7 @@ SLVT share          15.1%          17.8%
 =================== ============== ==============
 
 The early sign-off run passed (lock, placement taps, exceptions,
-constrained, sdc; 106,160 timed endpoints), and so did the floorplan
+constrained, sdc; about 106,200 timed endpoints), and so did the floorplan
 check. The slack check failed on the hold figure, which was not yet
 listed.
 
