@@ -209,6 +209,47 @@ Verilator, and ``make bench-sim`` runs it in the four-state simulator (see
    * - ``+test=model_cases``
      - The counterexamples of the message and pipeline models, typed in as
        directed sequences.
+
+       Wake stamp wrap: two wake-ups of lane 0 held at the wake port while
+       300 adds to their index are written through.
+
+       Fence pipeline counterexamples, one per removed pipeline rule. Each
+       runs at the listed edges after a start edge into the idle block with
+       all credits back, on a fresh connection pair of table bank 0 (the
+       model's 4 and 8 become 8n+12 and 8n+16) and its own signal index;
+       ``A c:psn`` is an ack, ``D c:psn`` a descriptor (the first a set, the
+       rest adds), ``stop`` no input until the ports show the block idle.
+       The reference model checks that each descriptor is written through
+       once, in order, only once passed, and that nothing passed is left;
+       a closing ack then releases what is pending and the word must hold
+       the set plus the adds.
+
+       #. 0 A4:fffff9; 1 D4:fffffa A8:7ffffd; 2 A8:7fffff; 3 A8:800001.
+       #. 0 A4:fffff9; 1 D4:fffffa A8:7ffffd; 5 D4:fffffb A4:fffffb.
+       #. 0 A4:fffff9; 1 D4:fffffa A8:7ffffd; 4 A4:fffffa.
+       #. 1 D4:fffffa A4:fffff9; 2 A4:fffffa; 3 A8:7ffffd; 6 D4:fffffa.
+       #. 0 A4:fffff9; 1 D4:fffffa A8:7ffffd; 5 A4:fffffa; 6 A8:7ffffe;
+          8 D4:fffffa.
+       #. 0 A4:fffff9; 2 A4:fffffa; 3 D4:fffffb; stop; 9 A4:fffffb;
+          10 A8:7ffffd.
+       #. 0 A4:fffffa; 1 D4:fffffa; stop; 9 D4:fffffb A4:fffffb;
+          10 A8:7ffffd. The block is idle at edge 17, so the steps after
+          the stop come 8 edges later.
+       #. 0 A4:fffff9; 1 D4:fffffa A8:7ffffd; 5 D4:fffffa A4:fffffa.
+       #. 0 A4:fffff9; 1 D4:fffffa.
+       #. ``word_ready`` low: 1 D4:fffffa; 3 A4:fffffa; 6 D4:fffffa;
+          7 D4:fffffb A4:fffffb.
+       #. ``word_ready`` low: 0 A4:fffff9; 1 D4:fffffa A8:7ffffd;
+          5 A4:fffffa; 8 D4:fffffa; 9 D4:fffffb A4:fffffb.
+       #. 0 A4:fffffa; 1 D4:fffffa.
+       #. 0 A8:7ffffd; 1 D4:fffffa A4:fffff9; 6 A8:7ffffe; 7 A8:7fffff.
+       #. 1 D4:fffffa A4:fffff9; 4 A4:fffffa.
+       #. 1 D4:fffffa; 3 A4:fffff9; 4 A4:fffffa; 5 D4:fffffb A4:fffffb.
+       #. 0 A4:fffff9; 1 D4:fffffa; stop; 7 A4:fffffa.
+       #. 0 A4:fffff9; 1 D4:fffffa A8:7ffffd; 5 close 8. The CLOSE write
+          crosses from ``cfg_clk``, so the sequence runs 28 times with the
+          write started 0 to 27 edges before edge 5, which takes in every
+          landing edge that the clock phase allows.
      - *Specification* (Model checking)
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Three phases of random traffic with drawn settings: connections in

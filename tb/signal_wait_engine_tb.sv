@@ -1293,7 +1293,7 @@ module signal_wait_engine_tb;
       "stalls":      return 30000;
       "registers":   return 30000;
       "directed":    return 30000;
-      "model_cases": return 20000;
+      "model_cases": return 120000;
       default:       return 60000;
     endcase
   endfunction
@@ -2583,9 +2583,220 @@ module signal_wait_engine_tb;
     check_registers("stamp wrap");
   endtask
 
+  // Pipeline model counterexamples. A schedule lists edges after the start
+  // edge: "A4:psn" an ack, "D4:psn" a descriptor, "close 8" a CLOSE write,
+  // "stop" no input until the block is idle. Connections 4 and 8 of the
+  // model share table bank 0 and map to a fresh pair of that relation.
+  typedef struct {
+    int          offset;
+    byte         kind;                    // A ack, D descriptor, C close, S stop
+    bit          second;                  // connection 8 of the model
+    logic [23:0] psn;
+  } model_step;
+
+  function automatic void split_schedule(string schedule, ref model_step steps[$]);
+    string     text;
+    string     token;
+    int        offset;
+    bit        closing;
+    model_step step;
+
+    text    = {schedule, " "};
+    token   = "";
+    offset  = 0;
+    closing = 1'b0;
+    for (int k = 0; k < text.len(); k++) begin
+      byte character;
+      character = text.getc(k);
+      if (character != " " && character != ";") begin
+        token = $sformatf("%s%c", token, character);
+        continue;
+      end
+      if (token.len() == 0)
+        continue;
+      step.offset = offset;
+      step.second = 1'b0;
+      step.psn    = '0;
+      if (closing) begin
+        step.kind   = "C";
+        step.second = token.atoi() == 8;
+        steps.push_back(step);
+        closing = 1'b0;
+      end else if (token == "close") begin
+        closing = 1'b1;
+      end else if (token == "stop") begin
+        step.kind = "S";
+        steps.push_back(step);
+      end else if (token.getc(0) == "A" || token.getc(0) == "D") begin
+        int colon;
+        colon = 1;
+        while (colon < token.len() && token.getc(colon) != ":")
+          colon++;
+        step.kind   = token.getc(0);
+        step.second = token.substr(1, colon - 1).atoi() == 8;
+        step.psn    = 24'(token.substr(colon + 1, token.len() - 1).atohex());
+        steps.push_back(step);
+      end else if (token.getc(0) >= "0" && token.getc(0) <= "9") begin
+        offset = token.atoi();
+      end
+      token = "";
+    end
+  endfunction
+
+  // Port view of an idle block
+  function automatic bit pipeline_quiet();
+    return inputs_idle() && credits_out.size() == 0 && wake_valid !== 1'b1 && word_valid !== 1'b1
+        && reference_model::releases_due() == 0;
+  endfunction
+
+  // One schedule on connections 8n+12 and 8n+16 and signal index 0x400+n.
+  // A close write starts close_lead edges before its offset, the core side
+  // taking it some edges after the cfg_clk request.
+  task automatic model_pipeline_case(int serial, string name, string schedule, bit hold_words, int close_lead = 0);
+    model_step   steps[$];
+    int          first;
+    int          second;
+    logic [10:0] index;
+    logic [63:0] expected;
+    logic [23:0] last_psn;
+    int          puts;
+    int          now;
+    int          shift;
+    int          quiet;
+    bit          close_done;
+
+    first    = 8 * serial + 12;
+    second   = first + 4;
+    index    = 11'h400 + 11'(serial);
+    expected = '0;
+    last_psn = '0;
+    puts     = 0;
+    shift    = 0;
+    split_schedule(schedule, steps);
+
+    // Start point
+    now        = 0;
+    close_done = 1'b1;
+    foreach (steps[s])
+      if (steps[s].kind == "C" && steps[s].offset - close_lead < now)
+        now = steps[s].offset - close_lead;
+    foreach (steps[s]) begin
+      if (steps[s].kind == "C") begin
+        automatic int delay      = steps[s].offset - close_lead - now;
+        automatic int connection = steps[s].second ? second : first;
+        close_done = 1'b0;
+        fork
+          begin
+            tick(delay);
+            close_connection(connection, 1'b0);
+            close_done = 1'b1;
+          end
+        join_none
+      end
+    end
+    u_word_sink.hold_low = hold_words;
+
+    // Schedule
+    foreach (steps[s]) begin
+      int connection;
+      if (steps[s].kind == "C")
+        continue;
+      while (now < steps[s].offset + shift) begin
+        tick();
+        now++;
+      end
+      connection = steps[s].second ? second : first;
+      case (steps[s].kind)
+        "A": ack_now(connection, steps[s].psn);
+        "D": begin
+          logic        op;
+          logic [63:0] operand;
+          op       = puts == 0 ? OP_SET : OP_ADD;
+          operand  = fresh_operand(op);
+          expected = op == OP_SET ? operand : expected + operand;
+          last_psn = steps[s].psn;
+          puts++;
+          void'(put_at(connection, steps[s].psn, index, op, operand, LEAD_NONE));
+        end
+        "S": begin
+          quiet = 0;
+          while (quiet < 2 && now < 400) begin
+            tick();
+            now++;
+            quiet = pipeline_quiet() ? quiet + 1 : 0;
+          end
+          if (s + 1 < steps.size() && steps[s + 1].offset + shift < now) begin
+            $display("bench: %s: idle at edge %0d, later steps move %0d edges", name, now,
+                     now - steps[s + 1].offset - shift);
+            shift = now - steps[s + 1].offset;
+          end
+        end
+        default: ;
+      endcase
+    end
+    while (!close_done)
+      tick();
+    if (hold_words) begin
+      tick(48);
+      u_word_sink.hold_low = 1'b0;
+    end
+    settle(name);
+
+    // Pending descriptors released
+    if (reference_model::connection_queue[first].size() > 0) begin
+      ack_now(first, last_psn);
+      settle({name, ": closing ack"});
+    end
+    if (reference_model::connection_queue[first].size() != 0)
+      report_error($sformatf("%s: %0d descriptors still pending", name, reference_model::connection_queue[first].size()));
+    if (reference_model::word_history[index].size() != puts + 1)
+      report_error($sformatf("%s: %0d write-throughs of index 0x%03h, expected %0d", name,
+                             reference_model::word_history[index].size() - 1, index, puts));
+    if (word_now(index) !== expected)
+      report_error($sformatf("%s: word 0x%03h is 0x%016h, expected 0x%016h", name, index, word_now(index), expected));
+  endtask
+
+  task automatic model_pipeline_cases();
+    string schedules[16];
+    int    serial;
+
+    schedules = '{
+      "0 A4:fffff9; 1 D4:fffffa A8:7ffffd; 2 A8:7fffff; 3 A8:800001",
+      "0 A4:fffff9; 1 D4:fffffa A8:7ffffd; 5 D4:fffffb A4:fffffb",
+      "0 A4:fffff9; 1 D4:fffffa A8:7ffffd; 4 A4:fffffa",
+      "1 D4:fffffa A4:fffff9; 2 A4:fffffa; 3 A8:7ffffd; 6 D4:fffffa",
+      "0 A4:fffff9; 1 D4:fffffa A8:7ffffd; 5 A4:fffffa; 6 A8:7ffffe; 8 D4:fffffa",
+      "0 A4:fffff9; 2 A4:fffffa; 3 D4:fffffb; stop; 9 A4:fffffb; 10 A8:7ffffd",
+      "0 A4:fffffa; 1 D4:fffffa; stop; 9 D4:fffffb A4:fffffb; 10 A8:7ffffd",
+      "0 A4:fffff9; 1 D4:fffffa A8:7ffffd; 5 D4:fffffa A4:fffffa",
+      "0 A4:fffff9; 1 D4:fffffa",
+      "1 D4:fffffa; 3 A4:fffffa; 6 D4:fffffa; 7 D4:fffffb A4:fffffb",
+      "0 A4:fffff9; 1 D4:fffffa A8:7ffffd; 5 A4:fffffa; 8 D4:fffffa; 9 D4:fffffb A4:fffffb",
+      "0 A4:fffffa; 1 D4:fffffa",
+      "0 A8:7ffffd; 1 D4:fffffa A4:fffff9; 6 A8:7ffffe; 7 A8:7fffff",
+      "1 D4:fffffa A4:fffff9; 4 A4:fffffa",
+      "1 D4:fffffa; 3 A4:fffff9; 4 A4:fffffa; 5 D4:fffffb A4:fffffb",
+      "0 A4:fffff9; 1 D4:fffffa; stop; 7 A4:fffffa"
+    };
+    serial = 0;
+    foreach (schedules[k]) begin
+      model_pipeline_case(serial, $sformatf("pipeline case %0d", k + 1), schedules[k], k == 9 || k == 10);
+      serial++;
+    end
+
+    // Case 17: the close lands at edge 5 for one lead of the sweep
+    for (int lead = 0; lead < 28; lead++) begin
+      model_pipeline_case(serial, $sformatf("pipeline case 17, close lead %0d", lead),
+                          "0 A4:fffff9; 1 D4:fffffa A8:7ffffd; 5 close 8", 1'b0, lead);
+      serial++;
+    end
+    check_registers("pipeline cases");
+  endtask
+
   task automatic test_model_cases();
     exact_credits = 1'b1;
     model_wake_stamp_wrap();
+    model_pipeline_cases();
   endtask
 
   // CLOCK GENERATION
