@@ -295,9 +295,32 @@ Not covered
   cannot be seen at the ports.
 - An event in the same cycle as a clearing write cannot be placed from the
   register port, so clears during traffic are checked against bounds only.
-- Counter wrap, ``LANES`` = 2, scan and test mode are not run.
+- Counter wrap, ``LANES`` = 2 and scan shift are not run. Test mode is run
+  only for a register read and one put with its ack.
 - Counter reads during traffic have an upper bound only while both east
   ports are always ready.
 
 Runs that fail on the design stay in the list, and each miss is listed in
-``tb/pending`` with its cause.
+``signoff/pending`` with its cause.
+
+Known weaknesses
+----------------
+
+- Three mutants survive the bench, within the bars: a walk-list entry
+  taking an ack-seen update meant for another entry, the walker's stop
+  write when a walk restarts in the same cycle, and the write buffer's
+  drain order within one bank. Each needs a schedule that fills the walk
+  list exactly or chooses queue rows by bank.
+- A mutant that clears bit 2 of the stored head distance survives. The
+  distance is a lower bound, so a smaller value only costs extra walks, and
+  no specified behaviour at the ports shows it. This rests on reading the
+  RTL, not on a proof.
+- *Interface* lets a recheck that has waited 32 cycles take its table bank
+  from the ack stage. Reading the fence RTL suggests that it waits for a
+  cycle with no ack on that bank instead, so under an unbroken stream of
+  acks on one bank a recheck, and a descriptor that was passed before it
+  arrived, can wait until the stream breaks. The bench does not drive such
+  a stream long enough to show it either way.
+- Random runs take different paths in Verilator and the four-state
+  simulator, because tests and monitors act at the same clock edges and
+  the simulators order them differently. The verdicts agree.
