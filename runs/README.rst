@@ -29,3 +29,7 @@ A WNS of 0.0 is reported when setup is met. The worst setup slack was
 of 14:37 on, the floorplan check passed, and equivalence of the placed
 netlist with the RTL was proved in two steps, except in the run of 15:32,
 whose fence file changed back before the proof.
+
+A workload trial with a six-entry fence write buffer, on a copy of the
+design, is recorded in ``2026-12-21-1625-b8d4e80-write-buffer.rst``. It
+changed neither rate, and the design was not changed.
