@@ -1,18 +1,18 @@
 # EQUIVALENCE OF THE LAST NETLIST WITH THE RTL
-# gatesyn writes the RTL as a flat reference, and eqcheck proves the placed
+# gatesyn writes the RTL as a flat reference, and eqcheck proves the routed
 # netlist against it in two steps that chain: the synthesized netlist
-# against the RTL, with registers free, then the placed netlist against the
-# synthesized one, register by register. Placement repair rebuilds cones of
+# against the RTL, with registers free, then the routed netlist against the
+# synthesized one, register by register. Layout repair rebuilds cones of
 # logic, and one step from the RTL to the placed netlist ended without a
 # proof after 15 minutes, while the two steps take about 2. A netlist that
-# is older than the RTL fails the first step, and a placement that is older
+# is older than the RTL fails the first step, and a layout that is older
 # than the synthesis fails the second.
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one level down. Scan is held
 # off, and the scan outputs, which the RTL ties low, are left out of every
 # design.
 
-EQUIV_NETLIST ?= build/flow/place/signal_wait_engine.v
+EQUIV_NETLIST ?= build/flow/final/signal_wait_engine.v
 EQUIV_SYNTH ?= build/flow/synth/signal_wait_engine.v
 EQUIV_DIR = $(realpath build)/equiv
 EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -5,6 +5,8 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 # PLACE AND ROUTE
 PNR_THREADS ?= 8
 PNR_RUN = laypnr -threads $(PNR_THREADS) -no_splash -exit
+PNR_HOOK_FILES = tools/hooks/cts.tcl
+PNR_HOOK_ENV = PNR_HOOKS=tools/hooks
 
 # SIMULATION AND EQUIVALENCE
 SIM_RUN = poppy sim
