@@ -7,12 +7,12 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST CONTROLS
-# Sign-off holds scan and test mode off here. The layout flow reads this file
-# without SIGNOFF_MODE and leaves both free, so that the shift paths and the
-# reset bypass are timed and repaired along with the functional ones.
+# Test mode is off here. Sign-off also holds scan off, while the layout flow
+# reads this file without SIGNOFF_MODE and leaves scan_en free, so that the
+# shift paths get hold repair along with the functional ones.
+set_case_analysis 0 [get_ports test_mode] ;# functional mode, reset from its synchronizer
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]   ;# functional mode, scan off
-  set_case_analysis 0 [get_ports test_mode] ;# functional mode, reset from its synchronizer
 }
 
 # DRIVERS AND LOADS

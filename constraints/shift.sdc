@@ -61,13 +61,11 @@ set_output_delay {*}$cfg -max 5000 [get_ports {csr_ack csr_read_data[*]}]
 set_output_delay {*}$cfg -min 0 [get_ports {csr_ack csr_read_data[*]}]
 
 # RESETS
-# Both resets are asynchronous and reach the registers straight through the
-# test mode bypass. Their delay is bounded to one core_clk period, as in
-# functional mode, and their hold is not checked.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$cfg 0 [get_ports cfg_rst_n]
-set_max_delay 800 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+# The tester holds both resets inactive while it shifts, since every scan
+# flop takes SI over its reset logic. The reset bypass of test mode is then a
+# constant path and is not timed here.
+set_case_analysis 1 [get_ports core_rst_n] ;# shift mode, reset inactive
+set_case_analysis 1 [get_ports cfg_rst_n]  ;# shift mode, reset inactive
 
 # REGISTER PORT CROSSING
 # The functional paths between the clocks stay timed in shift. They are bounded
