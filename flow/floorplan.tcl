@@ -83,15 +83,20 @@ proc macro_width {inst} { expr {[[$inst getMaster] getWidth] / double([[ord::get
 proc macro_height {inst} { expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])} }
 
 # Stacks a column from the south edge. R0 puts the pins on the west side,
-# MY on the east side.
+# MY on the east side. Stacked macros keep one row apart, because a wire to
+# a pin at the bottom edge of one macro breaks M4 spacing to the macro below
+# when they abut.
 proc place_column {insts x orientation} {
+  upvar #0 macro_stack_gap gap
   set y 0.0
+  set macro_total 0.0
   foreach inst $insts {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [macro_height $inst]}]
+    set y [expr {$y + [macro_height $inst] + $gap}]
+    set macro_total [expr {$macro_total + [macro_height $inst]}]
   }
-  return $y
+  return $macro_total
 }
 
 # FENCE COLUMNS
@@ -116,7 +121,7 @@ foreach slice $slices {
   set right_x [expr {$slice_x + $slice_width - [macro_width [lindex $right 0]]}]
   set right_top [place_column $right $right_x R0]
   if {abs($left_top - $column_height) > 0.001 || abs($right_top - $column_height) > 0.001} {
-    error "lane $lane columns are $left_top and $right_top um high, not $column_height"
+    error "lane $lane columns hold $left_top and $right_top um of macros, not $column_height"
   }
   set slice_x [expr {$slice_x + $slice_width}]
 }
@@ -163,7 +168,13 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend south_blocked [list [expr {[$box xMin] / double($micron) - 0.5}] [expr {[$box xMax] / double($micron) + 0.5}]]
 }
+# Pins also keep clear of the die's corners, where the router found a pin on
+# the first track of the edge unusable.
 set exclusions {}
+foreach edge {bottom top} {
+  lappend exclusions -exclude [format "%s:0-%.3f" $edge $pin_corner_clearance]
+  lappend exclusions -exclude [format "%s:%.3f-%.3f" $edge [expr {$core_width - $pin_corner_clearance}] $core_width]
+}
 foreach span $south_blocked {
   lappend exclusions -exclude [format "bottom:%.3f-%.3f" {*}$span]
 }

@@ -10,8 +10,13 @@ FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 FLOW_NETLIST := $(FLOW_BUILD)/synth/$(FLOW_DESIGN).v
 FLOW_FLOORPLAN := $(FLOW_BUILD)/floorplan/$(FLOW_DESIGN).odb
 FLOW_PLACED := $(FLOW_BUILD)/place/$(FLOW_DESIGN).def
+FLOW_CTS := $(FLOW_BUILD)/cts/$(FLOW_DESIGN).odb
+FLOW_GROUTE := $(FLOW_BUILD)/groute/$(FLOW_DESIGN).odb
+FLOW_DROUTE := $(FLOW_BUILD)/droute/$(FLOW_DESIGN).odb
+FLOW_FINAL := $(FLOW_BUILD)/final/$(FLOW_DESIGN).def
+FLOW_GDS := $(FLOW_BUILD)/final/$(FLOW_DESIGN).gds
 
-.PHONY: synth floorplan place floorplan-check layout-picture
+.PHONY: synth floorplan place cts groute droute final gds floorplan-check layout-picture
 
 # CONTENT STAMPS
 # A stage reruns only when the content of its inputs or its command changes.
@@ -60,6 +65,35 @@ PICTURE_ENV := QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_PLACED) \
 place: $(FLOW_PLACED)
 $(FLOW_PLACED): $(PLACE_INPUTS)
 	$(call run_stage,place,$(PLACE_INPUTS),env $(PLACE_ENV) $(PNR_RUN) flow/place.tcl && env $(PICTURE_ENV) openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl)
+
+# CLOCK TREE, ROUTING AND FINAL VIEWS
+# Each stage reads the database of the one before and writes its own, with
+# both corners loaded from the clock tree on.
+STAGE_ENV = DESIGN=$(FLOW_DESIGN) SDC_FILE=$(FLOW_SDC) $(PNR_HOOK_ENV)
+STAGE_COMMON := $(FLOW_SDC) flow/settings.tcl flow/read_design.tcl flow/reports.tcl tools/tools.mk $(PNR_HOOK_FILES)
+
+cts: $(FLOW_CTS)
+$(FLOW_CTS): $(FLOW_PLACED) flow/cts.tcl $(STAGE_COMMON)
+	$(call run_stage,cts,$^,env $(STAGE_ENV) STAGE_DIR=$(FLOW_BUILD)/cts STAGE_INPUT=$(FLOW_BUILD)/place/$(FLOW_DESIGN).odb $(PNR_RUN) flow/cts.tcl)
+
+groute: $(FLOW_GROUTE)
+$(FLOW_GROUTE): $(FLOW_CTS) flow/groute.tcl $(STAGE_COMMON)
+	$(call run_stage,groute,$^,env $(STAGE_ENV) STAGE_DIR=$(FLOW_BUILD)/groute STAGE_INPUT=$< $(PNR_RUN) flow/groute.tcl)
+
+droute: $(FLOW_DROUTE)
+$(FLOW_DROUTE): $(FLOW_GROUTE) flow/droute.tcl $(STAGE_COMMON)
+	$(call run_stage,droute,$^,env $(STAGE_ENV) STAGE_DIR=$(FLOW_BUILD)/droute STAGE_INPUT=$< $(PNR_RUN) flow/droute.tcl)
+
+final: $(FLOW_FINAL)
+$(FLOW_FINAL): $(FLOW_DROUTE) flow/final.tcl $(STAGE_COMMON)
+	$(call run_stage,final,$^,env $(STAGE_ENV) STAGE_DIR=$(FLOW_BUILD)/final STAGE_INPUT=$< $(PNR_RUN) flow/final.tcl)
+
+# GDS
+# The kit's cell layouts are merged into the routed DEF. The SRAMs have no
+# layout in the kit and stay empty cells, black boxes to the decks.
+gds: $(FLOW_GDS)
+$(FLOW_GDS): $(FLOW_FINAL) scripts/gds_merge.py flow/settings.tcl
+	$(call run_stage,gds,$^,python3 scripts/gds_merge.py --def $(FLOW_FINAL) --settings flow/settings.tcl --out $(FLOW_GDS))
 
 # FLOORPLAN CHECK
 floorplan-check: $(FLOW_PLACED)

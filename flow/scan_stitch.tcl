@@ -150,14 +150,30 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b get
   set start [expr {max($start, [$box xMax])}]
 }
 if {$die_width - $start > 2 * $micron} { lappend spans [list [expr {$start + $micron}] [expr {$die_width - $micron}]] }
+# Points already used by other south pins are taken too, so that no two
+# pins land on one track.
 set taken {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_* [$bterm getName]]} continue
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$box yMin] < $micron} { lappend taken [expr {([$box xMin] + [$box xMax]) / 2}] }
+  }
+}
+proc point_taken {point} {
+  upvar taken taken micron micron
+  foreach other $taken {
+    if {abs($point - $other) < $micron / 4} { return 1 }
+  }
+  return 0
+}
 proc free_point {x} {
   upvar spans spans taken taken micron micron
   set best {}
   foreach span $spans {
     lassign $span low high
     set point [expr {min(max($x, $low), $high)}]
-    while {[lsearch -exact $taken $point] >= 0 && $point + $micron / 4 < $high} { incr point [expr {$micron / 4}] }
+    while {[point_taken $point] && $point + $micron / 4 < $high} { incr point [expr {$micron / 4}] }
     if {$best eq "" || abs($point - $x) < abs($best - $x)} { set best $point }
   }
   lappend taken $best

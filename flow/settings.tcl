@@ -22,6 +22,17 @@ foreach vt {LVT SLVT} {
 lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*]
 foreach macro $macro_masters { lappend slow_libs $platform/lib/NLDM/$macro.lib }
 
+# The fast corner joins from the clock tree on, for hold. The macros have one
+# typical view, which serves both corners under the SDC's wider derate.
+set fast_libs {}
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend fast_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]
+  }
+}
+lappend fast_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_*.lib*]
+foreach macro $macro_masters { lappend fast_libs $platform/lib/NLDM/$macro.lib }
+
 set dont_use_cells {
   *x1p*_ASAP7_75t_*
   *xp*_ASAP7_75t_*
@@ -36,7 +47,8 @@ set dont_use_cells {
 # whole number of sites (0.054 um) and rows (0.27 um), with no margin to the die.
 set core_sites 6385                      ;# 344.790 um
 set core_rows 851                        ;# 229.770 um
-set column_height 168.0                  ;# two 256x128 macros, or one and two 256x64
+set column_height 168.0                  ;# macro height of a column: two 256x128, or one and two 256x64
+set macro_stack_gap 0.288                ;# six M4 tracks between stacked macros, clear of their edge pins
 set fence_width 99.198                   ;# fence unit, west of lane 0, 1,837 sites
 set ack_width 22.0                       ;# ack logic between the west pins and the table column
 set macro_halo 2.16                      ;# rows kept clear around every macro
@@ -47,6 +59,7 @@ set pin_hor_layer M4
 set pin_ver_layer M3
 set west_pin_span {40 130}               ;# ack inputs and credit return, y in um
 set east_pin_span {172 227}              ;# wake-ups and write-through, y in um, on the band
+set pin_corner_clearance 5.0             ;# um kept free of pins at each end of an edge
 
 # POWER GRID
 set rail_width 0.018
@@ -77,3 +90,28 @@ set scan_flops {
   DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
+
+# CLOCK TREE
+# Leaf clusters stay small and their drivers at 70% of their load limit, so
+# that flops added later can join a leaf without a new buffer. The SRAM
+# clock pins join the register tree one level above its leaves, which lands
+# them about 40 ps ahead of the registers.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_leaf_size 20
+set clock_leaf_diameter 40
+set clock_leaf_load 0.7
+set macro_clock_terms {clk rclk wclk}
+set macro_clock_lead 40.0                ;# ps ahead of the mean register arrival
+set macro_clock_reach 80.0               ;# um from an SRAM's clock buffer to its tree net's driver
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set macro_clock_wire 0.3                 ;# ps per um, first estimate
+set macro_clock_stage 20.0               ;# ps through the SRAM's clock buffer, first estimate
+
+# REPAIR
+set hold_margin 4.0                      ;# ps kept at both corners
+set setup_margin 5.0                     ;# ps kept at the slow corner
+
+# ROUTE
+set route_adjustment 0.3                 ;# share of each layer's tracks held back in global routing

@@ -198,7 +198,9 @@ def check_macros(design, macros, settings, width, height, report):
     if len(macros) != 28:
         problems.append(f"{len(macros)} macros placed, 28 expected")
 
-    # Columns stand on the south edge and are exactly one column high.
+    # Columns stand on the south edge, hold one column of macro height and
+    # keep the stacking gap between macros.
+    gap = round(float(settings["macro_stack_gap"]) * units)
     columns = defaultdict(list)
     for name, box in macros.items():
         columns[box[2]].append((box[3], box[5], name))
@@ -207,12 +209,12 @@ def check_macros(design, macros, settings, width, height, report):
         if stack[0][0] != 0:
             problems.append(f"column at x {x / units:.3f} does not start on the south edge")
         for below, above in zip(stack, stack[1:]):
-            if below[1] != above[0]:
-                problems.append(f"{above[2]} does not sit on {below[2]}")
-        top = stack[-1][1] / units
+            if above[0] - below[1] != gap:
+                problems.append(f"{above[2]} is {(above[0] - below[1]) / units:.3f} um above {below[2]}, not the stacking gap")
+        height = sum(entry[1] - entry[0] for entry in stack) / units
         is_table = all(macros[entry[2]][0] == "fakeregfile_128x64" for entry in stack)
-        if not is_table and abs(top - COLUMN_HEIGHT_UM) > 0.001:
-            problems.append(f"column at x {x / units:.3f} is {top:.3f} um high")
+        if not is_table and abs(height - COLUMN_HEIGHT_UM) > 0.001:
+            problems.append(f"column at x {x / units:.3f} holds {height:.3f} um of macros")
 
     # Flush with an edge, or a full tap row away from it.
     for name, (master, orient, x0, y0, x1, y1) in macros.items():

@@ -6,7 +6,6 @@ import re
 import sys
 from pathlib import Path
 
-KEYS = {"wns": "placed_setup_slack", "hold": "placed_hold_slack"}
 
 
 def read_summary(path):
@@ -30,6 +29,17 @@ def read_summary(path):
     return found
 
 
+def count_violations(path):
+    """Markers in the router's violation report; a missing report fails."""
+    if not path.exists():
+        raise SystemExit(f"check_slack: no router report {path}")
+    markers = 0
+    for line in path.read_text().splitlines():
+        if line.startswith("violation type:"):
+            markers += 1
+    return markers
+
+
 def read_pending(path):
     rows = {}
     if path.exists():
@@ -44,14 +54,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True, type=Path)
     parser.add_argument("--pending", required=True, type=Path)
+    parser.add_argument("--stage", default="placed", choices=["placed", "routed"])
+    parser.add_argument("--drc", type=Path, help="router violation report of a routed design")
     args = parser.parse_args()
+    keys = {"wns": f"{args.stage}_setup_slack", "hold": f"{args.stage}_hold_slack"}
 
     if not args.report.exists():
         raise SystemExit(f"check_slack: no report {args.report}")
     slack = read_summary(args.report)
     pending = read_pending(args.pending)
     failed = False
-    for name, key in KEYS.items():
+    if args.drc:
+        slack["drc"] = -float(count_violations(args.drc))
+        keys["drc"] = f"{args.stage}_router_violations"
+    for name, key in keys.items():
         value = slack[name]
         listed = key in pending
         if value < 0 and not listed:

@@ -1,0 +1,27 @@
+set ::env(CLOCK_TREE_BUILT) 1
+source [file join [file dirname [info script]] read_design.tcl]
+set design $::env(DESIGN)
+set out_dir $::env(STAGE_DIR)
+file delete -force $out_dir/timing.rpt
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_adjustment
+global_route -congestion_iterations 100 -congestion_report_file $out_dir/congestion.rpt
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out_dir/congestion_after_repair.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+source [file join [file dirname [info script]] reports.tcl]
+
+# RESULTS
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
