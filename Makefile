@@ -9,17 +9,18 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include tools/bench.mk
+include tools/checks.mk
 include tools/equivalence.mk
 
-.PHONY: test function model-tests early slack equivalence signoff versions
+.PHONY: test function model-tests early slack route-check equivalence signoff own-checks layout-check versions
 
 # CONTINUOUS INTEGRATION
-# Function checks first, since they need no layout, then the flow as far as
-# it goes and the checks that read its results.
-test: function model-tests place early floorplan-check slack equivalence
+# Function checks first, since they need no layout, then the flow at full
+# size through detailed routing and the checks that read its results.
+test: function model-tests final early floorplan-check slack route-check equivalence
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,goals,mutants
+	signoff run $(CONFIG) --only lock,design,bench,goals,mutants,coverage
 
 model-tests:
 	python3 -m pytest -q tests
@@ -30,9 +31,21 @@ early: $(FLOW_PLACED)
 slack: $(FLOW_PLACED)
 	python3 scripts/check_slack.py --report $(FLOW_BUILD)/place/timing.rpt --pending signoff/pending
 
+route-check: $(FLOW_FINAL)
+	python3 scripts/check_slack.py --stage routed --report $(FLOW_BUILD)/final/timing.rpt \
+	  --drc $(FLOW_BUILD)/droute/drc.rpt --pending signoff/pending
+
 # SIGN-OFF
-signoff: $(FLOW_FINAL)
-	signoff run $(CONFIG)
+# Everything from a clean checkout to GDS, then the sign-off command and the
+# project's own checks of the routed design. It runs outside CI.
+signoff: $(FLOW_GDS)
+	status=0; signoff run $(CONFIG) || status=$$?; $(MAKE) own-checks || status=1; exit $$status
+
+own-checks: gate-checks layout-check
+
+layout-check: $(FLOW_FINAL)
+	python3 scripts/check_layout.py --def $(FLOW_FINAL) --spef $(FLOW_BUILD)/final/$(TOP).spef \
+	  --synth-results $(FLOW_BUILD)/synth/results.txt --settings flow/settings.tcl --out $(FLOW_BUILD)/layout_check
 
 versions:
 	@$(TOOL_VERSIONS)
