@@ -218,8 +218,9 @@ ack per cycle without a pause.
 An ack waits in the buffer, and its credit with it, in these cases only:
 
 - while a close command is carried out, for at most two cycles per close;
-- for one cycle when a recheck, a first enqueue or a close has waited 32
-  cycles for its table bank and takes it from the ack stage;
+- for one cycle, at most once in 32 cycles, when a recheck or a first
+  enqueue has waited 32 cycles behind acks or walks and takes the table's
+  read port from the ack stage;
 - while the walk list is full. This happens only when the release path is
   held back, because an east port is stalled or the lanes' signal queues are
   full, and it is how back-pressure reaches the transport.
@@ -496,15 +497,21 @@ Requests that meet
 Throughput and latency
 ----------------------
 
-=================  ==================  ========================================================
+=================  ==================  ============================================================
 Figure             Value               Conditions
-=================  ==================  ========================================================
-Acks               1 per cycle         Sustained, with no close in progress
+=================  ==================  ============================================================
+Acks               1 per cycle         Sustained, with no close in progress and no recheck waiting
 Released signals   1 per cycle         Sustained, with signal indices spread evenly over lanes
 Wait requests      1 per cycle         Sustained at the same time, indices spread evenly
 Descriptor intake  up to 1 per cycle   While the queue has room and the release path runs
 Ack to wake-up     at most 12 cycles   No contention
-=================  ==================  ========================================================
+=================  ==================  ============================================================
+
+A walk that stops on a released signal whose PSN equals the ack's posts a
+recheck of its connection, and under one ack per cycle such a recheck waits
+and then takes one cycle in 32 from the acks. Acks then run at 31 in 32
+cycles, 0.969 per cycle, which is still above the 0.952 per cycle that an
+800 Gb/s port brings at 84-byte frames (1.19 G acks/s at 1.25 GHz).
 
 Each lane starts one operation every other cycle, so the four lanes
 together take exactly one signal and one wait request per cycle, with no

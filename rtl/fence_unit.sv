@@ -295,8 +295,11 @@ module fence_unit
 
   // CLOSE STATE
   logic        close_pending;
+  logic        close_go;            // the close takes the table read port
+  logic        close_clear;
+  logic        close_active;        // holds acks and rechecks
   logic [8:0]  close_target;
-  logic        close_block;
+  logic        close_block;         // holds the intake
   logic        close_free;          // accepted close frees its slot next cycle
   logic [8:0]  close_free_connection;
   logic [9:0]  close_free_slot;
@@ -331,6 +334,8 @@ module fence_unit
   logic             walk_hit_head;
   ack_record_t      walk_hit_value;
   logic             walk_update;
+  logic             walk_close_hit;
+  logic             walk_recheck_hit;
   logic [3:0]       walk_free;
 
   logic             release_push;
@@ -449,7 +454,8 @@ module fence_unit
   logic [9:0]  enqueue_new;
   queue_row_t  enqueue_row;
 
-  assign close_block  = close_pending | (stage_valid & (stage_kind == KIND_CLOSE)) | close_free;
+  assign close_active = close_go | (stage_valid & (stage_kind == KIND_CLOSE));
+  assign close_block  = close_active | close_free;
   assign enqueue      = intake_valid & intake_in_use & free_available & !buffer_full & !close_block;
   assign enqueue_slot = intake_tail;
   assign enqueue_new  = free_slot;
@@ -467,6 +473,7 @@ module fence_unit
   logic [9:0]  walker_tail_now;
   logic        walker_passed;
   logic        walker_continue;
+  logic        walker_onward;
   logic        stopped;
   logic        busy;
   ack_record_t stop_value;
@@ -524,6 +531,12 @@ module fence_unit
   assign walker_claimed = stage_valid & (stage_kind == KIND_ACK) & (walker_mode != WALK_IDLE)
                           & (walker_connection == stage_connection) & is_after(stage_psn, walker_psn);
   assign restart        = walker_claimed & stopped & (stop_value.head != walker_tail_now);
+
+  // A claim lets a walk that stops past a released entry read on in the same
+  // cycle, as a continuing walk does. The claim comes from registers, so the
+  // read decision gains only an OR.
+  assign walker_onward = walker_passed & (walker_data.next != walker_tail_now)
+                         & (is_after(walker_psn, walker_data.psn) | walker_claimed);
 
   // WALKER, START FROM THE WALK LIST
   // A walk reads its head only when the list is not empty, so the reserved
@@ -626,9 +639,10 @@ module fence_unit
       if (walk_needed(stage_kind, table_update, stage_in_use)) begin
         push_request = 1'b1;
       end else if (table_update.changed) begin
-        // The walker writes first. An ack that may meet its write on the same
-        // bank goes to the walk list as a write of its own.
-        if (walker_may_write & (walker_write_connection[1:0] == stage_connection[1:0])) begin
+        // The walker and a first enqueue write first. An ack that may meet
+        // either on the same bank goes to the walk list as a write of its own.
+        if ((walker_may_write & (walker_write_connection[1:0] == stage_connection[1:0]))
+            | (first_enqueue & (intake_connection[1:0] == stage_connection[1:0]))) begin
           push_request = 1'b1;
         end else begin
           ack_write = 1'b1;
@@ -662,7 +676,7 @@ module fence_unit
     next_psn        = walker_psn;
     next_slot       = walker_slot;
     next_tail       = walker_tail_now;
-    if ((walker_mode == WALK_READ) & walker_passed & walker_continue) begin
+    if ((walker_mode == WALK_READ) & walker_onward) begin
       next_slot = walker_data.next;
       if (release_free >= 3'd2) begin
         read      = 1'b1;
@@ -700,10 +714,13 @@ module fence_unit
       next_slot       = walk_push_value.head;
       next_tail       = walk_push_tail;
     end
+    // Only a restart on an entry that was not passed waits to read it again.
     if (restart) begin
-      next_mode = WALK_HOLD;
       next_slot = stop_value.head;
       next_psn  = stage_psn;
+      if (!walker_passed) begin
+        next_mode = WALK_HOLD;
+      end
     end
     if (walker_psn_forward) begin
       next_psn = stage_psn;
@@ -728,14 +745,18 @@ module fence_unit
   // INTAKE, FIRST ENQUEUE OF A CONNECTION
   // The first descriptor after reset or close allocates the reserved slot and
   // writes the head into the ack record, in a cycle that leaves its bank free.
+  logic first_wanted;
+  logic first_starved;
   logic first_enqueue;
 
-  // It is decided from registers alone and waits while the walker, the head of
-  // the walk list or the ack stage could write the same bank.
-  assign first_enqueue = intake_valid & !intake_in_use & free_available & !close_block
-                         & !((walker_mode == WALK_READ) & (walker_connection[1:0] == intake_connection[1:0]))
-                         & !(walk_head_valid & (walk_head_connection[1:0] == intake_connection[1:0]))
-                         & !(stage_valid & (stage_connection[1:0] == intake_connection[1:0]));
+  // It is decided from registers alone and waits while the walker or the head
+  // of the walk list could write the same bank. An ack write in the same cycle
+  // gives way. Acks that give way to a walk list write keep that bank's walk
+  // list head busy, which only a cycle without an ack breaks.
+  assign first_wanted  = intake_valid & !intake_in_use & free_available & !close_block
+                         & !((walker_mode == WALK_READ) & (walker_connection[1:0] == intake_connection[1:0]));
+  assign first_starved = first_wanted & walk_head_valid & (walk_head_connection[1:0] == intake_connection[1:0]);
+  assign first_enqueue = first_wanted & !first_starved;
   assign free_allocate = enqueue | first_enqueue;
 
   always_comb begin
@@ -834,17 +855,49 @@ module fence_unit
     forward_value[2] <= intake_write_value;
   end
 
+  // AGING
+  // A recheck or a first enqueue that has waited 32 cycles behind acks or
+  // walks claims the next cycle, in which no ack is taken. The claim is a
+  // register, so the read port select gains one gate and the walker none.
+  // A claimed recheck may pass waiting walks, but not one of its own
+  // connection. That walk list entry may predate the list coming into use,
+  // and the recheck would find no walk to post and be lost.
+  logic       recheck_ready;
+  logic       recheck_starved;
+  logic       starved;
+  logic [4:0] starved_cycles;
+  logic       claim_recheck;
+  logic       claim_first;
+
+  assign recheck_ready   = recheck_pick_valid & (walk_free >= 4'd2) & !close_active & core_ready
+                           & !walk_recheck_hit & !(stage_valid & (stage_connection == recheck_pick_connection));
+  assign recheck_starved = recheck_ready & (ack_head_valid | walk_head_valid);
+  assign starved         = recheck_starved | first_starved;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      starved_cycles <= '0;
+      claim_recheck  <= 1'b0;
+      claim_first    <= 1'b0;
+    end else begin
+      starved_cycles <= starved ? starved_cycles + 5'd1 : 5'd0;
+      claim_recheck  <= starved & (starved_cycles == 5'd31) & !first_starved;
+      claim_first    <= starved & (starved_cycles == 5'd31) & first_starved;
+    end
+  end
+
   // TABLE READ STAGE
-  // Acks own the table's read port. A close waits for a quiet pipeline, and a
-  // recheck takes a cycle with no ack waiting and no walk posted.
-  logic pipeline_quiet;
+  // Acks own the table's read port. A recheck takes a cycle with no ack
+  // waiting and no walk posted, or a claimed one. A first enqueue claims a
+  // cycle with nothing taken, which empties the walk list of ack writes.
   logic ack_may_pop;
 
-  assign pipeline_quiet  = !stage_valid & !walk_head_valid & (walker_mode == WALK_IDLE);
-  assign ack_may_pop     = core_ready & (walk_free >= 4'd2) & !close_block;
+  assign ack_may_pop     = core_ready & (walk_free >= 4'd2) & !close_active
+                           & !(claim_first & first_starved) & !(claim_recheck & recheck_ready);
   assign take_ack        = ack_head_valid & ack_may_pop;
-  assign take_close      = close_pending & pipeline_quiet & init_done;
-  assign take_recheck    = !ack_head_valid & recheck_pick_valid & !walk_head_valid & !close_block & core_ready;
+  assign take_close      = close_go;
+  assign take_recheck    = recheck_ready & (!(ack_head_valid | walk_head_valid) | claim_recheck)
+                           & !(claim_first & first_starved);
   assign take_any        = take_ack | take_close | take_recheck;
   assign ack_pop         = take_ack;
   assign read_connection = take_ack ? ack_head_connection : (take_close ? close_target : recheck_pick_connection);
@@ -861,22 +914,35 @@ module fence_unit
     stage_kind       <= take_ack ? KIND_ACK : (take_close ? KIND_CLOSE : KIND_RECHECK);
     stage_connection <= read_connection;
     stage_psn        <= ack_head_psn;
-    stage_in_use     <= read_in_use;
+    stage_in_use     <= read_in_use & !(close_free & (close_free_connection == read_connection));
     stage_tail       <= (enqueue & (intake_connection == read_connection)) ? enqueue_new : read_tail;
   end
 
   // CLOSE
+  // A close goes once no walk of its connection is waiting, running or about
+  // to be posted from the ack stage, because such a walk would write the ack
+  // record back after the close cleared it. Other walks do not delay it.
+  // The close then holds acks for two cycles, its read and its update. An ack
+  // taken in the next cycle still reads the old list in use bit, so the
+  // freed connection is forwarded to it.
+  assign close_clear = !((walker_mode != WALK_IDLE) & (walker_connection == close_target))
+                       & !walk_close_hit
+                       & !(stage_valid & (stage_connection == close_target))
+                       & !(take_any & (read_connection == close_target));
+
   always_ff @(posedge clk) begin
     if (reset) begin
       close_pending <= 1'b0;
+      close_go      <= 1'b0;
       close_done    <= 1'b0;
       close_refused <= 1'b0;
     end else begin
       if (close_request) begin
         close_pending <= 1'b1;
-      end else if (take_close) begin
+      end else if (close_go) begin
         close_pending <= 1'b0;
       end
+      close_go <= close_pending & !close_go & close_clear & init_done;
       close_done <= stage_valid & (stage_kind == KIND_CLOSE);
       if (stage_valid & (stage_kind == KIND_CLOSE)) begin
         close_refused <= !close_accepted;
@@ -938,6 +1004,10 @@ module fence_unit
     .enqueue           (enqueue),
     .enqueue_connection(intake_connection),
     .enqueue_tail      (enqueue_new),
+    .close_probe       (close_target),
+    .close_probe_hit   (walk_close_hit),
+    .recheck_probe     (recheck_pick_connection),
+    .recheck_probe_hit (walk_recheck_hit),
     .free_entries      (walk_free)
   );
 

@@ -47,6 +47,12 @@ module fence_walk_list (
   input  logic [8:0]  enqueue_connection,
   input  logic [9:0]  enqueue_tail,
 
+  // PROBES FOR A CLOSE AND A RECHECK
+  input  logic [8:0]  close_probe,
+  output logic        close_probe_hit,
+  input  logic [8:0]  recheck_probe,
+  output logic        recheck_probe_hit,
+
   output logic [3:0]  free_entries
 );
 
@@ -206,5 +212,14 @@ module fence_walk_list (
   assign head_reads      = valid[read_pointer] & would_read[read_pointer]
                            & (not_empty[read_pointer] | enqueue_match[read_pointer]);
   assign free_entries    = 4'd8 - count;
+
+  always_comb begin
+    close_probe_hit   = 1'b0;
+    recheck_probe_hit = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      close_probe_hit   = close_probe_hit | (valid[i] & (connection[i] == close_probe));
+      recheck_probe_hit = recheck_probe_hit | (valid[i] & (connection[i] == recheck_probe));
+    end
+  end
 
 endmodule

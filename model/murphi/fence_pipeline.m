@@ -775,6 +775,12 @@ begin
             next_walker.slot := walker_write.value.head;
             undefine next_walker.data;
             walker_write.valid := false;
+            if released & room >= 2 then
+              cover "restart reads at once" true;
+              read      := true;
+              read_slot := walker_write.value.head;
+              next_walker.mode := WALK_READ;
+            end;
           else
             walker_write.value.psn  := stage.psn;
             walker_write.value.dist := 0;
