@@ -45,7 +45,15 @@ data cross unsynchronized under a maximum delay of one core_clk period
 
 Each reset passes a two-flop synchronizer in its domain and is then used
 synchronously, because ASAP7 has no scan flop with an asynchronous reset. In
-test mode the synchronized reset is replaced by the port.
+test mode the synchronized reset is replaced by the port. The tester holds
+both resets inactive while it shifts, so the shift mode times the resets as
+constants.
+
+The clock tree must reach the core_clk registers at most 450 ps after the
+clock pin at the slow corner, with at most 60 ps of skew between registers
+at each corner. Clock gates stand one or more levels above their registers
+and are left out of the skew. The SRAM clock pins arrive 0 to 80 ps ahead
+of the registers' mean arrival (see SRAM timing below).
 
 After a core reset the fence clears the connection table, tail store and
 free-slot map, and the lanes clear the bucket valid bits and the signal
@@ -118,8 +126,9 @@ the index of a newly allocated slot as its next pointer, into the reserved
 slot, and the new slot becomes the reserved tail. Each enqueue is one
 whole-row write, because the queue macros have no write mask. Only the first
 enqueue of a connection after reset or close writes its ack record (the
-head), through the table's write port in a cycle that no ack or walker write
-uses, and the intake waits for such a cycle. A list that empties keeps its
+head), through the table's write port in a cycle that no walker write uses.
+An ack write to the same bank in that cycle goes to the walk list instead,
+and the intake waits only for the walker and the head of the walk list. A list that empties keeps its
 reserved slot, and only the close command frees it. The capacity rule in
 *Interface* follows from this. Free slots are tracked in a 1,024-bit map with
 a small prefetch of free indices, giving one allocation and one release per
@@ -139,9 +148,8 @@ straight to the next read address.
   stop.
 - When a walk stops on an entry whose PSN equals the walk's PSN and the list
   is not empty, the connection is posted on a recheck list, a 512-bit map.
-  The walker serves it only in cycles without another walk. A recheck reads
-  the ack record in a cycle in which no ack reads that bank, then walks with
-  the acknowledged PSN.
+  A recheck normally takes a cycle with no ack waiting and no walk posted.
+  It reads the ack record, then walks with the acknowledged PSN.
 - An enqueue onto an empty list also posts a recheck, because the intake
   does not know the acknowledged PSN. A descriptor that is passed on arrival
   is released by that recheck.
@@ -155,6 +163,19 @@ buffered row instead of the memory when its next address equals that slot. Relea
 four-entry release queue toward the crossbar, and the walker issues a read
 only when the queue has room for every read in flight.
 
+**Aging.** A recheck or a first enqueue that has waited 32 cycles behind
+acks or walks claims one cycle, in which the table read stage takes no ack.
+
+- A claimed recheck is taken even with walks posted, but never while the
+  walk list or the ack stage holds its own connection. An entry of that
+  connection may have been posted before its list came into use, and it
+  would absorb the recheck without a walk.
+- A claimed first enqueue leaves the ack stage empty for a cycle. Acks that
+  give way to a walk list write refill the walk list on every cycle, and
+  only a cycle without an ack drains it.
+- The claim is a register, and one 5-bit count serves both requesters, so
+  claims are at least 32 cycles apart and acks keep 31 cycles of 32.
+
 **Same-row hazards.** These are resolved as follows, and the pipeline model
 checks them.
 
@@ -167,11 +188,16 @@ checks them.
 - The walker's write at a stop and an ack's write to another row of the same
   bank are ordered with the walker first.
 
-**Close.** A close of connection C waits for a cycle in which the fence can
-read C's ack record and write it back. It holds the ack buffer for at most
-two cycles to get one. It succeeds only if C's list is empty or not in use.
-It then clears the ack seen bit, frees the reserved slot and clears list in
-use. With descriptors pending it changes nothing and reports a refusal.
+**Close.** A close of connection C waits while the walker, the walk list or
+the ack stage holds C, or C enters the stage, because such a walk would
+write C's ack record back after the close cleared it. Walks of other
+connections do not delay it. It then takes the table read port, and it
+holds acks for two cycles, its read and its update. It succeeds only if C's
+list is empty or not in use. It then clears the ack seen bit, frees the
+reserved slot and clears list in use. With descriptors pending it changes
+nothing and reports a refusal. An ack taken in the cycle after the update
+reads the tail store before the list in use bit is cleared, so the freed
+connection is forwarded to it.
 
 Lane crossbar
 ~~~~~~~~~~~~~
@@ -376,8 +402,8 @@ South  5,000        5,000        Register port on cfg_clk
 
 The west edge is the tight one, because the transport sits across the die
 with no room for a repeater flop. Of its 280 ps, setup uncertainty takes 25 ps
-and the 5% derate takes about 10 ps of a 200 ps clock tree, leaving about
-245 ps. An LVT flop at the slow corner needs 13 to 20 ps of setup and has a
+and the 5% derate takes about 15 ps of the 307 ps mean clock insertion at
+the slow corner, leaving about 240 ps. An LVT flop at the slow corner needs 13 to 20 ps of setup and has a
 clock-to-output time of 52 to 67 ps at light loads. The ack inputs therefore
 go straight into flops placed at the west pins, and ``credit_return`` comes
 straight from a flop there, with one buffer at most on either side.
