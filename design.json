@@ -73,7 +73,8 @@
       "+test=directed",
       "+test=model_cases",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=starvation"
     ]
   },
   "spec": "doc/specification.rst",

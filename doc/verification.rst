@@ -78,7 +78,7 @@ The monitor also checks the port rules that need no model:
   and the readies and the first of 8 consecutive credits come no later than
   264 edges after it. ``csr_ack`` stays low while the register port is in
   reset.
-- ``scan_out`` is zero in functional mode.
+- ``scan_out`` is zero while ``test_mode`` is low.
 
 Credits
 -------
@@ -129,16 +129,23 @@ Verilator, and ``make bench-sim`` runs it in the four-state simulator (see
        defines it. Put k and wait request k go to lane k mod 4, each put has
        one ack, 48 cycles after its descriptor, so releases visit the lanes
        in turn. A quarter of the waits are never met and fill the buckets
-       evenly, which keeps wake-ups near 0.75 per cycle. Connections are
-       drawn from all 512, after a warm-up of 1,024 cycles that brings every
-       connection into use. Three phases follow: acks on connection 0 and
-       descriptors on connection 2 every cycle and the reverse (ack records
-       in one table bank), one-packet puts on eight connections in which each
-       ack passes one signal with more pending, both in lane rotation, and a
-       phase with indices drawn at random over all connections. The east
-       ports are always ready. Prints the figures below, the other phases'
-       rates, and the steady window's start and end in ns for the power
-       analysis.
+       evenly, which keeps wake-ups near 0.75 per cycle. The first 512 puts
+       open the connections in turn, and later puts draw from all 512. A
+       first descriptor takes two intake cycles, and the intake stays slow
+       for a few cycles after the last one. The window therefore opens once
+       every connection is open and the north port has then taken a
+       descriptor at each of 60 consecutive edges (the ack lead and the 12
+       cycles from ack to wake-up), so that no ack or write-through of the
+       slow stretch falls inside it. If no such run comes within 1,024
+       cycles of the last first descriptor, the window opens then. Three
+       phases follow: acks on connection 0 and descriptors on connection 2
+       every cycle and the reverse (ack records in one table bank),
+       one-packet puts on eight connections in which each ack passes one
+       signal with more pending, both in lane rotation, and a phase with
+       indices drawn at random over all connections. The east ports are
+       always ready. Prints the figures below, the other phases' rates, the
+       edge at which the window opened, and the steady window's start and
+       end in ns for the power analysis.
      - *Interface* (Throughput and latency, Credits on the west edge), DR-1,
        DR-2 and DR-14
    * - ``+test=latency``
@@ -177,7 +184,9 @@ Verilator, and ``make bench-sim`` runs it in the four-state simulator (see
      - Identifier, reset values, reserved and unmapped addresses, writes to
        read-only registers, exact counts after traffic, counter reads and a
        clear during traffic, close accepted, refused and of a connection
-       never used.
+       never used. Then every counter of every lane, spills included, is
+       made nonzero and cleared by a write of its own. It must read zero,
+       and the counter whose address differs in bit 0 must keep its count.
      - *Interface* (Registers)
    * - ``+test=directed``
      - Review findings as directed sequences: one-packet puts, one busy
@@ -189,23 +198,34 @@ Verilator, and ``make bench-sim`` runs it in the four-state simulator (see
        write-through. Acks into the idle block get their credits at the
        fourth edge.
 
-       Then four port-level sequences. Overflow conditions: in every lane
-       four waiters of the sibling index (i ^ 0x401) fill one bucket, and in
-       six rounds eight waiters of one condition code (EQ, NE, GT, GE, LT,
-       LE) fill the overflow store with a compare value of 0x2 in every
-       nibble; words that differ from it in one nibble only, from the low
-       nibble to the high one, must leave them asleep, and the next word
-       that meets them must wake each with that word. Arbiter idle: while a
+       Then six port-level sequences. Overflow conditions: in every lane four
+       waiters of the sibling index (i ^ 0x401) fill one bucket, and in six
+       rounds eight waiters of one condition code (EQ, NE, GT, GE, LT, LE)
+       fill the overflow store with a compare value of 0x2 in every nibble;
+       words that differ from it in one nibble only, from the low nibble to
+       the high one, must leave them asleep, and the next word that meets
+       them must wake each with that word. Six more rounds do the same with
+       four waiters in the ways of an empty bucket. Arbiter idle: while a
        wake-up, then a write-through, is held at the east edge, ``STATUS``
        reads bit 4 clear. Busy fence: in four rounds, twelve connections of
        one table bank get their acks back to back while the write-through
-       port is held, so walks queue, and meanwhile further descriptors of
-       the same connections and first descriptors of other connections of
-       that bank arrive; every passed descriptor must then be released.
-       Test mode: with ``scan_en`` low and ``test_mode`` high, the register
-       port and a put with its ack work as in functional mode.
+       port is held, so walks queue, and meanwhile further descriptors of the
+       same connections and first descriptors of other connections of that
+       bank arrive; every passed descriptor must then be released. Successive
+       acks: acks of one connection in successive cycles, later and stale
+       ones mixed, first short of a pending head 40 PSNs ahead and then on an
+       emptied list, where a descriptor beyond every PSN of the series but
+       its latest must be released on arrival. Acks beside a walk: in 16
+       rounds one ack releases 24 signals of one connection, and during that
+       walk an ack on another connection of the same table bank stops short
+       of its pending head and a descriptor of that connection follows, each
+       a cycle later from round to round. An ack from 0x7FFFF0 behind must
+       then be stale and release nothing. Test mode: with ``scan_en`` low and
+       ``test_mode`` high, the register port and a put with its ack work as
+       in functional mode.
      - DR-1 to DR-3, DR-5, DR-7 and DR-12 to DR-15; *Interface* (Signals
-       and waits, Codes, Registers, Ordering, Resets)
+       and waits, Codes, Registers, Ordering, PSN arithmetic, Requests
+       that meet, Resets)
    * - ``+test=model_cases``
      - The counterexamples of the message and pipeline models, typed in as
        directed sequences.
@@ -258,6 +278,28 @@ Verilator, and ``make bench-sim`` runs it in the four-state simulator (see
        east stalls. Counters are read during traffic, and idle connections
        are closed between phases.
      - All of the above
+   * - ``+test=starvation``
+     - Ack stream: acks at one per cycle for 600 cycles on connections that
+       are never in use, first of table bank 1 and then of bank 0. During
+       each stream a descriptor that is already passed arrives on bank 0,
+       first on an emptied list 100 cycles after its ack and then on a
+       connection never used. Each must be written through within 100
+       cycles of being taken, while the stream still runs. Stalled walk:
+       with ``word_ready`` held low, one ack releases 64 signals to lane 0
+       and the walk stops for want of room. A close of an idle connection
+       must then be acknowledged within 8 ``cfg_clk`` cycles, and 40 acks on
+       other connections must all be sent within 300 cycles.
+     - *Interface* (Credits on the west edge, Register handshake, Ordering,
+       Queue slots and the close command)
+
+The starvation run is not yet in the run list of the sign-off bench check
+and ``make bench-verilator``. It fails on the current RTL, as described
+under Known weaknesses.
+
+On the final bench, ``make bench-verilator`` passed the ten listed runs in
+36 s in all, on a machine with a load average of about 20 on its 15 cores,
+and ``make bench-sim`` passed them too. The starvation run takes about 1 s
+and fails in both simulators with the same six errors.
 
 Figures
 -------
@@ -285,6 +327,63 @@ The rates of the other phases, the wake-up rate and the count of
 write-throughs that went to the lane after the one before are printed as
 plain lines. ``FIGURE cycles`` gives each run's length.
 
+Coverage and mutants
+--------------------
+
+The sign-off command measures both on the RTL over the ten listed runs
+together. Coverage must reach 90% of lines and of branches. Of the mutants,
+26 of 30 drawn over all modules and 14 of 20 drawn from control logic must
+be caught. The figures below come from these commands, each run with its
+own output folder:
+
+- ``signoff run signoff/signal_wait_engine.toml --only coverage -j 4``
+- ``signoff run signoff/signal_wait_engine.toml --only mutants -j 4``
+- ``signoff run signoff/signal_wait_engine.toml --only mutants --seed 2 -j 4``,
+  a second draw that we ran only to look for gaps in the bench
+
+We ran them on the bench as it was, after adding the successive-ack and
+walk sequences of the directed run, and after adding the bucket rounds of
+the directed run and the single clears of the registers run.
+
+===========================  ===================  ==================  ==================
+Figure                       First bench          Walk sequences      Final bench
+===========================  ===================  ==================  ==================
+Lines                        98.98% (966 of 976)  100% (976 of 976)   100% (976 of 976)
+Branches                     99.50% (396 of 398)  100% (398 of 398)   100% (398 of 398)
+Mutants, all                 27 of 30             28 of 30            28 of 30
+Mutants, control             19 of 20             19 of 20            19 of 20
+Mutants, all, seed 2         not run              26 of 30            28 of 30
+Mutants, control, seed 2     not run              19 of 20            19 of 20
+===========================  ===================  ==================  ==================
+
+No coverage exclusion is needed. The starvation run was not part of these
+figures.
+
+On the first bench, two places in ``fence_unit`` were never reached, and
+both need acks of one connection in successive cycles. One is the forward
+of an ack's table write to the next ack when the list's head lies ahead of
+both. The other is an ack that updates a waiting walk of an emptied list in
+the cycle in which that walk leaves the list as a plain write. The
+successive-ack sequence reaches both.
+
+The walk sequence catches mutant 1 of the first draw, which let walk-list
+entry 4 reload its ack seen bit whenever an enqueue touched its connection.
+With no ack in the ack stage in that cycle the bit was cleared, and the
+entry then wrote the cleared bit to the table. A stale ack from almost half
+the range behind was then taken as a first ack and released a descriptor
+before it was passed.
+
+The second draw showed two gaps, and the final bench closes both.
+
+- Mutant 9 of that draw inverts one term of a nibble compare of bucket way
+  0 in lane 0. The bench had swept words one nibble apart only past
+  waiters in the overflow store, and random words differ in their high
+  nibbles, so no waiter in a way was ever tested on a low nibble. The
+  bucket rounds now do that sweep for the ways.
+- Mutant 26 of that draw moves the clear of lane 2's ``SPILLS`` to the
+  address of its ``WAKES``. The bench cleared counters only all together
+  and never read ``SPILLS`` after a clear. The single clears now catch it.
+
 Not covered
 -----------
 
@@ -300,27 +399,78 @@ Not covered
 - Counter reads during traffic have an upper bound only while both east
   ports are always ready.
 
-Runs that fail on the design stay in the list, and each miss is listed in
-``signoff/pending`` with its cause.
+Runs that fail on the design stay in the bench, and each miss goes into
+``signoff/pending`` with its cause. The starvation run is not listed there
+yet.
 
 Known weaknesses
 ----------------
 
-- Three mutants survive the bench, within the bars: a walk-list entry
-  taking an ack-seen update meant for another entry, the walker's stop
-  write when a walk restarts in the same cycle, and the write buffer's
-  drain order within one bank. Each needs a schedule that fills the walk
-  list exactly or chooses queue rows by bank.
-- A mutant that clears bit 2 of the stored head distance survives. The
-  distance is a lower bound, so a smaller value only costs extra walks, and
-  no specified behaviour at the ports shows it. This rests on reading the
-  RTL, not on a proof.
-- *Interface* lets a recheck that has waited 32 cycles take its table bank
-  from the ack stage. Reading the fence RTL suggests that it waits for a
-  cycle with no ack on that bank instead, so under an unbroken stream of
-  acks on one bank a recheck, and a descriptor that was passed before it
-  arrived, can wait until the stream breaks. The bench does not drive such
-  a stream long enough to show it either way.
+- The starvation run fails on the current RTL with six errors
+  (``+test=starvation`` in Verilator). Four are descriptors that were
+  passed before they arrived and are released only after the stream of
+  acks ends, on either bank:
+
+  .. code-block:: text
+
+     BENCH ERROR cycle 569, after "ack stream on bank 1, emptied list": ack stream
+       on bank 1, emptied list: descriptor on connection 100, passed on arrival,
+       not released 100 cycles after it was taken, in which 100 acks arrived
+     BENCH ERROR cycle 1423, after "ack stream on bank 0, first descriptor": ack
+       stream on bank 0, first descriptor: descriptor on connection 204, passed
+       on arrival, not released 100 cycles after it was taken, in which 100 acks
+       arrived
+
+  The other two come from the close beside a stalled walk:
+
+  .. code-block:: text
+
+     BENCH ERROR cycle 2092, after "stalled walk: close": csr_ack did not rise
+       within 8 cfg_clk cycles of csr_req
+     BENCH ERROR cycle 2287, after "stalled walk: close": close beside a stalled
+       walk: 32 of 40 acks still unsent after 300 cycles, 0 credits in hand
+
+  Reading the fence RTL, a recheck is taken only in a cycle with no ack in
+  the ack buffer, whatever the bank, and a first enqueue waits while the
+  ack stage or the head of the walk list holds its bank. Neither takes the
+  bank after 32 cycles as *Interface* states. While a first enqueue waits,
+  the intake holds every later descriptor too. A close waits until the
+  walker is idle and holds the ack buffer all that time, not for two
+  cycles, so a stalled east port holds both the close and the acks.
+- Mutants survive in both draws, within the bars. They are numbered as in
+  the draw of each run.
+
+  - Mutant 29 of the first draw makes the walker write its stop value also
+    when a later ack of its connection restarts the walk. The restarted
+    walk writes the record again when it stops, and until then only acks
+    and rechecks of the walked connection read that record, and they take
+    the walker's copy. We find no effect at the ports, and the check's
+    proof of equivalence did not finish in its time.
+  - Mutant 100 of the first draw counts write-buffer entry 0 as valid in
+    the drain order. A row that was buffered while entry 0 was valid then
+    stays in the buffer after entry 0 drains, until the next enqueue. The
+    walker takes such a row from the buffer, so no data is lost, but an
+    idle walker cannot read ahead on that bank and a walk starts a cycle
+    later. The workload rates change in the third decimal, and the latency
+    run still gives 11 cycles. *Interface* fixes neither figure exactly,
+    so no port check catches it.
+  - Mutant 8 of the first draw clears bit 2 of the head distance that bank
+    3 of the connection table stores, and mutant 0 of the second draw
+    clears bit 3 of the distance that the walk list passes to the ack
+    stage. The distance is a lower bound, so a smaller value only costs
+    extra walks, and no specified behaviour at the ports shows it.
+  - Mutant 16 of the second draw loads an entry of lane 2's write-through
+    queue that empties in the same cycle, with data that is never read.
+  - Mutant 106 of the second draw reports a close as done whenever the ack
+    stage holds anything. The close is then carried out a few core cycles
+    later, long before the acknowledge has crossed to ``cfg_clk``, so the
+    register port cannot see the difference.
+
+  For each of these, the workload, stalls and first random runs, built on
+  the mutated design of the mutants check with that one mutant switched
+  on, give the same output as the design cycle for cycle. Under mutant 100
+  the workload and stalls runs differ in rates and timing only. The rest
+  of each case rests on reading the RTL, not on a proof.
 - Random runs take different paths in Verilator and the four-state
   simulator, because tests and monitors act at the same clock edges and
   the simulators order them differently. The verdicts agree.

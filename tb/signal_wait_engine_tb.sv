@@ -225,6 +225,8 @@ module signal_wait_engine_tb;
   bit          has_set[INDICES];
   int          recent_adds[LANE_COUNT][$];  // indices of recent adds, by lane
   longint      operand_sequence;
+  longint      last_opening_edge;         // last descriptor that opened a connection's list
+  int          descriptor_run;            // edges in a row with a descriptor taken
 
   // TRAFFIC SETTINGS
   typedef enum int {
@@ -395,6 +397,8 @@ module signal_wait_engine_tb;
     sleeper_percent         = 0;
     open_next               = CONNECTIONS;
     operand_sequence        = 1;
+    last_opening_edge       = 0;
+    descriptor_run          = 0;
     tag_next                = 0;
     for (int k = 0; k < 8; k++)
       one_packet_connections[k] = 3 + 65 * k;
@@ -516,7 +520,9 @@ module signal_wait_engine_tb;
         report_error($sformatf("control output unknown: signal_ready %b wait_ready %b wake_valid %b word_valid %b credit_return %b",
                                signal_ready, wait_ready, wake_valid, word_valid, credit_return));
     end
-    if (scan_out !== 16'h0000)
+    // In test mode the scan outputs carry the chains' last stages, which the
+    // RTL does not have, so they are judged in functional mode only.
+    if (test_mode === 1'b0 && scan_out !== 16'h0000)
       report_error($sformatf("scan_out 0x%04h in functional mode", scan_out));
 
     // EAST HOLD RULE
@@ -586,6 +592,7 @@ module signal_wait_engine_tb;
     end
 
     // NORTH TRANSFERS
+    descriptor_run = signal_valid === 1'b1 && signal_ready === 1'b1 ? descriptor_run + 1 : 0;
     if (signal_valid === 1'b1 && signal_ready === 1'b1) begin
       put_plan plan;
       if (effect && !live)
@@ -732,6 +739,8 @@ module signal_wait_engine_tb;
     if (plan.connection != connection || plan.ack_psn != psn)
       report_error($sformatf("bench plan out of step: descriptor for connection %0d PSN 0x%06h, plan %0d 0x%06h",
                              connection, psn, plan.connection, plan.ack_psn));
+    if (!reference_model::list_open[connection])
+      last_opening_edge = cycle;
     void'(reference_model::note_descriptor(connection, psn, index, op, operand));
 
     if (op == OP_ADD) begin
@@ -1294,6 +1303,7 @@ module signal_wait_engine_tb;
       "registers":   return 30000;
       "directed":    return 30000;
       "model_cases": return 120000;
+      "starvation":  return 12000;
       default:       return 60000;
     endcase
   endfunction
@@ -1310,6 +1320,7 @@ module signal_wait_engine_tb;
       "registers":   test_registers();
       "directed":    test_directed();
       "model_cases": test_model_cases();
+      "starvation":  test_starvation();
       "random":      test_random();
       default:       report_error($sformatf("no test named %s", test));
     endcase
@@ -1346,9 +1357,12 @@ module signal_wait_engine_tb;
   localparam int STEADY_CYCLES = 8192;
   localparam int PHASE_CYCLES  = 1024;
   localparam int BANK_ROUND    = 192;
+  localparam int WAKE_LIMIT    = 12;      // ack to wake-up with no contention
 
   task automatic test_workload();
-    string names[4];
+    string  names[4];
+    longint opened_edge;
+    int     opening_run;
     names = '{"steady", "shared bank", "one-packet puts", "uniform"};
     reference_model::strict_timing = 1'b1;
     ack_lead        = 48;
@@ -1357,11 +1371,18 @@ module signal_wait_engine_tb;
     sleeper_percent = 25;
 
     // STEADY LANE ROTATION
-    // The first puts bring every connection into use, so that the window
-    // sees no first enqueue.
+    // The first 512 puts open the connections in turn. The window then waits
+    // for an unbroken run of descriptors one ack lead and one release long,
+    // because first enqueues slow the intake and their acks and write-throughs
+    // trail them by that much.
     open_next    = 0;
     traffic_mode = TRAFFIC_UNIFORM;
-    tick(1024);
+    while (reference_model::open_lists() < CONNECTIONS)
+      tick();
+    opened_edge = last_opening_edge;
+    while (descriptor_run < ack_lead + WAKE_LIMIT && cycle < opened_edge + PHASE_CYCLES)
+      tick();
+    opening_run        = descriptor_run;
     window_start_cycle = cycle;
     window_open[0] = 1'b1;
     tick(STEADY_CYCLES);
@@ -1410,6 +1431,8 @@ module signal_wait_engine_tb;
     settle("workload", 8000);
     check_registers("workload");
 
+    $display("bench: workload warm-up: last connection opened at edge %0d, window opened %0d edges later after %0d descriptors in a row",
+             opened_edge, window_start_cycle - opened_edge, opening_run);
     $display("bench: workload steady window: %0d cycles of lane rotation, edges %0d to %0d, %0d of %0d write-throughs in the lane after the one before",
              window_end_cycle - window_start_cycle, window_start_cycle, window_end_cycle, rotation_steps,
              window_events[0][EVENT_SIGNAL]);
@@ -2156,15 +2179,86 @@ module signal_wait_engine_tb;
     end
     settle("waits of every kind");
     check_registers("counters of every kind");
+    clear_each_counter();
+  endtask
+
+  // First word of the lane from start on whose bucket holds no waiter
+  function automatic logic [8:0] empty_bucket_word(int lane, int start);
+    for (int word = start; word < 512; word++) begin
+      logic [10:0] index;
+      bit          taken;
+      index = index_in_lane(lane, 9'(word));
+      taken = 1'b0;
+      foreach (reference_model::wait_log[k])
+        if (!reference_model::wait_log[k].answered
+            && (reference_model::wait_log[k].index == index || reference_model::wait_log[k].index == (index ^ 11'h401)))
+          taken = 1'b1;
+      if (!taken)
+        return 9'(word);
+    end
+    return 9'(start);
+  endfunction
+
+  // EACH COUNTER CLEARED ALONE
+  // Every counter of every lane is made nonzero, spills included. Each is
+  // then cleared by a write of its own and read back, and so is the counter
+  // at the address that differs in bit 0, which must keep its count.
+  task automatic clear_each_counter();
+    longint      expected[LANE_COUNT][5];
+    bit          spill_known[LANE_COUNT];
+    logic [31:0] value;
+    logic [11:0] address;
+    int          neighbour;
+
+    clear_counters();
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      logic [10:0] index;
+      // Fewer than eight waiters asleep in the lane leave room in its
+      // overflow store, so the fifth waiter of an empty bucket spills.
+      spill_known[lane] = reference_model::asleep_in_lane(lane) < OVERFLOW_ENTRIES;
+      index = index_in_lane(lane, empty_bucket_word(lane, 220));
+      repeat (5)
+        void'(queue_wait(index, COND_EQ, 64'hFACE_0000 + 64'(lane)));
+      void'(queue_wait(index, 3'd7, 64'd0));
+      void'(queue_wait(index, COND_GE, 64'd0));
+      void'(put_at(310 + lane, next_psn[310 + lane], index_in_lane(lane, 9'(230 + lane)), OP_ADD, fresh_operand(OP_ADD), 0));
+    end
+    settle("counters for single clears");
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      expected[lane][CNT_SIGNALS] = reference_model::signals_written[lane] - baseline_signals[lane];
+      expected[lane][CNT_WAITS]   = reference_model::waits_taken[lane] - baseline_waits[lane];
+      expected[lane][CNT_WAKES]   = reference_model::wakes_seen[lane] - baseline_wakes[lane];
+      expected[lane][CNT_SPILLS]  = 1;
+      if (!spill_known[lane]) begin
+        read_register(counter_address(lane, CNT_SPILLS), value);
+        expected[lane][CNT_SPILLS] = longint'(value);
+      end
+      expected[lane][CNT_REJECTS] = reference_model::rejects_seen[lane] + reference_model::invalid_seen[lane] - baseline_rejects[lane];
+    end
+
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      for (int counter = CNT_SIGNALS; counter <= CNT_REJECTS; counter++) begin
+        address = counter_address(lane, counter);
+        u_registers.write_register(address, 32'd0);
+        expected[lane][counter] = 0;
+        expect_register(address, 32'd0, $sformatf("lane %0d counter %0d cleared alone", lane, counter));
+        neighbour = counter ^ 1;
+        if (neighbour <= CNT_REJECTS)
+          expect_register(counter_address(lane, neighbour), 32'(expected[lane][neighbour]),
+                          $sformatf("lane %0d counter %0d after a clear of counter %0d", lane, neighbour, counter));
+      end
+    end
+    take_baseline();
   endtask
 
   // DIRECTED CASES OF THE DESIGN REVIEW
-  // OVERFLOW CONDITIONS
+  // OVERFLOW AND BUCKET CONDITIONS
   // Every lane fills one bucket with waiters of the sibling index, so the
   // next eight waiters land in its overflow store. Each round gives them one
   // condition code and a compare value of 0x2 nibbles, then sets words that
   // differ from the value in one nibble at a time, low nibble to high, before
-  // the word that meets them.
+  // the word that meets them. The same rounds then run with four waiters in
+  // the ways of an empty bucket.
   function automatic logic [63:0] nibble_word(int nibble, logic [3:0] digit);
     logic [63:0] word;
     word = {16{4'h2}};
@@ -2173,7 +2267,7 @@ module signal_wait_engine_tb;
     return word;
   endfunction
 
-  task automatic overflow_round(logic [2:0] condition);
+  task automatic overflow_round(logic [2:0] condition, int word, int waiters);
     logic [10:0] index;
     logic [63:0] start;
     logic [63:0] met;
@@ -2184,16 +2278,16 @@ module signal_wait_engine_tb;
       default:          start = nibble_word(15, 4'h3);
     endcase
     for (int lane = 0; lane < LANE_COUNT; lane++)
-      void'(put_at(200 + lane, next_psn[200 + lane], index_in_lane(lane, 9'(480 + lane)), OP_SET, start, 0));
+      void'(put_at(200 + lane, next_psn[200 + lane], index_in_lane(lane, 9'(word + lane)), OP_SET, start, 0));
     settle("overflow start words");
     // Overflow waiters
     for (int lane = 0; lane < LANE_COUNT; lane++)
-      for (int entry = 0; entry < 8; entry++)
-        void'(queue_wait(index_in_lane(lane, 9'(480 + lane)), condition, nibble_word(-1, 4'h2)));
+      for (int entry = 0; entry < waiters; entry++)
+        void'(queue_wait(index_in_lane(lane, 9'(word + lane)), condition, nibble_word(-1, 4'h2)));
     settle("overflow waiters");
     // Unmet words, one nibble apart
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
-      index = index_in_lane(lane, 9'(480 + lane));
+      index = index_in_lane(lane, 9'(word + lane));
       for (int nibble = 0; nibble < 16; nibble++) begin
         if (condition inside {COND_EQ, COND_GT, COND_GE})
           void'(put_at(200 + lane, next_psn[200 + lane], index, OP_SET, nibble_word(nibble, 4'h1), 0));
@@ -2214,7 +2308,7 @@ module signal_wait_engine_tb;
       default: met = nibble_word(-1, 4'h2);
     endcase
     for (int lane = 0; lane < LANE_COUNT; lane++)
-      void'(put_at(200 + lane, next_psn[200 + lane], index_in_lane(lane, 9'(480 + lane)), OP_SET, met, 0));
+      void'(put_at(200 + lane, next_psn[200 + lane], index_in_lane(lane, 9'(word + lane)), OP_SET, met, 0));
     settle("overflow meeting words");
   endtask
 
@@ -2228,7 +2322,9 @@ module signal_wait_engine_tb;
     end
     settle("overflow bucket fillers");
     for (int condition = COND_EQ; condition <= COND_LE; condition++)
-      overflow_round(3'(condition));
+      overflow_round(3'(condition), 480, 8);
+    for (int condition = COND_EQ; condition <= COND_LE; condition++)
+      overflow_round(3'(condition), 488, 4);
   endtask
 
   // ARBITER IDLE
@@ -2301,6 +2397,86 @@ module signal_wait_engine_tb;
       tick(48);
       u_word_sink.hold_low = 1'b0;
       settle("busy fence drained");
+    end
+  endtask
+
+  // SUCCESSIVE ACKS
+  // Acks of one connection in successive cycles, later and stale ones mixed,
+  // first with the list's head ahead of them and then on an emptied list.
+  task automatic directed_successive_acks();
+    logic [23:0] base;
+    logic [23:0] steps[4];
+
+    // Head ahead
+    base = next_psn[140];
+    ack_now(140, base);
+    void'(put_at(140, base + 24'd40, 11'h5A1, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    settle("successive acks: head 40 ahead");
+    steps = '{24'd3, 24'd9, 24'd6, 24'd12};
+    foreach (steps[k])
+      ack_now(140, base + steps[k]);
+    settle("successive acks short of the head");
+    ack_now(140, base + 24'd39);
+    ack_now(140, base + 24'd40);
+    settle("successive acks reaching the head");
+
+    // Emptied list
+    // The descriptor after each series lies beyond every PSN of the series
+    // but its latest, and must be released on arrival.
+    base = next_psn[144];
+    void'(put_at(144, base, 11'h5A2, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    ack_now(144, base);
+    settle("successive acks: list emptied");
+    ack_now(144, base + 24'd2);
+    ack_now(144, base + 24'd5);
+    settle("two successive acks on an emptied list");
+    void'(put_at(144, base + 24'd4, 11'h5A3, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    settle("descriptor passed by the second ack");
+    steps = '{24'd7, 24'd6, 24'd9, 24'd8};
+    foreach (steps[k])
+      ack_now(144, base + steps[k]);
+    settle("four successive acks on an emptied list");
+    void'(put_at(144, base + 24'd9, 11'h5A4, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    settle("descriptor passed by the third ack");
+  endtask
+
+  // ACKS BESIDE A WALK
+  // One connection's walk releases 24 signals while an ack on another
+  // connection of its table bank stops short of that connection's pending
+  // head, and a descriptor of the same connection follows. The rounds move
+  // both by a cycle at a time and pass through every walk-list entry. An
+  // ack from almost half the range behind must then be stale, because the
+  // connection's ack seen bit is still set.
+  task automatic directed_acks_beside_walk();
+    for (int round = 0; round < 16; round++) begin
+      int          walked;
+      int          other;
+      logic [23:0] base;
+      logic [23:0] last;
+
+      walked = 160 + 8 * round + round % 4;
+      other  = walked + 4;
+      base   = next_psn[other];
+      ack_now(other, base);
+      void'(put_at(other, base + 24'd40, index_in_lane(round % LANE_COUNT, 9'(440 + round)),
+                   OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+      for (int k = 0; k < 24; k++)
+        last = put_at(walked, next_psn[walked], index_in_lane(k % LANE_COUNT, 9'(400 + k)),
+                      OP_ADD, fresh_operand(OP_ADD), LEAD_NONE);
+      settle("beside a walk: lists");
+
+      ack_now(walked, last);
+      tick(3 + round % 5);
+      ack_now(other, base + 24'd10);
+      tick(2 + round / 2);
+      void'(put_at(other, base + 24'd50, index_in_lane(round % LANE_COUNT, 9'(456 + round)),
+                   OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+      settle("beside a walk: walk released");
+
+      ack_now(other, base + 24'd10 - 24'h7F_FFF0);
+      settle("beside a walk: ack from almost half the range behind");
+      ack_now(other, base + 24'd50);
+      settle("beside a walk: both descriptors passed");
     end
   endtask
 
@@ -2472,8 +2648,154 @@ module signal_wait_engine_tb;
     directed_overflow();
     directed_arbiter_idle();
     directed_busy_fence();
+    directed_successive_acks();
+    directed_acks_beside_walk();
     directed_test_mode();
     check_registers("directed");
+  endtask
+
+  // ACK STREAM
+  // Acks arrive at one per cycle on connections of one table bank that are
+  // never in use, so none of them posts a walk. Meanwhile descriptors that
+  // are already passed arrive on table bank 0, one on an emptied list and
+  // one on a connection never used. A recheck or a first enqueue that has
+  // waited 32 cycles for its bank takes it from the ack stage, so each must
+  // be released while the stream still runs. The rounds stream on bank 1
+  // and then on bank 0.
+  localparam int STREAM_ACKS   = 600;
+  localparam int RELEASE_LIMIT = 100;    // acceptance to write-through
+
+  task automatic await_release(int connection, string what);
+    longint accepted;
+    int     waited;
+    int     acks;
+    last_step = what;
+    waited = 0;
+    while (reference_model::connection_queue[connection].size() == 0 && waited < 400) begin
+      tick();
+      waited++;
+    end
+    accepted = cycle;
+    acks     = 0;
+    while (reference_model::connection_queue[connection].size() > 0 && cycle - accepted < RELEASE_LIMIT) begin
+      tick();
+      acks += int'(ack_valid === 1'b1);
+    end
+    if (reference_model::connection_queue[connection].size() > 0)
+      report_error($sformatf("%s: descriptor on connection %0d, passed on arrival, not released %0d cycles after it was taken, in which %0d acks arrived",
+                             what, connection, RELEASE_LIMIT, acks));
+    else
+      $display("bench: %s: released %0d cycles after it was taken", what, cycle - accepted);
+  endtask
+
+  task automatic stream_round(int round, int stream_bank);
+    int          used;
+    int          fresh;
+    int          waited;
+    longint      first_ack;
+    longint      acks_seen;
+    logic [23:0] base;
+    logic [23:0] fresh_psn;
+
+    used  = 100 + 4 * round;
+    fresh = 200 + 4 * round;
+    base  = next_psn[used];
+    void'(put_at(used, base, index_in_lane(0, 9'(300 + round)), OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    ack_now(used, base);
+    settle("ack stream: list emptied");
+
+    // Stream, with one ack for each target connection
+    fresh_psn = next_psn[fresh];
+    for (int k = 0; k < STREAM_ACKS; k++) begin
+      if (k == 40)
+        ack_now(used, base + 24'd10);
+      if (k == 300)
+        ack_now(fresh, fresh_psn + 24'd10);
+      ack_now(300 + 4 * (k % 32) + stream_bank, 24'(k + STREAM_ACKS * round));
+    end
+    first_ack = -1;
+    acks_seen = 0;
+    fork
+      begin
+        while (u_transport.backlog() > 0) begin
+          tick();
+          if (ack_valid === 1'b1) begin
+            acks_seen++;
+            if (first_ack < 0)
+              first_ack = cycle;
+          end
+        end
+      end
+    join_none
+
+    // Emptied list
+    // The descriptor comes 100 cycles after its ack, so that only a recheck
+    // can release it.
+    waited = 0;
+    while (reference_model::acked_psn[used] != base + 24'd10 && waited < 400) begin
+      tick();
+      waited++;
+    end
+    tick(100);
+    void'(put_at(used, base + 24'd5, index_in_lane(1, 9'(300 + round)), OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    await_release(used, $sformatf("ack stream on bank %0d, emptied list", stream_bank));
+
+    // Connection never used
+    waited = 0;
+    while (!reference_model::ack_seen[fresh] && waited < 400) begin
+      tick();
+      waited++;
+    end
+    void'(put_at(fresh, fresh_psn + 24'd3, index_in_lane(2, 9'(300 + round)), OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    await_release(fresh, $sformatf("ack stream on bank %0d, first descriptor", stream_bank));
+
+    settle("ack stream drained", 4000);
+    $display("bench: ack stream on bank %0d: %0d acks over %0d cycles", stream_bank, acks_seen, cycle - first_ack);
+  endtask
+
+  // CLOSE BESIDE A STALLED WALK
+  // The word port is held while one ack releases 64 signals to lane 0, so
+  // the walk stops for want of room. A close of an idle connection must
+  // still be carried out, and acks on other connections must keep flowing,
+  // since neither needs the walker.
+  task automatic stalled_walk_close();
+    int walked;
+    int waited;
+
+    walked = 60;
+    for (int k = 0; k < 64; k++)
+      void'(put_at(walked, next_psn[walked], index_in_lane(0, 9'(k)), OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    settle("stalled walk: descriptors");
+    u_word_sink.hold_low = 1'b1;
+    ack_now(walked, next_psn[walked] - 24'd1);
+    tick(200);
+
+    last_step = "stalled walk: close";
+    fork
+      close_connection(70, 1'b0);
+      begin
+        tick(20);
+        for (int k = 0; k < 40; k++)
+          ack_now(301 + 4 * (k % 20), 24'(k));
+        waited = 0;
+        while (u_transport.backlog() > 0 && waited < 300) begin
+          tick();
+          waited++;
+        end
+        if (u_transport.backlog() > 0)
+          report_error($sformatf("close beside a stalled walk: %0d of 40 acks still unsent after %0d cycles, %0d credits in hand",
+                                 u_transport.backlog(), waited, u_transport.credits));
+        u_word_sink.hold_low = 1'b0;
+      end
+    join
+    settle("stalled walk: word port open", 8000);
+  endtask
+
+  task automatic test_starvation();
+    stream_round(0, 1);
+    stream_round(1, 0);
+    stalled_walk_close();
+    check_registers("starvation");
   endtask
 
   // RANDOM TRAFFIC
