@@ -5,7 +5,7 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 # PLACE AND ROUTE
 PNR_THREADS ?= 8
 PNR_RUN = laypnr -threads $(PNR_THREADS) -no_splash -exit
-PNR_HOOK_FILES = tools/hooks/cts.tcl
+PNR_HOOK_FILES = tools/hooks/cts.tcl tools/hooks/repair.tcl tools/hooks/route_repair.tcl
 PNR_HOOK_ENV = PNR_HOOKS=tools/hooks
 
 # SIMULATION AND EQUIVALENCE
