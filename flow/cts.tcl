@@ -39,65 +39,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAM CLOCKS ON THE REGISTER TREE
-# Each SRAM gets a clock buffer beside its clock pins, fed from the tree net
-# whose arrival there brings the SRAM closest to the registers' mean less the
-# lead. Only nets that feed further buffers are candidates, since a leaf net
-# with a buffer behind it would clock the SRAM after the registers. The
-# choice is made on an estimate and then corrected twice by the arrival
-# measured at each SRAM.
-proc slow_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
-  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clock arrival at [get_full_name $pin]"
-  }
-  expr {($early + $late) / 2.0}
-}
-
-proc is_tree_cell {inst} {
-  set master [[$inst getMaster] getName]
-  expr {[string match BUF* $master] || [string match INV* $master]}
-}
-
-set core_net [[$block findBTerm core_clk] getNet]
-set tree_nets {}
-set pending [list $core_net]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set feeds_buffer 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![is_tree_cell $inst]} continue
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
-        set feeds_buffer 1
-      }
-    }
-  }
-  if {$feeds_buffer && $net ne $core_net} { lappend tree_nets $net }
-}
-
-set candidates {}
-foreach net $tree_nets {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      lassign [$iterm getAvgXY] found x y
-      lappend candidates [list $net $x $y [slow_arrival $pin]]
-    }
-  }
-}
-set mean [mean_clock_arrival core_clk slow]
-set target [expr {$mean - $macro_clock_lead}]
-puts [format "tree nets above the leaves: %d, mean register arrival %.1f ps, SRAM target %.1f ps" \
-  [llength $candidates] $mean $target]
-
+# Each SRAM gets a clock buffer beside its clock pins. Its input is chosen
+# among the tree nets in sram_clocks.tcl, and chosen again on the global
+# route's wires.
+source [file join [file dirname [info script]] sram_clocks.tcl]
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set halo [expr {round(($macro_halo + 1.0) * $micron)}]
-set sram_clocks {}
 set count 0
 foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
   set pins [lmap iterm $macro_clock_pins { expr {[$iterm getInst] eq $inst ? $iterm : [continue]} }]
@@ -117,49 +64,9 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
     if {[$iterm isOutputSignal]} { $iterm connect $net }
   }
   foreach iterm $pins { $iterm connect $net }
-  lappend sram_clocks [list $inst $buffer $x $pin_y [lindex $pins 0]]
   incr count
 }
-
-set correction [dict create]
-foreach round {0 1 2} {
-  foreach entry $sram_clocks {
-    lassign $entry inst buffer x y first_pin
-    set offset [expr {[dict exists $correction $inst] ? [dict get $correction $inst] : 0.0}]
-    set best {}
-    set best_error Inf
-    foreach candidate $candidates {
-      lassign $candidate net driver_x driver_y arrival
-      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($micron)}]
-      if {$distance > $macro_clock_reach} continue
-      set estimate [expr {$arrival + $macro_clock_wire * $distance + $macro_clock_stage + $offset}]
-      set error [expr {abs($estimate - $target) + 0.02 * $distance}]
-      if {$error < $best_error} {
-        set best_error $error
-        set best [list $net $estimate]
-      }
-    }
-    if {$best eq ""} { error "no tree net within $macro_clock_reach um of [$inst getName]" }
-    lassign $best net estimate
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect $net
-    dict set estimates $inst [expr {$estimate - $offset}]
-  }
-  estimate_parasitics -placement
-  foreach entry $sram_clocks {
-    lassign $entry inst buffer x y first_pin
-    set pin [get_pins [$inst getName]/[[$first_pin getMTerm] getName]]
-    dict set correction $inst [expr {[slow_arrival $pin] - [dict get $estimates $inst]}]
-  }
-}
-
-set listing [open $out_dir/macro_clocks.txt w]
-foreach iterm $macro_clock_pins {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  puts $listing [format "%8.1f  %s" [expr {[slow_arrival $pin] - $mean}] [get_full_name $pin]]
-}
-close $listing
+tune_sram_clocks placement $out_dir/macro_clocks.txt
 
 # REPAIR
 repair_design

@@ -70,7 +70,8 @@ $(FLOW_PLACED): $(PLACE_INPUTS)
 # Each stage reads the database of the one before and writes its own, with
 # both corners loaded from the clock tree on.
 STAGE_ENV = DESIGN=$(FLOW_DESIGN) SDC_FILE=$(FLOW_SDC) $(PNR_HOOK_ENV)
-STAGE_COMMON := $(FLOW_SDC) flow/settings.tcl flow/read_design.tcl flow/reports.tcl tools/tools.mk $(PNR_HOOK_FILES)
+STAGE_COMMON := $(FLOW_SDC) flow/settings.tcl flow/read_design.tcl flow/reports.tcl flow/sram_clocks.tcl \
+  tools/tools.mk $(PNR_HOOK_FILES)
 
 cts: $(FLOW_CTS)
 $(FLOW_CTS): $(FLOW_PLACED) flow/cts.tcl $(STAGE_COMMON)

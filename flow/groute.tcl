@@ -8,8 +8,15 @@ file delete -force $out_dir/timing.rpt
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_adjustment
 global_route -congestion_iterations 100 -congestion_report_file $out_dir/congestion.rpt
 
-# REPAIR ON GLOBAL ROUTES
+# SRAM CLOCKS ON GLOBAL ROUTES
+# The SRAM clock buffers are fed again from the tree nets that the global
+# route's wires favour, since placement estimates spread the SRAM leads over
+# 40 ps.
 global_route -start_incremental
+source [file join [file dirname [info script]] sram_clocks.tcl]
+tune_sram_clocks global_routing $out_dir/macro_clocks.txt
+
+# REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -22,6 +22,11 @@ global_placement -timing_driven -density $place_density
 # SCAN
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so that the block's
+# pins see one known load and drive. Ports held by case analysis get none.
+buffer_ports -inputs -outputs
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design

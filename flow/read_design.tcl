@@ -19,3 +19,6 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 read_sdc $::env(SDC_FILE)
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+
+# Repair settings of the layout tool's own, kept with the tools.
+if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS)/repair.tcl }

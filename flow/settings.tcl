@@ -67,12 +67,16 @@ set m5_width 0.12
 set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 5.4
-set m7_width 0.544
-set m7_pitch 21.6
-# M8 and M9 carry the top grid at the chip's pitch. Each rail has a strap
-# every 50 um on both layers, and the bumps land on the M9 straps.
-set top_width 1.6
-set top_pitch 50.0
+set m7_width 1.088
+set m7_pitch 10.8
+# M8 and M9 carry the top grid. Each rail has a strap every 25 um on M8 and
+# every 50 um on M9, where the bumps land. The first sign-off of the routed
+# block read a 20% drop with 0.544 um M7 straps every 21.6 um and 1.6 um
+# M8 and M9 straps every 50 um, most of it along M7 and M8.
+set m8_width 4.0
+set m8_pitch 25.0
+set m9_width 4.0
+set m9_pitch 50.0
 
 # ROUTING
 set min_signal_layer M2
@@ -104,10 +108,12 @@ set clock_leaf_diameter 40
 set clock_leaf_load 0.7
 set macro_clock_terms {clk rclk wclk}
 set macro_clock_lead 40.0                ;# ps ahead of the mean register arrival
-set macro_clock_reach 80.0               ;# um from an SRAM's clock buffer to its tree net's driver
+set macro_clock_reach 80.0               ;# um from an SRAM clock buffer to its tree net's driver
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set macro_clock_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_clock_wire 0.3                 ;# ps per um, first estimate
 set macro_clock_stage 20.0               ;# ps through the SRAM's clock buffer, first estimate
+set macro_clock_rounds 4                 ;# rounds of choosing each SRAM buffer's tree net
 
 # REPAIR
 set hold_margin 4.0                      ;# ps kept at both corners
