@@ -67,14 +67,14 @@ set m5_width 0.12
 set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 5.4
-set m7_width 1.088
-set m7_pitch 10.8
-# M8 and M9 carry the top grid. Each rail has a strap every 25 um on M8 and
-# every 50 um on M9, where the bumps land. The first sign-off of the routed
-# block read a 20% drop with 0.544 um M7 straps every 21.6 um and 1.6 um
-# M8 and M9 straps every 50 um, most of it along M7 and M8.
-set m8_width 4.0
-set m8_pitch 25.0
+set m7_width 0.544                       ;# the widest M7 that the technology allows
+set m7_pitch 5.4
+# M8 and M9 carry the top grid. Each rail has a strap every 12.5 um on M8
+# and every 50 um on M9, where the bumps land. The first sign-off of the
+# routed block read a 20% drop with M7 straps every 21.6 um and 1.6 um M8
+# and M9 straps every 50 um, most of it along M7 and M8.
+set m8_width 2.0                         ;# the widest M8 that the technology allows
+set m8_pitch 12.5
 set m9_width 4.0
 set m9_pitch 50.0
 

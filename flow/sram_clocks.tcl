@@ -73,10 +73,14 @@ proc sram_buffers {} {
   return $found
 }
 
+# On global routes, the nets whose pins changed are routed again before
+# their wires are read, or the estimate sees no wire on them.
 proc update_parasitics {wires} {
   if {$wires eq "placement"} {
     estimate_parasitics -placement
   } else {
+    global_route -end_incremental
+    global_route -start_incremental
     estimate_parasitics -global_routing
   }
 }
