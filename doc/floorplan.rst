@@ -69,12 +69,19 @@ The outline is set in ``flow/settings.tcl`` and is fixed at RTL freeze.
 Columns and widths
 ------------------
 
-Every macro column is 168 um high and stands on the south edge. A lane's
-left column holds two 256x128 bucket macros (2 x 84 um), and its right
-column one bucket macro and the two word macros (84 + 2 x 42 um). The fence
-has the same height in its two queue columns. The table column holds four
-register files, 4 x 33.6 = 134.4 um. The band above the columns is
-229.77 - 168 = 61.77 um high.
+Every macro column holds 168 um of macros and stands on the south edge. A
+lane's left column holds two 256x128 bucket macros (2 x 84 um), and its
+right column one bucket macro and the two word macros (84 + 2 x 42 um). The
+fence has the same height in its two queue columns. The table column holds
+four register files, 4 x 33.6 = 134.4 um.
+
+Stacked macros keep 0.288 um apart, six M4 tracks. Every macro has a pin
+48 nm above its bottom edge, and the first detailed route of abutted
+columns left 14 M4 spacing violations between the wire into that pin and
+the macro below, one at each joint that carries such a pin. The gap is a
+whole number of M4 track pitches (48 nm), so that the pins of the upper
+macros stay on tracks. A three-macro column is therefore 168.576 um high,
+and the band above it is 229.77 - 168.576 = 61.194 um high.
 
 The fence keeps the share of the core width that it had in the first
 placement, 95 of 330.048 um (28.8%). That placement filled the fence to
@@ -171,9 +178,9 @@ Layer     Width (um)      Pitch (um)   Use
 M1, M2    0.018           row          rails along every row
 M5        0.12            5.4          block straps, also over the macros
 M6        0.288           5.4          block straps
-M7        0.544           21.6         block straps
-M8        1.6             50           top grid, horizontal
-M9        1.6             50           top grid, vertical, the block's supply pins
+M7        0.544           5.4          block straps
+M8        2.0             12.5         top grid, horizontal
+M9        4.0             50           top grid, vertical, the block's supply pins
 ========= =============== ============ ==========================================
 
 Each pitch holds one VDD and one VSS strap, half a pitch apart. The SRAM
@@ -184,10 +191,21 @@ The vias between M6 and M7 and between M7 and M8 are spread to an 80 nm
 cut pitch, and those between M8 and M9 to 114 nm. The generator's default
 arrays break the technology's cut spacing on these layers.
 
-M8 and M9 are the top level's grid over the block, drawn at the chip's
-pitch. We assume that the chip's bumps of each rail stand 50 um apart and
-land on the M9 straps, so the static drop is judged from feed points on M9
-at 50 um per rail, never from every strap.
+M8 and M9 are the top level's grid over the block. We assume that the
+chip's bumps of each rail stand 50 um apart and land on the M9 straps, so
+the static drop is judged from feed points on M9 at 50 um per rail, never
+from every strap. Each bump's pad covers about 16 um of its strap, and the
+analysis feeds five points along it.
+
+The first grid had 0.544 um M7 straps every 21.6 um and 1.6 um M8 and M9
+straps every 50 um. At the block's 247 mW (3.1 W/mm2, from the workload
+run) sign-off read 19.7% of drop on VDD and 29.6% on VSS, and feeding each
+bump over a 16 um pad instead of one point still left 15.5%. By hand, M7
+and M8 each cost about 5%, because each M7 strap carried the current of a
+21.6 x 50 um area over 25 um at 0.74 ohm/um. Four times the M7 straps,
+M8 straps of 2 um (the widest allowed) every 12.5 um and M9 straps of 4 um
+bring both below 1.5% by the same estimate. The M7 straps take about 20% of
+its tracks, which the router had to spare.
 
 Scan
 ----
@@ -214,9 +232,9 @@ the chains are stitched by location:
 Placement
 ---------
 
-Placement runs at the slow corner with ideal clocks, the functional
-constraints and the test controls left free, so that shift paths and the
-reset bypass are timed with the rest. The steps are:
+Placement runs at the slow corner with ideal clocks and the functional
+constraints, with test mode held off and scan_en left free, so that the
+shift paths are timed with the rest. The steps are:
 
 - timing-driven global placement at a target density of 0.55
 - scan stitching, the scan pins moved next to their chains, and the enable
@@ -238,6 +256,35 @@ negative slack and the worst hold slack, in ps, which
 repaired before the clock tree is built, so the hold figure there is
 ideal-clock hold at the ports and between registers.
 
+Clock tree
+----------
+
+The clock enters on the south edge and the tree is built from there over
+the whole core. Both corners are loaded from the tree on, so that hold
+repair sees the fast corner while setup repair works at the slow one.
+
+- Leaf clusters hold at most 20 sinks within 40 um, and their drivers are
+  sized to 70% of their load limit. A flop added by an ECO can join a leaf
+  without a new buffer.
+- The tree is bounded to 40 ps of skew, since the port budgets count from
+  the registers' mean arrival and the port registers must stay near it.
+- Clock wires are estimated on M5, whose resistance is about 19 ohm/um,
+  where the platform's default assumes 51.
+- The SRAM clock pins are taken off the clock net before the tree is built.
+  Each SRAM then gets its own clock buffer beside its pins, fed from a tree
+  net one or more levels above the leaves. The net is chosen so that the
+  SRAM clocks about 40 ps ahead of the registers' mean, measured on the
+  placement's wires and again on the global route's. This covers the
+  macros' 50 ps hold with few buffers and costs the SRAM-to-register paths
+  nothing that they cannot spare.
+- Once the tree stands, the constraints are read again, so that the port
+  budgets count from the tree's mean arrival, and setup and hold are
+  repaired.
+
+A first try hung the SRAM pins straight on tree nets up to 150 um away.
+The long wires clocked them up to 305 ps late, and setup fell to -271 ps on
+the fence's table reads. The buffers fixed that.
+
 Checks
 ------
 
@@ -247,3 +294,12 @@ inside a keep-out, a macro off its column, edge rule or orientation, a pin
 on the wrong edge or layer, signal layers above M7, more than 25% SLVT
 cells, and on scan chains that are not 16, cross a clock domain or end on a
 synchronizer's first stage.
+
+``scripts/check_layout.py`` reads the routed DEF and its extracted
+parasitics. It holds the outline to 1.5:1 within 0.5% and the starting
+utilization to 55% within 1.5 points, computed from the synthesized netlist
+as under Outline. The routed utilization (placed cells without fill, decap
+and taps, plus macros, over the core) must stay at or below 70%, to keep
+room for the two ECOs. At most 25% of the placed cells may be SLVT. It also
+times the clock tree at both corners against the limits of *Specification*,
+section Clocks, resets and modes.

@@ -81,15 +81,17 @@ Power grid
 
 The block has one supply pair, VDD and VSS. Its own grid is M1 and M2 rails
 with straps on M5, M6 and M7. M8 and M9 over the block carry the chip's
-grid, drawn at the chip's pitch with a strap of each rail every 50 um on both
-layers, and the block's supply pins are its M9 straps. The chip's grid must
+grid, with straps of each rail 2 um wide every 12.5 um on M8 and 4 um wide every 50 um on M9,
+and the block's supply pins are its M9 straps. The chip's grid must
 lie on these tracks. *Floorplan* gives widths, offsets and via rules.
 
 Our IR analysis assumes the following, and the chip must confirm it:
 
 - Bumps at 50 um pitch per rail, landing on the M9 straps.
 - Feed points on M9 at the bumps only, never along every strap. Over the
-  330 x 220 um block that gives about 29 feed points per rail.
+  344.79 x 229.77 um block that gives 35 bumps per rail, 5 on each of its 7
+  M9 straps, and each bump is fed over five points along the 16 um of
+  strap under its pad.
 - The specification's static drop limit of 3% per rail is shared between
   the chip and the block, because their drops add. The block's share has still to be agreed
   with the chip. Until then we assume the block may use the whole 3%,

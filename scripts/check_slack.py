@@ -69,16 +69,21 @@ def main():
         keys["drc"] = f"{args.stage}_router_violations"
     for name, key in keys.items():
         value = slack[name]
+        unit = "ps"
+        if name == "drc":
+            value, unit = -value, "markers"
+            if value > 0:
+                value = -value
         listed = key in pending
         if value < 0 and not listed:
-            print(f"FAIL {key}: {value:.1f} ps, not listed in {args.pending}")
+            print(f"FAIL {key}: {abs(value) if unit == 'markers' else value:.1f} {unit}, not listed in {args.pending}")
             failed = True
         elif value < 0:
-            print(f"OPEN {key}: {value:.1f} ps, listed: {pending[key]}")
+            print(f"OPEN {key}: {abs(value) if unit == 'markers' else value:.1f} {unit}, listed: {pending[key]}")
         elif listed:
-            print(f"NOTE {key}: {value:.1f} ps is met, so its pending row can go")
+            print(f"NOTE {key}: {abs(value) if unit == 'markers' else value:.1f} {unit} is met, so its pending row can go")
         else:
-            print(f"PASS {key}: {value:.1f} ps")
+            print(f"PASS {key}: {abs(value) if unit == 'markers' else value:.1f} {unit}")
     print(f"tns {slack['tns']:.1f} ps")
     sys.exit(1 if failed else 0)
 

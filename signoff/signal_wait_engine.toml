@@ -41,6 +41,84 @@ macro_mw.fakeram_256x64 = 2.5
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeregfile_128x64 = 1.5
 
+# Feed points are the bumps of the integration notes, one every 50 um along
+# each M9 strap of the rail, never the whole strap. Each bump is fed at five
+# points along the 16 um of strap under its pad.
+sources.VDD = [
+  ["M9", 37.5, 14.0], ["M9", 37.5, 17.0], ["M9", 37.5, 20.0], ["M9", 37.5, 23.0], ["M9", 37.5, 26.0],
+  ["M9", 37.5, 64.0], ["M9", 37.5, 67.0], ["M9", 37.5, 70.0], ["M9", 37.5, 73.0], ["M9", 37.5, 76.0],
+  ["M9", 37.5, 114.0], ["M9", 37.5, 117.0], ["M9", 37.5, 120.0], ["M9", 37.5, 123.0], ["M9", 37.5, 126.0],
+  ["M9", 37.5, 164.0], ["M9", 37.5, 167.0], ["M9", 37.5, 170.0], ["M9", 37.5, 173.0], ["M9", 37.5, 176.0],
+  ["M9", 37.5, 214.0], ["M9", 37.5, 217.0], ["M9", 37.5, 220.0], ["M9", 37.5, 223.0], ["M9", 37.5, 226.0],
+  ["M9", 87.5, 14.0], ["M9", 87.5, 17.0], ["M9", 87.5, 20.0], ["M9", 87.5, 23.0], ["M9", 87.5, 26.0],
+  ["M9", 87.5, 64.0], ["M9", 87.5, 67.0], ["M9", 87.5, 70.0], ["M9", 87.5, 73.0], ["M9", 87.5, 76.0],
+  ["M9", 87.5, 114.0], ["M9", 87.5, 117.0], ["M9", 87.5, 120.0], ["M9", 87.5, 123.0], ["M9", 87.5, 126.0],
+  ["M9", 87.5, 164.0], ["M9", 87.5, 167.0], ["M9", 87.5, 170.0], ["M9", 87.5, 173.0], ["M9", 87.5, 176.0],
+  ["M9", 87.5, 214.0], ["M9", 87.5, 217.0], ["M9", 87.5, 220.0], ["M9", 87.5, 223.0], ["M9", 87.5, 226.0],
+  ["M9", 137.5, 14.0], ["M9", 137.5, 17.0], ["M9", 137.5, 20.0], ["M9", 137.5, 23.0], ["M9", 137.5, 26.0],
+  ["M9", 137.5, 64.0], ["M9", 137.5, 67.0], ["M9", 137.5, 70.0], ["M9", 137.5, 73.0], ["M9", 137.5, 76.0],
+  ["M9", 137.5, 114.0], ["M9", 137.5, 117.0], ["M9", 137.5, 120.0], ["M9", 137.5, 123.0], ["M9", 137.5, 126.0],
+  ["M9", 137.5, 164.0], ["M9", 137.5, 167.0], ["M9", 137.5, 170.0], ["M9", 137.5, 173.0], ["M9", 137.5, 176.0],
+  ["M9", 137.5, 214.0], ["M9", 137.5, 217.0], ["M9", 137.5, 220.0], ["M9", 137.5, 223.0], ["M9", 137.5, 226.0],
+  ["M9", 187.5, 14.0], ["M9", 187.5, 17.0], ["M9", 187.5, 20.0], ["M9", 187.5, 23.0], ["M9", 187.5, 26.0],
+  ["M9", 187.5, 64.0], ["M9", 187.5, 67.0], ["M9", 187.5, 70.0], ["M9", 187.5, 73.0], ["M9", 187.5, 76.0],
+  ["M9", 187.5, 114.0], ["M9", 187.5, 117.0], ["M9", 187.5, 120.0], ["M9", 187.5, 123.0], ["M9", 187.5, 126.0],
+  ["M9", 187.5, 164.0], ["M9", 187.5, 167.0], ["M9", 187.5, 170.0], ["M9", 187.5, 173.0], ["M9", 187.5, 176.0],
+  ["M9", 187.5, 214.0], ["M9", 187.5, 217.0], ["M9", 187.5, 220.0], ["M9", 187.5, 223.0], ["M9", 187.5, 226.0],
+  ["M9", 237.5, 14.0], ["M9", 237.5, 17.0], ["M9", 237.5, 20.0], ["M9", 237.5, 23.0], ["M9", 237.5, 26.0],
+  ["M9", 237.5, 64.0], ["M9", 237.5, 67.0], ["M9", 237.5, 70.0], ["M9", 237.5, 73.0], ["M9", 237.5, 76.0],
+  ["M9", 237.5, 114.0], ["M9", 237.5, 117.0], ["M9", 237.5, 120.0], ["M9", 237.5, 123.0], ["M9", 237.5, 126.0],
+  ["M9", 237.5, 164.0], ["M9", 237.5, 167.0], ["M9", 237.5, 170.0], ["M9", 237.5, 173.0], ["M9", 237.5, 176.0],
+  ["M9", 237.5, 214.0], ["M9", 237.5, 217.0], ["M9", 237.5, 220.0], ["M9", 237.5, 223.0], ["M9", 237.5, 226.0],
+  ["M9", 287.5, 14.0], ["M9", 287.5, 17.0], ["M9", 287.5, 20.0], ["M9", 287.5, 23.0], ["M9", 287.5, 26.0],
+  ["M9", 287.5, 64.0], ["M9", 287.5, 67.0], ["M9", 287.5, 70.0], ["M9", 287.5, 73.0], ["M9", 287.5, 76.0],
+  ["M9", 287.5, 114.0], ["M9", 287.5, 117.0], ["M9", 287.5, 120.0], ["M9", 287.5, 123.0], ["M9", 287.5, 126.0],
+  ["M9", 287.5, 164.0], ["M9", 287.5, 167.0], ["M9", 287.5, 170.0], ["M9", 287.5, 173.0], ["M9", 287.5, 176.0],
+  ["M9", 287.5, 214.0], ["M9", 287.5, 217.0], ["M9", 287.5, 220.0], ["M9", 287.5, 223.0], ["M9", 287.5, 226.0],
+  ["M9", 337.5, 14.0], ["M9", 337.5, 17.0], ["M9", 337.5, 20.0], ["M9", 337.5, 23.0], ["M9", 337.5, 26.0],
+  ["M9", 337.5, 64.0], ["M9", 337.5, 67.0], ["M9", 337.5, 70.0], ["M9", 337.5, 73.0], ["M9", 337.5, 76.0],
+  ["M9", 337.5, 114.0], ["M9", 337.5, 117.0], ["M9", 337.5, 120.0], ["M9", 337.5, 123.0], ["M9", 337.5, 126.0],
+  ["M9", 337.5, 164.0], ["M9", 337.5, 167.0], ["M9", 337.5, 170.0], ["M9", 337.5, 173.0], ["M9", 337.5, 176.0],
+  ["M9", 337.5, 214.0], ["M9", 337.5, 217.0], ["M9", 337.5, 220.0], ["M9", 337.5, 223.0], ["M9", 337.5, 226.0],
+]
+sources.VSS = [
+  ["M9", 12.5, 14.0], ["M9", 12.5, 17.0], ["M9", 12.5, 20.0], ["M9", 12.5, 23.0], ["M9", 12.5, 26.0],
+  ["M9", 12.5, 64.0], ["M9", 12.5, 67.0], ["M9", 12.5, 70.0], ["M9", 12.5, 73.0], ["M9", 12.5, 76.0],
+  ["M9", 12.5, 114.0], ["M9", 12.5, 117.0], ["M9", 12.5, 120.0], ["M9", 12.5, 123.0], ["M9", 12.5, 126.0],
+  ["M9", 12.5, 164.0], ["M9", 12.5, 167.0], ["M9", 12.5, 170.0], ["M9", 12.5, 173.0], ["M9", 12.5, 176.0],
+  ["M9", 12.5, 214.0], ["M9", 12.5, 217.0], ["M9", 12.5, 220.0], ["M9", 12.5, 223.0], ["M9", 12.5, 226.0],
+  ["M9", 62.5, 14.0], ["M9", 62.5, 17.0], ["M9", 62.5, 20.0], ["M9", 62.5, 23.0], ["M9", 62.5, 26.0],
+  ["M9", 62.5, 64.0], ["M9", 62.5, 67.0], ["M9", 62.5, 70.0], ["M9", 62.5, 73.0], ["M9", 62.5, 76.0],
+  ["M9", 62.5, 114.0], ["M9", 62.5, 117.0], ["M9", 62.5, 120.0], ["M9", 62.5, 123.0], ["M9", 62.5, 126.0],
+  ["M9", 62.5, 164.0], ["M9", 62.5, 167.0], ["M9", 62.5, 170.0], ["M9", 62.5, 173.0], ["M9", 62.5, 176.0],
+  ["M9", 62.5, 214.0], ["M9", 62.5, 217.0], ["M9", 62.5, 220.0], ["M9", 62.5, 223.0], ["M9", 62.5, 226.0],
+  ["M9", 112.5, 14.0], ["M9", 112.5, 17.0], ["M9", 112.5, 20.0], ["M9", 112.5, 23.0], ["M9", 112.5, 26.0],
+  ["M9", 112.5, 64.0], ["M9", 112.5, 67.0], ["M9", 112.5, 70.0], ["M9", 112.5, 73.0], ["M9", 112.5, 76.0],
+  ["M9", 112.5, 114.0], ["M9", 112.5, 117.0], ["M9", 112.5, 120.0], ["M9", 112.5, 123.0], ["M9", 112.5, 126.0],
+  ["M9", 112.5, 164.0], ["M9", 112.5, 167.0], ["M9", 112.5, 170.0], ["M9", 112.5, 173.0], ["M9", 112.5, 176.0],
+  ["M9", 112.5, 214.0], ["M9", 112.5, 217.0], ["M9", 112.5, 220.0], ["M9", 112.5, 223.0], ["M9", 112.5, 226.0],
+  ["M9", 162.5, 14.0], ["M9", 162.5, 17.0], ["M9", 162.5, 20.0], ["M9", 162.5, 23.0], ["M9", 162.5, 26.0],
+  ["M9", 162.5, 64.0], ["M9", 162.5, 67.0], ["M9", 162.5, 70.0], ["M9", 162.5, 73.0], ["M9", 162.5, 76.0],
+  ["M9", 162.5, 114.0], ["M9", 162.5, 117.0], ["M9", 162.5, 120.0], ["M9", 162.5, 123.0], ["M9", 162.5, 126.0],
+  ["M9", 162.5, 164.0], ["M9", 162.5, 167.0], ["M9", 162.5, 170.0], ["M9", 162.5, 173.0], ["M9", 162.5, 176.0],
+  ["M9", 162.5, 214.0], ["M9", 162.5, 217.0], ["M9", 162.5, 220.0], ["M9", 162.5, 223.0], ["M9", 162.5, 226.0],
+  ["M9", 212.5, 14.0], ["M9", 212.5, 17.0], ["M9", 212.5, 20.0], ["M9", 212.5, 23.0], ["M9", 212.5, 26.0],
+  ["M9", 212.5, 64.0], ["M9", 212.5, 67.0], ["M9", 212.5, 70.0], ["M9", 212.5, 73.0], ["M9", 212.5, 76.0],
+  ["M9", 212.5, 114.0], ["M9", 212.5, 117.0], ["M9", 212.5, 120.0], ["M9", 212.5, 123.0], ["M9", 212.5, 126.0],
+  ["M9", 212.5, 164.0], ["M9", 212.5, 167.0], ["M9", 212.5, 170.0], ["M9", 212.5, 173.0], ["M9", 212.5, 176.0],
+  ["M9", 212.5, 214.0], ["M9", 212.5, 217.0], ["M9", 212.5, 220.0], ["M9", 212.5, 223.0], ["M9", 212.5, 226.0],
+  ["M9", 262.5, 14.0], ["M9", 262.5, 17.0], ["M9", 262.5, 20.0], ["M9", 262.5, 23.0], ["M9", 262.5, 26.0],
+  ["M9", 262.5, 64.0], ["M9", 262.5, 67.0], ["M9", 262.5, 70.0], ["M9", 262.5, 73.0], ["M9", 262.5, 76.0],
+  ["M9", 262.5, 114.0], ["M9", 262.5, 117.0], ["M9", 262.5, 120.0], ["M9", 262.5, 123.0], ["M9", 262.5, 126.0],
+  ["M9", 262.5, 164.0], ["M9", 262.5, 167.0], ["M9", 262.5, 170.0], ["M9", 262.5, 173.0], ["M9", 262.5, 176.0],
+  ["M9", 262.5, 214.0], ["M9", 262.5, 217.0], ["M9", 262.5, 220.0], ["M9", 262.5, 223.0], ["M9", 262.5, 226.0],
+  ["M9", 312.5, 14.0], ["M9", 312.5, 17.0], ["M9", 312.5, 20.0], ["M9", 312.5, 23.0], ["M9", 312.5, 26.0],
+  ["M9", 312.5, 64.0], ["M9", 312.5, 67.0], ["M9", 312.5, 70.0], ["M9", 312.5, 73.0], ["M9", 312.5, 76.0],
+  ["M9", 312.5, 114.0], ["M9", 312.5, 117.0], ["M9", 312.5, 120.0], ["M9", 312.5, 123.0], ["M9", 312.5, 126.0],
+  ["M9", 312.5, 164.0], ["M9", 312.5, 167.0], ["M9", 312.5, 170.0], ["M9", 312.5, 173.0], ["M9", 312.5, 176.0],
+  ["M9", 312.5, 214.0], ["M9", 312.5, 217.0], ["M9", 312.5, 220.0], ["M9", 312.5, 223.0], ["M9", 312.5, 226.0],
+]
+
 # PORTS OUTSIDE THEIR MODE
 # Scan ports are only shifted in the shift mode, but every port must be
 # constrained in each mode. In func they get half a core_clk period, and in
@@ -99,12 +177,6 @@ modes = ["func"]
 reason = "asynchronous reset inputs, each synchronized in its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "test mode takes the resets from the ports, bypassing their synchronizers"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_registers.request_level", "u_registers.acknowledge_level"]
 reason = "four-phase register handshake, each level through a two-flop synchronizer"
@@ -114,8 +186,27 @@ scheme = "qualified"
 from = ["u_registers.cfg_write", "u_registers.cfg_address", "u_registers.cfg_write_data", "u_registers.read_hold"]
 reason = "held stable while the request or acknowledge level is high, captured behind the synchronized level"
 
+# SCAN
+# The RTL has the scan ports, with scan_out tied low. The layout flow swaps
+# in scan flops, stitches the chains and gates each scan_out with test_mode,
+# so the netlists are compared with scan and test mode held off.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and scan-out gates are added by the layout flow"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["ack_reserved", "wait_request[15:14]", "signal_descriptor[47:45]", "scan_in"]
-reason = "ack_reserved is kept for the ack flush revision; the others are reserved fields, and scan_in is read only by the stitched chains"
+names = ["ack_reserved", "csr_write_data[9]", "csr_write_data[10]",
+  "csr_write_data[11]", "csr_write_data[12]", "csr_write_data[13]",
+  "csr_write_data[14]", "csr_write_data[15]", "csr_write_data[16]",
+  "csr_write_data[17]", "csr_write_data[18]", "csr_write_data[19]",
+  "csr_write_data[20]", "csr_write_data[21]", "csr_write_data[22]",
+  "csr_write_data[23]", "csr_write_data[24]", "csr_write_data[25]",
+  "csr_write_data[26]", "csr_write_data[27]", "csr_write_data[28]",
+  "csr_write_data[29]", "csr_write_data[30]", "csr_write_data[31]",
+  "wait_request[14]", "wait_request[15]", "signal_descriptor[45]",
+  "signal_descriptor[46]", "signal_descriptor[47]"]
+reason = "ack_reserved is kept for the ack flush revision, no register takes write data above bit 8, and the others are reserved fields of the descriptor and the wait request"
