@@ -232,7 +232,84 @@ late change, and low a fault that the flow would catch, but late.
        derates.
      - Placement and routing timing
 
-A review of the revised plan added DR-17 to DR-24. The first review also
+   * - DR-25
+     - One ack per cycle, each releasing one signal: by the Walker text the
+       next walk starts in the cycle after a stop, so releases run at one
+       per two cycles.
+     - high
+     - The RTL issues the next walk's head read in the stop cycle (DR-23),
+       and a restarted walk reads on at once. The Walker text still has to
+       say so.
+     - Workload run, 0.970 released signals per cycle
+   * - DR-26
+     - Acks of four connections of one table bank in turn, each releasing
+       one signal: every ack and every walk stop writes that bank, two
+       writes a cycle on one port, and deferred PSN writes land after the
+       two cycles that forwarding covers.
+     - high
+     - None yet. Forwarding pending writes from the walk list, or moving
+       the walker's fields into flops, is the fix to weigh.
+     - Not covered: no run sends every ack to one bank
+   * - DR-27
+     - A walk posted by an ack of C in its update cycle enters the walk list
+       after a close of C has checked it. The close frees C's reserved
+       slot, and the stale walk later reads that slot under the old PSN.
+     - high
+     - The close now waits while C is walked, in the walk list, in the ack
+       stage or entering it. Whether the update cycle is covered is not
+       shown, and the pipeline model does not have the close's new rules.
+     - Directed close cases and the starvation run; the update-cycle case is
+       not tested
+   * - DR-28
+     - A first enqueue's claim empties the ack stage for one cycle, but the
+       walker's stop write and the walk list still go first on the write
+       port, so the claim can be spent for nothing.
+     - medium
+     - The first enqueue's table write now goes ahead of an ack's. A walker
+       stop on its bank in the claimed cycle still wastes the claim.
+     - Starvation run (first descriptor released after 79 cycles, limit 100)
+   * - DR-29
+     - A close's update needs the tail store's write port, the free map's
+       release and a table write in the same cycle as full intake and a
+       releasing walker, with no stated priority.
+     - medium
+     - A close holds the intake for three cycles and the acks for two.
+     - Directed close cases, starvation run
+   * - DR-30
+     - One ack passing 400 descriptors of one index: lane 0 takes one signal
+       per two cycles, the walk lasts 800 cycles, later acks wait behind it
+       and their credits come back long after 64 cycles with the east ports
+       ready.
+     - medium
+     - None yet. The credit bound must also allow for a full lane signal
+       queue, and the walk list's depth must be stated.
+     - Not covered
+   * - DR-31
+     - The specification lets SRAM clocks arrive 0 to 80 ps early, while
+       every SRAM budget assumes 40 ps, and the fast-corner lead is not
+       given.
+     - medium
+     - None yet in the text. The routed run measured 25 to 50 ps at SS after
+       global route and 19 to 35 ps at FF, and hold met by 6 ps at both
+       corners.
+     - Layout check, routed hold at SS and FF
+   * - DR-32
+     - A run of equal PSNs needs a walk per descriptor, up to 32 cycles each
+       under load; closes lower the ack rate further; the last credit after
+       reset can come at 267 cycles, not 264.
+     - low
+     - None yet in the interface text.
+     - Resets run (credits within 264 edges as measured); the rest not
+       covered
+   * - DR-33
+     - Floorplan figures ignore the 0.288 um stacking gaps (column tops,
+       band area, placed utilization).
+     - low
+     - None yet.
+     - Floorplan check
+
+A review of the revised plan added DR-17 to DR-24. A review of the fence's
+read-port claims, close rules and SRAM clocking added DR-25 to DR-33. The first review also
 recomputed, and found sound, the macro area
 (29,213 um\ :sup:`2`) and power (90 mW), the 330 x 220 um core at 55%, the
 lane port schedule and operation order, the one-to-one lane hash, row

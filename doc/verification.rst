@@ -292,14 +292,10 @@ Verilator, and ``make bench-sim`` runs it in the four-state simulator (see
      - *Interface* (Credits on the west edge, Register handshake, Ordering,
        Queue slots and the close command)
 
-The starvation run is not yet in the run list of the sign-off bench check
-and ``make bench-verilator``. It fails on the current RTL, as described
-under Known weaknesses.
-
-On the final bench, ``make bench-verilator`` passed the ten listed runs in
-36 s in all, on a machine with a load average of about 20 on its 15 cores,
-and ``make bench-sim`` passed them too. The starvation run takes about 1 s
-and fails in both simulators with the same six errors.
+The starvation run failed with six errors on the fence RTL before commit
+6d39552, which gives waiting rechecks, first enqueues and closes their
+cycles on the table's read port. Since that commit ``make bench-verilator``
+passes all eleven runs in 28 s (run of 19:01, the RTL and testbench of commit dde7b90).
 
 Figures
 -------
@@ -356,8 +352,10 @@ Mutants, all, seed 2         not run              26 of 30            28 of 30
 Mutants, control, seed 2     not run              19 of 20            19 of 20
 ===========================  ===================  ==================  ==================
 
-No coverage exclusion is needed. The starvation run was not part of these
-figures.
+No coverage exclusion is needed. The figures above predate the starvation
+run and the fence fix. With both, the sign-off coverage check passed again
+and the mutants check held both bars (function check of 19:11 on commit
+dde7b90).
 
 On the first bench, two places in ``fence_unit`` were never reached, and
 both need acks of one connection in successive cycles. One is the forward
@@ -400,43 +398,67 @@ Not covered
   ports are always ready.
 
 Runs that fail on the design stay in the bench, and each miss goes into
-``signoff/pending`` with its cause. The starvation run is not listed there
-yet.
+``signoff/pending`` with its cause.
+
+Gate-level checks
+-----------------
+
+Two short simulations run on the routed netlist with the kit's cell models
+and our own memory and clock-gate models, without delays and from an all-X
+start. ``make scan-shift`` and ``make reset-x`` run them, and ``NETLIST=``
+points them at another netlist with the same ports.
+
+The scan shift check first traces every chain in the netlist from its scan
+input to its scan output. It fails if a chain breaks or forks, if a scan
+register is on no chain or if a chain mixes clocks. The simulation then
+runs in shift mode with both clocks at 10 ns and sends a random pattern
+128 cycles longer than the longest chain through all chains together. Each
+scan output must show its input delayed by exactly the traced length, with
+the traced inversion, and must never be unknown once the chain is flushed.
+
+The reset check runs in functional mode with both resets low for 8
+``cfg_clk`` cycles. Each domain's control outputs are judged from the third
+rising edge of its clock after the reset falls. From there on
+``credit_return``, ``signal_ready``, ``wait_ready``, ``wake_valid``,
+``word_valid`` and ``csr_ack`` must never be unknown, and ``scan_out`` must
+be low. After initialisation the check reads ``ID``, so that the register
+handshake is exercised too.
+
+Each check was seen to fail on a broken copy of the placed netlist: a cut
+chain link and a scan enable tied low for the shift check, and a flop
+whose reset was removed for the reset check.
+
+=============  ===============================================================
+Check          Routed netlist of the run of 17:52 (commit 2746f0e)
+=============  ===============================================================
+Scan shift     16 chains pass: 15 of 1,645 to 1,648 registers on core_clk,
+               chain 15 of 62 on cfg_clk
+Reset          Every control output known after reset, ``ID`` read as
+               0x53570100
+=============  ===============================================================
 
 Known weaknesses
 ----------------
 
-- The starvation run fails on the current RTL with six errors
-  (``+test=starvation`` in Verilator). Four are descriptors that were
-  passed before they arrived and are released only after the stream of
-  acks ends, on either bank:
+- The starvation run failed with six errors before commit 6d39552. Four
+  were descriptors that had been passed before they arrived and were
+  released only after the stream of acks ended, and two came from a close
+  beside a stalled walk:
 
   .. code-block:: text
 
      BENCH ERROR cycle 569, after "ack stream on bank 1, emptied list": ack stream
        on bank 1, emptied list: descriptor on connection 100, passed on arrival,
        not released 100 cycles after it was taken, in which 100 acks arrived
-     BENCH ERROR cycle 1423, after "ack stream on bank 0, first descriptor": ack
-       stream on bank 0, first descriptor: descriptor on connection 204, passed
-       on arrival, not released 100 cycles after it was taken, in which 100 acks
-       arrived
-
-  The other two come from the close beside a stalled walk:
-
-  .. code-block:: text
-
      BENCH ERROR cycle 2092, after "stalled walk: close": csr_ack did not rise
        within 8 cfg_clk cycles of csr_req
      BENCH ERROR cycle 2287, after "stalled walk: close": close beside a stalled
        walk: 32 of 40 acks still unsent after 300 cycles, 0 credits in hand
 
-  Reading the fence RTL, a recheck is taken only in a cycle with no ack in
-  the ack buffer, whatever the bank, and a first enqueue waits while the
-  ack stage or the head of the walk list holds its bank. Neither takes the
-  bank after 32 cycles as *Interface* states. While a first enqueue waits,
-  the intake holds every later descriptor too. A close waits until the
-  walker is idle and holds the ack buffer all that time, not for two
-  cycles, so a stalled east port holds both the close and the acks.
+  The fix costs the workload one ack cycle in 32 while rechecks wait, so
+  the goals of one ack and one release per cycle are missed (0.971 and
+  0.970). The release of the first descriptor in the starvation run took
+  79 cycles against the bound of 100, because it needs two claims in a row.
 - Mutants survive in both draws, within the bars. They are numbered as in
   the draw of each run.
 

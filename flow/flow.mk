@@ -101,8 +101,10 @@ floorplan-check: $(FLOW_PLACED)
 	python3 scripts/check_floorplan.py --def $(FLOW_PLACED) --settings flow/settings.tcl
 
 # LAYOUT PICTURE
-# The README's copy of the placement picture, made on request. The viewer
+# The README's picture of the routed block, made on request. The viewer
 # leaves out cells smaller than a few pixels, so the picture is drawn large
-# with the placement and scaled down here to a small palette image.
-layout-picture: $(FLOW_PLACED)
-	convert $(FLOW_BUILD)/place/$(FLOW_DESIGN).png -resize 640x -colors 32 PNG8:doc/layout.png
+# from the final DEF and scaled down here to a small palette image.
+layout-picture: $(FLOW_FINAL)
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_FINAL) PICTURE=$(abspath $(FLOW_BUILD))/final/$(FLOW_DESIGN).png \
+	  openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl > $(FLOW_BUILD)/final/picture.log 2>&1
+	convert $(FLOW_BUILD)/final/$(FLOW_DESIGN).png -resize 640x -colors 32 PNG8:doc/layout.png

@@ -1,15 +1,17 @@
 Runs
 ====
 
-Each run is named by the time its placement ended and the commit of its
-RTL. Runs before commit ace8193 used fence RTL that was not yet committed,
-so their name gives the last commit and the record gives the time of the
-fence files. All runs are at the slow corner with ideal clocks and the
-functional constraints, and all rest on the macros' typical-only views,
-so their timing is an estimate. No run has reached the clock tree or
-routing yet, so no router DRC count exists. Overflow is the global
-placer's final overflow. Area is the placed area of cells and macros,
-with the utilization of the core.
+Each run is named by the time its last stage ended and the commit of its
+scripts and RTL. Runs before commit ace8193 used fence RTL that was not yet
+committed, so their name gives the last commit and the record gives the
+time of the fence files. Placed runs are at the slow corner with ideal
+clocks. Routed runs give setup at the slow corner and hold over both
+corners on extracted wires, with propagated clocks. All rest on the
+macros' typical-only views, so their timing is an estimate. Overflow is
+the global placer's final overflow for placed runs and the global router's
+overflow beyond the tracks for routed ones. DRC is the router's count of
+violations. Area is the placed area of cells and macros, with the
+utilization of the core.
 
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 Run                                 Lanes  Stage reached            WNS (ps)  TNS (ps)     Hold (ps) Overflow  DRC     Area (um2)       Record
@@ -22,6 +24,10 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-21 14:37, ace8193           4      placement, early PASS    0.0       0            -1.4      0.100     not run 46,332 (58.5%)   ``2026-12-21-1437-ace8193.rst``
 2026-12-21 15:32, d5023d5           4      placement, early PASS    0.0       0            -1.6      0.099     not run 46,607 (58.8%)   fence working copy of 15:27, in ``2026-12-21-1550-d5023d5.rst``
 2026-12-21 15:50, d5023d5           4      placement, early PASS    -1.65     -1.65        -3.5      0.099     not run 46,629 (58.9%)   ``2026-12-21-1550-d5023d5.rst``
+2026-12-21 17:28, 2746f0e           4      detailed route           not kept  not kept     not kept  0         14      not kept         abutted macro columns, in ``2026-12-21-1752-2746f0e-routed.rst``
+2026-12-21 17:52, 2746f0e           4      GDS, whole sign-off      -32.9     -10,633      4.9       0         0       48,125 (61%)     ``2026-12-21-1752-2746f0e-routed.rst``
+2026-12-21 18:19, 2746f0e trial     4      final views              -23.8     -1,181       4.9       0         0       not kept         SRAM retune on global route and repair hooks, on a copy
+2026-12-21 19:27, cd58d2c           4      GDS, whole sign-off      -38.2     -4,755       6.0       0         0       48,467 (61%)     ``2026-12-21-1927-cd58d2c-frozen.rst``
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 
 A WNS of 0.0 is reported when setup is met. The worst setup slack was

@@ -9,63 +9,76 @@ to four match lanes, and the lanes update the signal words, write them
 through and wake the waiters whose conditions are met. The block is one flat
 level, `signal_wait_engine`, in ASAP7 at 1.25 GHz with 28 SRAM macros.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
-The placed block from the run of 15:50 (RTL d5023d5): the fence on the
+The routed block from the run of 19:27 (commit cd58d2c): the fence on the
 west, four lane slices of SRAM columns, and the intake, crossbar and
 arbiters in the north band.
 
 ## Targets and results
 
-Figures are from the runs named below; the placement run is recorded in
-`runs/`. Timing rests on the SRAMs' typical-only Liberty views with a 10%
-derate, so every timing figure is an estimate. The design is not signed
-off: no clock tree, routing or whole sign-off run exists yet.
+The RTL is frozen at commit 6d39552. Figures come from the runs named in
+the table, which `runs/` records. Timing and power rest on the SRAMs'
+typical-only views (timing with a 10% derate), so every such figure is an
+estimate. **The design is not signed off**: the whole sign-off run ends
+open, with the misses below listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 800 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | -1.7 ps after placement, ideal clocks | placement 15:50, RTL d5023d5 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | -3.5 ps at SS after placement, ideal clocks; FF not run | placement 15:50 |
-| Port budgets, drivers, loads, exceptions | as specified | early sign-off: sdc, constrained, exceptions and taps pass | placement 14:37 |
-| Acks per cycle | >= 1.0 | 0.993 | bench `test=workload`, function run 15:15, RTL d5023d5 |
-| Released signals per cycle | >= 1.0 | 0.992 | same |
+| Setup at SS 0.63 V 100 C, 800 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | -38.2 ps on extracted wires (TNS -4.76 ns), the fence's walker loop | routed run 19:27, commit cd58d2c |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +6.0 ps | same |
+| Router DRC | no marker | 0 | same |
+| Port budgets, drivers, loads, exceptions | as specified | early sign-off passes in CI; the whole run's timing audits did not finish in 80 minutes | sign-off of 17:57 |
+| Acks per cycle | >= 1.0 | 0.971 (a waiting recheck takes one cycle in 32) | function check 19:11, commit dde7b90 |
+| Released signals per cycle | >= 1.0 | 0.970 | same |
 | Wait requests per cycle | >= 1.0 | 1.000 | same |
-| Ack to wake-up, no contention | <= 12 cycles | 11 | bench `test=latency`, same run |
-| Cells | about 80,000 placed | 93,093 synthesized, 101,941 placed with taps and scan | synthesis 15:29, placement 15:50 |
-| Outline | 1.5:1, 55% starting utilization | 344.79 x 229.77 um, 58.9% placed | placement 15:50 |
-| SLVT share | <= 25% of cells | 17.5% | placement 15:50 |
-| Signal layers | M1 to M7 | M2 to M7 set for routing; not routed | |
-| Static IR drop | <= 3% per rail | not run | |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | mutant check 15:36, commit a56c8e5 |
-| Coverage | 90% of lines and branches | not run | |
+| Ack to wake-up, no contention | <= 12 cycles | 11 | same |
+| Cells | about 80,000 placed | 89,710 synthesized; 116,576 placed and routed, fill and taps aside (run of 17:52) | synthesis 19:02 |
+| Outline | 1.5:1, 55% starting utilization | 344.79 x 229.77 um, 79,222 um2; 55.0% at the frozen RTL's synthesis, 60.4% routed | synthesis 19:02, layout check of 17:52 |
+| SLVT share | <= 25% of cells | 17.8% | layout check of 17:52 |
+| Signal layers | M1 to M7 | M2 to M7; sign-off routing check passes | sign-off of 17:57 |
+| Static IR drop | <= 3% per rail | 19.7% VDD, 29.6% VSS on the first grid; the heavier grid is in the run of 19:27 | sign-off of 17:57 |
+| Mutants | 26 of 30, 14 of 20 in control | passed, 3 survivors | function check 19:11 |
+| Coverage | 90% of lines and branches | passed (100% and 100% before the starvation run) | same |
 
 ## Status
 
 Closed:
 
 - RTL of every unit at full size with four lanes, 28 SRAM macros behind
-  wrappers, clock gates, synchronizers and scan ports.
+  wrappers, clock gates, synchronizers and scan ports. RTL freeze at
+  6d39552, whose synthesis fills the fixed outline to 55.0%.
 - The specification, interface, floorplan, review table and integration
-  notes in `doc/`, the two protocol models (`make model` passes both) and
-  the Python reference model with its tests.
-- The testbench: ten runs that pass on the RTL in Verilator and in the
-  four-state simulator.
-- Synthesis, floorplan, power grid, scan insertion and stitching, and
-  placement at full size, with the early sign-off of constraints and taps,
-  the floorplan and scan check, and equivalence of the placed netlist with
-  the RTL.
+  notes in `doc/`, the two protocol models (`make model`) and the Python
+  reference model with its tests.
+- The testbench: eleven runs that pass on the RTL in Verilator, with 100%
+  line and branch coverage before the starvation run and the mutant bars
+  met.
+- The flow at full size from synthesis to GDS: scan, clock tree with the
+  SRAMs clocked ahead on their own buffers, repair at both corners, global
+  and detailed route with no overflow and no router violation, fill,
+  extraction and the GDS merge. `make test` runs it through detailed
+  routing and proves the routed netlist equal to the RTL.
+- Our own checks of the routed design: scan shift through all 16 chains,
+  a four-state reset check, and the outline, utilization, SLVT share and
+  clock tree (insertion 328 ps, skew 39 ps at SS). Sign-off's own clock
+  check judges skew at the port registers, so our check does not repeat
+  it.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Ack and signal rates of 0.993 and 0.992 per cycle against 1.0. The
-  fence's descriptor intake still loses 31 cycles in 8,192.
-- Setup slack of -1.7 ps and hold slack of -3.5 ps at placement, before
-  the clock tree and hold repair.
-- Clock tree, routing, GDS, the whole sign-off run in both modes, coverage,
-  the scan shift simulation, the four-state reset check and the IR
-  analysis have not been run. The outline is not frozen yet.
+- Setup of the fence's walker loop, SRAM to SRAM, at -38.2 ps routed. The
+  spread of the fence SRAMs' clock arrivals costs these paths up to 25 ps.
+- Ack and release rates of 0.971 and 0.970 per cycle: rechecks of equal
+  PSNs take one table read cycle in 32 under a saturating ack stream. A
+  second table read path would remove that cost.
+- Static IR drop of the first grid; the sign-off run of the heavier grid
+  is recorded in `runs/`.
+- Review findings DR-26, DR-27 and DR-30 (*Design review*) are open.
 
-The design is one level, so flat timing across a hierarchy does not apply.
+There are no antenna rules in the kit, so no antenna repair runs. The
+design is one level, so flat timing across a hierarchy does not apply.
+Timing views (LEF and Liberty) of the block are not written yet.
 
 ## Building and testing
 
@@ -73,20 +86,21 @@ The test command, which continuous integration runs on every landing:
 
     make test
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
-reference model's tests, the flow at full size as far as it goes
-(synthesis, floorplan, power grid, scan, placement), the early sign-off of
-constraints and taps on the placed DEF, the floorplan and scan check, the
-slack check against `signoff/pending`, and the equivalence of the last
-netlist with the RTL. `make model` runs the two protocol models (outside
-CI). `make signoff` runs the whole sign-off (outside CI).
+It runs the sign-off command's lock, design, bench, goal, mutant and
+coverage checks, the reference model's tests, the flow at full size through
+detailed routing, the early sign-off of constraints and taps on the placed
+DEF, the floorplan and scan check, the slack and router-violation checks
+against `signoff/pending`, and the equivalence of the routed netlist with
+the RTL. `make model` runs the two protocol models, and `make signoff`
+rebuilds everything to GDS and runs the whole sign-off and our own checks
+(`make own-checks`). Both run outside CI.
 
 The project needs the installed `signoff` command (the project's sign-off),
 the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, Verilator,
-OpenROAD, Python 3 with pytest, Rumur for the models, and ImageMagick for
-`make layout-picture`. The synthesis,
-layout, simulation and equivalence tools, their versions and which of them
-runs each step are listed in [tools/README.rst](tools/README.rst).
+OpenROAD, KLayout's Python module, Python 3 with pytest, Rumur for the
+models, and ImageMagick for `make layout-picture`. The synthesis, layout,
+simulation and equivalence tools, their versions and which of them runs
+each step are listed in [tools/README.rst](tools/README.rst).
 
 ## Layout of the repository
 
@@ -94,13 +108,13 @@ runs each step are listed in [tools/README.rst](tools/README.rst).
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, with SRAM, clock-gate and synchronizer wrappers |
 | `macros/` | simulation models of the SRAM macros and the clock gate |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, and the gate-level scan and reset benches in `tb/gate/` |
 | `model/` | reference model and the two protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout stages and settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the GDS merge |
 | `doc/` | specification, interface, floorplan, review table, integration and verification notes |
 | `runs/` | table and records of the runs that decided something |
 | `tests/` | reference model tests and their cases |
