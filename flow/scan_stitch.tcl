@@ -244,12 +244,20 @@ foreach chain [lsort -integer [dict keys $chains]] {
       }
     }
   }
+  # The port gets a buffer of its own behind the gate. Port buffering skips
+  # these outputs, which the functional constraints hold at 0.
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $test_mode
-  [$gate findITerm Y] connect $out_net
+  [$gate findITerm Y] connect $gated_net
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer] "scan_out_buffer_$chain"]
+  [$port_buffer findITerm A] connect $gated_net
+  [$port_buffer findITerm Y] connect $out_net
   set pin_box [lindex [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBoxes] 0]
-  $gate setLocation [$pin_box xMin] [expr {[$pin_box yMin] + 2 * $micron}]
+  $port_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] + 2 * $micron}]
+  $port_buffer setPlacementStatus PLACED
+  $gate setLocation [$pin_box xMin] [expr {[$pin_box yMin] + 4 * $micron}]
   $gate setPlacementStatus PLACED
   puts "scan: chain $chain holds [llength $registers] registers"
 }
