@@ -49,4 +49,48 @@ trial, -38.2 ps here with the new RTL and grid), and routed repair. It stays
 listed with its cause. The next step is to balance the fence SRAMs on one
 tree branch, or to put one register stage into the walker's table write.
 
-Not yet in this record: the sign-off figures of this run.
+Sign-off
+--------
+
+The whole run of this layout started at 19:29. Lines of the report:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 149 s
+   PASS  equiv        6 of 6 items passed, 533 s
+   PASS  rtl          6 of 6 items passed, 632 s
+   FAIL  electrical   12 of 13 items passed, 1258 s
+           fail port_buffers: 16 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], ...
+   FAIL  slack        35 of 36 items passed, 1290 s
+           fail setup/func/SS: -0.040903 ns (at least 0), u_fence.g_queue[2].u_queue.u_macro/rd_out[7] to u_fence.g_table[0].u_table.u_macro/wdata_in[15]; 324 of 53437 endpoints miss, by 4.031 ns in all
+   PASS  gatesim      22 of 22 items passed, 1885 s
+   PASS  ir           2 of 2 items passed, 2980 s
+           note: static, with ideal supplies: VDD at the 175 points of power.sources; VSS at the 175 points of power.sources
+
+Passed as well: lock, size, placement, design, grid, crossings, bench,
+coverage, parasitics, corners, lvs, macros, power, mutants and routing.
+The goals are open at 0.971 acks and 0.970 releases per cycle. Static drop
+is 2.40% on VDD and 2.79% on VSS (about 17 and 20 mV), against 19.7% and
+29.6% on the first grid. Setup misses on the walker loop as in the flow's
+reading, and hold is met at both corners. Both netlist comparisons pass
+now that the scan is declared, and the gate-level runs pass with
+``scan_out`` judged only in functional mode.
+
+The 16 scan outputs had no port buffer: port buffering skips them because
+the functional constraints hold ``test_mode`` at 0. Commit 23af706 puts a
+buffer behind each scan-out gate. Its CI run (flow finished about 20:15)
+read -47.2 ps of setup (TNS -4.61 ns), +7.0 ps of hold and no router
+violation, and proved the routed netlist equal to the RTL. A sign-off run of the
+electrical and slack checks on that layout (20:19) passed electrical, 13 of
+13, and read -40.5 ps of setup over 328 endpoints (3.62 ns in all) and
++6.8 ps of hold:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 964 s
+   FAIL  slack        35 of 36 items passed, 971 s
+           fail setup/func/SS: -0.040534 ns (at least 0), u_fence.g_table[1].u_table.u_macro/rdata_out[2] to u_fence.g_table[0].u_table.u_macro/wdata_in[31]; 328 of 53437 endpoints miss, by 3.617 ns in all
+
+The flow's own figure moves by several ps between runs whose layouts
+differ only slightly, because the walker loop's slack rests on where the
+fence SRAMs' clock buffers land.

@@ -28,6 +28,7 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-21 17:52, 2746f0e           4      GDS, whole sign-off      -32.9     -10,633      4.9       0         0       48,125 (61%)     ``2026-12-21-1752-2746f0e-routed.rst``
 2026-12-21 18:19, 2746f0e trial     4      final views              -23.8     -1,181       4.9       0         0       not kept         SRAM retune on global route and repair hooks, on a copy
 2026-12-21 19:27, cd58d2c           4      GDS, whole sign-off      -38.2     -4,755       6.0       0         0       48,467 (61%)     ``2026-12-21-1927-cd58d2c-frozen.rst``
+2026-12-21 20:15, 23af706           4      CI, detailed route       -47.2     -4,613       7.0       0         0       48,310 (61%)     scan-out buffers, in ``2026-12-21-1927-cd58d2c-frozen.rst``
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 
 A WNS of 0.0 is reported when setup is met. The worst setup slack was

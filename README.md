@@ -18,17 +18,21 @@ arbiters in the north band.
 ## Targets and results
 
 The RTL is frozen at commit 6d39552. Figures come from the runs named in
-the table, which `runs/` records. Timing and power rest on the SRAMs'
+the table, which `runs/` records. Commit 23af706 changes only the scan
+outputs' port buffers; its CI run reads -47.2 ps of setup, +7.0 ps of hold
+and no router violation in the flow's own extraction, and sign-off reads
+-40.5 ps and +6.8 ps on it. Timing and power rest on the SRAMs'
 typical-only views (timing with a 10% derate), so every such figure is an
 estimate. **The design is not signed off**: the whole sign-off run ends
 open, with the misses below listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 800 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | -38.2 ps on extracted wires (TNS -4.76 ns), the fence's walker loop | routed run 19:27, commit cd58d2c |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +6.0 ps | same |
-| Router DRC | no marker | 0 | same |
-| Port budgets, drivers, loads, exceptions | as specified | early sign-off passes in CI; the whole run's timing audits did not finish in 80 minutes | sign-off of 17:57 |
+| Setup at SS 0.63 V 100 C, 800 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | -40.9 ps, 324 of 53,437 endpoints, all on the fence's walker loop | sign-off of 19:29 on the routed run of 19:27, commit cd58d2c |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | met at both corners (+6.0 ps in the flow's reading) | same |
+| Router DRC, sign-off DRC and LVS | no marker | 0 router violations; drc and lvs pass | same |
+| Drivers, loads, slew, port buffers | as specified | electrical check passes on the layout of commit 23af706, which adds buffers on the 16 scan outputs that the run of 19:29 found without | sign-off of 20:19 (electrical and slack only) |
+| Constraints, exceptions | as specified | early sign-off passes in CI | CI run of 23af706 |
 | Acks per cycle | >= 1.0 | 0.971 (a waiting recheck takes one cycle in 32) | function check 19:11, commit dde7b90 |
 | Released signals per cycle | >= 1.0 | 0.970 | same |
 | Wait requests per cycle | >= 1.0 | 1.000 | same |
@@ -36,8 +40,8 @@ open, with the misses below listed in `signoff/pending`.
 | Cells | about 80,000 placed | 89,710 synthesized; 116,576 placed and routed, fill and taps aside (run of 17:52) | synthesis 19:02 |
 | Outline | 1.5:1, 55% starting utilization | 344.79 x 229.77 um, 79,222 um2; 55.0% at the frozen RTL's synthesis, 60.4% routed | synthesis 19:02, layout check of 17:52 |
 | SLVT share | <= 25% of cells | 17.8% | layout check of 17:52 |
-| Signal layers | M1 to M7 | M2 to M7; sign-off routing check passes | sign-off of 17:57 |
-| Static IR drop | <= 3% per rail | 19.7% VDD, 29.6% VSS on the first grid; the heavier grid is in the run of 19:27 | sign-off of 17:57 |
+| Signal layers | M1 to M7 | M2 to M7; sign-off routing check passes | sign-off of 19:29 |
+| Static IR drop | <= 3% per rail | 2.40% VDD, 2.79% VSS (19.7% and 29.6% on the first grid) | sign-off of 19:29 |
 | Mutants | 26 of 30, 14 of 20 in control | passed, 3 survivors | function check 19:11 |
 | Coverage | 90% of lines and branches | passed (100% and 100% before the starvation run) | same |
 
@@ -67,13 +71,11 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Setup of the fence's walker loop, SRAM to SRAM, at -38.2 ps routed. The
+- Setup of the fence's walker loop, SRAM to SRAM, at -40.9 ps in sign-off. The
   spread of the fence SRAMs' clock arrivals costs these paths up to 25 ps.
 - Ack and release rates of 0.971 and 0.970 per cycle: rechecks of equal
   PSNs take one table read cycle in 32 under a saturating ack stream. A
   second table read path would remove that cost.
-- Static IR drop of the first grid; the sign-off run of the heavier grid
-  is recorded in `runs/`.
 - Review findings DR-26, DR-27 and DR-30 (*Design review*) are open.
 
 There are no antenna rules in the kit, so no antenna repair runs. The
