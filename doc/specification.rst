@@ -144,8 +144,8 @@ straight to the next read address.
 - It continues past a released entry only when the walk's PSN lies after
   that entry's PSN. Otherwise it stops without a read and leaves the
   distance unknown. A walk that reaches the tail also stops without a read.
-  A release costs one read, and the next walk starts in the cycle after a
-  stop.
+  A release costs one read. The next walk's head read is issued in the
+  stop cycle, so walks that each release one signal follow one per cycle.
 - When a walk stops on an entry whose PSN equals the walk's PSN and the list
   is not empty, the connection is posted on a recheck list, a 512-bit map.
   A recheck normally takes a cycle with no ack waiting and no walk posted.
