@@ -238,8 +238,8 @@ late change, and low a fault that the flow would catch, but late.
        per two cycles.
      - high
      - The RTL issues the next walk's head read in the stop cycle (DR-23),
-       and a restarted walk reads on at once. The Walker text still has to
-       say so.
+       and a restarted walk reads on at once. The specification now says
+       so.
      - Workload run, 0.970 released signals per cycle
    * - DR-26
      - Acks of four connections of one table bank in turn, each releasing
