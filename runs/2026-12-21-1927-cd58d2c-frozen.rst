@@ -94,3 +94,27 @@ electrical and slack checks on that layout (20:19) passed electrical, 13 of
 The flow's own figure moves by several ps between runs whose layouts
 differ only slightly, because the walker loop's slack rests on where the
 fence SRAMs' clock buffers land.
+
+Own checks
+----------
+
+The layout check failed this run on the SLVT share and passed the CI run
+of commit 23af706:
+
+================================== ================== ==================
+Figure                             Run of 19:27       CI run of 23af706
+================================== ================== ==================
+SLVT share (limit 25%)             26.0%, FAIL        19.2%
+Placed cells, no fill or taps      119,420            118,521
+Routed utilization                 60.8%              60.6%
+core_clk insertion at SS           349 ps             369 ps
+core_clk skew at SS / FF           57.6 / 28.0 ps     56.2 / 35.2 ps
+SRAM lead at SS                    23.8 to 54.2 ps    18.3 to 57.8 ps
+================================== ================== ==================
+
+The two layouts differ only by the 16 scan-out buffers, yet setup repair
+took 8,000 more SLVT cells in the first. Repair may now spend more area
+on the period (the repair hook), and SLVT is what it buys. A trial of
+``repair_timing -recover_power`` on the routed database of 19:27 changed
+no cell. The share and the skew, near their limits in both runs, are open
+weaknesses: a run can cross either limit with no change of intent.

@@ -37,9 +37,10 @@ open, with the misses below listed in `signoff/pending`.
 | Released signals per cycle | >= 1.0 | 0.970 | same |
 | Wait requests per cycle | >= 1.0 | 1.000 | same |
 | Ack to wake-up, no contention | <= 12 cycles | 11 | same |
-| Cells | about 80,000 placed | 89,710 synthesized; 116,576 placed and routed, fill and taps aside (run of 17:52) | synthesis 19:02 |
-| Outline | 1.5:1, 55% starting utilization | 344.79 x 229.77 um, 79,222 um2; 55.0% at the frozen RTL's synthesis, 60.4% routed | synthesis 19:02, layout check of 17:52 |
-| SLVT share | <= 25% of cells | 17.8% | layout check of 17:52 |
+| Cells | about 80,000 placed | 89,710 synthesized; 118,521 placed and routed, fill and taps aside | synthesis 19:02; layout check of the CI run of 23af706 |
+| Outline | 1.5:1, 55% starting utilization | 344.79 x 229.77 um, 79,222 um2; 55.0% at the frozen RTL's synthesis, 60.6% routed | same |
+| SLVT share | <= 25% of cells | 19.2%; the run of 19:27 had 26.0%, over the limit | same, and layout check of the run of 19:27 |
+| Clock tree (own limits) | insertion <= 450 ps, skew <= 60 ps | 369 ps, skew 56.2 ps at SS and 35.2 ps at FF; SRAMs 18 to 58 ps ahead at SS | same |
 | Signal layers | M1 to M7 | M2 to M7; sign-off routing check passes | sign-off of 19:29 |
 | Static IR drop | <= 3% per rail | 2.40% VDD, 2.79% VSS (19.7% and 29.6% on the first grid) | sign-off of 19:29 |
 | Mutants | 26 of 30, 14 of 20 in control | passed, 3 survivors | function check 19:11 |
@@ -65,18 +66,23 @@ Closed:
   routing and proves the routed netlist equal to the RTL.
 - Our own checks of the routed design: scan shift through all 16 chains,
   a four-state reset check, and the outline, utilization, SLVT share and
-  clock tree (insertion 328 ps, skew 39 ps at SS). Sign-off's own clock
-  check judges skew at the port registers, so our check does not repeat
-  it.
+  clock tree. Sign-off's own clock check judges skew at the port
+  registers, so our check does not repeat it.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure where a check
+judges it:
 
 - Setup of the fence's walker loop, SRAM to SRAM, at -40.9 ps in sign-off. The
   spread of the fence SRAMs' clock arrivals costs these paths up to 25 ps.
 - Ack and release rates of 0.971 and 0.970 per cycle: rechecks of equal
   PSNs take one table read cycle in 32 under a saturating ack stream. A
   second table read path would remove that cost.
-- Review findings DR-26, DR-27 and DR-30 (*Design review*) are open.
+- Review findings DR-26, DR-27 and DR-30 (*Design review*) are open and
+  not yet tested.
+- The SLVT share and the core_clk skew vary between runs whose layouts
+  differ slightly: 26.0% and 57.6 ps in the run of 19:27, 19.2% and
+  56.2 ps in the CI run of 23af706, against limits of 25% and 60 ps. Setup
+  repair that may spend more area on the period buys the SLVT.
 
 There are no antenna rules in the kit, so no antenna repair runs. The
 design is one level, so flat timing across a hierarchy does not apply.
