@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Hold the routed design to the outline, Vt and clock tree targets that sign-off leaves to the project."""
 
 import argparse
 import os

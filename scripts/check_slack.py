@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Fails on negative setup or hold slack in a flow report unless signoff/pending lists it."""
 
 import argparse
 import re

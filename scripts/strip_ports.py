@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Turns output ports of a flat netlist into internal wires, for an equivalence check that leaves them out."""
 
 import argparse
 import re
