@@ -1,5 +1,8 @@
 include = "signoff/signal_wait_engine.limits.toml"
 design = "design.json"
+# The timing audits of the routed block did not finish within the default
+# time-out of 60 minutes, so every tool's time-out is tripled.
+patience = 3
 
 [files]
 synth = "build/flow/synth/signal_wait_engine.v"
