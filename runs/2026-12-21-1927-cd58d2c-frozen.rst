@@ -67,8 +67,20 @@ The whole run of this layout started at 19:29. Lines of the report:
    PASS  ir           2 of 2 items passed, 2980 s
            note: static, with ideal supplies: VDD at the 175 points of power.sources; VSS at the 175 points of power.sources
 
-Passed as well: lock, size, placement, design, grid, crossings, bench,
-coverage, parasitics, corners, lvs, macros, power, mutants and routing.
+   ERROR sdc          0 of 1 items passed, 5024 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for signal_wait_engine: run once with --record, and commit it
+   SIGNOFF FAIL signal_wait_engine (not signed off): 21 passed; failed: slack, clocks, electrical, sdc, constrained, exceptions, record; open: goals
+
+The run took 84 minutes. Passed as well: lock, size, placement, design,
+grid, crossings, bench, coverage, parasitics, corners, lvs, macros, power
+(251 mW), drc (188,994 markers, all in the 14 rules that stock blocks
+break), mutants and routing. The timing audits behind sdc, constrained,
+exceptions and clocks ran out of their 60-minute time-out in both modes,
+as they had in the first whole run, so the configuration now triples
+every time-out. The figures are recorded in ``runs/signoff.csv`` by a run
+of the faster checks with ``--record`` on the layout of 23af706.
 The goals are open at 0.971 acks and 0.970 releases per cycle. Static drop
 is 2.40% on VDD and 2.79% on VSS (about 17 and 20 mV), against 19.7% and
 29.6% on the first grid. Setup misses on the walker loop as in the flow's

@@ -23,8 +23,9 @@ outputs' port buffers; its CI run reads -47.2 ps of setup, +7.0 ps of hold
 and no router violation in the flow's own extraction, and sign-off reads
 -40.5 ps and +6.8 ps on it. Timing and power rest on the SRAMs'
 typical-only views (timing with a 10% derate), so every such figure is an
-estimate. **The design is not signed off**: the whole sign-off run ends
-open, with the misses below listed in `signoff/pending`.
+estimate. **The design is not signed off**: the whole sign-off run of 19:29
+ended with SIGNOFF FAIL, 21 checks passed, and every miss is listed in
+`signoff/pending` or mended since (the scan-out port buffers).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,7 +33,7 @@ open, with the misses below listed in `signoff/pending`.
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | met at both corners (+6.0 ps in the flow's reading) | same |
 | Router DRC, sign-off DRC and LVS | no marker | 0 router violations; drc and lvs pass | same |
 | Drivers, loads, slew, port buffers | as specified | electrical check passes on the layout of commit 23af706, which adds buffers on the 16 scan outputs that the run of 19:29 found without | sign-off of 20:19 (electrical and slack only) |
-| Constraints, exceptions | as specified | early sign-off passes in CI | CI run of 23af706 |
+| Constraints, exceptions, clock checks | as specified | early sign-off of the placed DEF passes; on the routed block the timing audits did not finish within their 60-minute time-out | CI run of 23af706; sign-off of 19:29 |
 | Acks per cycle | >= 1.0 | 0.971 (a waiting recheck takes one cycle in 32) | function check 19:11, commit dde7b90 |
 | Released signals per cycle | >= 1.0 | 0.970 | same |
 | Wait requests per cycle | >= 1.0 | 1.000 | same |
@@ -77,6 +78,8 @@ judges it:
 - Ack and release rates of 0.971 and 0.970 per cycle: rechecks of equal
   PSNs take one table read cycle in 32 under a saturating ack stream. A
   second table read path would remove that cost.
+- The routed block's timing audits (sdc, constrained, exceptions, clocks)
+  ran out of time; the time-outs are now tripled for the next run.
 - Review findings DR-26, DR-27 and DR-30 (*Design review*) are open and
   not yet tested.
 - The SLVT share and the core_clk skew vary between runs whose layouts
