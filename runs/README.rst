@@ -40,3 +40,9 @@ whose fence file changed back before the proof.
 A workload trial with a six-entry fence write buffer, on a copy of the
 design, is recorded in ``2026-12-21-1625-b8d4e80-write-buffer.rst``. It
 changed neither rate, and the design was not changed.
+
+``signoff.csv`` is written by the sign-off command's ``--record`` option
+and holds the figures that its record check compares. The current rows come
+from a run of lock, design, bench, goals, size, placement, grid,
+parasitics, slack, electrical, corners and routing on the layout of commit
+23af706 (finished 21:25).
