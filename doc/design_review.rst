@@ -286,7 +286,7 @@ late change, and low a fault that the flow would catch, but late.
      - Not covered
    * - DR-31
      - The specification lets SRAM clocks arrive 0 to 80 ps early, while
-       every SRAM budget assumes 40 ps, and the fast-corner lead is not
+       every SRAM budget assumes 40 ps, and the fast-corner advance is not
        given.
      - medium
      - None yet in the text. The routed run measured 25 to 50 ps at SS after

@@ -134,7 +134,7 @@ Verilator, and ``make bench-sim`` runs it in the four-state simulator (see
        first descriptor takes two intake cycles, and the intake stays slow
        for a few cycles after the last one. The window therefore opens once
        every connection is open and the north port has then taken a
-       descriptor at each of 60 consecutive edges (the ack lead and the 12
+       descriptor at each of 60 consecutive edges (the ack's head start and the 12
        cycles from ack to wake-up), so that no ack or write-through of the
        slow stretch falls inside it. If no such run comes within 1,024
        cycles of the last first descriptor, the window opens then. Three

@@ -20,7 +20,7 @@ FLOW_GDS := $(FLOW_BUILD)/final/$(FLOW_DESIGN).gds
 
 # CONTENT STAMPS
 # A stage reruns only when the content of its inputs or its command changes.
-# Newer dates alone lead to a hash check, and the stage's stamp is touched
+# Newer dates alone start a hash check, and the stage's stamp is touched
 # when nothing changed, so that later stages see it as done.
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/$(1)

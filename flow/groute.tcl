@@ -10,7 +10,7 @@ global_route -congestion_iterations 100 -congestion_report_file $out_dir/congest
 
 # SRAM CLOCKS ON GLOBAL ROUTES
 # The SRAM clock buffers are fed again from the tree nets that the global
-# route's wires favour, since placement estimates spread the SRAM leads over
+# route's wires favour, since placement estimates spread the SRAM clock advances over
 # 40 ps.
 global_route -start_incremental
 source [file join [file dirname [info script]] sram_clocks.tcl]

@@ -1,11 +1,11 @@
 # SRAM CLOCK BUFFERS
 # Each SRAM clock buffer is fed from the tree net whose arrival there brings
-# the SRAM closest to the registers' mean less the lead. Only nets that feed
+# the SRAM closest to the target, the registers' mean less the advance. Only nets that feed
 # further buffers are candidates, since a leaf net with a buffer behind it
 # would clock the SRAM after the registers. The choice is made on an
 # estimate and then corrected by the arrival measured at each SRAM, round
 # by round, and the buffer's size trims what is left. The buffers keep their
-# size and place through repair, so that the lead stays as tuned.
+# size and place through repair, so that the advance stays as tuned.
 proc slow_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
   if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -86,12 +86,12 @@ proc update_parasitics {wires} {
 }
 
 proc tune_sram_clocks {wires listing} {
-  global macro_clock_lead macro_clock_reach macro_clock_wire macro_clock_stage macro_clock_rounds macro_clock_sizes
+  global macro_clock_advance macro_clock_reach macro_clock_wire macro_clock_stage macro_clock_rounds macro_clock_sizes
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   update_parasitics $wires
   set candidates [tree_candidates]
   set mean [mean_clock_arrival core_clk slow]
-  set target [expr {$mean - $macro_clock_lead}]
+  set target [expr {$mean - $macro_clock_advance}]
   puts [format "SRAM clocks on %s wires: %d tree nets above the leaves, register mean %.1f ps, target %.1f ps" \
     $wires [llength $candidates] $mean $target]
   set buffers [sram_buffers]

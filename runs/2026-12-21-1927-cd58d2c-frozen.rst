@@ -121,7 +121,7 @@ Placed cells, no fill or taps      119,420            118,521
 Routed utilization                 60.8%              60.6%
 core_clk insertion at SS           349 ps             369 ps
 core_clk skew at SS / FF           57.6 / 28.0 ps     56.2 / 35.2 ps
-SRAM lead at SS                    23.8 to 54.2 ps    18.3 to 57.8 ps
+SRAM advance at SS                 23.8 to 54.2 ps    18.3 to 57.8 ps
 ================================== ================== ==================
 
 The two layouts differ only by the 16 scan-out buffers, yet setup repair

@@ -16,7 +16,7 @@ ROUTED_UTILIZATION_MAX = 0.70           # leaves room for the two ECOs
 SLVT_SHARE_MAX = 0.25
 INSERTION_MAX_PS = 450.0                # core_clk registers, slow corner
 SKEW_MAX_PS = 60.0                      # core_clk registers, each corner
-SRAM_LEAD_PS = (0.0, 80.0)              # SRAM clock pins ahead of the register mean
+SRAM_ADVANCE_PS = (0.0, 80.0)              # SRAM clock pins ahead of the register mean
 
 CORNERS = ("slow", "fast")
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
@@ -181,24 +181,24 @@ def check_clocks(arrivals, missing, report):
         latest = max(registers)
         report.note(f"earliest {earliest[1]} {earliest[0]:.1f} ps, latest {latest[1]} {latest[0]:.1f} ps")
 
-        # Leads are positive when the pin is clocked before the register mean.
+        # Advances are positive when the pin is clocked before the register mean.
         gates = arrivals.get((corner, "gate", "core_clk"), [])
         if gates:
-            leads = [mean - time for time, _ in gates]
+            advances = [mean - time for time, _ in gates]
             report.row("", f"core_clk clock gates, {corner}",
-                       f"{len(gates)} pins, {min(leads):.1f} to {max(leads):.1f} ps ahead")
+                       f"{len(gates)} pins, {min(advances):.1f} to {max(advances):.1f} ps ahead")
 
         sram = arrivals.get((corner, "macro", "core_clk"), [])
         if not sram:
             report.row("FAIL", f"SRAM clock pins, {corner}", "no arrivals")
             continue
-        leads = [(mean - time, pin) for time, pin in sram]
-        outside = [(lead, pin) for lead, pin in leads if not SRAM_LEAD_PS[0] <= lead <= SRAM_LEAD_PS[1]]
-        report.judge(not outside, f"SRAM clock lead, {corner}",
-                     f"{len(sram)} pins, {min(leads)[0]:.1f} to {max(leads)[0]:.1f} ps",
-                     f"{SRAM_LEAD_PS[0]:.0f} to {SRAM_LEAD_PS[1]:.0f} ps ahead")
-        for lead, pin in sorted(outside)[:10]:
-            report.note(f"{pin} {lead:.1f} ps ahead")
+        advances = [(mean - time, pin) for time, pin in sram]
+        outside = [(advance, pin) for advance, pin in advances if not SRAM_ADVANCE_PS[0] <= advance <= SRAM_ADVANCE_PS[1]]
+        report.judge(not outside, f"SRAM clock advance, {corner}",
+                     f"{len(sram)} pins, {min(advances)[0]:.1f} to {max(advances)[0]:.1f} ps",
+                     f"{SRAM_ADVANCE_PS[0]:.0f} to {SRAM_ADVANCE_PS[1]:.0f} ps ahead")
+        for advance, pin in sorted(outside)[:10]:
+            report.note(f"{pin} {advance:.1f} ps ahead")
 
         configuration = arrivals.get((corner, "register", "cfg_clk"), [])
         if configuration:

@@ -1372,7 +1372,7 @@ module signal_wait_engine_tb;
 
     // STEADY LANE ROTATION
     // The first 512 puts open the connections in turn. The window then waits
-    // for an unbroken run of descriptors one ack lead and one release long,
+    // for an unbroken run of descriptors one ack delay and one release long,
     // because first enqueues slow the intake and their acks and write-throughs
     // trail them by that much.
     open_next    = 0;
@@ -3106,10 +3106,10 @@ module signal_wait_engine_tb;
       serial++;
     end
 
-    // Case 17: the close lands at edge 5 for one lead of the sweep
-    for (int lead = 0; lead < 28; lead++) begin
-      model_pipeline_case(serial, $sformatf("pipeline case 17, close lead %0d", lead),
-                          "0 A4:fffff9; 1 D4:fffffa A8:7ffffd; 5 close 8", 1'b0, lead);
+    // Case 17: the close lands at edge 5 for one offset of the sweep
+    for (int offset = 0; offset < 28; offset++) begin
+      model_pipeline_case(serial, $sformatf("pipeline case 17, close offset %0d", offset),
+                          "0 A4:fffff9; 1 D4:fffffa A8:7ffffd; 5 close 8", 1'b0, offset);
       serial++;
     end
     check_registers("pipeline cases");
