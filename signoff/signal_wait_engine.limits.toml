@@ -113,6 +113,13 @@ min = 1.0
 figure = "bench_ack_to_wake_cycles"
 max = 12
 
+# OUTLINE
+# 344.79 x 229.77 um (1.5:1), fixed at RTL freeze, where synthesis fills it to 55%
+[[goal]]
+figure = "die_area_um2"
+min = 79200
+max = 79250
+
 # EVERY PORT: drivers and loads
 [[timing.port]]
 name = "*"
