@@ -49,10 +49,14 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # The SDC keeps its 25 ps of setup uncertainty for layout and sign-off.
 set_layout_estimate -no_port_buffers -figures {aim 0.9}
 
-synthesize -effort medium
+# Names of made-up gates and nets follow what they compute, and the choices
+# are kept, so that a later change of the RTL can be synthesized alike and
+# laid onto the routed database as a patch.
+synthesize -effort medium -content_names
 
 # RESULTS
 report_results > $out_dir/results.txt
+report_choices > $out_dir/choices.txt
 report_cell_usage -flat > $out_dir/cells.txt
 report_checks -path_count 20 -format end > $out_dir/ends.txt
 report_checks -path_count 5 > $out_dir/paths.txt
