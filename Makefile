@@ -7,6 +7,7 @@ CONFIG := signoff/$(TOP).toml
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include model/model.mk
 include tools/bench.mk
 include tools/checks.mk

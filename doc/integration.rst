@@ -2,11 +2,64 @@ Integration notes
 =================
 
 The signal and wait engine is delivered as one hard block,
-``signal_wait_engine``, with a core of 330 x 220 um in ASAP7 and the die
-equal to the core. Signals and the block's power grid use M1 to M7, and
-M8 and M9 over the block carry the chip's grid. Pins sit on all four edges
-on M3 and M4. Their positions, and the outline, are given in *Floorplan*,
-and the behaviour at the ports in *Interface*.
+``signal_wait_engine``, with a core of 344.79 x 229.77 um in ASAP7 and the
+die equal to the core. Signals and the block's power grid use M1 to M7, and
+M8 and M9 over the block carry the chip's grid. Signal pins sit on all four
+edges, on M3 at the north and south edges and on M4 at the west and east
+edges. The behaviour at the ports is given in *Interface*, and the reasons
+for the pin placement in *Floorplan*, section Pins.
+
+Pins
+----
+
+The table is derived from the pins of the routed DEF. Places are the pin
+centres along their edge, in um from the die's south-west corner (y on the
+west and east edges, x on the north and south edges). The M4 pins are
+84 x 24 nm and the M3 pins 18 x 38 nm.
+
+=====  ============================  ======  =====  =====  ================
+Edge   Ports                         Dir     Count  Layer  Place (um)
+=====  ============================  ======  =====  =====  ================
+West   ``ack_reserved``              in      1      M4     40.09
+West   ``ack_psn[23:0]``             in      24     M4     77.05 to 91.45
+West   ``ack_valid``                 in      1      M4     83.20
+West   ``credit_return``             out     1      M4     83.29
+West   ``ack_connection[8:0]``       in      9      M4     83.96 to 91.74
+North  ``signal_descriptor[111:0]``  in      112    M3     5.01 to 99.19
+North  ``signal_valid``              in      1      M3     92.85
+North  ``signal_ready``              out     1      M3     93.21
+North  ``wait_request[95:0]``        in      96     M3     99.26 to 228.00
+North  ``wait_valid``                in      1      M3     191.06
+North  ``wait_ready``                out     1      M3     191.21
+East   ``wake_data[95:0]``           out     96     M4     172.09 to 184.57
+East   ``wake_ready``                in      1      M4     178.91
+East   ``wake_status[1:0]``          out     2      M4     179.10 to 179.20
+East   ``wake_valid``                out     1      M4     179.29
+East   ``word_data[79:0]``           out     80     M4     179.39 to 189.28
+East   ``word_ready``                in      1      M4     189.37
+East   ``word_status[1:0]``          out     2      M4     189.47 to 189.56
+East   ``word_valid``                out     1      M4     189.66
+South  ``csr_write_data[31:0]``      in      32     M3     5.01 to 55.48
+South  ``scan_in[15:0]``             in      16     M3     15.24 to 307.16
+South  ``scan_out[15:0]``            out     16     M3     19.09 to 317.75
+South  ``scan_en``                   in      1      M3     116.47
+South  ``csr_address[11:0]``         in      12     M3     122.23 to 123.96
+South  ``csr_write``                 in      1      M3     123.45
+South  ``cfg_clk``                   in      1      M3     124.97
+South  ``csr_req``                   in      1      M3     125.54
+South  ``csr_ack``                   out     1      M3     125.61
+South  ``cfg_rst_n``                 in      1      M3     125.69
+South  ``test_mode``                 in      1      M3     126.48
+South  ``core_rst_n``                in      1      M3     126.62
+South  ``csr_read_data[31:0]``       out     32     M3     126.84 to 130.29
+South  ``core_clk``                  in      1      M3     179.83
+=====  ============================  ======  =====  =====  ================
+
+That is 36 pins on the west edge, 212 on the north, 184 on the east and
+117 on the south, 549 in all. The wake-up and write-through buses
+interleave on the east edge. The scan pins stand at the south channel
+points nearest the first and last registers of their chains (*Floorplan*,
+section Scan).
 
 Edges and budgets
 -----------------
@@ -44,13 +97,14 @@ Clocks and resets
 
 - ``core_clk`` runs at 800 ps and ``cfg_clk`` at 10 ns. They are
   asynchronous to each other. In shift mode both run at 10 ns.
-- ``core_clk`` enters on the south edge near the middle, and ``cfg_clk``
-  elsewhere on the south edge. The block's Liberty views carry its clock
-  insertion delay, and the chip balances its tree against it.
+- ``core_clk`` enters on the south edge at x = 179.83 um, and ``cfg_clk``
+  at x = 124.97 um. The block's timing views carry its clock insertion
+  delay (see Timing views), and the chip balances its tree against it.
 - ``core_rst_n`` and ``cfg_rst_n`` are active low and may be asserted and
   released at any time. Each is synchronized inside the block, and each must
   stay low for at least three cycles of its own clock with that clock
-  running.
+  running. The timing views give them a setup arc and no hold arc, because
+  their hold is not checked.
 - After ``core_rst_n`` rises the block initialises for 256 cycles and then
   returns 8 credits. *Interface*, section Resets, gives what each reset
   alone does.
@@ -75,51 +129,171 @@ What the chip must do
   ``cfg_clk``, so both clocks must toggle during shift.
 - Leave the scan outputs unconnected to functional logic. They are held low
   in functional mode.
+- Give the block's instance no further timing derate. Its timing views were
+  written with the block's own derates in force.
 
 Power grid
 ----------
 
 The block has one supply pair, VDD and VSS. Its own grid is M1 and M2 rails
 with straps on M5, M6 and M7. M8 and M9 over the block carry the chip's
-grid, with straps of each rail 2 um wide every 12.5 um on M8 and 4 um wide every 50 um on M9,
-and the block's supply pins are its M9 straps. The chip's grid must
-lie on these tracks. *Floorplan* gives widths, offsets and via rules.
+grid, with straps of each rail 2 um wide every 12.5 um on M8 and 4 um wide
+every 50 um on M9, and the block's supply pins are its M9 straps. The chip's
+grid must lie on these tracks. *Floorplan* gives widths, offsets and via
+rules.
 
 Our IR analysis assumes the following, and the chip must confirm it:
 
 - Bumps at 50 um pitch per rail, landing on the M9 straps.
 - Feed points on M9 at the bumps only, never along every strap. Over the
-  344.79 x 229.77 um block that gives 35 bumps per rail, 5 on each of its 7
-  M9 straps, and each bump is fed over five points along the 16 um of
-  strap under its pad.
-- The specification's static drop limit of 3% per rail is shared between
-  the chip and the block, because their drops add. The block's share has still to be agreed
-  with the chip. Until then we assume the block may use the whole 3%,
-  measured from its M9 feed points, and the chip's drop from the bumps to
-  those points must be counted separately. If the chip keeps part of the
-  3%, the block's analysis is rerun against the smaller share.
+  block that gives 35 bumps per rail, 5 on each of its 7 M9 straps, and
+  each bump is fed over five points 3 um apart along the 16 um of strap
+  under its pad, 175 points per rail.
 - The macros draw about 90 mW by the figures in *Specification*, section
   Memories. The cells' share comes from the activity of the workload run.
+
+========  =================================  ================================
+Rail      M9 straps, x (um)                  Bump centres on each strap, y (um)
+========  =================================  ================================
+VDD       37.5, 87.5, 137.5, ... 337.5       20, 70, 120, 170, 220
+VSS       12.5, 62.5, 112.5, ... 312.5       20, 70, 120, 170, 220
+========  =================================  ================================
+
+The whole sign-off run of 19:29 on the layout of commit cd58d2c read a
+static drop of 2.40% on VDD and 2.79% on VSS (about 17 and 20 mV),
+measured from these feed points with ideal supplies there. The drop of the
+chip's grid from the bumps to the feed points adds to it. The
+specification's limit of 3% per rail is shared between the chip and the
+block, and the block's share has still to be agreed. If the whole 3% is
+counted from the bumps, the chip's grid may drop at most 0.60% on VDD and
+0.21% on VSS. If the chip needs more, the block's analysis is rerun against
+the smaller share.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout, for the base and for
-each ECO revision.
+``make handoff`` builds every view from the final stage's routed database
+into ``build/flow/handoff/``. The same targets serve each ECO revision:
+``HANDOFF_DB`` names the routed database and ``HANDOFF_OUT`` the folder,
+and ``HANDOFF_GDS`` the layout if it does not lie beside the database. Each
+view that the layout tool writes comes from a session of its own, with the
+log in ``work/`` under the output folder.
 
-=========  =======================================================================
-View       Contents
-=========  =======================================================================
-GDS        Full layout, standard cells and macros merged, M1 to M9
-LEF        Abstract with the signal pins on M3 and M4, the M9 supply pins and
-           obstructions over the routing layers
-Liberty    Timing views at the slow corner (SS, 0.63 V, 100 C) and the fast
-           corner, with the block's clock insertion delay
-Netlist    Routed Verilog with the scan chains stitched
-SPEF       Extracted parasitics for each corner
-SDC        Constraints for the func and shift modes, with the port budgets above
-=========  =======================================================================
+==========  ==================================  ==============================================
+View        File                                Contents
+==========  ==================================  ==============================================
+GDS         ``signal_wait_engine.gds``          The flow's merged layout, M1 to M9
+LEF         ``signal_wait_engine.lef``          Abstract: every port as a pin on its layer, the
+                                                supply pins, and each used layer blocked over
+                                                the whole die
+Liberty     ``signal_wait_engine_ss.lib``,      Timing views, one for each corner (see Timing
+            ``_tt.lib``, ``_ff.lib``            views)
+Netlist     ``signal_wait_engine.v``            Routed Verilog with the scan chains stitched,
+                                                without fill, decap and tap cells
+SPEF        ``signal_wait_engine_ss.spef``,     Extracted parasitics, written in each corner's
+            ``_tt.spef``, ``_ff.spef``          session
+SDC         ``signal_wait_engine_func.sdc``,    Constraints of each mode as sign-off reads them,
+            ``_shift.sdc``                      with the port budgets resolved
+==========  ==================================  ==============================================
 
-Each ECO revision also comes with the list of cells it added or moved. Any
-timing figure that rests on the SRAM macros is an estimate, because their
-Liberty views are typical-only abstracts.
+We built the views once from the database of the run of 19:27 (commit
+cd58d2c), which is the layout that the IR figures above were read on, and
+read each of them back:
+
+==========  ================  ================================================================
+View        Size (bytes)      What was read
+==========  ================  ================================================================
+GDS         180,816,682       Copy of the flow's GDS
+LEF         189,112           551 pins against 551 DEF pins, none missing and each on its
+                              DEF layer (329 on M3, 220 on M4). VDD and VSS have their 7 M9
+                              straps each, their M8 straps and the ends of the lower grid at
+                              the die edge. Obstructions cover M1 to M9 over the whole die.
+Liberty     1,413,173 (SS)    Clock pins ``core_clk`` and ``cfg_clk``, arcs on 503 of the 549
+            1,437,256 (TT)    ports, all three read by OpenSTA
+            1,418,254 (FF)
+Netlist     16,272,549        Links in OpenSTA: 119,448 instances, 549 ports, 122,615 nets.
+                              The same file as the final stage's netlist.
+SPEF        175,135,053       122,446 nets each. The SS file annotates every driver of the
+            to 175,135,287    netlist but 169, which have no load (156 unused SRAM read bits
+                              and 13 unused adder carries).
+SDC         277,607 (func)    Both read against the netlist without a warning
+            278,308 (shift)
+==========  ================  ================================================================
+
+The 46 ports without an arc are the 29 unread inputs of the base
+(``ack_reserved``, ``csr_write_data[31:9]``, ``signal_descriptor[47:45]``
+and ``wait_request[15:14]``), ``test_mode``, which the functional mode
+holds at 0, and the 16 ``scan_out`` ports, which ``test_mode`` holds low.
+
+The abstract's obstructions reach 23 nm beyond the die's south and north
+edges (y = -0.023 to 229.793 um). The chip should leave that much between
+the block and a neighbour above or below it.
+
+The three SPEF files carry the same wires, because ASAP7 has one set of
+extraction rules. The total capacitance of every net is the same in all
+three. Each extraction splits the resistors of a few nets a little
+differently (35 nets between the SS and FF files, whose summed resistance
+differs by at most 0.53%).
+
+Timing views
+------------
+
+The timing views model the block as one cell with its port checks, arcs
+and clock tree delays. Each corner is written in a session that has only
+that corner's libraries loaded, because with several corners loaded the
+fast view can take the slow corner's clock-to-output delays and hide hold
+misses at the top. Each session extracts the routed wires, reads them back, and reads a
+copy of the functional SDC without its ``set_driving_cell`` lines, made in
+the build folder, so that the block's assumed port drivers stay out of the
+arcs. The chip gives its own drivers. The copy keeps ``scan_en`` free, as
+the layout flow reads it, so that the scan inputs get arcs too.
+
+======  ===============  =============  ====================  ======================
+Corner  Cells            Min period     core_clk tree path    ``credit_return``
+                                        (min to max)          clock to output (late)
+======  ===============  =============  ====================  ======================
+SS      0.63 V, 100 C    838.2 ps       227.9 to 334.2 ps     416.9 ps
+TT      0.70 V, 25 C     706.2 ps       173.6 to 248.5 ps     310.9 ps
+FF      0.77 V, 0 C      635.8 ps       143.6 to 202.1 ps     252.3 ps
+======  ===============  =============  ====================  ======================
+
+The figures are the rising edge at 0 ps of clock transition and, for the
+output, at the least load of its table (3.34 fF). The SS view's minimum
+period is above 800 ps because of the setup miss listed under Open items.
+
+- The functional mode is modelled. Shift mode has no view, and the block's
+  sign-off times it.
+- The views leave out the SDC's exceptions that are given with ``-to`` or
+  ``-through``, which here are the bounds between ``core_clk`` and
+  ``cfg_clk`` inside the block. No port arc crosses between the clocks:
+  every ``csr_*`` arc is related to ``cfg_clk`` alone, and each scan input
+  to the clock of its chain.
+- The SDC files keep the port drivers and loads of the block's own
+  analysis. Their port budgets count from one register's clock pin, named
+  by ``-reference_pin``, chosen as the one nearest the tree's mean arrival at
+  SS on the extracted wires.
+
+SRAM views
+----------
+
+The 28 SRAMs have typical-only Liberty views, and the same view serves at
+SS, TT and FF under twice the cells' derate (10% against 5%). Every arc of
+the timing views that passes an SRAM, and the block's minimum period, which
+is set by paths from SRAM to SRAM, are therefore estimates. The power of
+the sign-off run (251 mW) and the IR drop above rest on the
+specification's figures for the SRAMs' power, and are estimates too.
+
+Open items
+----------
+
+- Setup misses on the fence's walker loop, from queue or table read data to
+  the table's write port, SRAM to SRAM: -38.2 ps in the final stage of the
+  run of 19:27 and -40.9 ps at SS in the sign-off run of 19:29. The loop is
+  being reworked, and the views will be rebuilt from the reworked layout
+  with the same targets.
+- The workload run measures 0.971 acks and 0.970 released signals per
+  cycle, against a goal of 1.0 each. A waiting recheck takes one table read
+  cycle in 32 from the acks. The ack rate stays above the 0.952 acks per
+  cycle of an 800 Gb/s port at 84-byte frames.
+- No ECO revision has been built yet. Their views will come from the same
+  targets, with the list of cells that each adds or moves.
