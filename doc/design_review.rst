@@ -247,9 +247,17 @@ late change, and low a fault that the flow would catch, but late.
        writes a cycle on one port, and deferred PSN writes land after the
        two cycles that forwarding covers.
      - high
-     - None yet. Forwarding pending writes from the walk list, or moving
-       the walker's fields into flops, is the fix to weigh.
-     - Not covered: no run sends every ack to one bank
+     - Each bank takes one write a cycle through a write register, and
+       each ack costs its bank one write (DR-34). An ack that meets the
+       walker's stop on its bank waits in the walk list, whose entry holds
+       the newest copy until it is written, and the ack stage forwards the
+       write register as well as the writes of its read cycle.
+     - Run ``+test=review``, bank acks part (alone ``+test=bank_acks``):
+       one ack per cycle on connections 0, 4, 8 and 12 in turn, then on all
+       128 connections of bank 0, each releasing one signal while
+       descriptors keep the lists full. Passes, with 1.000 and 0.983 acks
+       per cycle, every signal written through once and in order, and
+       credits back within 8 cycles.
    * - DR-27
      - A walk posted by an ack of C in its update cycle enters the walk list
        after a close of C has checked it. The close frees C's reserved
@@ -258,8 +266,14 @@ late change, and low a fault that the flow would catch, but late.
      - The close now waits while C is walked, in the walk list, in the ack
        stage or entering it. Whether the update cycle is covered is not
        shown, and the pipeline model does not have the close's new rules.
-     - Directed close cases and the starvation run; the update-cycle case is
-       not tested
+     - Run ``+test=review``, close part (alone ``+test=close_update``): the
+       close of C swept from 3 cycles before to 4 after the ack's update
+       cycle, with descriptors pending and on an emptied list, and the
+       offsets read from credit gaps. The update cycle is reached in both,
+       the close then waits for the walk, and nothing is released twice or
+       early. Passes, and ``FREE_SLOTS`` matches *Interface* after every
+       close. The lost slot that this part found in a close beside a walk
+       of another connection is DR-42.
    * - DR-28
      - A first enqueue's claim empties the ack stage for one cycle, but the
        walker's stop write and the walk list still go first on the write
@@ -281,35 +295,163 @@ late change, and low a fault that the flow would catch, but late.
        and their credits come back long after 64 cycles with the east ports
        ready.
      - medium
-     - None yet. The credit bound must also allow for a full lane signal
-       queue, and the walk list's depth must be stated.
-     - Not covered
+     - *Interface* (Credits on the west edge) now states the walk list's
+       depth, 8 walks, and the bound: 64 cycles plus two cycles for each
+       signal that the walks posted before the ack release. No credit is
+       lost.
+     - Run ``+test=review``, long walk part (alone ``+test=long_walk``),
+       against the bound of *Interface* (Credits on the west edge): 64
+       cycles plus two for each signal passed and not yet written through
+       when the ack is sampled. Passes: the walk lasts 818 cycles, 8 later
+       acks leave their walks in the walk list, and the slowest credit
+       comes back 773 cycles after its ack against a limit of 868 cycles
+       (402 signals ahead). No credit comes closer than 60 cycles to its
+       limit. Against the old 64 cycles the part fails, and with one cycle
+       per signal (466 cycles for that ack) it fails too.
    * - DR-31
      - The specification lets SRAM clocks arrive 0 to 80 ps early, while
        every SRAM budget assumes 40 ps, and the fast-corner advance is not
        given.
      - medium
-     - None yet in the text. The routed run measured 25 to 50 ps at SS after
-       global route and 19 to 35 ps at FF, and hold met by 6 ps at both
-       corners.
+     - *Specification* (SRAM timing) now gives the tuned advance of 40 ps at
+       the slow corner, its routed spread of about 20 to 60 ps, about 20 to
+       35 ps at the fast corner, and which paths gain or lose.
      - Layout check, routed hold at SS and FF
    * - DR-32
      - A run of equal PSNs needs a walk per descriptor, up to 32 cycles each
        under load; closes lower the ack rate further; the last credit after
        reset can come at 267 cycles, not 264.
      - low
-     - None yet in the interface text.
+     - *Interface* (Throughput and latency) now states the release time of
+       a run of equal PSNs, the two cycles of each close and the credits
+       after reset.
      - Resets run (credits within 264 edges as measured); the rest not
        covered
    * - DR-33
      - Floorplan figures ignore the 0.288 um stacking gaps (column tops,
        band area, placed utilization).
      - low
-     - None yet.
+     - *Floorplan* (Columns and widths) counts the 0.288 um gaps: a
+       three-macro column is 168.576 um high and the band above it
+       61.194 um.
      - Floorplan check
+   * - DR-34
+     - Acks of one bank each releasing one signal: if the ack wrote its PSN
+       and the walk's stop wrote head and distance, every ack would need two
+       writes on one write port, and the rate would fall to one half.
+     - high
+     - An ack writes the table only when it posts no walk. An ack that posts
+       a walk or forwards its PSN to the walker writes nothing, and the stop
+       writes the whole record (*Specification*, Table writes).
+     - Run ``+test=review``, bank acks part (see DR-26)
+   * - DR-35
+     - A write-back entry in the walk list carries a head read before a
+       stop of the same connection, or before a first enqueue, and later
+       puts the stale head back.
+     - high
+     - A connection has at most one walk, in the walker or the walk list,
+       and acks update it in place. A write-back of a list not in use
+       writes the ack fields only.
+     - Pipeline model; run ``+test=review``
+   * - DR-36
+     - A claimed recheck read while the walker walks the same connection
+       posts a second walk from the old head, which releases signals twice.
+     - high
+     - Every recheck read has the same exclusions, and the stage ends a
+       recheck whose connection the walker or the walk list holds.
+     - Pipeline model; starvation run
+   * - DR-37
+     - The side read takes the same registered pick again in the next
+       cycle and posts a second walk.
+     - high
+     - The side read was built with the side stage on its exclusion list
+       and the pick loaded without the taken bit, and then withdrawn. It
+       met 1.000 acks per cycle in the workload, but its third tail-store
+       port and second walk list port added about 7,200 cells, and the
+       design missed setup by 65 ps at placement and 111 ps after the tree
+       (run of 01:32). Rechecks take the table read stage alone, as
+       before.
+     - Not applicable without the side read. The updated pipeline model
+       found this double walk before the fix.
+   * - DR-38
+     - A side read of C meets an enqueue onto C's empty list, whose recheck
+       bit the side read clears.
+     - high
+     - Built with the set winning, then withdrawn with the side read (see
+       DR-37).
+     - Not applicable without the side read. The recheck map's set already
+       wins over a take's clear.
+   * - DR-39
+     - Two pushes a cycle: with "room for three" the walk list overflows by
+       one when the side read and acks keep posting behind a long walk.
+     - high
+     - Built with room for every push under way, then withdrawn with the side read (see
+       DR-37).
+     - Not applicable without the side read. With one push port the walk
+       list keeps the rule of two free entries per ack.
+   * - DR-40
+     - An ack of C in the cycle in which the walker stops on C leaves a
+       passed descriptor behind if the stop ignores the new PSN.
+     - high
+     - The stop becomes a restart at the stop slot with the ack's PSN, and
+       writes nothing.
+     - Pipeline model; directed and random runs
+   * - DR-41
+     - An enqueue of C between a close's read and the visible clear of list
+       in use writes into the slot that the close frees.
+     - high
+     - The intake is held from the close's decision until the clear can be
+       read.
+     - Directed close cases; run ``+test=review``, close part
+   * - DR-42
+     - In a close's update cycle a walker stop of another connection on the
+       same bank, or in the next cycle a walker's slot release, meets the
+       close's table write or slot release, and one is lost.
+     - high
+     - In the close's read and update cycles the walker issues no read and
+       the walk list writes nothing back.
+     - Run ``+test=review``, close beside a walk part (alone
+       ``+test=close_bank``): a close of an emptied connection C while the
+       walker releases 12 signals of another connection of C's bank and
+       stops on an unpassed descriptor or at the tail, with the close's
+       read swept from 10 to 17 cycles after that walk's ack. The walker's
+       stop would fall in the close's update cycle at 14 and 13 cycles.
+       Passes: C reopened at or before its old PSN waits for a new ack,
+       and ``FREE_SLOTS`` follows *Interface* at every step. On a copy of
+       the RTL without the rule above the part fails, releasing the
+       reopened descriptor early in both update-cycle rounds and losing a
+       slot in each round whose close meets the walk's releases.
+   * - DR-43
+     - A recheck starves when the side read's rotation runs in step with
+       the acks, when its bank's pick stays on a connection that acks keep
+       busy, or when every ack reads its bank.
+     - high
+     - The side read was withdrawn (see DR-37). Without it, every recheck
+       that acks hold back claims a cycle after 32, which bounds its wait.
+       A recheck whose registered pick stays on a connection that acks keep
+       in the ack stage in every other cycle is not served until that
+       stops; not fixed.
+     - Starvation run for the 32-cycle claim. No run covers the pick held on
+       a busy connection.
+   * - DR-44
+     - A close waiting at a core reset, and in-use bits in gated rows of the
+       tail store, could survive the reset.
+     - medium
+     - A close still waiting at a core reset is acknowledged, and the reset
+       opens every row gate of the tail store.
+     - Resets run
+   * - DR-45
+     - The third read port of the tail store, four write registers, the
+       side stage and a second push port add area to a fixed outline.
+     - low
+     - Withdrawn with the side read. The write registers stay, and the
+       synthesized netlist has 90,219 cells (89,710 before).
+     - Synthesis and layout check
 
 A review of the revised plan added DR-17 to DR-24. A review of the fence's
-read-port claims, close rules and SRAM clocking added DR-25 to DR-33. The first review also
+read-port claims, close rules and SRAM clocking added DR-25 to DR-33. A
+review of the table write registers and the side read for rechecks added
+DR-34 to DR-45. The first review also
 recomputed, and found sound, the macro area
 (29,213 um\ :sup:`2`) and power (90 mW), the 330 x 220 um core at 55%, the
 lane port schedule and operation order, the one-to-one lane hash, row

@@ -221,12 +221,19 @@ An ack waits in the buffer, and its credit with it, in these cases only:
 - for one cycle, at most once in 32 cycles, when a recheck or a first
   enqueue has waited 32 cycles behind acks or walks and takes the table's
   read port from the ack stage;
-- while the walk list is full. This happens only when the release path is
-  held back, because an east port is stalled or the lanes' signal queues are
-  full, and it is how back-pressure reaches the transport.
+- while the walk list is full. The walk list holds 8 walks. It fills when
+  the release path is held back, because an east port is stalled or the
+  lanes' signal queues are full, or when the walks ahead release more
+  signals to one lane than that lane takes, one every other cycle. This is
+  how back-pressure reaches the transport;
+- in the ack flush revision, from the cycle in which a flush ack reaches
+  the head of the buffer until its flush ends (see *ECO revisions*).
 
-With the east ports ready, every credit comes back within 64 cycles of its
-ack, and acks run at one per cycle under the traffic of *Throughput*.
+With the east ports ready and no flush, every credit comes back within 64
+cycles of its ack plus two cycles for each signal that the walks posted
+before it release. An ack that passes 400 descriptors whose signals
+all go to one lane therefore holds back, for about 800 cycles, the credits
+of later acks that find the walk list full. Acks run at one per cycle under the traffic of *Throughput*.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
@@ -271,8 +278,8 @@ Address   Name              Access  Reset       Meaning
 0x012+8n  ``WAKES``         R, C    0           Wake-ups with status 0 sent by lane n
 0x013+8n  ``SPILLS``        R, C    0           Waiters placed in lane n's overflow store
 0x014+8n  ``REJECTS``       R, C    0           Waits of lane n answered with status 1 or 2
-0x030     ``SPILL_FLAGS``   R       0           Reserved for the spill flag revision
-0x031     ``FLUSH_STATUS``  R       0           Reserved for the ack flush revision
+0x030     ``SPILL_FLAGS``   R, W1C  0           Spill flag per lane, ECO 2 only, zero in the base
+0x031     ``FLUSH_STATUS``  R       0           Flush in progress, ECO 1 only, zero in the base
 ========  ================  ======  ==========  ===========================================
 
 Lane n runs from 0 to ``LANES`` − 1. With ``LANES`` = 2 the counters of lanes
@@ -508,10 +515,18 @@ Ack to wake-up     at most 12 cycles   No contention
 =================  ==================  ============================================================
 
 A walk that stops on a released signal whose PSN equals the ack's posts a
-recheck of its connection, and under one ack per cycle such a recheck waits
-and then takes one cycle in 32 from the acks. Acks then run at 31 in 32
-cycles, 0.969 per cycle, which is still above the 0.952 per cycle that an
-800 Gb/s port brings at 84-byte frames (1.19 G acks/s at 1.25 GHz).
+recheck of its connection, and so does every enqueue. Under one ack per
+cycle such a recheck waits and then takes one cycle in 32 from the acks.
+Acks then run at 31 in 32 cycles, 0.969 per cycle, which is still above the
+0.952 per cycle that an 800 Gb/s port brings at 84-byte frames (1.19 G
+acks/s at 1.25 GHz).
+
+- A run of n descriptors with one PSN is released one recheck at a time,
+  so under one ack per cycle its last signal may come up to 32 n cycles
+  after the ack that passes them.
+- Each close holds the acks for two cycles.
+- After a core reset the 8 credits come back within the 256 to 264 cycles
+  that *Resets* gives, which the resets run measures.
 
 Each lane starts one operation every other cycle, so the four lanes
 together take exactly one signal and one wait request per cycle, with no
@@ -576,17 +591,173 @@ Register port reset alone
   is then served normally, a few cycles later than usual.
 - Registers, counters and all traffic are unaffected.
 
-Revisions after the base
-------------------------
+ECO revisions
+-------------
 
-Two revisions are planned on the frozen base. Until they land, their
-registers read zero and ``ack_reserved`` is ignored.
+Each revision below is described against the base. In the base,
+``ack_reserved`` is ignored and ``SPILL_FLAGS`` and ``FLUSH_STATUS`` read
+zero. The two revisions share no port, register or state, so where both are
+present neither changes the other. Everything else in this note holds in
+both.
 
-- Ack flush. An ack with ``ack_reserved`` set releases every pending
-  descriptor of its connection regardless of PSN. Acks wait in the buffer
-  while the flush runs. The lanes write these signals through with
-  ``word_status`` 2 and leave the word unchanged, so they wake no waiter.
-  ``FLUSH_STATUS`` bit 0 reads 1 while a flush is in progress.
-- Spill flags. ``SPILL_FLAGS`` bit n is set when lane n places a waiter in
-  its overflow store. It stays set until a write with bit n set clears it. A
-  spill in the same cycle as the clearing write leaves the flag set.
+Ack flush (ECO 1)
+~~~~~~~~~~~~~~~~~
+
+An ack with ``ack_reserved`` set is a flush ack. It releases every queued
+descriptor of its connection regardless of PSN, and each of these signals
+gives a write-through with the error status and leaves its word unchanged.
+
+=========================  ====================================================================
+Item                       Encoding
+=========================  ====================================================================
+Flush request              ``ack_reserved`` = 1 with ``ack_valid``. ``ack_connection`` names the
+                           connection, and ``ack_psn`` is applied as for any other ack.
+Flushed write-through      ``word_status`` = 2. ``word_data`` carries the signal index and the
+                           word as it stands, unchanged by the signal, for a set and an add alike.
+Wake-ups                   A flushed signal wakes no waiter. ``wake_status`` keeps its codes, and
+                           2 still means an invalid condition.
+``FLUSH_STATUS`` bit 0     1 while a flush is in progress
+=========================  ====================================================================
+
+A flush runs as follows.
+
+- A flush ack is an ack in every other respect. It uses a credit, and
+  without one it is dropped, counted in ``DROPPED_ACKS`` and flushes
+  nothing. Its PSN updates the connection's acknowledged PSN and ack seen
+  bit by the rules of PSN arithmetic.
+- The flush starts when the flush ack reaches the head of the ack buffer,
+  after the acks sampled before it. From then until the flush ends, no other
+  ack is applied, no descriptor is queued and no close is carried out. Walks
+  of earlier acks finish first, and their signals are written through with
+  status 0 or 1.
+- The flush releases the descriptors of its connection that are queued when
+  it starts, in the order in which they were accepted, each exactly once.
+  The release rules of *Ordering* hold, except that these descriptors need
+  not be passed. Each gives one write-through with status 2.
+- The flush ends once every flushed signal has been issued in its lane.
+  Their write-throughs may still be waiting for the east port then. Acks and
+  descriptors are taken again from the next cycle.
+- Wait requests are taken and answered as usual during a flush. A wait sees
+  its word unchanged by any flushed signal.
+- While the flush holds the intake, ``signal_ready`` falls once the intake
+  is full. Acks behind the flush ack wait in the ack buffer with their
+  credits until the flush ends.
+- ``SIGNALS`` counts flushed signals. No other counter counts them.
+- ``FLUSH_STATUS`` bit 0 is 1 from the cycle in which the flush ack reaches
+  the head of the ack buffer until the flush ends, and bits 31:1 read zero.
+  A read returns the value of one cycle between ``csr_req`` rising and
+  ``csr_ack`` rising, and writes are ignored.
+
+A descriptor is queued a few cycles after it is accepted, so whether one
+that arrives close to the flush ack is flushed is free. The flushed
+descriptors are always the oldest pending ones of the connection, so no
+descriptor is flushed while an older one stays pending. A testbench can rely
+on two cases:
+
+- A descriptor of the connection accepted 16 or more cycles before the edge
+  that samples the flush ack is flushed, if the fence was idle when it was
+  accepted (``STATUS`` bit 1) and the block took no other ack or descriptor
+  and carried out no close from then to that edge.
+- Under the same conditions, a descriptor accepted at or after that edge is
+  not flushed. It stays pending and is released by a later ack that passes
+  it.
+
+Spill flags (ECO 2)
+~~~~~~~~~~~~~~~~~~~
+
+``SPILL_FLAGS`` holds one sticky flag per lane. Its access is read and
+write-one-to-clear: a read returns the flags and changes nothing, and a write
+clears flag n when data bit n is 1 and leaves it when bit n is 0. Other data
+bits are ignored. The flags are 0 after a core reset.
+
+======  =======  ===================================================================
+Bits    Field    Meaning
+======  =======  ===================================================================
+n       spill_n  Lane n has placed a waiter in its overflow store since the flag was
+                 last cleared
+31:4    zero
+======  =======  ===================================================================
+
+With ``LANES`` = 2, bits 3:2 read zero as well.
+
+- A flag is set by exactly the events that ``SPILLS`` of its lane counts. A
+  wait that is rejected with status 1, because its bucket and the overflow
+  store are full, sets nothing.
+- Clearing ``SPILLS`` leaves the flags as they are, and clearing a flag
+  leaves ``SPILLS`` as it is.
+- A read returns the flags of one cycle between ``csr_req`` rising and
+  ``csr_ack`` rising.
+- A spill and a clearing write that meet in one cycle leave the flag set. A
+  driver that reads the flags and writes back the value it read therefore
+  clears only flags that it saw set. A lane whose flag it saw clear keeps
+  every spill that came after the read.
+- Seen at the ports, a spill of a wait request accepted after ``csr_ack``
+  of the clearing write has risen always leaves its flag set. For a wait
+  request accepted earlier, whether the write clears the flag depends on
+  the cycle of the spill and is free.
+- A core reset clears every flag. A register port reset alone leaves them,
+  and a clearing write that it abandons has taken effect or not, as for any
+  write (see *Resets*).
+
+Requests that meet in the revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - A flush ack and a close of the same connection
+     - Carried out one after the other, never together. A close whose
+       ``csr_ack`` has risen before the flush ack is sampled goes first. If
+       descriptors were pending it was refused, and the flush then releases
+       them. A close written after a read of ``FLUSH_STATUS`` has returned
+       1 for the flush is carried out after the flush, and it then succeeds
+       unless a descriptor of the connection was queued after the flush.
+       Otherwise the order of the two is free.
+   * - A flush ack and, in the next cycle, a normal ack of the same
+       connection
+     - The normal ack waits in the ack buffer until the flush ends. It is
+       then applied to the acknowledged PSN that the flush ack left, by the
+       usual rules, and releases only descriptors queued after the flush
+       that it passes. A flushed descriptor is never released again.
+   * - A normal ack and, in the next cycle, a flush ack of the same
+       connection
+     - The normal ack and its walk finish first, and the descriptors it
+       passes are written through with status 0 or 1. The flush then
+       releases the rest with status 2.
+   * - Two flush acks in a row
+     - Each runs its own flush, in arrival order. The second releases only
+       descriptors queued between the two.
+   * - A flush ack for a connection with no pending descriptor, or not in
+       use
+     - Nothing is released. The PSN is applied, and acks and descriptors
+       are still held until the signal path has drained.
+   * - A flush and a full lane or a stalled east port
+     - The flush waits, as any release does, with the acks behind it and
+       their credits held in the ack buffer, until the lane takes its
+       signals. Nothing is dropped. A flushed signal changes no bucket and
+       no overflow store, full or not.
+   * - A flush and a wait on the same index
+     - The wait sees the word unchanged by the flushed signal and is
+       answered by the usual rules.
+   * - A flush and a core reset
+     - The reset ends the flush. Afterwards ``FLUSH_STATUS`` reads 0, and
+       write-throughs of flushed signals not yet taken are withdrawn as
+       under *Core reset alone*. A flush ack presented during reset or
+       initialisation is ignored. A flush ack sent with the first credit
+       after initialisation runs normally.
+   * - A flush and a register port reset
+     - The flush is unaffected. A read of ``FLUSH_STATUS`` in flight is
+       abandoned.
+   * - A clearing write to ``SPILL_FLAGS`` and a spill of that lane in one
+       cycle
+     - The flag stays set.
+   * - A clearing write and a spill of another lane
+     - Each flag follows its own lane.
+   * - A wait into a full bucket with a full overflow store
+     - Rejected with status 1. The spill flag is unchanged.
+   * - A spill and a core reset
+     - The flag is 0 after the reset, and the first read after
+       initialisation returns 0.

@@ -52,8 +52,8 @@ constants.
 The clock tree must reach the core_clk registers at most 450 ps after the
 clock pin at the slow corner, with at most 60 ps of skew between registers
 at each corner. Clock gates stand one or more levels above their registers
-and are left out of the skew. The SRAM clock pins arrive 0 to 80 ps ahead
-of the registers' mean arrival (see SRAM timing below).
+and are left out of the skew. The SRAM clock pins arrive about 40 ps ahead
+of the registers' mean arrival at the slow corner (see SRAM timing below).
 
 After a core reset the fence clears the connection table, tail store and
 free-slot map, and the lanes clear the bucket valid bits and the signal
@@ -150,8 +150,8 @@ straight to the next read address.
   is not empty, the connection is posted on a recheck list, a 512-bit map.
   A recheck normally takes a cycle with no ack waiting and no walk posted.
   It reads the ack record, then walks with the acknowledged PSN.
-- An enqueue onto an empty list also posts a recheck, because the intake
-  does not know the acknowledged PSN. A descriptor that is passed on arrival
+- Every enqueue also posts a recheck, because the intake does not know
+  the acknowledged PSN. A descriptor that is passed on arrival
   is released by that recheck.
 
 Enqueue rows go through a five-entry write buffer. Each bank writes its
@@ -162,6 +162,26 @@ the intake lost one cycle in six under full load. The walker takes a
 buffered row instead of the memory when its next address equals that slot. Released signals enter a
 four-entry release queue toward the crossbar, and the walker issues a read
 only when the queue has room for every read in flight.
+
+**Table writes.** Every table write (initialisation, first enqueue, ack,
+close, walker stop and a walk list write-back) is decided in one cycle and
+held for one cycle in a write register of its bank, which writes the
+register file in the next cycle. This keeps the queue's and the table's
+read data off the register file's write pins, since the walker's stop
+write depends on the entry that was just read. Each bank takes one write a
+cycle. The walker's stop or write-back goes first, then a first enqueue,
+then an ack. An ack that meets either on its bank goes to the walk list as
+a write of its own, and a first enqueue waits.
+
+- An ack writes the table only when it posts no walk. An ack that posts a
+  walk, or forwards its PSN to the walker, writes nothing, and its PSN
+  travels with the walk, whose stop writes the whole record at once. Each
+  ack therefore costs its bank one write.
+- A connection has at most one walk at a time, in the walker or in the walk
+  list, and an ack of it updates that walk in place. The walk therefore
+  holds the newest copy of the record, head included, until it is written.
+  A write-back of a list not in use writes the ack fields only, so it never
+  overwrites the head that a first enqueue writes.
 
 **Aging.** A recheck or a first enqueue that has waited 32 cycles behind
 acks or walks claims one cycle, in which the table read stage takes no ack.
@@ -179,25 +199,45 @@ acks or walks claims one cycle, in which the table read stage takes no ack.
 **Same-row hazards.** These are resolved as follows, and the pipeline model
 checks them.
 
-- A table write is forwarded to a read of the same record in the next two
-  cycles.
+- A table read returns the register file's contents from before the
+  writes of the same edge. The ack stage therefore applies, oldest first, the write held in the write register of their bank during
+  the read cycle, and then each write decided in the read cycle. A write is
+  forwarded in this way to every read issued in the cycle in which it is
+  decided and in the next, and every later read finds it in the register
+  file.
 - An ack for the connection being walked forwards its PSN to the walker and
-  posts no walk.
+  posts no walk. If the walker stops in that cycle on a list that is not
+  empty, the stop becomes a restart at the stop slot with the ack's PSN, and
+  the stop writes nothing.
 - An enqueue for that connection forwards its new tail and its buffered row
   to the walker.
 - The walker's write at a stop and an ack's write to another row of the same
   bank are ordered with the walker first.
 
-**Close.** A close of connection C waits while the walker, the walk list or
-the ack stage holds C, or C enters the stage, because such a walk would
-write C's ack record back after the close cleared it. Walks of other
-connections do not delay it. It then takes the table read port, and it
+**Close.** A close of connection C starts only after a cycle in which
+neither the walker, the walk list, the ack stage nor the table read of
+that cycle held C, because a walk of C would write
+C's ack record back after the close cleared it. The decision is
+registered, so a walk that an ack of C posts in its update cycle is
+already in the walk list when the close is decided, and the close waits
+for it. From the cycle in which the close is decided, no ack or recheck of
+C is taken. Walks of other connections do not delay it. It then
+takes the table read port, and it
 holds acks for two cycles, its read and its update. It succeeds only if C's
 list is empty or not in use. It then clears the ack seen bit, frees the
 reserved slot and clears list in use. With descriptors pending it changes
-nothing and reports a refusal. An ack taken in the cycle after the update
-reads the tail store before the list in use bit is cleared, so the freed
-connection is forwarded to it.
+nothing and reports a refusal.
+
+- The intake is held from the close's decision until the cleared list in
+  use bit can be read, so no descriptor of C is written into the slot that
+  the close frees.
+- In the close's read and update cycles the walker issues no read and the
+  walk list writes nothing back, so no walker stop, write-back or slot
+  release meets the close's table write in its update cycle or its slot
+  release in the cycle after.
+- An ack taken in the cycle after the update reads the tail store before
+  the list in use bit is cleared, so the freed connection is forwarded to
+  it.
 
 Lane crossbar
 ~~~~~~~~~~~~~
@@ -412,7 +452,16 @@ SRAM timing
 ~~~~~~~~~~~
 
 The macros' clock pins are taken off the macro tree and hung on the register
-tree about 40 ps ahead of the registers. With the derated macro figures
+tree about 40 ps ahead of the registers. Each macro has its own clock buffer,
+tuned on placement and again on global-route wires to 40 ps at the slow
+corner. Routing spreads the advance to about 20 to 60 ps at the slow corner,
+and the fast corner sees roughly 20 to 35 ps, since the buffers are faster
+there. The budgets below take 40 ps. A macro 20 ps further ahead gives
+20 ps to its read paths and takes them from its input paths, which have the
+most room, and a macro 20 ps less ahead needs 20 ps more of hold at its
+inputs, which hold repair supplies. Hold is checked at both corners on the
+extracted wires, and setup at the slow corner, so every macro's actual
+advance is judged, not the 40 ps. With the derated macro figures
 (240 ps clock-to-output, 55 ps setup and hold) and 25 ps of setup
 uncertainty, the stages leave the following time for logic and wire:
 
@@ -447,34 +496,110 @@ Test and scan
 - LVT is used for flops, clock buffers and logic. SLVT goes only where repair
   needs it and stays below 25% of cells, counted by a project script.
 
-Late changes
-------------
+ECO revisions
+-------------
 
-Both changes are scripts on the routed base. Macros, pins, power grid and
-clock tree stay as they are, each change adds or moves at most 250 cells,
-and new flops join existing clock leaves and scan chains.
+Both revisions are scripts on the routed base. Macros, pins, power grid and
+clock tree stay as they are, each revision adds or moves at most 250 cells,
+and new flops join existing clock leaves and scan chains. The RTL of each
+revision is a patch in ``eco/`` that ``make`` applies to a copy of the frozen
+RTL, so the base still builds from its own sources. What each revision shows
+at the ports and registers is given in *Interface*, section ECO revisions.
+The base ignores ``ack_reserved``, and both revision registers read zero in
+it.
 
-**Ack flush (ECO 1).** When an ack carries ``ack_reserved``, the ack stage
-holds acks and waits until the signal path is empty (walk and recheck lists,
-walker, release queue, crossbar signal queues and lane signal pipelines). It
-then sets one shared flush flag and walks that connection, releasing every
-pending descriptor regardless of PSN. While the flag is set the lanes skip
-the word update and write through with status 2. When the path is empty again
-the flag clears and acks resume. The base carries the hooks: ``ack_reserved``
-is a buffered port that the base leaves unread, each unit exports an idle
-signal that ``STATUS`` shows, and the word status output already has code 2
-reserved. We estimate 120 to 180 cells for the flush state machine and flag,
-the walker's PSN override and the lanes' status and update suppression, plus
-a few for the ``FLUSH_STATUS`` bit.
+ECO 1: ack flush
+~~~~~~~~~~~~~~~~
 
-**Spill flags (ECO 2).** A sticky flag per lane is set when a waiter spills
-to the overflow store and is read and cleared through ``SPILL_FLAGS``. The
-spill event already exists in each lane, because it feeds the spill counter.
-We estimate about 30 cells and one bit of the read multiplexer per lane.
+An ack with ``ack_reserved`` set asks for a flush of its connection. The
+fence releases every queued descriptor of that connection regardless of
+PSN, and the lanes write these signals through with status 2 and leave
+their words unchanged. We mark the flushed signals with one shared flag
+rather than a bit per signal, so that no queue between the walker and the
+lanes gets wider. The price is that the signal path is drained before and
+after each flush. The fence runs one flush at a time, in three steps.
 
-The register addresses of both changes are reserved in the base and read
-zero. Placement density stays low along the fence, crossbar and lane
-channels so that the new cells can be placed without moving many others.
+#. **Drain.** The ack port register and the ack buffer carry the reserved
+   bit with each ack. While a flush ack waits at the head of the ack buffer,
+   the ack stage takes no ack, the intake queues no descriptor and no close
+   starts. Walks already posted and rechecks run on, and rechecks take the
+   table read port as if no ack were waiting. The fence waits until the
+   signal path is empty: the table read stage, the walk list, the recheck
+   list, the walker, the release queue and the crossbar's signal queues.
+#. **Flush walk.** The fence then sets the flush flag and takes the flush
+   ack. The ack stage applies the ack's PSN by the usual rules and, when the
+   connection's list is in use, posts a walk through the walk list with the
+   head distance set to unknown. The walk does not start from the ack
+   stage's early head read, because that start carries the ack's own PSN,
+   and a stale PSN would then be written back at the stop. While the flag
+   is set, the walker takes every entry as passed, continues to the tail
+   and posts no recheck. Its stop write leaves the head at the tail and the
+   distance unknown.
+#. **End.** When the signal path is empty again, the flag clears. Acks, the
+   intake and closes resume in the next cycle.
+
+The path is empty when the flag is set and no other walk can start while
+it is set, so exactly the signals of the flush walk reach the lanes under
+the flag. A lane samples the flag when it issues a signal, which is why the
+lanes' own pipelines need no draining. A flushed signal is turned into an
+add of zero at issue. The word is written back unchanged, the write-through
+carries that word with status 2, and the bucket and overflow compares see
+the unchanged word. A sleeping waiter never meets the current word, so a
+flushed signal wakes nobody. The signal still counts in ``SIGNALS``, and
+its write-through counts toward the write-through-before-wake-up rule like
+any other. These changes sit at the lane's issue and in its write-through
+queue, off the word update path.
+
+``FLUSH_STATUS`` bit 0 is the OR of the flag and a flush ack at the head of
+the ack buffer.
+
+===========================================  =====  ============================================
+Part                                         Cells  Basis
+===========================================  =====  ============================================
+Reserved bit in the ack port and ack buffer  15     9 flops and the head select
+Flush control, holds and path-empty test     25     2 flops, state and hold terms
+Walk post and walker override                20     forced walk, distance, stop without recheck
+Lanes, status and add of zero                55     5 flops per lane (measured) and selects
+``FLUSH_STATUS`` read                        2      one read multiplexer bit
+Total                                        117
+===========================================  =====  ============================================
+
+All figures but the lanes' flops are estimates from the RTL. Synthesis of
+one lane alone, at the core period and at 5 ns, adds exactly 5 registers
+and 0.7 to 1.4 um\ :sup:`2` of area. Its total cell count falls by 62 and
+by 9 cells, which is restructuring elsewhere in the lane.
+
+ECO 2: spill flags
+~~~~~~~~~~~~~~~~~~
+
+The register block holds one flag per lane. Each is set by the lane's
+spill event as it enters the register block, which is the same registered
+pulse that the ``SPILLS`` counter counts, so a flag and its counter see the
+same spills. A write to ``SPILL_FLAGS`` clears each flag whose data bit is
+set. The set term wins over the clear, so a spill in the cycle of a
+clearing write leaves its flag set, and a driver that writes back the value
+it read clears only flags it has seen.
+
+We synthesized the patched RTL as the flow does, and once more with the
+register block kept as a module of its own:
+
+==========================================  ======  ======  ======
+Figure                                      Base    ECO 2   Change
+==========================================  ======  ======  ======
+Cells, flat                                 89,710  89,276  −434
+Registers, flat                             24,761  24,765  +4
+Register block cells, hierarchy kept        3,752   3,772   +20
+Register block area (um\ :sup:`2`)          500.3   503.2   +2.9
+==========================================  ======  ======  ======
+
+Both flat runs miss the clock, and synthesis restructures paths across the
+design differently in each (worst slack −1,172 ps in the base and
+−1,208 ps with the change), so the flat difference says nothing about the
+change. The register block's own count, 20 cells of which 4 are flops, is
+the figure for the revision.
+
+Placement density stays low along the fence, crossbar and lane channels so
+that the new cells can be placed without moving many others.
 
 Model checking
 --------------

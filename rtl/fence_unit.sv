@@ -312,10 +312,10 @@ module fence_unit
   logic [9:0]       walker_tail;
   logic             bypass_valid;
 
-  // FORWARDED TABLE WRITES OF THE LAST CYCLE
-  logic             forward_hit [3];            // last cycle's write was to the ack stage's record
-  logic [1:0]       forward_mask [3];
-  ack_record_t      forward_value [3];
+  // TABLE WRITES NOT YET IN THE REGISTER FILE AT THE ACK STAGE'S READ
+  logic             forward_hit [4];            // held write, walker, ack, first enqueue
+  logic [1:0]       forward_mask [4];
+  ack_record_t      forward_value [4];
 
   // SUPPORTING UNITS
   logic             walk_push;
@@ -340,6 +340,7 @@ module fence_unit
 
   logic             release_push;
   logic [2:0]       release_free;
+  logic [2:0]       release_room;               // release entries the walker may fill
   logic             free_allocate;
   logic             free_available;
   logic [9:0]       free_slot;
@@ -363,18 +364,24 @@ module fence_unit
   logic [127:0]     queue_read_data [4];
 
   // INITIALISATION
-  // After reset every table row is cleared, one row per cycle in all four banks.
+  // After reset every table row is cleared, one row per cycle in all four
+  // banks. Done follows the last row's write out of the write registers.
   logic [6:0] init_row;
+  logic       init_writing;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      init_row  <= '0;
-      init_done <= 1'b0;
-    end else if (!init_done) begin
-      init_row <= init_row + 7'd1;
-      if (init_row == 7'd127) begin
-        init_done <= 1'b1;
+      init_row     <= '0;
+      init_writing <= 1'b1;
+      init_done    <= 1'b0;
+    end else begin
+      if (init_writing) begin
+        init_row <= init_row + 7'd1;
+        if (init_row == 7'd127) begin
+          init_writing <= 1'b0;
+        end
       end
+      init_done <= !init_writing;
     end
   end
 
@@ -538,6 +545,13 @@ module fence_unit
   assign walker_onward = walker_passed & (walker_data.next != walker_tail_now)
                          & (is_after(walker_psn, walker_data.psn) | walker_claimed);
 
+  // RELEASE ROOM
+  // A close writes its record in its update cycle and frees its slot in the
+  // next, and the table bank and the free map each take one access a cycle.
+  // The walker therefore issues no read in the close's read and update
+  // cycles, and the walk list writes nothing back in them.
+  assign release_room = close_active ? 3'd0 : release_free;
+
   // WALKER, START FROM THE WALK LIST
   // A walk reads its head only when the list is not empty, so the reserved
   // tail slot is never read as a pending signal.
@@ -549,8 +563,8 @@ module fence_unit
   assign start_tail_now  = (enqueue & (intake_connection == walk_head_connection)) ? enqueue_new : walk_head_tail;
   assign start_reads     = walk_head_reads;
   assign start_from_list = !busy & !walker_claimed & walk_head_valid & start_reads
-                           & (release_free >= 3'(release_push) + 3'd1);
-  assign write_only      = (walker_mode == WALK_IDLE) & walk_head_valid & !start_reads;
+                           & (release_room >= 3'(release_push) + 3'd1);
+  assign write_only      = (walker_mode == WALK_IDLE) & walk_head_valid & !start_reads & !close_active;
   assign walk_pop        = start_from_list | write_only;
 
   // ACK STAGE
@@ -594,7 +608,7 @@ module fence_unit
 
   always_comb begin
     stage_value = record_of(table_read_data[stage_connection[1:0]][42:0]);
-    for (int source = 0; source < 3; source++) begin
+    for (int source = 0; source < 4; source++) begin
       if (forward_hit[source]) begin
         stage_value = apply_write(stage_value, forward_mask[source], forward_value[source]);
       end
@@ -659,12 +673,12 @@ module fence_unit
   logic speculative_read;
 
   assign speculative_read = stage_valid & (stage_kind != KIND_CLOSE) & stage_in_use & (walker_mode == WALK_IDLE)
-                            & !walk_head_valid & (release_free != 3'd0)
+                            & !walk_head_valid & (release_room != 3'd0)
                             & !buffer_banks_waiting[stage_value.head[1:0]];
   assign bypass_start = push_request & speculative_read
                         & walk_push_value.seen & walk_push_head_valid
                         & (walk_push_value.head != walk_push_tail) & (walk_push_value.distance == 8'd0)
-                        & (release_free != 3'd0);
+                        & (release_room != 3'd0);
   assign walk_push    = push_request & !bypass_start;
 
   // WALKER READ AND NEXT STATE
@@ -678,7 +692,7 @@ module fence_unit
     next_tail       = walker_tail_now;
     if ((walker_mode == WALK_READ) & walker_onward) begin
       next_slot = walker_data.next;
-      if (release_free >= 3'd2) begin
+      if (release_room >= 3'd2) begin
         read      = 1'b1;
         read_slot = walker_data.next;
         next_mode = WALK_READ;
@@ -688,7 +702,7 @@ module fence_unit
     end else if (walker_mode == WALK_HOLD) begin
       read_slot = walker_slot;
       next_mode = WALK_HOLD;
-      if (release_free != 3'd0) begin
+      if (release_room != 3'd0) begin
         read      = 1'b1;
         next_mode = WALK_READ;
       end
@@ -776,11 +790,18 @@ module fence_unit
   end
 
   // CONNECTION TABLE
+  // Every write is decided in one cycle and held for one cycle in its bank's
+  // write register, which keeps the queue's and the table's read data off
+  // the register file's write pins. Each bank takes one write a cycle.
   logic [3:0]  table_read;
-  logic [3:0]  table_write;
-  logic [6:0]  table_write_address [4];
-  logic [63:0] table_write_mask [4];
-  logic [63:0] table_write_data [4];
+  logic [3:0]  write_decided;
+  logic [6:0]  write_decided_row [4];
+  logic [1:0]  write_decided_mask [4];
+  ack_record_t write_decided_value [4];
+  logic [3:0]  write_held;
+  logic [6:0]  write_held_row [4];
+  logic [1:0]  write_held_mask [4];
+  ack_record_t write_held_value [4];
   ack_record_t intake_write_value;
 
   always_comb begin
@@ -792,31 +813,48 @@ module fence_unit
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       table_read[bank]          = take_any & (read_connection[1:0] == 2'(bank));
-      table_write[bank]         = 1'b0;
-      table_write_address[bank] = init_row;
-      table_write_mask[bank]    = '1;
-      table_write_data[bank]    = '0;
-      if (!init_done) begin
-        table_write[bank] = 1'b1;
+      write_decided[bank]       = 1'b0;
+      write_decided_row[bank]   = init_row;
+      write_decided_mask[bank]  = MASK_FULL;
+      write_decided_value[bank] = '0;
+      if (init_writing) begin
+        write_decided[bank] = 1'b1;
       end
       if (first_enqueue & (intake_connection[1:0] == 2'(bank))) begin
-        table_write[bank]         = 1'b1;
-        table_write_address[bank] = intake_connection[8:2];
-        table_write_mask[bank]    = mask_bits(MASK_HEAD);
-        table_write_data[bank]    = row_of(intake_write_value);
+        write_decided[bank]       = 1'b1;
+        write_decided_row[bank]   = intake_connection[8:2];
+        write_decided_mask[bank]  = MASK_HEAD;
+        write_decided_value[bank] = intake_write_value;
       end
       if (ack_write & (stage_connection[1:0] == 2'(bank))) begin
-        table_write[bank]         = 1'b1;
-        table_write_address[bank] = stage_connection[8:2];
-        table_write_mask[bank]    = mask_bits(ack_write_mask);
-        table_write_data[bank]    = row_of(ack_write_value);
+        write_decided[bank]       = 1'b1;
+        write_decided_row[bank]   = stage_connection[8:2];
+        write_decided_mask[bank]  = ack_write_mask;
+        write_decided_value[bank] = ack_write_value;
       end
       if (walker_write & (walker_write_connection[1:0] == 2'(bank))) begin
-        table_write[bank]         = 1'b1;
-        table_write_address[bank] = walker_write_connection[8:2];
-        table_write_mask[bank]    = mask_bits(walker_write_mask);
-        table_write_data[bank]    = row_of(walker_write_value);
+        write_decided[bank]       = 1'b1;
+        write_decided_row[bank]   = walker_write_connection[8:2];
+        write_decided_mask[bank]  = walker_write_mask;
+        write_decided_value[bank] = walker_write_value;
       end
+    end
+  end
+
+  // WRITE REGISTERS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_held <= '0;
+    end else begin
+      write_held <= write_decided;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      write_held_row[bank]   <= write_decided_row[bank];
+      write_held_mask[bank]  <= write_decided_mask[bank];
+      write_held_value[bank] <= write_decided_value[bank];
     end
   end
 
@@ -826,33 +864,40 @@ module fence_unit
       .read         (table_read[bank]),
       .read_address (read_connection[8:2]),
       .read_data    (table_read_data[bank]),
-      .write        (table_write[bank]),
-      .write_address(table_write_address[bank]),
-      .write_mask   (table_write_mask[bank]),
-      .write_data   (table_write_data[bank])
+      .write        (write_held[bank]),
+      .write_address(write_held_row[bank]),
+      .write_mask   (mask_bits(write_held_mask[bank])),
+      .write_data   (row_of(write_held_value[bank]))
     );
   end
 
-  // The hit is taken against the connection entering the table read stage.
+  // FORWARDING TO THE ACK STAGE
+  // A read returns the row from before the write of the same edge. The ack
+  // stage therefore applies the write held during its read cycle and then
+  // the writes decided in that cycle, in this order. The hits are taken
+  // against the connection entering the table read stage.
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int source = 0; source < 3; source++) begin
+      for (int source = 0; source < 4; source++) begin
         forward_hit[source] <= 1'b0;
       end
     end else begin
-      forward_hit[0] <= walker_write & (walker_write_connection == read_connection);
-      forward_hit[1] <= ack_write & (stage_connection == read_connection);
-      forward_hit[2] <= first_enqueue & (intake_connection == read_connection);
+      forward_hit[0] <= write_held[read_connection[1:0]] & (write_held_row[read_connection[1:0]] == read_connection[8:2]);
+      forward_hit[1] <= walker_write & (walker_write_connection == read_connection);
+      forward_hit[2] <= ack_write & (stage_connection == read_connection);
+      forward_hit[3] <= first_enqueue & (intake_connection == read_connection);
     end
   end
 
   always_ff @(posedge clk) begin
-    forward_mask[0]  <= walker_write_mask;
-    forward_value[0] <= walker_write_value;
-    forward_mask[1]  <= ack_write_mask;
-    forward_value[1] <= ack_write_value;
-    forward_mask[2]  <= MASK_HEAD;
-    forward_value[2] <= intake_write_value;
+    forward_mask[0]  <= write_held_mask[read_connection[1:0]];
+    forward_value[0] <= write_held_value[read_connection[1:0]];
+    forward_mask[1]  <= walker_write_mask;
+    forward_value[1] <= walker_write_value;
+    forward_mask[2]  <= ack_write_mask;
+    forward_value[2] <= ack_write_value;
+    forward_mask[3]  <= MASK_HEAD;
+    forward_value[3] <= intake_write_value;
   end
 
   // AGING

@@ -59,15 +59,20 @@ module fence_write_buffer (
 
   // DRAIN
   // Each bank takes its oldest row whenever the walker leaves it free, so a
-  // younger row never passes an older one of the same bank.
+  // younger row never passes an older one of the same bank. Row and address
+  // come from the oldest entry alone and only the write enable waits for the
+  // walker's read, which keeps the queue's read data off the write data pins.
+  logic [DEPTH-1:0] oldest;
+
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      drain[i] = entry_valid[i] & !(read & (bank_of[i] == read_bank));
+      oldest[i] = entry_valid[i];
       for (int j = 0; j < DEPTH; j++) begin
         if ((j != i) & entry_valid[j] & (bank_of[j] == bank_of[i]) & older[j][i]) begin
-          drain[i] = 1'b0;
+          oldest[i] = 1'b0;
         end
       end
+      drain[i] = oldest[i] & !(read & (bank_of[i] == read_bank));
     end
   end
 
@@ -77,8 +82,8 @@ module fence_write_buffer (
       bank_address[bank] = '0;
       bank_data[bank]    = '0;
       for (int i = 0; i < DEPTH; i++) begin
-        if (drain[i] & (bank_of[i] == 2'(bank))) begin
-          bank_write[bank]   = 1'b1;
+        if (oldest[i] & (bank_of[i] == 2'(bank))) begin
+          bank_write[bank]   = !(read & (read_bank == 2'(bank)));
           bank_address[bank] = bank_address[bank] | entry_slot[i][9:2];
           bank_data[bank]    = bank_data[bank] | entry_row[i];
         end
