@@ -74,7 +74,8 @@
       "+test=model_cases",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=starvation"
+      "+test=starvation",
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",

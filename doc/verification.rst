@@ -96,6 +96,10 @@ meets every deadline, this one does. The deadlines follow *Interface*
   ready and that no close is in progress.
 - Elsewhere, while both east ports are ready, a credit must come back within
   64 cycles of its ack.
+- In the long walk part of the review run the limit grows by two cycles for
+  each signal that walks posted before the ack still have to release. The
+  bench counts, at the edge that samples the ack, the descriptors that the
+  reference model holds as passed and not yet written through.
 - From the first edge at which an east port is not ready, the block may keep
   every credit that is out, and those of later acks. They are all due within
   64 cycles of the first edge at which both ports are ready again and all
@@ -291,11 +295,56 @@ Verilator, and ``make bench-sim`` runs it in the four-state simulator (see
        other connections must all be sent within 300 cycles.
      - *Interface* (Credits on the west edge, Register handshake, Ordering,
        Queue slots and the close command)
+   * - ``+test=review``
+     - Four parts, each also run alone under its own name, with a core reset
+       between them.
+
+       Bank acks (``+test=bank_acks``): one ack per cycle on connections 0,
+       4, 8 and 12 in turn, then on all 128 connections of table bank 0,
+       each releasing one signal while descriptors keep the lists full. Acks
+       must run at 31/32 per cycle or more, and every signal is written
+       through once and in order.
+
+       Close in the update cycle (``+test=close_update``): a close of C is
+       placed from 3 cycles before to 4 after the update cycle of an ack of
+       C, with descriptors pending and on an emptied list. A stream of acks
+       on an unused connection runs through each close, and the two credits
+       that the close holds back give the cycle of its table read.
+
+       Close beside a walk (``+test=close_bank``): a close of C, whose list
+       is empty, while the walker releases 12 signals of W in the same table
+       bank and then stops on an unpassed descriptor (stop variant) or at
+       the tail (tail variant). The close's table read is placed 10 to 17
+       cycles after the ack of W. Because the walker issues no read in the
+       close's read and update cycles, the releases due from then on come
+       two cycles late, and the count of late releases against a round
+       without a close shows the round in which the stop would fall in the
+       update cycle. The run fails if no round reaches it. C is then
+       reopened with a descriptor at or before its old acknowledged PSN,
+       which must stay pending for 100 cycles until a new ack of C passes
+       it, and ``FREE_SLOTS`` must move as the model's count after every
+       step.
+
+       Long walk (``+test=long_walk``): one ack passes 400 descriptors of
+       one index in lane 0, and 16 acks that each release one signal in the
+       other lanes follow it. Credits are checked against the limit that
+       grows with the releases ahead (see Credits).
+     - DR-26, DR-27, DR-30, DR-34, DR-39, DR-41 and DR-42; *Interface*
+       (Credits on the west edge, Queue slots and the close command)
 
 The starvation run failed with six errors on the fence RTL before commit
 6d39552, which gives waiting rechecks, first enqueues and closes their
 cycles on the table's read port. Since that commit ``make bench-verilator``
-passes all eleven runs in 28 s (run of 19:01, the RTL and testbench of commit dde7b90).
+passed all eleven runs in 28 s (run of 19:01, the RTL and testbench of commit dde7b90).
+
+With the review run added and the fence RTL that holds table writes in
+write registers and reads rechecks on free banks, all twelve runs pass.
+``make bench-verilator`` took 41.1 s for them together, 8.0 s of it in the
+review run (run of 01:37, with other jobs loading the machine). In the
+sign-off bench check of 01:27 on the same files the simulator's own times
+add up to 19.9 s, 4.1 s of it in the review run. The check allows 40 s for
+all runs together, so a loaded machine already takes the make target past
+that figure, and new runs should be kept short.
 
 Figures
 -------

@@ -138,6 +138,7 @@ module signal_wait_engine_tb;
   localparam int READY_LATEST   = 264;
   localparam int CREDIT_DELAY   = 4;     // ack sampled at edge 0, credit seen at edge 4
   localparam int CREDIT_LIMIT   = 64;    // ack to credit with the east ports ready
+  localparam int RELEASE_CYCLES = 2;     // added to the limit per signal that earlier walks release
   localparam int INTAKE_SLOTS   = 4;     // free slots the intake keeps in hand
   localparam int IDLE_EDGES     = 16;    // quiet edges before an ack into an idle block
   localparam int LEAD_DEFERRED  = -2;    // ack held until the test releases it
@@ -183,6 +184,7 @@ module signal_wait_engine_tb;
   typedef struct {
     longint      ack_edge;               // edge that sampled the ack
     longint      deadline;               // last edge for its credit
+    int          releases_ahead;         // signals passed and not yet written through
     bit          exact;                  // due at the fourth edge
     bit          held;                   // met east back-pressure
     bit          late;                   // already reported
@@ -285,6 +287,25 @@ module signal_wait_engine_tb;
   int     last_word_lane;
   longint rotation_steps;                 // write-throughs to the lane after the one before
 
+  // REVIEW CASE PROBES
+  bit     review_recording;              // keep the edges of acks and credits
+  bit     review_ack_seen[longint];
+  int     review_ack_connection[longint];
+  bit     review_credit_seen[longint];
+  longint part_longest_lag;              // longest ack to credit in the current part
+  bit     walk_allowance;                // the credit limit grows with the releases ahead
+  int     releases_ahead;
+  longint part_least_margin;             // least of limit less lag over prompt credits
+  longint margin_ack_edge;
+  longint margin_lag;
+  int     margin_releases;
+  int     longest_lag_releases;          // releases ahead of the ack with the longest lag
+  bit     dry_watched[CONNECTIONS];
+  longint dry_acks;
+  int     dry_fewest;                    // fewest unpassed descriptors left behind an ack
+  longint request_core_edge;             // first core edge that sampled csr_req high
+  bit     csr_req_core_previous;
+
   // COUNTER BASELINES
   longint baseline_signals[LANE_COUNT];
   longint baseline_waits[LANE_COUNT];
@@ -373,6 +394,17 @@ module signal_wait_engine_tb;
     longest_prompt_lag  = 0;
     longest_held_lag    = 0;
     longest_after_clear = 0;
+    review_recording    = 1'b0;
+    part_longest_lag    = 0;
+    walk_allowance      = 1'b0;
+    releases_ahead      = 0;
+    part_least_margin   = NO_DEADLINE;
+    dry_acks            = 0;
+    dry_fewest          = 0;
+    request_core_edge   = 0;
+    csr_req_core_previous = 1'b0;
+    for (int c = 0; c < CONNECTIONS; c++)
+      dry_watched[c] = 1'b0;
 
     traffic_mode            = TRAFFIC_OFF;
     waits_on                = 1'b0;
@@ -572,8 +604,15 @@ module signal_wait_engine_tb;
       end else begin
         if (!u_transport.credited)
           report_error($sformatf("bench sent an ack without a credit while only %0d credits were out", credits_out.size()));
+        releases_ahead = walk_allowance ? reference_model::releases_due() : 0;
         reference_model::note_ack(ack_connection, ack_psn);
         take_credit();
+        if (review_recording) begin
+          review_ack_seen[cycle]       = 1'b1;
+          review_ack_connection[cycle] = int'(ack_connection);
+        end
+        if (dry_watched[ack_connection])
+          note_dry(ack_connection);
       end
       last_ack_edge = cycle;
       count_event(EVENT_ACK);
@@ -616,6 +655,9 @@ module signal_wait_engine_tb;
     if (csr_ack === 1'b1 && !csr_ack_previous)
       csr_ack_rise_cycle = cycle;
     csr_ack_previous = csr_ack === 1'b1;
+    if (csr_req === 1'b1 && !csr_req_core_previous)
+      request_core_edge = cycle;
+    csr_req_core_previous = csr_req === 1'b1;
 
     // ACTIVITY
     if (signal_valid === 1'b1 || wait_valid === 1'b1 || ack_valid === 1'b1 || credit_return === 1'b1
@@ -633,6 +675,7 @@ module signal_wait_engine_tb;
     entry.psn        = ack_psn;
     entry.late       = 1'b0;
     entry.held       = east_held;
+    entry.releases_ahead = releases_ahead;
     entry.exact      = exact_credits && !east_held && credits_out.size() == 0 && !close_in_flight
                        && cycle - last_busy_edge > IDLE_EDGES && signal_valid !== 1'b1 && wait_valid !== 1'b1;
     if (entry.exact) begin
@@ -641,7 +684,7 @@ module signal_wait_engine_tb;
     end else if (east_held) begin
       entry.deadline = NO_DEADLINE;
     end else begin
-      entry.deadline = cycle + CREDIT_LIMIT;
+      entry.deadline = cycle + CREDIT_LIMIT + RELEASE_CYCLES * releases_ahead;
     end
     credits_out.push_back(entry);
   endfunction
@@ -659,6 +702,12 @@ module signal_wait_engine_tb;
       if (credits_out[k].deadline < credits_out[pick].deadline)
         pick = k;
     lag = cycle - credits_out[pick].ack_edge;
+    if (lag > part_longest_lag) begin
+      part_longest_lag      = lag;
+      longest_lag_releases  = credits_out[pick].releases_ahead;
+    end
+    if (review_recording)
+      review_credit_seen[cycle] = 1'b1;
     if (credits_out[pick].late) begin
       latest_late_lag = lag > latest_late_lag ? lag : latest_late_lag;
     end else if (credits_out[pick].exact) begin
@@ -673,6 +722,12 @@ module signal_wait_engine_tb;
     end else begin
       credits_prompt++;
       longest_prompt_lag = lag > longest_prompt_lag ? lag : longest_prompt_lag;
+    end
+    if (!credits_out[pick].exact && !credits_out[pick].held && credits_out[pick].deadline - cycle < part_least_margin) begin
+      part_least_margin = credits_out[pick].deadline - cycle;
+      margin_ack_edge   = credits_out[pick].ack_edge;
+      margin_lag        = lag;
+      margin_releases   = credits_out[pick].releases_ahead;
     end
     credits_out.delete(pick);
   endfunction
@@ -693,9 +748,9 @@ module signal_wait_engine_tb;
                                credits_out[k].ack_edge, credits_out[k].connection, credits_out[k].psn, credits_out[k].deadline,
                                CREDIT_LIMIT, east_clear_edge, credits_out.size()));
       else
-        report_error($sformatf("credit for the ack of edge %0d (connection %0d PSN 0x%06h) not returned by edge %0d, %0d cycles after it with the east ports ready, %0d credits out",
+        report_error($sformatf("credit for the ack of edge %0d (connection %0d PSN 0x%06h) not returned by edge %0d, %0d cycles after it with the east ports ready and %0d signals released ahead, %0d credits out",
                                credits_out[k].ack_edge, credits_out[k].connection, credits_out[k].psn, credits_out[k].deadline,
-                               CREDIT_LIMIT, credits_out.size()));
+                               credits_out[k].deadline - credits_out[k].ack_edge, credits_out[k].releases_ahead, credits_out.size()));
     end
   endfunction
 
@@ -1304,6 +1359,11 @@ module signal_wait_engine_tb;
       "directed":    return 30000;
       "model_cases": return 120000;
       "starvation":  return 12000;
+      "bank_acks":   return 12000;
+      "close_update": return 30000;
+      "close_bank":  return 40000;
+      "long_walk":   return 12000;
+      "review":      return 50000;
       default:       return 60000;
     endcase
   endfunction
@@ -1321,6 +1381,11 @@ module signal_wait_engine_tb;
       "directed":    test_directed();
       "model_cases": test_model_cases();
       "starvation":  test_starvation();
+      "bank_acks":   test_bank_acks();
+      "close_update": test_close_update();
+      "close_bank":  test_close_bank();
+      "long_walk":   test_long_walk();
+      "review":      test_review();
       "random":      test_random();
       default:       report_error($sformatf("no test named %s", test));
     endcase
@@ -2876,6 +2941,723 @@ module signal_wait_engine_tb;
       check_free_slots($sformatf("closes after random phase %0d", phase));
     end
     check_registers("random");
+  endtask
+
+  // REVIEW CASES
+  // Each part prints its own figures and error count, so that the combined
+  // run shows which case failed.
+  function automatic void note_dry(logic [8:0] connection);
+    int waiting;
+    waiting = 0;
+    for (int k = 0; k < reference_model::connection_queue[connection].size(); k++)
+      if (!reference_model::passed(reference_model::connection_queue[connection][k]))
+        waiting++;
+    dry_acks++;
+    if (window_open[1] && waiting < dry_fewest)
+      dry_fewest = waiting;
+  endfunction
+
+  function automatic void open_window(int w);
+    for (int kind = 0; kind < EVENT_KINDS; kind++) begin
+      window_events[w][kind] = 0;
+      window_first[w][kind]  = 0;
+      window_last[w][kind]   = 0;
+    end
+    for (int kind = 0; kind < 3; kind++)
+      window_stalls[w][kind] = 0;
+    window_open[w] = 1'b1;
+  endfunction
+
+  function automatic void start_recording();
+    review_ack_seen.delete();
+    review_ack_connection.delete();
+    review_credit_seen.delete();
+    review_recording = 1'b1;
+  endfunction
+
+  // ACKS IN ONE TABLE BANK
+  // Connection 4j of bank 0 signals one index of lane j mod 4. Descriptors
+  // go to the connections in turn, one per cycle, and each is acked alone a
+  // fixed delay after it is taken. Every ack therefore releases one signal
+  // and stops on the next descriptor of its list, and the releases visit
+  // the lanes in turn.
+  localparam real ACK_FLOOR = 31.0 / 32.0;   // one recheck claim in 32 cycles
+
+  task automatic bank_acks_round(string name, int connections, int puts, int lead, int word_base);
+    logic [10:0] index[128];
+    int          history_start[128];
+    int          expected[128];
+    logic [63:0] total[128];
+    int          errors;
+    longint      run_start;
+    real         acks;
+    real         signals;
+    real         descriptors;
+
+    errors = error_count;
+    for (int j = 0; j < connections; j++) begin
+      index[j]           = index_in_lane(j % LANE_COUNT, 9'(word_base + j));
+      history_start[j]   = reference_model::word_history[index[j]].size();
+      total[j]           = word_now(index[j]);
+      expected[j]        = 0;
+      dry_watched[4 * j] = 1'b1;
+    end
+    for (int k = 0; k < puts; k++) begin
+      int          j;
+      logic [63:0] operand;
+      j        = k % connections;
+      operand  = fresh_operand(OP_ADD);
+      total[j] += operand;
+      expected[j]++;
+      void'(queue_put(4 * j, 1, index[j], OP_ADD, operand, lead));
+    end
+
+    // Steady window. It opens once the acks on offer belong to descriptors
+    // that were taken one per cycle, and closes with the last descriptor.
+    last_step  = name;
+    dry_acks   = 0;
+    dry_fewest = 1 << 30;
+    part_longest_lag = 0;
+    run_start  = cycle;
+    while (!window_open[1] && u_descriptors.backlog() > 0) begin
+      tick();
+      if (descriptor_run == 0)
+        run_start = cycle;
+      if (dry_acks > 0 && cycle >= run_start + lead + 8)
+        open_window(1);
+    end
+    if (!window_open[1])
+      report_error($sformatf("%s: descriptors were never taken one per cycle for %0d cycles, so no steady window opened", name, lead + 8));
+    while (u_descriptors.backlog() > 0)
+      tick();
+    window_open[1] = 1'b0;
+    settle({name, ": drained"}, 8000);
+    for (int j = 0; j < connections; j++)
+      dry_watched[4 * j] = 1'b0;
+
+    // Every signal once, in order, and the word is the sum
+    for (int j = 0; j < connections; j++) begin
+      int written;
+      written = reference_model::word_history[index[j]].size() - history_start[j];
+      if (written != expected[j])
+        report_error($sformatf("%s: connection %0d index 0x%03h written through %0d times, expected %0d",
+                               name, 4 * j, index[j], written, expected[j]));
+      if (word_now(index[j]) !== total[j])
+        report_error($sformatf("%s: connection %0d index 0x%03h word 0x%016h, expected 0x%016h",
+                               name, 4 * j, index[j], word_now(index[j]), total[j]));
+    end
+
+    acks        = window_rate(1, EVENT_ACK);
+    signals     = window_rate(1, EVENT_SIGNAL);
+    descriptors = window_rate(1, EVENT_DESCRIPTOR);
+    if (dry_fewest < 1)
+      report_error($sformatf("%s: a list ran dry during the steady window", name));
+    if (descriptors < 0.999)
+      report_error($sformatf("%s: descriptors fell to %0.3f per cycle in the steady window, so acks were not offered one per cycle",
+                             name, descriptors));
+    else if (acks < ACK_FLOOR)
+      report_error($sformatf("%s: %0.3f acks per cycle with one descriptor and one ack offered per cycle, expected at least %0.3f",
+                             name, acks, ACK_FLOOR));
+    $display("bench: %s: %0d acks in %0d cycles, %0.3f acks, %0.3f signals and %0.3f descriptors per cycle, %0d credit stalls, %0d descriptor stalls",
+             name, window_events[1][EVENT_ACK], window_last[1][EVENT_ACK] - window_first[1][EVENT_ACK] + 1,
+             acks, signals, descriptors, window_stalls[1][STALL_CREDIT], window_stalls[1][STALL_SIGNAL]);
+    $display("bench: %s: fewest descriptors left unpassed behind an ack %0d, longest ack to credit %0d cycles, %0d errors",
+             name, dry_fewest, part_longest_lag, error_count - errors);
+  endtask
+
+  task automatic test_bank_acks();
+    bank_acks_round("bank acks, connections 0 4 8 12", 4, 1024, 48, 0);
+    bank_acks_round("bank acks, all 128 of bank 0", 128, 1024, 300, 16);
+    check_registers("bank acks");
+  endtask
+
+  // CLOSE IN THE ACK'S UPDATE CYCLE
+  // Acks on a connection that is never in use arrive at every edge around
+  // the close. The close holds the table's read port for two cycles, and
+  // the two credits missing from that stream give the cycle of its read.
+  // A calibration close of an unused connection gives, for each phase of
+  // cfg_clk against core_clk, the cycle at which a close that nothing
+  // delays takes the port. Offset is the close's first check cycle less the
+  // update cycle of the ack of C, the cycle after that ack's table read.
+  localparam int STREAM_CONNECTION = 2;
+  localparam int STREAM_BEFORE     = 8;
+  localparam int STREAM_AFTER      = 72;
+  localparam int FIRST_OFFSET      = -3;
+  localparam int LAST_OFFSET       = 4;
+
+  int          free_read;                   // FREE_SLOTS at the last read
+  int          free_model;                  // the model's count at that read
+  int          close_lag[int];              // close read edge less the first edge that sees csr_req, by phase
+  logic [23:0] stream_psn;
+
+  // Waits for a rising edge of cfg_clk and gives the core edge that will
+  // first see csr_req of a write issued at the next rising edge.
+  task automatic align_close(output longint sample_edge, output int phase);
+    real rise;
+    @(posedge cfg_clk);
+    rise         = $realtime + 1.5 * cfg_period;
+    sample_edge  = longint'($floor(rise / core_period + 0.5)) + 1;
+    phase        = $rtoi((rise - core_period * $floor(rise / core_period)) * 1000.0 + 0.5);
+  endtask
+
+  function automatic void push_stream(longint first, longint last, int connections[$], longint edges[$],
+                                      logic [23:0] psns[$]);
+    for (longint position = first; position <= last; position++) begin
+      bit placed;
+      placed = 1'b0;
+      foreach (edges[k])
+        if (edges[k] == position) begin
+          u_transport.push(9'(connections[k]), psns[k], position - 1);
+          placed = 1'b1;
+        end
+      if (!placed) begin
+        u_transport.push(9'(STREAM_CONNECTION), stream_psn, position - 1);
+        stream_psn++;
+      end
+    end
+  endfunction
+
+  // Returns the close's read cycle, or -1 when the stream shows none.
+  function automatic longint stream_close_edge(string name, longint first, longint last);
+    for (longint position = first; position <= last; position++)
+      if (!review_ack_seen.exists(position)) begin
+        report_error($sformatf("%s: no ack sampled at edge %0d, the stream is broken", name, position));
+        return -1;
+      end
+    for (longint position = first + CREDIT_DELAY; position <= last + CREDIT_DELAY; position++)
+      if (!review_credit_seen.exists(position))
+        return position - 3;
+    return -1;
+  endfunction
+
+  // FREE_SLOTS must move as the model's count does since the last read,
+  // so that a lost slot is reported once, in the step that lost it.
+  task automatic check_free_change(string what);
+    logic [31:0] value;
+    int          expected;
+    expected = SLOTS - reference_model::signals_pending() - reference_model::open_lists();
+    read_register(REG_FREE_SLOTS, value);
+    if (int'(value) - free_read != expected - free_model)
+      report_error($sformatf("%s: FREE_SLOTS moved from %0d to %0d, the model from %0d to %0d",
+                             what, free_read, int'(value), free_model, expected));
+    free_read  = int'(value);
+    free_model = expected;
+  endtask
+
+  task automatic write_close(int target, output bit refused, output longint request_seen);
+    logic [31:0] status;
+    @(posedge cfg_clk);
+    close_in_flight = 1'b1;
+    u_registers.write_register(REG_CLOSE, 32'(target));
+    close_in_flight = 1'b0;
+    request_seen = request_core_edge;
+    read_register(REG_CLOSE_STATUS, status);
+    if (status[1] !== 1'b0)
+      report_error($sformatf("close of connection %0d: CLOSE_STATUS 0x%08h with pending set after the write", target, status));
+    refused = status[0] === 1'b1;
+  endtask
+
+  task automatic calibrate_close(int target);
+    longint      sample_edge;
+    longint      close_edge;
+    longint      request_seen;
+    int          phase;
+    bit          refused;
+    int          none[$];
+    longint      no_edges[$];
+    logic [23:0] no_psns[$];
+
+    settle("close calibration: idle");
+    align_close(sample_edge, phase);
+    start_recording();
+    push_stream(sample_edge - STREAM_BEFORE, sample_edge + STREAM_AFTER, none, no_edges, no_psns);
+    write_close(target, refused, request_seen);
+    settle("close calibration: stream done");
+    review_recording = 1'b0;
+    if (request_seen != sample_edge)
+      report_error($sformatf("close calibration: csr_req first seen at edge %0d, expected %0d", request_seen, sample_edge));
+    if (refused)
+      report_error($sformatf("close calibration: close of unused connection %0d refused", target));
+    else
+      reference_model::note_close(9'(target));
+    close_edge = stream_close_edge("close calibration", sample_edge - STREAM_BEFORE, sample_edge + STREAM_AFTER);
+    if (close_edge < 0) begin
+      report_error("close calibration: the close took no cycle of the table read port within the stream");
+      return;
+    end
+    close_lag[phase] = int'(close_edge - sample_edge);
+    $display("bench: close calibration: cfg_clk phase %0d ps, close reads the table %0d edges after csr_req is first seen",
+             phase, close_lag[phase]);
+  endtask
+
+  // One round. With pending set, C holds two descriptors that its ack passes;
+  // otherwise C's list has emptied and the ack only moves its PSN. In both,
+  // a walk of 24 signals on W keeps the walker busy, so the walk that the
+  // ack of C posts enters the walk list.
+  task automatic close_update_round(int round, bit pending, int offset, output bit hit);
+    int          target;
+    int          walked;
+    int          other;
+    logic [10:0] index;
+    logic [23:0] base;
+    logic [23:0] acked;
+    logic [23:0] walked_last;
+    longint      sample_edge;
+    longint      expected_edge;
+    longint      close_edge;
+    longint      target_edge;
+    longint      request_seen;
+    int          phase;
+    bit          refused;
+    bit          close_first;
+    string       order;
+    string       outcome;
+    string       wanted;
+    int          connections[$];
+    longint      edges[$];
+    logic [23:0] psns[$];
+    string       name;
+
+    hit    = 1'b0;
+    name   = $sformatf("close in update cycle, pending list, offset %0d", offset);
+    if (!pending)
+      name = $sformatf("close in update cycle, emptied list, offset %0d", offset);
+    target = 257 + 4 * round;
+    walked = 259 + 4 * round;
+    other  = 258 + 4 * round;
+    index  = index_in_lane(round % LANE_COUNT, 9'(200 + round));
+    base   = next_psn[target];
+
+    // Lists
+    if (pending) begin
+      void'(put_at(target, base, index, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+      acked = put_at(target, base + 24'd1, index, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE);
+    end else begin
+      void'(put_at(target, base, index, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+      ack_now(target, base);
+      acked = base + 24'd5;
+    end
+    for (int k = 0; k < 24; k++)
+      walked_last = put_at(walked, next_psn[walked], index_in_lane(k % LANE_COUNT, 9'(240 + k)),
+                           OP_ADD, fresh_operand(OP_ADD), LEAD_NONE);
+    settle({name, ": lists"});
+    check_free_change({name, ": lists"});
+
+    // Acks and close
+    do
+      align_close(sample_edge, phase);
+    while (!close_lag.exists(phase));
+    expected_edge = sample_edge + close_lag[phase];
+    target_edge   = expected_edge - 3 - offset;
+    connections.push_back(walked);
+    connections.push_back(target);
+    edges.push_back(target_edge - 4);
+    edges.push_back(target_edge);
+    psns.push_back(walked_last);
+    psns.push_back(acked);
+    start_recording();
+    push_stream(sample_edge - STREAM_BEFORE, sample_edge + close_lag[phase] + STREAM_AFTER, connections, edges, psns);
+    write_close(target, refused, request_seen);
+    settle({name, ": stream done"});
+    review_recording = 1'b0;
+    if (request_seen != sample_edge)
+      report_error($sformatf("%s: csr_req first seen at edge %0d, expected %0d", name, request_seen, sample_edge));
+    if (!review_ack_seen.exists(target_edge) || review_ack_connection[target_edge] != target)
+      report_error($sformatf("%s: the ack of connection %0d was not sampled at edge %0d", name, target, target_edge));
+    close_edge = stream_close_edge(name, sample_edge - STREAM_BEFORE, sample_edge + close_lag[phase] + STREAM_AFTER);
+    if (close_edge < 0) begin
+      report_error($sformatf("%s: the close took no cycle of the table read port within the stream", name));
+      return;
+    end
+
+    // The ack's table read comes at the edge after it is sampled unless the
+    // close holds the port then. A close that checks before that read is
+    // delayed by nothing, so it must land where calibration puts it.
+    close_first = close_edge <= target_edge + 1;
+    if (offset <= -2 && close_edge != expected_edge)
+      report_error($sformatf("%s: close read the table at edge %0d, calibration gives %0d, so the offset is unknown",
+                             name, close_edge, expected_edge));
+    hit = offset == 0;
+
+    // Either order is allowed. Taken after the ack, the close finds the list
+    // empty, succeeds and clears ack seen. Taken before it, the close is
+    // refused while descriptors are pending, and the ack then loads its PSN
+    // into a closed connection.
+    order   = "after";
+    outcome = "accepted";
+    wanted  = "accepted";
+    if (close_first)
+      order = "before";
+    if (refused)
+      outcome = "refused";
+    if (pending && close_first)
+      wanted = "refused";
+    if (refused != (pending && close_first))
+      report_error($sformatf("%s: close %s, expected %s for a close taken %s the ack", name, outcome, wanted, order));
+    if (!refused) begin
+      reference_model::note_close(9'(target));
+      if (close_first)
+        reference_model::note_ack(9'(target), acked);
+    end
+    check_free_change({name, ": close"});
+    $display("bench: %s: ack of connection %0d at edge %0d, close read at edge %0d (undelayed %0d), taken %s the ack, %s",
+             name, target, target_edge, close_edge, expected_edge, order, outcome);
+
+    // Slots reused after the close, and a descriptor that only the PSN kept
+    // by a closed connection would pass
+    for (int k = 0; k < 3; k++)
+      void'(put_at(other, next_psn[other], index_in_lane(k, 9'(270 + round)), OP_ADD, fresh_operand(OP_ADD), LEAD_DEFERRED));
+    void'(put_at(target, acked, index, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    settle({name, ": descriptor after the close"});
+    release_deferred(other);
+    ack_now(target, acked + 24'd8);
+    settle({name, ": final acks"});
+    if (reference_model::connection_queue[target].size() != 0 || reference_model::connection_queue[other].size() != 0)
+      report_error($sformatf("%s: descriptors still pending after the final acks", name));
+  endtask
+
+  task automatic test_close_update();
+    int hits[2];
+    int errors;
+    int round;
+
+    errors     = error_count;
+    stream_psn = 24'h10_0000;
+    free_read  = SLOTS - reference_model::signals_pending() - reference_model::open_lists();
+    free_model = free_read;
+    close_lag.delete();
+    for (int k = 0; k < 4 && close_lag.size() < 2; k++)
+      calibrate_close(509 - 4 * k);
+    round = 0;
+    for (int pending = 1; pending >= 0; pending--) begin
+      hits[pending] = 0;
+      for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+        bit hit;
+        close_update_round(round, pending[0], offset, hit);
+        hits[pending] += int'(hit);
+        round++;
+      end
+    end
+    $display("bench: close in update cycle: offsets %0d to %0d run with pending and with emptied lists, offset 0 hit %0d and %0d times",
+             FIRST_OFFSET, LAST_OFFSET, hits[1], hits[0]);
+    if (hits[1] == 0 || hits[0] == 0)
+      report_error("close in update cycle: offset 0 was not reached");
+    check_registers("close in update cycle");
+    $display("bench: close in update cycle: %0d errors", error_count - errors);
+  endtask
+
+  // CLOSE BESIDE A WALK OF ITS BANK
+  // Connection C of table bank 1 has had its only descriptor acked, so its
+  // list is empty and a close is accepted. An ack in the stream passes the
+  // 12 descriptors of W, in the same bank, released to the lanes in turn.
+  // In the stop variant W holds a 13th descriptor that the ack does not
+  // pass, so the walk ends with a read and a stop write. In the tail variant
+  // the walk reaches the tail and stops as it releases its last signal.
+  // Rounds place the close's table read from 10 to 17 cycles after the ack
+  // of W. The walker issues no read in the close's read and update cycles,
+  // so every release due from then on comes two cycles late, and the count
+  // of late releases against a round without a close gives the offset.
+  localparam int BANK_WALK    = 12;
+  localparam int BANK_FIRST_SPACING = BANK_WALK - 2;   // close read edge less the edge of the ack of W
+  localparam int BANK_LAST_SPACING  = BANK_WALK + 5;
+
+  longint bank_walk_timing[BANK_WALK];           // write-through edges less the ack edge, no close
+
+  function automatic longint recorded_ack(int connection);
+    foreach (review_ack_seen[position])
+      if (review_ack_connection[position] == connection)
+        return position;
+    return -1;
+  endfunction
+
+  task automatic close_bank_round(int round, bit stop_read, int spacing, output int moved);
+    int          target;
+    int          walked;
+    logic [10:0] target_index;
+    logic [10:0] walked_index[BANK_WALK];
+    logic [23:0] old_psn;
+    logic [23:0] reopen_psn;
+    logic [23:0] walked_last;
+    logic [23:0] walked_stop;
+    longint      sample_edge;
+    longint      expected_edge;
+    longint      stream_start;
+    longint      close_edge;
+    longint      walk_edge;
+    longint      request_seen;
+    int          phase;
+    int          history;
+    bit          refused;
+    int          connections[$];
+    longint      edges[$];
+    logic [23:0] psns[$];
+    string       name;
+
+    moved  = 0;
+    name   = $sformatf("close beside a walk, %s variant, no close", stop_read ? "stop" : "tail");
+    if (spacing >= 0)
+      name = $sformatf("close beside a walk, %s variant, close %0d cycles after the ack", stop_read ? "stop" : "tail", spacing);
+    target       = 8 * round + 1;
+    walked       = 8 * round + 5;
+    target_index = index_in_lane(round % LANE_COUNT, 9'(440 + round));
+
+    // Lists
+    old_psn = put_at(target, next_psn[target], target_index, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE) + 24'd16;
+    ack_now(target, old_psn);
+    for (int k = 0; k < BANK_WALK; k++) begin
+      walked_index[k] = index_in_lane(k % LANE_COUNT, 9'(100 + 16 * round + k));
+      walked_last     = put_at(walked, next_psn[walked], walked_index[k], OP_ADD, fresh_operand(OP_ADD), LEAD_NONE);
+    end
+    walked_stop = walked_last + 24'd1;
+    if (stop_read)
+      void'(put_at(walked, walked_stop, index_in_lane(0, 9'(100 + 16 * round + BANK_WALK)), OP_ADD,
+                   fresh_operand(OP_ADD), LEAD_NONE));
+    settle({name, ": lists"});
+    check_free_change({name, ": lists"});
+
+    // Walk timing without a close
+    if (spacing < 0) begin
+      start_recording();
+      ack_now(walked, walked_last);
+      settle({name, ": walk"});
+      review_recording = 1'b0;
+      walk_edge = recorded_ack(walked);
+      for (int k = 0; k < BANK_WALK; k++)
+        bank_walk_timing[k] = reference_model::word_seen[walked_index[k]][$] - walk_edge;
+      $display("bench: %s: ack of connection %0d at edge %0d, write-throughs %0d to %0d cycles after it",
+               name, walked, walk_edge, bank_walk_timing[0], bank_walk_timing[BANK_WALK - 1]);
+    end else begin
+      do
+        align_close(sample_edge, phase);
+      while (!close_lag.exists(phase));
+      expected_edge = sample_edge + close_lag[phase];
+      stream_start  = sample_edge - STREAM_BEFORE;
+      if (expected_edge - spacing - 2 < stream_start)
+        stream_start = expected_edge - spacing - 2;
+      connections.push_back(walked);
+      edges.push_back(expected_edge - spacing);
+      psns.push_back(walked_last);
+      start_recording();
+      push_stream(stream_start, expected_edge + STREAM_AFTER, connections, edges, psns);
+      write_close(target, refused, request_seen);
+      settle({name, ": stream done"});
+      review_recording = 1'b0;
+      if (request_seen != sample_edge)
+        report_error($sformatf("%s: csr_req first seen at edge %0d, expected %0d", name, request_seen, sample_edge));
+      walk_edge = recorded_ack(walked);
+      if (walk_edge != expected_edge - spacing)
+        report_error($sformatf("%s: the ack of connection %0d was sampled at edge %0d, expected %0d",
+                               name, walked, walk_edge, expected_edge - spacing));
+      close_edge = stream_close_edge(name, stream_start, expected_edge + STREAM_AFTER);
+      if (close_edge != expected_edge)
+        report_error($sformatf("%s: close read the table at edge %0d, calibration gives %0d, so the offset is unknown",
+                               name, close_edge, expected_edge));
+      if (refused)
+        report_error($sformatf("%s: close of connection %0d refused with its list empty", name, target));
+      else
+        reference_model::note_close(9'(target));
+      for (int k = 0; k < BANK_WALK; k++)
+        if (reference_model::word_seen[walked_index[k]][$] - walk_edge != bank_walk_timing[k])
+          moved++;
+      check_free_change({name, ": close"});
+      $display("bench: %s: ack of connection %0d at edge %0d, close of connection %0d read at edge %0d, %0d of %0d releases late",
+               name, walked, walk_edge, target, close_edge, moved, BANK_WALK);
+    end
+
+    // Reopened at or before the old PSN. The close cleared ack seen, so the
+    // descriptor waits for a new ack of C.
+    reopen_psn = stop_read ? old_psn : old_psn - 24'd7;
+    history    = reference_model::word_history[target_index].size();
+    void'(put_at(target, reopen_psn, target_index, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    while (u_descriptors.backlog() > 0 || signal_valid === 1'b1)
+      tick();
+    tick(100);
+    if (spacing >= 0 && reference_model::word_history[target_index].size() != history)
+      report_error($sformatf("%s: descriptor of connection %0d at PSN 0x%06h, at or before the PSN 0x%06h acked before the close, released before a new ack",
+                             name, target, reopen_psn, old_psn));
+    check_free_change({name, ": reopened"});
+    ack_now(target, reopen_psn);
+    if (stop_read)
+      ack_now(walked, walked_stop);
+    settle({name, ": final acks"});
+    if (reference_model::word_history[target_index].size() != history + 1)
+      report_error($sformatf("%s: connection %0d index 0x%03h written through %0d times after the reopening, expected 1",
+                             name, target, target_index, reference_model::word_history[target_index].size() - history));
+    check_free_change({name, ": final acks"});
+  endtask
+
+  task automatic test_close_bank();
+    int errors;
+    int round;
+    int moved[BANK_LAST_SPACING + 1];
+    int reached;
+
+    errors     = error_count;
+    stream_psn = 24'h20_0000;
+    free_read  = SLOTS - reference_model::signals_pending() - reference_model::open_lists();
+    free_model = free_read;
+    close_lag.delete();
+    for (int k = 0; k < 4 && close_lag.size() < 2; k++)
+      calibrate_close(509 - 4 * k);
+    round = 0;
+    for (int stop_read = 1; stop_read >= 0; stop_read--) begin
+      int unused;
+      close_bank_round(round, stop_read[0], -1, unused);
+      round++;
+      for (int spacing = BANK_FIRST_SPACING; spacing <= BANK_LAST_SPACING; spacing++) begin
+        close_bank_round(round, stop_read[0], spacing, moved[spacing]);
+        round++;
+      end
+
+      // The stop falls in the close's update cycle when the close's read
+      // blocks the walk's last read: the last release is late in the tail
+      // variant, and in the stop variant no release is late one cycle after
+      // a round in which only the last one was.
+      reached = -1;
+      for (int spacing = BANK_FIRST_SPACING; spacing <= BANK_LAST_SPACING; spacing++)
+        if (stop_read ? spacing > BANK_FIRST_SPACING && moved[spacing] == 0 && moved[spacing - 1] == 1 : moved[spacing] == 1)
+          reached = spacing;
+      if (reached < 0)
+        report_error($sformatf("close beside a walk, %s variant: no round put the walker's stop in the close's update cycle",
+                               stop_read ? "stop" : "tail"));
+      else
+        $display("bench: close beside a walk, %s variant: the stop would fall in the close's update cycle with the close %0d cycles after the ack",
+                 stop_read ? "stop" : "tail", reached);
+    end
+    check_registers("close beside a walk");
+    $display("bench: close beside a walk: %0d errors", error_count - errors);
+  endtask
+
+  // LONG WALK
+  // One ack passes 400 descriptors of one index, so lane 0 takes the walk's
+  // releases at one per two cycles, and acks that each release one signal
+  // on other lanes follow it. The east ports stay ready. Each credit is due
+  // 64 cycles after its ack plus two for each signal that was passed and not
+  // yet written through when the ack was sampled.
+  localparam int LONG_WALK = 400;
+  localparam int LATER_ACKS = 16;
+
+  task automatic test_long_walk();
+    int          walked;
+    logic [10:0] index;
+    logic [23:0] last;
+    logic [63:0] total;
+    int          history_start;
+    int          others[LATER_ACKS];
+    logic [10:0] other_index[LATER_ACKS];
+    logic [23:0] other_psn[LATER_ACKS];
+    longint      ack_edge;
+    longint      first_write;
+    longint      last_write;
+    longint      later_first;
+    longint      later_last;
+    longint      parked;
+    longint      slowest_release;
+    longint      ack_order[$];
+    longint      credit_order[$];
+    int          errors;
+
+    errors = error_count;
+    walked        = 401;
+    index         = index_in_lane(0, 9'(480));
+    history_start = reference_model::word_history[index].size();
+    total         = word_now(index);
+    for (int k = 0; k < LONG_WALK; k++) begin
+      logic [63:0] operand;
+      operand = fresh_operand(OP_ADD);
+      total  += operand;
+      last    = put_at(walked, next_psn[walked], index, OP_ADD, operand, LEAD_NONE);
+    end
+    for (int k = 0; k < LATER_ACKS; k++) begin
+      others[k]      = 403 + 4 * k;
+      other_index[k] = index_in_lane(1 + k % 3, 9'(481 + k));
+      other_psn[k]   = put_at(others[k], next_psn[others[k]], other_index[k], OP_ADD, fresh_operand(OP_ADD), LEAD_NONE);
+    end
+    settle("long walk: descriptors queued", 4000);
+
+    // One ack for the walk, then one per cycle on the other connections
+    part_longest_lag  = 0;
+    part_least_margin = NO_DEADLINE;
+    walk_allowance    = 1'b1;
+    start_recording();
+    ack_now(walked, last);
+    ack_edge = cycle + 1;
+    for (int k = 0; k < LATER_ACKS; k++)
+      u_transport.push(9'(others[k]), other_psn[k], ack_edge + 15 + k);
+    settle("long walk: drained", 6000);
+    review_recording = 1'b0;
+    walk_allowance   = 1'b0;
+    ack_edge         = recorded_ack(walked);
+
+    // Figures
+    if (reference_model::word_history[index].size() - history_start != LONG_WALK) begin
+      report_error($sformatf("long walk: index 0x%03h written through %0d times, expected %0d", index,
+                             reference_model::word_history[index].size() - history_start, LONG_WALK));
+      return;
+    end
+    if (word_now(index) !== total)
+      report_error($sformatf("long walk: word 0x%016h, expected 0x%016h", word_now(index), total));
+    first_write = reference_model::word_seen[index][history_start];
+    last_write  = reference_model::word_seen[index][$];
+    later_first = -1;
+    later_last  = -1;
+    foreach (review_ack_seen[position])
+      if (review_ack_connection[position] != walked) begin
+        if (later_first < 0)
+          later_first = position;
+        later_last = position;
+      end
+    // Credits return in the order the acks were sampled, the walk's own
+    // first. A later ack whose credit comes at once while the long walk
+    // runs has left its own walk waiting in the walk list.
+    foreach (review_ack_seen[position])
+      ack_order.push_back(position);
+    foreach (review_credit_seen[position])
+      credit_order.push_back(position);
+    parked = 0;
+    for (int k = 1; k < ack_order.size() && k < credit_order.size(); k++)
+      if (credit_order[k] - ack_order[k] <= 2 * CREDIT_DELAY && credit_order[k] < last_write)
+        parked++;
+    slowest_release = 0;
+    for (int k = 0; k < LATER_ACKS; k++) begin
+      longint released;
+      released = reference_model::word_seen[other_index[k]][$];
+      if (released - later_first > slowest_release)
+        slowest_release = released - later_first;
+    end
+    $display("bench: long walk: ack at edge %0d, %0d signals written through from edge %0d to %0d, walk %0d cycles from the ack",
+             ack_edge, LONG_WALK, first_write, last_write, last_write - ack_edge);
+    $display("bench: long walk: %0d later acks sampled from edge %0d to %0d, %0d of them taken at once (credit within %0d cycles), each leaving a walk in the walk list",
+             LATER_ACKS, later_first, later_last, parked, 2 * CREDIT_DELAY);
+    $display("bench: long walk: longest ack to credit %0d cycles, limit %0d + %0d x %0d = %0d cycles, last later signal written through %0d cycles after the first later ack",
+             part_longest_lag, CREDIT_LIMIT, RELEASE_CYCLES, longest_lag_releases,
+             CREDIT_LIMIT + RELEASE_CYCLES * longest_lag_releases, slowest_release);
+    if (part_least_margin == NO_DEADLINE)
+      report_error("long walk: no credit was checked against the limit with the east ports ready");
+    else
+      $display("bench: long walk: least margin %0d cycles, for the ack of edge %0d, credit after %0d cycles, limit %0d + %0d x %0d = %0d cycles",
+               part_least_margin, margin_ack_edge, margin_lag, CREDIT_LIMIT, RELEASE_CYCLES, margin_releases,
+               CREDIT_LIMIT + RELEASE_CYCLES * margin_releases);
+    if (part_least_margin < 0)
+      report_error($sformatf("long walk: the credit of the ack of edge %0d came back %0d cycles after it with the east ports ready, more than %0d with %0d signals released ahead",
+                             margin_ack_edge, margin_lag, CREDIT_LIMIT + RELEASE_CYCLES * margin_releases, margin_releases));
+    check_registers("long walk");
+    $display("bench: long walk: %0d errors", error_count - errors);
+  endtask
+
+  // A core reset between the parts keeps a fault found by one part out of
+  // the register checks of the next.
+  task automatic test_review();
+    int errors;
+    errors = error_count;
+    test_bank_acks();
+    $display("bench: bank acks: %0d errors", error_count - errors);
+    core_reset();
+    test_close_update();
+    core_reset();
+    test_close_bank();
+    core_reset();
+    test_long_walk();
   endtask
 
   // MODEL COUNTEREXAMPLES
