@@ -16,7 +16,8 @@ BENCH_BUILD   ?= build/tb
 BENCH_PERIOD  ?= 0.8
 BENCH_THREADS ?= 4
 BENCH_RUNS    ?= test=workload test=latency test=resets test=limits test=stalls test=registers \
-                 test=directed test=model_cases test=random,seed=1 test=random,seed=2 test=starvation
+                 test=directed test=model_cases test=random,seed=1 test=random,seed=2 test=starvation \
+                 test=review
 
 .PHONY: bench-verilator bench-sim
 
