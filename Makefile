@@ -12,6 +12,7 @@ include model/model.mk
 include tools/bench.mk
 include tools/checks.mk
 include tools/equivalence.mk
+include eco/eco.mk
 
 .PHONY: test function model-tests early slack route-check equivalence signoff own-checks layout-check versions
 
