@@ -13,6 +13,7 @@ include tools/bench.mk
 include tools/checks.mk
 include tools/equivalence.mk
 include eco/eco.mk
+include flow/eco.mk
 
 .PHONY: test function model-tests early slack route-check equivalence signoff own-checks layout-check versions
 
