@@ -52,7 +52,14 @@ set_layout_estimate -no_port_buffers -figures {aim 0.9}
 # Names of made-up gates and nets follow what they compute, and the choices
 # are kept, so that a later change of the RTL can be synthesized alike and
 # laid onto the routed database as a patch.
-synthesize -effort medium -content_names
+# SYNTH_LIKE names the choices of the base synthesis for an ECO. Its
+# unchanged operators are then built as they were in the base.
+set like_args {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  if {![file readable $::env(SYNTH_LIKE)]} { error "synthesis: no choices file $::env(SYNTH_LIKE)" }
+  set like_args [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort medium -content_names {*}$like_args
 
 # RESULTS
 report_results > $out_dir/results.txt
