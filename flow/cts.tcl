@@ -32,6 +32,9 @@ clock_tree_synthesis \
   -sink_buffer_max_cap_derate $clock_leaf_load \
   {*}$cts_tool_args
 
+# SCAN ORDER
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # PORT BUDGETS ON THE TREE
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -44,6 +47,7 @@ estimate_parasitics -placement
 # route's wires.
 source [file join [file dirname [info script]] sram_clocks.tcl]
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set tap_master [[ord::get_db] findMaster $macro_clock_tap]
 set halo [expr {round(($macro_halo + 1.0) * $micron)}]
 set count 0
 foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
@@ -64,14 +68,34 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
     if {[$iterm isOutputSignal]} { $iterm connect $net }
   }
   foreach iterm $pins { $iterm connect $net }
+  set tap [odb::dbInst_create $block $tap_master "sram_clock_tap_$count"]
+  $tap setLocation $x $pin_y
+  $tap setPlacementStatus PLACED
+  set feed [odb::dbNet_create $block "sram_clock_feed_$count"]
+  $feed setSigType CLOCK
+  [$tap findITerm Y] connect $feed
+  [$buffer findITerm A] connect $feed
   incr count
 }
 tune_sram_clocks placement $out_dir/macro_clocks.txt
 
 # REPAIR
+set_dont_use $slvt_cells
 repair_design
+unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $setup_margin
+set_dont_use $slvt_cells
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
+
+# SLVT RECOVERY
+source [file join [file dirname [info script]] vt_recovery.tcl]
+recover_slvt $slvt_floor $slvt_budget
+
+# LEGALIZE
 detailed_placement
 check_placement -verbose
 

@@ -26,6 +26,16 @@ detailed_route -output_drc $out_dir/drc.rpt -verbose 1
 # The last setup and hold misses are repaired on extracted wires by the
 # layout tool's own routed repair, kept with the tools.
 if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS)/route_repair.tcl }
+
+# SLVT RECOVERY ON ROUTED WIRES
+# The threshold flavours share their layouts, so the swaps need no new
+# wires. Timing is read from a fresh extraction.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/recovery.spef
+read_spef $out_dir/recovery.spef
+source [file join [file dirname [info script]] vt_recovery.tcl]
+recover_slvt $slvt_floor $slvt_budget
+file delete $out_dir/recovery.spef
 check_antennas -report_file $out_dir/antenna.rpt
 
 # RESULTS

@@ -71,10 +71,10 @@ $(FLOW_PLACED): $(PLACE_INPUTS)
 # both corners loaded from the clock tree on.
 STAGE_ENV = DESIGN=$(FLOW_DESIGN) SDC_FILE=$(FLOW_SDC) $(PNR_HOOK_ENV)
 STAGE_COMMON := $(FLOW_SDC) flow/settings.tcl flow/read_design.tcl flow/reports.tcl flow/sram_clocks.tcl \
-  tools/tools.mk $(PNR_HOOK_FILES)
+  flow/vt_recovery.tcl tools/tools.mk $(PNR_HOOK_FILES)
 
 cts: $(FLOW_CTS)
-$(FLOW_CTS): $(FLOW_PLACED) flow/cts.tcl $(STAGE_COMMON)
+$(FLOW_CTS): $(FLOW_PLACED) flow/cts.tcl flow/scan_order.tcl $(STAGE_COMMON)
 	$(call run_stage,cts,$^,env $(STAGE_ENV) STAGE_DIR=$(FLOW_BUILD)/cts STAGE_INPUT=$(FLOW_BUILD)/place/$(FLOW_DESIGN).odb $(PNR_RUN) flow/cts.tcl)
 
 groute: $(FLOW_GROUTE)

@@ -18,9 +18,22 @@ tune_sram_clocks global_routing $out_dir/macro_clocks.txt
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
+set_dont_use $slvt_cells
 repair_design
+unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $setup_margin
+set_dont_use $slvt_cells
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
+
+# SLVT RECOVERY
+source [file join [file dirname [info script]] vt_recovery.tcl]
+recover_slvt $slvt_floor $slvt_budget
+
+# LEGALIZE
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out_dir/congestion_after_repair.rpt

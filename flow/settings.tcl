@@ -113,11 +113,28 @@ set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set macro_clock_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_clock_wire 0.3                 ;# ps per um, first estimate
 set macro_clock_stage 20.0               ;# ps through the SRAM's clock buffer, first estimate
+# Each SRAM clock buffer is fed through a tap buffer that stands at
+# the driver of its tree net. Hung on the tree nets directly, the buffers and
+# their wires of up to 80 um slowed the registers below those nets and
+# spread the register arrivals from 20 to 54 ps.
+set macro_clock_tap BUFx6f_ASAP7_75t_L
+set macro_clock_tap_stage 12.0           ;# ps through the tap buffer, first estimate
 set macro_clock_rounds 4                 ;# rounds of choosing each SRAM buffer's tree net
 
 # REPAIR
 set hold_margin 4.0                      ;# ps kept at both corners
-set setup_margin 5.0                     ;# ps kept at the slow corner
+# Routing and extraction took 5 to 10 ps from the repaired setup slack, so
+# repair aims 15 ps above the bar and the recovery keeps the same floor.
+set setup_margin 15.0                    ;# ps kept at the slow corner
+# SLVT is left to setup repair. Design and hold repair keep to LVT, and hold
+# repair may also use the delay cells, which the bar on *xp* cells keeps out
+# of every other step.
+set slvt_cells {*_ASAP7_75t_SL}
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# After each repair SLVT cells go back to LVT where their setup slack stays
+# above the floor, and the budget holds the share well under the 25% limit.
+set slvt_floor 15.0                      ;# ps of setup slack kept by every cell put back to LVT
+set slvt_budget 0.20                     ;# share of the standard cells
 
 # ROUTE
 set route_adjustment 0.3                 ;# share of each layer's tracks held back in global routing

@@ -31,7 +31,7 @@ proc tree_candidates {} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {![is_tree_cell $inst] || [string match sram_clock_buffer_* [$inst getName]]} continue
+      if {![is_tree_cell $inst] || [string match sram_clock_* [$inst getName]]} continue
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
@@ -55,16 +55,19 @@ proc tree_candidates {} {
   return $candidates
 }
 
-# The SRAM buffers with the first SRAM clock pin that each one drives.
+# The SRAM buffers with the first SRAM clock pin that each one drives, and
+# the tap buffer that feeds each.
 proc sram_buffers {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match sram_clock_buffer_* [$inst getName]]} continue
+    set tap [[ord::get_db_block] findInst [string map {sram_clock_buffer_ sram_clock_tap_} [$inst getName]]]
+    if {$tap eq "NULL"} { error "no tap buffer for [$inst getName]" }
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal]} continue
       foreach load [[$iterm getNet] getITerms] {
         if {[[$load getInst] getMaster] ne "NULL" && [[[$load getInst] getMaster] isBlock]} {
-          lappend found [list $inst $load]
+          lappend found [list $inst $load $tap]
           break
         }
       }
@@ -86,7 +89,8 @@ proc update_parasitics {wires} {
 }
 
 proc tune_sram_clocks {wires listing} {
-  global macro_clock_advance macro_clock_reach macro_clock_wire macro_clock_stage macro_clock_rounds macro_clock_sizes
+  global macro_clock_advance macro_clock_reach macro_clock_wire macro_clock_stage macro_clock_rounds macro_clock_sizes \
+    macro_clock_tap_stage
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   update_parasitics $wires
   set candidates [tree_candidates]
@@ -95,12 +99,15 @@ proc tune_sram_clocks {wires listing} {
   puts [format "SRAM clocks on %s wires: %d tree nets above the leaves, register mean %.1f ps, target %.1f ps" \
     $wires [llength $candidates] $mean $target]
   set buffers [sram_buffers]
-  foreach entry $buffers { unset_dont_touch [get_cells [[lindex $entry 0] getName]] }
+  foreach entry $buffers {
+    unset_dont_touch [get_cells [[lindex $entry 0] getName]]
+    unset_dont_touch [get_cells [[lindex $entry 2] getName]]
+  }
   set correction [dict create]
   set estimates [dict create]
   for {set round 0} {$round < $macro_clock_rounds} {incr round} {
     foreach entry $buffers {
-      lassign $entry buffer sram_pin
+      lassign $entry buffer sram_pin tap
       lassign [[$buffer findITerm A] getAvgXY] found x y
       set offset [expr {[dict exists $correction $buffer] ? [dict get $correction $buffer] : 0.0}]
       set best {}
@@ -109,19 +116,20 @@ proc tune_sram_clocks {wires listing} {
         lassign $candidate net driver_x driver_y arrival
         set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($micron)}]
         if {$distance > $macro_clock_reach} continue
-        set estimate [expr {$arrival + $macro_clock_wire * $distance + $macro_clock_stage + $offset}]
+        set estimate [expr {$arrival + $macro_clock_wire * $distance + $macro_clock_tap_stage + $macro_clock_stage + $offset}]
         set error [expr {abs($estimate - $target) + 0.02 * $distance}]
         if {$error < $best_error} {
           set best_error $error
-          set best [list $net $estimate]
+          set best [list $net $estimate $driver_x $driver_y]
         }
       }
       if {$best eq ""} { error "no tree net within $macro_clock_reach um of [$buffer getName]" }
-      lassign $best net estimate
-      set input [$buffer findITerm A]
+      lassign $best net estimate driver_x driver_y
+      set input [$tap findITerm A]
       if {[$input getNet] ne $net} {
         $input disconnect
         $input connect $net
+        $tap setLocation $driver_x $driver_y
       }
       dict set estimates $buffer [expr {$estimate - $offset}]
     }
@@ -135,11 +143,15 @@ proc tune_sram_clocks {wires listing} {
 
   # The tree nets come in steps of one buffer level, so each SRAM buffer's
   # size is then chosen to bring its SRAM within a few ps of the target.
-  # Every buffer takes each size in turn and keeps the one that came closest.
+  # Every buffer and its tap take each size in turn and keep the one that
+  # came closest.
   set arrivals [dict create]
   foreach size $macro_clock_sizes {
     set master [[ord::get_db] findMaster $size]
-    foreach entry $buffers { [lindex $entry 0] swapMaster $master }
+    foreach entry $buffers {
+      [lindex $entry 0] swapMaster $master
+      [lindex $entry 2] swapMaster $master
+    }
     update_parasitics $wires
     foreach entry $buffers {
       lassign $entry buffer sram_pin
@@ -148,7 +160,7 @@ proc tune_sram_clocks {wires listing} {
     }
   }
   foreach entry $buffers {
-    lassign $entry buffer sram_pin
+    lassign $entry buffer sram_pin tap
     set best_size {}
     set best_error Inf
     dict for {size arrival} [dict get $arrivals $buffer] {
@@ -158,11 +170,13 @@ proc tune_sram_clocks {wires listing} {
       }
     }
     $buffer swapMaster [[ord::get_db] findMaster $best_size]
+    $tap swapMaster [[ord::get_db] findMaster $best_size]
   }
   update_parasitics $wires
   foreach entry $buffers {
-    lassign $entry buffer sram_pin
+    lassign $entry buffer sram_pin tap
     set_dont_touch [get_cells [$buffer getName]]
+    set_dont_touch [get_cells [$tap getName]]
   }
 
   set file [open $listing w]
