@@ -255,7 +255,7 @@ late change, and low a fault that the flow would catch, but late.
      - Run ``+test=review``, bank acks part (alone ``+test=bank_acks``):
        one ack per cycle on connections 0, 4, 8 and 12 in turn, then on all
        128 connections of bank 0, each releasing one signal while
-       descriptors keep the lists full. Passes, with 1.000 and 0.983 acks
+       descriptors keep the lists full. Passes, with 1.000 and 0.978 acks
        per cycle, every signal written through once and in order, and
        credits back within 8 cycles.
    * - DR-27

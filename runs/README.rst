@@ -29,10 +29,21 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-21 18:19, 2746f0e trial     4      final views              -23.8     -1,181       4.9       0         0       not kept         SRAM retune on global route and repair hooks, on a copy
 2026-12-21 19:27, cd58d2c           4      GDS, whole sign-off      -38.2     -4,755       6.0       0         0       48,467 (61%)     ``2026-12-21-1927-cd58d2c-frozen.rst``
 2026-12-21 20:15, 23af706           4      CI, detailed route       -47.2     -4,613       7.0       0         0       48,310 (61%)     scan-out buffers, in ``2026-12-21-1927-cd58d2c-frozen.rst``
+2026-12-21 23:43, 7a1ce32           4      final views              -19.3     -1,511       6.5       0         0       48,392 (61%)     frozen RTL again, in ``2026-12-22-0150-0a5ce0e-fence.rst``
+2026-12-21 23:52, step 1            4      final views              0.0       0            5.9       0         0       48,233 (61%)     write registers alone, same record
+2026-12-22 00:52, side read         4      clock tree, stopped      -137.5    -67,601      0.8       not kept  not run 49,638 (63%)     same record
+2026-12-22 01:32, side read, post   4      global route, stopped    -123.8    -62,783      5.4       not kept  not run 49,221 (62%)     same record
+2026-12-22 01:50, 0a5ce0e, fenceB   4      final views              -26.7     -1,867       8.9       0         0       47,189 (60%)     before the write buffer change, same record
+2026-12-22 01:50, 0a5ce0e, fence6   4      final views              0.0       0            6.7       0         0       47,447 (60%)     new flow, same record
+2026-12-22 01:50, 0a5ce0e, fence7   4      final views              0.0       0            5.3       0         0       48,022 (61%)     flow of 7a1ce32, same record
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 
 A WNS of 0.0 is reported when setup is met. The worst setup slack was
-9.6 ps in the run of 14:37 and 17.2 ps in the run of 15:32. From the run
+9.6 ps in the run of 14:37, 17.2 ps in the run of 15:32, 2.5 ps in the
+write-register run of 23:52, and 4.0 ps (fence6) and 23.1 ps (fence7) in
+the runs of 01:50. The hold, clock skew and SLVT trials of the night are
+recorded in ``2026-12-22-0200-hold-slvt.rst``, and the timing audits in
+``2026-12-22-0020-audits.rst``. From the run
 of 14:37 on, the floorplan check passed, and equivalence of the placed
 netlist with the RTL was proved in two steps, except in the run of 15:32,
 whose fence file changed back before the proof.

@@ -1,8 +1,9 @@
 include = "signoff/signal_wait_engine.limits.toml"
 design = "design.json"
-# The timing audits of the routed block did not finish within the default
-# time-out of 60 minutes, so every tool's time-out is tripled.
-patience = 3
+# The timing audits of the routed block do not finish within three times
+# the default time-out either (runs, audits record), so whole runs keep the
+# default and those checks stay listed.
+patience = 1
 
 [files]
 synth = "build/flow/synth/signal_wait_engine.v"

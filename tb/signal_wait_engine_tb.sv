@@ -141,8 +141,8 @@ module signal_wait_engine_tb;
   localparam int RELEASE_CYCLES = 2;     // added to the limit per signal that earlier walks release
   localparam int INTAKE_SLOTS   = 4;     // free slots the intake keeps in hand
   localparam int IDLE_EDGES     = 16;    // quiet edges before an ack into an idle block
-  localparam int LEAD_DEFERRED  = -2;    // ack held until the test releases it
-  localparam int LEAD_NONE      = -1;    // no ack of its own
+  localparam int ACK_DEFERRED  = -2;    // ack held until the test releases it
+  localparam int ACK_NONE      = -1;    // no ack of its own
 
   bit     run_finished;
   bit     checking;                      // the first core reset has acted
@@ -214,7 +214,7 @@ module signal_wait_engine_tb;
   typedef struct {
     logic [8:0]  connection;
     logic [23:0] ack_psn;
-    int          lead;
+    int          ack_delay;
   } put_plan;
 
   put_plan     descriptor_plans[$];
@@ -242,13 +242,13 @@ module signal_wait_engine_tb;
   traffic_kind traffic_mode;
   bit          waits_on;
   bit          descriptors_on;
-  int          ack_lead;
+  int          ack_delay;
   int          bank_connection;
   int          one_packet_connections[8];
   int          one_packet_turn;
   int          random_first_connection;
   int          random_connection_count;
-  int          random_lead_limit;
+  int          random_ack_delay_limit;
   int          equal_percent;
   int          coalesce_percent;
   int          stale_percent;
@@ -409,12 +409,12 @@ module signal_wait_engine_tb;
     traffic_mode            = TRAFFIC_OFF;
     waits_on                = 1'b0;
     descriptors_on          = 1'b1;
-    ack_lead                = 48;
+    ack_delay                = 48;
     bank_connection         = 0;
     one_packet_turn         = 0;
     random_first_connection = 0;
     random_connection_count = CONNECTIONS;
-    random_lead_limit       = 64;
+    random_ack_delay_limit       = 64;
     equal_percent           = 0;
     coalesce_percent        = 0;
     stale_percent           = 0;
@@ -638,7 +638,7 @@ module signal_wait_engine_tb;
         report_error("descriptor taken during reset or initialisation");
       plan.connection = '0;
       plan.ack_psn    = '0;
-      plan.lead       = LEAD_NONE;
+      plan.ack_delay       = ACK_NONE;
       if (descriptor_plans.size() > 0)
         plan = descriptor_plans.pop_front();
       if (live)
@@ -808,17 +808,17 @@ module signal_wait_engine_tb;
       has_set[index]  = 1'b1;
     end
 
-    if (plan.lead >= 0)
-      u_transport.push(connection, psn, cycle + plan.lead);
-    else if (plan.lead == LEAD_DEFERRED)
+    if (plan.ack_delay >= 0)
+      u_transport.push(connection, psn, cycle + plan.ack_delay);
+    else if (plan.ack_delay == ACK_DEFERRED)
       deferred_acks[connection].push_back(psn);
 
     // Stale and repeated acks
-    if (traffic_mode == TRAFFIC_RANDOM && plan.lead >= 0) begin
+    if (traffic_mode == TRAFFIC_RANDOM && plan.ack_delay >= 0) begin
       if (port_chance(stale_percent))
-        u_transport.push(connection, psn - 24'(1 + port_random_below(48)), cycle + port_random_below(random_lead_limit + 1));
+        u_transport.push(connection, psn - 24'(1 + port_random_below(48)), cycle + port_random_below(random_ack_delay_limit + 1));
       if (port_chance(stale_percent))
-        u_transport.push(connection, psn, cycle + plan.lead + 1 + port_random_below(8));
+        u_transport.push(connection, psn, cycle + plan.ack_delay + 1 + port_random_below(8));
     end
     count_event(EVENT_DESCRIPTOR);
   endfunction
@@ -931,7 +931,7 @@ module signal_wait_engine_tb;
 
   // A put of packets packets; zero repeats the PSN of the connection's last put.
   function automatic logic [23:0] queue_put(int connection, int packets, logic [10:0] index, logic op,
-                                            logic [63:0] operand, int lead);
+                                            logic [63:0] operand, int delay_cycles);
     logic [23:0]  psn;
     logic [111:0] descriptor;
     put_plan      plan;
@@ -942,7 +942,7 @@ module signal_wait_engine_tb;
       descriptor[47:45] = 3'(random_below(8));
     plan.connection = 9'(connection);
     plan.ack_psn    = psn;
-    plan.lead       = lead;
+    plan.ack_delay       = delay_cycles;
     descriptor_plans.push_back(plan);
     u_descriptors.push(descriptor);
     return psn;
@@ -972,7 +972,7 @@ module signal_wait_engine_tb;
   function automatic void queue_traffic_put();
     int          connection;
     int          packets;
-    int          lead;
+    int          delay_cycles;
     logic [10:0] index;
     logic        op;
 
@@ -984,7 +984,7 @@ module signal_wait_engine_tb;
     end
     op      = counter_index(index) ? OP_ADD : OP_SET;
     packets = 1;
-    lead    = ack_lead;
+    delay_cycles    = ack_delay;
     case (traffic_mode)
       TRAFFIC_UNIFORM: begin
         if (open_next < CONNECTIONS) begin
@@ -997,7 +997,7 @@ module signal_wait_engine_tb;
       end
       TRAFFIC_SHARED_BANK: begin
         connection = bank_connection;
-        lead       = LEAD_DEFERRED;
+        delay_cycles       = ACK_DEFERRED;
       end
       TRAFFIC_ONE_PACKET: begin
         connection = one_packet_connections[one_packet_turn];
@@ -1006,12 +1006,12 @@ module signal_wait_engine_tb;
       default: begin
         connection = (random_first_connection + random_below(random_connection_count)) % CONNECTIONS;
         packets    = chance(equal_percent) ? 0 : 1 + random_below(3);
-        lead       = chance(coalesce_percent) ? LEAD_NONE : random_below(random_lead_limit + 1);
+        delay_cycles       = chance(coalesce_percent) ? ACK_NONE : random_below(random_ack_delay_limit + 1);
         if (chance(10))
           op = ~op;
       end
     endcase
-    void'(queue_put(connection, packets, index, op, fresh_operand(op), lead));
+    void'(queue_put(connection, packets, index, op, fresh_operand(op), delay_cycles));
   endfunction
 
   // Waits on counters use thresholds that the pending adds will reach, so
@@ -1430,7 +1430,7 @@ module signal_wait_engine_tb;
     int     opening_run;
     names = '{"steady", "shared bank", "one-packet puts", "uniform"};
     reference_model::strict_timing = 1'b1;
-    ack_lead        = 48;
+    ack_delay        = 48;
     waits_on        = 1'b1;
     rotate_lanes    = 1'b1;
     sleeper_percent = 25;
@@ -1445,7 +1445,7 @@ module signal_wait_engine_tb;
     while (reference_model::open_lists() < CONNECTIONS)
       tick();
     opened_edge = last_opening_edge;
-    while (descriptor_run < ack_lead + WAKE_LIMIT && cycle < opened_edge + PHASE_CYCLES)
+    while (descriptor_run < ack_delay + WAKE_LIMIT && cycle < opened_edge + PHASE_CYCLES)
       tick();
     opening_run        = descriptor_run;
     window_start_cycle = cycle;
@@ -1482,7 +1482,7 @@ module signal_wait_engine_tb;
     rotate_lanes    = 1'b0;
     sleeper_percent = 0;
     traffic_mode    = TRAFFIC_UNIFORM;
-    tick(ack_lead);
+    tick(ack_delay);
     window_open[3] = 1'b1;
     tick(PHASE_CYCLES);
     window_open[3] = 1'b0;
@@ -1554,9 +1554,9 @@ module signal_wait_engine_tb;
         settle("latency ack ahead");
       end
       tag = queue_wait(index, COND_EQ, target);
-      psn = queue_put(connection, 1, index, op, operand, LEAD_NONE);
+      psn = queue_put(connection, 1, index, op, operand, ACK_NONE);
       if (sample % 4 == 3)
-        void'(queue_put(connection, 1, index ^ 11'h401, OP_SET, fresh_operand(OP_SET), LEAD_NONE));
+        void'(queue_put(connection, 1, index ^ 11'h401, OP_SET, fresh_operand(OP_SET), ACK_NONE));
       settle("latency setup");
 
       ack_edge = last_ack_edge;
@@ -1602,7 +1602,7 @@ module signal_wait_engine_tb;
     traffic_mode            = TRAFFIC_RANDOM;
     random_first_connection = 0;
     random_connection_count = 64;
-    random_lead_limit       = 40;
+    random_ack_delay_limit       = 40;
     equal_percent           = 5;
     coalesce_percent        = 10;
     stale_percent           = 5;
@@ -1655,7 +1655,7 @@ module signal_wait_engine_tb;
     index   = 11'h2A5;
     operand = fresh_operand(OP_SET);
     next_psn[7] = 24'h90_0010;
-    void'(queue_put(7, 1, index, OP_SET, operand, LEAD_NONE));
+    void'(queue_put(7, 1, index, OP_SET, operand, ACK_NONE));
     tag = queue_wait(index, COND_EQ, operand);
     tick(4);
     release_core_reset();
@@ -1682,7 +1682,7 @@ module signal_wait_engine_tb;
     settle("ack reaching the pending PSN");
 
     next_psn[8] = 24'h90_0010;
-    void'(queue_put(8, 1, 11'h011, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(queue_put(8, 1, 11'h011, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     settle("descriptor before the first ack");
     u_transport.push(9'd8, 24'h90_0020, cycle);
     settle("first ack beyond the pending PSN");
@@ -1690,12 +1690,12 @@ module signal_wait_engine_tb;
     u_transport.push(9'd9, 24'h90_0030, cycle);
     settle("first ack with no descriptor");
     next_psn[9] = 24'h90_0025;
-    void'(queue_put(9, 1, 11'h012, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(queue_put(9, 1, 11'h012, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     settle("descriptor passed on arrival");
 
     u_transport.push(9'd10, 24'h10_0000, cycle);
     next_psn[10] = 24'h10_0000;
-    void'(queue_put(10, 1, 11'h013, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(queue_put(10, 1, 11'h013, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     settle("first ack far below the PSNs before the reset");
     check_registers("after core reset");
 
@@ -1766,7 +1766,7 @@ module signal_wait_engine_tb;
 
       offset = 2 + 5 * step;
       for (int k = 0; k < 5; k++)
-        void'(queue_put(40, 1, 11'(k * 5), OP_SET, fresh_operand(OP_SET), LEAD_NONE));
+        void'(queue_put(40, 1, 11'(k * 5), OP_SET, fresh_operand(OP_SET), ACK_NONE));
       settle("pending descriptors before a core reset");
       expected = SLOTS - reference_model::signals_pending() - reference_model::open_lists();
       expect_register(REG_FREE_SLOTS, 32'(expected), "free slots before a core reset");
@@ -1809,9 +1809,9 @@ module signal_wait_engine_tb;
 
   // LIMITS AND ERRORS
   function automatic logic [23:0] put_at(int connection, logic [23:0] psn, logic [10:0] index, logic op,
-                                         logic [63:0] operand, int lead);
+                                         logic [63:0] operand, int delay_cycles);
     next_psn[connection] = psn;
-    return queue_put(connection, 1, index, op, operand, lead);
+    return queue_put(connection, 1, index, op, operand, delay_cycles);
   endfunction
 
   function automatic void ack_now(int connection, logic [23:0] psn);
@@ -1836,7 +1836,7 @@ module signal_wait_engine_tb;
       logic        op;
       index = random_index();
       op    = counter_index(index) ? OP_ADD : OP_SET;
-      void'(queue_put(100 + k % 3, 1, index, op, fresh_operand(op), LEAD_DEFERRED));
+      void'(queue_put(100 + k % 3, 1, index, op, fresh_operand(op), ACK_DEFERRED));
     end
     stable  = 0;
     backlog = u_descriptors.backlog();
@@ -1906,14 +1906,14 @@ module signal_wait_engine_tb;
     expect_register(counter_address(lane, CNT_REJECTS), 32'd4, "rejected and invalid waits");
 
     // A signal wakes only waiters of its own index
-    void'(put_at(110, next_psn[110], first, OP_SET, target, LEAD_NONE));
+    void'(put_at(110, next_psn[110], first, OP_SET, target, ACK_NONE));
     ack_now(110, next_psn[110] - 24'd1);
     settle("signal to one index of a shared bucket");
     void'(queue_wait(partner, COND_EQ, target));
     settle("wait into a freed way");
     expect_register(counter_address(lane, CNT_SPILLS), 32'd8, "no spill once a way is free");
-    void'(put_at(110, next_psn[110], partner, OP_SET, target, LEAD_NONE));
-    void'(put_at(110, next_psn[110], other, OP_SET, target, LEAD_NONE));
+    void'(put_at(110, next_psn[110], partner, OP_SET, target, ACK_NONE));
+    void'(put_at(110, next_psn[110], other, OP_SET, target, ACK_NONE));
     ack_now(110, next_psn[110] - 24'd1);
     settle("signals to the partner index and the other bucket");
     check_registers("buckets");
@@ -1921,10 +1921,10 @@ module signal_wait_engine_tb;
     // 24-BIT PSN WRAP
     ack_now(200, 24'hFF_FFF0);
     settle("ack before the wrap");
-    void'(put_at(200, 24'hFF_FFF8, 11'h031, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
-    void'(put_at(200, 24'hFF_FFFF, 11'h032, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
-    void'(put_at(200, 24'h00_0000, 11'h033, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
-    void'(put_at(200, 24'h00_0005, 11'h034, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(200, 24'hFF_FFF8, 11'h031, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
+    void'(put_at(200, 24'hFF_FFFF, 11'h032, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
+    void'(put_at(200, 24'h00_0000, 11'h033, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
+    void'(put_at(200, 24'h00_0005, 11'h034, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     settle("descriptors across the wrap");
     ack_now(200, 24'hFF_FFFA);
     settle("ack passing the first");
@@ -1935,12 +1935,12 @@ module signal_wait_engine_tb;
 
     ack_now(201, 24'h00_0005);
     settle("first ack just after the wrap");
-    void'(put_at(201, 24'hFF_FFF0, 11'h035, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(201, 24'hFF_FFF0, 11'h035, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     settle("descriptor before the wrap, passed on arrival");
 
     ack_now(202, 24'h80_0000);
     settle("ack half the range ahead");
-    void'(put_at(202, 24'h00_0000, 11'h036, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(202, 24'h00_0000, 11'h036, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     settle("descriptor half the range behind");
     ack_now(202, 24'hFF_FFFF);
     settle("ack one short");
@@ -1949,7 +1949,7 @@ module signal_wait_engine_tb;
 
     ack_now(203, 24'h00_0010);
     settle("ack before a half-range ack");
-    void'(put_at(203, 24'h00_0011, 11'h037, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(203, 24'h00_0011, 11'h037, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     ack_now(203, 24'h80_0010);
     settle("ack exactly half the range on");
     ack_now(203, 24'h00_0011);
@@ -1957,7 +1957,7 @@ module signal_wait_engine_tb;
 
     // STALE AND DUPLICATE ACKS
     ack_now(210, 24'h00_0100);
-    void'(put_at(210, 24'h00_0105, 11'h041, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(210, 24'h00_0105, 11'h041, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     settle("descriptor ahead of the acks");
     ack_now(210, 24'h00_00F0);
     ack_now(210, 24'h00_0100);
@@ -1968,9 +1968,9 @@ module signal_wait_engine_tb;
     settle("ack and its duplicate");
 
     ack_now(211, 24'h00_02FF);
-    void'(put_at(211, 24'h00_0300, 11'h042, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
-    void'(put_at(211, 24'h00_0301, 11'h043, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
-    void'(put_at(211, 24'h00_0302, 11'h044, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(211, 24'h00_0300, 11'h042, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
+    void'(put_at(211, 24'h00_0301, 11'h043, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
+    void'(put_at(211, 24'h00_0302, 11'h044, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     settle("three descriptors");
     ack_now(211, 24'h00_0302);
     ack_now(211, 24'h00_0301);
@@ -1981,7 +1981,7 @@ module signal_wait_engine_tb;
     // With every slot free an ack is never dropped, so the dropped-ack
     // counter stays at zero even while a close holds acks in the buffer.
     for (int k = 0; k < 96; k++)
-      void'(put_at(220, next_psn[220], 11'(k * 7 + 1), OP_ADD, fresh_operand(OP_ADD), LEAD_DEFERRED));
+      void'(put_at(220, next_psn[220], 11'(k * 7 + 1), OP_ADD, fresh_operand(OP_ADD), ACK_DEFERRED));
     settle("descriptors for the close");
     fork
       close_connection(221, 1'b0);
@@ -2015,9 +2015,9 @@ module signal_wait_engine_tb;
       void'(queue_wait(index_in_lane(k % LANE_COUNT, 9'(40 + k)), COND_GE, 64'd1));
     settle("waiters before the wake port stalls");
     u_wake_sink.hold_low = 1'b1;
-    void'(put_at(120, next_psn[120], index, OP_SET, target, LEAD_DEFERRED));
+    void'(put_at(120, next_psn[120], index, OP_SET, target, ACK_DEFERRED));
     for (int k = 0; k < 16; k++)
-      void'(put_at(120, next_psn[120], index_in_lane(k % LANE_COUNT, 9'(40 + k)), OP_ADD, fresh_operand(OP_ADD), LEAD_DEFERRED));
+      void'(put_at(120, next_psn[120], index_in_lane(k % LANE_COUNT, 9'(40 + k)), OP_ADD, fresh_operand(OP_ADD), ACK_DEFERRED));
     tick(20);
     release_deferred(120);
     tick(600);
@@ -2036,7 +2036,7 @@ module signal_wait_engine_tb;
     for (int lane = 0; lane < LANE_COUNT; lane++)
       wakes_before += reference_model::wakes_seen[lane];
     for (int k = 0; k < 8; k++) begin
-      void'(put_at(121, next_psn[121], indices[k], OP_SET, targets[k], LEAD_DEFERRED));
+      void'(put_at(121, next_psn[121], indices[k], OP_SET, targets[k], ACK_DEFERRED));
     end
     tick(20);
     release_deferred(121);
@@ -2059,8 +2059,8 @@ module signal_wait_engine_tb;
     // PSN would pass a pending descriptor, so an ack that is not dropped
     // shows as an early release.
     for (int k = 0; k < 256; k++)
-      void'(put_at(256 + k, next_psn[256 + k], index_in_lane(k % LANE_COUNT, 9'(k)), OP_ADD, fresh_operand(OP_ADD), LEAD_DEFERRED));
-    guard_psn = put_at(123, next_psn[123], 11'h1A7, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE);
+      void'(put_at(256 + k, next_psn[256 + k], index_in_lane(k % LANE_COUNT, 9'(k)), OP_ADD, fresh_operand(OP_ADD), ACK_DEFERRED));
+    guard_psn = put_at(123, next_psn[123], 11'h1A7, OP_ADD, fresh_operand(OP_ADD), ACK_NONE);
     settle("descriptors for the dropped ack");
     u_wake_sink.hold_low = 1'b1;
     u_word_sink.hold_low = 1'b1;
@@ -2182,7 +2182,7 @@ module signal_wait_engine_tb;
 
     // READS DURING TRAFFIC
     random_traffic_defaults();
-    random_lead_limit = 8;
+    random_ack_delay_limit = 8;
     coalesce_percent  = 0;
     tick(200);
     for (int k = 0; k < 8; k++) begin
@@ -2217,13 +2217,13 @@ module signal_wait_engine_tb;
     // Its ack seen bit is clear, so a lower PSN now loads.
     ack_now(300, 24'h00_3F00);
     settle("first ack after the close");
-    void'(put_at(300, 24'h00_3F80, 11'h156, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(300, 24'h00_3F80, 11'h156, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     settle("descriptor above the new PSN");
     ack_now(300, 24'h00_3F80);
     settle("ack after the close");
 
     // CLOSE REFUSED
-    void'(put_at(301, 24'h00_5000, 11'h157, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(301, 24'h00_5000, 11'h157, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     settle("pending descriptor");
     close_connection(301, 1'b1);
     check_free_slots("close refused");
@@ -2442,7 +2442,7 @@ module signal_wait_engine_tb;
         connection = 320 + 4 * k + round;
         for (int n = 0; n < 3; n++)
           void'(put_at(connection, next_psn[connection], index_in_lane((k + n) % LANE_COUNT, 9'(k * 3 + n)),
-                       OP_ADD, fresh_operand(OP_ADD), LEAD_DEFERRED));
+                       OP_ADD, fresh_operand(OP_ADD), ACK_DEFERRED));
       end
       settle("busy fence lists");
       u_word_sink.hold_low = 1'b1;
@@ -2475,7 +2475,7 @@ module signal_wait_engine_tb;
     // Head ahead
     base = next_psn[140];
     ack_now(140, base);
-    void'(put_at(140, base + 24'd40, 11'h5A1, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(140, base + 24'd40, 11'h5A1, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     settle("successive acks: head 40 ahead");
     steps = '{24'd3, 24'd9, 24'd6, 24'd12};
     foreach (steps[k])
@@ -2489,19 +2489,19 @@ module signal_wait_engine_tb;
     // The descriptor after each series lies beyond every PSN of the series
     // but its latest, and must be released on arrival.
     base = next_psn[144];
-    void'(put_at(144, base, 11'h5A2, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(144, base, 11'h5A2, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     ack_now(144, base);
     settle("successive acks: list emptied");
     ack_now(144, base + 24'd2);
     ack_now(144, base + 24'd5);
     settle("two successive acks on an emptied list");
-    void'(put_at(144, base + 24'd4, 11'h5A3, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(144, base + 24'd4, 11'h5A3, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     settle("descriptor passed by the second ack");
     steps = '{24'd7, 24'd6, 24'd9, 24'd8};
     foreach (steps[k])
       ack_now(144, base + steps[k]);
     settle("four successive acks on an emptied list");
-    void'(put_at(144, base + 24'd9, 11'h5A4, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(144, base + 24'd9, 11'h5A4, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     settle("descriptor passed by the third ack");
   endtask
 
@@ -2524,10 +2524,10 @@ module signal_wait_engine_tb;
       base   = next_psn[other];
       ack_now(other, base);
       void'(put_at(other, base + 24'd40, index_in_lane(round % LANE_COUNT, 9'(440 + round)),
-                   OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+                   OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
       for (int k = 0; k < 24; k++)
         last = put_at(walked, next_psn[walked], index_in_lane(k % LANE_COUNT, 9'(400 + k)),
-                      OP_ADD, fresh_operand(OP_ADD), LEAD_NONE);
+                      OP_ADD, fresh_operand(OP_ADD), ACK_NONE);
       settle("beside a walk: lists");
 
       ack_now(walked, last);
@@ -2535,7 +2535,7 @@ module signal_wait_engine_tb;
       ack_now(other, base + 24'd10);
       tick(2 + round / 2);
       void'(put_at(other, base + 24'd50, index_in_lane(round % LANE_COUNT, 9'(456 + round)),
-                   OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+                   OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
       settle("beside a walk: walk released");
 
       ack_now(other, base + 24'd10 - 24'h7F_FFF0);
@@ -2555,18 +2555,18 @@ module signal_wait_engine_tb;
 
     // DR-15 after reset: one signal on a fresh connection, then the first
     // enqueue of another connection once that list has emptied
-    psn = put_at(301, 24'h00_5000, 11'h157, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE);
+    psn = put_at(301, 24'h00_5000, 11'h157, OP_ADD, fresh_operand(OP_ADD), ACK_NONE);
     settle("DR-15 first signal pending");
     ack_now(301, psn);
     settle("DR-15 first list emptied");
-    void'(put_at(302, 24'h00_5000, 11'h158, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(302, 24'h00_5000, 11'h158, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     settle("DR-15 first enqueue of a second connection");
     ack_now(302, 24'h00_5000);
     settle("DR-15 second list emptied");
 
     // DR-1: one-packet puts, each ack passing one signal with more pending
     for (int k = 0; k < 32; k++)
-      void'(put_at(17, next_psn[17], index_in_lane(k % LANE_COUNT, 9'(k)), OP_ADD, fresh_operand(OP_ADD), LEAD_DEFERRED));
+      void'(put_at(17, next_psn[17], index_in_lane(k % LANE_COUNT, 9'(k)), OP_ADD, fresh_operand(OP_ADD), ACK_DEFERRED));
     settle("DR-1 descriptors");
     window_open[1] = 1'b1;
     release_deferred(17);
@@ -2579,7 +2579,7 @@ module signal_wait_engine_tb;
     // DR-2: acks and descriptors of one busy connection every cycle
     for (int k = 0; k < 8; k++)
       one_packet_connections[k] = 40;
-    ack_lead     = 8;
+    ack_delay     = 8;
     traffic_mode = TRAFFIC_ONE_PACKET;
     tick(64);
     window_open[2] = 1'b1;
@@ -2604,7 +2604,7 @@ module signal_wait_engine_tb;
         base = next_psn[connection];
         if (variant != 3) begin
           ack_now(connection, base);
-          void'(put_at(connection, variant == 2 ? base : base + 24'd1, 11'(connection), OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+          void'(put_at(connection, variant == 2 ? base : base + 24'd1, 11'(connection), OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
           settle("DR-3 setup");
         end
         ack_psn = variant == 1 ? base + 24'd2 : base + 24'd1;
@@ -2612,7 +2612,7 @@ module signal_wait_engine_tb;
         if (offset <= 0)
           ack_now(connection, ack_psn);
         tick(offset < 0 ? -offset : 0);
-        void'(put_at(connection, put_psn, 11'(connection + 1), OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+        void'(put_at(connection, put_psn, 11'(connection + 1), OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
         tick(offset > 0 ? offset : 0);
         if (offset > 0)
           ack_now(connection, ack_psn);
@@ -2629,7 +2629,7 @@ module signal_wait_engine_tb;
       logic [63:0] operand;
       operand = fresh_operand(OP_ADD);
       total  += operand;
-      void'(put_at(70, next_psn[70], index, OP_ADD, operand, LEAD_DEFERRED));
+      void'(put_at(70, next_psn[70], index, OP_ADD, operand, ACK_DEFERRED));
       if (k % 4 == 3)
         void'(queue_wait(index, COND_GE, total));
     end
@@ -2653,7 +2653,7 @@ module signal_wait_engine_tb;
 
     // DR-14: acks on one connection, descriptors on a connection of the same bank
     for (int k = 0; k < 128; k++)
-      void'(put_at(4, next_psn[4], index_in_lane(k % LANE_COUNT, 9'(k + 64)), OP_ADD, fresh_operand(OP_ADD), LEAD_DEFERRED));
+      void'(put_at(4, next_psn[4], index_in_lane(k % LANE_COUNT, 9'(k + 64)), OP_ADD, fresh_operand(OP_ADD), ACK_DEFERRED));
     settle("DR-14 setup");
     bank_connection = 8;
     traffic_mode    = TRAFFIC_SHARED_BANK;
@@ -2673,11 +2673,11 @@ module signal_wait_engine_tb;
     settle("DR-15 list emptied");
     ack_now(80, psn + 24'd5);
     settle("DR-15 ack on an empty list");
-    void'(put_at(80, psn + 24'd3, 11'h062, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(80, psn + 24'd3, 11'h062, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     settle("DR-15 descriptor passed on arrival");
     ack_now(80, psn + 24'd6);
     settle("DR-15 second ack on an empty list");
-    void'(put_at(80, psn + 24'd10, 11'h063, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(80, psn + 24'd10, 11'h063, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     settle("DR-15 descriptor ahead");
     ack_now(80, psn + 24'd10);
     settle("DR-15 ack reaching it");
@@ -2686,13 +2686,13 @@ module signal_wait_engine_tb;
     psn = next_psn[90];
     ack_now(90, psn - 24'd1);
     for (int k = 0; k < 3; k++)
-      void'(put_at(90, psn, 11'(k * 9 + 2), OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
-    void'(put_at(90, psn + 24'd1, 11'h070, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+      void'(put_at(90, psn, 11'(k * 9 + 2), OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
+    void'(put_at(90, psn + 24'd1, 11'h070, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     settle("DR-12 setup");
     ack_now(90, psn);
     settle("DR-12 equal PSNs with no further ack");
-    void'(put_at(90, psn + 24'd1, 11'h071, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
-    void'(put_at(90, psn + 24'd1, 11'h072, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(90, psn + 24'd1, 11'h071, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
+    void'(put_at(90, psn + 24'd1, 11'h072, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     ack_now(90, psn + 24'd1);
     settle("DR-12 equal PSNs arriving with their ack");
 
@@ -2765,7 +2765,7 @@ module signal_wait_engine_tb;
     used  = 100 + 4 * round;
     fresh = 200 + 4 * round;
     base  = next_psn[used];
-    void'(put_at(used, base, index_in_lane(0, 9'(300 + round)), OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(used, base, index_in_lane(0, 9'(300 + round)), OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     ack_now(used, base);
     settle("ack stream: list emptied");
 
@@ -2802,7 +2802,7 @@ module signal_wait_engine_tb;
       waited++;
     end
     tick(100);
-    void'(put_at(used, base + 24'd5, index_in_lane(1, 9'(300 + round)), OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(used, base + 24'd5, index_in_lane(1, 9'(300 + round)), OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     await_release(used, $sformatf("ack stream on bank %0d, emptied list", stream_bank));
 
     // Connection never used
@@ -2811,7 +2811,7 @@ module signal_wait_engine_tb;
       tick();
       waited++;
     end
-    void'(put_at(fresh, fresh_psn + 24'd3, index_in_lane(2, 9'(300 + round)), OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(fresh, fresh_psn + 24'd3, index_in_lane(2, 9'(300 + round)), OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     await_release(fresh, $sformatf("ack stream on bank %0d, first descriptor", stream_bank));
 
     settle("ack stream drained", 4000);
@@ -2829,7 +2829,7 @@ module signal_wait_engine_tb;
 
     walked = 60;
     for (int k = 0; k < 64; k++)
-      void'(put_at(walked, next_psn[walked], index_in_lane(0, 9'(k)), OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+      void'(put_at(walked, next_psn[walked], index_in_lane(0, 9'(k)), OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     settle("stalled walk: descriptors");
     u_word_sink.hold_low = 1'b1;
     ack_now(walked, next_psn[walked] - 24'd1);
@@ -2881,10 +2881,10 @@ module signal_wait_engine_tb;
 
   task automatic test_random();
     int sizes[4];
-    int leads[4];
+    int delays[4];
 
     sizes = '{1, 4, 16, 512};
-    leads = '{0, 8, 64, 200};
+    delays = '{0, 8, 64, 200};
     reserved_bits = 1'b1;
     u_transport.reserved_percent = 10;
     for (int phase = 0; phase < 3; phase++) begin
@@ -2892,7 +2892,7 @@ module signal_wait_engine_tb;
       random_traffic_defaults();
       random_first_connection    = random_below(CONNECTIONS);
       random_connection_count    = sizes[random_below(4)];
-      random_lead_limit          = leads[random_below(4)];
+      random_ack_delay_limit          = delays[random_below(4)];
       equal_percent              = random_below(25);
       coalesce_percent           = random_below(30);
       stale_percent              = random_below(20);
@@ -2910,8 +2910,8 @@ module signal_wait_engine_tb;
       u_wake_sink.stall_longest  = 400;
       u_word_sink.stall_shortest = 20;
       u_word_sink.stall_longest  = 400;
-      $display("bench: random phase %0d: %0d connections from %0d, ack lead up to %0d, indices %0d from %0d, equal %0d%%, coalesced %0d%%, stale %0d%%",
-               phase, random_connection_count, random_first_connection, random_lead_limit, index_count, index_first,
+      $display("bench: random phase %0d: %0d connections from %0d, ack delay_cycles up to %0d, indices %0d from %0d, equal %0d%%, coalesced %0d%%, stale %0d%%",
+               phase, random_connection_count, random_first_connection, random_ack_delay_limit, index_count, index_first,
                equal_percent, coalesce_percent, stale_percent);
 
       polling = 1'b1;
@@ -2983,7 +2983,7 @@ module signal_wait_engine_tb;
   // the lanes in turn.
   localparam real ACK_FLOOR = 31.0 / 32.0;   // one recheck claim in 32 cycles
 
-  task automatic bank_acks_round(string name, int connections, int puts, int lead, int word_base);
+  task automatic bank_acks_round(string name, int connections, int puts, int delay_cycles, int word_base);
     logic [10:0] index[128];
     int          history_start[128];
     int          expected[128];
@@ -3009,7 +3009,7 @@ module signal_wait_engine_tb;
       operand  = fresh_operand(OP_ADD);
       total[j] += operand;
       expected[j]++;
-      void'(queue_put(4 * j, 1, index[j], OP_ADD, operand, lead));
+      void'(queue_put(4 * j, 1, index[j], OP_ADD, operand, delay_cycles));
     end
 
     // Steady window. It opens once the acks on offer belong to descriptors
@@ -3023,11 +3023,11 @@ module signal_wait_engine_tb;
       tick();
       if (descriptor_run == 0)
         run_start = cycle;
-      if (dry_acks > 0 && cycle >= run_start + lead + 8)
+      if (dry_acks > 0 && cycle >= run_start + delay_cycles + 8)
         open_window(1);
     end
     if (!window_open[1])
-      report_error($sformatf("%s: descriptors were never taken one per cycle for %0d cycles, so no steady window opened", name, lead + 8));
+      report_error($sformatf("%s: descriptors were never taken one per cycle for %0d cycles, so no steady window opened", name, delay_cycles + 8));
     while (u_descriptors.backlog() > 0)
       tick();
     window_open[1] = 1'b0;
@@ -3230,16 +3230,16 @@ module signal_wait_engine_tb;
 
     // Lists
     if (pending) begin
-      void'(put_at(target, base, index, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
-      acked = put_at(target, base + 24'd1, index, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE);
+      void'(put_at(target, base, index, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
+      acked = put_at(target, base + 24'd1, index, OP_ADD, fresh_operand(OP_ADD), ACK_NONE);
     end else begin
-      void'(put_at(target, base, index, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+      void'(put_at(target, base, index, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
       ack_now(target, base);
       acked = base + 24'd5;
     end
     for (int k = 0; k < 24; k++)
       walked_last = put_at(walked, next_psn[walked], index_in_lane(k % LANE_COUNT, 9'(240 + k)),
-                           OP_ADD, fresh_operand(OP_ADD), LEAD_NONE);
+                           OP_ADD, fresh_operand(OP_ADD), ACK_NONE);
     settle({name, ": lists"});
     check_free_change({name, ": lists"});
 
@@ -3306,8 +3306,8 @@ module signal_wait_engine_tb;
     // Slots reused after the close, and a descriptor that only the PSN kept
     // by a closed connection would pass
     for (int k = 0; k < 3; k++)
-      void'(put_at(other, next_psn[other], index_in_lane(k, 9'(270 + round)), OP_ADD, fresh_operand(OP_ADD), LEAD_DEFERRED));
-    void'(put_at(target, acked, index, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+      void'(put_at(other, next_psn[other], index_in_lane(k, 9'(270 + round)), OP_ADD, fresh_operand(OP_ADD), ACK_DEFERRED));
+    void'(put_at(target, acked, index, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     settle({name, ": descriptor after the close"});
     release_deferred(other);
     ack_now(target, acked + 24'd8);
@@ -3402,16 +3402,16 @@ module signal_wait_engine_tb;
     target_index = index_in_lane(round % LANE_COUNT, 9'(440 + round));
 
     // Lists
-    old_psn = put_at(target, next_psn[target], target_index, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE) + 24'd16;
+    old_psn = put_at(target, next_psn[target], target_index, OP_ADD, fresh_operand(OP_ADD), ACK_NONE) + 24'd16;
     ack_now(target, old_psn);
     for (int k = 0; k < BANK_WALK; k++) begin
       walked_index[k] = index_in_lane(k % LANE_COUNT, 9'(100 + 16 * round + k));
-      walked_last     = put_at(walked, next_psn[walked], walked_index[k], OP_ADD, fresh_operand(OP_ADD), LEAD_NONE);
+      walked_last     = put_at(walked, next_psn[walked], walked_index[k], OP_ADD, fresh_operand(OP_ADD), ACK_NONE);
     end
     walked_stop = walked_last + 24'd1;
     if (stop_read)
       void'(put_at(walked, walked_stop, index_in_lane(0, 9'(100 + 16 * round + BANK_WALK)), OP_ADD,
-                   fresh_operand(OP_ADD), LEAD_NONE));
+                   fresh_operand(OP_ADD), ACK_NONE));
     settle({name, ": lists"});
     check_free_change({name, ": lists"});
 
@@ -3468,7 +3468,7 @@ module signal_wait_engine_tb;
     // descriptor waits for a new ack of C.
     reopen_psn = stop_read ? old_psn : old_psn - 24'd7;
     history    = reference_model::word_history[target_index].size();
-    void'(put_at(target, reopen_psn, target_index, OP_ADD, fresh_operand(OP_ADD), LEAD_NONE));
+    void'(put_at(target, reopen_psn, target_index, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
     while (u_descriptors.backlog() > 0 || signal_valid === 1'b1)
       tick();
     tick(100);
@@ -3566,12 +3566,12 @@ module signal_wait_engine_tb;
       logic [63:0] operand;
       operand = fresh_operand(OP_ADD);
       total  += operand;
-      last    = put_at(walked, next_psn[walked], index, OP_ADD, operand, LEAD_NONE);
+      last    = put_at(walked, next_psn[walked], index, OP_ADD, operand, ACK_NONE);
     end
     for (int k = 0; k < LATER_ACKS; k++) begin
       others[k]      = 403 + 4 * k;
       other_index[k] = index_in_lane(1 + k % 3, 9'(481 + k));
-      other_psn[k]   = put_at(others[k], next_psn[others[k]], other_index[k], OP_ADD, fresh_operand(OP_ADD), LEAD_NONE);
+      other_psn[k]   = put_at(others[k], next_psn[others[k]], other_index[k], OP_ADD, fresh_operand(OP_ADD), ACK_NONE);
     end
     settle("long walk: descriptors queued", 4000);
 
@@ -3673,7 +3673,7 @@ module signal_wait_engine_tb;
     void'(queue_wait(11'd5, COND_EQ, 64'h1));
     tick(40);
     repeat (300)
-      void'(put_at(1, 24'h00_0010, 11'd5, OP_ADD, 64'h1, LEAD_NONE));
+      void'(put_at(1, 24'h00_0010, 11'd5, OP_ADD, 64'h1, ACK_NONE));
     while (u_descriptors.backlog() > 0)
       tick();
     tick(200);
@@ -3754,9 +3754,9 @@ module signal_wait_engine_tb;
   endfunction
 
   // One schedule on connections 8n+12 and 8n+16 and signal index 0x400+n.
-  // A close write starts close_lead edges before its offset, the core side
+  // A close write starts close_offset edges before its offset, the core side
   // taking it some edges after the cfg_clk request.
-  task automatic model_pipeline_case(int serial, string name, string schedule, bit hold_words, int close_lead = 0);
+  task automatic model_pipeline_case(int serial, string name, string schedule, bit hold_words, int close_offset = 0);
     model_step   steps[$];
     int          first;
     int          second;
@@ -3782,11 +3782,11 @@ module signal_wait_engine_tb;
     now        = 0;
     close_done = 1'b1;
     foreach (steps[s])
-      if (steps[s].kind == "C" && steps[s].offset - close_lead < now)
-        now = steps[s].offset - close_lead;
+      if (steps[s].kind == "C" && steps[s].offset - close_offset < now)
+        now = steps[s].offset - close_offset;
     foreach (steps[s]) begin
       if (steps[s].kind == "C") begin
-        automatic int delay      = steps[s].offset - close_lead - now;
+        automatic int delay      = steps[s].offset - close_offset - now;
         automatic int connection = steps[s].second ? second : first;
         close_done = 1'b0;
         fork
@@ -3820,7 +3820,7 @@ module signal_wait_engine_tb;
           expected = op == OP_SET ? operand : expected + operand;
           last_psn = steps[s].psn;
           puts++;
-          void'(put_at(connection, steps[s].psn, index, op, operand, LEAD_NONE));
+          void'(put_at(connection, steps[s].psn, index, op, operand, ACK_NONE));
         end
         "S": begin
           quiet = 0;
