@@ -41,8 +41,9 @@ route-check: $(FLOW_FINAL)
 # SIGN-OFF
 # Everything from a clean checkout to GDS, then the sign-off command and the
 # project's own checks of the routed design. It runs outside CI.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: $(FLOW_GDS)
-	status=0; signoff run $(CONFIG) || status=$$?; $(MAKE) own-checks || status=1; exit $$status
+	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
 own-checks: gate-checks layout-check
 
