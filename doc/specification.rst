@@ -605,16 +605,130 @@ Model checking
 --------------
 
 The fence protocol is checked with two Murphi models at the smallest size at
-which requests collide. ``make model`` runs them outside CI.
+which requests collide. ``make model`` runs them outside CI, the pipeline
+model only after the message model has passed. A model that runs longer than
+five minutes fails.
 
 - The message model covers acks (reordered and duplicated), descriptors,
-  releases, signals and waits, and treats any message that a state does not
-  expect as an error.
-- The pipeline model follows the fence cycle by cycle, with the connection
-  table, tail store, walker, write buffer, recheck list and the forwarding
-  listed under Fence unit, and with only the stalls and bypasses stated
-  there.
+  releases, signals, waits and the close, and treats any message that a
+  state does not expect as an error. Every ack, walk step, lane operation
+  and close step is atomic. A close waits while a walk of its connection is
+  posted or running, and from its decision on no ack or recheck of that
+  connection is taken.
+- The pipeline model follows the fence cycle by cycle. It has the
+  connection table with its write register, the tail store, the walker, the
+  write buffer, the walk list with its one push port, the recheck map with
+  its one pick, the close, and the forwarding listed under *Fence unit*,
+  with only the stalls and bypasses stated there.
 
 Both check that each descriptor is released exactly once, only after it is
-passed and in enqueue order per connection, and that no state deadlocks.
-Each counterexample becomes a directed test in the testbench.
+passed and in enqueue order per connection, and that no state deadlocks. The
+pipeline model also checks that:
+
+- a connection never has two walks, and the walk list never overflows
+- a bank takes one table write a cycle, and the free-slot map one release
+- a close never meets a walk of its own connection
+- the table holds the acknowledged PSN and a valid head distance whenever
+  the fence is quiet
+- from every state the fence can drain by itself once inputs end, which
+  covers the release of every passed signal, the intake and the pipeline in
+  one liveness property
+
+Sizes
+~~~~~
+
+The pipeline model has two connections on one table bank.
+
+- Connection 0 has a list of up to two descriptors and is the only one
+  closed.
+- Connection 1 has a list of one descriptor. Each of its descriptors carries
+  a new PSN, and its acks advance by one and come only while that
+  descriptor is pending.
+
+It has four queue slots in two queue banks, a three-entry walk list, a
+two-entry write buffer and a two-entry release queue. PSNs have three bits
+and run at most two ahead of the acknowledged PSN, so a head distance is
+unknown, one or two. An ack or a recheck enters the table read stage only
+with two walk list entries free, as in the RTL, so it meets at most one
+waiting walk. Two connections never hold more than two walks, so the
+overflow check cannot fail at this size. A recheck claims the table read
+stage past waiting walks in any cycle that takes no ack.
+
+The message model has one connection, one word, one lane, three queue slots
+and 2-bit PSNs.
+
+Left out
+~~~~~~~~
+
+The pipeline model leaves out:
+
+- the ack buffer and credits, so an ack enters the table read stage in any
+  cycle in which the fence may take one
+- the descriptor queue in front of the intake and the free-slot prefetch
+- the aging count, because a claim in any cycle without an ack includes
+  the claims that come at least 32 cycles apart
+- the registered recheck pick, which the model takes a cycle earlier from
+  the map's newest contents
+- stale and repeated acks, acks of connection 1 with nothing pending, and a
+  descriptor of connection 1 on a PSN already used
+- head distances above two
+- the other table banks, whose writes never meet those of bank 0
+- a close of connection 1, and descriptors of connection 0 while its close
+  is under way
+
+The message model leaves out the cycle timing, a second connection and a
+second word, 3-bit PSNs, more than one lane, buckets of more than one way,
+the crossbar queues and ack credits, the register port other than the close
+command, and conditions other than EQ and one invalid code.
+
+Results
+~~~~~~~
+
+The last ``make model`` run used 4 threads on a shared machine.
+
+==============  =========  ===========  ========  ===============
+Model           States     Rules fired  Time (s)  Result
+==============  =========  ===========  ========  ===============
+Message         5,911,482  40,451,986   106       No error found
+Pipeline        1,360,872  4,791,126    141       No error found
+==============  =========  ===========  ========  ===============
+
+Most of the pipeline model's time goes into the liveness property.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each close hold was removed once from a copy of the pipeline model, and
+each copy failed on the check that a bank takes one table write a cycle.
+The traces below come from a single-thread search, which gives the
+shortest.
+
+- Without the walker hold in the close's read and update cycles the copy
+  fails in 6 cycles (6,038 states). The first ack of connection 1 passes
+  its one descriptor and is taken in the cycle in which the close of
+  connection 0 is decided. In the close's read cycle it starts the walker
+  directly, and the walker releases the descriptor and stops at the tail
+  in the close's update cycle, so its stop writes bank 0 beside the
+  close's write. This is the fault of a close's table write meeting a
+  walker stop on its bank. The pipeline model and the review run (close
+  beside a walk part, ``+test=close_bank``) both found it, and the walker
+  hold fixed it.
+- Without the write-back hold the copy fails in 8 cycles (22,069 states).
+  A walk of connection 1 releases its descriptor and empties the list. The
+  recheck from its enqueue is taken in the cycle in which the close of
+  connection 0 is decided, and it posts a walk that finds head equal to
+  tail. The walk list writes that walk back in the close's update cycle.
+
+A side read, a second read path for rechecks on table banks that the ack
+leaves free, was modelled and then withdrawn from the design. On that
+variant the model found a double walk. A recheck of connection 0 taken by
+the side read posted its walk a cycle later through a side post, while an
+ack of connection 0 taken in the cycle after the side read started the
+walker directly, so the post pushed a second walk of the walker's
+connection (6 cycles, 3,947 states, with the variant's rule that no ack of
+the side stage's connection is taken removed). The landed fence has one
+table read stage and one push port, so this path does not exist.
+
+Each counterexample becomes a directed test in the testbench. The walker
+stop case is covered by the review run, and the write-back case has no
+directed test yet.

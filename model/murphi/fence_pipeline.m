@@ -1,17 +1,21 @@
 -- Fence pipeline, cycle by cycle, at the smallest size where its requests collide.
 --
--- Two connections share one connection-table bank and four queue slots lie in
--- two queue banks. PSNs have three bits (a window of four) and the head
--- distance saturates at two. The walk list, write buffer and release queue have
--- two entries each. Connection 1 only receives acks, so its record meets the
--- walker's writes on the shared bank but it never holds a list. Left out: the
--- ack buffer and credits (an ack enters the table read stage whenever the
--- fence may take one), the descriptor queue in front of the intake register,
--- the prefetch of free slots (the lowest free slot is taken at once), the
--- registered pick of the recheck list, the descriptor index and operand, and
--- stale acks, which take the same path as duplicates and are sent only as
--- duplicates. At this size an ack never claims the walker in the cycle in which
--- it empties a list, so that branch is left to the testbench.
+-- Two connections share one connection-table bank. Connection 0 has a list of
+-- up to two descriptors and is the only one closed. Connection 1 has a list of
+-- one descriptor, which always carries a new PSN, and its acks advance by one
+-- and come only while that descriptor is pending. Four queue slots lie in two
+-- queue banks, PSNs have three bits and run at most two ahead of the
+-- acknowledged PSN, and the head distance saturates at two. The walk list has
+-- three entries, the write buffer and the release queue two each. The driver
+-- posts no descriptor on a connection that it is closing.
+--
+-- Left out: the ack buffer and credits (an ack enters the table read stage
+-- whenever the fence may take one), the descriptor queue in front of the
+-- intake register, the prefetch of free slots (the lowest free slot is taken
+-- at once), the aging count (a recheck may claim the table read stage in any
+-- cycle without an ack), the descriptor index and operand, stale acks, and
+-- head distances above two. The recheck pick is taken from the map's newest
+-- contents, a cycle earlier than the registered pick.
 
 const
   CONNS      : 2;
@@ -20,13 +24,15 @@ const
   QUEUE_BANKS: 2;
   PSN_MOD    : 8;
   PSN_HALF   : 4;
+  WINDOW     : 2;                     -- PSNs sent beyond the acknowledged one
   DIST_MAX   : 2;
-  WALKS      : 2;
+  WALKS      : 3;
   BUFFERS    : 2;
   RELEASES   : 2;
   SEQ_MOD    : 4;
-  PENDING_MAX: 3;
-  ACK_ONLY   : 1;                     -- connection that gets no descriptors
+  PENDING_MAX: 2;
+  CLOSE_CONN : 0;                     -- the only connection closed
+  SHORT_CONN : 1;                     -- list of one descriptor at most
 
 type
   conn_t    : 0..CONNS-1;
@@ -42,6 +48,7 @@ type
   pending_n : 0..PENDING_MAX;
   pending_i : 0..PENDING_MAX-1;
   owner_t   : 0..CONNS;                 -- CONNS means free
+  bank_t    : 0..TABLE_BANKS-1;
 
   kind_t : enum { ACK, RECHECK, CLOSE };
   mask_t : enum { MASK_FULL, MASK_ACK, MASK_ACK_UNUSED, MASK_HEAD };
@@ -84,8 +91,9 @@ type
     kind   : kind_t;
     conn   : conn_t;
     psn    : psn_t;
-    value  : ack_record_t;
+    value  : ack_record_t;              -- register file before the edge
     in_use : boolean;
+    held   : table_write_t;             -- write register of the read cycle
   end;
 
   walker_t : record
@@ -112,7 +120,7 @@ type
 var
   -- DESIGN STATE
   table        : array [conn_t] of ack_record_t;
-  forward      : array [0..2] of table_write_t;   -- walker, ack stage, intake
+  write_register: array [bank_t] of table_write_t;
   stage        : stage_t;
   walk_list    : array [walk_i] of walk_entry_t;
   walk_count   : walk_n;
@@ -126,8 +134,11 @@ var
   recheck      : array [conn_t] of boolean;
   release_count: release_n;
   intake       : intake_t;
-  close_pending: boolean;
+  close_waiting: boolean;
+  close_go     : boolean;               -- decided, takes the table read stage
   close_conn   : conn_t;
+  close_free   : boolean;               -- accepted close frees its slot
+  close_slot   : slot_t;
 
   -- REFERENCE STATE
   sent         : array [conn_t] of psn_t;
@@ -166,9 +177,17 @@ begin
   return difference(psn, acked_psn);
 end;
 
-function table_bank(c: conn_t): 0..TABLE_BANKS-1;
+function table_bank(c: conn_t): bank_t;
 begin
   return c % TABLE_BANKS;
+end;
+
+function pending_limit(c: conn_t): pending_n;
+begin
+  if c = SHORT_CONN then
+    return 1;
+  end;
+  return PENDING_MAX;
 end;
 
 function queue_bank(s: slot_t): 0..QUEUE_BANKS-1;
@@ -230,6 +249,70 @@ begin
   return result;
 end;
 
+-- A read returns the register file from before the write of the same edge.
+-- Its stage applies the write held in the read cycle, then the write decided
+-- in the read cycle, which is in the write register now.
+function held_write(c: conn_t): table_write_t;
+var result: table_write_t;
+begin
+  undefine result;
+  result.valid := false;
+  if write_register[table_bank(c)].valid & write_register[table_bank(c)].conn = c then
+    result := write_register[table_bank(c)];
+  end;
+  return result;
+end;
+
+function forwarded(c: conn_t; value: ack_record_t; held: table_write_t): ack_record_t;
+var result: ack_record_t;
+begin
+  result := value;
+  if held.valid then
+    result := apply_write(result, held);
+  end;
+  if write_register[table_bank(c)].valid & write_register[table_bank(c)].conn = c then
+    result := apply_write(result, write_register[table_bank(c)]);
+  end;
+  return result;
+end;
+
+-- Record as the register file will hold it once the held write lands.
+function newest_record(c: conn_t): ack_record_t;
+begin
+  if write_register[table_bank(c)].valid & write_register[table_bank(c)].conn = c then
+    return apply_write(table[c], write_register[table_bank(c)]);
+  end;
+  return table[c];
+end;
+
+function walk_holds(c: conn_t): boolean;
+begin
+  return exists i: walk_i do i < walk_count & walk_list[i].conn = c end;
+end;
+
+-- The recheck pick waits while the walk list or the ack stage holds its
+-- connection.
+function recheck_held(c: conn_t): boolean;
+begin
+  return walk_holds(c) | (stage.valid & stage.conn = c);
+end;
+
+-- The map gives one pick, its lowest connection.
+function recheck_any(): boolean;
+begin
+  return exists c: conn_t do recheck[c] end;
+end;
+
+function recheck_first(): conn_t;
+begin
+  for c: conn_t do
+    if recheck[c] then
+      return c;
+    end;
+  end;
+  error "empty recheck map";
+end;
+
 -- QUEUE CONTENTS AS THE WALKER WOULD SEE THEM
 
 function newest_row(s: slot_t): row_t;
@@ -287,6 +370,20 @@ begin
   return (sent[c] + step + PSN_MOD - 1) % PSN_MOD;
 end;
 
+-- The close holds acks, rechecks and the intake in its read and update cycles.
+function close_active(): boolean;
+begin
+  return close_go | (stage.valid & stage.kind = CLOSE);
+end;
+
+-- WALK LIST ROOM
+-- A table read may post a walk one cycle later, so a read is taken only with
+-- room for the ack stage's push and its own.
+function read_room(): boolean;
+begin
+  return WALKS - walk_count >= 2;
+end;
+
 function ack_allowed(c: conn_t; step: 0..2): boolean;
 var psn: psn_t;
 begin
@@ -296,21 +393,31 @@ begin
   if acked_seen[c] & step = 0 then
     return false;
   end;
+  -- Acks of the short list advance by one and come only while it has a
+  -- descriptor pending.
+  if c = SHORT_CONN & (step = 2 | pending_count[c] = 0) then
+    return false;
+  end;
   psn := ack_choice(c, step);
-  return (c = ACK_ONLY | difference(sent[c], psn) < PSN_HALF) & oldest_pending_ok(c, psn);
+  return difference(sent[c], psn) < PSN_HALF & oldest_pending_ok(c, psn);
 end;
 
 function descriptor_allowed(c: conn_t; step: 0..1): boolean;
 var psn: psn_t;
 begin
-  if c = ACK_ONLY then
+  -- The driver posts nothing on a connection that it is closing.
+  if (close_waiting | close_active()) & close_conn = c then
     return false;
   end;
   psn := (sent[c] + step) % PSN_MOD;
-  if acked_seen[c] & difference(psn, acked[c]) = PSN_HALF then
+  if acked_seen[c] & difference(psn, acked[c]) > WINDOW then
     return false;
   end;
-  if pending_count[c] = PENDING_MAX then
+  if pending_count[c] >= pending_limit(c) then
+    return false;
+  end;
+  -- A descriptor of the short list always carries a new PSN.
+  if c = SHORT_CONN & step = 0 then
     return false;
   end;
   if pending_count[c] > 0 & difference(psn, pending[c][0]) >= PSN_HALF then
@@ -319,17 +426,36 @@ begin
   return true;
 end;
 
+-- An ack and a descriptor of one connection in the same cycle keep the
+-- descriptor within the window of the PSN that the ack leaves.
+function pair_allowed(c: conn_t; ack_step: 0..2; desc_c: conn_t; desc_step: 0..1): boolean;
+var psn: psn_t;
+var new_acked: psn_t;
+var new_sent: psn_t;
+begin
+  if c != desc_c then
+    return true;
+  end;
+  psn := ack_choice(c, ack_step);
+  new_acked := acked[c];
+  if !acked_seen[c] | is_after(psn, acked[c]) then
+    new_acked := psn;
+  end;
+  new_sent := sent[c];
+  return difference((new_sent + desc_step) % PSN_MOD, new_acked) <= WINDOW;
+end;
+
 -- DESIGN DECISIONS THAT ONLY READ REGISTERS
 
 function intake_enqueues(): boolean;
 begin
   return intake.valid & in_use[intake.conn] & free_count() > 0 & buffer_count <= BUFFERS - 1
-         & !close_pending & !(stage.valid & stage.kind = CLOSE);
+         & !close_active() & !close_free;
 end;
 
 function ack_may_enter(): boolean;
 begin
-  return WALKS - walk_count >= 2 & !close_pending & !(stage.valid & stage.kind = CLOSE);
+  return read_room() & !close_active();
 end;
 
 function descriptor_may_enter(): boolean;
@@ -348,6 +474,11 @@ end;
 function fence_quiet(): boolean;
 begin
   return !stage.valid & walk_count = 0 & walker.mode = WALK_IDLE;
+end;
+
+function writes_landed(): boolean;
+begin
+  return forall b: bank_t do !write_register[b].valid end;
 end;
 
 -- NORMALISATION
@@ -382,10 +513,10 @@ begin
       tail[c] := 0;
     end;
 
-    for f: 0..2 do
-      if forward[f].valid & forward[f].conn = c & forward[f].mask != MASK_HEAD then
-        if forward[f].value.seen then
-          forward[f].value.psn := shift(forward[f].value.psn, offset);
+    for b: bank_t do
+      if write_register[b].valid & write_register[b].conn = c & write_register[b].mask != MASK_HEAD then
+        if write_register[b].value.seen then
+          write_register[b].value.psn := shift(write_register[b].value.psn, offset);
         end;
       end;
     end;
@@ -396,6 +527,11 @@ begin
       end;
       if stage.value.seen then
         stage.value.psn := shift(stage.value.psn, offset);
+      end;
+      if stage.held.valid & stage.held.mask != MASK_HEAD then
+        if stage.held.value.seen then
+          stage.held.value.psn := shift(stage.held.value.psn, offset);
+        end;
       end;
     end;
 
@@ -459,21 +595,18 @@ begin
     end;
   end;
 
-  for f: 0..2 do
-    if forward[f].valid & !(stage.valid & stage.conn = forward[f].conn) then
-      undefine forward[f];
-      forward[f].valid := false;
-    end;
-  end;
-
-  if !close_pending then
+  if !close_waiting & !close_go then
     close_conn := 0;
+  end;
+  if !close_free then
+    close_slot := 0;
   end;
 end;
 
 function fence_drained(): boolean;
 begin
-  return fence_quiet() & release_count = 0 & !close_pending & !intake.valid
+  return fence_quiet() & release_count = 0 & !close_waiting & !close_go & !close_free & writes_landed()
+         & !intake.valid
          & (forall c: conn_t do !recheck[c] end)
          & (forall c: conn_t do
               pending_count[c] = 0 | !acked_seen[c] | !is_passed(acked[c], pending[c][0])
@@ -484,7 +617,7 @@ end;
 
 procedure cycle(ack_conn: conn_t; ack_step: 0..2; ack_in: boolean;
                 desc_conn: conn_t; desc_step: 0..1; desc_in: boolean;
-                release_pop: boolean; close_in: boolean; close_target: conn_t);
+                release_pop: boolean; claim: boolean; close_in: boolean; close_target: conn_t);
 var
   -- intake
   enqueue      : boolean;
@@ -525,10 +658,14 @@ var
   push_entry   : walk_entry_t;
   speculative_read : boolean;
   speculative_slot : slot_t;
-  -- next stage
+  frees        : 0..2;
+  -- next stages
   next_stage   : stage_t;
   recheck_conn : conn_t;
   recheck_pick : boolean;
+  close_clear  : boolean;
+  next_close_free : boolean;
+  decided      : array [bank_t] of table_write_t;
   recheck_set  : array [conn_t] of boolean;
   psn          : psn_t;
   bank_used    : array [0..QUEUE_BANKS-1] of boolean;
@@ -539,33 +676,39 @@ begin
   undefine next_stage;
   next_stage.valid := false;
   recheck_pick := false;
-  if ack_in then
+  if close_go then
+    next_stage.valid := true;
+    next_stage.kind  := CLOSE;
+    next_stage.conn  := close_conn;
+  elsif ack_in then
     next_stage.valid := true;
     next_stage.kind  := ACK;
     next_stage.conn  := ack_conn;
     next_stage.psn   := ack_choice(ack_conn, ack_step);
-  elsif close_pending & fence_quiet() then
+  elsif recheck_any() & (walk_count = 0 | claim) & read_room() & !close_active()
+        & !recheck_held(recheck_first()) then
+    recheck_pick := true;
+    recheck_conn := recheck_first();
+    cover "recheck reads the table" true;
+    cover "claimed recheck passes waiting walks" walk_count > 0;
     next_stage.valid := true;
-    next_stage.kind  := CLOSE;
-    next_stage.conn  := close_conn;
-  elsif walk_count = 0 & !close_pending & !(stage.valid & stage.kind = CLOSE) then
-    for c: conn_t do
-      if !recheck_pick & recheck[c] then
-        recheck_pick := true;
-        recheck_conn := c;
-      end;
-    end;
-    if recheck_pick then
-      cover "recheck reads the table" true;
-      next_stage.valid := true;
-      next_stage.kind  := RECHECK;
-      next_stage.conn  := recheck_conn;
-    end;
+    next_stage.kind  := RECHECK;
+    next_stage.conn  := recheck_conn;
   end;
   if next_stage.valid then
     next_stage.value  := table[next_stage.conn];
     next_stage.in_use := in_use[next_stage.conn];
+    next_stage.held   := held_write(next_stage.conn);
   end;
+
+  -- CLOSE CHECK
+  -- Nothing of the close's connection may be in the pipeline in this cycle.
+  close_clear := close_waiting
+                 & !(walker.mode != WALK_IDLE & walker.conn = close_conn)
+                 & !walk_holds(close_conn)
+                 & !(stage.valid & stage.conn = close_conn)
+                 & !(next_stage.valid & next_stage.conn = close_conn);
+
   for c: conn_t do
     recheck_set[c] := false;
   end;
@@ -589,7 +732,13 @@ begin
   end;
 
   -- WALKER, STEP OF THE CURRENT WALK
+  -- The close writes its record in its update cycle and frees its slot in
+  -- the next. The walker therefore issues no read in the close's read and
+  -- update cycles, and the walk list writes nothing back in them.
   room        := RELEASES - release_count;
+  if close_active() then
+    room := 0;
+  end;
   pushes      := 0;
   next_walker := walker;
   busy        := false;
@@ -697,7 +846,7 @@ begin
         next_walker.psn  := start_entry.value.psn;
         next_walker.slot := start_entry.value.head;
       end;
-    elsif walker.mode = WALK_IDLE then
+    elsif walker.mode = WALK_IDLE & !close_active() then
       popped := true;
       walker_write.valid := true;
       walker_write.conn  := start_entry.conn;
@@ -710,23 +859,37 @@ begin
     end;
   end;
 
+  -- INTAKE, FIRST ENQUEUE OF A CONNECTION
+  -- The first enqueue is decided from registers alone: it waits while the
+  -- walker or the head of the walk list could write its bank.
+  first := false;
+  if intake.valid & !in_use[intake.conn] & free_count() > 0 & !close_active() & !close_free
+     & !(walker.mode = WALK_READ & table_bank(walker.conn) = table_bank(intake.conn))
+     & !(walk_count > 0 & table_bank(walk_list[0].conn) = table_bank(intake.conn)) then
+    assert !(walker_write.valid & table_bank(walker_write.conn) = table_bank(intake.conn))
+      "first enqueue meets a walker write";
+    first      := true;
+    first_slot := lowest_free();
+    intake_write.valid := true;
+    intake_write.conn  := intake.conn;
+    intake_write.mask  := MASK_HEAD;
+    intake_write.value.head := first_slot;
+    intake_write.value.dist := 0;
+  end;
+
   -- ACK STAGE
+  next_close_free := false;
   push   := false;
   if stage.valid & stage.kind = CLOSE then
-    value := stage.value;
-    for f: 0..2 do
-      if forward[f].valid & forward[f].conn = stage.conn then
-        value := apply_write(value, forward[f]);
-      end;
-    end;
+    value := forwarded(stage.conn, stage.value, stage.held);
     if !in_use[stage.conn] | value.head = tail[stage.conn] then
       assert pending_count[stage.conn] = 0 | (pending_count[stage.conn] = 1 & intake.valid & intake.conn = stage.conn)
         "close accepted with signals queued";
       cover "close accepted on a used list" in_use[stage.conn];
       if in_use[stage.conn] then
         assert owner[tail[stage.conn]] = stage.conn "close frees a slot it does not own";
-        free_map[tail[stage.conn]] := true;
-        owner[tail[stage.conn]] := CONNS;
+        next_close_free := true;
+        close_slot := tail[stage.conn];
         in_use[stage.conn] := false;
       end;
       ack_write.valid := true;
@@ -808,13 +971,12 @@ begin
         walk_list[copy_index].value := update.value;
       end;
     else
-      value := stage.value;
-      for f: 0..2 do
-        if forward[f].valid & forward[f].conn = stage.conn then
-          cover "table write forwarded to the ack stage" true;
-          value := apply_write(value, forward[f]);
-        end;
-      end;
+      cover "held write forwarded to the ack stage" stage.held.valid;
+      cover "decided write forwarded to the ack stage"
+        write_register[table_bank(stage.conn)].valid & write_register[table_bank(stage.conn)].conn = stage.conn;
+      cover "both writes forwarded to the ack stage" stage.held.valid
+        & write_register[table_bank(stage.conn)].valid & write_register[table_bank(stage.conn)].conn = stage.conn;
+      value := forwarded(stage.conn, stage.value, stage.held);
       update := ack_update(stage.kind, stage.psn, value, stage.in_use);
       if update.walk then
         push := true;
@@ -822,11 +984,13 @@ begin
         push_entry.value      := update.value;
         push_entry.head_valid := stage.in_use;
       elsif update.changed then
-        -- The test uses registers only: a walker reading on this bank may stop
-        -- and write, and a write-only walk at the head writes.
+        -- A walker reading on this bank may stop and write, a write-only walk
+        -- at the head writes, and a first enqueue writes before the ack.
         if (walker.mode = WALK_READ & table_bank(walker.conn) = table_bank(stage.conn))
-           | (popped & !started & table_bank(walk_list[0].conn) = table_bank(stage.conn)) then
-          cover "walker write ordered before an ack write" true;
+           | (popped & !started & table_bank(walk_list[0].conn) = table_bank(stage.conn))
+           | (first & table_bank(intake.conn) = table_bank(stage.conn)) then
+          cover "walker write ordered before an ack write" !first;
+          cover "first enqueue ordered before an ack write" first;
           push := true;
           push_entry.conn       := stage.conn;
           push_entry.value      := update.value;
@@ -851,12 +1015,7 @@ begin
   speculative_read := false;
   if stage.valid & stage.kind != CLOSE & stage.in_use & walker.mode = WALK_IDLE & walk_count = 0
      & room >= 1 then
-    value := stage.value;
-    for f: 0..2 do
-      if forward[f].valid & forward[f].conn = stage.conn then
-        value := apply_write(value, forward[f]);
-      end;
-    end;
+    value := forwarded(stage.conn, stage.value, stage.held);
     if !(exists i: buffer_i do i < buffer_count & queue_bank(write_buffer[i].slot) = queue_bank(value.head) end) then
       speculative_read := true;
       speculative_slot := value.head;
@@ -885,31 +1044,6 @@ begin
     end;
   end;
 
-  -- INTAKE, FIRST ENQUEUE OF A CONNECTION
-  first := false;
-  cover "first enqueue waits for a write cycle"
-    intake.valid & !in_use[intake.conn] & !close_pending & !(stage.valid & stage.kind = CLOSE)
-    & (walker.mode = WALK_READ | walk_count > 0 | stage.valid);
-  -- The first enqueue is decided from registers alone: it waits while the
-  -- walker, the head of the walk list or the ack stage could write its bank.
-  if intake.valid & !in_use[intake.conn] & free_count() > 0 & !close_pending
-     & !(stage.valid & stage.kind = CLOSE)
-     & !(walker.mode = WALK_READ & table_bank(walker.conn) = table_bank(intake.conn))
-     & !(walk_count > 0 & table_bank(walk_list[0].conn) = table_bank(intake.conn))
-     & !(stage.valid & table_bank(stage.conn) = table_bank(intake.conn)) then
-    assert !(walker_write.valid & table_bank(walker_write.conn) = table_bank(intake.conn))
-      "first enqueue meets a walker write";
-    assert !(ack_write.valid & table_bank(ack_write.conn) = table_bank(intake.conn))
-      "first enqueue meets an ack write";
-    first      := true;
-    first_slot := lowest_free();
-    intake_write.valid := true;
-    intake_write.conn  := intake.conn;
-    intake_write.mask  := MASK_HEAD;
-    intake_write.value.head := first_slot;
-    intake_write.value.dist := 0;
-  end;
-
   -- WALKER READ DATA
   if read then
     cover "walker takes the row being enqueued" enqueue & enqueue_slot = read_slot;
@@ -924,6 +1058,7 @@ begin
   end;
 
   -- RELEASE
+  frees := 0;
   if released then
     assert owner[release_slot] = release_conn "released slot is not on this list";
     assert slot_seq[release_slot] = release_row.seq "released row is stale";
@@ -946,12 +1081,26 @@ begin
     owner[release_slot] := CONNS;
     undefine slot_seq[release_slot];
     undefine queue[release_slot];
+    frees := frees + 1;
   end;
+
+  -- The free map takes one release a cycle.
+  if close_free then
+    assert owner[close_slot] != CONNS "close frees a slot twice";
+    free_map[close_slot] := true;
+    owner[close_slot] := CONNS;
+    undefine slot_seq[close_slot];
+    undefine queue[close_slot];
+    frees := frees + 1;
+  end;
+  assert frees <= 1 "two slot releases in one cycle";
   if release_pop then
     release_count := release_count - 1;
   end;
 
   -- WALK LIST
+  cover "close waits for a walk posted in the update cycle"
+    close_waiting & stage.valid & stage.kind = ACK & stage.conn = close_conn & push;
   if popped then
     for i: 0..WALKS-2 do
       if i + 1 < walk_count then
@@ -973,16 +1122,29 @@ begin
   end;
 
   -- TABLE WRITES
-  if walker_write.valid then
-    table[walker_write.conn] := apply_write(table[walker_write.conn], walker_write);
+  -- The held writes land, and this cycle's writes take their banks' write
+  -- registers.
+  for b: bank_t do
+    if write_register[b].valid then
+      table[write_register[b].conn] := apply_write(table[write_register[b].conn], write_register[b]);
+    end;
+    undefine decided[b];
+    decided[b].valid := false;
   end;
-  if ack_write.valid then
-    assert !(walker_write.valid & table_bank(walker_write.conn) = table_bank(ack_write.conn))
-      "two writes on one table bank";
-    table[ack_write.conn] := apply_write(table[ack_write.conn], ack_write);
+  if walker_write.valid then
+    decided[table_bank(walker_write.conn)] := walker_write;
   end;
   if intake_write.valid then
-    table[intake_write.conn] := apply_write(table[intake_write.conn], intake_write);
+    assert !decided[table_bank(intake_write.conn)].valid "first enqueue meets a walker write";
+    decided[table_bank(intake_write.conn)] := intake_write;
+  end;
+  if ack_write.valid then
+    if stage.kind = CLOSE then
+      assert !decided[table_bank(ack_write.conn)].valid "close write meets another write on its bank";
+    else
+      assert !decided[table_bank(ack_write.conn)].valid "two writes on one table bank";
+    end;
+    decided[table_bank(ack_write.conn)] := ack_write;
   end;
 
   -- WRITE BUFFER DRAIN
@@ -1047,12 +1209,6 @@ begin
     elsif is_after(psn, acked[ack_conn]) then
       acked[ack_conn] := psn;
     end;
-    if ack_conn = ACK_ONLY then
-      sent[ack_conn] := acked[ack_conn];
-    end;
-  end;
-  if next_stage.valid & next_stage.kind = CLOSE then
-    close_pending := false;
   end;
   if recheck_pick then
     recheck[recheck_conn] := false;
@@ -1064,10 +1220,18 @@ begin
   end;
 
   stage := next_stage;
-  forward[0] := walker_write;
-  forward[1] := ack_write;
-  forward[2] := intake_write;
+  close_free := next_close_free;
+  write_register := decided;
   walker := next_walker;
+
+  -- CLOSE DECISION, REGISTERED
+  if close_go then
+    close_go := false;
+  elsif close_clear then
+    cover "close decided with walks of other connections" walk_count > 0 | walker.mode != WALK_IDLE;
+    close_waiting := false;
+    close_go      := true;
+  end;
 
   -- NEW DESCRIPTOR
   if desc_in then
@@ -1084,7 +1248,7 @@ begin
 
   -- CLOSE REQUEST
   if close_in then
-    close_pending := true;
+    close_waiting := true;
     close_conn    := close_target;
   end;
 
@@ -1093,27 +1257,54 @@ end;
 
 -- RULES
 
+-- A recheck claims the table read stage past waiting walks only in a cycle
+-- that takes no ack.
+function claim_allowed(): boolean;
+begin
+  return walk_count > 0 & recheck_any() & read_room() & !close_active()
+         & !recheck_held(recheck_first());
+end;
+
 ruleset ack_choice_index: 0..CONNS*3; desc_choice_index: 0..CONNS*2; release_pop: boolean do
   rule "cycle"
-    (ack_choice_index = 0 | (ack_may_enter() & ack_allowed((ack_choice_index - 1) / 3, (ack_choice_index - 1) % 3)))
-    & (desc_choice_index = 0 | (descriptor_may_enter() & descriptor_allowed((desc_choice_index - 1) / 2, (desc_choice_index - 1) % 2)))
+    (!inputs_ended | (ack_choice_index = 0 & desc_choice_index = 0))
     & (!release_pop | release_count > 0)
-    & (!inputs_ended | (ack_choice_index = 0 & desc_choice_index = 0))
+    & (ack_choice_index = 0 | (ack_may_enter() & ack_allowed((ack_choice_index - 1) / 3, (ack_choice_index - 1) % 3)))
+    & (desc_choice_index = 0 | (descriptor_may_enter() & descriptor_allowed((desc_choice_index - 1) / 2, (desc_choice_index - 1) % 2)))
+    & (ack_choice_index = 0 | desc_choice_index = 0
+       | pair_allowed((ack_choice_index - 1) / 3, (ack_choice_index - 1) % 3,
+                      (desc_choice_index - 1) / 2, (desc_choice_index - 1) % 2))
   ==>
   begin
     if ack_choice_index = 0 then
       if desc_choice_index = 0 then
-        cycle(0, 0, false, 0, 0, false, release_pop, false, 0);
+        cycle(0, 0, false, 0, 0, false, release_pop, false, false, 0);
       else
-        cycle(0, 0, false, (desc_choice_index - 1) / 2, (desc_choice_index - 1) % 2, true, release_pop, false, 0);
+        cycle(0, 0, false, (desc_choice_index - 1) / 2, (desc_choice_index - 1) % 2, true, release_pop, false, false, 0);
       end;
     else
       if desc_choice_index = 0 then
-        cycle((ack_choice_index - 1) / 3, (ack_choice_index - 1) % 3, true, 0, 0, false, release_pop, false, 0);
+        cycle((ack_choice_index - 1) / 3, (ack_choice_index - 1) % 3, true, 0, 0, false, release_pop, false, false, 0);
       else
         cycle((ack_choice_index - 1) / 3, (ack_choice_index - 1) % 3, true,
-              (desc_choice_index - 1) / 2, (desc_choice_index - 1) % 2, true, release_pop, false, 0);
+              (desc_choice_index - 1) / 2, (desc_choice_index - 1) % 2, true, release_pop, false, false, 0);
       end;
+    end;
+  end;
+end;
+
+ruleset desc_choice_index: 0..CONNS*2; release_pop: boolean do
+  rule "cycle with a claimed recheck"
+    (!inputs_ended | desc_choice_index = 0)
+    & (!release_pop | release_count > 0)
+    & claim_allowed()
+    & (desc_choice_index = 0 | (descriptor_may_enter() & descriptor_allowed((desc_choice_index - 1) / 2, (desc_choice_index - 1) % 2)))
+  ==>
+  begin
+    if desc_choice_index = 0 then
+      cycle(0, 0, false, 0, 0, false, release_pop, true, false, 0);
+    else
+      cycle(0, 0, false, (desc_choice_index - 1) / 2, (desc_choice_index - 1) % 2, true, release_pop, true, false, 0);
     end;
   end;
 end;
@@ -1136,10 +1327,10 @@ end;
 
 ruleset close_target: conn_t do
   rule "close request"
-    !close_pending & !(stage.valid & stage.kind = CLOSE) & !inputs_ended
+    close_target = CLOSE_CONN & !close_waiting & !close_active() & !inputs_ended
   ==>
   begin
-    cycle(0, 0, false, 0, 0, false, false, true, close_target);
+    cycle(0, 0, false, 0, 0, false, false, false, true, close_target);
   end;
 end;
 
@@ -1161,9 +1352,9 @@ begin
     next_seq[c]      := 0;
     release_seq[c]   := 0;
   end;
-  for f: 0..2 do
-    undefine forward[f];
-    forward[f].valid := false;
+  for b: bank_t do
+    undefine write_register[b];
+    write_register[b].valid := false;
   end;
   undefine stage;
   stage.valid := false;
@@ -1182,8 +1373,11 @@ begin
   release_count := 0;
   undefine intake;
   intake.valid := false;
-  close_pending := false;
+  close_waiting := false;
+  close_go      := false;
   close_conn    := 0;
+  close_free    := false;
+  close_slot    := 0;
   inputs_ended  := false;
 end;
 
@@ -1193,6 +1387,7 @@ function list_matches(c: conn_t): boolean;
 var s: slot_t;
 var row: row_t;
 var queued: pending_n;
+var current: ack_record_t;
 begin
   queued := pending_count[c];
   if intake.valid & intake.conn = c then
@@ -1201,7 +1396,8 @@ begin
   if !in_use[c] then
     return queued = 0;
   end;
-  s := table[c].head;
+  current := newest_record(c);
+  s := current.head;
   for i: pending_i do
     if i < queued then
       if s = tail[c] | owner[s] != c then
@@ -1228,40 +1424,43 @@ invariant "one copy of each record"
     i < walk_count -> !(walker.mode != WALK_IDLE & walker.conn = walk_list[i].conn)
   end;
 
+invariant "a close never meets a walk of its own connection"
+  close_active() -> !(walker.mode != WALK_IDLE & walker.conn = close_conn) & !walk_holds(close_conn);
+
 invariant "lists hold exactly the pending signals when quiet"
   fence_quiet() -> forall c: conn_t do list_matches(c) end;
 
+function ack_recorded(c: conn_t): boolean;
+var current: ack_record_t;
+begin
+  current := newest_record(c);
+  return current.seen = acked_seen[c] & (acked_seen[c] -> current.psn = acked[c]);
+end;
+
 invariant "acknowledged PSN is recorded when quiet"
-  fence_quiet() -> forall c: conn_t do
-    table[c].seen = acked_seen[c] & (acked_seen[c] -> table[c].psn = acked[c])
-  end;
+  fence_quiet() -> forall c: conn_t do ack_recorded(c) end;
 
 function distance_holds(c: conn_t): boolean;
 var row: row_t;
+var current: ack_record_t;
 begin
-  if !in_use[c] | table[c].dist = 0 then
+  current := newest_record(c);
+  if !in_use[c] | current.dist = 0 then
     return true;
   end;
-  if table[c].head = tail[c] then
+  if current.head = tail[c] then
     return false;
   end;
-  row := newest_row(table[c].head);
-  return difference(row.psn, table[c].psn) >= table[c].dist
-         & difference(row.psn, table[c].psn) < PSN_HALF;
+  row := newest_row(current.head);
+  return difference(row.psn, current.psn) >= current.dist
+         & difference(row.psn, current.psn) < PSN_HALF;
 end;
 
 invariant "head distance is a lower bound when quiet"
   fence_quiet() -> forall c: conn_t do distance_holds(c) end;
 
--- Once inputs end, the fence must release every passed signal by itself.
-liveness "every passed signal is released without further input"
-  inputs_ended -> forall c: conn_t do
-    pending_count[c] = 0 | !acked_seen[c] | !is_passed(acked[c], pending[c][0])
-  end;
-
-liveness "the intake drains without further input"
-  inputs_ended -> !intake.valid;
-
-liveness "the pipeline empties without further input"
-  inputs_ended -> (fence_quiet() & release_count = 0 & !close_pending
-                   & forall c: conn_t do !recheck[c] end);
+-- Once inputs end, the fence must release every passed signal, take its
+-- intake and empty its pipeline by itself. One property covers the three
+-- because the liveness search takes time in proportion to their number.
+liveness "the fence drains without further input"
+  inputs_ended -> fence_drained();

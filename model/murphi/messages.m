@@ -1,5 +1,5 @@
 -- Messages of the signal and wait engine at the smallest size where requests
--- collide, cut down to finish in under two minutes. It leaves out:
+-- collide, cut down to finish in about two minutes. It leaves out:
 --   * the cycle timing of the fence, which the fence pipeline model checks, so
 --     every ack, walk step and lane operation here is one atomic step
 --   * a second connection, which would share only the free slots, the walker
@@ -12,6 +12,7 @@
 --   * the register port, except the close command, and the cfg_clk reset
 --   * conditions other than EQ and one invalid code
 --   * a driver that closes a connection with acks or descriptors on their way
+--     (repeated acks may still arrive while the close waits)
 --
 -- PSNs are kept relative to the last PSN sent, stamps relative to the accepted
 -- write-through count, and signal parities relative to the next signal to be
@@ -45,6 +46,7 @@ type
   WakeStatus:    enum { MET, REJECTED, INVALID_CONDITION };
   WaiterState:   enum { IDLE, REQUESTED, WAITING };
   OverflowState: enum { EMPTY, ASLEEP, WOKEN };
+  CloseState:    enum { CLOSE_IDLE, CLOSE_WAITING, CLOSE_DECIDED };
 
   Descriptor: record
     connection: Connection;
@@ -109,6 +111,7 @@ var
   walk_list:    array[Connection] of boolean;
   recheck_list: array[Connection] of boolean;
   walker:       record busy: boolean; connection: Connection; end;
+  close_state:  array[Connection] of CloseState;
   release_path: record count: 0..PATH_DEPTH; entry: array[0..PATH_DEPTH-1] of Descriptor; end;
 
   -- LANE
@@ -435,6 +438,7 @@ begin
     undefine queue[c].entry;
     walk_list[c] := false;
     recheck_list[c] := false;
+    close_state[c] := CLOSE_IDLE;
   end;
   walker.busy := false;
   undefine walker.connection;
@@ -488,7 +492,7 @@ end;
 ruleset c: Connection do
 
   rule "send packet"
-    MaySend(c)
+    MaySend(c) & close_state[c] = CLOSE_IDLE
   ==>
   begin
     SendPacket(c);
@@ -517,7 +521,7 @@ ruleset c: Connection do
 
   ruleset p: Psn do
     rule "ack update"
-      ack_pool[c][p] > 0
+      ack_pool[c][p] > 0 & close_state[c] != CLOSE_DECIDED
     ==>
     begin
       ack_pool[c][p] := ack_pool[c][p] - 1;
@@ -531,7 +535,7 @@ end;
 
 ruleset c: Connection do
   rule "put with signal"
-    !north_signal.valid
+    !north_signal.valid & close_state[c] = CLOSE_IDLE
   ==>
   begin
     north_signal.valid := true;
@@ -558,20 +562,17 @@ ruleset t: Tag; w: Word; condition: Condition; value: Value do
   end;
 end;
 
--- The driver closes only a connection with nothing on its way.
+-- The driver closes only a connection with nothing on its way, and sends
+-- nothing on it until the close is done. Repeated acks may still arrive.
 ruleset c: Connection do
-  rule "close connection"
-    peer_acked[c] = 0
+  rule "close request"
+    close_state[c] = CLOSE_IDLE
+    & peer_acked[c] = 0
     & (forall p: Psn do ack_pool[c][p] = 0 end)
     & !(north_signal.valid & north_signal.descriptor.connection = c)
   ==>
   begin
-    if queue[c].count = 0 then
-      ack_seen[c] := false;
-      undefine acked[c];
-      queue[c].in_use := false;
-      caught_up[c] := false;
-    end;
+    close_state[c] := CLOSE_WAITING;
   end;
 end;
 
@@ -625,6 +626,33 @@ begin
   queue[d.connection].in_use := true;
 end;
 
+-- A close is decided only while no walk of its connection is waiting or
+-- running. From then on no ack or recheck of it is taken.
+ruleset c: Connection do
+  rule "close decision"
+    close_state[c] = CLOSE_WAITING & !Walking(c) & !walk_list[c]
+  ==>
+  begin
+    close_state[c] := CLOSE_DECIDED;
+  end;
+
+  rule "close"
+    close_state[c] = CLOSE_DECIDED
+  ==>
+  begin
+    if Walking(c) | walk_list[c] then
+      error "close meets a walk of its connection";
+    end;
+    if queue[c].count = 0 then
+      ack_seen[c] := false;
+      undefine acked[c];
+      queue[c].in_use := false;
+      caught_up[c] := false;
+    end;
+    close_state[c] := CLOSE_IDLE;
+  end;
+end;
+
 ruleset c: Connection do
   rule "start walk"
     !walker.busy & walk_list[c]
@@ -636,7 +664,7 @@ ruleset c: Connection do
   end;
 
   rule "start recheck"
-    !walker.busy & NoWalks() & recheck_list[c]
+    !walker.busy & NoWalks() & recheck_list[c] & close_state[c] != CLOSE_DECIDED
   ==>
   begin
     recheck_list[c] := false;
@@ -973,13 +1001,26 @@ invariant "no passed signal is stranded"
 
 -- DEADLOCK
 
-function EngineHasWork(): boolean;
+function ClosePending(): boolean;
 begin
-  return walker.busy | !NoWalks() | !NoRechecks() | release_path.count > 0
-         | overflow.state = WOKEN | wake_queue.count > 0 | word_queue.count > 0;
+  return exists c: Connection do close_state[c] != CLOSE_IDLE end;
+end;
+
+function CanMoveClose(): boolean;
+begin
+  return exists c: Connection do
+    close_state[c] = CLOSE_DECIDED
+    | (close_state[c] = CLOSE_WAITING & !Walking(c) & !walk_list[c])
+  end;
+end;
+
+function CanStartRecheck(): boolean;
+begin
+  return exists c: Connection do recheck_list[c] & close_state[c] != CLOSE_DECIDED end;
 end;
 
 invariant "the engine can always move its own work"
-  EngineHasWork()
-  -> (CanStepWalk() | (!walker.busy & (!NoWalks() | !NoRechecks()))
+  (walker.busy | !NoWalks() | !NoRechecks() | release_path.count > 0 | ClosePending()
+   | overflow.state = WOKEN | wake_queue.count > 0 | word_queue.count > 0)
+  -> (CanStepWalk() | (!walker.busy & (!NoWalks() | CanStartRecheck())) | CanMoveClose()
       | CanApplySignal() | CanDrainOverflow() | CanSendWake() | word_queue.count > 0);
