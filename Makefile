@@ -18,12 +18,13 @@ include flow/eco.mk
 .PHONY: test function model-tests early slack route-check equivalence signoff own-checks layout-check versions
 
 # CONTINUOUS INTEGRATION
-# Function checks first, since they need no layout, then the flow at full
-# size through detailed routing and the checks that read its results.
-test: function model-tests final early floorplan-check slack route-check equivalence
+# The flow at full size through detailed routing, then the function checks
+# and the checks that read the layout. The goals include the die area, which
+# the placement check measures on the routed DEF.
+test: model-tests final function early floorplan-check slack route-check equivalence
 
-function:
-	signoff run $(CONFIG) --only lock,design,bench,goals,mutants,coverage
+function: $(FLOW_FINAL)
+	signoff run $(CONFIG) --only lock,design,bench,goals,mutants,coverage,placement
 
 model-tests:
 	python3 -m pytest -q tests
