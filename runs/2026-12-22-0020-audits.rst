@@ -43,6 +43,23 @@ Tripled time-outs
 -----------------
 
 The same audits ran alone with the time-outs tripled (``patience = 3``) on
-the routed layout of the frozen RTL, from 2026-12-22 00:20. After about 75
-minutes the second pass had traced 83 of 500 ports in func and 122 of 514
-in shift, about 1.7 ports a minute.
+the routed layout of the frozen RTL, from 2026-12-22 00:20, beside other
+runs. After about 75 minutes the second pass had traced 83 of 500 ports in
+func and 122 of 514 in shift. All four checks then finished after 6,068 s,
+about 101 minutes, and passed every item of the design:
+
+.. code-block:: text
+
+   FAIL  exceptions   3 of 4 items passed, 6068 s
+           fail pending/*: nothing fails under the pending row signal_wait_engine:exceptions: remove the row
+   FAIL  constrained  19 of 20 items passed, 6069 s
+   FAIL  clocks       16 of 17 items passed, 6069 s
+   FAIL  sdc          23 of 24 items passed, 6070 s
+   figures: timed_endpoints=1.0732e+05 exceptions=16 excepted_endpoints=232 max_delays_ns=0.8
+
+The one failing item of each is the pending row that the run still had. So
+the audits need about 100 minutes on this block, more than the default
+time-out and well inside the tripled one. The whole run of 02:08 ran with
+the default time-out, because the tripled run had not ended when it
+started, and its audits timed out. The configuration has ``patience = 3``
+again for the next whole run.

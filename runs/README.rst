@@ -36,6 +36,7 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-22 01:50, 0a5ce0e, fenceB   4      final views              -26.7     -1,867       8.9       0         0       47,189 (60%)     before the write buffer change, same record
 2026-12-22 01:50, 0a5ce0e, fence6   4      final views              0.0       0            6.7       0         0       47,447 (60%)     new flow, same record
 2026-12-22 01:50, 0a5ce0e, fence7   4      final views              0.0       0            5.3       0         0       48,022 (61%)     flow of 7a1ce32, same record
+2026-12-22 02:31, fd5aa20           4      GDS, whole sign-off      0.0       0            6.4       0         0       47,472 (60%)     ``2026-12-22-0208-fd5aa20-whole.rst``
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 
 A WNS of 0.0 is reported when setup is met. The worst setup slack was
@@ -54,6 +55,4 @@ changed neither rate, and the design was not changed.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures that its record check compares. The current rows come
-from a run of lock, design, bench, goals, size, placement, grid,
-parasitics, slack, electrical, corners and routing on the layout of commit
-23af706 (finished 21:25).
+from the whole run of 2026-12-22 02:08 (commit fd5aa20).
