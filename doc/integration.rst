@@ -159,8 +159,9 @@ VDD       37.5, 87.5, 137.5, ... 337.5       20, 70, 120, 170, 220
 VSS       12.5, 62.5, 112.5, ... 312.5       20, 70, 120, 170, 220
 ========  =================================  ================================
 
-The whole sign-off run of 19:29 on the layout of commit cd58d2c read a
-static drop of 2.40% on VDD and 2.79% on VSS (about 17 and 20 mV),
+The whole run of 2026-12-22 02:08 on the layout of commit fd5aa20 read a
+static drop of 2.40% on VDD and 2.79% on VSS (about 17 and 20 mV), as the
+run of 2026-12-21 19:29 had,
 measured from these feed points with ideal supplies there. The drop of the
 chip's grid from the bumps to the feed points adds to it. The
 specification's limit of 3% per rail is shared between the chip and the
@@ -196,9 +197,12 @@ SDC         ``signal_wait_engine_func.sdc``,    Constraints of each mode as sign
             ``_shift.sdc``                      with the port budgets resolved
 ==========  ==================================  ==============================================
 
-We built the views once from the database of the run of 19:27 (commit
-cd58d2c), which is the layout that the IR figures above were read on, and
-read each of them back:
+We built the views again from the database of the whole run of
+2026-12-22 02:08 (commit fd5aa20), the layout of the figures above. Every
+view was written, and the clock-to-output of ``credit_return`` in the first
+row of its table reads 398 ps in the SS view and 233 ps in the FF view, so
+each corner has its own delays. The first build, from the database of the
+run of 2026-12-21 19:27 (commit cd58d2c), was read back in full:
 
 ==========  ================  ================================================================
 View        Size (bytes)      What was read
@@ -286,14 +290,15 @@ specification's figures for the SRAMs' power, and are estimates too.
 Open items
 ----------
 
-- Setup misses on the fence's walker loop, from queue or table read data to
-  the table's write port, SRAM to SRAM: -38.2 ps in the final stage of the
-  run of 19:27 and -40.9 ps at SS in the sign-off run of 19:29. The loop is
-  being reworked, and the views will be rebuilt from the reworked layout
-  with the same targets.
+- Setup is met by 5.3 ps at SS in the whole run of 02:08, on the walker's
+  loop from queue read data to the next queue read address. The timing
+  views of that layout therefore have little room on the SRAM-to-SRAM
+  paths, which rest on the SRAMs' typical-only views.
 - The workload run measures 0.971 acks and 0.970 released signals per
   cycle, against a goal of 1.0 each. A waiting recheck takes one table read
   cycle in 32 from the acks. The ack rate stays above the 0.952 acks per
   cycle of an 800 Gb/s port at 84-byte frames.
-- No ECO revision has been built yet. Their views will come from the same
-  targets, with the list of cells that each adds or moves.
+- ECO 2 has been laid onto the routed base (135 cells added, none moved)
+  but not signed off, and ECO 1's fence side is not written. Their views
+  will come from the same targets, with the list of cells that each adds
+  or moves.
