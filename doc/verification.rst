@@ -337,45 +337,17 @@ The starvation run failed with six errors on the fence RTL before commit
 cycles on the table's read port. Since that commit ``make bench-verilator``
 passed all eleven runs in 28 s (run of 19:01, the RTL and testbench of commit dde7b90).
 
-With the review run added and the fence RTL that holds table writes in
-write registers and reads rechecks on free banks, all twelve runs pass.
-``make bench-verilator`` took 41.1 s for them together, 8.0 s of it in the
-review run (run of 01:37, with other jobs loading the machine). In the
-sign-off bench check of 01:27 on the same files the simulator's own times
-add up to 19.9 s, 4.1 s of it in the review run. The check allows 40 s for
-all runs together, so a loaded machine already takes the make target past
-that figure, and new runs should be kept short.
-
-Figures
--------
-
-The workload run measures each rate as the events in a window divided by
-the cycles from the window's first such event to its last. The three goal
-rates come from the steady window of lane rotation alone.
-
-=========================  ==========================================================
-Figure                     Measured
-=========================  ==========================================================
-``acks_per_cycle``         Acks sampled at the west port, steady window
-``signals_per_cycle``      Write-throughs taken at the east port, steady window
-``waits_per_cycle``        Wait requests taken at the north port, steady window
-``descriptors_per_cycle``  Descriptors taken at the north port, phase of random
-                           indices
-``window_start_ns``,       Start and end of the steady window, which is the power
-``window_end_ns``          analysis window
-``ack_to_wake_cycles``     Latency run only. Worst over its samples, from the edge
-                           that samples ``ack_valid`` to the edge after which
-                           ``wake_valid`` is high
-=========================  ==========================================================
-
-The rates of the other phases, the wake-up rate and the count of
-write-throughs that went to the lane after the one before are printed as
-plain lines. ``FIGURE cycles`` gives each run's length.
+With the review run added and the fence RTL of commit 0a5ce0e, which holds
+table writes in write registers, all twelve runs pass in
+``make bench-verilator`` (41 to 43 s with other jobs loading the machine,
+runs of 01:37 and 01:50). The sign-off bench check of the whole run of
+2026-12-22 02:08 passes all twelve on the RTL, and its gate-level check
+passes them on the netlists.
 
 Coverage and mutants
 --------------------
 
-The sign-off command measures both on the RTL over the ten listed runs
+The sign-off command measures both on the RTL over the listed runs
 together. Coverage must reach 90% of lines and of branches. Of the mutants,
 26 of 30 drawn over all modules and 14 of 20 drawn from control logic must
 be caught. The figures below come from these commands, each run with its
@@ -400,6 +372,10 @@ Mutants, control             19 of 20             19 of 20            19 of 20
 Mutants, all, seed 2         not run              26 of 30            28 of 30
 Mutants, control, seed 2     not run              19 of 20            19 of 20
 ===========================  ===================  ==================  ==================
+
+The whole run of 2026-12-22 02:08, on the fence RTL of commit 0a5ce0e and
+the twelve runs, measured 100% of lines and branches and caught 28 of 30
+mutants (20 of 20 in control logic).
 
 No coverage exclusion is needed. The figures above predate the starvation
 run and the fence fix. With both, the sign-off coverage check passed again
