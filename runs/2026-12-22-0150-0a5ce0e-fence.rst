@@ -61,6 +61,7 @@ Landed RTL without the buffer change,   90,223   -20.0      -23.7      -28.8    
 new flow
 Landed RTL, new flow (fence6)           90,219   -0.5       +3.2       +8.4       +4.0       8.3%
 Landed RTL, flow of 7a1ce32 (fence7)    90,219   -0.5       +7.3       +20.0      +23.1      24.5%
+Landed RTL, 15 ps margins (fence8)      90,219   -0.5       +5.4       +12.0      +5.2
 ======================================= ======== ========== ========== ========== ========== =======
 
 The new flow is the hold and SLVT work recorded in
@@ -68,7 +69,10 @@ The new flow is the hold and SLVT work recorded in
 4.0 ps at the final stage, with 8.3% SLVT and 34.0 ps of core_clk skew at
 SS (21.0 ps at FF). With the flow of 7a1ce32 it met by 23.1 ps, but with
 24.5% SLVT, 0.5 points under the limit. Routing held no violation in
-either.
+either. Run fence8 (ended 02:20) kept the new flow and raised the repair
+margin and the SLVT recovery floor from 5 and 10 ps to 15 ps, which gave
++12.0 ps at global route but only +5.2 ps on the final extraction; that
+flow is the one committed, and the whole run of 02:08 repeated it.
 
 Open
 ----

@@ -31,12 +31,16 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-21 20:15, 23af706           4      CI, detailed route       -47.2     -4,613       7.0       0         0       48,310 (61%)     scan-out buffers, in ``2026-12-21-1927-cd58d2c-frozen.rst``
 2026-12-21 23:43, 7a1ce32           4      final views              -19.3     -1,511       6.5       0         0       48,392 (61%)     frozen RTL again, in ``2026-12-22-0150-0a5ce0e-fence.rst``
 2026-12-21 23:52, step 1            4      final views              0.0       0            5.9       0         0       48,233 (61%)     write registers alone, same record
+2026-12-22 00:20, frozen RTL        4      timing audits only                                                                           tripled time-outs, ``2026-12-22-0020-audits.rst``
+2026-12-22 00:50, hold trial        4      final views              -25.5     -3,751       7.7       0         0       not kept         frozen RTL, ``2026-12-22-0200-hold-slvt.rst``
 2026-12-22 00:52, side read         4      clock tree, stopped      -137.5    -67,601      0.8       not kept  not run 49,638 (63%)     same record
 2026-12-22 01:32, side read, post   4      global route, stopped    -123.8    -62,783      5.4       not kept  not run 49,221 (62%)     same record
 2026-12-22 01:50, 0a5ce0e, fenceB   4      final views              -26.7     -1,867       8.9       0         0       47,189 (60%)     before the write buffer change, same record
 2026-12-22 01:50, 0a5ce0e, fence6   4      final views              0.0       0            6.7       0         0       47,447 (60%)     new flow, same record
 2026-12-22 01:50, 0a5ce0e, fence7   4      final views              0.0       0            5.3       0         0       48,022 (61%)     flow of 7a1ce32, same record
+2026-12-22 02:20, 0a5ce0e, fence8   4      final views              0.0       0            6.4       0         0       47,472 (60%)     15 ps repair margin, fence record
 2026-12-22 02:31, fd5aa20           4      GDS, whole sign-off      0.0       0            6.4       0         0       47,472 (60%)     ``2026-12-22-0208-fd5aa20-whole.rst``
+2026-12-22 03:40, fd5aa20, ECO 2    4      ECO stage, final views   -0.5      -0.5         6.5       0         0       47,479 (60%)     ``2026-12-22-0208-fd5aa20-whole.rst``
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 
 A WNS of 0.0 is reported when setup is met. The worst setup slack was
