@@ -1,8 +1,5 @@
-include = "signoff/signal_wait_engine.limits.toml"
+include = "signoff/block.toml"
 design = "build/eco/eco2/design.json"
-# The timing audits of the routed block did not finish within the default
-# time-out of 60 minutes, so every tool's time-out is tripled.
-patience = 3
 
 # The spill flag revision is the routed base with the patch of its changed
 # RTL laid on by the ECO stage, then extracted by the final stage.
@@ -13,34 +10,36 @@ gds = "build/eco/eco2/final/signal_wait_engine.gds"
 
 # FROZEN BASE
 # Ports, pins, outline, placement and the clock tree are held to the routed
-# base that the ECO stage starts from. The four spill flag registers join
-# existing clock leaves as new sinks of the tree. The other exceptions are
-# removed cells, which placement counts: the gates that fed only the data
-# inputs of read_hold bits 0 to 3, whose cones the patch rebuilds, with the
-# buffers and the rebuilt gate that repair had added there.
+# base that the ECO stage starts from. The spill flag registers join existing
+# clock leaves as new sinks of the tree. The other exceptions are removed
+# cells, which placement counts: the gates that fed only the data inputs of
+# read_hold bits 0 to 3, whose cones the patch rebuilds, with the buffers and
+# remapped gates that repair had added there. The list is printed by
+# scripts/eco_frozen.py from the two routed layouts, and make checks it
+# against each new layout of the revision.
 [frozen]
 start = "build/flow/droute/signal_wait_engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_registers.spill_flags[0]$_DFF_P_", "u_registers.spill_flags[1]$_DFF_P_", "u_registers.spill_flags[2]$_DFF_P_", "u_registers.spill_flags[3]$_DFF_P_",
-  "_012453207682_", "_020611656392_", "_051741139234_", "_062475702681_", "_079220402738_",
-  "_086845995866_", "_087375413527_", "_099833730594_", "_121064330848_", "_138132642363_",
-  "_141519400651_", "_145320946579_", "_147465354259_", "_170414317832_", "_181615744081_",
-  "_183034759201_", "_192498448513_", "_199877763768_", "_259937459186_", "_274188372864_",
-  "_294787093688_", "_305336783783_", "_349319353660_", "_368743485158_", "_381182079609_",
-  "_382998968839_", "_440452755415_", "_466043429322_", "_484573986289_", "_491674563155_",
-  "_509486699592_", "_525983388779_", "_530466885856_", "_558409372592_", "_573569090355_",
-  "_629503475295_", "_632945997175_", "_665452664141_", "_671022305297_", "_691531922356_",
-  "_699780636489_", "_700536028571_", "_704850917027_", "_724686353108_", "_737485241262_",
-  "_769179319564_", "_771113897933_", "_797566610506_", "_806216764100_", "_811812201775_",
-  "_823815612153_", "_837956831471_", "_862347850997_", "_887141524840_", "_908597860990_",
-  "_933527928569_", "_944428282431_", "_948835024254_", "_955121927895_", "_979116531754_",
-  "rebuffer12308", "rebuffer13025", "rebuffer13058", "rebuffer13869", "rebuffer19057",
-  "rebuffer19058", "rebuffer19123", "rebuffer19124", "rebuffer19125", "rebuffer19382",
-  "rebuffer20", "rebuffer21549", "rebuffer21550", "rebuffer3480", "rebuffer3743",
-  "rebuffer6983", "rebuffer6984", "rebuffer715", "rebuffer71907", "rebuffer71908",
-  "rebuffer7981", "rebuffer7982", "rebuffer7983", "rebuffer7991", "rebuffer7992",
-  "rebuffer8863", "remap14309",
+  "_022044573763_", "_036506850138_", "_040022572676_", "_059072948288_",
+  "_065057417293_", "_112260701366_", "_131992910942_", "_160698299308_",
+  "_181055198477_", "_182388072177_", "_186264911754_", "_223353812262_",
+  "_226120187069_", "_235156791481_", "_240573944850_", "_286735724049_",
+  "_354823088921_", "_360989892899_", "_376213831697_", "_386883986318_",
+  "_420360361046_", "_425253799136_", "_447076175257_", "_456419391528_",
+  "_465163958520_", "_471452672276_", "_473741533402_", "_490312612321_",
+  "_515194540670_", "_564245225637_", "_576909955623_", "_594522502794_",
+  "_597373365211_", "_616321455321_", "_624269213480_", "_687479336377_",
+  "_711267261416_", "_736562489087_", "_745281668396_", "_756526341425_",
+  "_759138466756_", "_772630750366_", "_775861247818_", "_789965673956_",
+  "_792007701850_", "_795770478115_", "_802259313205_", "_806033645893_",
+  "_832393030461_", "_842587714742_", "_843426759300_", "_851002165554_",
+  "_863957397567_", "_878055863907_", "_903243330039_", "_904940385264_",
+  "_917931628274_", "_970077390044_", "rebuffer11638", "rebuffer11639",
+  "rebuffer12719", "rebuffer2383", "rebuffer2947", "rebuffer3710",
+  "rebuffer4101", "rebuffer6543", "rebuffer7664", "rebuffer7665",
+  "rebuffer8636", "remap13183", "remap27489", "remap27490",
 ]
 reason = "the spill flag registers are new sinks of the clock tree, and the gates of the replaced read_hold cones are removed"
 
@@ -49,196 +48,6 @@ reason = "the spill flag registers are new sinks of the clock tree, and the gate
 figure = "eco_cells_placed"
 value = "cells_added + cells_moved"
 max = 250
-
-# MACROS
-# The register file's shipped model has other ports than its views, and the
-# fakeram models OR a write into the old word, so every macro takes the
-# project's own model.
-[[macro]]
-name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["macros/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["macros/fakeregfile_128x64.v"]
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# POWER
-# Macro powers are the specification's figures for the IR analysis.
-[power]
-workload = "test=workload"
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
-macro_mw.fakeram_256x64 = 2.5
-macro_mw.fakeram_256x128 = 4.0
-macro_mw.fakeregfile_128x64 = 1.5
-
-# Feed points are the bumps of the integration notes, one every 50 um along
-# each M9 strap of the rail, never the whole strap. Each bump is fed at five
-# points along the 16 um of strap under its pad.
-sources.VDD = [
-  ["M9", 37.5, 14.0], ["M9", 37.5, 17.0], ["M9", 37.5, 20.0], ["M9", 37.5, 23.0], ["M9", 37.5, 26.0],
-  ["M9", 37.5, 64.0], ["M9", 37.5, 67.0], ["M9", 37.5, 70.0], ["M9", 37.5, 73.0], ["M9", 37.5, 76.0],
-  ["M9", 37.5, 114.0], ["M9", 37.5, 117.0], ["M9", 37.5, 120.0], ["M9", 37.5, 123.0], ["M9", 37.5, 126.0],
-  ["M9", 37.5, 164.0], ["M9", 37.5, 167.0], ["M9", 37.5, 170.0], ["M9", 37.5, 173.0], ["M9", 37.5, 176.0],
-  ["M9", 37.5, 214.0], ["M9", 37.5, 217.0], ["M9", 37.5, 220.0], ["M9", 37.5, 223.0], ["M9", 37.5, 226.0],
-  ["M9", 87.5, 14.0], ["M9", 87.5, 17.0], ["M9", 87.5, 20.0], ["M9", 87.5, 23.0], ["M9", 87.5, 26.0],
-  ["M9", 87.5, 64.0], ["M9", 87.5, 67.0], ["M9", 87.5, 70.0], ["M9", 87.5, 73.0], ["M9", 87.5, 76.0],
-  ["M9", 87.5, 114.0], ["M9", 87.5, 117.0], ["M9", 87.5, 120.0], ["M9", 87.5, 123.0], ["M9", 87.5, 126.0],
-  ["M9", 87.5, 164.0], ["M9", 87.5, 167.0], ["M9", 87.5, 170.0], ["M9", 87.5, 173.0], ["M9", 87.5, 176.0],
-  ["M9", 87.5, 214.0], ["M9", 87.5, 217.0], ["M9", 87.5, 220.0], ["M9", 87.5, 223.0], ["M9", 87.5, 226.0],
-  ["M9", 137.5, 14.0], ["M9", 137.5, 17.0], ["M9", 137.5, 20.0], ["M9", 137.5, 23.0], ["M9", 137.5, 26.0],
-  ["M9", 137.5, 64.0], ["M9", 137.5, 67.0], ["M9", 137.5, 70.0], ["M9", 137.5, 73.0], ["M9", 137.5, 76.0],
-  ["M9", 137.5, 114.0], ["M9", 137.5, 117.0], ["M9", 137.5, 120.0], ["M9", 137.5, 123.0], ["M9", 137.5, 126.0],
-  ["M9", 137.5, 164.0], ["M9", 137.5, 167.0], ["M9", 137.5, 170.0], ["M9", 137.5, 173.0], ["M9", 137.5, 176.0],
-  ["M9", 137.5, 214.0], ["M9", 137.5, 217.0], ["M9", 137.5, 220.0], ["M9", 137.5, 223.0], ["M9", 137.5, 226.0],
-  ["M9", 187.5, 14.0], ["M9", 187.5, 17.0], ["M9", 187.5, 20.0], ["M9", 187.5, 23.0], ["M9", 187.5, 26.0],
-  ["M9", 187.5, 64.0], ["M9", 187.5, 67.0], ["M9", 187.5, 70.0], ["M9", 187.5, 73.0], ["M9", 187.5, 76.0],
-  ["M9", 187.5, 114.0], ["M9", 187.5, 117.0], ["M9", 187.5, 120.0], ["M9", 187.5, 123.0], ["M9", 187.5, 126.0],
-  ["M9", 187.5, 164.0], ["M9", 187.5, 167.0], ["M9", 187.5, 170.0], ["M9", 187.5, 173.0], ["M9", 187.5, 176.0],
-  ["M9", 187.5, 214.0], ["M9", 187.5, 217.0], ["M9", 187.5, 220.0], ["M9", 187.5, 223.0], ["M9", 187.5, 226.0],
-  ["M9", 237.5, 14.0], ["M9", 237.5, 17.0], ["M9", 237.5, 20.0], ["M9", 237.5, 23.0], ["M9", 237.5, 26.0],
-  ["M9", 237.5, 64.0], ["M9", 237.5, 67.0], ["M9", 237.5, 70.0], ["M9", 237.5, 73.0], ["M9", 237.5, 76.0],
-  ["M9", 237.5, 114.0], ["M9", 237.5, 117.0], ["M9", 237.5, 120.0], ["M9", 237.5, 123.0], ["M9", 237.5, 126.0],
-  ["M9", 237.5, 164.0], ["M9", 237.5, 167.0], ["M9", 237.5, 170.0], ["M9", 237.5, 173.0], ["M9", 237.5, 176.0],
-  ["M9", 237.5, 214.0], ["M9", 237.5, 217.0], ["M9", 237.5, 220.0], ["M9", 237.5, 223.0], ["M9", 237.5, 226.0],
-  ["M9", 287.5, 14.0], ["M9", 287.5, 17.0], ["M9", 287.5, 20.0], ["M9", 287.5, 23.0], ["M9", 287.5, 26.0],
-  ["M9", 287.5, 64.0], ["M9", 287.5, 67.0], ["M9", 287.5, 70.0], ["M9", 287.5, 73.0], ["M9", 287.5, 76.0],
-  ["M9", 287.5, 114.0], ["M9", 287.5, 117.0], ["M9", 287.5, 120.0], ["M9", 287.5, 123.0], ["M9", 287.5, 126.0],
-  ["M9", 287.5, 164.0], ["M9", 287.5, 167.0], ["M9", 287.5, 170.0], ["M9", 287.5, 173.0], ["M9", 287.5, 176.0],
-  ["M9", 287.5, 214.0], ["M9", 287.5, 217.0], ["M9", 287.5, 220.0], ["M9", 287.5, 223.0], ["M9", 287.5, 226.0],
-  ["M9", 337.5, 14.0], ["M9", 337.5, 17.0], ["M9", 337.5, 20.0], ["M9", 337.5, 23.0], ["M9", 337.5, 26.0],
-  ["M9", 337.5, 64.0], ["M9", 337.5, 67.0], ["M9", 337.5, 70.0], ["M9", 337.5, 73.0], ["M9", 337.5, 76.0],
-  ["M9", 337.5, 114.0], ["M9", 337.5, 117.0], ["M9", 337.5, 120.0], ["M9", 337.5, 123.0], ["M9", 337.5, 126.0],
-  ["M9", 337.5, 164.0], ["M9", 337.5, 167.0], ["M9", 337.5, 170.0], ["M9", 337.5, 173.0], ["M9", 337.5, 176.0],
-  ["M9", 337.5, 214.0], ["M9", 337.5, 217.0], ["M9", 337.5, 220.0], ["M9", 337.5, 223.0], ["M9", 337.5, 226.0],
-]
-sources.VSS = [
-  ["M9", 12.5, 14.0], ["M9", 12.5, 17.0], ["M9", 12.5, 20.0], ["M9", 12.5, 23.0], ["M9", 12.5, 26.0],
-  ["M9", 12.5, 64.0], ["M9", 12.5, 67.0], ["M9", 12.5, 70.0], ["M9", 12.5, 73.0], ["M9", 12.5, 76.0],
-  ["M9", 12.5, 114.0], ["M9", 12.5, 117.0], ["M9", 12.5, 120.0], ["M9", 12.5, 123.0], ["M9", 12.5, 126.0],
-  ["M9", 12.5, 164.0], ["M9", 12.5, 167.0], ["M9", 12.5, 170.0], ["M9", 12.5, 173.0], ["M9", 12.5, 176.0],
-  ["M9", 12.5, 214.0], ["M9", 12.5, 217.0], ["M9", 12.5, 220.0], ["M9", 12.5, 223.0], ["M9", 12.5, 226.0],
-  ["M9", 62.5, 14.0], ["M9", 62.5, 17.0], ["M9", 62.5, 20.0], ["M9", 62.5, 23.0], ["M9", 62.5, 26.0],
-  ["M9", 62.5, 64.0], ["M9", 62.5, 67.0], ["M9", 62.5, 70.0], ["M9", 62.5, 73.0], ["M9", 62.5, 76.0],
-  ["M9", 62.5, 114.0], ["M9", 62.5, 117.0], ["M9", 62.5, 120.0], ["M9", 62.5, 123.0], ["M9", 62.5, 126.0],
-  ["M9", 62.5, 164.0], ["M9", 62.5, 167.0], ["M9", 62.5, 170.0], ["M9", 62.5, 173.0], ["M9", 62.5, 176.0],
-  ["M9", 62.5, 214.0], ["M9", 62.5, 217.0], ["M9", 62.5, 220.0], ["M9", 62.5, 223.0], ["M9", 62.5, 226.0],
-  ["M9", 112.5, 14.0], ["M9", 112.5, 17.0], ["M9", 112.5, 20.0], ["M9", 112.5, 23.0], ["M9", 112.5, 26.0],
-  ["M9", 112.5, 64.0], ["M9", 112.5, 67.0], ["M9", 112.5, 70.0], ["M9", 112.5, 73.0], ["M9", 112.5, 76.0],
-  ["M9", 112.5, 114.0], ["M9", 112.5, 117.0], ["M9", 112.5, 120.0], ["M9", 112.5, 123.0], ["M9", 112.5, 126.0],
-  ["M9", 112.5, 164.0], ["M9", 112.5, 167.0], ["M9", 112.5, 170.0], ["M9", 112.5, 173.0], ["M9", 112.5, 176.0],
-  ["M9", 112.5, 214.0], ["M9", 112.5, 217.0], ["M9", 112.5, 220.0], ["M9", 112.5, 223.0], ["M9", 112.5, 226.0],
-  ["M9", 162.5, 14.0], ["M9", 162.5, 17.0], ["M9", 162.5, 20.0], ["M9", 162.5, 23.0], ["M9", 162.5, 26.0],
-  ["M9", 162.5, 64.0], ["M9", 162.5, 67.0], ["M9", 162.5, 70.0], ["M9", 162.5, 73.0], ["M9", 162.5, 76.0],
-  ["M9", 162.5, 114.0], ["M9", 162.5, 117.0], ["M9", 162.5, 120.0], ["M9", 162.5, 123.0], ["M9", 162.5, 126.0],
-  ["M9", 162.5, 164.0], ["M9", 162.5, 167.0], ["M9", 162.5, 170.0], ["M9", 162.5, 173.0], ["M9", 162.5, 176.0],
-  ["M9", 162.5, 214.0], ["M9", 162.5, 217.0], ["M9", 162.5, 220.0], ["M9", 162.5, 223.0], ["M9", 162.5, 226.0],
-  ["M9", 212.5, 14.0], ["M9", 212.5, 17.0], ["M9", 212.5, 20.0], ["M9", 212.5, 23.0], ["M9", 212.5, 26.0],
-  ["M9", 212.5, 64.0], ["M9", 212.5, 67.0], ["M9", 212.5, 70.0], ["M9", 212.5, 73.0], ["M9", 212.5, 76.0],
-  ["M9", 212.5, 114.0], ["M9", 212.5, 117.0], ["M9", 212.5, 120.0], ["M9", 212.5, 123.0], ["M9", 212.5, 126.0],
-  ["M9", 212.5, 164.0], ["M9", 212.5, 167.0], ["M9", 212.5, 170.0], ["M9", 212.5, 173.0], ["M9", 212.5, 176.0],
-  ["M9", 212.5, 214.0], ["M9", 212.5, 217.0], ["M9", 212.5, 220.0], ["M9", 212.5, 223.0], ["M9", 212.5, 226.0],
-  ["M9", 262.5, 14.0], ["M9", 262.5, 17.0], ["M9", 262.5, 20.0], ["M9", 262.5, 23.0], ["M9", 262.5, 26.0],
-  ["M9", 262.5, 64.0], ["M9", 262.5, 67.0], ["M9", 262.5, 70.0], ["M9", 262.5, 73.0], ["M9", 262.5, 76.0],
-  ["M9", 262.5, 114.0], ["M9", 262.5, 117.0], ["M9", 262.5, 120.0], ["M9", 262.5, 123.0], ["M9", 262.5, 126.0],
-  ["M9", 262.5, 164.0], ["M9", 262.5, 167.0], ["M9", 262.5, 170.0], ["M9", 262.5, 173.0], ["M9", 262.5, 176.0],
-  ["M9", 262.5, 214.0], ["M9", 262.5, 217.0], ["M9", 262.5, 220.0], ["M9", 262.5, 223.0], ["M9", 262.5, 226.0],
-  ["M9", 312.5, 14.0], ["M9", 312.5, 17.0], ["M9", 312.5, 20.0], ["M9", 312.5, 23.0], ["M9", 312.5, 26.0],
-  ["M9", 312.5, 64.0], ["M9", 312.5, 67.0], ["M9", 312.5, 70.0], ["M9", 312.5, 73.0], ["M9", 312.5, 76.0],
-  ["M9", 312.5, 114.0], ["M9", 312.5, 117.0], ["M9", 312.5, 120.0], ["M9", 312.5, 123.0], ["M9", 312.5, 126.0],
-  ["M9", 312.5, 164.0], ["M9", 312.5, 167.0], ["M9", 312.5, 170.0], ["M9", 312.5, 173.0], ["M9", 312.5, 176.0],
-  ["M9", 312.5, 214.0], ["M9", 312.5, 217.0], ["M9", 312.5, 220.0], ["M9", 312.5, 223.0], ["M9", 312.5, 226.0],
-]
-
-# PORTS OUTSIDE THEIR MODE
-# Scan ports are only shifted in the shift mode, but every port must be
-# constrained in each mode. In func they get half a core_clk period, and in
-# shift the functional ports get the shift budget.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
-
-[[timing.port]]
-name = "ack_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "credit_*"
-modes = ["shift"]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "signal_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "wait_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "wake_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "word_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "csr_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset inputs, each synchronized in its own domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_registers.request_level", "u_registers.acknowledge_level"]
-reason = "four-phase register handshake, each level through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_registers.cfg_write", "u_registers.cfg_address", "u_registers.cfg_write_data", "u_registers.read_hold"]
-reason = "held stable while the request or acknowledge level is high, captured behind the synchronized level"
-
-# SCAN
-# The RTL has the scan ports, with scan_out tied low. The layout flow swaps
-# in scan flops, stitches the chains and gates each scan_out with test_mode,
-# so the netlists are compared with scan and test mode held off.
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops, chains and scan-out gates are added by the layout flow"
 
 # STRUCTURE
 [[allow]]
