@@ -22,9 +22,10 @@ $(FLOW_BUILD)/droute/$(FLOW_DESIGN).def: $(FLOW_DROUTE) ;
 $(ECO_BUILD)/%/synth/$(FLOW_DESIGN).v: $(ECO_BASE_CHOICES) $(SYNTH_INPUTS) $(wildcard eco/*/*.patch)
 	$(MAKE) --no-print-directory eco-synth-$* SYNTH_LIKE=$(abspath $(ECO_BASE_CHOICES))
 
-# The sign-off of a revision reads its patched RTL and testbench.
-$(ECO_BUILD)/%/design.json: design.json $(ECO_BUILD)/%/synth/$(FLOW_DESIGN).v
-	sed -E 's#"(rtl|tb)/#"$(ECO_BUILD)/$*/\1/#g; s#"tb"#"$(ECO_BUILD)/$*/tb"#g' design.json > $@
+# The sign-off of a revision reads its patched RTL and testbench, and runs
+# the revision's own tests after the base's.
+$(ECO_BUILD)/%/design.json: design.json $(ECO_BUILD)/%/synth/$(FLOW_DESIGN).v eco/%/runs.txt scripts/eco_design.py
+	python3 scripts/eco_design.py --design design.json --copy $(ECO_BUILD)/$* --runs eco/$*/runs.txt --out $@
 
 # PATCH
 # Only nets that the routed base still has are reused, since repair renames
