@@ -41,6 +41,8 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-22 02:20, 0a5ce0e, fence8   4      final views              0.0       0            6.4       0         0       47,472 (60%)     15 ps repair margin, fence record
 2026-12-22 02:31, fd5aa20           4      GDS, whole sign-off      0.0       0            6.4       0         0       47,472 (60%)     ``2026-12-22-0208-fd5aa20-whole.rst``
 2026-12-22 03:40, fd5aa20, ECO 2    4      ECO stage, final views   -0.5      -0.5         6.5       0         0       47,479 (60%)     ``2026-12-22-0208-fd5aa20-whole.rst``
+2026-12-22 06:11, repair margin      4      global route             0.0       0            6.7       not kept  not run 46,582 (59%)     ``2026-12-22-0640-placement-trials.rst``
+2026-12-22 06:38, SRAM advance       4      global route             -0.48     -0.48        4.8       not kept  not run 46,540 (59%)     same record
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 
 A WNS of 0.0 is reported when setup is met. The worst setup slack was
