@@ -32,10 +32,13 @@ $(ECO_BUILD)/%/design.json: design.json $(ECO_BUILD)/%/synth/$(FLOW_DESIGN).v ec
 # some nets of the netlist. Matches are proved in parallel solver sessions.
 ECO_PROOF_JOBS ?= 2
 
-$(ECO_BUILD)/%/patch.txt: $(ECO_BUILD)/%/synth/$(FLOW_DESIGN).v $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) scripts/eco_diff.py
+# A revision whose change feeds large cones lists its cut points in
+# eco/NAME/cuts.txt, so that only the gates at each cut are added.
+$(ECO_BUILD)/%/patch.txt: $(ECO_BUILD)/%/synth/$(FLOW_DESIGN).v $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) scripts/eco_diff.py \
+  $(wildcard eco/*/cuts.txt)
 	python3 scripts/eco_diff.py --base $(ECO_BASE_NETLIST) --eco $< --layout $(ECO_BASE_DEF) \
 	  --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --proof-seconds 5 --jobs $(ECO_PROOF_JOBS) \
-	  --out $@ | tee $(ECO_BUILD)/$*/patch.log
+	  $(if $(wildcard eco/$*/cuts.txt),--cuts eco/$*/cuts.txt) --out $@ | tee $(ECO_BUILD)/$*/patch.log
 
 # LAYOUT
 # The patch is laid onto the routed base before its final stage, and the

@@ -12,6 +12,7 @@ set micron [$block getDbUnitsPerMicron]
 set removals {}
 set additions {}
 set connections {}
+set splits {}
 set patch [open $::env(ECO_PATCH)]
 while {[gets $patch line] >= 0} {
   set words [regexp -all -inline {\S+} $line]
@@ -19,6 +20,7 @@ while {[gets $patch line] >= 0} {
     remove { lappend removals [lindex $words 1] }
     add { lappend additions [lrange $words 1 end] }
     connect { lappend connections [lrange $words 1 end] }
+    split { lappend splits [lrange $words 1 end] }
     net - "#" - "" {}
     default {
       if {![string match #* [lindex $words 0]]} { error "eco: cannot read patch line '$line'" }
@@ -26,7 +28,8 @@ while {[gets $patch line] >= 0} {
   }
 }
 close $patch
-puts "eco: patch removes [llength $removals], adds [llength $additions], reconnects [llength $connections] pins"
+puts "eco: patch removes [llength $removals], adds [llength $additions], reconnects [llength $connections] pins,\
+  cuts [llength $splits] nets"
 
 # Instance names are stored with escaped brackets, as the netlist reader
 # leaves them, and nets are found in either form.
@@ -103,6 +106,28 @@ foreach name $removals {
   }
 }
 puts "eco: $removed registers and port drivers removed, [llength $missing] cells to remove were no longer in the database"
+
+# CUT NETS
+# Whatever drives a cut net in the database, a gate of the netlist or a
+# buffer that repair put there, moves to a net of its own. The cut's new
+# gates read that net and drive the cut net, whose loads stay as they are.
+foreach split $splits {
+  lassign $split net_name driver_net_name
+  set net [find_net $net_name]
+  if {$net eq "NULL"} { error "eco: no net $net_name to cut" }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers $iterm }
+  }
+  if {[llength $drivers] != 1} { error "eco: net $net_name has [llength $drivers] drivers" }
+  set driver [lindex $drivers 0]
+  $driver disconnect
+  set driver_net [net_named $driver_net_name]
+  $driver connect $driver_net
+  touch $net
+  touch $driver_net
+  puts "eco: [[$driver getInst] getName] moves from $net_name to $driver_net_name"
+}
 
 # ADDED CELLS
 # Plain flops become their scan twins, as in the scan swap of the floorplan.

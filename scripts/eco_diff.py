@@ -378,11 +378,14 @@ class Design:
                 if pin not in functions.get(master, {}):
                     raise NetlistError(f"{label}: no Liberty function for {master}/{pin}")
         self.functions = functions
+        self.cuts = {}
 
     def source(self, net):
         # The free variable that a net stands for, or None for a gate output.
         if is_constant(net):
             return ("const", net.endswith("1"))
+        if net in self.cuts:
+            return ("var", self.cuts[net])
         if net in self.input_nets:
             return ("var", net)
         if net not in self.driver:
@@ -714,10 +717,42 @@ class Prover:
 # same signature are proposed and must be proved. Gates are added only for nets that have no such twin, from each
 # anchor's inputs backwards, and base gates that nothing reads any more are
 # swept.
-def make_patch(base, eco, seconds, layout_nets, jobs):
+def find_cuts(base, eco, seconds, layout_nets, pairs):
+    # Each cut names a changed net of the revision and the net that keeps the
+    # base's expression of it. The base net of that expression is found and
+    # proved without cuts, and it must be in the routed base.
+    signatures = Signatures(1)
+    base_values = signatures.of_design(base)
+    eco_values = signatures.of_design(eco)
+    prover = Prover(base, eco, seconds)
+    found = {}
+    for changed, kept in pairs:
+        for net in (changed, kept):
+            if net not in eco.driver:
+                raise NetlistError(f"cut: the revision's netlist has no driven net {net}")
+        candidates = [net for net, value in base_values.items()
+                      if value == eco_values[kept] and net in base.driver and (layout_nets is None or net in layout_nets)]
+        match = next((net for net in candidates[:8] if prover.equal(kept, net)), None)
+        if match is None:
+            raise NetlistError(f"cut: no net of the routed base computes {kept}")
+        found[changed] = (kept, match)
+    return found
+
+
+def make_patch(base, eco, seconds, layout_nets, jobs, cut_pairs=()):
     if base.ports != eco.ports:
         changed = sorted(port for port in set(base.ports) | set(eco.ports) if base.ports.get(port) != eco.ports.get(port))
         raise NetlistError(f"the ports differ, which the frozen layout cannot take: {changed[:5]}")
+
+    # CUTS
+    # A cut net of the revision and its base net stand for one free variable,
+    # so that the logic behind both is matched as it is. The base net's driver
+    # then moves to a net of its own, which feeds the new gates of the cut,
+    # and these drive the base net and every load on it.
+    cuts = find_cuts(base, eco, seconds, layout_nets, cut_pairs) if cut_pairs else {}
+    for cut, (_, base_net) in cuts.items():
+        eco.cuts[cut] = f"cut:{cut}"
+        base.cuts[base_net] = f"cut:{cut}"
 
     signatures = Signatures(1)
     base_values = signatures.of_design(base)
@@ -742,6 +777,14 @@ def make_patch(base, eco, seconds, layout_nets, jobs):
     net_names = {}
     changed = []
     twins = {}
+    splits = []
+    for cut, (expression, base_net) in sorted(cuts.items()):
+        split = base_net + "_base"
+        while split in base.nets:
+            split += "_eco"
+        twins[expression] = split
+        net_names[cut] = base_net
+        splits.append({"net": base_net, "driver_to": split})
 
     def twin(net, hint=None):
         # The base net that computes what this net of the changed netlist
@@ -832,6 +875,12 @@ def make_patch(base, eco, seconds, layout_nets, jobs):
         while pending:
             add_cell(pending.pop())
 
+    # The gates of each cut, from its own inputs backwards.
+    for cut in sorted(cuts):
+        resolve(cut)
+        while pending:
+            add_cell(pending.pop())
+
     # Output ports keep their base driver where it computes the same.
     for port_net in sorted(eco.port_nets):
         if port_net not in eco.driver:
@@ -888,14 +937,31 @@ def make_patch(base, eco, seconds, layout_nets, jobs):
     for cell in added.values():
         used.update(cell["pins"].values())
     used.update(change["to"] for change in changed)
+    used.update(split["driver_to"] for split in splits)
     return {
         "removed": sorted(removed),
         "added": [added[name] for name in sorted(added)],
         "changed": changed,
+        "splits": splits,
         "new_nets": sorted(net for net in used if net not in base.nets and not is_constant(net) and not net.startswith("@")),
         "proofs": prover.queries,
         "unsettled": prover.unsettled,
     }
+
+
+def read_cuts(path):
+    pairs = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 2:
+                raise NetlistError(f"{path}:{number}: a cut is two net names")
+            pairs.append(tuple(words))
+    if not pairs:
+        raise NetlistError(f"{path}: no cuts")
+    return pairs
 
 
 def digest(path):
@@ -913,6 +979,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=1, help="solver sessions at a time")
     parser.add_argument("--layout", help="DEF of the routed base, whose nets alone are reused")
     parser.add_argument("--out", help="patch file")
+    parser.add_argument("--cuts", help="cut points, one a line: changed net, then the net of its base expression")
     parser.add_argument("--expect-empty", action="store_true", help="fail unless the patch is empty")
     arguments = parser.parse_args()
 
@@ -927,7 +994,8 @@ def main():
         eco = Design(eco_netlist, directions, anchor_masters, functions, arguments.eco)
         literal = literal_difference(base, eco)
         layout_nets = read_layout_nets(arguments.layout) if arguments.layout else None
-        patch = make_patch(base, eco, arguments.proof_seconds, layout_nets, arguments.jobs)
+        cut_pairs = read_cuts(arguments.cuts) if arguments.cuts else []
+        patch = make_patch(base, eco, arguments.proof_seconds, layout_nets, arguments.jobs, cut_pairs)
     except (NetlistError, OSError) as error:
         print(f"eco_diff: {error}", file=sys.stderr)
         return 1
@@ -936,7 +1004,8 @@ def main():
           f"{literal['removed']} gone, {literal['added']} new, {literal['changed']} altered")
     print(f"eco_diff: patch {len(patch['removed'])} removed, {len(patch['added'])} added, "
           f"{len(patch['changed'])} pins reconnected on {len({item['name'] for item in patch['changed']})} kept cells, "
-          f"{len(patch['new_nets'])} new nets; {patch['proofs']} proofs, {patch['unsettled']} pairs unsettled")
+          f"{len(patch['new_nets'])} new nets, {len(patch['splits'])} cuts; {patch['proofs']} proofs, "
+          f"{patch['unsettled']} pairs unsettled")
 
     if arguments.out:
         # One statement a line, names as in the netlist, for the layout script.
@@ -948,13 +1017,15 @@ def main():
                 handle.write(f"remove {name}\n")
             for net in patch["new_nets"]:
                 handle.write(f"net {net}\n")
+            for split in patch["splits"]:
+                handle.write(f"split {split['net']} {split['driver_to']}\n")
             for cell in patch["added"]:
                 pins = " ".join(f"{pin} {net}" for pin, net in sorted(cell["pins"].items()))
                 handle.write(f"add {cell['name']} {cell['master']} {pins}\n")
             for change in patch["changed"]:
                 handle.write(f"connect {change['name']} {change['pin']} {change['from'] or '-'} {change['to'] or '-'}\n")
 
-    if arguments.expect_empty and any(patch[key] for key in ("removed", "added", "changed", "new_nets")):
+    if arguments.expect_empty and any(patch[key] for key in ("removed", "added", "changed", "new_nets", "splits")):
         print("eco_diff: the netlists differ", file=sys.stderr)
         return 1
     return 0

@@ -39,3 +39,39 @@ def test_unreadable_netlist_fails():
     result = run("truncated.v")
     assert result.returncode == 1
     assert "eco_diff:" in result.stderr
+
+
+def run_cut(*extra):
+    command = [sys.executable, str(ROOT / "scripts" / "eco_diff.py"), "--base", str(CASES / "cut_base.v"),
+               "--eco", str(CASES / "cut_changed.v"), "--lef", str(CASES / "cells.lef"),
+               "--liberty", str(CASES / "cells.lib"), *extra]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def patch_lines(patch):
+    return [line.split() for line in patch.read_text().splitlines() if not line.startswith("#")]
+
+
+def test_changed_net_without_cut_rebuilds_its_loads(tmp_path):
+    patch = tmp_path / "patch.txt"
+    result = run_cut("--out", str(patch))
+    assert result.returncode == 0, result.stderr
+    added = {line[1] for line in patch_lines(patch) if line[0] == "add"}
+    assert added == {"_62_", "_63_", "_64_", "hold$_DFF_P_"}
+
+
+def test_cut_keeps_the_loads_and_moves_the_driver(tmp_path):
+    patch = tmp_path / "patch.txt"
+    result = run_cut("--cuts", str(CASES / "cuts.txt"), "--out", str(patch))
+    assert result.returncode == 0, result.stderr
+    lines = patch_lines(patch)
+    assert ["split", "_41_", "_41__base"] in lines
+    assert ["add", "_62_", "AND2x2_ASAP7_75t_L", "A", "_41__base", "B", "_74_", "Y", "_41_"] in lines
+    assert {line[1] for line in lines if line[0] == "add"} == {"_62_", "hold$_DFF_P_"}
+    assert not [line for line in lines if line[0] in ("remove", "connect")]
+
+
+def test_cut_without_its_expression_net_fails():
+    result = run_cut("--cuts", str(CASES / "cuts_missing.txt"))
+    assert result.returncode == 1
+    assert "u_unit.missing" in result.stderr
