@@ -734,7 +734,9 @@ def find_cuts(base, eco, seconds, layout_nets, pairs):
                       if value == eco_values[kept] and net in base.driver and (layout_nets is None or net in layout_nets)]
         match = next((net for net in candidates[:8] if prover.equal(kept, net)), None)
         if match is None:
-            raise NetlistError(f"cut: no net of the routed base computes {kept}")
+            # The cone behind such a cut is rebuilt, which the cell count shows.
+            print(f"eco_diff: cut {changed} not made, since no net of the routed base computes {kept}")
+            continue
         found[changed] = (kept, match)
     return found
 

@@ -75,3 +75,11 @@ def test_cut_without_its_expression_net_fails():
     result = run_cut("--cuts", str(CASES / "cuts_missing.txt"))
     assert result.returncode == 1
     assert "u_unit.missing" in result.stderr
+
+
+def test_cut_whose_expression_the_base_lacks_is_not_made(tmp_path):
+    patch = tmp_path / "patch.txt"
+    result = run_cut("--cuts", str(CASES / "cuts_unmatched.txt"), "--out", str(patch))
+    assert result.returncode == 0, result.stderr
+    assert "cut u_unit.pass not made" in result.stdout
+    assert not [line for line in patch_lines(patch) if line[0] == "split"]
