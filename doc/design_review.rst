@@ -420,7 +420,11 @@ late change, and low a fault that the flow would catch, but late.
        and ``FREE_SLOTS`` follows *Interface* at every step. On a copy of
        the RTL without the rule above the part fails, releasing the
        reopened descriptor early in both update-cycle rounds and losing a
-       slot in each round whose close meets the walk's releases.
+       slot in each round whose close meets the walk's releases. The close
+       beside a write-back part reaches the walk list's write-back in the
+       close's update cycle and fails on a copy without the write-back
+       hold, where the closed connection's descriptor is written through
+       before its ack.
    * - DR-43
      - A recheck starves when the side read's rotation runs in step with
        the acks, when its bank's pick stays on a connection that acks keep

@@ -729,6 +729,10 @@ connection (6 cycles, 3,947 states, with the variant's rule that no ack of
 the side stage's connection is taken removed). The landed fence has one
 table read stage and one push port, so this path does not exist.
 
-Each counterexample becomes a directed test in the testbench. The walker
-stop case is covered by the review run, and the write-back case has no
-directed test yet.
+Each counterexample becomes a directed test in the testbench, and both
+are parts of the review run. In the write-back part (close beside a
+write-back) connections of one bank take the recheck, the walk that finds
+head equal to tail and the close in exactly the model's cycles, which the
+part confirms from the missing credits at the ack port. On a copy of the
+RTL without the write-back hold the part fails, because the write-back
+wins the bank and the close's clear of its record is lost.

@@ -3658,6 +3658,196 @@ module signal_wait_engine_tb;
     test_close_bank();
     core_reset();
     test_long_walk();
+    core_reset();
+    test_close_writeback();
+  endtask
+
+  // CLOSE BESIDE A WALK LIST WRITE-BACK
+  // Connections C and W share table bank 3. A descriptor of W is taken in
+  // the middle of an ack stream, so the recheck that its enqueue posts waits
+  // behind the acks. An ack of W then releases that descriptor and empties
+  // the list. One ack is left out of the stream so that the recheck takes
+  // the table read port in the cycle in which the close of C is decided. Its
+  // walk finds head equal to tail and only writes W's record back, which
+  // must wait until the close's update cycle has passed.
+  // The stream shows the cycle at the port. Its credits go missing for the
+  // recheck's read cycle and for the close's read and update cycles. A
+  // recheck that was not taken then would wait behind the acks that the
+  // close held back, and its aging claim would remove a later credit.
+  localparam int WRITEBACK_ENQUEUE = 16;   // descriptor of W, edges before the close is decided
+  localparam int WRITEBACK_ACK     = 8;    // ack of W, edges before the close is decided
+
+  task automatic test_close_writeback();
+    int          errors;
+    int          target;
+    int          walked;
+    logic [10:0] target_index;
+    logic [10:0] walked_index;
+    logic [10:0] later_index;
+    logic [23:0] old_psn;
+    logic [23:0] reopen_psn;
+    logic [23:0] walked_psn;
+    logic [23:0] later_psn;
+    longint      sample_edge;
+    longint      decision_edge;
+    longint      stream_start;
+    longint      stream_end;
+    longint      gap_edge;
+    longint      walked_edge;
+    longint      enqueue_edge;
+    longint      request_seen;
+    longint      missing[$];
+    longint      expected_missing[$];
+    int          phase;
+    int          target_history;
+    int          walked_history;
+    int          later_history;
+    bit          refused;
+    bit          enqueued;
+    bit          matched;
+    string       name;
+
+    errors       = error_count;
+    name         = "close beside a write-back";
+    stream_psn   = 24'h30_0000;
+    free_read    = SLOTS - reference_model::signals_pending() - reference_model::open_lists();
+    free_model   = free_read;
+    target       = 303;
+    walked       = 307;
+    target_index = index_in_lane(1, 9'(300));
+    walked_index = index_in_lane(2, 9'(301));
+    later_index  = index_in_lane(3, 9'(302));
+    close_lag.delete();
+    for (int k = 0; k < 4 && close_lag.size() < 2; k++)
+      calibrate_close(509 - 4 * k);
+
+    // Both lists in use and empty, C with ack seen
+    old_psn = put_at(target, next_psn[target], target_index, OP_ADD, fresh_operand(OP_ADD), ACK_NONE) + 24'd16;
+    ack_now(target, old_psn);
+    walked_psn = put_at(walked, next_psn[walked], walked_index, OP_ADD, fresh_operand(OP_ADD), ACK_NONE);
+    ack_now(walked, walked_psn);
+    settle({name, ": lists"});
+    check_free_change({name, ": lists"});
+
+    // Stream with one ack left out, descriptor and ack of W, close of C
+    do
+      align_close(sample_edge, phase);
+    while (!close_lag.exists(phase));
+    decision_edge = sample_edge + close_lag[phase] - 1;
+    stream_start  = cycle + 2;
+    stream_end    = decision_edge + STREAM_AFTER;
+    gap_edge      = decision_edge - 1;
+    walked_edge   = decision_edge - WRITEBACK_ACK;
+    if (decision_edge - WRITEBACK_ENQUEUE < stream_start + 2)
+      report_error($sformatf("%s: close decided at edge %0d, too soon after the stream starts at edge %0d",
+                             name, decision_edge, stream_start));
+    walked_psn = walked_psn + 24'd1;
+    start_recording();
+    for (longint position = stream_start; position <= stream_end; position++) begin
+      if (position == gap_edge)
+        continue;
+      if (position == walked_edge) begin
+        u_transport.push(9'(walked), walked_psn, position - 1);
+      end else begin
+        u_transport.push(9'(STREAM_CONNECTION), stream_psn, position - 1);
+        stream_psn++;
+      end
+    end
+    enqueued     = 1'b0;
+    enqueue_edge = -1;
+    walked_history = reference_model::word_history[walked_index].size();
+    fork
+      begin
+        while (cycle < decision_edge - WRITEBACK_ENQUEUE)
+          tick();
+        void'(put_at(walked, walked_psn, walked_index, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
+        do begin
+          @(negedge core_clk);
+          #(core_period / 4.0);
+        end while (signal_valid !== 1'b1 || signal_ready !== 1'b1
+                   || signal_descriptor[DESC_CONN_LSB +: CONN_W] != 9'(walked));
+        enqueue_edge = cycle + 1;
+        enqueued     = 1'b1;
+      end
+    join_none
+    write_close(target, refused, request_seen);
+    while (!enqueued)
+      tick();
+    settle({name, ": stream done"});
+    review_recording = 1'b0;
+    if (request_seen != sample_edge)
+      report_error($sformatf("%s: csr_req first seen at edge %0d, expected %0d", name, request_seen, sample_edge));
+    if (refused)
+      report_error($sformatf("%s: close of connection %0d refused with its list empty", name, target));
+    else
+      reference_model::note_close(9'(target));
+
+    // Cycle reached
+    if (!review_ack_seen.exists(walked_edge) || review_ack_connection[walked_edge] != walked)
+      report_error($sformatf("%s: the ack of connection %0d was not sampled at edge %0d", name, walked, walked_edge));
+    if (enqueue_edge <= stream_start + CREDIT_DELAY || enqueue_edge >= walked_edge - 2)
+      report_error($sformatf("%s: descriptor of connection %0d taken at edge %0d, outside edges %0d to %0d",
+                             name, walked, enqueue_edge, stream_start + CREDIT_DELAY + 1, walked_edge - 3));
+    if (reference_model::word_history[walked_index].size() != walked_history + 1)
+      report_error($sformatf("%s: connection %0d index 0x%03h written through %0d times by its ack, expected 1",
+                             name, walked, walked_index, reference_model::word_history[walked_index].size() - walked_history));
+    else if (reference_model::word_seen[walked_index][$] >= gap_edge + CREDIT_DELAY)
+      report_error($sformatf("%s: the walk of connection %0d wrote through at edge %0d, after the recheck's read at edge %0d",
+                             name, walked, reference_model::word_seen[walked_index][$], decision_edge));
+    for (longint position = stream_start; position <= stream_end; position++)
+      if (position != gap_edge && !review_ack_seen.exists(position))
+        report_error($sformatf("%s: no ack sampled at edge %0d, the stream is broken", name, position));
+    for (longint position = stream_start + CREDIT_DELAY; position <= stream_end + CREDIT_DELAY; position++)
+      if (!review_credit_seen.exists(position))
+        missing.push_back(position);
+    for (int k = 0; k < 3; k++)
+      expected_missing.push_back(gap_edge + CREDIT_DELAY + k);
+    matched = missing.size() == expected_missing.size();
+    foreach (missing[k])
+      if (matched && missing[k] != expected_missing[k])
+        matched = 1'b0;
+    if (!matched) begin
+      string list;
+      list = "";
+      foreach (missing[k])
+        list = $sformatf("%s %0d", list, missing[k]);
+      report_error($sformatf("%s: credits missing at edges%s, expected %0d to %0d, so the recheck did not take the close's decision cycle",
+                             name, list, expected_missing[0], expected_missing[2]));
+    end
+    check_free_change({name, ": close"});
+    $display("bench: %s: descriptor of connection %0d taken at edge %0d, its ack at edge %0d, recheck read at edge %0d, close of connection %0d decided at edge %0d and read at edge %0d",
+             name, walked, enqueue_edge, walked_edge, decision_edge, target, decision_edge, decision_edge + 1);
+
+    // Later descriptors. W keeps its PSN, so a descriptor it has passed
+    // goes at once. C reopened at or before its old PSN waits for a new ack.
+    later_history = reference_model::word_history[later_index].size();
+    later_psn     = put_at(walked, walked_psn, later_index, OP_ADD, fresh_operand(OP_ADD), ACK_NONE);
+    settle({name, ": passed descriptor of W"});
+    if (reference_model::word_history[later_index].size() != later_history + 1)
+      report_error($sformatf("%s: descriptor of connection %0d at its acked PSN 0x%06h written through %0d times, expected 1",
+                             name, walked, later_psn, reference_model::word_history[later_index].size() - later_history));
+    reopen_psn     = old_psn - 24'd7;
+    target_history = reference_model::word_history[target_index].size();
+    void'(put_at(target, reopen_psn, target_index, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
+    while (u_descriptors.backlog() > 0 || signal_valid === 1'b1)
+      tick();
+    tick(100);
+    if (reference_model::word_history[target_index].size() != target_history)
+      report_error($sformatf("%s: descriptor of connection %0d at PSN 0x%06h, at or before the PSN 0x%06h acked before the close, released before a new ack",
+                             name, target, reopen_psn, old_psn));
+    check_free_change({name, ": reopened"});
+    ack_now(target, reopen_psn);
+    void'(put_at(walked, walked_psn + 24'd1, later_index, OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
+    ack_now(walked, walked_psn + 24'd1);
+    settle({name, ": final acks"});
+    if (reference_model::word_history[target_index].size() != target_history + 1)
+      report_error($sformatf("%s: connection %0d index 0x%03h written through %0d times after the reopening, expected 1",
+                             name, target, target_index, reference_model::word_history[target_index].size() - target_history));
+    if (reference_model::connection_queue[target].size() != 0 || reference_model::connection_queue[walked].size() != 0)
+      report_error($sformatf("%s: descriptors still pending after the final acks", name));
+    check_free_change({name, ": final acks"});
+    check_registers(name);
+    $display("bench: %s: %0d errors", name, error_count - errors);
   endtask
 
   // MODEL COUNTEREXAMPLES
