@@ -9,7 +9,7 @@ def main():
     parser = argparse.ArgumentParser(description="The design description of a revision, read from its patched copy.")
     parser.add_argument("--design", required=True, help="design description of the base")
     parser.add_argument("--copy", required=True, help="folder of the patched rtl/ and tb/")
-    parser.add_argument("--runs", help="the revision's own testbench runs, one a line")
+    parser.add_argument("--runs", help="the revision's own testbench runs, one a line; one that extends a base run replaces it")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -35,7 +35,15 @@ def main():
             if not run.startswith("+"):
                 print(f"{arguments.runs}: '{run}' is not a plusarg run", file=sys.stderr)
                 return 1
-        design["bench"]["plusargs"] += [run for run in runs if run not in design["bench"]["plusargs"]]
+        # A run that begins with a base run's plusargs takes its place, so
+        # that the revision keeps the base's number of runs.
+        plusargs = design["bench"]["plusargs"]
+        for run in runs:
+            base = [index for index, entry in enumerate(plusargs) if run.startswith(entry + " ")]
+            if len(base) == 1:
+                plusargs[base[0]] = run
+            elif run not in plusargs:
+                plusargs.append(run)
 
     with open(arguments.out, "w") as handle:
         json.dump(design, handle, indent=2)

@@ -25,6 +25,16 @@ def test_revision_reads_its_copy_and_adds_its_runs(tmp_path):
     assert "+test=workload" in design["bench"]["plusargs"]
 
 
+def test_run_that_extends_a_base_run_replaces_it(tmp_path):
+    result, out = run(tmp_path, "+test=directed +also=flush\n")
+    assert result.returncode == 0, result.stderr
+    plusargs = json.loads(out.read_text())["bench"]["plusargs"]
+    base = json.loads((ROOT / "design.json").read_text())["bench"]["plusargs"]
+    assert len(plusargs) == len(base)
+    assert "+test=directed +also=flush" in plusargs
+    assert "+test=directed" not in plusargs
+
+
 def test_run_without_plusarg_fails(tmp_path):
     result, _ = run(tmp_path, "test=flush\n")
     assert result.returncode == 1
