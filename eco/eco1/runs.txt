@@ -1,0 +1,2 @@
++test=directed +also=flush
++test=stalls +also=flush_traffic
