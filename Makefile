@@ -13,6 +13,7 @@ include tools/bench.mk
 include tools/checks.mk
 include tools/equivalence.mk
 include eco/eco.mk
+include eco/mutants.mk
 include flow/eco.mk
 
 .PHONY: test function model-tests early slack route-check equivalence signoff own-checks layout-check versions
@@ -45,16 +46,24 @@ route-check: $(FLOW_FINAL)
 # of the three layouts side by side, and the hand-off views of each. It runs
 # outside CI. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_RUNS := $(BUILD)/signoff_runs
-SIGNOFF_LAYOUTS := $(TOP) $(ECO_NAMES)
-ECO_GDS := $(foreach name,$(ECO_NAMES),$(ECO_BUILD)/$(name)/final/$(FLOW_DESIGN).gds)
+# A revision is laid out only once its patch on the base netlist is within
+# the revision's cell limit. The ack flush revision's patch is not (see the
+# README), so its sign-off runs the checks that read its RTL and testbench,
+# and its patch count is measured and fails the revision's own checks.
+ECO_LAYOUTS ?= eco2
+ECO_RTL_ONLY := $(filter-out $(ECO_LAYOUTS),$(ECO_NAMES))
+ECO_CELL_LIMIT := 250
+SIGNOFF_LAYOUTS := $(TOP) $(ECO_LAYOUTS)
+ECO_GDS := $(foreach name,$(ECO_LAYOUTS),$(ECO_BUILD)/$(name)/final/$(FLOW_DESIGN).gds)
 
-.PHONY: $(addprefix signoff-,$(SIGNOFF_LAYOUTS)) $(addprefix own-checks-,$(ECO_NAMES)) handoff-all
+.PHONY: $(addprefix signoff-,$(SIGNOFF_LAYOUTS) $(ECO_RTL_ONLY)) $(addprefix own-checks-,$(ECO_NAMES)) \
+  $(addprefix eco-count-,$(ECO_NAMES)) handoff-all
 
 signoff:
 	@mkdir -p $(SIGNOFF_RUNS)
-	$(MAKE) --no-print-directory -j 3 $(addprefix signoff-,$(SIGNOFF_LAYOUTS))
+	$(MAKE) --no-print-directory -j 3 $(addprefix signoff-,$(SIGNOFF_LAYOUTS) $(ECO_RTL_ONLY))
 	$(MAKE) --no-print-directory handoff-all
-	@failed=0; for layout in $(SIGNOFF_LAYOUTS); do \
+	@failed=0; for layout in $(SIGNOFF_LAYOUTS) $(ECO_RTL_ONLY); do \
 	  echo "$$layout: $$(grep -E '^SIGNOFF ' $(SIGNOFF_RUNS)/$$layout.log | tail -n 1)"; \
 	  echo "$$layout: $$(cat $(SIGNOFF_RUNS)/$$layout.status)"; \
 	  grep -q '^signoff 0 own-checks 0$$' $(SIGNOFF_RUNS)/$$layout.status || failed=1; \
@@ -70,13 +79,32 @@ signoff-$(TOP): $(FLOW_GDS)
 	$(MAKE) --no-print-directory own-checks >> $(SIGNOFF_RUNS)/$(TOP).log 2>&1 || checks=1; \
 	echo "signoff $$run own-checks $$checks" > $(SIGNOFF_RUNS)/$(TOP).status
 
-$(addprefix signoff-,$(ECO_NAMES)): signoff-%: $(ECO_BUILD)/%/final/$(FLOW_DESIGN).gds $(ECO_BUILD)/%/design.json \
+$(addprefix signoff-,$(ECO_LAYOUTS)): signoff-%: $(ECO_BUILD)/%/final/$(FLOW_DESIGN).gds $(ECO_BUILD)/%/design.json \
   $(ECO_BUILD)/%/disturbance.txt
 	@echo "$@: log in $(SIGNOFF_RUNS)/$*.log"
 	@run=0; checks=0; \
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_RUNS)/$*.log 2>&1 || run=$$?; \
 	$(MAKE) --no-print-directory own-checks-$* >> $(SIGNOFF_RUNS)/$*.log 2>&1 || checks=1; \
 	echo "signoff $$run own-checks $$checks" > $(SIGNOFF_RUNS)/$*.status
+
+# A revision that is not laid out: the checks of its RTL and testbench,
+# its mutants, and the cell count of its patch against the limit.
+$(addprefix signoff-,$(ECO_RTL_ONLY)): signoff-%: $(ECO_BUILD)/%/design.json
+	@echo "$@: log in $(SIGNOFF_RUNS)/$*.log"
+	@run=0; checks=0; \
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage > $(SIGNOFF_RUNS)/$*.log 2>&1 || run=$$?; \
+	$(MAKE) --no-print-directory eco-mutants-$* >> $(SIGNOFF_RUNS)/$*.log 2>&1 || checks=1; \
+	$(MAKE) --no-print-directory eco-count-$* >> $(SIGNOFF_RUNS)/$*.log 2>&1 || checks=1; \
+	echo "signoff $$run own-checks $$checks" > $(SIGNOFF_RUNS)/$*.status
+
+# The cells that a revision's patch adds on the base netlist, against the
+# revision's limit on cells added and moved. A patch log without its count
+# line fails.
+$(addprefix eco-count-,$(ECO_NAMES)): eco-count-%: $(ECO_BUILD)/%/patch.txt
+	@added=$$(sed -n 's/^eco_diff: patch [0-9]* removed, \([0-9]*\) added,.*/\1/p' $(ECO_BUILD)/$*/patch.log); \
+	if [ -z "$$added" ]; then echo "$*: no patch count in $(ECO_BUILD)/$*/patch.log"; exit 1; fi; \
+	echo "$*: the patch adds $$added cells on the base netlist (limit $(ECO_CELL_LIMIT) added and moved)"; \
+	[ $$added -le $(ECO_CELL_LIMIT) ]
 
 own-checks: gate-checks layout-check
 
@@ -85,9 +113,10 @@ layout-check: $(FLOW_FINAL)
 	  --synth-results $(FLOW_BUILD)/synth/results.txt --settings flow/settings.tcl --out $(FLOW_BUILD)/layout_check
 
 # A revision's own checks are the base's on its routed netlist and layout,
-# and its [frozen] exceptions against the two layouts.
+# its [frozen] exceptions against the two layouts, and its mutants.
 $(addprefix own-checks-,$(ECO_NAMES)): own-checks-%:
 	status=0; \
+	$(MAKE) --no-print-directory eco-mutants-$* || status=1; \
 	$(MAKE) --no-print-directory gate-checks NETLIST=$(ECO_BUILD)/$*/final/$(TOP).v CHECK_BUILD=$(ECO_BUILD)/$*/checks || status=1; \
 	python3 scripts/check_layout.py --def $(ECO_BUILD)/$*/final/$(TOP).def --spef $(ECO_BUILD)/$*/final/$(TOP).spef \
 	  --synth-results $(ECO_BUILD)/$*/synth/results.txt --settings flow/settings.tcl --out $(ECO_BUILD)/$*/layout_check || status=1; \

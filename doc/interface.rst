@@ -627,9 +627,11 @@ A flush runs as follows.
   bit by the rules of PSN arithmetic.
 - The flush starts when the flush ack reaches the head of the ack buffer,
   after the acks sampled before it. From then until the flush ends, no other
-  ack is applied, no descriptor is queued and no close is carried out. Walks
-  of earlier acks finish first, and their signals are written through with
-  status 0 or 1.
+  ack is applied, no descriptor is queued and no close starts. A close that
+  starts in the cycle in which the flush ack reaches the head is carried
+  out while the signal path drains, before the flush releases anything.
+  Walks of earlier acks finish first, and their signals are written through
+  with status 0 or 1.
 - The flush releases the descriptors of its connection that are queued when
   it starts, in the order in which they were accepted, each exactly once.
   The release rules of *Ordering* hold, except that these descriptors need
