@@ -37,12 +37,12 @@ $(ECO_MUTANT_TARGETS): eco-mutants-%:
 	    macros/fakeram_256x64.v macros/fakeram_256x128.v macros/fakeregfile_128x64.v macros/ICGx1_ASAP7_75t_L.v"; \
 	  $(MAKE) --no-print-directory -f tools/bench.mk bench-verilator $(ECO_MUTANT_BENCH_FLAGS) \
 	    BENCH_DESIGN="$$design" BENCH_FILES=$$copy/files.f BENCH_BUILD=$$copy/bench \
-	    BENCH_THREADS=$(ECO_MUTANT_THREADS) BENCH_RUNS="$$runs" > $$copy/bench.txt 2>&1; \
-	  status=$$?; \
+	    BENCH_THREADS=$(ECO_MUTANT_THREADS) BENCH_RUNS="$$runs" > $$copy/bench.txt 2>&1 \
+	    && status=0 || status=$$?; \
 	  if [ ! -x $$copy/bench/verilator/bench ]; then \
 	    tail -5 $$copy/bench/verilator/build.log; echo "$*: mutant $$name did not build"; exit 1; \
 	  fi; \
-	  grep -E '^test=' $$copy/bench.txt | sed "s/^/$$name: /"; \
+	  sed -n "s/^test=/$$name: test=/p" $$copy/bench.txt; \
 	  if [ $$status -eq 0 ]; then \
 	    echo "$*: mutant $$name survived"; survived=$$((survived + 1)); \
 	  else \
