@@ -126,7 +126,7 @@ $(addprefix own-checks-,$(ECO_NAMES)): own-checks-%:
 
 handoff-all: $(FLOW_GDS) $(ECO_GDS)
 	$(MAKE) --no-print-directory handoff
-	$(foreach name,$(ECO_NAMES),$(MAKE) --no-print-directory handoff HANDOFF_DB=$(ECO_BUILD)/$(name)/final/$(FLOW_DESIGN).odb HANDOFF_OUT=$(ECO_BUILD)/$(name)/handoff;)
+	$(foreach name,$(ECO_LAYOUTS),$(MAKE) --no-print-directory handoff HANDOFF_DB=$(ECO_BUILD)/$(name)/final/$(FLOW_DESIGN).odb HANDOFF_OUT=$(ECO_BUILD)/$(name)/handoff;)
 
 versions:
 	@$(TOOL_VERSIONS)
