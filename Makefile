@@ -46,6 +46,9 @@ route-check: $(FLOW_FINAL)
 # of the three layouts side by side, and the hand-off views of each. It runs
 # outside CI. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_RUNS := $(BUILD)/signoff_runs
+# The three runs share the machine's cores. At the full count each, they
+# ran out of memory together and the base's run was ended by the system.
+SIGNOFF_JOBS ?= 5
 # A revision is laid out only once its patch on the base netlist is within
 # the revision's cell limit. The ack flush revision's patch is not (see the
 # README), so its sign-off runs the checks that read its RTL and testbench,
@@ -75,7 +78,7 @@ signoff:
 signoff-$(TOP): $(FLOW_GDS)
 	@echo "$@: log in $(SIGNOFF_RUNS)/$(TOP).log"
 	@run=0; checks=0; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) > $(SIGNOFF_RUNS)/$(TOP).log 2>&1 || run=$$?; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_RUNS)/$(TOP).log 2>&1 || run=$$?; \
 	$(MAKE) --no-print-directory own-checks >> $(SIGNOFF_RUNS)/$(TOP).log 2>&1 || checks=1; \
 	echo "signoff $$run own-checks $$checks" > $(SIGNOFF_RUNS)/$(TOP).status
 
@@ -83,7 +86,7 @@ $(addprefix signoff-,$(ECO_LAYOUTS)): signoff-%: $(ECO_BUILD)/%/final/$(FLOW_DES
   $(ECO_BUILD)/%/disturbance.txt
 	@echo "$@: log in $(SIGNOFF_RUNS)/$*.log"
 	@run=0; checks=0; \
-	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_RUNS)/$*.log 2>&1 || run=$$?; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_RUNS)/$*.log 2>&1 || run=$$?; \
 	$(MAKE) --no-print-directory own-checks-$* >> $(SIGNOFF_RUNS)/$*.log 2>&1 || checks=1; \
 	echo "signoff $$run own-checks $$checks" > $(SIGNOFF_RUNS)/$*.status
 
@@ -92,7 +95,7 @@ $(addprefix signoff-,$(ECO_LAYOUTS)): signoff-%: $(ECO_BUILD)/%/final/$(FLOW_DES
 $(addprefix signoff-,$(ECO_RTL_ONLY)): signoff-%: $(ECO_BUILD)/%/design.json
 	@echo "$@: log in $(SIGNOFF_RUNS)/$*.log"
 	@run=0; checks=0; \
-	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage > $(SIGNOFF_RUNS)/$*.log 2>&1 || run=$$?; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage > $(SIGNOFF_RUNS)/$*.log 2>&1 || run=$$?; \
 	$(MAKE) --no-print-directory eco-mutants-$* >> $(SIGNOFF_RUNS)/$*.log 2>&1 || checks=1; \
 	$(MAKE) --no-print-directory eco-count-$* >> $(SIGNOFF_RUNS)/$*.log 2>&1 || checks=1; \
 	echo "signoff $$run own-checks $$checks" > $(SIGNOFF_RUNS)/$*.status

@@ -434,6 +434,7 @@ def literal_difference(base, eco):
 # outputs in both netlists. Equal signatures only propose a match, which the
 # solver then proves.
 SIGNATURE_BITS = 512
+CUT_TRIES = 4096
 
 
 class Signatures:
@@ -732,7 +733,9 @@ def find_cuts(base, eco, seconds, layout_nets, pairs):
                 raise NetlistError(f"cut: the revision's netlist has no driven net {net}")
         candidates = [net for net, value in base_values.items()
                       if value == eco_values[kept] and net in base.driver and (layout_nets is None or net in layout_nets)]
-        match = next((net for net in candidates[:8] if prover.equal(kept, net)), None)
+        # A compare of two words is almost always false on random values, so
+        # its signature is shared by hundreds of nets and each is tried.
+        match = next((net for net in candidates[:CUT_TRIES] if prover.equal(kept, net)), None)
         if match is None:
             # The cone behind such a cut is rebuilt, which the cell count shows.
             print(f"eco_diff: cut {changed} not made, since no net of the routed base computes {kept}")
