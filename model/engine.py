@@ -45,7 +45,8 @@ WAKE_INVALID = 2
 WAKE_STATUS_NAMES = {"met": WAKE_MET, "rejected": WAKE_REJECTED, "invalid": WAKE_INVALID}
 WORD_SET = 0
 WORD_ADD = 1
-WORD_STATUS_NAMES = {"set": WORD_SET, "add": WORD_ADD}
+WORD_ERROR = 2
+WORD_STATUS_NAMES = {"set": WORD_SET, "add": WORD_ADD, "error": WORD_ERROR}
 
 # REGISTERS
 REG_ID = 0x000
@@ -66,6 +67,10 @@ STATUS_CROSSBAR_IDLE = 1 << 2
 STATUS_LANES_IDLE = 1 << 3
 STATUS_ARBITER_IDLE = 1 << 4
 CLOSE_REFUSED = 1 << 0
+
+# REVISIONS
+REVISIONS = ("base", "eco1", "eco2")
+FLUSH_PSN_RULES = ("apply", "load")     # as any other ack, or as a first ack
 
 
 # SERIAL ARITHMETIC
@@ -202,6 +207,7 @@ class Lane:
     overflow: list = field(default_factory=list)
     counters: list = field(default_factory=lambda: [0] * len(COUNTER_NAMES))
     writethroughs: int = 0
+    spill_flag: bool = False
 
     def count(self, name: str) -> None:
         position = COUNTER_NAMES.index(name)
@@ -211,10 +217,19 @@ class Lane:
 # ENGINE
 
 class Engine:
-    def __init__(self, lanes: int = 4, bucket_of: Callable[[int], int] | None = None):
+    def __init__(self, lanes: int = 4, bucket_of: Callable[[int], int] | None = None,
+                 revision: str = "base", flush_psn: str = "apply"):
         if lanes not in (2, 4):
             raise ValueError(f"LANES must be 4 or 2, not {lanes}")
+        if revision not in REVISIONS:
+            raise ValueError(f"revision must be one of {REVISIONS}, not {revision!r}")
+        if flush_psn not in FLUSH_PSN_RULES:
+            raise ValueError(f"flush PSN rule must be one of {FLUSH_PSN_RULES}, not {flush_psn!r}")
+        if flush_psn != "apply" and revision != "eco1":
+            raise ValueError("a flush PSN rule needs the ack flush revision")
         self.lanes = lanes
+        self.revision = revision
+        self.flush_psn = flush_psn
         self.bucket_of = bucket_of or (lambda index: default_bucket(index, lanes))
         self.wakeups: list[WakeUp] = []
         self.writethroughs: list[WriteThrough] = []
@@ -237,18 +252,24 @@ class Engine:
         pending = sum(len(entries) for entries in self.lists)
         return SLOTS - pending - sum(self.in_use)
 
-    def ack(self, connection: int, psn: int, credit: bool = True) -> None:
+    def ack(self, connection: int, psn: int, credit: bool = True, reserved: int = 0) -> None:
         if not credit:
             self.dropped_acks = (self.dropped_acks + 1) & COUNTER_MASK
             return
         psn &= PSN_MASK
+        if reserved and self.revision == "eco1":
+            self._flush(connection, psn)
+            return
+        self._update_acked(connection, psn)
+        self._walk(connection)
+        self._take_intake()
+
+    def _update_acked(self, connection: int, psn: int) -> None:
         if not self.ack_seen[connection]:
             self.ack_seen[connection] = True
             self.acked[connection] = psn
         elif psn_after(psn, self.acked[connection]):
             self.acked[connection] = psn
-        self._walk(connection)
-        self._take_intake()
 
     def signal(self, descriptor: Descriptor) -> None:
         self.intake.append(descriptor)
@@ -275,6 +296,27 @@ class Engine:
         while entries and psn_passed(entries[0].psn, self.acked[connection]):
             self._apply(entries.popleft())
 
+    # ACK FLUSH
+
+    def _flush_psn(self, connection: int, psn: int) -> None:
+        # Two rules for the flush ack's PSN are kept here because the choice
+        # may still change. "load" takes the PSN without comparison, as the
+        # connection's first ack does.
+        if self.flush_psn == "load":
+            self.ack_seen[connection] = True
+            self.acked[connection] = psn
+        else:
+            self._update_acked(connection, psn)
+
+    def _flush(self, connection: int, psn: int) -> None:
+        self._flush_psn(connection, psn)
+
+        entries = self.lists[connection]
+        while entries:
+            self._apply(entries.popleft(), flushed=True)
+
+        self._take_intake()
+
     def close(self, connection: int) -> None:
         if self.lists[connection]:
             self.close_status = CLOSE_REFUSED
@@ -286,12 +328,14 @@ class Engine:
 
     # LANES
 
-    def _apply(self, descriptor: Descriptor) -> None:
+    def _apply(self, descriptor: Descriptor, flushed: bool = False) -> None:
         index = descriptor.index
         lane_number = lane_of(index, self.lanes)
         lane = self.lane[lane_number]
         old = lane.words.get(index, 0)
-        if descriptor.op == OP_SET:
+        if flushed:
+            value = old     # an add of zero, for a set as well
+        elif descriptor.op == OP_SET:
             value = descriptor.operand & VALUE_MASK
         else:
             value = (old + descriptor.operand) & VALUE_MASK
@@ -299,7 +343,10 @@ class Engine:
         lane.count("signals")
 
         lane.writethroughs += 1
-        status = WORD_SET if descriptor.op == OP_SET else WORD_ADD
+        if flushed:
+            status = WORD_ERROR
+        else:
+            status = WORD_SET if descriptor.op == OP_SET else WORD_ADD
         self.writethroughs.append(WriteThrough(index, value, status, lane_number,
                                                lane.writethroughs, self.epoch))
 
@@ -342,6 +389,7 @@ class Engine:
         elif len(lane.overflow) < OVERFLOW_ENTRIES:
             lane.overflow.append(request)
             lane.count("spills")
+            lane.spill_flag = True
         else:
             self._wake(lane_number, request, word, WAKE_REJECTED)
 
@@ -370,6 +418,12 @@ class Engine:
             return self.dropped_acks
         if address == REG_FREE_SLOTS:
             return self.free_slots()
+        if address == REG_SPILL_FLAGS:
+            return self.spill_flags() if self.revision == "eco2" else 0
+        if address == REG_FLUSH_STATUS:
+            # A flush runs to its end inside one ack call, so no read can
+            # find one in progress and the register always reads zero here.
+            return 0
         lane_number, counter = divmod(address - REG_LANE_BASE, 8)
         if 0 <= lane_number < self.lanes and counter < len(COUNTER_NAMES):
             return self.lane[lane_number].counters[counter]
@@ -381,10 +435,18 @@ class Engine:
             self.close(data & 0x1FF)
         elif address == REG_DROPPED_ACKS:
             self.dropped_acks = 0
+        elif address == REG_SPILL_FLAGS:
+            if self.revision == "eco2":
+                for lane_number, lane in enumerate(self.lane):
+                    if data >> lane_number & 1:
+                        lane.spill_flag = False
         else:
             lane_number, counter = divmod(address - REG_LANE_BASE, 8)
             if 0 <= lane_number < self.lanes and counter < len(COUNTER_NAMES):
                 self.lane[lane_number].counters[counter] = 0
+
+    def spill_flags(self) -> int:
+        return sum(1 << lane_number for lane_number, lane in enumerate(self.lane) if lane.spill_flag)
 
     # RESETS
 
@@ -434,9 +496,9 @@ def run_steps(engine: Engine, steps: list, reads: list) -> None:
         action, body = next(iter(step.items()))
 
         if action == "ack":
-            fields(body, {"connection", "psn"}, {"credit"})
+            fields(body, {"connection", "psn"}, {"credit", "reserved"})
             engine.ack(number(body["connection"], 9), number(body["psn"], PSN_BITS),
-                       body.get("credit", True))
+                       body.get("credit", True), number(body.get("reserved", 0), 1))
         elif action == "signal":
             fields(body, {"connection", "psn", "index", "op", "operand"})
             engine.signal(Descriptor(number(body["connection"], 9), number(body["psn"], PSN_BITS),
@@ -469,8 +531,9 @@ def run_steps(engine: Engine, steps: list, reads: list) -> None:
 
 
 def run_case(case: dict) -> tuple[Engine, list]:
-    fields(case, {"description", "steps", "expect"}, {"lanes", "fix"})
-    engine = Engine(lanes=case.get("lanes", 4))
+    fields(case, {"description", "steps", "expect"}, {"lanes", "fix", "revision", "flush_psn"})
+    engine = Engine(lanes=case.get("lanes", 4), revision=case.get("revision", "base"),
+                    flush_psn=case.get("flush_psn", "apply"))
     reads: list = []
     run_steps(engine, case["steps"], reads)
     return engine, reads

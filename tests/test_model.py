@@ -67,7 +67,8 @@ def counters_written(steps: list) -> bool:
         if "repeat" in step:
             if counters_written(step["steps"]):
                 return True
-        elif "write" in step and engine.number(step["write"]["address"], 12) != engine.REG_CLOSE:
+        elif "write" in step and engine.number(step["write"]["address"], 12) not in (
+                engine.REG_CLOSE, engine.REG_SPILL_FLAGS):
             return True
     return False
 
@@ -108,6 +109,12 @@ def check_case(case: dict) -> list:
 
 def test_cases_present():
     assert CASES, "no case files in tests/cases"
+
+
+@pytest.mark.parametrize("revision", engine.REVISIONS)
+def test_revision_has_cases(revision):
+    revisions = [json.loads(path.read_text()).get("revision", "base") for path in CASES]
+    assert revision in revisions
 
 
 @pytest.mark.parametrize("path", CASES, ids=[path.stem for path in CASES])
@@ -190,3 +197,73 @@ def test_package_agrees():
         assert package[f"COND_{name}"] == code
     for position, name in enumerate(engine.COUNTER_NAMES):
         assert package[f"CNT_{name.upper()}"] == position
+
+
+# REVISIONS
+
+def test_revision_choice():
+    assert engine.Engine().revision == "base"
+    assert engine.Engine(revision="eco1").flush_psn == "apply"
+    with pytest.raises(ValueError):
+        engine.Engine(revision="eco3")
+    with pytest.raises(ValueError):
+        engine.Engine(revision="eco1", flush_psn="compare")
+    with pytest.raises(ValueError):
+        engine.Engine(flush_psn="load")
+    with pytest.raises(ValueError):
+        engine.run_case({"description": "", "revision": "eco3", "steps": [], "expect": {}})
+
+
+def mixed_traffic(model: engine.Engine, reserved: int) -> list:
+    model.ack(3, 0x000100, reserved=reserved)
+    for position, index in enumerate((20, 21, 22, 23, 20)):
+        model.signal(engine.Descriptor(3, 0x000101 + position, index, position & 1, position + 1))
+    model.signal(engine.Descriptor(4, 0x000010, 40, engine.OP_SET, 0x9))
+    model.wait(engine.WaitRequest(index=20, condition=0, tag=1, value=0x5))
+    model.ack(3, 0x000102, reserved=reserved)
+    model.ack(3, 0x000050, reserved=reserved)
+    model.ack(4, 0x000020, credit=False, reserved=reserved)
+    model.ack(3, 0x000104, reserved=reserved)
+    registers = [engine.REG_DROPPED_ACKS, engine.REG_FREE_SLOTS, engine.REG_SPILL_FLAGS,
+                 engine.REG_FLUSH_STATUS] + list(range(engine.REG_LANE_BASE, engine.REG_LANE_BASE + 32))
+    return [engine.describe(model), [model.read(address) for address in registers]]
+
+
+@pytest.mark.parametrize("revision", ["base", "eco2"])
+def test_reserved_bit_ignored(revision):
+    plain = mixed_traffic(engine.Engine(revision=revision), 0)
+    marked = mixed_traffic(engine.Engine(revision=revision), 1)
+    assert plain == marked
+    assert len(plain[0]["writethroughs"]) == 4
+
+
+def test_reserved_bit_flushes_in_eco1():
+    plain = mixed_traffic(engine.Engine(revision="eco1"), 0)
+    marked = mixed_traffic(engine.Engine(revision="eco1"), 1)
+    assert plain != marked
+
+
+def test_flush_order():
+    model = engine.Engine(revision="eco1")
+    accepted = []
+    for position in range(40):
+        index = (position * 37) % 2048
+        psn = 0x000200 + position // 3
+        model.signal(engine.Descriptor(8, psn, index, position & 1, position + 1))
+        accepted.append(index)
+    model.signal(engine.Descriptor(9, 0x000010, 5, engine.OP_SET, 0x1))
+
+    model.ack(8, 0x000100, reserved=1)
+    assert [word.index for word in model.writethroughs] == accepted
+    assert {word.status for word in model.writethroughs} == {engine.WORD_ERROR}
+    assert all(word.value == 0 for word in model.writethroughs)
+    assert model.read(engine.REG_FREE_SLOTS) == engine.SLOTS - 2 - 1
+    for lane in range(model.lanes):
+        numbers = [word.number for word in model.writethroughs if word.lane == lane]
+        assert numbers == list(range(1, len(numbers) + 1))
+
+    model.ack(8, 0x000300)
+    model.ack(8, 0x000300, reserved=1)
+    assert len(model.writethroughs) == len(accepted)
+    assert len(model.lists[9]) == 1
+
