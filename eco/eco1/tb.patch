@@ -614,13 +614,14 @@ diff -ruN a/tb/signal_wait_engine_tb.sv b/tb/signal_wait_engine_tb.sv
    // CLOCK GENERATION
    // The clocks read their own plusargs, so they never depend on the order in
    // which processes start. cfg_clk starts at a phase that follows the seed.
-@@ -4118,18 +4147,30 @@
+@@ -4118,18 +4147,35 @@
    string  test_name;
    longint watchdog_limit;
  
 +  // A revision runs its own tests after a base test of the same run, from a
 +  // core reset, so that the bench keeps its twelve runs.
 +  string also_name;
++  string run_names[$];
 +
    initial begin
      int seed;
@@ -635,12 +636,17 @@ diff -ruN a/tb/signal_wait_engine_tb.sv b/tb/signal_wait_engine_tb.sv
  
      start_bench(seed);
      watchdog_limit = watchdog_cycles(test_name);
+-    run_test(test_name);
 +    if (also_name != "")
 +      watchdog_limit += watchdog_cycles(also_name);
-     run_test(test_name);
-+    if (also_name != "") begin
-+      assert_core_reset();
-+      run_test(also_name);
++    // One call of run_test, so that the simulator builds the tests once.
++    run_names.push_back(test_name);
++    if (also_name != "")
++      run_names.push_back(also_name);
++    foreach (run_names[run]) begin
++      if (run > 0)
++        assert_core_reset();
++      run_test(run_names[run]);
 +    end
      finish_run(test_name);
    end
