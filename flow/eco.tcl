@@ -263,7 +263,9 @@ if {[llength $unplaced]} { error "eco: [llength $unplaced] new cells have no pla
 # CLOCKS
 # A new clock pin joins the leaf net of the nearest register on the same
 # clock, found by walking each register's clock net up through the tree
-# buffers to the net that the netlist names.
+# buffers to the net that the netlist names. Clock gates are no neighbours,
+# because the tree clocks them ahead of the registers and a flop on their
+# leaf is clocked early.
 proc clock_source {net} {
   for {set depth 0} {$depth < 40} {incr depth} {
     set driver ""
@@ -280,7 +282,7 @@ set sinks {}
 foreach inst [$block getInsts] {
   if {[dict exists $fresh $inst]} continue
   set master [[$inst getMaster] getName]
-  if {![string match SDFH* $master] && ![string match ICG* $master]} continue
+  if {![string match SDFH* $master]} continue
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} continue
   dict lappend sinks [clock_source $net] $inst
