@@ -176,9 +176,11 @@ Hand-off views
 ``make handoff`` builds every view from the final stage's routed database
 into ``build/flow/handoff/``. The same targets serve each ECO revision:
 ``HANDOFF_DB`` names the routed database and ``HANDOFF_OUT`` the folder,
-and ``HANDOFF_GDS`` the layout if it does not lie beside the database. Each
-view that the layout tool writes comes from a session of its own, with the
-log in ``work/`` under the output folder.
+and ``HANDOFF_GDS`` the layout if it does not lie beside the database.
+``make signoff`` builds them for the base and for each revision that is
+laid out, ECO 2 into ``build/eco/eco2/handoff/``. Each view that the layout
+tool writes comes from a session of its own, with the log in ``work/``
+under the output folder.
 
 ==========  ==================================  ==============================================
 View        File                                Contents
@@ -197,12 +199,12 @@ SDC         ``signal_wait_engine_func.sdc``,    Constraints of each mode as sign
             ``_shift.sdc``                      with the port budgets resolved
 ==========  ==================================  ==============================================
 
-We built the views again from the database of the whole run of
-2026-12-22 02:08 (commit fd5aa20), the layout of the figures above. Every
-view was written, and the clock-to-output of ``credit_return`` in the first
-row of its table reads 398 ps in the SS view and 233 ps in the FF view, so
-each corner has its own delays. The first build, from the database of the
-run of 2026-12-21 19:27 (commit cd58d2c), was read back in full:
+The whole run of 2026-12-22 15:12 (commit f11dc54) built every view of
+the base and of ECO 2. The clock-to-output of ``credit_return`` in the
+first row of its table reads 398 ps in the SS view and 233 ps in the FF
+view of both, so each corner has its own delays. The first build, from the
+database of the run of 2026-12-21 19:27 (commit cd58d2c), was read back in
+full:
 
 ==========  ================  ================================================================
 View        Size (bytes)      What was read
@@ -252,18 +254,27 @@ the build folder, so that the block's assumed port drivers stay out of the
 arcs. The chip gives its own drivers. The copy keeps ``scan_en`` free, as
 the layout flow reads it, so that the scan inputs get arcs too.
 
-======  ===============  =============  ====================  ======================
-Corner  Cells            Min period     core_clk tree path    ``credit_return``
-                                        (min to max)          clock to output (late)
-======  ===============  =============  ====================  ======================
-SS      0.63 V, 100 C    838.2 ps       227.9 to 334.2 ps     416.9 ps
-TT      0.70 V, 25 C     706.2 ps       173.6 to 248.5 ps     310.9 ps
-FF      0.77 V, 0 C      635.8 ps       143.6 to 202.1 ps     252.3 ps
-======  ===============  =============  ====================  ======================
+======  ===============  =========  =============  ====================  ======================
+View    Cells            Corner     Min period     core_clk tree path    ``credit_return``
+                                                   (min to max)          clock to output (late)
+======  ===============  =========  =============  ====================  ======================
+Base    0.63 V, 100 C    SS         794.8 ps       229.1 to 301.3 ps     417.9 ps
+Base    0.70 V, 25 C     TT         667.1 ps       174.5 to 227.6 ps     306.7 ps
+Base    0.77 V, 0 C      FF         598.1 ps       143.2 to 189.3 ps     243.2 ps
+ECO 2   0.63 V, 100 C    SS         800.8 ps       214.8 to 301.3 ps     418.1 ps
+ECO 2   0.70 V, 25 C     TT         667.3 ps       164.6 to 227.6 ps     306.9 ps
+ECO 2   0.77 V, 0 C      FF         598.2 ps       136.4 to 189.3 ps     243.3 ps
+======  ===============  =========  =============  ====================  ======================
 
-The figures are the rising edge at 0 ps of clock transition and, for the
-output, at the least load of its table (3.34 fF). The SS view's minimum
-period is above 800 ps because of the setup miss listed under Open items.
+The figures come from the views of the whole run of 15:12, at the rising
+edge with 0 ps of clock transition and, for the output, at the least load
+of its table. The base's SS minimum period leaves 5.2 ps of the 800 ps
+period, as the sign-off's setup slack does. ECO 2's SS view reads 0.8 ps
+above the period. The revision's own final timing reads two endpoints
+short by 0.78 ps and 0.50 ps (bit 31 of lane 0's ``SPILLS`` counter, whose
+spill event now also sets the flag, and a count of lane 2's signal queue
+in the crossbar), while the sign-off's extraction meets both. The revision's four new flops hang on existing leaves nearer the root,
+which lowers the least tree path.
 
 - The functional mode is modelled. Shift mode has no view, and the block's
   sign-off times it.
@@ -284,21 +295,23 @@ The 28 SRAMs have typical-only Liberty views, and the same view serves at
 SS, TT and FF under twice the cells' derate (10% against 5%). Every arc of
 the timing views that passes an SRAM, and the block's minimum period, which
 is set by paths from SRAM to SRAM, are therefore estimates. The power of
-the sign-off run (251 mW) and the IR drop above rest on the
+the sign-off run (249 mW in the whole run of 15:12) and the IR drop above rest on the
 specification's figures for the SRAMs' power, and are estimates too.
 
 Open items
 ----------
 
-- Setup is met by 5.3 ps at SS in the whole run of 02:08, on the walker's
-  loop from queue read data to the next queue read address. The timing
-  views of that layout therefore have little room on the SRAM-to-SRAM
-  paths, which rest on the SRAMs' typical-only views.
+- Setup is met by a few picoseconds at SS (see the README for the figures
+  of the whole run of 15:12), on the walker's loop from queue read data to
+  the next queue read address. The timing views therefore have little room
+  on the SRAM-to-SRAM paths, which rest on the SRAMs' typical-only views.
 - The workload run measures 0.971 acks and 0.970 released signals per
   cycle, against a goal of 1.0 each. A waiting recheck takes one table read
   cycle in 32 from the acks. The ack rate stays above the 0.952 acks per
   cycle of an 800 Gb/s port at 84-byte frames.
-- ECO 2 has been laid onto the routed base (135 cells added, none moved)
-  but not signed off, and ECO 1's fence side is not written. Their views
-  will come from the same targets, with the list of cells that each adds
-  or moves.
+- ECO 2 is laid onto the routed base and its views are built. Its own
+  final timing reads two endpoints up to 0.78 ps short, which the sign-off
+  meets (see Timing views).
+- ECO 1 is not laid out: its patch on the routed base exceeds the cell
+  limit of the revision, so it has no database and no views. Its RTL and
+  testbench pass their checks.

@@ -569,6 +569,16 @@ one lane alone, at the core period and at 5 ns, adds exactly 5 registers
 and 0.7 to 1.4 um\ :sup:`2` of area. Its total cell count falls by 62 and
 by 9 cells, which is restructuring elsewhere in the lane.
 
+Flat synthesis of the whole patched RTL, made with the base's choices,
+gives 90,245 cells and 25,053 registers against the base's 90,219 and
+25,020 (26 cells and 33 registers more). On the routed base the patch is
+far larger than the change. Flat synthesis merged the fence's take, post
+and pass decisions into their readers, so the routed base has no net for
+most of the decisions that the flush changes, and the patch rebuilds every
+cone behind them. It adds 9,464 cells in the whole run of commit f11dc54,
+against the limit of 250 cells added and moved, so ECO 1 is not laid out. The attempts to bring the patch down
+are recorded in ``runs/``.
+
 ECO 2: spill flags
 ~~~~~~~~~~~~~~~~~~
 
@@ -580,23 +590,27 @@ set. The set term wins over the clear, so a spill in the cycle of a
 clearing write leaves its flag set, and a driver that writes back the value
 it read clears only flags it has seen.
 
-We synthesized the patched RTL as the flow does, and once more with the
-register block kept as a module of its own:
+We synthesized the patched RTL as the flow does, with the base's choices,
+and once more with the register block kept as a module of its own. The
+flat figures are those of the fence RTL of commit 0a5ce0e, and the
+register block's those of the frozen RTL, which has the same register
+block.
 
 ==========================================  ======  ======  ======
 Figure                                      Base    ECO 2   Change
 ==========================================  ======  ======  ======
-Cells, flat                                 89,710  89,276  −434
-Registers, flat                             24,761  24,765  +4
+Cells, flat                                 90,219  89,424  −795
+Registers, flat                             25,020  25,024  +4
 Register block cells, hierarchy kept        3,752   3,772   +20
 Register block area (um\ :sup:`2`)          500.3   503.2   +2.9
 ==========================================  ======  ======  ======
 
-Both flat runs miss the clock, and synthesis restructures paths across the
-design differently in each (worst slack −1,172 ps in the base and
-−1,208 ps with the change), so the flat difference says nothing about the
-change. The register block's own count, 20 cells of which 4 are flops, is
-the figure for the revision.
+Synthesis restructures paths across the design differently in each flat
+run, so the flat difference says nothing about the change. The register
+block's own count, 20 cells of which 4 are flops, is the estimate for the
+revision. On the routed base the patch adds 112 gates and flops and
+removes 59, and the ECO stage's repair adds its own buffers (see the
+README for the revision's disturbance).
 
 Placement density stays low along the fence, crossbar and lane channels so
 that the new cells can be placed without moving many others.

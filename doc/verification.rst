@@ -407,6 +407,106 @@ The second draw showed two gaps, and the final bench closes both.
   address of its ``WAKES``. The bench cleared counters only all together
   and never read ``SPILLS`` after a clear. The single clears now catch it.
 
+Revision tests
+--------------
+
+Each ECO revision patches the bench along with the RTL (``eco/NAME/tb.patch``)
+and lists its own runs in ``eco/NAME/runs.txt``. A run there that begins with
+a base run's plusargs takes that run's place in the revision's design
+description, so the revision keeps the base's twelve runs: the base test runs
+first, then a core reset, then the revision's part named by ``+also``. The
+sign-off bench check runs them on the patched RTL in Verilator, and its
+gate-level check runs them again on the revision's synthesized and routed
+netlists where the revision is laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - What the revision's part checks
+   * - ECO 1, ``+test=directed +also=flush``
+     - A flush of pending signals of several PSNs, the flush ack's PSN applied
+       as for any ack, flushes of empty lists, a flush followed by a normal ack
+       of the same connection in the next cycle and the reverse, two flush acks
+       in a row, ``FLUSH_STATUS`` while a flush is held at the east port
+       (forty flushed signals to one lane with ``word_ready`` low), an ack
+       behind the flush that keeps its credit, a descriptor accepted after the
+       flush ack that is not flushed, a flush ack without a credit that is
+       dropped, a register port reset and a core reset during a flush.
+   * - ECO 1, ``+test=stalls +also=flush_traffic``
+     - Connections 200 to 203 flushed while random traffic runs on connections
+       0 to 63. The monitor's flush rules: no ack behind a flush ack is taken
+       before the flush ends, a flushed signal leaves its word as it was with
+       status 2 and wakes nobody, and only descriptors accepted before the
+       flush started may be flushed.
+   * - ECO 2, ``+test=registers +also=spill_flags``
+     - A spill in each lane, one at a time; write-one-to-clear; ``SPILLS`` and
+       the flags cleared apart; writes of ones to the neighbours of
+       ``SPILL_FLAGS``; a full overflow store that rejects and sets no flag;
+       stores emptied and spilled again; spills among traffic, where the
+       flags must follow ``SPILLS``.
+   * - ECO 2, ``+test=directed +also=spill_race``
+     - For each lane, a clearing write swept over the cycles around a spill.
+       A clear of ``SPILLS`` in the spill's cycle leaves the counter at 1, and
+       the flag must stay set in exactly those trials.
+   * - ECO 2, ``+test=resets +also=spill_resets``
+     - A core reset alone in mid-traffic with a read requested in reset, a
+       read in the first cycle after a core reset, a register port reset alone
+       with descriptors and acks running, and clearing writes abandoned by a
+       register port reset.
+
+Mutants of each revision's changed logic are patches on the revision's RTL
+in ``tests/cases/eco_mutants/NAME/``. ``make eco-mutants-NAME`` applies each
+to a copy of the patched sources, builds the bench and runs the revision's
+runs. A mutant that no run fails survives and fails the target, and one
+that does not build stops it.
+
+==================================== ===========================================
+Mutant                               Change
+==================================== ===========================================
+ECO 1 ``add_of_zero_removed``        a flushed signal keeps its operand, so it
+                                     is applied to the word
+ECO 1 ``drain_skipped``              the flush walk starts without waiting for
+                                     the signal path to be quiet
+ECO 1 ``flush_status_zero``          a flushed signal's write-through carries
+                                     the status of a set in place of 2
+ECO 1 ``intake_hold_removed``        the intake queues descriptors during a flush
+ECO 1 ``set_kept_as_set``            a flushed set stays a set, which writes
+                                     its zeroed operand to the word
+ECO 1 ``status_read_zero``           ``FLUSH_STATUS`` always reads zero
+ECO 1 ``walker_override_disabled``   the walker keeps its PSN compares under
+                                     the flush flag
+ECO 2 ``clear_every_flag``           a clearing write clears all four flags
+ECO 2 ``clear_on_any_write``         a write to any register clears the flags
+ECO 2 ``clear_over_set``             the clear wins over a spill in its cycle
+ECO 2 ``kept_over_core_reset``       the flags survive a core reset
+ECO 2 ``not_sticky``                 a flag follows the spill pulse alone
+ECO 2 ``set_on_reject``              a rejection sets the flag as well
+==================================== ===========================================
+
+In the whole run of 2026-12-22 15:12 (commit f11dc54) every revision mutant
+was caught: 7 of 7 for ECO 1 and 6 of 6 for ECO 2. The sign-off's own
+mutant draw on each revision passed its bars: 29 of 30 and 19 of 20 in
+control for ECO 1, 28 of 30 and 20 of 20 for ECO 2. Coverage was 100% of
+lines and branches on both (1,041 lines and 417 branches for ECO 1, 1,020
+and 412 for ECO 2). ECO 2's runs also passed on its synthesized and routed
+netlists from four start states each.
+
+The Python reference model in ``model/`` takes the revision as an option,
+and its test cases in ``tests/cases/`` cover both: spill flags set per lane,
+cleared by a write of ones, kept by a rejection and by a register port
+reset and cleared by a core reset, and flushes of pending and empty lists,
+without a credit, beside other connections and next to a normal ack, with
+both PSN rules for a flush ack older than the acknowledged PSN. Each case
+was seen to fail on a copy of the model broken in the way it checks. The
+model has no cycles, so ``FLUSH_STATUS`` always reads 0 there.
+
+Not tested in either revision: a flush that meets a close of the same
+connection in the flush's head cycle (*Interface* fixes the order, no run
+places the two in that cycle), a wait on the flushed signal's index during a
+flush beyond the cases above, and ``LANES`` = 2.
+
 Not covered
 -----------
 

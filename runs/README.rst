@@ -41,8 +41,10 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-22 02:20, 0a5ce0e, fence8   4      final views              0.0       0            6.4       0         0       47,472 (60%)     15 ps repair margin, fence record
 2026-12-22 02:31, fd5aa20           4      GDS, whole sign-off      0.0       0            6.4       0         0       47,472 (60%)     ``2026-12-22-0208-fd5aa20-whole.rst``
 2026-12-22 03:40, fd5aa20, ECO 2    4      ECO stage, final views   -0.5      -0.5         6.5       0         0       47,479 (60%)     ``2026-12-22-0208-fd5aa20-whole.rst``
-2026-12-22 06:11, repair margin      4      global route             0.0       0            6.7       not kept  not run 46,582 (59%)     ``2026-12-22-0640-placement-trials.rst``
-2026-12-22 06:38, SRAM advance       4      global route             -0.48     -0.48        4.8       not kept  not run 46,540 (59%)     same record
+2026-12-22 06:11, repair margin     4      global route             0.0       0            6.7       not kept  not run 46,582 (59%)     ``2026-12-22-0640-placement-trials.rst``
+2026-12-22 06:38, SRAM advance      4      global route             -0.48     -0.48        4.8       not kept  not run 46,540 (59%)     same record
+2026-12-22 15:23, f11dc54           4      GDS, whole sign-off      0.0       0            6.4       0         0       47,472 (60%)     ``2026-12-22-1512-f11dc54-release.rst``
+2026-12-22 15:27, f11dc54, ECO 2    4      ECO stage to GDS         -0.78     -1.28        6.4       0         0       47,479 (60%)     same record
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 
 A WNS of 0.0 is reported when setup is met. The worst setup slack was
@@ -59,6 +61,12 @@ A workload trial with a six-entry fence write buffer, on a copy of the
 design, is recorded in ``2026-12-21-1625-b8d4e80-write-buffer.rst``. It
 changed neither rate, and the design was not changed.
 
+The patch trials of ECO 1 on copies of its RTL, whose figures are cell
+counts and not layouts, are recorded in
+``2026-12-22-1535-eco1-patch-trials.rst``. The whole run of release 1.0
+and the two starts before it that did not finish are recorded in
+``2026-12-22-1512-f11dc54-release.rst``.
+
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures that its record check compares. The current rows come
-from the whole run of 2026-12-22 02:08 (commit fd5aa20).
+from the whole run of 2026-12-22 15:12 (commit f11dc54).
