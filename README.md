@@ -11,42 +11,94 @@ level, `signal_wait_engine`, in ASAP7 at 1.25 GHz with 28 SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The routed block from the whole run of 2026-12-22 02:08 (commit fd5aa20):
+The routed base from the whole run of 2026-12-22 15:12 (commit f11dc54):
 the fence on the west, four lane slices of SRAM columns, and the intake,
 crossbar and arbiters in the north band.
 
+## Release 1.0
+
+Release 1.0 is commit f11dc54, whose whole run of `make signoff` from a
+clean checkout (started 2026-12-22 15:12 with an empty home folder) gave
+the figures below. **The design is not signed off.** No level or revision
+reached SIGNOFF PASS, and every miss is listed in `signoff/pending` with its
+figure and cause:
+
+- The base ended SIGNOFF FAIL in that run only because four rows of
+  `signoff/pending` still stood for the timing audits behind sdc,
+  exceptions, clocks and constrained, which passed every other item with
+  the tripled time-outs. The rows were removed at commit a7d76ab, and a
+  second sign-off of the same routed base from a clean checkout of that
+  commit (started 17:09) passed those four checks and 22 others; it ended
+SIGNOFF FAIL on the record check alone, because that clone still held the
+`runs/signoff.csv` of the run of 02:08, in which the audits had timed out
+and four of their figures are missing. The file now holds the figures of
+the whole run of 15:12, those four included, so that the base's only open
+items are the two rates.
+- Both the base and ECO 2 miss the goals of one ack and one released
+  signal per cycle (0.971 and 0.970).
+- ECO 2 (spill flags) is laid onto the routed base and ended SIGNOFF OPEN
+  with 27 checks passed, missing only the two rates. Its layout check, one
+  of our own checks, fails on core_clk skew at SS (70.6 ps against 60 ps).
+- ECO 1 (ack flush) is not laid out: its patch adds 9,464 cells on the
+  routed base against the limit of 250. Its RTL and testbench pass the
+  design, bench, coverage and mutant checks (SIGNOFF PARTIAL).
+
 ## Targets and results
 
-Figures come from the whole run of `make signoff` started at 02:08 from a
-clean checkout of commit fd5aa20 (flow to GDS, sign-off, own checks), whose
-figures are recorded in `runs/signoff.csv`, unless the table names another
-run. The fence's RTL changed after the freeze for the failing setup and the
-review findings (commit 0a5ce0e, see `runs/`). Timing and power rest on the
+Figures come from the whole run of 15:12 (commit f11dc54), recorded in
+`runs/signoff.csv`, unless the table names another run. The base's RTL
+froze at 6d39552 and its fence changed after the freeze at 0a5ce0e (see
+`runs/`); the layout of the base is the one that the whole run of 02:08
+(commit fd5aa20) built, to the same figures. Timing and power rest on the
 SRAMs' typical-only views (timing with a 10% derate), so every such figure
-is an estimate. **The design is not signed off**: the whole run ended with
-SIGNOFF OPEN, 22 checks passed, and every miss is listed in
-`signoff/pending`.
+is an estimate.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base | ECO 2 |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 800 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +5.3 ps (queue read data to the next queue read address); +5.2 ps in the flow's own extraction; -0.5 ps at placement with ideal clocks | whole run of 02:08 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.2 ps at FF, +21.8 ps at SS | same |
-| Router DRC, sign-off DRC and LVS | no marker | 0 router violations; drc and lvs pass | same |
-| Drivers, loads, slew, port buffers | as specified | electrical check passes | same |
-| Constraints, exceptions, clock checks | as specified | timed out at the 60-minute default in this run; passed every item with the time-outs tripled (101 minutes) on the layout of the frozen RTL | same; audit run of 00:20 |
-| Acks per cycle | >= 1.0 | 0.971 (a waiting recheck takes one cycle in 32) | same |
-| Released signals per cycle | >= 1.0 | 0.970 | same |
-| Wait requests per cycle | >= 1.0 | 1.000 | same |
-| Ack to wake-up, no contention | <= 12 cycles | 11 | same |
-| Cells | about 80,000 placed | 90,191 synthesized; 106,419 placed and routed | same |
-| Outline | 1.5:1, 55% starting utilization | 344.79 x 229.77 um, 79,222 um2 (goal 79,200 to 79,250); 55.1% at synthesis, 59.9% routed | same |
-| SLVT share | <= 25% of cells | 9.1% (9,660 of 106,419 cells), held by recovery after each repair | same, layout check |
-| Clock tree (own limits) | insertion <= 450 ps, skew <= 60 ps | 323.9 ps, skew 32.0 ps at SS and 19.1 ps at FF; SRAMs 18 to 45 ps ahead at SS | same, layout check |
-| Signal layers | M1 to M7 | M2 to M7; routing check passes | same |
-| Static IR drop | <= 3% per rail | 2.79% at most (19.5 mV) | same |
-| Power | none set | 249 mW in the workload, 203 mW of it the SRAMs' stated figures | same |
-| Mutants | 26 of 30, 14 of 20 in control | passed, 93.3% and 100% in control | same |
-| Coverage | 90% of lines and branches | 100% and 100% | same |
+| Setup at SS 0.63 V 100 C, 800 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +5.3 ps (queue read data to the next queue read address); +5.2 ps in the flow's own extraction; -0.5 ps at placement with ideal clocks | +5.2 ps (the same loop); the revision's own final timing reads -0.78 ps on bit 31 of lane 0's `SPILLS` counter |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.2 ps at FF, +21.8 ps at SS | +7.2 ps at FF, +21.8 ps at SS |
+| Router DRC, sign-off DRC and LVS | no marker | 0 router violations; drc and lvs pass | 0 router violations in the ECO stage; drc and lvs pass |
+| Drivers, loads, slew, port buffers | as specified | electrical check passes | passes |
+| Constraints, exceptions, clock checks | as specified | every item passes with the tripled time-outs (93 minutes); the checks fail on the stale pending rows alone | pass |
+| Equivalence, crossings, gate-level runs | as specified | pass | pass: the patched RTL against its synthesis (rtl), and that against the routed netlist, all 25,024 registers (equiv) |
+| Acks per cycle | >= 1.0 | 0.971 (a waiting recheck takes one cycle in 32) | 0.971 |
+| Released signals per cycle | >= 1.0 | 0.970 | 0.970 |
+| Wait requests per cycle | >= 1.0 | 1.000 | 1.000 |
+| Ack to wake-up, no contention | <= 12 cycles | 11 | 11 |
+| Cells | about 80,000 placed | 90,219 synthesized (90,191 as sign-off counts them); 106,419 placed and routed | 89,424 synthesized |
+| Outline | 1.5:1, 55% starting utilization | 344.79 x 229.77 um, 79,222 um2 (goal 79,200 to 79,250); 55.1% at synthesis, 59.6% routed | the base's |
+| SLVT share | <= 25% of cells | 9.1% (9,660 of 106,419 cells), held by recovery after each repair | 9.1% (9,688 of 106,486 cells) |
+| Clock tree (own limits) | insertion <= 450 ps, skew <= 60 ps | 323.9 ps, skew 32.0 ps at SS and 19.1 ps at FF; SRAMs 18 to 45 ps ahead at SS | 323.9 ps; skew 70.6 ps at SS (fails; the new flops of the ECO stage sit 38 ps ahead of the earliest register of the base) and 44.3 ps at FF |
+| Signal layers | M1 to M7 | M2 to M7; routing check passes | routing check passes |
+| Static IR drop | <= 3% per rail | 2.79% at most (19.5 mV) | 2.79% at most (19.5 mV) |
+| Power | none set | 249 mW in the workload, 203 mW of it the SRAMs' stated figures | 249 mW in the workload |
+| Mutants | 85% of all, 70% in control | 93.3% (28 of 30) and 100% (20 of 20) in control | 93.3% (28 of 30) and 100% (20 of 20) in control |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
+
+### ECO revisions
+
+Each revision starts from the routed base database: macros, pins, power
+grid and clock tree stay, new flops join existing clock leaves and scan
+chains, unchanged cells are locked, and only touched nets are rerouted.
+The patch is what the synthesized netlist of the patched RTL adds to and
+removes from the base's; the disturbance is counted by comparing the
+revision's routed DEF with the base's (fill cells apart).
+
+| Figure | Limit | ECO 2 (spill flags) | ECO 1 (ack flush) |
+|---|---|---|---|
+| Patch on the base netlist | | 112 cells added, 59 removed, 0 cuts | 9,464 added, 6,456 removed, 4 of 18 cuts made |
+| Cells added + cells moved | <= 250 | 139 + 0 = 139 | not laid out |
+| Cells removed, resized | | 72, 0 | |
+| Nets rerouted | | 236 of the base's | |
+| Frozen ports, pins, outline, placement, clock tree | as the base | 7 of 7 items pass, with the 4 new flops and 72 removed cells as listed exceptions | |
+| Own checks (scan shift, reset, layout, frozen list, revision mutants) | pass | scan shift, reset, frozen list (4 flops, 72 removed cells, none unlisted) and 6 of 6 revision mutants pass; the layout check fails on core_clk skew, 70.6 ps at SS against 60 ps | revision mutants 7 of 7 caught |
+| Revision tests on RTL and netlists | pass | 3 runs on the RTL, synthesized and routed netlists | 2 runs on the RTL |
+
+ECO 2 adds the four flag flops and their logic (112 cells of the patch)
+and 27 buffers of the stage's own repair. ECO 1's patch rebuilds the cones
+behind the fence decisions that the flush changes, because the routed base
+has no net for most of them; three attempts and their figures are in
+`runs/2026-12-22-1535-eco1-patch-trials.rst`.
 
 ## Status
 
@@ -59,7 +111,8 @@ Closed:
   free slot that a review run found.
 - The specification, interface, floorplan, review table and integration
   notes in `doc/`, the two protocol models (`make model`, updated to the
-  changed fence) and the Python reference model with its tests.
+  changed fence) and the Python reference model with its tests, which
+  also model both ECO revisions.
 - The testbench: twelve runs that pass on the RTL in Verilator and on the
   netlists, with 100% line and branch coverage and the mutant bars met. The
   review run covers the design review's DR-26, DR-27, DR-30 and DR-42.
@@ -71,31 +124,39 @@ Closed:
   `make test` runs it through detailed routing and proves the routed
   netlist equal to the RTL.
 - Setup and hold in every mode and corner on extracted wires, electrical
-  rules, DRC, LVS, IR drop, gate-level simulation, equivalence and
-  crossings in the whole run.
-- Our own checks of the routed design: scan shift through all 16 chains,
-  a four-state reset check, and the outline, utilization, SLVT share and
-  clock tree, all passing in the whole run of 02:08.
-- Hand-off views: `make handoff` writes the LEF abstract, Liberty at SS,
-  TT and FF (one corner a session), SPEF per corner, the netlist and the
-  SDC by mode.
+  rules, DRC, LVS, IR drop, gate-level simulation, equivalence, crossings
+  and the timing audits of the base, in the whole run of 15:12.
+- Our own checks of the routed base: scan shift through all 16 chains, a
+  four-state reset check, and the outline, utilization, SLVT share and
+  clock tree, all passing in the whole run of 15:12.
+- Both ECO revisions as patches in `eco/` that make applies to a copy of
+  the frozen RTL and testbench, with their own runs, mutants and sign-off
+  configurations. The ECO stage lays a revision onto the routed base
+  (`make eco-layout-NAME`).
+- Hand-off views of the base and ECO 2: `make handoff` writes the GDS, LEF
+  abstract, Liberty at SS, TT and FF (one corner a session), SPEF per
+  corner, the netlist and the SDC by mode, and `make signoff` builds them
+  for every laid-out revision.
 
 Open, each listed in `signoff/pending` with its figure where a check
 judges it:
 
 - Ack and release rates of 0.971 and 0.970 per cycle: rechecks take one
-  table read cycle in 32 under a saturating ack stream. A side read of
-  rechecks on the banks that acks leave free reached 1.000 in the workload
-  but missed setup by 111 ps and was withdrawn.
-- The timing audits behind sdc, constrained, exceptions and clocks need
-  about 100 minutes; the whole run of 02:08 ran with the default time-out
-  and they timed out. The configuration triples the time-outs again.
+  table read cycle in 32 under a saturating ack stream. Two forms of a side
+  read of rechecks on the banks that acks leave free reached 1.000 in the
+  workload but missed setup by 111 to 138 ps and were withdrawn.
+- ECO 1's patch: 9,464 cells against the limit of 250, so the revision
+  is not laid out and has no database or views.
 - Setup margin: +5.3 ps in sign-off, short of the 10 ps we aim for, and
-  -0.5 ps at placement with ideal clocks.
-- The ECOs: ECO 2 (spill flags) is laid onto the routed base by the ECO
-  stage (`make eco-layout-eco2`) with 135 cells added, 72 removed and none
-  moved, no router violation and -0.5 ps of setup on an untouched lane
-  path; its sign-off and ECO 1's fence side are not done.
+  -0.5 ps at placement with ideal clocks (three attempts in `runs/`).
+- ECO 2's own final timing reads two endpoints up to 0.78 ps short, which
+  the sign-off's extraction meets.
+- ECO 2's core_clk skew at SS, 70.6 ps against our limit of 60 ps: the ECO
+  stage hung two of the four flag flops on the leaf net of a neighbouring
+  clock gate, which the tree clocks early, so that they are clocked 253 ps
+  after the root against 292 ps for the earliest register of the base. The stage now
+  takes only registers as neighbours (see the release record for the trial
+  of that fix); the released figures come from the stage before it.
 
 There are no antenna rules in the kit, so no antenna repair runs. The
 design is one level, so flat timing across a hierarchy does not apply.
@@ -112,9 +173,12 @@ coverage and placement checks, the early sign-off of constraints and taps on the
 DEF, the floorplan and scan check, the slack and router-violation checks
 against `signoff/pending`, and the equivalence of the routed netlist with
 the RTL. `make model` runs the two protocol models, and `make signoff`
-(with `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`) rebuilds
-everything to GDS and runs the whole sign-off and our own checks
-(`make own-checks`). Both run outside CI.
+(with `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`) rebuilds the
+base and each laid-out ECO revision to GDS, runs the whole sign-off and our
+own checks on each side by side, checks the RTL, testbench, mutants and
+patch count of a revision that is not laid out, and writes the hand-off
+views. Both run outside CI; the whole run takes about two and a half
+hours.
 
 The project needs the installed `signoff` command (the project's sign-off),
 the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, Verilator,
@@ -134,7 +198,8 @@ each step are listed in [tools/README.rst](tools/README.rst).
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout stages and settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration of the base and each ECO revision, locked limits and the pending list |
+| `eco/` | each ECO revision's RTL and testbench patches, runs and cut points |
 | `scripts/` | the project's own checks and the GDS merge |
 | `doc/` | specification, interface, floorplan, review table, integration and verification notes |
 | `runs/` | table and records of the runs that decided something |
