@@ -2,7 +2,7 @@ diff -ruN a/tb/ack_flush_tests.svh b/tb/ack_flush_tests.svh
 --- a/tb/ack_flush_tests.svh
 +++ b/tb/ack_flush_tests.svh
 @@ -0,0 +1,324 @@
-+  // FLUSH HELPERS
++  // FLUSH TASKS
 +  function automatic void flush_now(int connection, logic [23:0] psn);
 +    u_transport.push_flush(9'(connection), psn, cycle);
 +  endfunction

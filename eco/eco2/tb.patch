@@ -182,7 +182,7 @@ diff -ruN a/tb/spill_flag_tests.svh b/tb/spill_flag_tests.svh
 --- a/tb/spill_flag_tests.svh
 +++ b/tb/spill_flag_tests.svh
 @@ -0,0 +1,376 @@
-+  // SPILL FLAG HELPERS
++  // SPILL FLAG TASKS
 +  // Each lane keeps one bucket full of waiters on the sibling index, which no
 +  // signal touches, so that every further unmet waiter of the bucket spills.
 +  // The spilled waiters wait for one value of their word, and a set to that
