@@ -434,7 +434,8 @@ late change, and low a fault that the flow would catch, but late.
        that acks hold back claims a cycle after 32, which bounds its wait.
        A recheck whose registered pick stays on a connection that acks keep
        in the ack stage in every other cycle is not served until that
-       stops; not fixed.
+       stops; not fixed. A pick that moves on past a busy connection was
+       tried on a copy with the recheck absorption trial and not taken in.
      - Starvation run for the 32-cycle claim. No run covers the pick held on
        a busy connection.
    * - DR-44
