@@ -631,7 +631,9 @@ A flush runs as follows.
   starts in the cycle in which the flush ack reaches the head is carried
   out while the signal path drains, before the flush releases anything.
   Walks of earlier acks finish first, and their signals are written through
-  with status 0 or 1.
+  with status 0 or 1. A close that waits for a flush raises ``csr_ack``
+  only after it is carried out, which can be later than the 8 cycles of
+  normal operation.
 - The flush releases the descriptors of its connection that are queued when
   it starts, in the order in which they were accepted, each exactly once.
   The release rules of *Ordering* hold, except that these descriptors need

@@ -440,6 +440,26 @@ netlists where the revision is laid out.
        before the flush ends, a flushed signal leaves its word as it was with
        status 2 and wakes nobody, and only descriptors accepted before the
        flush started may be flushed.
+   * - ECO 1, ``+test=registers +also=flush_close``
+     - A flush ack and a close of the same connection. A close acknowledged
+       before the flush ack is sampled goes first, refused on a pending list
+       and accepted on an emptied one. A close written after
+       ``FLUSH_STATUS`` has read 1 waits for the flush and then succeeds, or
+       is refused when a descriptor was queued after the flush. The flush ack
+       is swept from three cycles before to three after the cycle whose ack
+       the close's table read displaces, on pending and emptied lists: a
+       close that starts in the flush's head cycle goes first, and one
+       decided in that cycle waits. A descriptor at the flush ack's PSN shows
+       the order, and every round checks ``FREE_SLOTS``, the credits and
+       that each signal is flushed exactly once.
+   * - ECO 1, ``+test=latency +also=flush_wait``
+     - Waits on the flushed signals' indices during a flush. With forty
+       flushed signals held at the east port, waits are taken while
+       ``FLUSH_STATUS`` reads 1, a met wait carries the old word with status
+       0, and waits in the other lanes are answered while the flush is held.
+       With the flush flowing, waits land between its first and last
+       write-through. Waiters that the flushed operands would have met stay
+       asleep, and a later normal signal wakes them.
    * - ECO 2, ``+test=registers +also=spill_flags``
      - A spill in each lane, one at a time; write-one-to-clear; ``SPILLS`` and
        the flags cleared apart; writes of ones to the neighbours of
@@ -502,10 +522,10 @@ both PSN rules for a flush ack older than the acknowledged PSN. Each case
 was seen to fail on a copy of the model broken in the way it checks. The
 model has no cycles, so ``FLUSH_STATUS`` always reads 0 there.
 
-Not tested in either revision: a flush that meets a close of the same
-connection in the flush's head cycle (*Interface* fixes the order, no run
-places the two in that cycle), a wait on the flushed signal's index during a
-flush beyond the cases above, and ``LANES`` = 2.
+Not tested in either revision: ``LANES`` = 2. The close sweep of
+``flush_close`` was calibrated at two phases of ``cfg_clk`` only, and the
+runs that answer waits during a held flush allow 200 cycles, because
+*Interface* gives no bound there.
 
 Not covered
 -----------
