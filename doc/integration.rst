@@ -199,7 +199,7 @@ SDC         ``signal_wait_engine_func.sdc``,    Constraints of each mode as sign
             ``_shift.sdc``                      with the port budgets resolved
 ==========  ==================================  ==============================================
 
-The whole run of 2026-12-22 15:12 (commit f11dc54) built every view of
+The whole run of 2026-12-22 20:16 (commit 3e05c9e) built every view of
 the base and of ECO 2. The clock-to-output of ``credit_return`` in the
 first row of its table reads 398 ps in the SS view and 233 ps in the FF
 view of both, so each corner has its own delays. The first build, from the
@@ -261,20 +261,21 @@ View    Cells            Corner     Min period     core_clk tree path    ``credi
 Base    0.63 V, 100 C    SS         794.8 ps       229.1 to 301.3 ps     417.9 ps
 Base    0.70 V, 25 C     TT         667.1 ps       174.5 to 227.6 ps     306.7 ps
 Base    0.77 V, 0 C      FF         598.1 ps       143.2 to 189.3 ps     243.2 ps
-ECO 2   0.63 V, 100 C    SS         800.8 ps       214.8 to 301.3 ps     418.1 ps
-ECO 2   0.70 V, 25 C     TT         667.3 ps       164.6 to 227.6 ps     306.9 ps
-ECO 2   0.77 V, 0 C      FF         598.2 ps       136.4 to 189.3 ps     243.3 ps
+ECO 2   0.63 V, 100 C    SS         800.6 ps       229.1 to 301.3 ps     418.3 ps
+ECO 2   0.70 V, 25 C     TT         667.4 ps       174.5 to 227.6 ps     307.0 ps
+ECO 2   0.77 V, 0 C      FF         598.3 ps       143.2 to 189.3 ps     243.3 ps
 ======  ===============  =========  =============  ====================  ======================
 
-The figures come from the views of the whole run of 15:12, at the rising
-edge with 0 ps of clock transition and, for the output, at the least load
-of its table. The base's SS minimum period leaves 5.2 ps of the 800 ps
-period, as the sign-off's setup slack does. ECO 2's SS view reads 0.8 ps
-above the period. The revision's own final timing reads two endpoints
-short by 0.78 ps and 0.50 ps (bit 31 of lane 0's ``SPILLS`` counter, whose
-spill event now also sets the flag, and a count of lane 2's signal queue
-in the crossbar), while the sign-off's extraction meets both. The revision's four new flops hang on existing leaves nearer the root,
-which lowers the least tree path.
+The figures come from the views of the whole run of 2026-12-22 20:16
+(commit 3e05c9e), at the rising edge with 0 ps of clock transition and,
+for the output, at the least load of its table. The base's views equal
+those of the run of 15:12. The base's SS minimum period leaves 5.2 ps of
+the 800 ps period, as the sign-off's setup slack does. ECO 2's SS view
+reads 0.6 ps above the period. The revision's own final timing reads one
+endpoint 0.62 ps short (a count of lane 2's signal queue in the crossbar),
+while the sign-off's extraction meets it. The revision's four new flops
+hang beside registers on existing leaves, so the least tree path is the
+base's.
 
 - The functional mode is modelled. Shift mode has no view, and the block's
   sign-off times it.
@@ -295,14 +296,14 @@ The 28 SRAMs have typical-only Liberty views, and the same view serves at
 SS, TT and FF under twice the cells' derate (10% against 5%). Every arc of
 the timing views that passes an SRAM, and the block's minimum period, which
 is set by paths from SRAM to SRAM, are therefore estimates. The power of
-the sign-off run (249 mW in the whole run of 15:12) and the IR drop above rest on the
+the sign-off run (249 mW in the whole run of 20:16) and the IR drop above rest on the
 specification's figures for the SRAMs' power, and are estimates too.
 
 Open items
 ----------
 
 - Setup is met by a few picoseconds at SS (see the README for the figures
-  of the whole run of 15:12), on the walker's loop from queue read data to
+  of the whole run of 20:16), on the walker's loop from queue read data to
   the next queue read address. The timing views therefore have little room
   on the SRAM-to-SRAM paths, which rest on the SRAMs' typical-only views.
 - The workload run measures 0.971 acks and 0.970 released signals per
@@ -310,8 +311,8 @@ Open items
   cycle in 32 from the acks. The ack rate stays above the 0.952 acks per
   cycle of an 800 Gb/s port at 84-byte frames.
 - ECO 2 is laid onto the routed base and its views are built. Its own
-  final timing reads two endpoints up to 0.78 ps short, which the sign-off
-  meets (see Timing views).
+  final timing reads one endpoint 0.62 ps short, which the sign-off meets
+  (see Timing views).
 - ECO 1 is not laid out: its patch on the routed base exceeds the cell
   limit of the revision, so it has no database and no views. Its RTL and
   testbench pass their checks.

@@ -575,9 +575,10 @@ gives 90,245 cells and 25,053 registers against the base's 90,219 and
 far larger than the change. Flat synthesis merged the fence's take, post
 and pass decisions into their readers, so the routed base has no net for
 most of the decisions that the flush changes, and the patch rebuilds every
-cone behind them. It adds 9,464 cells in the whole run of commit f11dc54,
-against the limit of 250 cells added and moved, so ECO 1 is not laid out. The attempts to bring the patch down
-are recorded in ``runs/``.
+cone behind them. It adds 9,625 cells in the whole run of commit 3e05c9e
+(9,464 in that of f11dc54), against the limit of 250 cells added and
+moved, so ECO 1 is not laid out. The attempts to bring the patch down are
+recorded in ``runs/``.
 
 ECO 2: spill flags
 ~~~~~~~~~~~~~~~~~~
@@ -608,8 +609,8 @@ Register block area (um\ :sup:`2`)          500.3   503.2   +2.9
 Synthesis restructures paths across the design differently in each flat
 run, so the flat difference says nothing about the change. The register
 block's own count, 20 cells of which 4 are flops, is the estimate for the
-revision. On the routed base the patch adds 112 gates and flops and
-removes 59, and the ECO stage's repair adds its own buffers (see the
+revision. On the routed base the patch adds 109 to 112 gates and flops
+and removes 59, and the ECO stage's repair adds its own buffers (see the
 README for the revision's disturbance).
 
 Placement density stays low along the fence, crossbar and lane channels so

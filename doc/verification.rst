@@ -505,10 +505,12 @@ ECO 2 ``not_sticky``                 a flag follows the spill pulse alone
 ECO 2 ``set_on_reject``              a rejection sets the flag as well
 ==================================== ===========================================
 
-In the whole run of 2026-12-22 15:12 (commit f11dc54) every revision mutant
-was caught: 7 of 7 for ECO 1 and 6 of 6 for ECO 2. The sign-off's own
-mutant draw on each revision passed its bars: 29 of 30 and 19 of 20 in
-control for ECO 1, 28 of 30 and 20 of 20 for ECO 2. Coverage was 100% of
+In the whole run of 2026-12-22 20:16 (commit 3e05c9e) every revision mutant
+was caught: 7 of 7 for ECO 1 and 6 of 6 for ECO 2. ECO 1's checks were run
+again with its four runs on commit 961bceb (22:06 to 23:33), and the seven
+mutants were caught again. The sign-off's own mutant draw on each revision
+passed its bars: 29 of 30 and 19 of 20 in control for ECO 1, 28 of 30 and
+20 of 20 for ECO 2. Coverage was 100% of
 lines and branches on both (1,041 lines and 417 branches for ECO 1, 1,020
 and 412 for ECO 2). ECO 2's runs also passed on its synthesized and routed
 netlists from four start states each.

@@ -45,6 +45,8 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-22 06:38, SRAM advance      4      global route             -0.48     -0.48        4.8       not kept  not run 46,540 (59%)     same record
 2026-12-22 15:23, f11dc54           4      GDS, whole sign-off      0.0       0            6.4       0         0       47,472 (60%)     ``2026-12-22-1512-f11dc54-release.rst``
 2026-12-22 15:27, f11dc54, ECO 2    4      ECO stage to GDS         -0.78     -1.28        6.4       0         0       47,479 (60%)     same record
+2026-12-22 20:27, 3e05c9e           4      GDS, whole sign-off      0.0       0            6.4       0         0       47,472 (60%)     ``2026-12-22-2016-3e05c9e-whole.rst``
+2026-12-22 20:32, 3e05c9e, ECO 2    4      ECO stage to GDS         -0.62     -0.62        6.4       0         0       47,478 (60%)     same record
 2026-12-22 20:41, recheck trial     4      placement                -152.9    -41,888      19.0      not kept  not run 46,776 (59%)     ``2026-12-22-2037-recheck-absorption-trial.rst``
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 

@@ -7,20 +7,20 @@ eco2,bench_signals_per_cycle,0.97
 eco2,bench_waits_per_cycle,1
 eco2,bench_window_end_ns,7646
 eco2,bench_window_start_ns,1092.4
-eco2,cell_area_um2,17978.8
+eco2,cell_area_um2,17977.9
 eco2,core_area_um2,79222.4
 eco2,die_area_um2,79222.4
-eco2,eco_cells_placed,139
+eco2,eco_cells_placed,129
 eco2,excepted_endpoints,232
 eco2,exceptions,16
 eco2,hold_slack_ns,0.007238
 eco2,max_delays_ns,0.8
 eco2,period_ns,0.8
-eco2,power_mw,248.825
-eco2,setup_slack_ns,0.00518
+eco2,power_mw,248.827
+eco2,setup_slack_ns,0.005047
 eco2,synth_cells,89396
 eco2,timed_endpoints,108374
-eco2,wire_length_um,1.22117e+06
+eco2,wire_length_um,1.22124e+06
 signal_wait_engine,bench_ack_to_wake_cycles,11
 signal_wait_engine,bench_acks_per_cycle,0.971
 signal_wait_engine,bench_cycles,15705

@@ -11,64 +11,64 @@ level, `signal_wait_engine`, in ASAP7 at 1.25 GHz with 28 SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The routed base from the whole run of 2026-12-22 15:12 (commit f11dc54):
+The routed base from the whole run of 2026-12-22 20:16 (commit 3e05c9e):
 the fence on the west, four lane slices of SRAM columns, and the intake,
 crossbar and arbiters in the north band.
 
 ## Release 1.0
 
-Release 1.0 is commit f11dc54, whose whole run of `make signoff` from a
-clean checkout (started 2026-12-22 15:12 with an empty home folder) gave
+Release 1.0 is commit 3e05c9e, whose whole run of `make signoff` from a
+clean checkout (started 2026-12-22 20:16 with an empty home folder) gave
 the figures below. **The design is not signed off.** No level or revision
 reached SIGNOFF PASS, and every miss is listed in `signoff/pending` with its
 figure and cause:
 
-- The base ended SIGNOFF FAIL in that run only because four rows of
-  `signoff/pending` still stood for the timing audits behind sdc,
-  exceptions, clocks and constrained, which passed every other item with
-  the tripled time-outs. The rows were removed at commit a7d76ab, and a
-  second sign-off of the same routed base from a clean checkout of that
-  commit (started 17:09) passed those four checks and 22 others; it ended
-SIGNOFF FAIL on the record check alone, because that clone still held the
-`runs/signoff.csv` of the run of 02:08, in which the audits had timed out
-and four of their figures are missing. The file now holds the figures of
-the whole run of 15:12, those four included, so that the base's only open
-items are the two rates.
 - Both the base and ECO 2 miss the goals of one ack and one released
-  signal per cycle (0.971 and 0.970).
-- ECO 2 (spill flags) is laid onto the routed base and ended SIGNOFF OPEN
-  with 27 checks passed, missing only the two rates. Its layout check, one
-  of our own checks, fails on core_clk skew at SS (70.6 ps against 60 ps).
-- ECO 1 (ack flush) is not laid out: its patch adds 9,464 cells on the
+  signal per cycle (0.971 and 0.970). The base ended SIGNOFF OPEN with 26
+  checks passed and ECO 2 SIGNOFF OPEN with 27, each missing only the two
+  rates, and our own checks passed on both.
+- ECO 2's sign-off was ended by the system's out-of-memory killer in that
+  run, while a testbench build of another work tree ran beside it. It was
+  run again alone in the same checkout and build folder on the same routed
+  database (22:05 to 23:14), and the figures below come from that run.
+- ECO 1 (ack flush) is not laid out: its patch adds 9,625 cells on the
   routed base against the limit of 250. Its RTL and testbench pass the
-  design, bench, coverage and mutant checks (SIGNOFF PARTIAL).
+  design, bench, coverage and mutant checks (SIGNOFF PARTIAL). Its two runs
+  added after the release (commit 961bceb) were checked in a clean checkout
+  of that commit.
+
+The first declaration of release 1.0, at commit f11dc54 (whole run of
+15:12), had ECO 2's layout check failing on core_clk skew. The ECO stage's
+fix (commit 0247cde) is in this run, and the skew is 31.6 ps. Both runs
+are recorded in `runs/`.
 
 ## Targets and results
 
-Figures come from the whole run of 15:12 (commit f11dc54), recorded in
+Figures come from the whole run of 2026-12-22 20:16 (commit 3e05c9e),
+with ECO 2's sign-off run again alone in its checkout, recorded in
 `runs/signoff.csv`, unless the table names another run. The base's RTL
 froze at 6d39552 and its fence changed after the freeze at 0a5ce0e (see
 `runs/`); the layout of the base is the one that the whole run of 02:08
-(commit fd5aa20) built, to the same figures. Timing and power rest on the
+(commit fd5aa20) and of 15:12 built, to the same figures. Timing and power rest on the
 SRAMs' typical-only views (timing with a 10% derate), so every such figure
 is an estimate.
 
 | Target | Specification | Base | ECO 2 |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 800 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +5.3 ps (queue read data to the next queue read address); +5.2 ps in the flow's own extraction; -0.5 ps at placement with ideal clocks | +5.2 ps (the same loop); the revision's own final timing reads -0.78 ps on bit 31 of lane 0's `SPILLS` counter |
+| Setup at SS 0.63 V 100 C, 800 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +5.3 ps (queue read data to the next queue read address); +5.2 ps in the flow's own extraction; -0.5 ps at placement with ideal clocks | +5.0 ps (the same loop); the revision's own final timing reads -0.62 ps on a count of lane 2's signal queue in the crossbar |
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.2 ps at FF, +21.8 ps at SS | +7.2 ps at FF, +21.8 ps at SS |
 | Router DRC, sign-off DRC and LVS | no marker | 0 router violations; drc and lvs pass | 0 router violations in the ECO stage; drc and lvs pass |
 | Drivers, loads, slew, port buffers | as specified | electrical check passes | passes |
-| Constraints, exceptions, clock checks | as specified | every item passes with the tripled time-outs (93 minutes); the checks fail on the stale pending rows alone | pass |
+| Constraints, exceptions, clock checks | as specified | pass, with the tripled time-outs (86 minutes) | pass |
 | Equivalence, crossings, gate-level runs | as specified | pass | pass: the patched RTL against its synthesis (rtl), and that against the routed netlist, all 25,024 registers (equiv) |
 | Acks per cycle | >= 1.0 | 0.971 (a waiting recheck takes one cycle in 32) | 0.971 |
 | Released signals per cycle | >= 1.0 | 0.970 | 0.970 |
 | Wait requests per cycle | >= 1.0 | 1.000 | 1.000 |
 | Ack to wake-up, no contention | <= 12 cycles | 11 | 11 |
-| Cells | about 80,000 placed | 90,219 synthesized (90,191 as sign-off counts them); 106,419 placed and routed | 89,424 synthesized |
+| Cells | about 80,000 placed | 90,219 synthesized (90,191 as sign-off counts them); 106,419 placed and routed | 89,396 synthesized |
 | Outline | 1.5:1, 55% starting utilization | 344.79 x 229.77 um, 79,222 um2 (goal 79,200 to 79,250); 55.1% at synthesis, 59.6% routed | the base's |
-| SLVT share | <= 25% of cells | 9.1% (9,660 of 106,419 cells), held by recovery after each repair | 9.1% (9,688 of 106,486 cells) |
-| Clock tree (own limits) | insertion <= 450 ps, skew <= 60 ps | 323.9 ps, skew 32.0 ps at SS and 19.1 ps at FF; SRAMs 18 to 45 ps ahead at SS | 323.9 ps; skew 70.6 ps at SS (fails; the new flops of the ECO stage sit 38 ps ahead of the earliest register of the base) and 44.3 ps at FF |
+| SLVT share | <= 25% of cells | 9.1% (9,660 of 106,419 cells), held by recovery after each repair | 9.1% (9,691 of 106,476 cells) |
+| Clock tree (own limits) | insertion <= 450 ps, skew <= 60 ps | 323.9 ps, skew 32.0 ps at SS and 19.1 ps at FF; SRAMs 18 to 45 ps ahead at SS | 323.9 ps (least 292.4 ps), skew 31.6 ps at SS and 18.8 ps at FF |
 | Signal layers | M1 to M7 | M2 to M7; routing check passes | routing check passes |
 | Static IR drop | <= 3% per rail | 2.79% at most (19.5 mV) | 2.79% at most (19.5 mV) |
 | Power | none set | 249 mW in the workload, 203 mW of it the SRAMs' stated figures | 249 mW in the workload |
@@ -86,16 +86,19 @@ revision's routed DEF with the base's (fill cells apart).
 
 | Figure | Limit | ECO 2 (spill flags) | ECO 1 (ack flush) |
 |---|---|---|---|
-| Patch on the base netlist | | 112 cells added, 59 removed, 0 cuts | 9,464 added, 6,456 removed, 4 of 18 cuts made |
-| Cells added + cells moved | <= 250 | 139 + 0 = 139 | not laid out |
+| Patch on the base netlist | | 109 cells added, 59 removed, 0 cuts | 9,625 added, 6,464 removed, 4 of 18 cuts made |
+| Cells added + cells moved | <= 250 | 129 + 0 = 129 | not laid out |
 | Cells removed, resized | | 72, 0 | |
-| Nets rerouted | | 236 of the base's | |
+| Nets rerouted | | 244 of the base's | |
 | Frozen ports, pins, outline, placement, clock tree | as the base | 7 of 7 items pass, with the 4 new flops and 72 removed cells as listed exceptions | |
-| Own checks (scan shift, reset, layout, frozen list, revision mutants) | pass | scan shift, reset, frozen list (4 flops, 72 removed cells, none unlisted) and 6 of 6 revision mutants pass; the layout check fails on core_clk skew, 70.6 ps at SS against 60 ps | revision mutants 7 of 7 caught |
-| Revision tests on RTL and netlists | pass | 3 runs on the RTL, synthesized and routed netlists | 2 runs on the RTL |
+| Own checks (scan shift, reset, layout, frozen list, revision mutants) | pass | scan shift, reset, layout (core_clk skew 31.6 ps at SS), frozen list (4 flops, 72 removed cells, none unlisted) and 6 of 6 revision mutants pass | revision mutants 7 of 7 caught |
+| Revision tests on RTL and netlists | pass | 3 runs on the RTL, synthesized and routed netlists | 4 runs on the RTL (two added at commit 961bceb) |
 
-ECO 2 adds the four flag flops and their logic (112 cells of the patch)
-and 27 buffers of the stage's own repair. ECO 1's patch rebuilds the cones
+ECO 2 adds the four flag flops and their logic (109 cells of the patch)
+and 20 buffers of the stage's own repair. The patch and the repair vary by
+a few cells from run to run (112 and 27 in the run of 15:12), because the
+patch's proofs and the repair run under different machine load. ECO 1's
+patch rebuilds the cones
 behind the fence decisions that the flush changes, because the routed base
 has no net for most of them; three attempts and their figures are in
 `runs/2026-12-22-1535-eco1-patch-trials.rst`.
@@ -125,10 +128,11 @@ Closed:
   netlist equal to the RTL.
 - Setup and hold in every mode and corner on extracted wires, electrical
   rules, DRC, LVS, IR drop, gate-level simulation, equivalence, crossings
-  and the timing audits of the base, in the whole run of 15:12.
+  and the timing audits of the base and ECO 2, in the whole run of 20:16.
 - Our own checks of the routed base: scan shift through all 16 chains, a
   four-state reset check, and the outline, utilization, SLVT share and
-  clock tree, all passing in the whole run of 15:12.
+  clock tree, all passing in the whole run of 20:16, and the same checks
+  on ECO 2's layout, with its frozen list and revision mutants.
 - Both ECO revisions as patches in `eco/` that make applies to a copy of
   the frozen RTL and testbench, with their own runs, mutants and sign-off
   configurations. The ECO stage lays a revision onto the routed base
@@ -144,19 +148,19 @@ judges it:
 - Ack and release rates of 0.971 and 0.970 per cycle: rechecks take one
   table read cycle in 32 under a saturating ack stream. Two forms of a side
   read of rechecks on the banks that acks leave free reached 1.000 in the
-  workload but missed setup by 111 to 138 ps and were withdrawn.
-- ECO 1's patch: 9,464 cells against the limit of 250, so the revision
+  workload but missed setup by 111 to 138 ps and were withdrawn. A third
+  attempt cleared the rechecks that an ack's walk covers, which reached
+  0.978 with the 32-cycle claim and 1.000 only with a 64-cycle claim and
+  acks back within it, failed the starvation run there, and missed setup
+  by 152.9 ps at placement (`runs/2026-12-22-2037-recheck-absorption-trial.rst`).
+- ECO 1's patch: 9,625 cells against the limit of 250, so the revision
   is not laid out and has no database or views.
 - Setup margin: +5.3 ps in sign-off, short of the 10 ps we aim for, and
   -0.5 ps at placement with ideal clocks (three attempts in `runs/`).
-- ECO 2's own final timing reads two endpoints up to 0.78 ps short, which
-  the sign-off's extraction meets.
-- ECO 2's core_clk skew at SS, 70.6 ps against our limit of 60 ps: the ECO
-  stage hung two of the four flag flops on the leaf net of a neighbouring
-  clock gate, which the tree clocks early, so that they are clocked 253 ps
-  after the root against 292 ps for the earliest register of the base. The stage now
-  takes only registers as neighbours (see the release record for the trial
-  of that fix); the released figures come from the stage before it.
+- ECO 2's own final timing reads one endpoint 0.62 ps short, which the
+  sign-off's extraction meets.
+- DR-43 of the design review (a recheck whose pick stays on a busy
+  connection) is not fixed, and no run covers it.
 
 There are no antenna rules in the kit, so no antenna repair runs. The
 design is one level, so flat timing across a hierarchy does not apply.
