@@ -48,6 +48,9 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-22 20:27, 3e05c9e           4      GDS, whole sign-off      0.0       0            6.4       0         0       47,472 (60%)     ``2026-12-22-2016-3e05c9e-whole.rst``
 2026-12-22 20:32, 3e05c9e, ECO 2    4      ECO stage to GDS         -0.62     -0.62        6.4       0         0       47,478 (60%)     same record
 2026-12-22 20:41, recheck trial     4      placement                -152.9    -41,888      19.0      not kept  not run 46,776 (59%)     ``2026-12-22-2037-recheck-absorption-trial.rst``
+2026-12-22 23:14, 3e05c9e, ECO 2    4      sign-off again, alone    0.0       0            7.2       0         0       47,478 (60%)     ``2026-12-22-2016-3e05c9e-whole.rst``
+2026-12-22 23:33, 961bceb, ECO 1    4      RTL checks only                                                                              same record
+2026-12-23 00:02, cb5b0c8           4      CI, detailed route       0.0       0            6.4       0         0       47,472 (60%)     CI only, no record
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 
 A WNS of 0.0 is reported when setup is met. The worst setup slack was
@@ -66,10 +69,15 @@ changed neither rate, and the design was not changed.
 
 The patch trials of ECO 1 on copies of its RTL, whose figures are cell
 counts and not layouts, are recorded in
-``2026-12-22-1535-eco1-patch-trials.rst``. The whole run of release 1.0
-and the two starts before it that did not finish are recorded in
-``2026-12-22-1512-f11dc54-release.rst``.
+``2026-12-22-1535-eco1-patch-trials.rst``. The first whole run declared as
+release 1.0 and the two starts before it that did not finish are recorded
+in ``2026-12-22-1512-f11dc54-release.rst``. Release 1.0 now rests on the
+whole run of 20:16, recorded in ``2026-12-22-2016-3e05c9e-whole.rst`` with
+ECO 2's sign-off run again alone and ECO 1's checks on commit 961bceb. The
+third attempt on the rates is in
+``2026-12-22-2037-recheck-absorption-trial.rst``.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures that its record check compares. The current rows come
-from the whole run of 2026-12-22 15:12 (commit f11dc54).
+from the whole run of 2026-12-22 20:16 (commit 3e05c9e), the ECO 2 rows
+from its sign-off run again alone (22:05 to 23:14).
