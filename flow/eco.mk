@@ -30,14 +30,19 @@ $(ECO_BUILD)/%/design.json: design.json $(ECO_BUILD)/%/synth/$(FLOW_DESIGN).v ec
 # PATCH
 # Only nets that the routed base still has are reused, since repair renames
 # some nets of the netlist. Matches are proved in parallel solver sessions.
-ECO_PROOF_JOBS ?= 2
+# Each proof is bounded by solver effort, so that the patch is the same
+# under any load and any number of jobs. The longest proof of ECO 2 took
+# 35 million resource units, about 12 s. A session that runs past the guard
+# stops the run.
+ECO_PROOF_JOBS := 2
+ECO_PROOF_LIMITS := --proof-resources 100000000 --proof-conflicts 100000 --proof-guard 900
 
 # A revision whose change feeds large cones lists its cut points in
 # eco/NAME/cuts.txt, so that only the gates at each cut are added.
 $(ECO_BUILD)/%/patch.txt: $(ECO_BUILD)/%/synth/$(FLOW_DESIGN).v $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) scripts/eco_diff.py \
   $(wildcard eco/*/cuts.txt)
 	python3 scripts/eco_diff.py --base $(ECO_BASE_NETLIST) --eco $< --layout $(ECO_BASE_DEF) \
-	  --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --proof-seconds 5 --jobs $(ECO_PROOF_JOBS) \
+	  --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) $(ECO_PROOF_LIMITS) --jobs $(ECO_PROOF_JOBS) \
 	  $(if $(wildcard eco/$*/cuts.txt),--cuts eco/$*/cuts.txt) --out $@ | tee $(ECO_BUILD)/$*/patch.log
 
 # LAYOUT

@@ -10,6 +10,7 @@ import re
 import subprocess
 import sys
 import tempfile
+import threading
 
 TOKEN = re.compile(r"""
     (?P<space>\s+)
@@ -466,7 +467,7 @@ class Signatures:
 
     def of_design(self, design):
         result = {}
-        for start in design.nets:
+        for start in sorted(design.nets):
             if start in result:
                 continue
             stack = [start]
@@ -497,20 +498,31 @@ class Signatures:
 
 # PROOFS
 # Cones that are the same gates on the same nets by name are equal as they
-# stand. Other pairs go to the solver, each in a session of its own with a
-# hard time limit; a pair that it cannot settle counts as different, which
-# costs gates in the patch but never a wrong match.
+# stand. Other pairs go to the solver, each in a session of its own, and
+# then to the fallback. Both are bounded by effort and not by time, so that
+# a proof ends the same way however loaded the machine is. A pair that
+# neither settles within its effort counts as different, which costs gates
+# in the patch but never a wrong match. The wall-clock guard only catches a
+# hung session, and it stops the run.
 CONE_LIMIT = 5000
 
 
 class Prover:
-    def __init__(self, base, eco, seconds):
+    def __init__(self, base, eco, effort):
         self.designs = {"b": base, "e": eco}
-        self.seconds = seconds
+        self.effort = effort
         self.alike = {}
         self.settled = {}
         self.queries = 0
         self.unsettled = 0
+        self.lock = threading.Lock()
+
+    def run(self, command, **options):
+        try:
+            return subprocess.run(command, capture_output=True, text=True, timeout=self.effort["guard"], **options)
+        except subprocess.TimeoutExpired:
+            raise NetlistError(f"{command[0]} ran past the guard of {self.effort['guard']} s, "
+                               "so the machine is too loaded or the session hung")
 
     def same_structure(self, eco_net, base_net):
         base = self.designs["b"]
@@ -601,6 +613,8 @@ class Prover:
 
     def settle(self, pairs, jobs):
         # Proofs of many pairs at once, in parallel solver sessions.
+        # Each result depends only on its own pair, and they are stored in
+        # the order of the pairs, so the number of jobs changes nothing.
         pairs = [pair for pair in dict.fromkeys(pairs) if not self.same_structure(*pair)]
         with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
             for pair, result in zip(pairs, pool.map(lambda pair: self.solve(*pair), pairs)):
@@ -611,7 +625,8 @@ class Prover:
         if answer is None:
             answer = self.abc_equal(eco_net, base_net)
         if answer is None:
-            self.unsettled += 1
+            with self.lock:
+                self.unsettled += 1
         return bool(answer)
 
     def solve_z3(self, eco_net, base_net):
@@ -623,12 +638,9 @@ class Prover:
             return None
         lines.append(f"(assert (not (= {left} {right})))")
         lines.append("(check-sat)")
-        self.queries += 1
-        try:
-            result = subprocess.run(["z3", f"-T:{self.seconds}", "-in"], input="\n".join(lines) + "\n",
-                                    capture_output=True, text=True, timeout=self.seconds + 10)
-        except subprocess.TimeoutExpired:
-            return None
+        with self.lock:
+            self.queries += 1
+        result = self.run(["z3", f"rlimit={self.effort['resources']}", "-in"], input="\n".join(lines) + "\n")
         answer = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else ""
         if answer not in ("sat", "unsat", "unknown", "timeout"):
             raise NetlistError(f"solver: {result.stdout.strip()[:200]} {result.stderr.strip()[:200]}")
@@ -696,11 +708,9 @@ class Prover:
                     handle.write(".names const0\n.names const1\n1\n")
                     handle.write("\n".join(rows) + "\n")
                     handle.write(f".names {output} result\n1 1\n.end\n")
-            try:
-                result = subprocess.run(["yosys-abc", "-c", f"cec {folder}/e.blif {folder}/b.blif"],
-                                        capture_output=True, text=True, timeout=6 * self.seconds)
-            except subprocess.TimeoutExpired:
-                return None
+            # SAT alone, since the default mode of cec stops on its own
+            # timer and not on the conflict limit.
+            result = self.run(["yosys-abc", "-c", f"cec -s -C {self.effort['conflicts']} {folder}/e.blif {folder}/b.blif"])
         if "Networks are equivalent" in result.stdout:
             return True
         if "Verification failed" in result.stdout or "NOT EQUIVALENT" in result.stdout:
@@ -718,20 +728,20 @@ class Prover:
 # same signature are proposed and must be proved. Gates are added only for nets that have no such twin, from each
 # anchor's inputs backwards, and base gates that nothing reads any more are
 # swept.
-def find_cuts(base, eco, seconds, layout_nets, pairs):
+def find_cuts(base, eco, effort, layout_nets, pairs):
     # Each cut names a changed net of the revision and the net that keeps the
     # base's expression of it. The base net of that expression is found and
     # proved without cuts, and it must be in the routed base.
     signatures = Signatures(1)
     base_values = signatures.of_design(base)
     eco_values = signatures.of_design(eco)
-    prover = Prover(base, eco, seconds)
+    prover = Prover(base, eco, effort)
     found = {}
     for changed, kept in pairs:
         for net in (changed, kept):
             if net not in eco.driver:
                 raise NetlistError(f"cut: the revision's netlist has no driven net {net}")
-        candidates = [net for net, value in base_values.items()
+        candidates = [net for net, value in sorted(base_values.items())
                       if value == eco_values[kept] and net in base.driver and (layout_nets is None or net in layout_nets)]
         # A compare of two words is almost always false on random values, so
         # its signature is shared by hundreds of nets and each is tried.
@@ -744,7 +754,7 @@ def find_cuts(base, eco, seconds, layout_nets, pairs):
     return found
 
 
-def make_patch(base, eco, seconds, layout_nets, jobs, cut_pairs=()):
+def make_patch(base, eco, effort, layout_nets, jobs, cut_pairs=()):
     if base.ports != eco.ports:
         changed = sorted(port for port in set(base.ports) | set(eco.ports) if base.ports.get(port) != eco.ports.get(port))
         raise NetlistError(f"the ports differ, which the frozen layout cannot take: {changed[:5]}")
@@ -754,7 +764,7 @@ def make_patch(base, eco, seconds, layout_nets, jobs, cut_pairs=()):
     # so that the logic behind both is matched as it is. The base net's driver
     # then moves to a net of its own, which feeds the new gates of the cut,
     # and these drive the base net and every load on it.
-    cuts = find_cuts(base, eco, seconds, layout_nets, cut_pairs) if cut_pairs else {}
+    cuts = find_cuts(base, eco, effort, layout_nets, cut_pairs) if cut_pairs else {}
     for cut, (_, base_net) in cuts.items():
         eco.cuts[cut] = f"cut:{cut}"
         base.cuts[base_net] = f"cut:{cut}"
@@ -766,10 +776,10 @@ def make_patch(base, eco, seconds, layout_nets, jobs, cut_pairs=()):
         return net in base.input_nets or (net in base.driver and (layout_nets is None or net in layout_nets))
 
     by_value = {}
-    for net, value in base_values.items():
+    for net, value in sorted(base_values.items()):
         if usable(net):
             by_value.setdefault(value, []).append(net)
-    prover = Prover(base, eco, seconds)
+    prover = Prover(base, eco, effort)
 
     def same_pins(name):
         return (set(base.cells[name]["pins"]) == set(eco.cells[name]["pins"])
@@ -791,6 +801,27 @@ def make_patch(base, eco, seconds, layout_nets, jobs, cut_pairs=()):
         net_names[cut] = base_net
         splits.append({"net": base_net, "driver_to": split})
 
+    def likeliest(net, candidates):
+        # Nets of one signature are tried in the order of how much their
+        # driver looks like this net's: the same cell first, then the most
+        # input nets of the same name, then by name. Synthesis names a net by
+        # what it computes, so shared input names mark the same logic.
+        name, pin = eco.driver[net]
+        master = eco.cells[name]["master"]
+        inputs = {value for key, value in eco.cells[name]["pins"].items() if key not in eco.outputs[name]}
+
+        def distance(other):
+            if other not in base.driver:
+                return (2, 0, other)
+            owner, owner_pin = base.driver[other]
+            cell = base.cells[owner]
+            shared = sum(1 for key, value in cell["pins"].items() if key not in base.outputs[owner] and value in inputs)
+            return (0 if (cell["master"], owner_pin) == (master, pin) else 1, -shared, other)
+
+        if len(candidates) <= 4:
+            return candidates
+        return sorted(candidates, key=distance)
+
     def twin(net, hint=None):
         # The base net that computes what this net of the changed netlist
         # does, trying the hint first, which is the net that the pin had.
@@ -811,7 +842,7 @@ def make_patch(base, eco, seconds, layout_nets, jobs, cut_pairs=()):
         elif base_values.get(net) == eco_values[net] and usable(net):
             found = net
         else:
-            candidates = [other for other in by_value.get(eco_values[net], [])[:4] if other not in (net, hint)]
+            candidates = [other for other in likeliest(net, by_value.get(eco_values[net], []))[:4] if other not in (net, hint)]
             if hint is not None and usable(hint) and base_values.get(hint) == eco_values[net]:
                 candidates.insert(0, hint)
             for candidate in candidates:
@@ -920,7 +951,7 @@ def make_patch(base, eco, seconds, layout_nets, jobs, cut_pairs=()):
             if pin not in output_pins[cell["name"]]:
                 loads[net] = loads.get(net, 0) + 1
     worklist = [change["from"] for change in changed]
-    for name in removed:
+    for name in sorted(removed):
         worklist.extend(net for pin, net in base.cells[name]["pins"].items() if pin not in base.outputs[name])
     while worklist:
         net = worklist.pop()
@@ -980,7 +1011,9 @@ def main():
     parser.add_argument("--eco", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF views of every cell and macro")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files with the gates' functions")
-    parser.add_argument("--proof-seconds", type=int, default=10, help="time limit of each proof of a match")
+    parser.add_argument("--proof-resources", type=int, default=20000000, help="resource limit of the solver in each proof")
+    parser.add_argument("--proof-conflicts", type=int, default=100000, help="conflict limit of the fallback in each proof")
+    parser.add_argument("--proof-guard", type=int, default=600, help="seconds after which a hung proof stops the run")
     parser.add_argument("--jobs", type=int, default=1, help="solver sessions at a time")
     parser.add_argument("--layout", help="DEF of the routed base, whose nets alone are reused")
     parser.add_argument("--out", help="patch file")
@@ -1000,7 +1033,8 @@ def main():
         literal = literal_difference(base, eco)
         layout_nets = read_layout_nets(arguments.layout) if arguments.layout else None
         cut_pairs = read_cuts(arguments.cuts) if arguments.cuts else []
-        patch = make_patch(base, eco, arguments.proof_seconds, layout_nets, arguments.jobs, cut_pairs)
+        effort = {"resources": arguments.proof_resources, "conflicts": arguments.proof_conflicts, "guard": arguments.proof_guard}
+        patch = make_patch(base, eco, effort, layout_nets, arguments.jobs, cut_pairs)
     except (NetlistError, OSError) as error:
         print(f"eco_diff: {error}", file=sys.stderr)
         return 1
