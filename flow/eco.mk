@@ -47,8 +47,14 @@ $(ECO_BUILD)/%/patch.txt: $(ECO_BUILD)/%/synth/$(FLOW_DESIGN).v $(ECO_BASE_NETLI
 
 # LAYOUT
 # The patch is laid onto the routed base before its final stage, and the
-# final stage of the flow then runs on the revision's own database.
-$(ECO_BUILD)/%/layout/$(FLOW_DESIGN).odb: $(ECO_BUILD)/%/patch.txt $(ECO_BASE_DB) flow/eco.tcl $(STAGE_COMMON)
+# final stage of the flow then runs on the revision's own database. Both
+# run with a fixed number of threads, whatever make is given, so that a
+# revision's layout does not depend on the machine it runs on.
+ECO_THREADS := 8
+$(ECO_BUILD)/%/layout/$(FLOW_DESIGN).odb $(ECO_BUILD)/%/final/$(FLOW_DESIGN).def: override PNR_THREADS = $(ECO_THREADS)
+
+$(ECO_BUILD)/%/layout/$(FLOW_DESIGN).odb: $(ECO_BUILD)/%/patch.txt $(ECO_BASE_DB) flow/eco.tcl $(STAGE_COMMON) \
+  tools/hooks/eco_route_repair.tcl
 	@mkdir -p $(@D)
 	@echo "$*: layout, log in $(@D)/log.txt"
 	env $(STAGE_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(ECO_BASE_DB) ECO_PATCH=$< \

@@ -510,6 +510,47 @@ global_route -end_incremental
 global_connect
 detailed_route -output_drc $out_dir/drc.rpt -verbose 1
 
+# REPAIR ON ROUTED WIRES
+# The estimate above sees only paths through the new cells. A new load on a
+# base net slows the paths that pass the net without entering the patch,
+# and routing and extraction move every slack by a few picoseconds, so the
+# stage times the whole design again on extracted wires. Where an end
+# misses, the layout tool's routed repair mends it with the same cells and
+# nets free as before, and routes what it changes.
+set eco_setup_margin 2.0                 ;# ps above the final stage's bar at the slow corner
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+foreach inst $new_cells { unset_dont_touch [get_cells [$inst getName]] }
+foreach name [dict keys $touched] {
+  set net [get_nets -quiet $name]
+  if {[llength $net]} { unset_dont_touch $net }
+}
+# Base cells are locked again, because legalizing a new buffer may
+# otherwise shift them. Fill stays free to make room.
+set before [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+  if {[dict exists $fresh $inst] || [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS)/eco_route_repair.tcl }
+foreach inst $locked { $inst setPlacementStatus PLACED }
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+set repaired 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend new_cells $inst
+    incr repaired
+  }
+}
+puts "eco: routed repair added $repaired cells"
+check_placement -verbose
+
 check_antennas -report_file $out_dir/antenna.rpt
 global_connect
 
