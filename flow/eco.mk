@@ -74,8 +74,12 @@ $(ECO_BUILD)/%/disturbance.txt: $(ECO_BUILD)/%/final/$(FLOW_DESIGN).def $(ECO_BA
 	python3 scripts/eco_disturbance.py --base $(ECO_BASE_DEF) --eco $< --out $@
 
 
+# The revision's own final timing must meet setup and hold, and its route
+# must be clean, as the base's must in the route check.
 eco-layout-%: $(ECO_BUILD)/%/disturbance.txt $(ECO_BUILD)/%/design.json
 	@cat $<
+	python3 scripts/check_slack.py --stage routed --report $(ECO_BUILD)/$*/final/timing.rpt \
+	  --drc $(ECO_BUILD)/$*/layout/drc.rpt --pending signoff/pending
 
 eco-gds-%: $(ECO_BUILD)/%/final/$(FLOW_DESIGN).gds
 	@true
