@@ -312,7 +312,10 @@ Open items
   cycle of an 800 Gb/s port at 84-byte frames.
 - ECO 2 is laid onto the routed base and its views are built. Its own
   final timing reads one endpoint 0.62 ps short, which the sign-off meets
-  (see Timing views).
+  (see Timing views). The ECO stage now repairs on routed wires, and its
+  layout meets with 4.4 ps in its own timing. An SS view written from that
+  layout has a minimum period of 795.6 ps, while the table above still
+  gives the views of the release.
 - ECO 1 is not laid out: its patch on the routed base exceeds the cell
   limit of the revision, so it has no database and no views. Its RTL and
   testbench pass their checks.

@@ -51,6 +51,11 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-22 23:14, 3e05c9e, ECO 2    4      sign-off again, alone    0.0       0            7.2       0         0       47,478 (60%)     ``2026-12-22-2016-3e05c9e-whole.rst``
 2026-12-22 23:33, 961bceb, ECO 1    4      RTL checks only                                                                              same record
 2026-12-23 00:02, cb5b0c8           4      CI, detailed route       0.0       0            6.4       0         0       47,472 (60%)     CI only, no record
+2026-12-23 04:04, trial, ECO 2      4      ECO stage, final views   -0.54     -0.54        6.4       not kept  0       47,479 (60%)     117-cell patch, no routed repair, ``2026-12-23-0439-eco-stage-repeat.rst``
+2026-12-23 04:20, 8d608c5, ECO 2    4      ECO stage, final views   0.0       0            6.4       not kept  0       47,478 (60%)     run 1, same record
+2026-12-23 04:27, 8d608c5, ECO 2    4      ECO stage, final views   0.0       0            6.4       not kept  0       47,478 (60%)     run 2, the same layout, same record
+2026-12-23 04:34, a398878, ECO 2    4      ECO stage, final views   0.0       0            6.4       not kept  0       47,478 (60%)     run 3, the same layout, same record
+2026-12-23 04:39, a398878, ECO 2    4      ECO stage, final views   0.0       0            6.4       not kept  0       47,478 (60%)     run 4, the same layout, same record
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 
 A WNS of 0.0 is reported when setup is met. The worst setup slack was
@@ -76,6 +81,12 @@ whole run of 20:16, recorded in ``2026-12-22-2016-3e05c9e-whole.rst`` with
 ECO 2's sign-off run again alone and ECO 1's checks on commit 961bceb. The
 third attempt on the rates is in
 ``2026-12-22-2037-recheck-absorption-trial.rst``.
+
+The ECO stage was run four times on the base of the whole run of 20:16
+after its patch and repair were made to repeat, and the four runs gave the
+same routed DEF to the byte, with a worst setup slack of 4.4 ps. They and
+the trial before the stage's routed repair are recorded in
+``2026-12-23-0439-eco-stage-repeat.rst``.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures that its record check compares. The current rows come

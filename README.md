@@ -55,7 +55,7 @@ is an estimate.
 
 | Target | Specification | Base | ECO 2 |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 800 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +5.3 ps (queue read data to the next queue read address); +5.2 ps in the flow's own extraction; -0.5 ps at placement with ideal clocks | +5.0 ps (the same loop); the revision's own final timing reads -0.62 ps on a count of lane 2's signal queue in the crossbar |
+| Setup at SS 0.63 V 100 C, 800 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +5.3 ps (queue read data to the next queue read address); +5.2 ps in the flow's own extraction; -0.5 ps at placement with ideal clocks | +5.0 ps (the same loop); the revision's own final timing read -0.62 ps on a count of lane 2's signal queue in the crossbar, and +4.4 ps with the stage's repair on routed wires (runs of 2026-12-23) |
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.2 ps at FF, +21.8 ps at SS | +7.2 ps at FF, +21.8 ps at SS |
 | Router DRC, sign-off DRC and LVS | no marker | 0 router violations; drc and lvs pass | 0 router violations in the ECO stage; drc and lvs pass |
 | Drivers, loads, slew, port buffers | as specified | electrical check passes | passes |
@@ -95,9 +95,13 @@ revision's routed DEF with the base's (fill cells apart).
 | Revision tests on RTL and netlists | pass | 3 runs on the RTL, synthesized and routed netlists | 4 runs on the RTL (two added at commit 961bceb) |
 
 ECO 2 adds the four flag flops and their logic (109 cells of the patch)
-and 20 buffers of the stage's own repair. The patch and the repair vary by
-a few cells from run to run (112 and 27 in the run of 15:12), because the
-patch's proofs and the repair run under different machine load. ECO 1's
+and 20 buffers of the stage's own repair. In the runs of release 1.0 the
+patch and the repair varied by a few cells from run to run (112 and 27 in
+the run of 15:12), because the patch script tried candidate nets in the
+hash order of Python's sets. The stage now repeats. Four runs on the
+release's routed base gave the same patch, 19 buffers of repair on
+placement estimates and one of repair on routed wires, and the same routed
+DEF to the byte (record of the repeating ECO stage in `runs/`). ECO 1's
 patch rebuilds the cones
 behind the fence decisions that the flush changes, because the routed base
 has no net for most of them; three attempts and their figures are in
@@ -157,8 +161,12 @@ judges it:
   is not laid out and has no database or views.
 - Setup margin: +5.3 ps in sign-off, short of the 10 ps we aim for, and
   -0.5 ps at placement with ideal clocks (three attempts in `runs/`).
-- ECO 2's own final timing reads one endpoint 0.62 ps short, which the
-  sign-off's extraction meets.
+- ECO 2's layout from the repeating ECO stage (+4.4 ps in its own final
+  timing) has been through the sign-off's timing checks alone (setup
+  +5.0 ps at SS, hold +7.2 ps at FF, and 795.6 ps of minimum period in its
+  SS view), not the whole sign-off or the other views. The release's ECO 2
+  figures come from the layout that read one endpoint 0.62 ps short in the
+  stage's own timing.
 - DR-43 of the design review (a recheck whose pick stays on a busy
   connection) is not fixed, and no run covers it.
 
