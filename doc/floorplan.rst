@@ -69,11 +69,12 @@ The outline is set in ``flow/settings.tcl`` and is fixed at RTL freeze.
 Columns and widths
 ------------------
 
-Every macro column holds 168 um of macros and stands on the south edge. A
-lane's left column holds two 256x128 bucket macros (2 x 84 um), and its
-right column one bucket macro and the two word macros (84 + 2 x 42 um). The
-fence has the same height in its two queue columns. The table column holds
-four register files, 4 x 33.6 = 134.4 um.
+Every macro column but the table's holds 168 um of macros and stands on
+the south edge. A lane's left column holds two 256x128 bucket macros
+(2 x 84 um), and its right column one bucket macro and the two word macros
+(84 + 2 x 42 um). The fence has the same height in its two queue columns.
+The table column holds four register files, 4 x 33.6 = 134.4 um, and is
+placed for its read paths as described below.
 
 Stacked macros keep 0.288 um apart, six M4 tracks. Every macro has a pin
 48 nm above its bottom edge, and the first detailed route of abutted
@@ -82,6 +83,36 @@ the macro below, one at each joint that carries such a pin. The gap is a
 whole number of M4 track pitches (48 nm), so that the pins of the upper
 macros stay on tracks. A three-macro column is therefore 168.576 um high,
 and the band above it is 229.77 - 168.576 = 61.194 um high.
+
+Table column
+------------
+
+The ack stage reads one table bank, compares the row with the ack's PSN
+and writes the result into the walk list, in one cycle. The ack logic
+gathers beside the west pins (y 40 to 130 um), and the walk list lies in
+the walker channel across the west queue column. A register file's read
+pins lie in the lowest 6.1 um of its west edge, so with four upright banks
+on the south edge they spread over 108 um, and the lowest bank's read data
+ran 63 um to the ack logic before it could start across to the walk list.
+That bank's paths were the only placed paths short of setup (-0.5 ps with
+ideal clocks), while those of the other three banks had 10.5 to 18.4 ps.
+
+The lower two banks (CT0 and CT1) therefore stand upside down, with their
+read pins at their top edges:
+
+- The read pins of the four banks then span 80 um. Measured from the
+  column's bottom, they lie from 27.5 to 33.6 um (CT0), 61.4 to 67.5 um
+  (CT1), 67.9 to 73.9 um (CT2) and 101.8 to 107.8 um (CT3).
+- The column stands 17.28 um (64 rows) above the south edge, which puts
+  the middle of that span at y 85 um, the middle of the west pin span.
+  Its top is at 152.6 um.
+- An upside-down register file's pins fall half an M4 track off the grid,
+  so each of the two lower banks stands 24 nm higher, and the gap between
+  CT1 and CT2 is 0.312 um. The router finds no access point on a pin
+  between tracks.
+
+The rows below the column are 15.1 um high after the keep-out, so they get
+taps.
 
 The fence keeps the share of the core width that it had in the first
 placement, 95 of 330.048 um (28.8%). That placement filled the fence to
@@ -95,7 +126,7 @@ From west to east the fence holds:
 Part                Width (um)  Contents
 =================== =========== ============================================
 ack logic           22.0        port flops, ack buffer, table read and PSN update
-table column        8.36        CT0 to CT3, pins facing west
+table column        8.36        CT0 to CT3, pins facing west, CT0 and CT1 upside down
 queue column        16.72       Q0 and Q1, mirrored, pins facing east
 walker channel      35.398      walker, below the tail store in the band
 queue column        16.72       Q2 and Q3, pins facing west
@@ -126,9 +157,10 @@ other edges. Abutted sides have no gap, so they lose nothing.
 Every macro either touches a core edge or keeps at least 14 um of rows to
 it, because shorter row pieces beside a macro get no taps. The floorplan
 script stops on a macro that breaks this. The table column is 22 um from
-the west edge, its top is 95.4 um below the north edge, and the other
-column tops are 61.77 um below it. Lane 3's right column touches the east
-edge, and every column touches the south edge.
+the west edge and 17.3 um from the south edge, its top is 77.2 um below
+the north edge, and the other column tops are 61.77 um below it. Lane 3's
+right column touches the east edge, and every other column touches the
+south edge.
 
 After the keep-outs, the rows give:
 
@@ -136,7 +168,8 @@ After the keep-outs, the rows give:
 Region              Rows (um)               Area (um2)
 =================== ======================= ==============
 ack logic           19.82 x 168, and above  3,600
-                    the table column
+                    and below the table
+                    column
 walker channel      31.05 x 168             5,220
 each lane channel   23.60 x 168             3,970
 north band          344.79 x 61.6           20,810

@@ -82,17 +82,27 @@ set fence_width [expr {$core_width - [llength $slices] * $slice_width}]
 proc macro_width {inst} { expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])} }
 proc macro_height {inst} { expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])} }
 
-# Stacks a column from the south edge. R0 puts the pins on the west side,
-# MY on the east side. Stacked macros keep one row apart, because a wire to
-# a pin at the bottom edge of one macro breaks M4 spacing to the macro below
-# when they abut.
-proc place_column {insts x orientation} {
+# Stacks a column from the south edge or from a given height, with one
+# orientation for the column or one for each macro from the bottom. R0 puts
+# the pins on the west side, MY on the east side, and MX turns a macro
+# upside down. Stacked macros keep one row apart, because a wire to a pin at
+# the bottom edge of one macro breaks M4 spacing to the macro below when
+# they abut.
+# Mirrored upside down, the pins fall half an M4 track off the grid, so
+# such a macro is moved up by half a track and the macro above it by the
+# other half. The router finds no access point on a pin between tracks.
+proc place_column {insts x orientations {y 0.0}} {
   upvar #0 macro_stack_gap gap
-  set y 0.0
+  set pitch 0.048
   set macro_total 0.0
+  set index 0
   foreach inst $insts {
+    set orientation [lindex $orientations [expr {min($index, [llength $orientations] - 1)}]]
+    set offset [expr {$orientation eq "MX" ? $pitch / 2 : 0.0}]
+    set y [expr {ceil(round(($y - $offset) / $pitch * 1000) / 1000.0) * $pitch + $offset}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
+    incr index
     set y [expr {$y + [macro_height $inst] + $gap}]
     set macro_total [expr {$macro_total + [macro_height $inst]}]
   }
@@ -100,10 +110,16 @@ proc place_column {insts x orientation} {
 }
 
 # FENCE COLUMNS
-# The table faces the ack logic at the west pins. The queue columns face each
-# other across the walker, and the east one abuts lane 0 back to back.
+# The table faces the ack logic at the west pins. Its lower two banks stand
+# upside down, so that the read pins of all four lie within 80 um, and the
+# column is lifted 64 rows so that their middle meets that of the west pin
+# span, where the ack logic gathers. Upright on the south edge, the lowest
+# bank's read data ran 63 um to the ack logic.
+# The queue columns face each other across the walker, and the east one
+# abuts lane 0 back to back.
 set table_x $ack_width
-place_column $table $table_x R0
+set table_lift 17.28
+place_column $table $table_x {MX MX R0 R0} $table_lift
 set queue_west_x [expr {$table_x + [macro_width [lindex $table 0]]}]
 place_column [lrange $queue 0 1] $queue_west_x MY
 set queue_east_x [expr {$fence_width - [macro_width [lindex $queue 2]]}]

@@ -12,6 +12,9 @@ ASPECT_TOLERANCE = 0.02
 UTILIZATION_RANGE = (0.50, 0.62)
 EDGE_CLEARANCE_UM = 14.0
 COLUMN_HEIGHT_UM = 168.0
+TABLE_LIFT_UM = 17.28
+TABLE_ORIENTATIONS = ["FS", "FS", "N", "N"]
+M4_PITCH_UM = 0.048
 SCAN_CHAINS = 16
 CFG_CHAIN = 15
 SLVT_SHARE = 0.25
@@ -198,22 +201,31 @@ def check_macros(design, macros, settings, width, height, report):
         problems.append(f"{len(macros)} macros placed, 28 expected")
 
     # Columns stand on the south edge, hold one column of macro height and
-    # keep the stacking gap between macros.
+    # keep the stacking gap between macros. The table column stands on its
+    # lift, and half an M4 track more keeps the pins of an upside-down bank
+    # on tracks.
     gap = round(float(settings["macro_stack_gap"]) * units)
+    half_track = round(M4_PITCH_UM / 2 * units)
     columns = defaultdict(list)
     for name, box in macros.items():
         columns[box[2]].append((box[3], box[5], name))
     for x, stack in sorted(columns.items()):
         stack.sort()
-        if stack[0][0] != 0:
-            problems.append(f"column at x {x / units:.3f} does not start on the south edge")
+        is_table = all(macros[entry[2]][0] == "fakeregfile_128x64" for entry in stack)
+        bottom = round(TABLE_LIFT_UM * units) if is_table else 0
+        allowed = (0, half_track) if is_table else (0,)
+        if stack[0][0] - bottom not in allowed:
+            problems.append(f"column at x {x / units:.3f} starts at {stack[0][0] / units:.3f} um, not {bottom / units:.3f}")
         for below, above in zip(stack, stack[1:]):
-            if above[0] - below[1] != gap:
+            if above[0] - below[1] - gap not in allowed:
                 problems.append(f"{above[2]} is {(above[0] - below[1]) / units:.3f} um above {below[2]}, not the stacking gap")
         height = sum(entry[1] - entry[0] for entry in stack) / units
-        is_table = all(macros[entry[2]][0] == "fakeregfile_128x64" for entry in stack)
         if not is_table and abs(height - COLUMN_HEIGHT_UM) > 0.001:
             problems.append(f"column at x {x / units:.3f} holds {height:.3f} um of macros")
+        if is_table:
+            for entry, expected in zip(stack, TABLE_ORIENTATIONS):
+                if macros[entry[2]][1] != expected:
+                    problems.append(f"{entry[2]} is {macros[entry[2]][1]}, {expected} expected")
 
     # Flush with an edge, or a full tap row away from it.
     for name, (master, orient, x0, y0, x1, y1) in macros.items():
@@ -228,7 +240,7 @@ def check_macros(design, macros, settings, width, height, report):
     fence_width = float(settings["fence_width"])
     for name, (master, orient, x0, y0, x1, y1) in macros.items():
         if "u_fence" in name and master == "fakeregfile_128x64":
-            expected = "N"
+            continue
         elif "u_fence" in name:
             expected = "FN" if x0 < fence_width * units / 2 else "N"
         elif master == "fakeram_256x64":
