@@ -51,6 +51,9 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-22 23:14, 3e05c9e, ECO 2    4      sign-off again, alone    0.0       0            7.2       0         0       47,478 (60%)     ``2026-12-22-2016-3e05c9e-whole.rst``
 2026-12-22 23:33, 961bceb, ECO 1    4      RTL checks only                                                                              same record
 2026-12-23 00:02, cb5b0c8           4      CI, detailed route       0.0       0            6.4       0         0       47,472 (60%)     CI only, no record
+2026-12-23 04:12, T1 table          4      detailed route, stopped  -7.19     -90.58       6.3       not read  not run 47,463 (60%)     ``2026-12-23-0437-placed-slack.rst``
+2026-12-23 04:18, T2 table          4      placement                -18.46    -1,963       17.8      0.100     not run 46,537 (59%)     same record
+2026-12-23 04:37, 0edb1c9           4      final views, slack check 0.0       0            7.2       not read  0       47,430 (60%)     same record
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 
 A WNS of 0.0 is reported when setup is met. The worst setup slack was
@@ -76,6 +79,13 @@ whole run of 20:16, recorded in ``2026-12-22-2016-3e05c9e-whole.rst`` with
 ECO 2's sign-off run again alone and ECO 1's checks on commit 961bceb. The
 third attempt on the rates is in
 ``2026-12-22-2037-recheck-absorption-trial.rst``.
+
+The runs of 2026-12-23 moved the table column for the placed setup slack.
+T1 and T2 were trials of its form, and the run of 04:37 is the committed
+floorplan, which met setup by 5.40 ps at placement, 4.91 ps in the final
+views and 10.68 ps in the sign-off's slack check. Its WNS and hold are
+those of the final views. T1 stopped in detailed routing, and its figures
+are those of the global route.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures that its record check compares. The current rows come

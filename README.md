@@ -156,7 +156,11 @@ judges it:
 - ECO 1's patch: 9,625 cells against the limit of 250, so the revision
   is not laid out and has no database or views.
 - Setup margin: +5.3 ps in sign-off, short of the 10 ps we aim for, and
-  -0.5 ps at placement with ideal clocks (three attempts in `runs/`).
+  -0.5 ps at placement with ideal clocks in release 1.0. With the table
+  column of commit 0edb1c9 placement meets by 5.40 ps and the sign-off's
+  slack check reads +10.68 ps at SS, but that layout has not had a whole
+  run, and its core_clk skew at SS is 47.5 ps
+  (`runs/2026-12-23-0437-placed-slack.rst`).
 - ECO 2's own final timing reads one endpoint 0.62 ps short, which the
   sign-off's extraction meets.
 - DR-43 of the design review (a recheck whose pick stays on a busy
