@@ -110,8 +110,10 @@ Routed utilization               59.6%              59.5%
 Placed cell area (um2)           46,563             46,503
 ================================ ================== ==================
 
-The slack, route, floorplan and layout checks passed, and the sign-off's
-electrical check passed 13 of 13 items. CT0's clock pins now stand 19 um
+The slack, route, floorplan and layout checks passed. The sign-off's
+electrical check passed 13 of 13 items, its early run passed the taps on
+the placed DEF, and its placement, macro, grid and routing checks passed
+on the final layout (die area 79,222 um2). CT0's clock pins now stand 19 um
 above the south edge, and it was clocked 13.9 ps ahead at the tree,
 24.5 ps on the global route's wires and 21.8 ps in the final layout. Its
 read paths still had +7.9 ps at the tree.
@@ -135,8 +137,9 @@ Not checked
 - The global route's congestion reports list 8 gcells before repair and
   10 after it with one track over capacity, and its overflow figure was
   not read. Detailed routing ended with no violation.
-- IR drop, DRC, LVS, equivalence, gate-level runs and the ECO 2 layout on
-  the new base were not run. The power grid and the outline did not change.
+- Power, IR drop, antennas, DRC, LVS, equivalence, gate-level runs and
+  the ECO 2 layout on the new base were not run. The power grid and the
+  outline did not change.
 - The west pins are placed after the macros, and they moved with the
   table column (``ack_psn`` now spans y 50.9 to 109.2 um, still within
   40 to 130 um). The pin table of *Integration notes* was not derived
