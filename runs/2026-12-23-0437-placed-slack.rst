@@ -115,8 +115,8 @@ electrical check passed 13 of 13 items, its early run passed the taps on
 the placed DEF, and its placement, macro, grid and routing checks passed
 on the final layout (die area 79,222 um2). CT0's clock pins now stand 19 um
 above the south edge, and it was clocked 13.9 ps ahead at the tree,
-24.5 ps on the global route's wires and 21.8 ps in the final layout. Its
-read paths still had +7.9 ps at the tree.
+24.5 ps on the global route's wires, and the least SRAM advance in the
+final layout is 21.8 ps. Its read paths still had +7.9 ps at the tree.
 
 The final setup is 0.3 ps below the release's, on a walk list path between
 registers whose launch clock arrives 349 ps and capture clock 293 ps
