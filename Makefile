@@ -10,6 +10,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include model/model.mk
 include tools/bench.mk
+include tests/bench/bench.mk
 include tools/checks.mk
 include tools/equivalence.mk
 include eco/eco.mk
