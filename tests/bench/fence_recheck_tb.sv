@@ -598,7 +598,7 @@ module fence_recheck_tb;
   // and of its walk.
   localparam int WALK_FIRST  = -3;
   localparam int WALK_LAST   = 14;
-  localparam int LEAD_CYCLES = 30;       // stream acks ahead of the descriptors
+  localparam int LEAD_CYCLES = 30;       // stream acks ahead of the descriptors, which then outlasts the release limit
 
   task automatic walk_round(int connection, int offset, int mode, ref bit reached[int]);
     ack_item     items[$];
@@ -613,7 +613,7 @@ module fence_recheck_tb;
     if (mode == STREAM_NONE) begin
       ack_at(connection, psn + 24'd1, start + LEAD_CYCLES + 1 + offset);
     end else begin
-      stream_around(items, connection, mode, LEAD_CYCLES + 60);
+      stream_around(items, connection, mode, LEAD_CYCLES + RELEASE_LIMIT + 20);
       items[LEAD_CYCLES + 1 + offset].connection = connection;
       items[LEAD_CYCLES + 1 + offset].psn        = psn + 24'd1;
       push_items(items, start);
@@ -814,7 +814,7 @@ module fence_recheck_tb;
     if (mode == STREAM_NONE) begin
       ack_at(connection, psn, start + LEAD_CYCLES + 1 - offset);
     end else begin
-      stream_around(items, connection, mode, LEAD_CYCLES + 60);
+      stream_around(items, connection, mode, LEAD_CYCLES + RELEASE_LIMIT + 20);
       items[LEAD_CYCLES + 1 - offset].connection = connection;
       items[LEAD_CYCLES + 1 - offset].psn        = psn;
       push_items(items, start);
