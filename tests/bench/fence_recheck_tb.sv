@@ -781,10 +781,37 @@ module fence_recheck_tb;
     settle({name, ": drained"});
   endtask
 
+  // Twelve descriptors passed on arrival on emptied lists of all four
+  // banks, taken back to back, so that rechecks wait for one another. With
+  // no other acks each is held to the release limit. Under a full stream
+  // every one needs a claimed cycle, which the interface does not bound
+  // for many at once, so they need only be released, each once.
+  localparam int BURST = 12;
+
+  task automatic burst_round(int first, bit stream, string name);
+    ack_item items[$];
+    int      targets[$];
+    for (int k = 0; k < BURST; k++)
+      targets.push_back(first + k);
+    empty_lists(targets, {name, ": lists emptied"});
+    last_step = name;
+    if (stream) begin
+      stream_items(items, STREAM_ACKS, -1);
+      push_items(items, cycle);
+      tick(STREAM_GAP / 2);
+    end
+    foreach (targets[k])
+      put(targets[k], base_psn(targets[k]) + 24'd5, index_of(targets[k]), stream ? 0 : RELEASE_LIMIT,
+          $sformatf("%s, connection %0d", name, targets[k]));
+    settle(name);
+  endtask
+
   task automatic test_full_stream();
     stream_round(-1, 240, "full stream on all four banks");
     stream_round(1, 248, "full stream on bank 1");
     stream_round(2, 256, "full stream on bank 2");
+    burst_round(264, 1'b0, "burst of rechecks, no other acks");
+    burst_round(276, 1'b1, "burst of rechecks, full stream on all four banks");
     check_registers("full stream");
   endtask
 
@@ -834,6 +861,41 @@ module fence_recheck_tb;
     return text;
   endfunction
 
+  // The list is emptied and acknowledged at base + 10, and a descriptor at
+  // base + 15, not yet passed, is taken while an ack of base + 15 arrives
+  // from 3 edges before it to 12 after it. The ack finds an empty list and
+  // writes its PSN to the table, so the descriptor's side read meets that
+  // write in every cycle of its read. Whichever sees the other, the
+  // descriptor must be released.
+  localparam int BESIDE_FIRST = -3;
+  localparam int BESIDE_LAST  = 12;
+
+  task automatic beside_round(int connection, int offset, int mode, ref bit reached[int]);
+    ack_item     items[$];
+    logic [23:0] psn;
+    longint      start;
+    int          id;
+    string       name;
+
+    name = $sformatf("ack beside the enqueue, %s, ack at offset %0d", stream_name(mode), offset);
+    last_step = name;
+    psn   = base_psn(connection) + 24'd15;
+    start = cycle;
+    if (mode == STREAM_NONE) begin
+      ack_at(connection, psn, start + LEAD_CYCLES + 1 + offset);
+    end else begin
+      stream_around(items, connection, mode, LEAD_CYCLES + RELEASE_LIMIT + 20);
+      items[LEAD_CYCLES + 1 + offset].connection = connection;
+      items[LEAD_CYCLES + 1 + offset].psn        = psn;
+      push_items(items, start);
+    end
+    tick(LEAD_CYCLES);
+    id = descriptor_edge.size();
+    put(connection, psn, index_of(connection), RELEASE_LIMIT, name);
+    settle(name);
+    reached[int'(ack_edge[connection] - descriptor_edge[id])] = 1'b1;
+  endtask
+
   task automatic test_emptied();
     int connection;
     connection = 300;
@@ -857,6 +919,18 @@ module fence_recheck_tb;
         emptied_round(connection++, offset, mode, 1'b1, reached);
       $display("bench: first descriptor, %s: taken at offsets%s from the first ack", stream_name(mode), offset_list(reached));
     end
+    connection = 360;
+    for (int mode = STREAM_NONE; mode <= STREAM_OWN_BANK; mode++) begin
+      int connections[$];
+      bit reached[int];
+      for (int offset = BESIDE_FIRST; offset <= BESIDE_LAST; offset++)
+        connections.push_back(connection++);
+      empty_lists(connections, "ack beside the enqueue: lists emptied");
+      foreach (connections[k])
+        beside_round(connections[k], BESIDE_FIRST + k, mode, reached);
+      $display("bench: ack beside the enqueue, %s: ack sampled at offsets%s from the descriptor",
+               stream_name(mode), offset_list(reached));
+    end
     check_registers("emptied list");
   endtask
 
@@ -866,7 +940,8 @@ module fence_recheck_tb;
   // that PSN the ack's walk releases the first and rechecks release the
   // rest, the last within 32 n cycles of the ack. A descriptor one PSN
   // later stays pending until its own ack.
-  task automatic equal_round(int connection, int count, int mode, bit with_ack);
+  task automatic equal_round(int connection, int count, int mode, bit with_ack,
+                             int later_delay = -1, logic [23:0] later_step = 24'd1);
     ack_item     items[$];
     logic [23:0] psn;
     longint      acked;
@@ -877,6 +952,8 @@ module fence_recheck_tb;
     name = $sformatf("DR-12, %0d at one PSN, %s", count, stream_name(mode));
     if (with_ack)
       name = {name, ", arriving with the ack"};
+    if (later_delay >= 0)
+      name = {name, $sformatf(", ack of PSN + %0d after %0d cycles", later_step, later_delay)};
     last_step = name;
     psn   = base_psn(connection);
     first = descriptor_edge.size();
@@ -912,10 +989,79 @@ module fence_recheck_tb;
       acked = descriptor_edge[first + count - 1];
     for (int k = 0; k < count; k++)
       add_watch(first + k, acked, acked + RECHECK_CYCLES * count, $sformatf("%s, descriptor %0d", name, k));
+    if (later_delay >= 0) begin
+      ack_at(connection, psn + later_step, acked + later_delay - 1);
+      settle(name);
+      return;
+    end
     settle(name);
     hold_pending(first + count, {name, ", next PSN"});
     ack_now(connection, psn + 24'd1);
     settle({name, ": next PSN acknowledged"});
+  endtask
+
+  // Twenty connections with two descriptors at one PSN each get their
+  // acks back to back, so that twenty walks stop on an equal PSN at once.
+  task automatic equal_burst(int first, int connections);
+    int first_id;
+    int waited;
+    last_step = "DR-12, twenty runs at once";
+    for (int c = first; c < first + connections; c++) begin
+      ack_now(c, base_psn(c) - 24'd1);
+      put(c, base_psn(c), index_of(c));
+      put(c, base_psn(c), index_of(c));
+    end
+    settle("DR-12, twenty runs at once: pending");
+    first_id = descriptor_edge.size() - 2 * connections;
+    for (int c = first; c < first + connections; c++)
+      ack_now(c, base_psn(c));
+    waited = 0;
+    while (reference_model::acked_psn[first + connections - 1] != base_psn(first + connections - 1) && waited < 200) begin
+      tick();
+      waited++;
+    end
+    for (int k = 0; k < 2 * connections; k++) begin
+      int c;
+      c = first + k / 2;
+      add_watch(first_id + k, ack_edge[c], ack_edge[c] + 2 * RECHECK_CYCLES,
+                $sformatf("DR-12, twenty runs at once, connection %0d descriptor %0d", c, k % 2));
+    end
+    settle("DR-12, twenty runs at once");
+  endtask
+
+  // While the second walk of a run of three waits, twelve descriptors
+  // passed on arrival come on other connections from 56 cycles after the
+  // ack, one per cycle, so that their rechecks meet the run's recheck.
+  task automatic equal_beside_enqueues(int connection, int first_target);
+    int targets[$];
+    int first_id;
+    int waited;
+    string name;
+    name = "DR-12, run of three beside enqueue rechecks";
+    for (int k = 0; k < 12; k++)
+      targets.push_back(first_target + k);
+    empty_lists(targets, {name, ": lists emptied"});
+    ack_now(connection, base_psn(connection) - 24'd1);
+    for (int k = 0; k < 3; k++)
+      put(connection, base_psn(connection), index_of(connection));
+    settle({name, ": pending"});
+    first_id = descriptor_edge.size() - 3;
+    last_step = name;
+    ack_now(connection, base_psn(connection));
+    waited = 0;
+    while (reference_model::acked_psn[connection] != base_psn(connection) && waited < 200) begin
+      tick();
+      waited++;
+    end
+    for (int k = 0; k < 3; k++)
+      add_watch(first_id + k, ack_edge[connection], ack_edge[connection] + 3 * RECHECK_CYCLES,
+                $sformatf("%s, descriptor %0d", name, k));
+    while (cycle < ack_edge[connection] + 55)
+      tick();
+    foreach (targets[k])
+      put(targets[k], base_psn(targets[k]) + 24'd5, index_of(targets[k]), RELEASE_LIMIT,
+          $sformatf("%s, connection %0d", name, targets[k]));
+    settle(name);
   endtask
 
   task automatic test_dr12();
@@ -925,6 +1071,14 @@ module fence_recheck_tb;
     equal_round(323, 3, STREAM_OTHER_BANKS, 1'b0);
     equal_round(324, 3, STREAM_OWN_BANK, 1'b0);
     equal_round(325, 1, STREAM_OWN_BANK, 1'b0);
+    equal_round(326, 3, STREAM_NONE, 1'b0, 20);
+    equal_round(327, 3, STREAM_NONE, 1'b0, 60);
+    equal_round(328, 3, STREAM_NONE, 1'b0, 64);
+    equal_round(329, 3, STREAM_NONE, 1'b0, 68);
+    equal_round(330, 3, STREAM_NONE, 1'b0, 90);
+    equal_round(331, 3, STREAM_NONE, 1'b0, 70, 24'd64);
+    equal_burst(340, 20);
+    equal_beside_enqueues(360, 361);
     check_registers("DR-12");
   endtask
 
