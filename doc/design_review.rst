@@ -436,8 +436,9 @@ late change, and low a fault that the flow would catch, but late.
        in the ack stage in every other cycle is not served until that
        stops; not fixed. A pick that moves on past a busy connection was
        tried on a copy with the recheck absorption trial and not taken in.
-     - Starvation run for the 32-cycle claim. No run covers the pick held on
-       a busy connection.
+     - Starvation run for the 32-cycle claim. Run ``+test=dr43`` of the
+       fence recheck bench holds the pick on a busy connection and fails on
+       this RTL when the busy connection's number is below the target's.
    * - DR-44
      - A close waiting at a core reset, and in-use bits in gated rows of the
        tail store, could survive the reset.

@@ -529,6 +529,150 @@ Not tested in either revision: ``LANES`` = 2. The close sweep of
 runs that answer waits during a held flush allow 200 cycles, because
 *Interface* gives no bound there.
 
+Fence recheck bench
+-------------------
+
+A second bench, ``fence_recheck_tb`` in ``tests/bench/``, drives the
+fence's rechecks at the ports. It was written from *Interface* and from
+*Specification* (Fence unit) without reference to the fence RTL. It reuses
+the main bench's transport model, stream sources and sinks, register driver
+and reference model, and its own monitor feeds the model in the same order
+(write-throughs, then acks, then descriptors). ``make recheck-bench`` builds
+it in Verilator with 4 threads and runs the six runs below, and
+``RECHECK_BENCH_RTL`` points the build at another copy of the RTL.
+
+Every descriptor is an add with an operand of its own, and each connection
+writes one index of its own, so a signal that is released twice, out of
+order or not at all shows in the model's check of that word. Ack streams
+run at one ack per cycle on connections 448 to 479, which are never in use,
+so that they keep the table read stage busy and post no walk. The bench
+also holds the block to these limits:
+
+- A descriptor that is passed on arrival is written through within 100
+  cycles of being taken. This is the limit of the starvation run, which
+  covers the 32-cycle claim of *Interface* (Credits on the west edge) for a
+  recheck and for a first enqueue.
+- Of n descriptors at one PSN, each is written through within 32 n cycles
+  of the ack that passes them (*Interface*, Throughput and latency).
+- A descriptor that is not passed stays pending for 100 cycles, until an
+  ack passes it.
+- Each credit comes back within 64 cycles of its ack, plus two cycles for
+  each signal passed ahead of it.
+- At the end of a run ``STATUS`` reads 0x1F, and ``FREE_SLOTS``,
+  ``DROPPED_ACKS`` and every lane's ``SIGNALS`` match the model.
+
+Where a run sweeps an ack or a descriptor over a range of cycles, it prints
+the offsets at which the two actually met, so that a change of pipeline
+depth cannot move the sweep off its target unseen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - ``+test=dr43``
+     - DR-43. A busy connection takes a descriptor and an ack every other
+       cycle for 600 cycles, each ack passing one more descriptor, so an
+       ack of it is in the ack stage every other cycle and each enqueue
+       posts a recheck of it. A target connection with an emptied list,
+       acknowledged ten PSNs ahead, gets three descriptors that are already
+       passed, 180 cycles apart, and each must be written through within
+       100 cycles while the stream runs on. The run fails if fewer than 40
+       acks of the busy connection arrive in those 100 cycles. Eight
+       rounds: busy and target in bank 0 or in two banks, the busy number
+       below or above the target's, and in four rounds the busy
+       connection's acks 8 PSNs ahead of its descriptors, so that its own
+       rechecks need walks.
+   * - ``+test=recheck_walk``
+     - A recheck of C that needs a walk while an ack of C starts the walker.
+       C's emptied list is acknowledged at P, descriptors at P, P + 1 and
+       P + 2 follow back to back, and an ack of P + 1 is sampled from 3
+       edges before the first descriptor to 14 after it. With no other
+       acks, with a stream on the other three banks, and with a stream on
+       C's bank. The first two must be released once each and in order,
+       and the third only after its own ack.
+   * - ``+test=recheck_close``
+     - A recheck meeting a close of its connection. A descriptor passed on
+       arrival on C's emptied list is taken at each cycle of a window
+       around a close of C, from before the close is decided until after
+       the descriptor's release (steps of one cycle with no other acks, of
+       two under a stream on the other banks or on C's bank). A refused
+       close must leave the descriptor to its recheck, and a refusal after
+       the descriptor was written through fails. After a close that was
+       carried out, the descriptor, or one reopening the list at or before
+       the old PSN, must wait 100 cycles for a new ack. Each sweep must
+       reach a refusal, and ``FREE_SLOTS`` is checked after each.
+   * - ``+test=full_stream``
+     - Rechecks under a full ack stream of 720 acks, spread over all four
+       banks, on bank 1 and on bank 2. A descriptor passed on arrival comes
+       on an emptied list of each bank in turn, the stream's bank first,
+       110 cycles apart, then on a connection whose first ack is in the
+       stream. Then twelve such descriptors back to back on all banks, held
+       to the 100 cycles with no other acks and only to their release under
+       a stream, since *Interface* bounds no group of rechecks.
+   * - ``+test=emptied``
+     - Passed on arrival onto an emptied list. An ack that releases the one
+       to three descriptors of a list and empties it, with a descriptor
+       passed by it taken from 2 edges before that ack to 12 after. The
+       first descriptor of a connection never used, 0 to 6 edges after its
+       first ack. An ack that finds the list empty and writes its PSN, from
+       3 edges before to 12 after a descriptor that it passes, so that the
+       write meets the descriptor's recheck read. Each with no other acks
+       and with streams on the other banks or on the connection's bank.
+   * - ``+test=dr12``
+     - DR-12. One and three descriptors at the ack's PSN, with no other
+       acks, arriving with the ack, and under streams on the other banks
+       and on the connection's bank, with a descriptor one PSN later that
+       must wait for its own ack. Three at one PSN with a later ack of
+       P + 1 after 20, 60, 64, 68 and 90 cycles, and of P + 64 after 70.
+       Twenty connections with two descriptors at one PSN acknowledged back
+       to back. Twelve descriptors passed on arrival on other connections,
+       one per cycle from 56 cycles after the ack of a run of three.
+
+On the release 1.0 RTL the DR-43 run fails and the other five pass
+(8.4 s for all six). The DR-43 run fails in the four rounds whose busy
+connection has the lower number, three late releases in each, for
+example:
+
+.. code-block:: text
+
+   BENCH ERROR cycle 509, after "DR-43 bank 0, busy 8 below target 12": DR-43
+     bank 0, busy 8 below target 12, arrival after 40 pairs: descriptor on
+     connection 12 PSN 0x40c001 not written through by edge 508, 100 cycles
+     after edge 408, in which 50 acks arrived
+
+With the busy connection above the target, the target's descriptors are
+released within 13 cycles. The longest release in the other runs is 83
+cycles, the last of three at one PSN under a stream on its own bank.
+
+Each run was also seen to fail on a broken copy of the RTL outside the
+repository. One copy is the fence as it stood at commit d5023d5, before
+rechecks and first enqueues could claim a read cycle from the acks. The
+others change only the top level, at the fence's ports, because the bench
+was written without reading the fence's own files. The DR-43 run fails on
+every copy of the release 1.0 fence for DR-43 itself, so the table leaves
+it out for those copies.
+
+====================  ===========================================  ===================================
+Copy                  Change                                       Runs that fail
+====================  ===========================================  ===================================
+release 1.0           none                                         dr43
+fence of d5023d5      rechecks wait until the acks leave a cycle   dr43, full_stream, emptied, dr12
+ack PSN one low       the fence sees each ack's PSN less one, so   dr12 (first round), emptied,
+                      an ack no longer passes its own PSN          recheck_walk, recheck_close
+close of the          the fence closes C ^ 1                       recheck_close (first round)
+neighbour
+descriptor PSN 16     the fence sees each descriptor 16 PSNs       all six, emptied in its first round
+high                  later, so none is passed on arrival
+release repeated      a release whose index equals the one before  recheck_walk (first round),
+                      is sent to the crossbar twice                recheck_close, emptied, dr12
+====================  ===========================================  ===================================
+
+Only the DR-43 failure and the fence of d5023d5 are faults of the fence
+itself, and neither is in the side read. The copies at the ports stand in
+for faults inside it.
+
 Not covered
 -----------
 

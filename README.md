@@ -160,7 +160,9 @@ judges it:
 - ECO 2's own final timing reads one endpoint 0.62 ps short, which the
   sign-off's extraction meets.
 - DR-43 of the design review (a recheck whose pick stays on a busy
-  connection) is not fixed, and no run covers it.
+  connection) is not fixed. The DR-43 run of the fence recheck bench
+  (`make recheck-bench`) fails on it, where the busy connection's number
+  is below the waiting one's.
 
 There are no antenna rules in the kit, so no antenna repair runs. The
 design is one level, so flat timing across a hierarchy does not apply.
