@@ -552,8 +552,10 @@ also holds the block to these limits:
   cycles of being taken. This is the limit of the starvation run, which
   covers the 32-cycle claim of *Interface* (Credits on the west edge) for a
   recheck and for a first enqueue.
-- Of n descriptors at one PSN, each is written through within 32 n cycles
-  of the ack that passes them (*Interface*, Throughput and latency).
+- Of n descriptors at one PSN with no later ack, each is written through
+  within 115 n cycles of the ack that passes them. *Interface*
+  (Throughput and latency) gives about 115 n for the side read, whose walk
+  rechecks wait 64 cycles, and 32 n before it.
 - A descriptor that is not passed stays pending for 100 cycles, until an
   ack passes it.
 - Each credit comes back within 64 cycles of its ack, plus two cycles for
@@ -620,6 +622,10 @@ depth cannot move the sweep off its target unseen.
        3 edges before to 12 after a descriptor that it passes, so that the
        write meets the descriptor's recheck read. Each with no other acks
        and with streams on the other banks or on the connection's bank.
+       Last, the first ack of a connection not in use meets a walk's stop
+       or a first enqueue on its bank, so that it waits in the walk list as
+       a write of its own, and the first descriptor that it passes follows
+       it.
    * - ``+test=dr12``
      - DR-12. One and three descriptors at the ack's PSN, with no other
        acks, arriving with the ack, and under streams on the other banks
@@ -631,7 +637,7 @@ depth cannot move the sweep off its target unseen.
        one per cycle from 56 cycles after the ack of a run of three.
 
 On the release 1.0 RTL the DR-43 run fails and the other five pass
-(8.4 s for all six). The DR-43 run fails in the four rounds whose busy
+(8.2 s for all six). The DR-43 run fails in the four rounds whose busy
 connection has the lower number, three late releases in each, for
 example:
 

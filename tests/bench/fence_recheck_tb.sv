@@ -119,7 +119,7 @@ module fence_recheck_tb;
   // LIMITS
   localparam int RESET_EDGES    = 3;     // a reset acts at the third edge after its input falls
   localparam int RELEASE_LIMIT  = 100;   // taken to written through, for a descriptor passed on arrival
-  localparam int RECHECK_CYCLES = 32;    // per descriptor of a run of equal PSNs, from the ack
+  localparam int RECHECK_CYCLES = 115;   // per descriptor of a run of equal PSNs, from the ack
   localparam int CREDIT_LIMIT   = 64;    // ack to credit with the east ports ready
   localparam int RELEASE_CYCLES = 2;     // added to the credit limit per signal released ahead
   localparam int HOLD_CYCLES    = 100;   // a descriptor that waits for an ack stays pending this long
@@ -896,6 +896,70 @@ module fence_recheck_tb;
     reached[int'(ack_edge[connection] - descriptor_edge[id])] = 1'b1;
   endtask
 
+  // The first ack of a connection c that is not in use meets a table write
+  // on its bank, so it waits in the walk list as a write of its own: the
+  // stop of a walk of w, which releases four descriptors, or the first
+  // enqueue of f. The first descriptor of c, passed by that ack, is taken
+  // in the next cycle, or in the cycle after f's, and its recheck must not
+  // take the older record for the newest.
+  localparam int STOP_LAST    = 12;      // c's ack from 0 to this many edges after w's
+  localparam int ENQUEUE_SPAN = 3;       // f's descriptor from this many edges before c's ack to after it
+
+  task automatic writeback_round(int connection, int partner, int offset, bit enqueue, ref bit reached[int]);
+    longint start;
+    int     first;
+    string  name;
+
+    name = enqueue ? string'("first ack beside a first enqueue") : string'("first ack beside a walk's stop");
+    name = $sformatf("%s, offset %0d", name, offset);
+    last_step = name;
+    start = cycle;
+    first = descriptor_edge.size();
+    if (enqueue) begin
+      ack_at(connection, base_psn(connection) + 24'd10, start + LEAD_CYCLES);
+      tick(LEAD_CYCLES + offset);
+      put(partner, base_psn(partner), index_of(partner));
+      if (offset < 1)
+        tick(1 - offset);
+    end else begin
+      ack_at(partner, base_psn(partner) + 24'd3, start + LEAD_CYCLES);
+      ack_at(connection, base_psn(connection) + 24'd10, start + LEAD_CYCLES + offset);
+      tick(LEAD_CYCLES + offset + 1);
+    end
+    put(connection, base_psn(connection) + 24'd5, index_of(connection), RELEASE_LIMIT, name);
+    settle(name);
+    if (enqueue)
+      reached[int'(descriptor_edge[first] - ack_edge[connection])] = 1'b1;
+    else
+      reached[int'(ack_edge[connection] - ack_edge[partner])] = 1'b1;
+    if (enqueue) begin
+      ack_now(partner, base_psn(partner));
+      settle({name, ": partner acknowledged"});
+    end
+  endtask
+
+  task automatic writeback_rounds();
+    int round;
+    bit reached[int];
+    round = 0;
+    for (int offset = 0; offset <= STOP_LAST; offset++) begin
+      int partner;
+      partner = 428 + round;
+      for (int k = 0; k < 4; k++)
+        put(partner, base_psn(partner) + 24'(k), index_of(partner));
+      settle("first ack beside a walk's stop: descriptors pending");
+      writeback_round(408 + round, partner, offset, 1'b0, reached);
+      round++;
+    end
+    $display("bench: first ack beside a walk's stop: ack sampled at offsets%s from the walk's ack", offset_list(reached));
+    reached.delete();
+    for (int offset = -ENQUEUE_SPAN; offset <= ENQUEUE_SPAN; offset++) begin
+      writeback_round(408 + round, 428 + round, offset, 1'b1, reached);
+      round++;
+    end
+    $display("bench: first ack beside a first enqueue: enqueue taken at offsets%s from the ack", offset_list(reached));
+  endtask
+
   task automatic test_emptied();
     int connection;
     connection = 300;
@@ -931,6 +995,7 @@ module fence_recheck_tb;
       $display("bench: ack beside the enqueue, %s: ack sampled at offsets%s from the descriptor",
                stream_name(mode), offset_list(reached));
     end
+    writeback_rounds();
     check_registers("emptied list");
   endtask
 
@@ -938,7 +1003,7 @@ module fence_recheck_tb;
   // DR-12: EQUAL PSNS
   // An ack whose PSN equals a descriptor's passes it. With n descriptors at
   // that PSN the ack's walk releases the first and rechecks release the
-  // rest, the last within 32 n cycles of the ack. A descriptor one PSN
+  // rest, the last within 115 n cycles of the ack. A descriptor one PSN
   // later stays pending until its own ack.
   task automatic equal_round(int connection, int count, int mode, bit with_ack,
                              int later_delay = -1, logic [23:0] later_step = 24'd1);
