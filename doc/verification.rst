@@ -664,7 +664,7 @@ it out for those copies.
 Copy                  Change                                       Runs that fail
 ====================  ===========================================  ===================================
 release 1.0           none                                         dr43
-fence of d5023d5      rechecks wait until the acks leave a cycle   dr43, full_stream, emptied, dr12
+fence of d5023d5      rechecks wait until the acks leave a cycle   dr43, full_stream, emptied
 ack PSN one low       the fence sees each ack's PSN less one, so   dr12 (first round), emptied,
                       an ack no longer passes its own PSN          recheck_walk, recheck_close
 close of the          the fence closes C ^ 1                       recheck_close (first round)
