@@ -162,6 +162,7 @@ module fence_recheck_tb;
     longint deadline;
     longint acks_at_start;
     string  what;
+    bit     late;
     bit     closed;
   } watch_entry;
 
@@ -297,6 +298,7 @@ module fence_recheck_tb;
     entry.deadline      = deadline;
     entry.acks_at_start = acks_seen;
     entry.what          = what;
+    entry.late          = 1'b0;
     entry.closed        = 1'b0;
     watches.push_back(entry);
   endfunction
@@ -309,12 +311,15 @@ module fence_recheck_tb;
       entry = reference_model::signal_log[watches[k].id];
       if (entry.written) begin
         watches[k].closed = 1'b1;
-        if (cycle - watches[k].start > longest_release) begin
+        if (watches[k].late)
+          $display("bench: %s: written through at last, %0d cycles after edge %0d", watches[k].what,
+                   cycle - watches[k].start, watches[k].start);
+        else if (cycle - watches[k].start > longest_release) begin
           longest_release      = cycle - watches[k].start;
           longest_release_what = watches[k].what;
         end
-      end else if (cycle > watches[k].deadline) begin
-        watches[k].closed = 1'b1;
+      end else if (cycle > watches[k].deadline && !watches[k].late) begin
+        watches[k].late = 1'b1;
         report_error($sformatf("%s: descriptor on connection %0d PSN 0x%06h not written through by edge %0d, %0d cycles after edge %0d, in which %0d acks arrived",
                                watches[k].what, entry.connection, entry.psn, watches[k].deadline,
                                watches[k].deadline - watches[k].start, watches[k].start,
@@ -327,7 +332,7 @@ module fence_recheck_tb;
     int count;
     count = 0;
     foreach (watches[k])
-      count += int'(!watches[k].closed);
+      count += int'(!watches[k].closed && !watches[k].late);
     return count;
   endfunction
 
