@@ -652,6 +652,14 @@ With the busy connection above the target, the target's descriptors are
 released within 13 cycles. The longest release in the other runs is 83
 cycles, the last of three at one PSN under a stream on its own bank.
 
+On the side-read fence of commit b8fa5c6 the other five runs pass, and
+the DR-43 run fails in the same four rounds as on release 1.0. The
+target's three descriptors are written through only when the busy
+connection's stream ends, 177 to 546 cycles after being taken, and with the
+busy connection above the target they are released within 22 cycles. The
+longest release of three descriptors at one PSN there is 259 cycles of the
+345 allowed.
+
 Each run was also seen to fail on a broken copy of the RTL outside the
 repository. One copy is the fence as it stood at commit d5023d5, before
 rechecks and first enqueues could claim a read cycle from the acks. The
