@@ -553,9 +553,8 @@ also holds the block to these limits:
   covers the 32-cycle claim of *Interface* (Credits on the west edge) for a
   recheck and for a first enqueue.
 - Of n descriptors at one PSN with no later ack, each is written through
-  within 115 n cycles of the ack that passes them. *Interface*
-  (Throughput and latency) gives about 115 n for the side read, whose walk
-  rechecks wait 64 cycles, and 32 n before it.
+  within 32 n cycles of the ack that passes them, the bound that
+  *Interface* (Throughput and latency) gives.
 - A descriptor that is not passed stays pending for 100 cycles, until an
   ack passes it.
 - Each credit comes back within 64 cycles of its ack, plus two cycles for
@@ -652,13 +651,12 @@ With the busy connection above the target, the target's descriptors are
 released within 13 cycles. The longest release in the other runs is 83
 cycles, the last of three at one PSN under a stream on its own bank.
 
-On the side-read fence of commit b8fa5c6 the other five runs pass, and
-the DR-43 run fails in the same four rounds as on release 1.0. The
-target's three descriptors are written through only when the busy
-connection's stream ends, 177 to 546 cycles after being taken, and with the
-busy connection above the target they are released within 22 cycles. The
-longest release of three descriptors at one PSN there is 259 cycles of the
-345 allowed.
+On the side-read fence of the fourth attempt on the rates (runs, side
+read to a budget record), which was not taken into the design, the other
+five runs passed with that fence's own equal-PSN bound of about 115 n
+cycles, and the DR-43 run failed in the same four rounds as on release
+1.0. The target's three descriptors were written through only when the
+busy connection's stream ended, 177 to 546 cycles after being taken.
 
 Each run was also seen to fail on a broken copy of the RTL outside the
 repository. One copy is the fence as it stood at commit d5023d5, before

@@ -119,7 +119,7 @@ module fence_recheck_tb;
   // LIMITS
   localparam int RESET_EDGES    = 3;     // a reset acts at the third edge after its input falls
   localparam int RELEASE_LIMIT  = 100;   // taken to written through, for a descriptor passed on arrival
-  localparam int RECHECK_CYCLES = 115;   // per descriptor of a run of equal PSNs, from the ack
+  localparam int RECHECK_CYCLES = 32;    // per descriptor of a run of equal PSNs, from the ack
   localparam int CREDIT_LIMIT   = 64;    // ack to credit with the east ports ready
   localparam int RELEASE_CYCLES = 2;     // added to the credit limit per signal released ahead
   localparam int HOLD_CYCLES    = 100;   // a descriptor that waits for an ack stays pending this long
@@ -1008,7 +1008,7 @@ module fence_recheck_tb;
   // DR-12: EQUAL PSNS
   // An ack whose PSN equals a descriptor's passes it. With n descriptors at
   // that PSN the ack's walk releases the first and rechecks release the
-  // rest, the last within 115 n cycles of the ack. A descriptor one PSN
+  // rest, the last within 32 n cycles of the ack. A descriptor one PSN
   // later stays pending until its own ack.
   task automatic equal_round(int connection, int count, int mode, bit with_ack,
                              int later_delay = -1, logic [23:0] later_step = 24'd1);
