@@ -59,6 +59,7 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-23 04:12, T1 table          4      detailed route, stopped  -7.19     -90.58       6.3       not read  not run 47,463 (60%)     ``2026-12-23-0437-placed-slack.rst``
 2026-12-23 04:18, T2 table          4      placement                -18.46    -1,963       17.8      0.100     not run 46,537 (59%)     same record
 2026-12-23 04:37, 0edb1c9           4      final views, slack check 0.0       0            7.2       not read  0       47,430 (60%)     same record
+2026-12-23 05:48, gate move trial   4      final views              0.0       0            6.8       not read  0       47,304 (60%)     ``2026-12-23-0548-clock-skew.rst``
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 
 A WNS of 0.0 is reported when setup is met. The worst setup slack was
@@ -97,6 +98,11 @@ floorplan, which met setup by 5.40 ps at placement, 4.91 ps in the final
 views and 10.68 ps in the sign-off's slack check. Its WNS and hold are
 those of the final views. T1 stopped in detailed routing, and its figures
 are those of the global route.
+
+The trial of 05:48 moved the clock gates that stood far from their
+registers before the tree. It took core_clk skew at SS from 47.5 to
+40.8 ps but met setup by only 4.75 ps and hold by 6.76 ps in the final
+views, and it was not taken into the flow.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures that its record check compares. The current rows come

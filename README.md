@@ -164,7 +164,10 @@ judges it:
   column of commit 0edb1c9 placement meets by 5.40 ps and the sign-off's
   slack check reads +10.68 ps at SS, but that layout has not had a whole
   run, and its core_clk skew at SS is 47.5 ps
-  (`runs/2026-12-23-0437-placed-slack.rst`).
+  (`runs/2026-12-23-0437-placed-slack.rst`). Most of the rise comes from
+  registers behind clock gates placed up to 100 um away. Moving those
+  gates before the tree gave 40.8 ps but cost final setup and hold, so it
+  was not kept (`runs/2026-12-23-0548-clock-skew.rst`).
 - ECO 2's layout from the repeating ECO stage (+4.4 ps in its own final
   timing) has been through the sign-off's timing checks alone (setup
   +5.0 ps at SS, hold +7.2 ps at FF, and 795.6 ps of minimum period in its
