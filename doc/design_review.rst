@@ -453,11 +453,108 @@ late change, and low a fault that the flow would catch, but late.
      - Withdrawn with the side read. The write registers stay, and the
        synthesized netlist has 90,219 cells (89,710 before).
      - Synthesis and layout check
+   * - DR-46
+     - The side read of the fourth rate attempt drops an enqueue recheck
+       against an older record while an ack taken before the list came
+       into use waits in the walk list as a write of its own. The write
+       lands without a walk, and a descriptor passed on arrival is never
+       released.
+     - high
+     - Fixed in that plan by reading such a recheck again while the walk
+       list holds its connection, then withdrawn with the side read (runs,
+       side read to a budget). The kept fence has no side read, and never
+       takes a recheck while the walk list holds its connection.
+     - Pipeline model of that plan, which found it as a deadlock. The
+       ``emptied`` run of the fence recheck bench parks a first ack in the
+       walk list ahead of the first descriptor that it passes, and passes
+       on the kept fence.
+   * - DR-47
+     - A claimed recheck of C is taken while the walker holds C and posts a
+       second walk from a stale head.
+     - high
+     - No change. In the ack stage a recheck of the connection that the
+       walker holds ends without a walk (DR-36), in the kept fence as in
+       the side read's plan.
+     - Pipeline model (claim rule), ``recheck_walk`` run of the fence
+       recheck bench
+   * - DR-48
+     - Two descriptors with one PSN on an idle block: the side read's
+       64-cycle deferral of the walk recheck puts the second wake-up about
+       80 cycles after the ack.
+     - high
+     - Withdrawn with the side read. In the kept fence the second is
+       released by a recheck that takes the next free read cycle, and
+       *Interface* bounds a run of n at 32 n cycles under acks. Its
+       ack-to-wake-up time on an idle block has not been measured against
+       the 12 cycles of the specification.
+     - ``dr12`` run of the fence recheck bench (32 n limit)
+   * - DR-49
+     - One enqueue reader serves one descriptor per cycle with no spare, so
+       every cycle in which its slots' banks are taken is lost and the map
+       never empties.
+     - high
+     - A second reader was added in that plan, then withdrawn with the
+       side read. The first form's workload gave 0.922 per cycle.
+     - Workload run of the attempt (runs, side read to a budget)
+   * - DR-50
+     - Six PSN bits alias for 64-packet messages, so every walk recheck of
+       such a connection reaches the map.
+     - high
+     - The stop's head slot was checked instead, then withdrawn with the
+       side read.
+     - Pipeline model of that plan
+   * - DR-51
+     - At a 200-cycle round trip about 0.3 walk rechecks per cycle outrun
+       the side read's queue and the map's claims, and acks fall to 0.969
+       per cycle.
+     - high
+     - Not fixed within that budget. Withdrawn with the side read. The kept
+       fence gives 31 of 32 cycles to acks at any round trip.
+     - Not covered. The workload runs at a 48-cycle round trip.
+   * - DR-52
+     - Several sources of the side read may set the map in one cycle over
+       one set port.
+     - medium
+     - Ordered in that plan, then withdrawn with the side read.
+     - Pipeline model of that plan
+   * - DR-53
+     - A claimed first enqueue yields to walker stops on its bank, so its
+       wait has no bound while stops keep coming.
+     - medium
+     - No change. It is the case of DR-28, and applies to the kept fence.
+     - Starvation run
+   * - DR-54
+     - The side read's budget counted too few flops and no data selects.
+     - medium
+     - Recounted at 1,900 cells. Synthesis gave 2,189 and 2,558 cells
+       more than the kept fence, over the budget of 2,000.
+     - Synthesis (runs, side read to a budget)
+   * - DR-55
+     - The side read loads the table's read data nets, which start the ack
+       stage's worst path, twice per captured bit.
+     - medium
+     - Withdrawn with the side read, whose placement read -59.4 ps at best.
+     - Placement run of the attempt
+   * - DR-56
+     - The distance for an empty list, an unused list and a first ack, and
+       whether an equal PSN counts as passed, were not stated in the side
+       read's plan.
+     - low
+     - Stated in that plan. For the kept fence *Specification* (Fence unit)
+       and *Interface* give them.
+     - Pipeline model
+   * - DR-57
+     - The side rows pass several levels of issue logic before the
+       register files' address pins.
+     - low
+     - Withdrawn with the side read.
+     - Placement run of the attempt
 
 A review of the revised plan added DR-17 to DR-24. A review of the fence's
 read-port claims, close rules and SRAM clocking added DR-25 to DR-33. A
 review of the table write registers and the side read for rechecks added
-DR-34 to DR-45. The first review also
+DR-34 to DR-45, and a review of the side read designed to a budget
+(the fourth attempt on the rates) DR-46 to DR-57. The first review also
 recomputed, and found sound, the macro area
 (29,213 um\ :sup:`2`) and power (90 mW), the 330 x 220 um core at 55%, the
 lane port schedule and operation order, the one-to-one lane hash, row
