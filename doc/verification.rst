@@ -670,16 +670,19 @@ it out for those copies.
 Copy                  Change                                       Runs that fail
 ====================  ===========================================  ===================================
 release 1.0           none                                         dr43
-fence of d5023d5      rechecks wait until the acks leave a cycle   dr43, full_stream, emptied
-ack PSN one low       the fence sees each ack's PSN less one, so   dr12 (first round), emptied,
-                      an ack no longer passes its own PSN          recheck_walk, recheck_close
-close of the          the fence closes C ^ 1                       recheck_close (first round)
+fence of d5023d5      rechecks wait until the acks leave a cycle   dr43, full_stream, emptied, dr12
+ack PSN one low       the fence sees each ack's PSN less one, so   recheck_walk, recheck_close,
+                      an ack no longer passes its own PSN          emptied, dr12
+close of the          the fence closes C ^ 1                       recheck_close
 neighbour
-descriptor PSN 16     the fence sees each descriptor 16 PSNs       all six, emptied in its first round
+descriptor PSN 16     the fence sees each descriptor 16 PSNs       all six
 high                  later, so none is passed on arrival
-release repeated      a release whose index equals the one before  recheck_walk (first round),
-                      is sent to the crossbar twice                recheck_close, emptied, dr12
+release repeated      a release whose index equals the one before  recheck_walk, recheck_close,
+                      is sent to the crossbar twice                emptied, dr12
 ====================  ===========================================  ===================================
+
+The table gives the runs of 2026-12-23 06:03 with the 32 n limit for
+equal PSNs.
 
 Only the DR-43 failure and the fence of d5023d5 are faults of the fence
 itself, and neither is in the side read. The copies at the ports stand in
