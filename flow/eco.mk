@@ -3,10 +3,11 @@ ECO_BASE_NETLIST = $(ECO_BASE)/synth/$(FLOW_DESIGN).v
 ECO_BASE_CHOICES = $(ECO_BASE)/synth/choices.txt
 ECO_BASE_DB = $(ECO_BASE)/droute/$(FLOW_DESIGN).odb
 ECO_BASE_DEF = $(ECO_BASE)/droute/$(FLOW_DESIGN).def
+ECO_BASE_ROUTED = $(ECO_BASE)/final/$(FLOW_DESIGN).v
 ECO_PLATFORM = $(FLOW_HOME)/platforms/asap7
 ECO_LEFS = $(wildcard $(ECO_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,$(ECO_PLATFORM)/lef/$(macro).lef)
-ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(ECO_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*))
+ECO_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(ECO_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
 .PRECIOUS: $(ECO_BUILD)/%/synth/$(FLOW_DESIGN).v $(ECO_BUILD)/%/patch.txt $(ECO_BUILD)/%/design.json \
   $(ECO_BUILD)/%/layout/$(FLOW_DESIGN).odb $(ECO_BUILD)/%/final/$(FLOW_DESIGN).def \
@@ -15,6 +16,7 @@ ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(ECO_PLATFORM)
 # The base synthesis and detailed route leave these beside their targets.
 $(FLOW_BUILD)/synth/choices.txt: $(FLOW_NETLIST) ;
 $(FLOW_BUILD)/droute/$(FLOW_DESIGN).def: $(FLOW_DROUTE) ;
+$(FLOW_BUILD)/final/$(FLOW_DESIGN).v: $(FLOW_FINAL) ;
 
 # SYNTHESIS ALIKE
 # The patched copy is synthesized with the base's choices, so that unchanged
@@ -29,7 +31,9 @@ $(ECO_BUILD)/%/design.json: design.json $(ECO_BUILD)/%/synth/$(FLOW_DESIGN).v ec
 
 # PATCH
 # Only nets that the routed base still has are reused, since repair renames
-# some nets of the netlist. Matches are proved in parallel solver sessions.
+# some nets of the netlist, and each is proved against the routed netlist,
+# since repair can also give a name to another function. Matches are proved
+# in parallel solver sessions.
 # Each proof is bounded by solver effort, so that the patch is the same
 # under any load and any number of jobs. The longest proof of ECO 2 took
 # 35 million resource units, about 12 s. A session that runs past the guard
@@ -39,9 +43,9 @@ ECO_PROOF_LIMITS := --proof-resources 100000000 --proof-conflicts 100000 --proof
 
 # A revision whose change feeds large cones lists its cut points in
 # eco/NAME/cuts.txt, so that only the gates at each cut are added.
-$(ECO_BUILD)/%/patch.txt: $(ECO_BUILD)/%/synth/$(FLOW_DESIGN).v $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) scripts/eco_diff.py \
+$(ECO_BUILD)/%/patch.txt: $(ECO_BUILD)/%/synth/$(FLOW_DESIGN).v $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) $(ECO_BASE_ROUTED) scripts/eco_diff.py \
   $(wildcard eco/*/cuts.txt)
-	python3 scripts/eco_diff.py --base $(ECO_BASE_NETLIST) --eco $< --layout $(ECO_BASE_DEF) \
+	python3 scripts/eco_diff.py --base $(ECO_BASE_NETLIST) --eco $< --layout $(ECO_BASE_DEF) --layout-netlist $(ECO_BASE_ROUTED) \
 	  --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) $(ECO_PROOF_LIMITS) --jobs $(ECO_PROOF_JOBS) \
 	  $(if $(wildcard eco/$*/cuts.txt),--cuts eco/$*/cuts.txt) --out $@ | tee $(ECO_BUILD)/$*/patch.log
 

@@ -721,14 +721,31 @@ class Prover:
         pass
 
 
+class Routed:
+    # Repair on the routed base may hand a net's name to another function,
+    # for example when it moves an inverter across the net, so a net of the
+    # synthesized base is reused only where the routed net of that name is
+    # proved to compute the same.
+    def __init__(self, base, routed, effort):
+        self.nets = routed.nets
+        self.prover = Prover(routed, base, effort)
+        self.checked = {}
+
+    def holds(self, net):
+        if net not in self.checked:
+            self.checked[net] = net in self.nets and self.prover.equal(net, net)
+        return self.checked[net]
+
+
 # PATCH
 # A net of the changed netlist is taken from the base where the base has a
 # net of the same function. Synthesis names a net by what it computes, so a
-# net of the same name and signature is taken as it is. Other nets with the
-# same signature are proposed and must be proved. Gates are added only for nets that have no such twin, from each
+# net of the same name and signature is tried first, and other nets with the
+# same signature after it. Each must be proved, by the same gates on the same
+# nets or by the solver. Gates are added only for nets that have no such twin, from each
 # anchor's inputs backwards, and base gates that nothing reads any more are
 # swept.
-def find_cuts(base, eco, effort, layout_nets, pairs):
+def find_cuts(base, eco, effort, layout_nets, routed, pairs):
     # Each cut names a changed net of the revision and the net that keeps the
     # base's expression of it. The base net of that expression is found and
     # proved without cuts, and it must be in the routed base.
@@ -745,7 +762,8 @@ def find_cuts(base, eco, effort, layout_nets, pairs):
                       if value == eco_values[kept] and net in base.driver and (layout_nets is None or net in layout_nets)]
         # A compare of two words is almost always false on random values, so
         # its signature is shared by hundreds of nets and each is tried.
-        match = next((net for net in candidates[:CUT_TRIES] if prover.equal(kept, net)), None)
+        match = next((net for net in candidates[:CUT_TRIES]
+                      if prover.equal(kept, net) and (routed is None or routed.holds(net))), None)
         if match is None:
             # The cone behind such a cut is rebuilt, which the cell count shows.
             print(f"eco_diff: cut {changed} not made, since no net of the routed base computes {kept}")
@@ -754,7 +772,7 @@ def find_cuts(base, eco, effort, layout_nets, pairs):
     return found
 
 
-def make_patch(base, eco, effort, layout_nets, jobs, cut_pairs=()):
+def make_patch(base, eco, effort, layout_nets, routed, jobs, cut_pairs=()):
     if base.ports != eco.ports:
         changed = sorted(port for port in set(base.ports) | set(eco.ports) if base.ports.get(port) != eco.ports.get(port))
         raise NetlistError(f"the ports differ, which the frozen layout cannot take: {changed[:5]}")
@@ -764,7 +782,7 @@ def make_patch(base, eco, effort, layout_nets, jobs, cut_pairs=()):
     # so that the logic behind both is matched as it is. The base net's driver
     # then moves to a net of its own, which feeds the new gates of the cut,
     # and these drive the base net and every load on it.
-    cuts = find_cuts(base, eco, effort, layout_nets, cut_pairs) if cut_pairs else {}
+    cuts = find_cuts(base, eco, effort, layout_nets, routed, cut_pairs) if cut_pairs else {}
     for cut, (_, base_net) in cuts.items():
         eco.cuts[cut] = f"cut:{cut}"
         base.cuts[base_net] = f"cut:{cut}"
@@ -774,6 +792,11 @@ def make_patch(base, eco, effort, layout_nets, jobs, cut_pairs=()):
     eco_values = signatures.of_design(eco)
     def usable(net):
         return net in base.input_nets or (net in base.driver and (layout_nets is None or net in layout_nets))
+
+    # Ports keep their names through layout. The scan outputs, which the
+    # synthesized netlist ties low, are driven by the chains there.
+    def holds(net):
+        return routed is None or net in base.input_nets or net in base.port_nets or routed.holds(net)
 
     by_value = {}
     for net, value in sorted(base_values.items()):
@@ -837,16 +860,19 @@ def make_patch(base, eco, effort, layout_nets, jobs, cut_pairs=()):
             name, pin = eco.driver[net]
             if name in kept:
                 found = base.cells[name]["pins"][pin]
-                if not usable(found):
+                if not usable(found) or not holds(found):
                     found = f"@{name}/{pin}"
-        elif base_values.get(net) == eco_values[net] and usable(net):
-            found = net
         else:
+            # A net of the same name and signature is still proved, because
+            # two cones can share a signature and synthesis can give a
+            # changed cone the name of an old one.
             candidates = [other for other in likeliest(net, by_value.get(eco_values[net], []))[:4] if other not in (net, hint)]
             if hint is not None and usable(hint) and base_values.get(hint) == eco_values[net]:
                 candidates.insert(0, hint)
+            if base_values.get(net) == eco_values[net] and usable(net):
+                candidates.insert(0, net)
             for candidate in candidates:
-                if prover.equal(net, candidate):
+                if prover.equal(net, candidate) and holds(candidate):
                     found = candidate
                     break
         twins[net] = found
@@ -1016,6 +1042,7 @@ def main():
     parser.add_argument("--proof-guard", type=int, default=600, help="seconds after which a hung proof stops the run")
     parser.add_argument("--jobs", type=int, default=1, help="solver sessions at a time")
     parser.add_argument("--layout", help="DEF of the routed base, whose nets alone are reused")
+    parser.add_argument("--layout-netlist", help="netlist of the routed base, against which each reused net is proved")
     parser.add_argument("--out", help="patch file")
     parser.add_argument("--cuts", help="cut points, one a line: changed net, then the net of its base expression")
     parser.add_argument("--expect-empty", action="store_true", help="fail unless the patch is empty")
@@ -1034,7 +1061,11 @@ def main():
         layout_nets = read_layout_nets(arguments.layout) if arguments.layout else None
         cut_pairs = read_cuts(arguments.cuts) if arguments.cuts else []
         effort = {"resources": arguments.proof_resources, "conflicts": arguments.proof_conflicts, "guard": arguments.proof_guard}
-        patch = make_patch(base, eco, effort, layout_nets, arguments.jobs, cut_pairs)
+        routed = None
+        if arguments.layout_netlist:
+            routed = Routed(base, Design(read_netlist(arguments.layout_netlist), directions, anchor_masters, functions,
+                                         arguments.layout_netlist), effort)
+        patch = make_patch(base, eco, effort, layout_nets, routed, arguments.jobs, cut_pairs)
     except (NetlistError, OSError) as error:
         print(f"eco_diff: {error}", file=sys.stderr)
         return 1

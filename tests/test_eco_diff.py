@@ -83,3 +83,25 @@ def test_cut_whose_expression_the_base_lacks_is_not_made(tmp_path):
     assert result.returncode == 0, result.stderr
     assert "cut u_unit.pass not made" in result.stdout
     assert not [line for line in patch_lines(patch) if line[0] == "split"]
+
+
+def flag_patch(tmp_path, *extra):
+    patch = tmp_path / "patch.txt"
+    result = run("flag_added.v", "--out", str(patch), *extra)
+    assert result.returncode == 0, result.stderr
+    return {line[1]: line for line in patch_lines(patch) if line[0] == "add"}
+
+
+def test_net_of_the_same_name_is_reused_where_the_routed_base_keeps_it(tmp_path):
+    added = flag_patch(tmp_path, "--layout-netlist", str(CASES / "base.v"))
+    assert set(added) == {"flag$_DFF_P_"}
+    assert added["flag$_DFF_P_"][added["flag$_DFF_P_"].index("D") + 1] == "_11_"
+
+
+def test_net_whose_name_repair_moved_is_not_reused(tmp_path):
+    # In the routed base an inverter pair stands between the gate and the
+    # register, and the name _11_ sits between the two inverters.
+    added = flag_patch(tmp_path, "--layout-netlist", str(CASES / "routed_base.v"))
+    flag = added["flag$_DFF_P_"]
+    assert flag[flag.index("D") + 1] != "_11_"
+    assert any(line[2] == "AND2x2_ASAP7_75t_L" for line in added.values())
