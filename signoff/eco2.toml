@@ -26,19 +26,20 @@ except = [
   "_059072948288_", "_065057417293_", "_112260701366_", "_160698299308_",
   "_181055198477_", "_182388072177_", "_186264911754_", "_223353812262_",
   "_226120187069_", "_235156791481_", "_240573944850_", "_286735724049_",
-  "_354823088921_", "_360989892899_", "_376213831697_", "_386883986318_",
-  "_420360361046_", "_425253799136_", "_447076175257_", "_456419391528_",
-  "_465163958520_", "_471452672276_", "_473741533402_", "_485137671982_",
-  "_490312612321_", "_515194540670_", "_564245225637_", "_576909955623_",
-  "_594522502794_", "_597373365211_", "_616321455321_", "_624269213480_",
-  "_687479336377_", "_711267261416_", "_736562489087_", "_756526341425_",
-  "_759138466756_", "_772630750366_", "_775861247818_", "_789965673956_",
-  "_792007701850_", "_795770478115_", "_802259313205_", "_806033645893_",
-  "_832393030461_", "_842587714742_", "_843426759300_", "_851002165554_",
-  "_863957397567_", "_878055863907_", "_903243330039_", "_904940385264_",
-  "_917931628274_", "_970077390044_", "rebuffer11214", "rebuffer12502",
-  "rebuffer12503", "rebuffer2396", "rebuffer2397", "rebuffer46357",
-  "rebuffer46552", "remap20330", "remap20331",
+  "_354823088921_", "_360989892899_", "_373919299784_", "_376213831697_",
+  "_386883986318_", "_420360361046_", "_425253799136_", "_447076175257_",
+  "_456419391528_", "_465163958520_", "_471452672276_", "_473741533402_",
+  "_485137671982_", "_490312612321_", "_515194540670_", "_564245225637_",
+  "_576909955623_", "_594522502794_", "_597373365211_", "_616321455321_",
+  "_624269213480_", "_687479336377_", "_711267261416_", "_736562489087_",
+  "_756526341425_", "_759138466756_", "_772630750366_", "_775861247818_",
+  "_789965673956_", "_792007701850_", "_795770478115_", "_802259313205_",
+  "_806033645893_", "_832393030461_", "_842587714742_", "_843426759300_",
+  "_851002165554_", "_863957397567_", "_878055863907_", "_903243330039_",
+  "_904940385264_", "_917931628274_", "_970077390044_", "rebuffer11214",
+  "rebuffer12502", "rebuffer12503", "rebuffer2396", "rebuffer2397",
+  "rebuffer46357", "rebuffer46552", "rebuffer6860", "remap20330",
+  "remap20331",
 ]
 reason = "the spill flag registers are new sinks of the clock tree, and the gates of the replaced read_hold cones are removed"
 
