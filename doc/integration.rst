@@ -12,7 +12,8 @@ for the pin placement in *Floorplan*, section Pins.
 Pins
 ----
 
-The table is derived from the pins of the routed DEF. Places are the pin
+The table is read from the pins of the routed DEF of the base with the
+table column (commit 0edb1c9 and later). Places are the pin
 centres along their edge, in um from the die's south-west corner (y on the
 west and east edges, x on the north and south edges). The M4 pins are
 84 x 24 nm and the M3 pins 18 x 38 nm.
@@ -20,38 +21,38 @@ west and east edges, x on the north and south edges). The M4 pins are
 =====  ============================  ======  =====  =====  ================
 Edge   Ports                         Dir     Count  Layer  Place (um)
 =====  ============================  ======  =====  =====  ================
-West   ``ack_reserved``              in      1      M4     40.09
-West   ``ack_psn[23:0]``             in      24     M4     77.05 to 91.45
-West   ``ack_valid``                 in      1      M4     83.20
-West   ``credit_return``             out     1      M4     83.29
-West   ``ack_connection[8:0]``       in      9      M4     83.96 to 91.74
-North  ``signal_descriptor[111:0]``  in      112    M3     5.01 to 99.19
-North  ``signal_valid``              in      1      M3     92.85
-North  ``signal_ready``              out     1      M3     93.21
-North  ``wait_request[95:0]``        in      96     M3     99.26 to 228.00
-North  ``wait_valid``                in      1      M3     191.06
-North  ``wait_ready``                out     1      M3     191.21
-East   ``wake_data[95:0]``           out     96     M4     172.09 to 184.57
-East   ``wake_ready``                in      1      M4     178.91
-East   ``wake_status[1:0]``          out     2      M4     179.10 to 179.20
-East   ``wake_valid``                out     1      M4     179.29
-East   ``word_data[79:0]``           out     80     M4     179.39 to 189.28
-East   ``word_ready``                in      1      M4     189.37
-East   ``word_status[1:0]``          out     2      M4     189.47 to 189.56
-East   ``word_valid``                out     1      M4     189.66
-South  ``csr_write_data[31:0]``      in      32     M3     5.01 to 55.48
-South  ``scan_in[15:0]``             in      16     M3     15.24 to 307.16
-South  ``scan_out[15:0]``            out     16     M3     19.09 to 317.75
+West   ``credit_return``             out     1      M4     40.09
+West   ``ack_reserved``              in      1      M4     40.19
+West   ``ack_psn[23:0]``             in      24     M4     50.94 to 109.21
+West   ``ack_valid``                 in      1      M4     81.85
+West   ``ack_connection[8:0]``       in      9      M4     97.50 to 108.83
+North  ``signal_descriptor[111:0]``  in      112    M3     5.01 to 97.39
+North  ``signal_valid``              in      1      M3     96.45
+North  ``signal_ready``              out     1      M3     99.19
+North  ``wait_request[95:0]``        in      96     M3     99.26 to 228.07
+North  ``wait_ready``                out     1      M3     189.55
+North  ``wait_valid``                in      1      M3     189.91
+East   ``wake_data[95:0]``           out     96     M4     172.09 to 200.32
+East   ``wake_ready``                in      1      M4     179.96
+East   ``wake_status[1:0]``          out     2      M4     180.16 to 180.25
+East   ``wake_valid``                out     1      M4     180.44
+East   ``word_data[79:0]``           out     80     M4     180.54 to 189.18
+East   ``word_ready``                in      1      M4     189.28
+East   ``word_status[1:0]``          out     2      M4     189.37 to 189.47
+East   ``word_valid``                out     1      M4     189.56
+South  ``scan_in[15:0]``             in      16     M3     1.92 to 307.02
+South  ``csr_write_data[31:0]``      in      32     M3     5.01 to 69.09
+South  ``scan_out[15:0]``            out     16     M3     27.12 to 321.70
 South  ``scan_en``                   in      1      M3     116.47
-South  ``csr_address[11:0]``         in      12     M3     122.23 to 123.96
-South  ``csr_write``                 in      1      M3     123.45
-South  ``cfg_clk``                   in      1      M3     124.97
-South  ``csr_req``                   in      1      M3     125.54
-South  ``csr_ack``                   out     1      M3     125.61
-South  ``cfg_rst_n``                 in      1      M3     125.69
-South  ``test_mode``                 in      1      M3     126.48
-South  ``core_rst_n``                in      1      M3     126.62
-South  ``csr_read_data[31:0]``       out     32     M3     126.84 to 130.29
+South  ``csr_address[11:0]``         in      12     M3     124.17 to 129.72
+South  ``core_rst_n``                in      1      M3     124.89
+South  ``test_mode``                 in      1      M3     126.98
+South  ``cfg_rst_n``                 in      1      M3     128.56
+South  ``cfg_clk``                   in      1      M3     128.78
+South  ``csr_write``                 in      1      M3     128.93
+South  ``csr_ack``                   out     1      M3     129.28
+South  ``csr_req``                   in      1      M3     129.36
+South  ``csr_read_data[31:0]``       out     32     M3     130.58 to 132.88
 South  ``core_clk``                  in      1      M3     179.83
 =====  ============================  ======  =====  =====  ================
 

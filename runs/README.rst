@@ -60,6 +60,13 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-23 04:18, T2 table          4      placement                -18.46    -1,963       17.8      0.100     not run 46,537 (59%)     same record
 2026-12-23 04:37, 0edb1c9           4      final views, slack check 0.0       0            7.2       not read  0       47,430 (60%)     same record
 2026-12-23 05:48, gate move trial   4      final views              0.0       0            6.8       not read  0       47,304 (60%)     ``2026-12-23-0548-clock-skew.rst``
+2026-12-23 05:33, side read A       4      placement                -88.63    -95,912      not kept  not kept  not run not kept         ``2026-12-23-0537-side-read-budget-trial.rst``
+2026-12-23 05:37, side read B       4      placement                -59.43    -30,289      18.4      0.099     not run 47,163 (60%)     same record
+2026-12-23 07:04, a405e01           4      sign-off, stopped        0.0       0            7.2       not read  0       47,430 (60%)     ECO 2's equivalence failed, ``2026-12-23-0734-eco-equivalence.rst``
+2026-12-23 07:13, same-name proofs  4      ECO stage, final views   0.0       0            7.2       not kept  0       not read         ECO 2 on the base of 4889ced, same record
+2026-12-23 07:25, routed proofs     4      ECO stage, final views   0.0       0            7.2       not kept  0       not read         first form, same record
+2026-12-23 07:34, 41c183a, ECO 2    4      ECO stage, final views   0.0       0            7.2       not kept  0       not read         same record
+2026-12-23 07:42, a405e01           4      CI, detailed route       0.0       0            7.2       0         0       47,430 (60%)     CI only, no record
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 
 A WNS of 0.0 is reported when setup is met. The worst setup slack was
@@ -103,6 +110,16 @@ The trial of 05:48 moved the clock gates that stood far from their
 registers before the tree. It took core_clk skew at SS from 47.5 to
 40.8 ps but met setup by only 4.75 ps and hold by 6.76 ps in the final
 views, and it was not taken into the flow.
+
+Side reads A and B are the fourth attempt on the rates, a side read
+designed to a budget, placed on the floorplan of release 1.0 and not
+taken into the design (``2026-12-23-0537-side-read-budget-trial.rst``).
+
+The whole run of a405e01 was stopped at 07:04, after ECO 2's sign-off
+failed its equivalence check on one register. The runs of 07:13 to 07:34
+found the cause and fixed the patch script, as recorded in
+``2026-12-23-0734-eco-equivalence.rst``. Their hold is that of the
+revision's final views.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures that its record check compares. The current rows come
