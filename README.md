@@ -11,9 +11,45 @@ level, `signal_wait_engine`, in ASAP7 at 1.25 GHz with 28 SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The routed base from the whole run of 2026-12-22 20:16 (commit 3e05c9e):
+The routed base of release 1.0 (whole run of 2026-12-22 20:16, commit 3e05c9e):
 the fence on the west, four lane slices of SRAM columns, and the intake,
 crossbar and arbiters in the north band.
+
+## Release 1.1
+
+Release 1.1 is commit ceecd97. Its whole run of `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout with an empty home folder,
+alone on the machine, started 2026-12-23 07:44 and ended 10:14 (make exit
+2, from ECO 1's patch count). **The design is not signed off.**
+
+- Base: SIGNOFF OPEN with 26 checks passed, only the two rate goals open
+  (0.971 and 0.970 per cycle, listed). Own checks pass. core_clk skew
+  47.5 ps at SS and 24.4 ps at FF (32.0 and 19.1 in release 1.0).
+- ECO 2: SIGNOFF OPEN with 27 checks passed, only the two rates open,
+  equivalence and frozen checks passing. Patch 112 cells added, 59
+  removed; the stage added 183 cells, removed 69, moved none and rerouted
+  248 nets. Its routed DEF was the same to the byte as that of an earlier
+  build of the same flow (runs of 07:34 and of this run).
+- ECO 1: SIGNOFF PARTIAL (design, bench, coverage, mutants pass); its
+  patch adds 10,538 cells against 250, so it is not laid out (listed).
+
+Changes since release 1.0, each with its record in `runs/`: the table
+column floorplan, which meets setup at placement (+5.40 ps, from -0.5);
+the ECO stage, which now repeats (proofs bounded by effort, fixed order,
+pinned threads), repairs on routed wires so that its own timing meets, and
+proves each reused net against the routed base (a fault that the first
+whole run of this release found in ECO 2's equivalence check); ECO 2's
+frozen list from the new layout; the fence recheck bench (`make
+recheck-bench`, six runs, whose DR-43 run fails on the kept fence, so it
+stays out of the sign-off configuration); and the fourth attempt on the
+rates, a side read designed to a budget (0.981 and 0.980 per cycle,
+-59.4 ps at placement, over its cell budget), which was reviewed
+(DR-46 to DR-57) and not taken in. A clock skew trial was not taken in.
+
+Release 1.0 builds from its commit: `git checkout 3e05c9e`, then `make
+signoff SIGNOFF_FLAGS=--record` in a clean checkout. The sections below
+still give release 1.0's figures where this run has not replaced them;
+`runs/signoff.csv` holds this run's.
 
 ## Release 1.0
 
