@@ -67,6 +67,7 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-23 07:25, routed proofs     4      ECO stage, final views   0.0       0            7.2       not kept  0       not read         first form, same record
 2026-12-23 07:34, 41c183a, ECO 2    4      ECO stage, final views   0.0       0            7.2       not kept  0       not read         same record
 2026-12-23 07:42, a405e01           4      CI, detailed route       0.0       0            7.2       0         0       47,430 (60%)     CI only, no record
+2026-12-23 10:14, ceecd97           4      GDS, whole sign-off      0.0       0            7.2       0         0       47,430 (60%)     release 1.1, ``2026-12-23-0744-ceecd97-whole.rst``
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 
 A WNS of 0.0 is reported when setup is met. The worst setup slack was

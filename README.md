@@ -11,7 +11,7 @@ level, `signal_wait_engine`, in ASAP7 at 1.25 GHz with 28 SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The routed base of release 1.0 (whole run of 2026-12-22 20:16, commit 3e05c9e):
+The routed base from the whole run of 2026-12-23 07:44 (commit ceecd97):
 the fence on the west, four lane slices of SRAM columns, and the intake,
 crossbar and arbiters in the north band.
 
@@ -193,23 +193,11 @@ judges it:
   0.978 with the 32-cycle claim and 1.000 only with a 64-cycle claim and
   acks back within it, failed the starvation run there, and missed setup
   by 152.9 ps at placement (`runs/2026-12-22-2037-recheck-absorption-trial.rst`).
-- ECO 1's patch: 9,625 cells against the limit of 250, so the revision
+- ECO 1's patch: 10,538 cells against the limit of 250 (whole run of ceecd97), so the revision
   is not laid out and has no database or views.
-- Setup margin: +5.3 ps in sign-off, short of the 10 ps we aim for, and
-  -0.5 ps at placement with ideal clocks in release 1.0. With the table
-  column of commit 0edb1c9 placement meets by 5.40 ps and the sign-off's
-  slack check reads +10.68 ps at SS, but that layout has not had a whole
-  run, and its core_clk skew at SS is 47.5 ps
-  (`runs/2026-12-23-0437-placed-slack.rst`). Most of the rise comes from
-  registers behind clock gates placed up to 100 um away. Moving those
-  gates before the tree gave 40.8 ps but cost final setup and hold, so it
-  was not kept (`runs/2026-12-23-0548-clock-skew.rst`).
-- ECO 2's layout from the repeating ECO stage (+4.4 ps in its own final
-  timing) has been through the sign-off's timing checks alone (setup
-  +5.0 ps at SS, hold +7.2 ps at FF, and 795.6 ps of minimum period in its
-  SS view), not the whole sign-off or the other views. The release's ECO 2
-  figures come from the layout that read one endpoint 0.62 ps short in the
-  stage's own timing.
+- core_clk skew: 47.5 ps at SS in the whole run of ceecd97, within the
+  60 ps limit but above release 1.0's 32.0 ps; the gate move trial was
+  not kept (`runs/2026-12-23-0548-clock-skew.rst`).
 - DR-43 of the design review (a recheck whose pick stays on a busy
   connection) is not fixed. The DR-43 run of the fence recheck bench
   (`make recheck-bench`) fails on it, where the busy connection's number
