@@ -72,6 +72,7 @@ module register_block
   logic [31:0] read_value;
   logic        close_write;
   logic        close_pending;
+  logic        close_abandoned;       // its request went with a cfg reset
   logic        close_last_refused;
 
   // CFG SIDE OF THE HANDSHAKE
@@ -185,12 +186,14 @@ module register_block
   // A core reset leaves the level to the protocol, so an access in flight
   // completes with the value it read. A close still waiting when the reset
   // comes is acknowledged, because the reset closes every connection.
+  // A close whose request a cfg reset took away is not, because the request
+  // seen when it completes is already the next one, which must run itself.
   always_ff @(posedge clk) begin
     if (!request_sync) begin
       acknowledge_level <= 1'b0;
     end else if (execute && !(close_write && !reset)) begin
       acknowledge_level <= 1'b1;
-    end else if (close_pending && (close_done || reset)) begin
+    end else if (close_pending && !close_abandoned && (close_done || reset)) begin
       acknowledge_level <= 1'b1;
     end
   end
@@ -215,6 +218,7 @@ module register_block
     if (reset) begin
       close_request      <= 1'b0;
       close_pending      <= 1'b0;
+      close_abandoned    <= 1'b0;
       close_last_refused <= 1'b0;
     end else begin
       close_request <= execute && close_write;
@@ -223,6 +227,12 @@ module register_block
         close_pending <= 1'b1;
       end else if (close_done) begin
         close_pending <= 1'b0;
+      end
+
+      if (!close_pending) begin
+        close_abandoned <= 1'b0;
+      end else if (!request_sync) begin
+        close_abandoned <= 1'b1;
       end
 
       if (close_pending && close_done) begin
