@@ -176,8 +176,11 @@ module fence_unit
   endfunction
 
   // ACK PORT REGISTER
-  // The west interface leaves little of the cycle, so the pins go straight into flops.
+  // The west interface leaves little of the cycle, so the pins go straight
+  // into flops. An ack presented before the readies rise is dropped after
+  // the flop, from a registered copy of core_ready.
   logic        ack_port_valid;
+  logic        ack_port_open;
   logic [8:0]  ack_port_connection;
   logic [23:0] ack_port_psn;
   logic        ack_port_clk;
@@ -192,8 +195,10 @@ module fence_unit
   always_ff @(posedge clk) begin
     if (reset) begin
       ack_port_valid <= 1'b0;
+      ack_port_open  <= 1'b0;
     end else begin
       ack_port_valid <= ack_valid;
+      ack_port_open  <= core_ready;
     end
   end
 
@@ -213,7 +218,7 @@ module fence_unit
     .reset          (reset),
     .scan_en        (scan_en),
     .core_ready     (core_ready),
-    .push           (ack_port_valid),
+    .push           (ack_port_valid & ack_port_open),
     .push_connection(ack_port_connection),
     .push_psn       (ack_port_psn),
     .pop            (ack_pop),
