@@ -1,4 +1,4 @@
-// Low-priority recheck list: one bit per connection and a registered pick.
+// Low-priority recheck list: one bit per connection and a registered, rotating pick.
 module fence_recheck_map (
   input  logic       clk,
   input  logic       reset,
@@ -7,6 +7,9 @@ module fence_recheck_map (
   input  logic       set_walker,
   input  logic [8:0] walker_connection,
   input  logic       take,              // the pick enters the table read stage
+  input  logic       pass,              // the pick's connection is busy, try the next
+  input  logic       absorb,            // an ack has covered this connection's recheck
+  input  logic [8:0] absorb_connection,
   output logic       pick_valid,
   output logic [8:0] pick_connection,
   output logic       any
@@ -14,44 +17,62 @@ module fence_recheck_map (
 
   logic [511:0] map;
   logic [511:0] remaining;
-  logic [15:0]  group_any;
-  logic [3:0]   group;
-  logic [31:0]  group_bits;
-  logic [4:0]   bit_index;
+  logic [511:0] kept;
+  logic [511:0] skipped;
+  logic [8:0]   kept_pick;
+  logic [8:0]   skipped_pick;
+  logic         move;
 
-  // The pick is registered, so the bit taken this cycle is masked out of the next one.
-  always_comb begin
-    remaining = map;
-    if (take) begin
-      remaining[pick_connection] = 1'b0;
-    end
-  end
-
-  always_comb begin
+  // ROTATION
+  // The next pick is the lowest candidate in the lowest group of 32 at or
+  // above the current pick's group that has one, else in the lowest group.
+  // A connection that sets its bit again and again therefore cannot hold the
+  // pick.
+  function automatic logic [8:0] rotated_pick(input logic [511:0] bits, input logic [3:0] base);
+    logic [15:0] group_any;
+    logic [15:0] group_onward;
+    logic [3:0]  group;
+    logic [31:0] group_bits;
+    logic [4:0]  bit_index;
     for (int g = 0; g < 16; g++) begin
-      group_any[g] = |remaining[g*32 +: 32];
+      group_any[g]    = |bits[g*32 +: 32];
+      group_onward[g] = group_any[g] & (4'(g) >= base);
     end
-  end
-
-  always_comb begin
     group = '0;
     for (int g = 15; g >= 0; g--) begin
-      if (group_any[g]) begin
+      if (group_onward[g] | (!(|group_onward) & group_any[g])) begin
         group = 4'(g);
       end
     end
-  end
-
-  assign group_bits = remaining[group*32 +: 32];
-
-  always_comb begin
+    group_bits = bits[group*32 +: 32];
     bit_index = '0;
     for (int b = 31; b >= 0; b--) begin
       if (group_bits[b]) begin
         bit_index = 5'(b);
       end
     end
+    return {group, bit_index};
+  endfunction
+
+  // A pick that is taken loses its bit, and one that is passed keeps it, and
+  // either way the next pick is found without it. Both next picks are found
+  // from registers, and the late take and pass only choose between them.
+  always_comb begin
+    kept = map;
+    if (absorb) begin
+      kept[absorb_connection] = 1'b0;
+    end
+    skipped = kept;
+    skipped[pick_connection] = 1'b0;
+    remaining = kept;
+    if (take) begin
+      remaining[pick_connection] = 1'b0;
+    end
   end
+
+  assign kept_pick    = rotated_pick(kept, pick_connection[8:5]);
+  assign skipped_pick = rotated_pick(skipped, pick_connection[8:5]);
+  assign move         = take | pass;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -65,12 +86,16 @@ module fence_recheck_map (
       if (set_walker) begin
         map[walker_connection] <= 1'b1;
       end
-      pick_valid <= |group_any;
+      pick_valid <= move ? (|skipped) : (|kept);
     end
   end
 
   always_ff @(posedge clk) begin
-    pick_connection <= {group, bit_index};
+    if (reset) begin
+      pick_connection <= '0;
+    end else begin
+      pick_connection <= move ? skipped_pick : kept_pick;
+    end
   end
 
   always_ff @(posedge clk) begin

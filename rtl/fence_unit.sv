@@ -356,6 +356,9 @@ module fence_unit
   logic [8:0]       recheck_pick_connection;
   logic             recheck_any;
   logic             recheck_from_walker;
+  logic             recheck_pass;
+  logic             recheck_absorb;
+  logic [8:0]       recheck_absorb_connection;
 
   logic             buffer_full;
   logic [3:0]       buffer_banks_waiting;
@@ -537,18 +540,40 @@ module fence_unit
   // An ack with a later PSN for the walker's connection claims the walker: it
   // starts no other walk in this cycle, and a stop on a list that is not empty
   // becomes a restart at the stop slot with the later PSN.
-  logic walker_claimed;
-  logic restart;
+  //
+  // While a walk waits in the walk list, a claim yields instead. The walker
+  // releases the entry it has read if that entry is passed, posts the rest of
+  // its walk with the later PSN behind the waiting walks, and starts the head
+  // walk in the same cycle. Without this a connection whose acks keep coming
+  // holds the walker, and the waiting walks never start. The yield is decided
+  // from registers, and only the posted head depends on the queue read.
+  logic        walker_claimed;
+  logic        walker_yield;
+  logic        restart;
+  ack_record_t yield_value;
+  logic        yield_not_empty;
 
   assign walker_claimed = stage_valid & (stage_kind == KIND_ACK) & (walker_mode != WALK_IDLE)
                           & (walker_connection == stage_connection) & is_after(stage_psn, walker_psn);
-  assign restart        = walker_claimed & stopped & (stop_value.head != walker_tail_now);
+  assign walker_yield   = walker_claimed & walk_head_valid;
+  assign restart        = walker_claimed & !walker_yield & stopped & (stop_value.head != walker_tail_now);
+
+  always_comb begin
+    yield_value.seen     = 1'b1;
+    yield_value.psn      = stage_psn;
+    yield_value.head     = ((walker_mode == WALK_READ) & walker_passed) ? walker_data.next : walker_slot;
+    yield_value.distance = 8'd0;
+  end
+
+  // A walk yields on a slot that holds a descriptor, or on the entry after a
+  // released one, so only the latter can leave its list empty.
+  assign yield_not_empty = !((walker_mode == WALK_READ) & walker_passed) | (walker_data.next != walker_tail_now);
 
   // A claim lets a walk that stops past a released entry read on in the same
   // cycle, as a continuing walk does. The claim comes from registers, so the
   // read decision gains only an OR.
   assign walker_onward = walker_passed & (walker_data.next != walker_tail_now)
-                         & (is_after(walker_psn, walker_data.psn) | walker_claimed);
+                         & (is_after(walker_psn, walker_data.psn) | walker_claimed) & !walker_yield;
 
   // RELEASE ROOM
   // A close writes its record in its update cycle and frees its slot in the
@@ -567,7 +592,7 @@ module fence_unit
 
   assign start_tail_now  = (enqueue & (intake_connection == walk_head_connection)) ? enqueue_new : walk_head_tail;
   assign start_reads     = walk_head_reads;
-  assign start_from_list = !busy & !walker_claimed & walk_head_valid & start_reads
+  assign start_from_list = (walker_yield | (!busy & !walker_claimed)) & walk_head_valid & start_reads
                            & (release_room >= 3'(release_push) + 3'd1);
   assign write_only      = (walker_mode == WALK_IDLE) & walk_head_valid & !start_reads & !close_active;
   assign walk_pop        = start_from_list | write_only;
@@ -593,7 +618,7 @@ module fence_unit
   logic        walker_may_write;
 
   // Only the enable and the data of the walker's write depend on the queue read.
-  assign walker_write            = (stopped & !restart) | write_only;
+  assign walker_write            = (stopped & !restart & !walker_yield) | write_only;
   assign walker_may_write        = (walker_mode == WALK_READ) | write_only;
   assign walker_write_connection = (walker_mode == WALK_READ) ? walker_connection : walk_head_connection;
   assign walker_write_mask       = ((walker_mode == WALK_READ) | walk_head_head_valid) ? MASK_FULL : MASK_ACK_UNUSED;
@@ -640,7 +665,14 @@ module fence_unit
       ack_write_value = '0;
     end else if (stage_valid & hit_walker) begin
       // The walker holds the newest copy, and a claim forwards the PSN to it.
-      walker_psn_forward = walker_claimed & !stopped;
+      // A yield hands that copy to the walk list.
+      walker_psn_forward = walker_claimed & !stopped & !walker_yield;
+      if (walker_yield) begin
+        push_request         = 1'b1;
+        walk_push_value      = yield_value;
+        walk_push_head_valid = 1'b1;
+        walk_push_tail       = walker_tail_now;
+      end
     end else if (stage_valid & walk_hit) begin
       // A waiting walk holds the newest copy and is updated in place. An entry
       // that leaves this cycle passes the update on: to the walker when it
@@ -670,6 +702,30 @@ module fence_unit
     end
   end
 
+  // RECHECK ABSORPTION
+  // An ack that moves a connection's PSN on walks that connection's whole
+  // list, or finds its head not passed, so a recheck of it waiting in the
+  // map has nothing left to do and is cleared. The clear is registered and
+  // a set in the same cycle wins, so a descriptor queued after the ack keeps
+  // its recheck. An ack that updates a waiting walk absorbs nothing, because
+  // that walk may be a write-back from before the list came into use.
+  logic absorb_decided;
+
+  assign absorb_decided = stage_valid & (stage_kind == KIND_ACK) & stage_in_use
+                          & (hit_walker ? walker_claimed : (!walk_hit & table_update.changed));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      recheck_absorb <= 1'b0;
+    end else begin
+      recheck_absorb <= absorb_decided;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recheck_absorb_connection <= stage_connection;
+  end
+
   // WALKER, START FROM THE ACK STAGE
   // An idle walker reads the head of the ack stage's record before the walk is
   // decided, which keeps the walk decision off the queue address. The decision
@@ -680,11 +736,35 @@ module fence_unit
   assign speculative_read = stage_valid & (stage_kind != KIND_CLOSE) & stage_in_use & (walker_mode == WALK_IDLE)
                             & !walk_head_valid & (release_room != 3'd0)
                             & !buffer_banks_waiting[stage_value.head[1:0]];
+  // Only a walk posted from the table record can start here, because the
+  // read needs an idle walker and an empty walk list, so the test reads that
+  // record and keeps a yield's queue-dependent head off the push.
   assign bypass_start = push_request & speculative_read
-                        & walk_push_value.seen & walk_push_head_valid
-                        & (walk_push_value.head != walk_push_tail) & (walk_push_value.distance == 8'd0)
+                        & table_update.value.seen & stage_in_use
+                        & (table_update.value.head != stage_tail_now) & (table_update.value.distance == 8'd0)
                         & (release_room != 3'd0);
   assign walk_push    = push_request & !bypass_start;
+
+  // WRITE BUFFER LOOKUP
+  // The same choice as the read address below, made from the decisions alone.
+  logic [9:0] lookup_slot [4];
+  logic [3:0] lookup_choice;
+
+  assign lookup_slot[0] = walker_data.next;
+  assign lookup_slot[1] = walker_slot;
+  assign lookup_slot[2] = walk_head_value.head;
+  assign lookup_slot[3] = stage_value.head;
+
+  always_comb begin
+    lookup_choice = 4'b0001;
+    if (start_from_list) begin
+      lookup_choice = 4'b0100;
+    end else if (speculative_read) begin
+      lookup_choice = 4'b1000;
+    end else if ((walker_mode == WALK_HOLD) & !walker_yield) begin
+      lookup_choice = 4'b0010;
+    end
+  end
 
   // WALKER READ AND NEXT STATE
   always_comb begin
@@ -704,7 +784,7 @@ module fence_unit
       end else begin
         next_mode = WALK_HOLD;
       end
-    end else if (walker_mode == WALK_HOLD) begin
+    end else if ((walker_mode == WALK_HOLD) & !walker_yield) begin
       read_slot = walker_slot;
       next_mode = WALK_HOLD;
       if (release_room != 3'd0) begin
@@ -730,8 +810,8 @@ module fence_unit
       next_mode       = WALK_READ;
       next_connection = stage_connection;
       next_psn        = (stage_kind == KIND_ACK) ? stage_psn : stage_value.psn;
-      next_slot       = walk_push_value.head;
-      next_tail       = walk_push_tail;
+      next_slot       = table_update.value.head;
+      next_tail       = stage_tail_now;
     end
     // Only a restart on an entry that was not passed waits to read it again.
     if (restart) begin
@@ -912,17 +992,28 @@ module fence_unit
   // A claimed recheck may pass waiting walks, but not one of its own
   // connection. That walk list entry may predate the list coming into use,
   // and the recheck would find no walk to post and be lost.
+  //
+  // A pick whose connection is in the ack stage or the walk list is passed
+  // over for the next one in the map, and the wait counts on. The count
+  // stops at 31 until a claim is used, so a claim that meets a passed pick
+  // goes to the next pick.
+  logic       recheck_open;
+  logic       recheck_held;
   logic       recheck_ready;
   logic       recheck_starved;
   logic       starved;
   logic [4:0] starved_cycles;
   logic       claim_recheck;
   logic       claim_first;
+  logic       claim_used;
 
-  assign recheck_ready   = recheck_pick_valid & (walk_free >= 4'd2) & !close_active & core_ready
-                           & !walk_recheck_hit & !(stage_valid & (stage_connection == recheck_pick_connection));
-  assign recheck_starved = recheck_ready & (ack_head_valid | walk_head_valid);
+  assign recheck_open    = recheck_pick_valid & (walk_free >= 4'd2) & !close_active & core_ready;
+  assign recheck_held    = walk_recheck_hit | (stage_valid & (stage_connection == recheck_pick_connection));
+  assign recheck_ready   = recheck_open & !recheck_held;
+  assign recheck_pass    = recheck_pick_valid & recheck_held;
+  assign recheck_starved = recheck_open & (ack_head_valid | walk_head_valid);
   assign starved         = recheck_starved | first_starved;
+  assign claim_used      = (claim_recheck & recheck_ready) | (claim_first & first_starved);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -930,9 +1021,13 @@ module fence_unit
       claim_recheck  <= 1'b0;
       claim_first    <= 1'b0;
     end else begin
-      starved_cycles <= starved ? starved_cycles + 5'd1 : 5'd0;
-      claim_recheck  <= starved & (starved_cycles == 5'd31) & !first_starved;
-      claim_first    <= starved & (starved_cycles == 5'd31) & first_starved;
+      if (!starved | claim_used) begin
+        starved_cycles <= 5'd0;
+      end else if (starved_cycles != 5'd31) begin
+        starved_cycles <= starved_cycles + 5'd1;
+      end
+      claim_recheck <= starved & !claim_used & (starved_cycles == 5'd31) & !first_starved;
+      claim_first   <= starved & !claim_used & (starved_cycles == 5'd31) & first_starved;
     end
   end
 
@@ -1029,6 +1124,7 @@ module fence_unit
     .push_distance     (walk_push_value.distance),
     .push_head_valid   (walk_push_head_valid),
     .push_tail         (walk_push_tail),
+    .push_not_empty    (walker_yield ? yield_not_empty : (walk_push_value.head != walk_push_tail)),
     .pop               (walk_pop),
     .head_valid        (walk_head_valid),
     .head_connection   (walk_head_connection),
@@ -1072,6 +1168,9 @@ module fence_unit
     .set_walker        (recheck_from_walker),
     .walker_connection (walker_connection),
     .take              (take_recheck),
+    .pass              (recheck_pass),
+    .absorb            (recheck_absorb),
+    .absorb_connection (recheck_absorb_connection),
     .pick_valid        (recheck_pick_valid),
     .pick_connection   (recheck_pick_connection),
     .any               (recheck_any)
@@ -1099,7 +1198,8 @@ module fence_unit
     .push_row     (enqueue_row),
     .read         (read),
     .read_bank    (read_slot[1:0]),
-    .lookup_slot  (read_slot),
+    .lookup_slot  (lookup_slot),
+    .lookup_choice(lookup_choice),
     .lookup_hit   (buffer_hit),
     .lookup_row   (buffer_row),
     .bank_write   (buffer_bank_write),

@@ -13,6 +13,7 @@ module fence_walk_list (
   input  logic [7:0]  push_distance,
   input  logic        push_head_valid,
   input  logic [9:0]  push_tail,
+  input  logic        push_not_empty,   // push_head differs from push_tail
 
   // HEAD ENTRY
   input  logic        pop,
@@ -145,7 +146,7 @@ module fence_walk_list (
         entry_head_valid <= push_head_valid;
         entry_tail       <= push_tail;
         entry_would_read <= push_seen & push_head_valid & (push_distance == 8'd0);
-        entry_not_empty  <= push_head != push_tail;
+        entry_not_empty  <= push_not_empty;
       end else begin
         if (update_here[i]) begin
           entry_seen       <= update_seen;

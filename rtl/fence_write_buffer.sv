@@ -14,7 +14,10 @@ module fence_write_buffer (
   input  logic [1:0]   read_bank,
 
   // ROW LOOKUP FOR THE WALKER
-  input  logic [9:0]   lookup_slot,
+  // The read address is one of four slots, and the choice comes late, so
+  // each slot is looked up and the choice only selects the result.
+  input  logic [9:0]   lookup_slot [4],
+  input  logic [3:0]   lookup_choice,    // one-hot
   output logic         lookup_hit,
   output logic [109:0] lookup_row,
 
@@ -95,19 +98,28 @@ module fence_write_buffer (
   // The entry that holds the slot being read is registered, and the walker
   // takes its row in the next cycle. That row cannot drain in the read cycle,
   // because its bank is being read, and a valid entry is never overwritten.
-  logic [DEPTH-1:0] match;
+  logic [DEPTH-1:0] match [4];
+  logic [DEPTH-1:0] found [4];
   logic [DEPTH-1:0] pick;
   logic [DEPTH-1:0] hit_entry;
-  logic             push_match;
-
-  assign push_match = push & (push_slot == lookup_slot);
+  logic [3:0]       push_match;
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      match[i] = entry_valid[i] & (entry_slot[i] == lookup_slot);
+    for (int c = 0; c < 4; c++) begin
+      push_match[c] = push & (push_slot == lookup_slot[c]);
+      for (int i = 0; i < DEPTH; i++) begin
+        match[c][i] = entry_valid[i] & (entry_slot[i] == lookup_slot[c]);
+      end
+      for (int i = 0; i < DEPTH; i++) begin
+        found[c][i] = push_match[c] ? push_here[i] : (match[c][i] & !(|(match[c] & older[i])));
+      end
     end
     for (int i = 0; i < DEPTH; i++) begin
-      pick[i] = read & (push_match ? push_here[i] : (match[i] & !(|(match & older[i]))));
+      pick[i] = 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        pick[i] = pick[i] | (lookup_choice[c] & found[c][i]);
+      end
+      pick[i] = read & pick[i];
     end
   end
 
