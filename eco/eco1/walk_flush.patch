@@ -86,15 +86,15 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
  );
  
    typedef struct packed {
-@@ -180,6 +185,7 @@
-   logic        ack_port_valid;
+@@ -183,6 +188,7 @@
+   logic        ack_port_open;
    logic [8:0]  ack_port_connection;
    logic [23:0] ack_port_psn;
 +  logic        ack_port_reserved;
    logic        ack_port_clk;
  
    clock_gate u_ack_port_gate (
-@@ -200,6 +206,7 @@
+@@ -205,6 +211,7 @@
    always_ff @(posedge ack_port_clk) begin
      ack_port_connection <= ack_connection;
      ack_port_psn        <= ack_psn;
@@ -102,7 +102,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    end
  
    // ACK BUFFER
-@@ -207,6 +214,7 @@
+@@ -212,6 +219,7 @@
    logic        ack_head_valid;
    logic [8:0]  ack_head_connection;
    logic [23:0] ack_head_psn;
@@ -110,8 +110,8 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
  
    fence_ack_buffer u_ack_buffer (
      .clk            (clk),
-@@ -216,10 +224,12 @@
-     .push           (ack_port_valid),
+@@ -221,10 +229,12 @@
+     .push           (ack_port_valid & ack_port_open),
      .push_connection(ack_port_connection),
      .push_psn       (ack_port_psn),
 +    .push_reserved  (ack_port_reserved),
@@ -123,7 +123,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
      .dropped        (ack_dropped),
      .credit_return  (credit_return)
    );
-@@ -285,9 +295,11 @@
+@@ -290,9 +300,11 @@
    logic        stage_in_use;
    logic [9:0]  stage_tail;
  
@@ -137,7 +137,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    logic        take_any;
    logic [8:0]  read_connection;
    logic [9:0]  read_tail;
-@@ -304,6 +316,15 @@
+@@ -309,6 +321,15 @@
    logic [8:0]  close_free_connection;
    logic [9:0]  close_free_slot;
  
@@ -153,7 +153,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    // WALKER STATE
    logic [1:0]       walker_mode;
    logic [8:0]       walker_connection;
-@@ -456,14 +477,16 @@
+@@ -464,14 +485,16 @@
    // INTAKE, NORMAL ENQUEUE
    // An enqueue writes the descriptor into the list's reserved tail slot and
    // links a newly allocated slot as the next reserved tail.
@@ -172,7 +172,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    assign enqueue_slot = intake_tail;
    assign enqueue_new  = free_slot;
  
-@@ -478,7 +501,10 @@
+@@ -486,7 +509,10 @@
    // WALKER, STEP OF THE CURRENT WALK
    queue_row_t  walker_data;
    logic [9:0]  walker_tail_now;
@@ -184,7 +184,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    logic        walker_continue;
    logic        walker_onward;
    logic        stopped;
-@@ -496,8 +522,13 @@
+@@ -504,8 +530,13 @@
    assign bypass_valid    = (walker_mode == WALK_READ) & buffer_hit;
    assign walker_data     = bypass_valid ? queue_row_t'(buffer_row) : queue_row_t'(queue_read_data[walker_slot[1:0]][109:0]);
    assign walker_tail_now = (enqueue & (intake_connection == walker_connection)) ? enqueue_new : walker_tail;
@@ -200,16 +200,16 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
  
    always_comb begin
      stopped             = 1'b0;
-@@ -543,7 +574,7 @@
+@@ -573,7 +604,7 @@
    // cycle, as a continuing walk does. The claim comes from registers, so the
    // read decision gains only an OR.
    assign walker_onward = walker_passed & (walker_data.next != walker_tail_now)
--                         & (is_after(walker_psn, walker_data.psn) | walker_claimed);
-+                         & (walker_beyond | walker_claimed);
+-                         & (is_after(walker_psn, walker_data.psn) | walker_claimed) & !walker_yield;
++                         & (walker_beyond | walker_claimed) & !walker_yield;
  
    // RELEASE ROOM
    // A close writes its record in its update cycle and frees its slot in the
-@@ -576,13 +607,17 @@
+@@ -606,13 +637,17 @@
    logic [8:0]  walker_write_connection;
    logic [1:0]  walker_write_mask;
    ack_record_t walker_write_value;
@@ -229,7 +229,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    logic        bypass_start;
  
    logic        walker_may_write;
-@@ -616,21 +651,22 @@
+@@ -646,21 +681,22 @@
    end
  
    always_comb begin
@@ -255,7 +255,16 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
        ack_write_mask  = MASK_FULL;
        ack_write_value = '0;
      end else if (stage_valid & hit_walker) begin
-@@ -643,41 +679,54 @@
+@@ -668,7 +704,7 @@
+       // A yield hands that copy to the walk list.
+       walker_psn_forward = walker_claimed & !stopped & !walker_yield;
+       if (walker_yield) begin
+-        push_request         = 1'b1;
++        push_request_base    = 1'b1;
+         walk_push_value      = yield_value;
+         walk_push_head_valid = 1'b1;
+         walk_push_tail       = walker_tail_now;
+@@ -680,28 +716,37 @@
        walk_update        = list_update.changed;
        walker_psn_forward = walk_hit_head & start_from_list & list_update.changed;
        if (walk_hit_head & write_only & list_update.changed) begin
@@ -294,8 +303,10 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
 +  assign push_request            = push_request_base | flush_push;
 +  assign ack_write               = ack_write_base & !flush_push;
 +
-   // WALKER, START FROM THE ACK STAGE
-   // An idle walker reads the head of the ack stage's record before the walk is
+   // RECHECK ABSORPTION
+   // An ack that moves a connection's PSN on walks that connection's whole
+   // list, or finds its head not passed, so a recheck of it waiting in the
+@@ -731,11 +776,15 @@
    // decided, which keeps the walk decision off the queue address. The decision
    // then only loads the walker. The read gives way to the oldest buffered row
    // of its bank, and only a walk whose head was read this way starts at once.
@@ -313,14 +324,10 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
 +                                 & !walk_head_valid & (release_room != 3'd0)
 +                                 & !buffer_banks_waiting[stage_value.head[1:0]];
 +  assign speculative_read      = speculative_read_base & !stage_flush;
-   assign bypass_start = push_request & speculative_read
-                         & walk_push_value.seen & walk_push_head_valid
--                        & (walk_push_value.head != walk_push_tail) & (walk_push_value.distance == 8'd0)
-+                        & (walk_push_value.head != walk_push_tail) & (walk_push_distance == 8'd0)
-                         & (release_room != 3'd0);
-   assign walk_push    = push_request & !bypass_start;
- 
-@@ -759,7 +808,8 @@
+   // Only a walk posted from the table record can start here, because the
+   // read needs an idle walker and an empty walk list, so the test reads that
+   // record and keeps a yield's queue-dependent head off the push.
+@@ -844,7 +893,8 @@
    // INTAKE, FIRST ENQUEUE OF A CONNECTION
    // The first descriptor after reset or close allocates the reserved slot and
    // writes the head into the ack record, in a cycle that leaves its bank free.
@@ -330,7 +337,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    logic first_starved;
    logic first_enqueue;
  
-@@ -767,8 +817,9 @@
+@@ -852,8 +902,9 @@
    // of the walk list could write the same bank. An ack write in the same cycle
    // gives way. Acks that give way to a walk list write keep that bank's walk
    // list head busy, which only a cycle without an ack breaks.
@@ -342,9 +349,9 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    assign first_starved = first_wanted & walk_head_valid & (walk_head_connection[1:0] == intake_connection[1:0]);
    assign first_enqueue = first_wanted & !first_starved;
    assign free_allocate = enqueue | first_enqueue;
-@@ -908,7 +959,8 @@
-   // connection. That walk list entry may predate the list coming into use,
-   // and the recheck would find no walk to post and be lost.
+@@ -1000,7 +1051,8 @@
+   logic       recheck_open;
+   logic       recheck_held;
    logic       recheck_ready;
 -  logic       recheck_starved;
 +  (* keep *) logic recheck_starved_base;
@@ -352,17 +359,17 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    logic       starved;
    logic [4:0] starved_cycles;
    logic       claim_recheck;
-@@ -916,7 +968,8 @@
- 
-   assign recheck_ready   = recheck_pick_valid & (walk_free >= 4'd2) & !close_active & core_ready
-                            & !walk_recheck_hit & !(stage_valid & (stage_connection == recheck_pick_connection));
--  assign recheck_starved = recheck_ready & (ack_head_valid | walk_head_valid);
-+  assign recheck_starved_base = recheck_ready & (ack_head_valid | walk_head_valid);
+@@ -1011,7 +1063,8 @@
+   assign recheck_held    = walk_recheck_hit | (stage_valid & (stage_connection == recheck_pick_connection));
+   assign recheck_ready   = recheck_open & !recheck_held;
+   assign recheck_pass    = recheck_pick_valid & recheck_held;
+-  assign recheck_starved = recheck_open & (ack_head_valid | walk_head_valid);
++  assign recheck_starved_base = recheck_open & (ack_head_valid | walk_head_valid);
 +  assign recheck_starved      = recheck_starved_base & (!flush_hold | walk_head_valid);
    assign starved         = recheck_starved | first_starved;
+   assign claim_used      = (claim_recheck & recheck_ready) | (claim_first & first_starved);
  
-   always_ff @(posedge clk) begin
-@@ -939,10 +992,15 @@
+@@ -1039,10 +1092,15 @@
  
    assign ack_may_pop     = core_ready & (walk_free >= 4'd2) & !close_active
                             & !(claim_first & first_starved) & !(claim_recheck & recheck_ready);
@@ -381,7 +388,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    assign take_any        = take_ack | take_close | take_recheck;
    assign ack_pop         = take_ack;
    assign read_connection = take_ack ? ack_head_connection : (take_close ? close_target : recheck_pick_connection);
-@@ -959,6 +1017,7 @@
+@@ -1059,6 +1117,7 @@
      stage_kind       <= take_ack ? KIND_ACK : (take_close ? KIND_CLOSE : KIND_RECHECK);
      stage_connection <= read_connection;
      stage_psn        <= ack_head_psn;
@@ -389,7 +396,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
      stage_in_use     <= read_in_use & !(close_free & (close_free_connection == read_connection));
      stage_tail       <= (enqueue & (intake_connection == read_connection)) ? enqueue_new : read_tail;
    end
-@@ -987,7 +1046,7 @@
+@@ -1087,7 +1146,7 @@
        end else if (close_go) begin
          close_pending <= 1'b0;
        end
@@ -398,7 +405,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
        close_done <= stage_valid & (stage_kind == KIND_CLOSE);
        if (stage_valid & (stage_kind == KIND_CLOSE)) begin
          close_refused <= !close_accepted;
-@@ -1011,6 +1070,34 @@
+@@ -1111,6 +1170,34 @@
      end
    end
  
@@ -433,7 +440,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    // WALK LIST
    fence_walk_list u_walk_list (
      .clk               (clk),
-@@ -1021,7 +1108,7 @@
+@@ -1121,7 +1208,7 @@
      .push_seen         (walk_push_value.seen),
      .push_psn          (walk_push_value.psn),
      .push_head         (walk_push_value.head),
@@ -441,7 +448,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
 +    .push_distance     (walk_push_distance),
      .push_head_valid   (walk_push_head_valid),
      .push_tail         (walk_push_tail),
-     .pop               (walk_pop),
+     .push_not_empty    (walker_yield ? yield_not_empty : (walk_push_value.head != walk_push_tail)),
 diff -ru a/rtl/signal_wait_engine.sv b/rtl/signal_wait_engine.sv
 --- a/rtl/signal_wait_engine.sv
 +++ b/rtl/signal_wait_engine.sv
