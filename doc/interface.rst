@@ -235,6 +235,12 @@ before it release. An ack that passes 400 descriptors whose signals
 all go to one lane therefore holds back, for about 800 cycles, the credits
 of later acks that find the walk list full. Acks run at one per cycle under the traffic of *Throughput*.
 
+With the east ports ready and no flush, every descriptor that an ack
+passes, except the later ones of a run of equal PSNs, is released within 96
+cycles of the ack plus two cycles for each signal released ahead of it by
+its own walk or by the walks posted before that walk, whatever other
+connections send.
+
 Register handshake
 ~~~~~~~~~~~~~~~~~~
 
@@ -336,7 +342,7 @@ Queue slots and the close command
 
 The signal queue has 1,024 slots. Each connection in use keeps one reserved
 slot at the end of its list, and the intake keeps 4 free slots in hand for
-the descriptors it has in flight. The queue therefore holds 1,020 pending
+the descriptors it has in flight. The queue therefore holds at least 1,020 pending
 descriptors less the number of connections in use, and never fewer than
 508. ``signal_ready`` falls when no more than 4 slots are free.
 
@@ -428,7 +434,9 @@ A sleeping waiter is woken by the first signal to its index after which the
 word meets its condition, and the wake-up carries that word. A signal never
 wakes a waiter of another index, even one in the same bucket. A waiter in
 the overflow store stays there until it is woken, even when a way of its
-bucket frees.
+bucket frees. A met waiter keeps its entry until its wake-up has moved to
+the lane's wake queue, so while the wake port stalls a wait into a full
+bucket can be rejected.
 
 Lanes and buckets
 ~~~~~~~~~~~~~~~~~
@@ -525,8 +533,8 @@ acks/s at 1.25 GHz).
   so under one ack per cycle its last signal may come up to 32 n cycles
   after the ack that passes them.
 - Each close holds the acks for two cycles.
-- After a core reset the 8 credits come back within the 256 to 264 cycles
-  that *Resets* gives, which the resets run measures.
+- After a core reset the 8 credits have come back within 272 cycles of
+  ``core_rst_n`` rising.
 
 Each lane starts one operation every other cycle, so the four lanes
 together take exactly one signal and one wait request per cycle, with no
@@ -569,9 +577,9 @@ Core reset alone
 - The transport must clear its credit count with the same reset.
 - After the reset the block initialises its memories for 256 cycles. During
   reset and initialisation no port accepts a transfer and acks are ignored.
-  ``signal_ready`` and ``wait_ready`` rise, and the 8 credits are returned,
-  no earlier than 256 and no later than 264 cycles after ``core_rst_n``
-  rises.
+  ``signal_ready`` and ``wait_ready`` rise, and the first of the 8
+  consecutive credits is returned, no earlier than 256 and no later than 264
+  cycles after ``core_rst_n`` rises.
 - The core side of the register handshake is not cleared. An access that the
   core side performed before the reset completes, and a read returns the
   value read before the reset. A request that reaches the core side during
@@ -588,7 +596,8 @@ Register port reset alone
   has no effect. Reads have no side effects.
 - After the reset, ``csr_ack`` stays low until the core side has finished the
   abandoned handshake. A request raised in the first cycle after the reset
-  is then served normally, a few cycles later than usual.
+  is then served normally, with ``csr_ack`` at most 2 ``cfg_clk`` cycles
+  later than in normal operation.
 - Registers, counters and all traffic are unaffected.
 
 ECO revisions
@@ -634,8 +643,8 @@ A flush runs as follows.
   with status 0 or 1. A close that waits for a flush raises ``csr_ack``
   only after it is carried out, which can be later than the 8 cycles of
   normal operation.
-- The flush releases the descriptors of its connection that are queued when
-  it starts, in the order in which they were accepted, each exactly once.
+- The flush releases the descriptors of its connection that the walks and
+  rechecks of earlier acks leave queued, in the order in which they were accepted, each exactly once.
   The release rules of *Ordering* hold, except that these descriptors need
   not be passed. Each gives one write-through with status 2.
 - The flush ends once every flushed signal has been issued in its lane.

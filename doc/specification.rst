@@ -153,6 +153,18 @@ straight to the next read address.
 - Every enqueue also posts a recheck, because the intake does not know
   the acknowledged PSN. A descriptor that is passed on arrival
   is released by that recheck.
+- The map's pick rotates. It moves on when it is taken, and also when its
+  connection is in the ack stage or the walk list, where it keeps its bit.
+  The next pick is the lowest posted connection in the first group of 32
+  at or above the current pick's group, wrapping round. Both candidates for
+  the next pick are found from registers, and the take or pass of the cycle
+  only selects one, which keeps the pick loop short.
+- An ack that moves the PSN of a connection in use, and that claims the
+  walker or finds no walk of that connection waiting, clears the
+  connection's recheck one cycle later, because its walk covers the whole
+  list or its head is not passed. A recheck posted in that later cycle is
+  kept. An ack that updates a waiting walk clears nothing, because that
+  walk may be a write-back posted before the list came into use.
 
 Enqueue rows go through a five-entry write buffer. Each bank writes its
 oldest buffered row in any cycle in which the walker leaves that bank free,
@@ -185,6 +197,10 @@ a write of its own, and a first enqueue waits.
 
 **Aging.** A recheck or a first enqueue that has waited 32 cycles behind
 acks or walks claims one cycle, in which the table read stage takes no ack.
+The wait counts while any recheck is posted and the table read is open,
+whether or not the pick's own connection is busy, and the count holds at
+31 until a claim is used, so a claim that meets a passed pick goes to the
+next pick.
 
 - A claimed recheck is taken even with walks posted, but never while the
   walk list or the ack stage holds its own connection. An entry of that
@@ -209,6 +225,12 @@ checks them.
   posts no walk. If the walker stops in that cycle on a list that is not
   empty, the stop becomes a restart at the stop slot with the ack's PSN, and
   the stop writes nothing.
+- While a walk waits in the walk list, such an ack makes the walker yield
+  instead. The walker releases the entry it has read if the walk's PSN
+  passes it, posts the rest of its walk with the ack's PSN at the tail of
+  the walk list, writes nothing, and starts the head walk in the same
+  cycle. A connection whose acks keep coming therefore cannot hold the
+  walker while other walks wait. The yield is decided from registers.
 - An enqueue for that connection forwards its new tail and its buffered row
   to the walker.
 - The walker's write at a stop and an ack's write to another row of the same
@@ -424,6 +446,27 @@ backlog, for a steady window of at least 8,000 cycles. It includes acks on
 one connection with descriptors on another whose ack record shares the
 bank. It prints ``acks_per_cycle``, ``signals_per_cycle`` and
 ``waits_per_cycle``, and the descriptor intake rate.
+
+Release under contention
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bound of *Interface* on a passed descriptor's release adds the steps
+after its ack leaves the ack buffer to the credit bound, which already
+covers the time in the buffer (64 cycles plus two for each signal that the
+walks posted before it release).
+
+- The ack stage posts the walk in the next cycle, or forwards the PSN to the
+  walker, and a claim that yields posts it in the same cycle (2 cycles).
+- At most 8 walks are ahead of it, 7 in the list and one in the walker, all
+  posted before it. A walk yields at the first claim while another waits and
+  is then posted behind, so a walk ahead releases no more than its signals
+  from before. Each start costs at most two cycles beyond its releases (16).
+- The released signal reaches the east port within 10 cycles of its read
+  (*Latency*, cycles 3 to 10).
+
+That gives 64 + 2 + 16 + 10 = 92 cycles before the releases are counted,
+and *Interface* states 96. Each release costs one read, and the lane takes
+a signal every other cycle, so two cycles are counted for each signal ahead.
 
 Port budgets
 ~~~~~~~~~~~~
