@@ -3,19 +3,27 @@
 -- Two connections share one connection-table bank. Connection 0 has a list of
 -- up to two descriptors and is the only one closed. Connection 1 has a list of
 -- one descriptor, which always carries a new PSN, and its acks advance by one
--- and come only while that descriptor is pending. Four queue slots lie in two
--- queue banks, PSNs have three bits and run at most two ahead of the
--- acknowledged PSN, and the head distance saturates at two. The walk list has
--- three entries, the write buffer and the release queue two each. The driver
--- posts no descriptor on a connection that it is closing.
+-- and come only while that descriptor is pending. Connection 1 lies in a
+-- higher group of 32 than connection 0, so the recheck pick's rotation can
+-- keep it. Four queue slots lie in two queue banks, PSNs have three bits and
+-- run at most two ahead of the acknowledged PSN, and the head distance
+-- saturates at two. The walk list has three entries, the write buffer and the
+-- release queue two each. The driver posts no descriptor on a connection that
+-- it is closing.
 --
 -- Left out: the ack buffer and credits (an ack enters the table read stage
 -- whenever the fence may take one), the descriptor queue in front of the
 -- intake register, the prefetch of free slots (the lowest free slot is taken
--- at once), the aging count (a recheck may claim the table read stage in any
--- cycle without an ack), the descriptor index and operand, stale acks, and
--- head distances above two. The recheck pick is taken from the map's newest
--- contents, a cycle earlier than the registered pick.
+-- at once), the aging count, the descriptor index and operand, stale acks,
+-- and head distances above two. Without the count a recheck may claim the
+-- table read stage in any cycle that takes no ack and whose pick is not held.
+-- A claim that meets a held pick leaves the ack its cycle, so it shows here
+-- as a plain cycle in which the pick is passed.
+--
+-- At this size a walker yields only on an entry that it has not passed. A
+-- yield after a release, or while the walker holds for release room, needs
+-- a second descriptor on connection 0 beside a walk of connection 1, and four
+-- slots do not hold both.
 
 const
   CONNS      : 2;
@@ -33,6 +41,7 @@ const
   PENDING_MAX: 2;
   CLOSE_CONN : 0;                     -- the only connection closed
   SHORT_CONN : 1;                     -- list of one descriptor at most
+  PICK_GROUPS: 2;                     -- groups of 32 that the connections span
 
 type
   conn_t    : 0..CONNS-1;
@@ -132,6 +141,10 @@ var
   in_use       : array [conn_t] of boolean;
   free_map     : array [slot_t] of boolean;
   recheck      : array [conn_t] of boolean;
+  pick_valid   : boolean;
+  pick_conn    : conn_t;                -- 0 while no pick
+  absorb       : boolean;               -- clears a recheck bit this cycle
+  absorb_conn  : conn_t;
   release_count: release_n;
   intake       : intake_t;
   close_waiting: boolean;
@@ -297,20 +310,27 @@ begin
   return walk_holds(c) | (stage.valid & stage.conn = c);
 end;
 
--- The map gives one pick, its lowest connection.
-function recheck_any(): boolean;
+-- RECHECK PICK ROTATION
+-- The next pick is the lowest candidate in the lowest group at or above the
+-- current pick's group, else the lowest candidate of all.
+function pick_group(c: conn_t): 0..PICK_GROUPS-1;
 begin
-  return exists c: conn_t do recheck[c] end;
+  return (c * PICK_GROUPS) / CONNS;
 end;
 
-function recheck_first(): conn_t;
+function rotated_pick(bits: array [conn_t] of boolean; base: conn_t): owner_t;
 begin
   for c: conn_t do
-    if recheck[c] then
+    if bits[c] & pick_group(c) >= pick_group(base) then
       return c;
     end;
   end;
-  error "empty recheck map";
+  for c: conn_t do
+    if bits[c] then
+      return c;
+    end;
+  end;
+  return CONNS;
 end;
 
 -- QUEUE CONTENTS AS THE WALKER WOULD SEE THEM
@@ -607,7 +627,7 @@ function fence_drained(): boolean;
 begin
   return fence_quiet() & release_count = 0 & !close_waiting & !close_go & !close_free & writes_landed()
          & !intake.valid
-         & (forall c: conn_t do !recheck[c] end)
+         & (forall c: conn_t do !recheck[c] end) & !pick_valid & !absorb
          & (forall c: conn_t do
               pending_count[c] = 0 | !acked_seen[c] | !is_passed(acked[c], pending[c][0])
             end);
@@ -641,6 +661,7 @@ var
   stop_conn    : conn_t;
   started      : boolean;
   claimed      : boolean;
+  yielded      : boolean;
   start_entry  : walk_entry_t;
   start_reads  : boolean;
   popped       : boolean;
@@ -661,8 +682,11 @@ var
   frees        : 0..2;
   -- next stages
   next_stage   : stage_t;
-  recheck_conn : conn_t;
-  recheck_pick : boolean;
+  recheck_taken: boolean;
+  recheck_passed: boolean;
+  absorb_decided: boolean;
+  next_pick    : owner_t;
+  kept         : array [conn_t] of boolean;
   close_clear  : boolean;
   next_close_free : boolean;
   decided      : array [bank_t] of table_write_t;
@@ -675,7 +699,7 @@ begin
   -- TABLE READ STAGE, FROM THE REGISTERS BEFORE THIS CYCLE
   undefine next_stage;
   next_stage.valid := false;
-  recheck_pick := false;
+  recheck_taken := false;
   if close_go then
     next_stage.valid := true;
     next_stage.kind  := CLOSE;
@@ -685,16 +709,19 @@ begin
     next_stage.kind  := ACK;
     next_stage.conn  := ack_conn;
     next_stage.psn   := ack_choice(ack_conn, ack_step);
-  elsif recheck_any() & (walk_count = 0 | claim) & read_room() & !close_active()
-        & !recheck_held(recheck_first()) then
-    recheck_pick := true;
-    recheck_conn := recheck_first();
+  elsif pick_valid & (walk_count = 0 | claim) & read_room() & !close_active()
+        & !recheck_held(pick_conn) then
+    recheck_taken := true;
     cover "recheck reads the table" true;
     cover "claimed recheck passes waiting walks" walk_count > 0;
     next_stage.valid := true;
     next_stage.kind  := RECHECK;
-    next_stage.conn  := recheck_conn;
+    next_stage.conn  := pick_conn;
   end;
+
+  -- A pick held by the ack stage or the walk list is passed, whatever the
+  -- read stage takes, and keeps its bit.
+  recheck_passed := pick_valid & recheck_held(pick_conn);
   if next_stage.valid then
     next_stage.value  := table[next_stage.conn];
     next_stage.in_use := in_use[next_stage.conn];
@@ -748,8 +775,19 @@ begin
   started     := false;
   popped      := false;
 
+  -- An ack with a later PSN for the walker's connection claims the walker: it
+  -- starts no other walk in this cycle, and a stop turns into a restart. With
+  -- a walk waiting in the walk list the claim yields instead. The walker then
+  -- only releases the entry that it has read, and the ack stage posts the
+  -- rest of the walk with the ack's PSN.
+  claimed := stage.valid & stage.kind = ACK & walker.mode != WALK_IDLE & walker.conn = stage.conn
+             & is_after(stage.psn, walker.psn);
+  yielded := claimed & walk_count > 0;
+
   if walker.mode = WALK_READ then
-    if !is_passed(walker.psn, walker.data.psn) then
+    if yielded & !is_passed(walker.psn, walker.data.psn) then
+      cover "walker yields on an entry it has not passed" true;
+    elsif !is_passed(walker.psn, walker.data.psn) then
       stopped   := true;
       stop_conn := walker.conn;
       walker_write.valid      := true;
@@ -772,7 +810,7 @@ begin
       end;
       cover "enqueue forwards its tail to the walker"
         enqueue & enqueue_conn = walker.conn & walker.data.next = enqueue_slot;
-      if is_after(walker.psn, walker.data.psn) & walker.data.next != tail_now then
+      if !yielded & is_after(walker.psn, walker.data.psn) & walker.data.next != tail_now then
         busy := true;
         next_walker.slot := walker.data.next;
         if room >= 2 then
@@ -783,7 +821,7 @@ begin
           cover "walker holds for release room" true;
           next_walker.mode := WALK_HOLD;
         end;
-      else
+      elsif !yielded then
         stopped   := true;
         stop_conn := walker.conn;
         walker_write.valid      := true;
@@ -799,7 +837,7 @@ begin
         end;
       end;
     end;
-  elsif walker.mode = WALK_HOLD then
+  elsif walker.mode = WALK_HOLD & !yielded then
     busy := true;
     if room >= 1 then
       read      := true;
@@ -817,13 +855,8 @@ begin
     next_walker.mode := WALK_IDLE;
   end;
 
-  -- An ack with a later PSN for the walker's connection claims the walker: it
-  -- starts no other walk in this cycle, and a stop turns into a restart.
-  claimed := stage.valid & stage.kind = ACK & walker.mode != WALK_IDLE & walker.conn = stage.conn
-             & is_after(stage.psn, walker.psn);
-
   -- WALKER, START FROM THE WALK LIST
-  if !busy & walk_count > 0 & !claimed then
+  if walk_count > 0 & (yielded | (!busy & !claimed)) then
     start_entry := walk_list[0];
     if enqueue & enqueue_conn = start_entry.conn then
       tail_now := enqueue_new;
@@ -880,6 +913,7 @@ begin
   -- ACK STAGE
   next_close_free := false;
   push   := false;
+  absorb_decided := false;
   if stage.valid & stage.kind = CLOSE then
     value := forwarded(stage.conn, stage.value, stage.held);
     if !in_use[stage.conn] | value.head = tail[stage.conn] then
@@ -919,7 +953,23 @@ begin
     end;
 
     if copy = COPY_WALKER then
-      if claimed then
+      absorb_decided := claimed & stage.in_use;
+      if yielded then
+        -- The rest of the walk goes behind the waiting walks, and its head is
+        -- the entry after a released one, else the walker's current slot.
+        cover "yield starts the waiting walk" started;
+        push := true;
+        push_entry.conn       := walker.conn;
+        push_entry.value.seen := true;
+        push_entry.value.psn  := stage.psn;
+        push_entry.value.dist := 0;
+        push_entry.head_valid := true;
+        if released then
+          push_entry.value.head := walker.data.next;
+        else
+          push_entry.value.head := walker.slot;
+        end;
+      elsif claimed then
         cover "ack meets the walker at a stop" stopped;
         cover "ack forwards its PSN to the walker" !stopped;
         if stopped then
@@ -978,6 +1028,7 @@ begin
         & write_register[table_bank(stage.conn)].valid & write_register[table_bank(stage.conn)].conn = stage.conn;
       value := forwarded(stage.conn, stage.value, stage.held);
       update := ack_update(stage.kind, stage.psn, value, stage.in_use);
+      absorb_decided := stage.kind = ACK & stage.in_use & update.changed;
       if update.walk then
         push := true;
         push_entry.conn       := stage.conn;
@@ -1210,13 +1261,44 @@ begin
       acked[ack_conn] := psn;
     end;
   end;
-  if recheck_pick then
-    recheck[recheck_conn] := false;
+
+  -- RECHECK MAP
+  -- The absorb decided in the last cycle clears its bit first, and a set in
+  -- this cycle wins over it. The next pick is found from the map without this
+  -- cycle's sets, and a pick that moves on is left out of it.
+  if absorb then
+    cover "ack absorbs a waiting recheck" recheck[absorb_conn] & !recheck_set[absorb_conn];
+    cover "recheck set wins over an absorb" recheck_set[absorb_conn];
+    recheck[absorb_conn] := false;
+  end;
+  if recheck_taken | recheck_passed then
+    kept := recheck;
+    kept[pick_conn] := false;
+    next_pick := rotated_pick(kept, pick_conn);
+    cover "held pick passed to the other connection" recheck_passed & next_pick != CONNS;
+  else
+    next_pick := rotated_pick(recheck, pick_conn);
+    cover "pick stays in the higher group" pick_valid & pick_conn != 0 & next_pick = pick_conn & recheck[0];
+  end;
+  if recheck_taken then
+    recheck[pick_conn] := false;
   end;
   for c: conn_t do
     if recheck_set[c] then
       recheck[c] := true;
     end;
+  end;
+  pick_valid := next_pick != CONNS;
+  if pick_valid then
+    pick_conn := next_pick;
+  else
+    pick_conn := 0;
+  end;
+  absorb := absorb_decided;
+  if absorb then
+    absorb_conn := stage.conn;
+  else
+    absorb_conn := 0;
   end;
 
   stage := next_stage;
@@ -1258,11 +1340,11 @@ end;
 -- RULES
 
 -- A recheck claims the table read stage past waiting walks only in a cycle
--- that takes no ack.
+-- that takes no ack, and only with a pick that is not held.
 function claim_allowed(): boolean;
 begin
-  return walk_count > 0 & recheck_any() & read_room() & !close_active()
-         & !recheck_held(recheck_first());
+  return walk_count > 0 & pick_valid & read_room() & !close_active()
+         & !recheck_held(pick_conn);
 end;
 
 ruleset ack_choice_index: 0..CONNS*3; desc_choice_index: 0..CONNS*2; release_pop: boolean do
@@ -1370,6 +1452,10 @@ begin
     owner[s]    := CONNS;
   end;
   undefine slot_seq;
+  pick_valid    := false;
+  pick_conn     := 0;
+  absorb        := false;
+  absorb_conn   := 0;
   release_count := 0;
   undefine intake;
   intake.valid := false;
