@@ -1545,6 +1545,24 @@ end;
 invariant "head distance is a lower bound when quiet"
   fence_quiet() -> forall c: conn_t do distance_holds(c) end;
 
+-- With no walk and no table read left, only a recheck can release a passed
+-- signal, so an absorb or a take that loses it fails here.
+function recheck_covers(c: conn_t): boolean;
+var queued: pending_n;
+begin
+  queued := pending_count[c];
+  if intake.valid & intake.conn = c then
+    queued := queued - 1;
+  end;
+  if queued = 0 | !acked_seen[c] then
+    return true;
+  end;
+  return !is_passed(acked[c], pending[c][0]) | recheck[c];
+end;
+
+invariant "a passed signal has its recheck posted when quiet"
+  fence_quiet() -> forall c: conn_t do recheck_covers(c) end;
+
 -- Once inputs end, the fence must release every passed signal, take its
 -- intake and empty its pipeline by itself. One property covers the three
 -- because the liveness search takes time in proportion to their number.
