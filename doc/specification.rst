@@ -631,10 +631,12 @@ five minutes fails.
   posted or running, and from its decision on no ack or recheck of that
   connection is taken.
 - The pipeline model follows the fence cycle by cycle. It has the
-  connection table with its write register, the tail store, the walker, the
-  write buffer, the walk list with its one push port, the recheck map with
-  its one pick, the close, and the forwarding listed under *Fence unit*,
-  with only the stalls and bypasses stated there.
+  connection table with its write register, the tail store, the walker with
+  its claim, restart and yield, the write buffer, the walk list with its one
+  push port, the recheck map with its registered, rotating pick, the pass of
+  a held pick and the absorb of a recheck by an ack, the close, and the
+  forwarding listed under *Fence unit*, with only the stalls and bypasses
+  stated there.
 
 Both check that each descriptor is released exactly once, only after it is
 passed and in enqueue order per connection, and that no state deadlocks. The
@@ -645,6 +647,8 @@ pipeline model also checks that:
 - a close never meets a walk of its own connection
 - the table holds the acknowledged PSN and a valid head distance whenever
   the fence is quiet
+- a passed signal in a quiet fence always has its connection's recheck
+  posted, so no absorb or take loses it
 - from every state the fence can drain by itself once inputs end, which
   covers the release of every passed signal, the intake and the pipeline in
   one liveness property
@@ -667,7 +671,9 @@ unknown, one or two. An ack or a recheck enters the table read stage only
 with two walk list entries free, as in the RTL, so it meets at most one
 waiting walk. Two connections never hold more than two walks, so the
 overflow check cannot fail at this size. A recheck claims the table read
-stage past waiting walks in any cycle that takes no ack.
+stage past waiting walks in any cycle that takes no ack and whose pick is
+not held. Connection 1 lies in a higher group of 32 than connection 0, so
+the pick's rotation can keep it.
 
 The message model has one connection, one word, one lane, three queue slots
 and 2-bit PSNs.
@@ -680,10 +686,13 @@ The pipeline model leaves out:
 - the ack buffer and credits, so an ack enters the table read stage in any
   cycle in which the fence may take one
 - the descriptor queue in front of the intake and the free-slot prefetch
-- the aging count, because a claim in any cycle without an ack includes
-  the claims that come at least 32 cycles apart
-- the registered recheck pick, which the model takes a cycle earlier from
-  the map's newest contents
+- the aging count, because a claim in any cycle without an ack, with a
+  pick that is not held, includes every claim that the count gives. A claim
+  that meets a held pick leaves the ack its cycle and only passes the pick.
+- a yield after a release or while the walker holds for release room. It
+  needs a second descriptor of connection 0 beside a walk of connection 1,
+  which four slots cannot hold, so the model's walker yields only on an
+  entry that it has not passed.
 - stale and repeated acks, acks of connection 1 with nothing pending, and a
   descriptor of connection 1 on a PSN already used
 - head distances above two
@@ -704,8 +713,8 @@ The last ``make model`` run used 4 threads on a shared machine.
 ==============  =========  ===========  ========  ===============
 Model           States     Rules fired  Time (s)  Result
 ==============  =========  ===========  ========  ===============
-Message         5,911,482  40,451,986   106       No error found
-Pipeline        1,360,872  4,791,126    141       No error found
+Message         5,911,482  40,451,986   84        No error found
+Pipeline        1,443,622  4,988,081    105       No error found
 ==============  =========  ===========  ========  ===============
 
 Most of the pipeline model's time goes into the liveness property.
