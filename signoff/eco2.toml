@@ -22,24 +22,30 @@ start = "build/flow/droute/signal_wait_engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_registers.spill_flags[0]$_DFF_P_", "u_registers.spill_flags[1]$_DFF_P_", "u_registers.spill_flags[2]$_DFF_P_", "u_registers.spill_flags[3]$_DFF_P_",
-  "_022044573763_", "_025384775043_", "_036506850138_", "_040022572676_",
-  "_059072948288_", "_065057417293_", "_112260701366_", "_160698299308_",
-  "_181055198477_", "_182388072177_", "_186264911754_", "_223353812262_",
-  "_226120187069_", "_235156791481_", "_240573944850_", "_286735724049_",
-  "_354823088921_", "_360989892899_", "_373919299784_", "_376213831697_",
-  "_386883986318_", "_420360361046_", "_425253799136_", "_447076175257_",
-  "_456419391528_", "_465163958520_", "_471452672276_", "_473741533402_",
-  "_485137671982_", "_490312612321_", "_515194540670_", "_564245225637_",
-  "_576909955623_", "_594522502794_", "_597373365211_", "_616321455321_",
-  "_624269213480_", "_687479336377_", "_711267261416_", "_736562489087_",
-  "_756526341425_", "_759138466756_", "_772630750366_", "_775861247818_",
-  "_789965673956_", "_792007701850_", "_795770478115_", "_802259313205_",
-  "_806033645893_", "_832393030461_", "_842587714742_", "_843426759300_",
-  "_851002165554_", "_863957397567_", "_878055863907_", "_903243330039_",
-  "_904940385264_", "_917931628274_", "_970077390044_", "rebuffer11214",
-  "rebuffer12502", "rebuffer12503", "rebuffer2396", "rebuffer2397",
-  "rebuffer46357", "rebuffer46552", "rebuffer6860", "remap20330",
-  "remap20331",
+  "_102647075876_", "_125194115398_", "_125638011374_", "_130414935071_",
+  "_147465354259_", "_161297607777_", "_174196685243_", "_177159605714_",
+  "_204500668527_", "_218089203533_", "_224658816194_", "_230550827986_",
+  "_230742158292_", "_240842383785_", "_247032520403_", "_247621694320_",
+  "_252038468170_", "_259937459186_", "_278115908730_", "_313600332025_",
+  "_399567694158_", "_402751896381_", "_411876488333_", "_419191774699_",
+  "_425253799136_", "_453480805274_", "_478451200937_", "_522725139008_",
+  "_530466885856_", "_535634783829_", "_557200576071_", "_561333431302_",
+  "_562566306443_", "_565909742749_", "_613618002454_", "_618282019026_",
+  "_654178710167_", "_682561133869_", "_707456862272_", "_719364587712_",
+  "_733677745824_", "_753789148942_", "_780971937146_", "_807589414210_",
+  "_814515903382_", "_822223193391_", "_827375971650_", "_827572689365_",
+  "_867162629861_", "_869522927965_", "_871461317575_", "_912310024118_",
+  "_946244972851_", "_974070638600_", "_980069402073_", "_993675304795_",
+  "rebuffer1060", "rebuffer12097", "rebuffer13327", "rebuffer13328",
+  "rebuffer18", "rebuffer19920", "rebuffer19921", "rebuffer20002",
+  "rebuffer20003", "rebuffer22700", "rebuffer23118", "rebuffer2384",
+  "rebuffer325", "rebuffer3321", "rebuffer3322", "rebuffer343",
+  "rebuffer344", "rebuffer3461", "rebuffer7020", "rebuffer94",
+  "remap12964", "remap12977", "remap14100", "remap14108",
+  "remap14119", "remap14120", "remap14132", "remap14133",
+  "remap14134", "remap15497", "remap15498", "remap15509",
+  "remap18916", "remap18917", "remap18918", "remap18919",
+  "remap18921", "remap18922", "remap18934",
 ]
 reason = "the spill flag registers are new sinks of the clock tree, and the gates of the replaced read_hold cones are removed"
 

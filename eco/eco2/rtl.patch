@@ -1,14 +1,33 @@
 diff -ru a/rtl/register_block.sv b/rtl/register_block.sv
 --- a/rtl/register_block.sv
 +++ b/rtl/register_block.sv
-@@ -285,6 +285,24 @@
+@@ -74,6 +74,7 @@
+   logic        close_pending;
+   logic        close_abandoned;       // its request went with a cfg reset
+   logic        close_last_refused;
++  logic [LANES-1:0] spill_flags;
+ 
+   // CFG SIDE OF THE HANDSHAKE
+ 
+@@ -206,8 +207,10 @@
+     .gated_clk  (read_hold_clk)
+   );
+ 
++  // The spill flags join the read data at the hold register, ahead of which
++  // the other registers' multiplexer reads zero for their address.
+   always_ff @(posedge read_hold_clk) begin
+-    read_hold <= access_write ? 32'b0 : read_value;
++    read_hold <= access_write ? 32'b0 : ((access_address == REG_SPILL_FLAGS) ? 32'(spill_flags) : read_value);
+   end
+ 
+   // CLOSE COMMAND
+@@ -295,6 +298,23 @@
      end
    end
  
 +  // SPILL FLAGS
 +  // A spill in the cycle of a clearing write wins, so a clear takes away
 +  // only the spills that came before it.
-+  logic [LANES-1:0] spill_flags;
 +  logic             spill_clear;
 +
 +  assign spill_clear = execute && access_write && (access_address == REG_SPILL_FLAGS);
@@ -26,11 +45,3 @@ diff -ru a/rtl/register_block.sv b/rtl/register_block.sv
    // READ MULTIPLEXER
  
    always_comb begin
-@@ -296,6 +314,7 @@
-       REG_CLOSE_STATUS: read_value = {30'b0, close_pending, close_last_refused};
-       REG_DROPPED_ACKS: read_value = dropped_count;
-       REG_FREE_SLOTS:   read_value = {21'b0, free_slots};
-+      REG_SPILL_FLAGS:  read_value = 32'(spill_flags);
-       default:          read_value = 32'b0;
-     endcase
- 
