@@ -305,6 +305,12 @@ module signal_wait_engine_tb;
   int     dry_fewest;                    // fewest unpassed descriptors left behind an ack
   longint request_core_edge;             // first core edge that sampled csr_req high
   bit     csr_req_core_previous;
+  bit     close_behind_release;          // the next close waits for a release held at the east port, so csr_ack is not timed
+  longint ready_rise_edge;               // edge at which signal_ready was last seen rising
+  longint ignored_ack_edges[$];          // acks presented in reset or initialisation
+  int     watched_connection;            // connection whose next ack is timed
+  longint watched_ack_edge;
+  int     watched_releases;              // signals passed and not yet written through at that ack
 
   // COUNTER BASELINES
   longint baseline_signals[LANE_COUNT];
@@ -403,6 +409,12 @@ module signal_wait_engine_tb;
     dry_fewest          = 0;
     request_core_edge   = 0;
     csr_req_core_previous = 1'b0;
+    close_behind_release  = 1'b0;
+    ready_rise_edge       = 0;
+    watched_connection    = -1;
+    watched_ack_edge      = -1;
+    watched_releases      = 0;
+    ignored_ack_edges.delete();
     for (int c = 0; c < CONNECTIONS; c++)
       dry_watched[c] = 1'b0;
 
@@ -492,6 +504,7 @@ module signal_wait_engine_tb;
           report_error("signal_ready or wait_ready unknown after initialisation");
         if (signal_ready === 1'b1 && !signal_ready_risen) begin
           signal_ready_risen = 1'b1;
+          ready_rise_edge    = cycle;
           if (since_rise > READY_LATEST)
             report_error($sformatf("signal_ready rose %0d edges after core_rst_n rose", since_rise));
         end
@@ -604,6 +617,10 @@ module signal_wait_engine_tb;
       end else begin
         if (!u_transport.credited)
           report_error($sformatf("bench sent an ack without a credit while only %0d credits were out", credits_out.size()));
+        if (int'(ack_connection) == watched_connection && watched_ack_edge < 0) begin
+          watched_ack_edge = cycle;
+          watched_releases = reference_model::releases_due();
+        end
         releases_ahead = walk_allowance ? reference_model::releases_due() : 0;
         reference_model::note_ack(ack_connection, ack_psn);
         take_credit();
@@ -616,6 +633,8 @@ module signal_wait_engine_tb;
       end
       last_ack_edge = cycle;
       count_event(EVENT_ACK);
+    end else if (ack_valid === 1'b1) begin
+      ignored_ack_edges.push_back(cycle);
     end
 
     // STALLS IN THE RATE WINDOWS
@@ -876,7 +895,7 @@ module signal_wait_engine_tb;
     // HANDSHAKE TIMING
     if (csr_req === 1'b1 && !csr_req_cfg_previous) begin
       request_edge  = cfg_cycle;
-      request_timed = !core_in_reset && !cfg_in_reset && !after_cfg_reset;
+      request_timed = !core_in_reset && !cfg_in_reset && !after_cfg_reset && !close_behind_release;
       after_cfg_reset = 1'b0;
     end
     if (csr_req !== 1'b1 && csr_req_cfg_previous) begin
@@ -1364,6 +1383,10 @@ module signal_wait_engine_tb;
       "close_bank":  return 40000;
       "long_walk":   return 12000;
       "review":      return 50000;
+      "walker_share": return 60000;
+      "busy_recheck": return 20000;
+      "init_acks":   return 8000;
+      "close_register_reset": return 12000;
       default:       return 60000;
     endcase
   endfunction
@@ -1387,6 +1410,10 @@ module signal_wait_engine_tb;
       "long_walk":   test_long_walk();
       "review":      test_review();
       "random":      test_random();
+      "walker_share": test_walker_share();
+      "busy_recheck": test_busy_recheck();
+      "init_acks":   test_init_acks();
+      "close_register_reset": test_close_register_reset();
       default:       report_error($sformatf("no test named %s", test));
     endcase
   endtask
@@ -3848,6 +3875,340 @@ module signal_wait_engine_tb;
     check_free_change({name, ": final acks"});
     check_registers(name);
     $display("bench: %s: %0d errors", name, error_count - errors);
+  endtask
+
+  // WALKER SHARE
+  // Connection target holds three set descriptors of one PSN, to three
+  // lanes, while connection stream offers a descriptor and an ack that
+  // passes it in busy of every period cycles. About 100 cycles into the
+  // stream one ack of target passes its three. Each of them must be written
+  // through within 64 cycles of that ack plus two for each signal that
+  // earlier acks had passed and that was not yet written through. With
+  // equal set, the ack equals the three PSNs, so they leave one recheck at
+  // a time and the last must come within 32 n cycles.
+  localparam int SHARE_PAIRS   = 1500;
+  localparam int SHARE_ACK_AT  = 100;    // stream cycles before the target's ack
+  localparam int SHARE_COUNT   = 3;
+  localparam int RECHECK_LIMIT = 32;     // per descriptor of one PSN
+
+  function automatic logic [10:0] stream_index(int pair);
+    return index_in_lane(pair % LANE_COUNT, 9'(256 + (pair / LANE_COUNT) % 128));
+  endfunction
+
+  task automatic share_round(string name, int target, int stream, bit equal, int busy, int period);
+    logic [10:0] target_index[SHARE_COUNT];
+    logic [23:0] target_psn;
+    logic [23:0] target_ack;
+    logic [23:0] stream_psn;
+    int          history[SHARE_COUNT];
+    int          errors;
+    int          stream_acks;
+    int          limit;
+    int          window;
+    longint      latest;
+    bit          stream_done;
+    bit          target_sent;
+
+    errors     = error_count;
+    last_step  = name;
+    target_psn = 24'h00_5A00;
+    stream_psn = 24'h00_2000;
+    target_ack = equal ? target_psn : target_psn + 24'd1;
+
+    // Target list, no ack
+    for (int k = 0; k < SHARE_COUNT; k++) begin
+      target_index[k] = index_in_lane(k, 9'(40 + k));
+      history[k]      = reference_model::word_history[target_index[k]].size();
+      void'(put_at(target, target_psn, target_index[k], OP_SET, fresh_operand(OP_SET), ACK_NONE));
+    end
+    settle({name, ": target list"});
+
+    // Stream and the target's ack
+    walk_allowance     = 1'b1;
+    watched_connection = target;
+    watched_ack_edge   = -1;
+    stream_done        = 1'b0;
+    target_sent        = 1'b0;
+    start_recording();
+    open_window(1);
+    fork
+      begin
+        int position;
+        int sent;
+        position = 0;
+        sent     = 0;
+        while (sent < SHARE_PAIRS) begin
+          @(posedge core_clk);
+          #(core_period / 4.0);
+          if (position % period < busy) begin
+            void'(put_at(stream, stream_psn + 24'(2 * sent), stream_index(sent), OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
+            u_transport.push(9'(stream), stream_psn + 24'(2 * sent + 1), cycle);
+            sent++;
+          end else if (!target_sent && position >= SHARE_ACK_AT) begin
+            u_transport.push(9'(target), target_ack, cycle);
+            target_sent = 1'b1;
+          end
+          position++;
+        end
+        stream_done = 1'b1;
+      end
+    join_none
+    while (!stream_done)
+      tick();
+    window_open[1] = 1'b0;
+    settle({name, ": drained"}, 6000);
+    review_recording   = 1'b0;
+    walk_allowance     = 1'b0;
+    watched_connection = -1;
+
+    // Latencies
+    if (watched_ack_edge < 0) begin
+      report_error($sformatf("%s: the ack of connection %0d was never sampled", name, target));
+      return;
+    end
+    limit = equal ? RECHECK_LIMIT * SHARE_COUNT : CREDIT_LIMIT + RELEASE_CYCLES * watched_releases;
+    latest = 0;
+    for (int k = 0; k < SHARE_COUNT; k++) begin
+      longint lag;
+      if (reference_model::word_history[target_index[k]].size() != history[k] + 1) begin
+        report_error($sformatf("%s: index 0x%03h of connection %0d written through %0d times, expected 1", name,
+                               target_index[k], target, reference_model::word_history[target_index[k]].size() - history[k]));
+        continue;
+      end
+      lag    = reference_model::word_seen[target_index[k]][$] - watched_ack_edge;
+      latest = lag > latest ? lag : latest;
+      if (equal) begin
+        $display("bench: %s: signal %0d of connection %0d written through %0d cycles after its ack", name, k, target, lag);
+      end else begin
+        $display("bench: %s: signal %0d of connection %0d written through %0d cycles after its ack, limit %0d + %0d x %0d = %0d cycles",
+                 name, k, target, lag, CREDIT_LIMIT, RELEASE_CYCLES, watched_releases, limit);
+        if (lag > limit)
+          report_error($sformatf("%s: signal of connection %0d index 0x%03h written through %0d cycles after the ack of edge %0d, more than %0d with %0d signals released ahead",
+                                 name, target, target_index[k], lag, watched_ack_edge, limit, watched_releases));
+      end
+    end
+    if (equal) begin
+      $display("bench: %s: last of %0d signals of one PSN written through %0d cycles after the ack, limit %0d x %0d = %0d cycles",
+               name, SHARE_COUNT, latest, RECHECK_LIMIT, SHARE_COUNT, limit);
+      if (latest > limit)
+        report_error($sformatf("%s: last of %0d signals of one PSN on connection %0d written through %0d cycles after the ack of edge %0d, more than %0d",
+                               name, SHARE_COUNT, target, latest, watched_ack_edge, limit));
+    end
+
+    // The stream ran on past the target's ack
+    window = limit < CREDIT_LIMIT ? limit : CREDIT_LIMIT;
+    stream_acks = 0;
+    for (longint position = watched_ack_edge + 1; position <= watched_ack_edge + window; position++)
+      if (review_ack_seen.exists(position) && review_ack_connection[position] == stream)
+        stream_acks++;
+    $display("bench: %s: stream of connection %0d at %0d in %0d: %0.3f acks and %0.3f write-throughs per cycle, %0d cycles with signal_ready low, %0d stream acks in the %0d cycles after the target's ack of edge %0d",
+             name, stream, busy, period, window_rate(1, EVENT_ACK), window_rate(1, EVENT_SIGNAL),
+             window_stalls[1][STALL_SIGNAL], stream_acks, window, watched_ack_edge);
+    if (stream_acks * period < window * busy / 2)
+      report_error($sformatf("%s: only %0d acks of connection %0d in the %0d cycles after the target's ack, so the case is not reached",
+                             name, stream_acks, stream, window));
+    $display("bench: %s: %0d errors", name, error_count - errors);
+  endtask
+
+  // Each round starts from a core reset, so the target has had no ack.
+  task automatic test_walker_share();
+    share_round("walker share, target 70, stream 440 at 3 in 4", 70, 440, 1'b0, 3, 4);
+    core_reset();
+    share_round("walker share, target 440, stream 70 at 3 in 4", 440, 70, 1'b0, 3, 4);
+    core_reset();
+    share_round("walker share, target 70, stream 440 at 9 in 10", 70, 440, 1'b0, 9, 10);
+    core_reset();
+    share_round("walker share, target 440, stream 70 at 9 in 10", 440, 70, 1'b0, 9, 10);
+    core_reset();
+    share_round("walker share, target 70, stream 440 at 19 in 20", 70, 440, 1'b0, 19, 20);
+    core_reset();
+    share_round("walker share, target 440, stream 70 at 19 in 20", 440, 70, 1'b0, 19, 20);
+    core_reset();
+    share_round("walker share, target 70, stream 440 at 1 in 2", 70, 440, 1'b0, 1, 2);
+    core_reset();
+    share_round("walker share, target 440, stream 70 at 1 in 2", 440, 70, 1'b0, 1, 2);
+    core_reset();
+    share_round("walker share, equal PSNs on 70, stream 440 at 1 in 2", 70, 440, 1'b1, 1, 2);
+    check_registers("walker share");
+  endtask
+
+  // DR-43: RECHECK BEHIND A LOWER-NUMBERED BUSY CONNECTION
+  task automatic test_busy_recheck();
+    share_round("busy recheck, equal PSNs on 440, stream 70 at 1 in 2", 440, 70, 1'b1, 1, 2);
+    core_reset();
+    share_round("busy recheck, equal PSNs on 440, stream 70 at 1 in 3", 440, 70, 1'b1, 1, 3);
+    check_registers("busy recheck");
+  endtask
+
+  // ACKS DURING INITIALISATION
+  // core_rst_n is low for 3 cycles. An ack presented at the given edge after
+  // it rises must be ignored: no ninth credit, and its PSN is not loaded, so
+  // a later descriptor below it waits for the first ack after initialisation.
+  localparam int          INIT_CONNECTION = 77;
+  localparam logic [23:0] INIT_ACK_PSN    = 24'h00_0900;
+  localparam logic [23:0] INIT_PUT_PSN    = 24'h00_0800;
+  localparam logic [10:0] INIT_INDEX      = 11'd5;
+
+  longint ready_offset;                  // readies' edge less the edge at which core_rst_n rose
+
+  task automatic init_ack_round(int offset);
+    string       name;
+    int          errors;
+    int          history;
+
+    errors  = error_count;
+    name    = $sformatf("ack at edge %0d after core_rst_n rose", offset);
+
+    // Reset with one ack inside it
+    assert_core_reset();
+    tick(3);
+    release_core_reset();
+    ignored_ack_edges.delete();
+    while (cycle < core_rise_cycle + offset - 2)
+      @(negedge core_clk);
+    #(core_period / 4.0);
+    u_transport.push_uncredited(9'(INIT_CONNECTION), INIT_ACK_PSN);
+    wait_core_ready();
+    last_step = name;
+    if (ignored_ack_edges.size() != 1 || ignored_ack_edges[0] != core_rise_cycle + offset)
+      report_error($sformatf("%s: %0d acks sampled in initialisation, expected one at edge %0d, so the case is not reached",
+                             name, ignored_ack_edges.size(), core_rise_cycle + offset));
+    if (ready_rise_edge - core_rise_cycle != ready_offset)
+      report_error($sformatf("%s: readies rose %0d edges after core_rst_n, %0d after the first reset", name,
+                             ready_rise_edge - core_rise_cycle, ready_offset));
+
+    // No credit for it
+    tick(40);
+    if (u_transport.credits != ACK_SLOTS)
+      report_error($sformatf("%s: transport holds %0d credits after initialisation, expected %0d", name,
+                             u_transport.credits, ACK_SLOTS));
+
+    // Descriptor below the ignored ack's PSN waits
+    history = reference_model::word_history[INIT_INDEX].size();
+    void'(put_at(INIT_CONNECTION, INIT_PUT_PSN, INIT_INDEX, OP_SET, 64'h55, ACK_NONE));
+    while (u_descriptors.backlog() > 0 || signal_valid === 1'b1)
+      tick();
+    tick(100);
+    if (reference_model::word_history[INIT_INDEX].size() != history)
+      report_error($sformatf("%s: descriptor of connection %0d PSN 0x%06h written through with no ack after initialisation",
+                             name, INIT_CONNECTION, INIT_PUT_PSN));
+
+    // The first ack loads its PSN and releases it
+    ack_now(INIT_CONNECTION, INIT_PUT_PSN);
+    settle({name, ": first ack"});
+    if (reference_model::word_history[INIT_INDEX].size() != history + 1 || word_now(INIT_INDEX) !== 64'h55)
+      report_error($sformatf("%s: descriptor of connection %0d written through %0d times after its first ack, word 0x%016h, expected once with 0x55",
+                             name, INIT_CONNECTION, reference_model::word_history[INIT_INDEX].size() - history, word_now(INIT_INDEX)));
+    check_registers(name);
+    $display("bench: %s: ack sampled at edge %0d, readies rose at edge %0d, transport holds %0d credits, %0d errors",
+             name, core_rise_cycle + offset, ready_rise_edge, u_transport.credits, error_count - errors);
+  endtask
+
+  task automatic test_init_acks();
+    ready_offset = ready_rise_edge - core_rise_cycle;
+    $display("bench: acks in initialisation: readies rose %0d edges after core_rst_n", ready_offset);
+    init_ack_round(3);
+    init_ack_round(100);
+    init_ack_round(int'(ready_offset) - 1);
+  endtask
+
+  // REGISTER PORT RESET DURING A WAITING CLOSE
+  // A walk of 48 signals to lane 0 stalls at the word port, a close of its
+  // connection waits for it, and the register port is reset. The first
+  // request after the reset must be performed after the close, and its
+  // csr_ack must come only then.
+  localparam int          WAITING_CONNECTION = 321;
+  localparam int          WAITS_LANE         = 2;
+
+  function automatic void release_for_close();
+    ack_now(WAITING_CONNECTION, 24'h00_0040);
+  endfunction
+
+  task automatic close_reset_round(bit clearing_write);
+    string       name;
+    int          errors;
+    longint      word_open_edge;
+    logic [31:0] value;
+    logic [31:0] status;
+
+    errors = error_count;
+    name   = clearing_write ? "register port reset during a waiting close, clearing write first"
+                            : "register port reset during a waiting close, ID read first";
+
+    // WAITS of one lane at 10, 48 descriptors to lane 0
+    for (int k = 0; k < 10; k++)
+      void'(queue_wait(index_in_lane(WAITS_LANE, 9'(20 + k)), COND_GE, 64'd0));
+    for (int k = 0; k < 48; k++)
+      void'(put_at(WAITING_CONNECTION, 24'h00_0010 + 24'(k), index_in_lane(0, 9'(k)), OP_ADD, fresh_operand(OP_ADD), ACK_NONE));
+    settle({name, ": lists"});
+    expect_register(counter_address(WAITS_LANE, CNT_WAITS), 32'd10, {name, ": WAITS before"});
+
+    // Walk held, close behind it
+    u_word_sink.hold_low = 1'b1;
+    release_for_close();
+    tick(60);
+    close_behind_release = 1'b1;
+    fork
+      begin
+        logic [31:0] ignored;
+        bit          completed;
+        close_in_flight = 1'b1;
+        u_registers.access(1'b1, REG_CLOSE, 32'(WAITING_CONNECTION), ignored, completed);
+        close_in_flight = 1'b0;
+      end
+    join_none
+    tick(200);
+    close_behind_release = 1'b0;
+    if (csr_req !== 1'b1 || csr_ack !== 1'b0)
+      report_error($sformatf("%s: csr_req %b csr_ack %b 200 cycles after the close was written, so the close is not waiting",
+                             name, csr_req, csr_ack));
+
+    // Register port reset, a request in its first cycle, the word port opened later
+    assert_cfg_reset();
+    repeat (3) @(negedge cfg_clk);
+    release_cfg_reset();
+    word_open_edge = -1;
+    fork
+      begin
+        if (clearing_write)
+          u_registers.write_register(counter_address(WAITS_LANE, CNT_WAITS), 32'd0);
+        else
+          read_register(REG_ID, value);
+      end
+      begin
+        tick(300);
+        word_open_edge       = cycle;
+        u_word_sink.hold_low = 1'b0;
+      end
+    join
+    last_step = name;
+    $display("bench: %s: csr_ack rose at edge %0d, word port opened at edge %0d", name, csr_ack_rise_cycle, word_open_edge);
+    if (csr_ack_rise_cycle <= word_open_edge)
+      report_error($sformatf("%s: csr_ack rose at edge %0d, before the word port opened at edge %0d and the walk and close ended",
+                             name, csr_ack_rise_cycle, word_open_edge));
+    if (clearing_write) begin
+      expect_register(counter_address(WAITS_LANE, CNT_WAITS), 32'd0, {name, ": WAITS after the clearing write"});
+      baseline_waits[WAITS_LANE] = reference_model::waits_taken[WAITS_LANE];
+    end else if (value !== ENGINE_ID) begin
+      report_error($sformatf("%s: ID reads 0x%08h, expected 0x%08h", name, value, ENGINE_ID));
+    end
+
+    // The abandoned close was seen by the core side, so it is carried out.
+    settle({name, ": walk drained"});
+    read_register(REG_CLOSE_STATUS, status);
+    if (status !== 32'd0)
+      report_error($sformatf("%s: CLOSE_STATUS 0x%08h after the abandoned close, expected 0", name, status));
+    else
+      reference_model::note_close(9'(WAITING_CONNECTION));
+    expect_register(REG_ID, ENGINE_ID, {name, ": ID read again"});
+    check_registers(name);
+    $display("bench: %s: %0d errors", name, error_count - errors);
+  endtask
+
+  task automatic test_close_register_reset();
+    close_reset_round(1'b0);
+    core_reset();
+    close_reset_round(1'b1);
   endtask
 
   // MODEL COUNTEREXAMPLES

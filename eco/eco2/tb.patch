@@ -112,27 +112,27 @@ diff -ruN a/tb/reference_model.sv b/tb/reference_model.sv
 diff -ruN a/tb/signal_wait_engine_tb.sv b/tb/signal_wait_engine_tb.sv
 --- a/tb/signal_wait_engine_tb.sv
 +++ b/tb/signal_wait_engine_tb.sv
-@@ -1364,6 +1364,9 @@
-       "close_bank":  return 40000;
-       "long_walk":   return 12000;
-       "review":      return 50000;
+@@ -1387,6 +1387,9 @@
+       "busy_recheck": return 20000;
+       "init_acks":   return 8000;
+       "close_register_reset": return 12000;
 +      "spill_flags": return 40000;
 +      "spill_race":  return 150000;
 +      "spill_resets": return 40000;
        default:       return 60000;
      endcase
    endfunction
-@@ -1387,6 +1390,9 @@
-       "long_walk":   test_long_walk();
-       "review":      test_review();
-       "random":      test_random();
+@@ -1414,6 +1417,9 @@
+       "busy_recheck": test_busy_recheck();
+       "init_acks":   test_init_acks();
+       "close_register_reset": test_close_register_reset();
 +      "spill_flags": test_spill_flags();
 +      "spill_race":  test_spill_race();
 +      "spill_resets": test_spill_resets();
        default:       report_error($sformatf("no test named %s", test));
      endcase
    endtask
-@@ -4093,6 +4099,8 @@
+@@ -4454,6 +4460,8 @@
      model_pipeline_cases();
    endtask
  
@@ -141,7 +141,7 @@ diff -ruN a/tb/signal_wait_engine_tb.sv b/tb/signal_wait_engine_tb.sv
    // CLOCK GENERATION
    // The clocks read their own plusargs, so they never depend on the order in
    // which processes start. cfg_clk starts at a phase that follows the seed.
-@@ -4118,18 +4126,35 @@
+@@ -4479,18 +4487,35 @@
    string  test_name;
    longint watchdog_limit;
  
