@@ -75,7 +75,11 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=starvation",
-      "+test=review"
+      "+test=review",
+      "+test=walker_share",
+      "+test=busy_recheck",
+      "+test=init_acks",
+      "+test=close_register_reset"
     ]
   },
   "spec": "doc/specification.rst",
