@@ -96,10 +96,11 @@ meets every deadline, this one does. The deadlines follow *Interface*
   ready and that no close is in progress.
 - Elsewhere, while both east ports are ready, a credit must come back within
   64 cycles of its ack.
-- In the long walk part of the review run the limit grows by two cycles for
-  each signal that walks posted before the ack still have to release. The
-  bench counts, at the edge that samples the ack, the descriptors that the
-  reference model holds as passed and not yet written through.
+- In the long walk part of the review run, and in the walker share and busy
+  recheck runs, the limit grows by two cycles for each signal that walks
+  posted before the ack still have to release. The bench counts, at the edge
+  that samples the ack, the descriptors that the reference model holds as
+  passed and not yet written through.
 - From the first edge at which an east port is not ready, the block may keep
   every credit that is out, and those of later acks. They are all due within
   64 cycles of the first edge at which both ports are ready again and all
@@ -331,6 +332,55 @@ Verilator, and ``make bench-sim`` runs it in the four-state simulator (see
        grows with the releases ahead (see Credits).
      - DR-26, DR-27, DR-30, DR-34, DR-39, DR-41 and DR-42; *Interface*
        (Credits on the west edge, Queue slots and the close command)
+   * - ``+test=walker_share``
+     - Connection 70 holds three set descriptors of PSN 0x5A00, one in each
+       of lanes 0 to 2, with no ack. Connection 440 then offers 1,500 pairs,
+       each a descriptor (PSN Q + 2k, add) and in the same cycle an ack of
+       Q + 2k + 1 that passes it, in 3 of every 4 cycles. About 100 cycles
+       into the stream one ack of 70 at 0x5A01 passes the three. Each must
+       be written through within 64 cycles of the edge that samples that
+       ack, plus two cycles for each signal that earlier acks had passed and
+       that was not yet written through at that edge, which the bench counts
+       from the reference model. The round is repeated with the two
+       connections swapped, at 9 in 10, 19 in 20 and 1 in 2 cycles, each
+       from a core reset. In a last round the ack of 70 is at 0x5A00 behind
+       a stream on 440 at 1 in 2, so the three leave one recheck at a time
+       and the last must come within 96 cycles (32 n). Every round prints
+       each latency with its limit and the stream's rates, and fails if
+       fewer than half of the stream's acks arrive in the 64 cycles after
+       the target's ack, because the case is then not reached.
+     - *Interface* (Releases, Throughput and latency, Credits on the west
+       edge)
+   * - ``+test=busy_recheck``
+     - Connection 440 holds three descriptors of one PSN with no ack while
+       connection 70 offers the pairs above every other cycle, and in a
+       second round every third cycle. An ack of 440 at that PSN comes 100
+       cycles into the stream, and the last of the three must be written
+       through within 96 cycles of it.
+     - DR-43; *Interface* (Throughput and latency)
+   * - ``+test=init_acks``
+     - Three core resets with ``core_rst_n`` low for 3 cycles. In each, one
+       ack (connection 77, PSN 0x000900) is presented without a credit at
+       the 3rd edge after ``core_rst_n`` rises, at the 100th, or at the last
+       edge before the readies rise (the 259th, from the 260 edges that the
+       first reset of the run takes). Once the 8 credits have come the
+       transport must still hold 8, and a set descriptor (77, PSN 0x000800,
+       index 5, 0x55) must stay pending for 100 cycles. The first ack of 77
+       must then release it.
+     - *Interface* (Credits on the west edge, Core reset alone)
+   * - ``+test=close_register_reset``
+     - Connection 321 holds 48 adds of PSN 0x10 to 0x3F to lane 0. With
+       ``word_ready`` low an ack (321, 0x40) stalls their walk, and 60
+       cycles later a write of 321 to ``CLOSE`` waits behind it. 200 cycles
+       later the register port is reset for 3 ``cfg_clk`` cycles, a request
+       is raised in the first cycle after the reset, and ``word_ready`` rises
+       300 cycles after that. In the first round the request is a read of
+       ``ID``, which must return 0x53570100, and in the second a clearing
+       write to lane 2's ``WAITS`` (which reads 10), which must take effect.
+       Its ``csr_ack`` must rise after ``word_ready``, and the abandoned
+       close must then have been carried out (``CLOSE_STATUS`` 0).
+     - *Interface* (Register port reset alone, Queue slots and the close
+       command)
 
 The starvation run failed with six errors on the fence RTL before commit
 6d39552, which gives waiting rechecks, first enqueues and closes their
@@ -343,6 +393,28 @@ table writes in write registers, all twelve runs pass in
 runs of 01:37 and 01:50). The sign-off bench check of the whole run of
 2026-12-22 02:08 passes all twelve on the RTL, and its gate-level check
 passes them on the netlists.
+
+The walker share, busy recheck, init acks and close register reset runs
+fail on the RTL of commit 79634b0, with the twelve runs before them still
+passing in ``make bench-verilator`` (59 s for the sixteen). The figures
+below are from that run.
+
+- Walker share: every target signal misses its limit of 72 to 82 cycles
+  and is written through only when the stream ends, 1,906 to 1,908 cycles
+  after its ack at 3 in 4, 1,566 to 1,568 at 9 in 10, 1,468 to 1,470 at
+  19 in 20 and 2,908 to 2,910 at 1 in 2, with either connection as the
+  target. The equal PSNs come 2,908 to 2,917 cycles after the ack, against
+  96. The streams ran at 0.751, 0.901, 0.951 and 0.501 acks and
+  write-throughs per cycle.
+- Busy recheck: the last of the three comes 2,917 cycles after the ack at
+  1 in 2 and 4,417 at 1 in 3, against 96. The first of the three is nearly
+  as late (2,908 and 4,408 cycles).
+- Init acks: at each of the three edges the ack is taken. The transport
+  ends up with 9 credits, a credit comes with no ack outstanding, and the
+  descriptor is written through with no ack after initialisation.
+- Close register reset: ``ID`` reads 0x00000000, and ``WAITS`` still reads
+  10 after the clearing write. In both rounds ``csr_ack`` rises 108 cycles
+  after ``word_ready``.
 
 Coverage and mutants
 --------------------
@@ -413,8 +485,8 @@ Revision tests
 Each ECO revision patches the bench along with the RTL (``eco/NAME/tb.patch``)
 and lists its own runs in ``eco/NAME/runs.txt``. A run there that begins with
 a base run's plusargs takes that run's place in the revision's design
-description, so the revision keeps the base's twelve runs: the base test runs
-first, then a core reset, then the revision's part named by ``+also``. The
+description, so the revision keeps the base's number of runs: the base test
+runs first, then a core reset, then the revision's part named by ``+also``. The
 sign-off bench check runs them on the patched RTL in Verilator, and its
 gate-level check runs them again on the revision's synthesized and routed
 netlists where the revision is laid out.
@@ -460,6 +532,14 @@ netlists where the revision is laid out.
        With the flush flowing, waits land between its first and last
        write-through. Waiters that the flushed operands would have met stay
        asleep, and a later normal signal wakes them.
+   * - ECO 1, ``+test=init_acks +also=flush_init_acks``
+     - The three resets of the init acks run with a flush ack presented in
+       initialisation. It must be ignored as any ack is, with no ninth
+       credit and no PSN loaded, and the descriptor waits for the first ack.
+   * - ECO 1, ``+test=close_register_reset +also=flush_close_register_reset``
+     - The two rounds of the close register reset run with a flush ack
+       (321, 0x05) in place of the ack, so the 48 flushed signals fill the
+       release path and the close waits for the flush.
    * - ECO 2, ``+test=registers +also=spill_flags``
      - A spill in each lane, one at a time; write-one-to-clear; ``SPILLS`` and
        the flags cleared apart; writes of ones to the neighbours of
