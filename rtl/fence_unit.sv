@@ -178,8 +178,10 @@ module fence_unit
   // ACK PORT REGISTER
   // The west interface leaves little of the cycle, so the pins go straight
   // into flops. An ack presented before the readies rise is dropped after
-  // the flop, from a registered copy of core_ready.
+  // the flop. The readies follow core_ready by one register, so the port
+  // opens a register later still, in step with them.
   logic        ack_port_valid;
+  logic        ack_port_ready;
   logic        ack_port_open;
   logic [8:0]  ack_port_connection;
   logic [23:0] ack_port_psn;
@@ -195,10 +197,12 @@ module fence_unit
   always_ff @(posedge clk) begin
     if (reset) begin
       ack_port_valid <= 1'b0;
+      ack_port_ready <= 1'b0;
       ack_port_open  <= 1'b0;
     end else begin
       ack_port_valid <= ack_valid;
-      ack_port_open  <= core_ready;
+      ack_port_ready <= core_ready;
+      ack_port_open  <= ack_port_ready;
     end
   end
 
