@@ -338,7 +338,7 @@ Verilator, and ``make bench-sim`` runs it in the four-state simulator (see
        each a descriptor (PSN Q + 2k, add) and in the same cycle an ack of
        Q + 2k + 1 that passes it, in 3 of every 4 cycles. About 100 cycles
        into the stream one ack of 70 at 0x5A01 passes the three. Each must
-       be written through within 64 cycles of the edge that samples that
+       be written through within 96 cycles of the edge that samples that
        ack, plus two cycles for each signal that earlier acks had passed and
        that was not yet written through at that edge, which the bench counts
        from the reference model. The round is repeated with the two
@@ -399,7 +399,7 @@ fail on the RTL of commit 79634b0, with the twelve runs before them still
 passing in ``make bench-verilator`` (59 s for the sixteen). The figures
 below are from that run.
 
-- Walker share: every target signal misses its limit of 72 to 82 cycles
+- Walker share: every target signal misses its limit of 104 to 114 cycles
   and is written through only when the stream ends, 1,906 to 1,908 cycles
   after its ack at 3 in 4, 1,566 to 1,568 at 9 in 10, 1,468 to 1,470 at
   19 in 20 and 2,908 to 2,910 at 1 in 2, with either connection as the

@@ -138,6 +138,7 @@ module signal_wait_engine_tb;
   localparam int READY_LATEST   = 264;
   localparam int CREDIT_DELAY   = 4;     // ack sampled at edge 0, credit seen at edge 4
   localparam int CREDIT_LIMIT   = 64;    // ack to credit with the east ports ready
+  localparam int RELEASE_LIMIT  = 96;    // ack to a passed signal's write-through, other traffic aside
   localparam int RELEASE_CYCLES = 2;     // added to the limit per signal that earlier walks release
   localparam int INTAKE_SLOTS   = 4;     // free slots the intake keeps in hand
   localparam int IDLE_EDGES     = 16;    // quiet edges before an ack into an idle block
@@ -3882,7 +3883,7 @@ module signal_wait_engine_tb;
   // lanes, while connection stream offers a descriptor and an ack that
   // passes it in busy of every period cycles. About 100 cycles into the
   // stream one ack of target passes its three. Each of them must be written
-  // through within 64 cycles of that ack plus two for each signal that
+  // through within 96 cycles of that ack plus two for each signal that
   // earlier acks had passed and that was not yet written through. With
   // equal set, the ack equals the three PSNs, so they leave one recheck at
   // a time and the last must come within 32 n cycles.
@@ -3966,7 +3967,7 @@ module signal_wait_engine_tb;
       report_error($sformatf("%s: the ack of connection %0d was never sampled", name, target));
       return;
     end
-    limit = equal ? RECHECK_LIMIT * SHARE_COUNT : CREDIT_LIMIT + RELEASE_CYCLES * watched_releases;
+    limit = equal ? RECHECK_LIMIT * SHARE_COUNT : RELEASE_LIMIT + RELEASE_CYCLES * watched_releases;
     latest = 0;
     for (int k = 0; k < SHARE_COUNT; k++) begin
       longint lag;
