@@ -430,15 +430,14 @@ late change, and low a fault that the flow would catch, but late.
        the acks, when its bank's pick stays on a connection that acks keep
        busy, or when every ack reads its bank.
      - high
-     - The side read was withdrawn (see DR-37). Without it, every recheck
-       that acks hold back claims a cycle after 32, which bounds its wait.
-       A recheck whose registered pick stays on a connection that acks keep
-       in the ack stage in every other cycle is not served until that
-       stops; not fixed. A pick that moves on past a busy connection was
-       tried on a copy with the recheck absorption trial and not taken in.
-     - Starvation run for the 32-cycle claim. Run ``+test=dr43`` of the
-       fence recheck bench holds the pick on a busy connection and fails on
-       this RTL when the busy connection's number is below the target's.
+     - The side read was withdrawn (see DR-37). Every recheck that acks
+       hold back claims a cycle after 32, which bounds its wait. The pick
+       rotates and moves on past a connection that is in the ack stage or
+       the walk list, and the wait count runs on through such a pass and
+       holds until a claim is used, so a claim that meets a busy pick goes
+       to the next one.
+     - Starvation and busy recheck runs. Run ``+test=dr43`` of the fence
+       recheck bench holds the pick on a busy connection and passes.
    * - DR-44
      - A close waiting at a core reset, and in-use bits in gated rows of the
        tail store, could survive the reset.
