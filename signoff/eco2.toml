@@ -16,7 +16,9 @@ gds = "build/eco/eco2/final/signal_wait_engine.gds"
 # read_hold bits 0 to 3, whose cones the patch rebuilds, with the buffers and
 # remapped gates that repair had added there. The list is printed by
 # scripts/eco_frozen.py from the two routed layouts, and make checks it
-# against each new layout of the revision.
+# against each new layout of the revision. This list comes from the stage's
+# layout on the base of commit f93b134. On the current base the stage misses
+# setup, so the revision is not laid out and the list is not checked.
 [frozen]
 start = "build/flow/droute/signal_wait_engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
