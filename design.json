@@ -75,11 +75,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=starvation",
-      "+test=review",
-      "+test=walker_share",
-      "+test=busy_recheck",
-      "+test=init_acks",
-      "+test=close_register_reset"
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",

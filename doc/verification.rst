@@ -332,7 +332,7 @@ Verilator, and ``make bench-sim`` runs it in the four-state simulator (see
        grows with the releases ahead (see Credits).
      - DR-26, DR-27, DR-30, DR-34, DR-39, DR-41 and DR-42; *Interface*
        (Credits on the west edge, Queue slots and the close command)
-   * - ``+test=walker_share``
+   * - ``+test=walker_share``, in the starvation run
      - Connection 70 holds three set descriptors of PSN 0x5A00, one in each
        of lanes 0 to 2, with no ack. Connection 440 then offers 1,500 pairs,
        each a descriptor (PSN Q + 2k, add) and in the same cycle an ack of
@@ -351,14 +351,14 @@ Verilator, and ``make bench-sim`` runs it in the four-state simulator (see
        the target's ack, because the case is then not reached.
      - *Interface* (Releases, Throughput and latency, Credits on the west
        edge)
-   * - ``+test=busy_recheck``
+   * - ``+test=busy_recheck``, in the starvation run
      - Connection 440 holds three descriptors of one PSN with no ack while
        connection 70 offers the pairs above every other cycle, and in a
        second round every third cycle. An ack of 440 at that PSN comes 100
        cycles into the stream, and the last of the three must be written
        through within 96 cycles of it.
      - DR-43; *Interface* (Throughput and latency)
-   * - ``+test=init_acks``
+   * - ``+test=init_acks``, in the resets run
      - Three core resets with ``core_rst_n`` low for 3 cycles. In each, one
        ack (connection 77, PSN 0x000900) is presented without a credit at
        the 3rd edge after ``core_rst_n`` rises, at the 100th, or at the last
@@ -368,7 +368,7 @@ Verilator, and ``make bench-sim`` runs it in the four-state simulator (see
        index 5, 0x55) must stay pending for 100 cycles. The first ack of 77
        must then release it.
      - *Interface* (Credits on the west edge, Core reset alone)
-   * - ``+test=close_register_reset``
+   * - ``+test=close_register_reset``, in the registers run
      - Connection 321 holds 48 adds of PSN 0x10 to 0x3F to lane 0. With
        ``word_ready`` low an ack (321, 0x40) stalls their walk, and 60
        cycles later a write of 321 to ``CLOSE`` waits behind it. 200 cycles
@@ -394,10 +394,13 @@ runs of 01:37 and 01:50). The sign-off bench check of the whole run of
 2026-12-22 02:08 passes all twelve on the RTL, and its gate-level check
 passes them on the netlists.
 
-The walker share, busy recheck, init acks and close register reset runs
-fail on the RTL of commit 79634b0, with the twelve runs before them still
-passing in ``make bench-verilator`` (59 s for the sixteen). The figures
-below are from that run.
+The sign-off command allows twelve runs, so the walker share and busy
+recheck parts follow the starvation run's own, the init acks part the
+resets run's and the close register reset part the registers run's, each
+after a core reset, and each part also runs alone under its name. Run
+alone, the four parts fail on the RTL of commit 79634b0, with the twelve
+runs still passing in ``make bench-verilator`` (59 s for the sixteen). The
+figures below are from that run.
 
 - Walker share: every target signal misses its limit of 104 to 114 cycles
   and is written through only when the stream ends, 1,906 to 1,908 cycles
@@ -532,11 +535,11 @@ netlists where the revision is laid out.
        With the flush flowing, waits land between its first and last
        write-through. Waiters that the flushed operands would have met stay
        asleep, and a later normal signal wakes them.
-   * - ECO 1, ``+test=init_acks +also=flush_init_acks``
+   * - ECO 1, ``+test=resets +also=flush_init_acks``
      - The three resets of the init acks run with a flush ack presented in
        initialisation. It must be ignored as any ack is, with no ninth
        credit and no PSN loaded, and the descriptor waits for the first ack.
-   * - ECO 1, ``+test=close_register_reset +also=flush_close_register_reset``
+   * - ECO 1, ``+test=review +also=flush_close_register_reset``
      - The two rounds of the close register reset run with a flush ack
        (321, 0x05) in place of the ack, so the 48 flushed signals fill the
        release path and the close waits for the flush.

@@ -138,7 +138,7 @@ module signal_wait_engine_tb;
   localparam int READY_LATEST   = 264;
   localparam int CREDIT_DELAY   = 4;     // ack sampled at edge 0, credit seen at edge 4
   localparam int CREDIT_LIMIT   = 64;    // ack to credit with the east ports ready
-  localparam int RELEASE_LIMIT  = 96;    // ack to a passed signal's write-through, other traffic aside
+  localparam int SHARE_LIMIT    = 96;    // ack to a passed signal's write-through, other traffic aside
   localparam int RELEASE_CYCLES = 2;     // added to the limit per signal that earlier walks release
   localparam int INTAKE_SLOTS   = 4;     // free slots the intake keeps in hand
   localparam int IDLE_EDGES     = 16;    // quiet edges before an ack into an idle block
@@ -1372,13 +1372,13 @@ module signal_wait_engine_tb;
     case (test)
       "workload":    return 50000;
       "latency":     return 20000;
-      "resets":      return 30000;
+      "resets":      return 38000;
       "limits":      return 30000;
       "stalls":      return 30000;
-      "registers":   return 30000;
+      "registers":   return 42000;
       "directed":    return 30000;
       "model_cases": return 120000;
-      "starvation":  return 12000;
+      "starvation":  return 92000;
       "bank_acks":   return 12000;
       "close_update": return 30000;
       "close_bank":  return 40000;
@@ -1398,13 +1398,13 @@ module signal_wait_engine_tb;
     case (test)
       "workload":    test_workload();
       "latency":     test_latency();
-      "resets":      test_resets();
+      "resets":      begin test_resets(); core_reset(); test_init_acks(); end
       "limits":      test_limits();
       "stalls":      test_stalls();
-      "registers":   test_registers();
+      "registers":   begin test_registers(); core_reset(); test_close_register_reset(); end
       "directed":    test_directed();
       "model_cases": test_model_cases();
-      "starvation":  test_starvation();
+      "starvation":  begin test_starvation(); core_reset(); test_walker_share(); core_reset(); test_busy_recheck(); end
       "bank_acks":   test_bank_acks();
       "close_update": test_close_update();
       "close_bank":  test_close_bank();
@@ -3967,7 +3967,7 @@ module signal_wait_engine_tb;
       report_error($sformatf("%s: the ack of connection %0d was never sampled", name, target));
       return;
     end
-    limit = equal ? RECHECK_LIMIT * SHARE_COUNT : RELEASE_LIMIT + RELEASE_CYCLES * watched_releases;
+    limit = equal ? RECHECK_LIMIT * SHARE_COUNT : SHARE_LIMIT + RELEASE_CYCLES * watched_releases;
     latest = 0;
     for (int k = 0; k < SHARE_COUNT; k++) begin
       longint lag;

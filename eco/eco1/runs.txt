@@ -2,5 +2,5 @@
 +test=stalls +also=flush_traffic
 +test=registers +also=flush_close
 +test=latency +also=flush_wait
-+test=init_acks +also=flush_init_acks
-+test=close_register_reset +also=flush_close_register_reset
++test=resets +also=flush_init_acks
++test=review +also=flush_close_register_reset
