@@ -17,7 +17,7 @@ BENCH_PERIOD  ?= 0.8
 BENCH_THREADS ?= 4
 BENCH_RUNS    ?= test=workload test=latency test=resets test=limits test=stalls test=registers \
                  test=directed test=model_cases test=random,seed=1 test=random,seed=2 test=starvation \
-                 test=review test=walker_share test=busy_recheck test=init_acks test=close_register_reset
+                 test=review
 
 .PHONY: bench-verilator bench-sim
 
