@@ -179,7 +179,8 @@ into ``build/flow/handoff/``. The same targets serve each ECO revision:
 ``HANDOFF_DB`` names the routed database and ``HANDOFF_OUT`` the folder,
 and ``HANDOFF_GDS`` the layout if it does not lie beside the database.
 ``make signoff`` builds them for the base and for each revision that is
-laid out, ECO 2 into ``build/eco/eco2/handoff/``. Each view that the layout
+laid out, into ``build/eco/NAME/handoff/``. No revision is laid out on the
+current base, and ECO 2's views come from the checkout of release 1.1. Each view that the layout
 tool writes comes from a session of its own, with the log in ``work/``
 under the output folder.
 

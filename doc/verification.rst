@@ -452,6 +452,13 @@ The whole run of 2026-12-22 02:08, on the fence RTL of commit 0a5ce0e and
 the twelve runs, measured 100% of lines and branches and caught 28 of 30
 mutants (20 of 20 in control logic).
 
+The whole run of 2026-12-23 23:03 (commit de183bc), with the twelve runs
+that hold the four new parts, measured 100% of lines and branches and
+caught 28 of 30 mutants and 19 of 20 in control logic. The control
+survivor holds the first enqueue's wait count at 31 in its claim, which
+only makes that claim come early, and no run checks the spacing of such
+claims.
+
 No coverage exclusion is needed. The figures above predate the starvation
 run and the fence fix. With both, the sign-off coverage check passed again
 and the mutants check held both bars (function check of 19:11 on commit

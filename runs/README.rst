@@ -68,6 +68,17 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-23 07:34, 41c183a, ECO 2    4      ECO stage, final views   0.0       0            7.2       not kept  0       not read         same record
 2026-12-23 07:42, a405e01           4      CI, detailed route       0.0       0            7.2       0         0       47,430 (60%)     CI only, no record
 2026-12-23 10:14, ceecd97           4      GDS, whole sign-off      0.0       0            7.2       0         0       47,430 (60%)     release 1.1, ``2026-12-23-0744-ceecd97-whole.rst``
+2026-12-23 ~19:55, pick over 512    4      placement                -125.71   -41,106      17.7      not read  not run not read         ``2026-12-23-2220-fence-repair.rst``
+2026-12-23 20:15, pick by groups    4      placement                -183.05   -104,484     18.1      not read  not run not read         same record
+2026-12-23 20:34, picks from regs   4      placement                -13.54    -82.84       17.6      not read  not run not read         same record
+2026-12-23 20:53, f93b134           4      final views              0.0       0            7.7       not read  0       47,675 (60%)     placed -4.24 ps, same record
+2026-12-23 21:09, f93b134, ECO 2    4      ECO stage, final views   -27.1     -27.1        7.7       not kept  0       not read         read mux case item, same record
+2026-12-23 21:36, f93b134, ECO 2    4      ECO stage, final views   0.0       0            7.7       not kept  0       not read         select at the hold register, same record
+2026-12-23 22:12, 5236805           4      final views              0.0       0            4.4       not read  0       47,611 (60%)     placed +9.9 ps, same record
+2026-12-23 22:30, 5236805, ECO 2    4      ECO stage, final views   -38.4     -45.1        4.1       not kept  0       not read         same record
+2026-12-23 22:52, 5236805, ECO 2    4      ECO stage, final views   -22.9     -335.4       4.1       not kept  0       not read         kept hold input, same record
+2026-12-23 23:01, b29c59d           4      sign-off, stopped        not read  not read     not read  not read  not run not read         sixteen bench runs, ``2026-12-23-2303-de183bc-whole.rst``
+2026-12-24 01:45, de183bc           4      GDS, whole sign-off      0.0       0            3.0       0         0       47,324 (59.7%)   ``2026-12-23-2303-de183bc-whole.rst``
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 
 A WNS of 0.0 is reported when setup is met. The worst setup slack was
@@ -124,5 +135,5 @@ revision's final views.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures that its record check compares. The current rows come
-from the whole run of 2026-12-22 20:16 (commit 3e05c9e), the ECO 2 rows
-from its sign-off run again alone (22:05 to 23:14).
+from the whole run of 2026-12-23 23:03 (commit de183bc), in which no ECO
+revision was laid out.
