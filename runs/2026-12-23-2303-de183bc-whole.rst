@@ -3,7 +3,8 @@ Whole run of de183bc
 
 ``make signoff SIGNOFF_FLAGS=--record ECO_LAYOUTS=`` from a clean checkout
 of commit de183bc with an empty home folder, alone on the machine, started
-2026-12-23 23:03. The empty ``ECO_LAYOUTS`` is the default from the next
+2026-12-23 23:03 and ended 2026-12-24 02:09 with make exiting 2 from ECO 1's
+patch count. The empty ``ECO_LAYOUTS`` is the default from the next
 commit on, since ECO 2's stage misses setup on this base (see the record of
 the fence repairs). An earlier whole run of b29c59d (22:21) was stopped at
 23:01, because the testbench then had sixteen runs, more than the twelve
@@ -49,7 +50,10 @@ Coverage, lines / branches          100% / 100%
 
 Our own checks of the base (scan shift through 16 chains, four-state reset,
 layout) pass. ECO 2's patch adds 120 cells on the base netlist, and its six
-revision mutants are caught. ECO 1's figures are in the README.
+revision mutants are caught. ECO 1's patch adds 9,491 cells (8,296
+removed, 3 of 18 cuts made) against the limit of 250, and its seven
+revision mutants are caught. CI's test command passed on a clean checkout
+of commit 77ff990 in 1,877 s, beside the end of this run.
 
 Weak points
 -----------

@@ -78,7 +78,7 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-23 22:30, 5236805, ECO 2    4      ECO stage, final views   -38.4     -45.1        4.1       not kept  0       not read         same record
 2026-12-23 22:52, 5236805, ECO 2    4      ECO stage, final views   -22.9     -335.4       4.1       not kept  0       not read         kept hold input, same record
 2026-12-23 23:01, b29c59d           4      sign-off, stopped        not read  not read     not read  not read  not run not read         sixteen bench runs, ``2026-12-23-2303-de183bc-whole.rst``
-2026-12-24 01:45, de183bc           4      GDS, whole sign-off      0.0       0            3.0       0         0       47,324 (59.7%)   ``2026-12-23-2303-de183bc-whole.rst``
+2026-12-24 02:09, de183bc           4      GDS, whole sign-off      0.0       0            3.0       0         0       47,324 (59.7%)   ``2026-12-23-2303-de183bc-whole.rst``
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 
 A WNS of 0.0 is reported when setup is met. The worst setup slack was

@@ -11,105 +11,63 @@ level, `signal_wait_engine`, in ASAP7 at 1.25 GHz with 28 SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The routed base from the whole run of 2026-12-23 07:44 (commit ceecd97):
+The routed base from the whole run of 2026-12-23 23:03 (commit de183bc):
 the fence on the west, four lane slices of SRAM columns, and the intake,
 crossbar and arbiters in the north band.
 
-## Release 1.1
+## Status
 
-Release 1.1 is commit ceecd97. Its whole run of `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout with an empty home folder,
-alone on the machine, started 2026-12-23 07:44 and ended 10:14 (make exit
-2, from ECO 1's patch count). **The design is not signed off.**
+The figures in this README come from the whole run of `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit de183bc with an
+empty home folder, alone on the machine, which started 2026-12-23 23:03
+and ended 2026-12-24 02:09, make exiting 2 from ECO 1's patch count (record `runs/2026-12-23-2303-de183bc-whole.rst`,
+figures in `runs/signoff.csv`). **The design is not signed off.**
 
-- Base: SIGNOFF OPEN with 26 checks passed, only the two rate goals open
-  (0.971 and 0.970 per cycle, listed). Own checks pass. core_clk skew
-  47.5 ps at SS and 24.4 ps at FF (32.0 and 19.1 in release 1.0).
-- ECO 2: SIGNOFF OPEN with 27 checks passed, only the two rates open,
-  equivalence and frozen checks passing. Patch 112 cells added, 59
-  removed; the stage added 183 cells, removed 69, moved none and rerouted
-  248 nets. Its routed DEF was the same to the byte as that of an earlier
-  build of the same flow (runs of 07:34 and of this run).
-- ECO 1: SIGNOFF PARTIAL (design, bench, coverage, mutants pass); its
-  patch adds 10,538 cells against 250, so it is not laid out (listed).
+- Base: SIGNOFF OPEN with 26 checks passed, only the two rate goals open (0.970 and 0.970 per cycle, listed). Our own checks (scan shift through all 16 chains, four-state reset, outline, utilization, SLVT share and clock tree) pass.
+- ECO 2 (spill flags): not laid out on this base. Its ECO stage misses
+  setup there (-38.4 ps on lane 0's idle state to `read_hold` bit 3, through
+  base gates that the stage may not change), so its sign-off runs the
+  checks of its RTL and testbench: SIGNOFF PARTIAL, with design, bench, coverage and mutants passing and 6 of 6 revision mutants caught. Its patch adds 120 cells
+  on the base netlist (limit 250). `make eco-layout-eco2` still lays it out
+  and fails on that miss. ECO 2 was laid out and signed off OPEN at commit
+  ceecd97 (release 1.1), where `make signoff` builds it.
+- ECO 1 (ack flush): SIGNOFF PARTIAL, with design, bench, coverage and mutants passing and 7 of 7 revision mutants caught. Its patch adds 9,491 cells against the
+  limit of 250, so it is not laid out.
 
-Changes since release 1.0, each with its record in `runs/`: the table
-column floorplan, which meets setup at placement (+5.40 ps, from -0.5);
-the ECO stage, which now repeats (proofs bounded by effort, fixed order,
-pinned threads), repairs on routed wires so that its own timing meets, and
-proves each reused net against the routed base (a fault that the first
-whole run of this release found in ECO 2's equivalence check); ECO 2's
-frozen list from the new layout; the fence recheck bench (`make
-recheck-bench`, six runs, whose DR-43 run fails on the kept fence, so it
-stays out of the sign-off configuration); and the fourth attempt on the
-rates, a side read designed to a budget (0.981 and 0.980 per cycle,
--59.4 ps at placement, over its cell budget), which was reviewed
-(DR-46 to DR-57) and not taken in. A clock skew trial was not taken in.
-
-Release 1.0 builds from its commit: `git checkout 3e05c9e`, then `make
-signoff SIGNOFF_FLAGS=--record` in a clean checkout. The sections below
-still give release 1.0's figures where this run has not replaced them;
-`runs/signoff.csv` holds this run's.
-
-## Release 1.0
-
-Release 1.0 is commit 3e05c9e, whose whole run of `make signoff` from a
-clean checkout (started 2026-12-22 20:16 with an empty home folder) gave
-the figures below. **The design is not signed off.** No level or revision
-reached SIGNOFF PASS, and every miss is listed in `signoff/pending` with its
-figure and cause:
-
-- Both the base and ECO 2 miss the goals of one ack and one released
-  signal per cycle (0.971 and 0.970). The base ended SIGNOFF OPEN with 26
-  checks passed and ECO 2 SIGNOFF OPEN with 27, each missing only the two
-  rates, and our own checks passed on both.
-- ECO 2's sign-off was ended by the system's out-of-memory killer in that
-  run, while a testbench build of another work tree ran beside it. It was
-  run again alone in the same checkout and build folder on the same routed
-  database (22:05 to 23:14), and the figures below come from that run.
-- ECO 1 (ack flush) is not laid out: its patch adds 9,625 cells on the
-  routed base against the limit of 250. Its RTL and testbench pass the
-  design, bench, coverage and mutant checks (SIGNOFF PARTIAL). Its two runs
-  added after the release (commit 961bceb) were checked in a clean checkout
-  of that commit.
-
-The first declaration of release 1.0, at commit f11dc54 (whole run of
-15:12), had ECO 2's layout check failing on core_clk skew. The ECO stage's
-fix (commit 0247cde) is in this run, and the skew is 31.6 ps. Both runs
-are recorded in `runs/`.
+Every miss that a check of that run judges is listed in `signoff/pending`
+with its figure, and the others are under Open below. Earlier
+releases build from their commits with `make signoff SIGNOFF_FLAGS=--record`
+in a clean checkout: release 1.1 at ceecd97 and release 1.0 at 3e05c9e,
+each with its record in `runs/`.
 
 ## Targets and results
 
-Figures come from the whole run of 2026-12-22 20:16 (commit 3e05c9e),
-with ECO 2's sign-off run again alone in its checkout, recorded in
-`runs/signoff.csv`, unless the table names another run. The base's RTL
-froze at 6d39552 and its fence changed after the freeze at 0a5ce0e (see
-`runs/`); the layout of the base is the one that the whole run of 02:08
-(commit fd5aa20) and of 15:12 built, to the same figures. Timing and power rest on the
+Figures come from the whole run named above. Timing and power rest on the
 SRAMs' typical-only views (timing with a 10% derate), so every such figure
 is an estimate.
 
-| Target | Specification | Base | ECO 2 |
-|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 800 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +5.3 ps (queue read data to the next queue read address); +5.2 ps in the flow's own extraction; -0.5 ps at placement with ideal clocks | +5.0 ps (the same loop); the revision's own final timing read -0.62 ps on a count of lane 2's signal queue in the crossbar, and +4.4 ps with the stage's repair on routed wires (runs of 2026-12-23) |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.2 ps at FF, +21.8 ps at SS | +7.2 ps at FF, +21.8 ps at SS |
-| Router DRC, sign-off DRC and LVS | no marker | 0 router violations; drc and lvs pass | 0 router violations in the ECO stage; drc and lvs pass |
-| Drivers, loads, slew, port buffers | as specified | electrical check passes | passes |
-| Constraints, exceptions, clock checks | as specified | pass, with the tripled time-outs (86 minutes) | pass |
-| Equivalence, crossings, gate-level runs | as specified | pass | pass: the patched RTL against its synthesis (rtl), and that against the routed netlist, all 25,024 registers (equiv) |
-| Acks per cycle | >= 1.0 | 0.971 (a waiting recheck takes one cycle in 32) | 0.971 |
-| Released signals per cycle | >= 1.0 | 0.970 | 0.970 |
-| Wait requests per cycle | >= 1.0 | 1.000 | 1.000 |
-| Ack to wake-up, no contention | <= 12 cycles | 11 | 11 |
-| Cells | about 80,000 placed | 90,219 synthesized (90,191 as sign-off counts them); 106,419 placed and routed | 89,396 synthesized |
-| Outline | 1.5:1, 55% starting utilization | 344.79 x 229.77 um, 79,222 um2 (goal 79,200 to 79,250); 55.1% at synthesis, 59.6% routed | the base's |
-| SLVT share | <= 25% of cells | 9.1% (9,660 of 106,419 cells), held by recovery after each repair | 9.1% (9,691 of 106,476 cells) |
-| Clock tree (own limits) | insertion <= 450 ps, skew <= 60 ps | 323.9 ps, skew 32.0 ps at SS and 19.1 ps at FF; SRAMs 18 to 45 ps ahead at SS | 323.9 ps (least 292.4 ps), skew 31.6 ps at SS and 18.8 ps at FF |
-| Signal layers | M1 to M7 | M2 to M7; routing check passes | routing check passes |
-| Static IR drop | <= 3% per rail | 2.79% at most (19.5 mV) | 2.79% at most (19.5 mV) |
-| Power | none set | 249 mW in the workload, 203 mW of it the SRAMs' stated figures | 249 mW in the workload |
-| Mutants | 85% of all, 70% in control | 93.3% (28 of 30) and 100% (20 of 20) in control | 93.3% (28 of 30) and 100% (20 of 20) in control |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
+| Target | Specification | Base |
+|---|---|---|
+| Setup at SS 0.63 V 100 C, 800 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +5.5 ps |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +3.0 ps at FF, +14.8 ps at SS |
+| Router DRC, sign-off DRC and LVS | no marker | 0 router violations; drc and lvs pass |
+| Drivers, loads, slew, port buffers | as specified | electrical check passes |
+| Constraints, exceptions, clock checks | as specified | sdc, constrained, exceptions and clocks pass, with the tripled time-outs |
+| Equivalence, crossings, gate-level runs | as specified | equiv, rtl, crossings and gatesim pass |
+| Acks per cycle | >= 1.0 | 0.970 |
+| Released signals per cycle | >= 1.0 | 0.970 |
+| Wait requests per cycle | >= 1.0 | 1.000 |
+| Ack to wake-up, no contention | <= 12 cycles | 11 |
+| Release of a passed descriptor under other connections' traffic | 96 cycles plus two per signal ahead (*Interface*) | 10 to 12 cycles in the starvation run's walker share part |
+| Cells | about 80,000 placed | 93,707 synthesized; 108,419 placed and routed |
+| Outline | 1.5:1, 55% starting utilization | 344.79 x 229.77 um, 79,222 um2 |
+| SLVT share | <= 25% of cells | 8.5% (9,184 of 108,419 cells) |
+| Clock tree (own limits) | insertion <= 450 ps, skew <= 60 ps | insertion 326.9 ps (least 290.4 ps), skew 36.5 ps at SS and 19.8 ps at FF; SRAMs 21.3 to 54.9 ps ahead at SS |
+| Signal layers | M1 to M7 | routing check passes |
+| Static IR drop | <= 3% per rail | 2.80% at most (19.6 mV) |
+| Power | none set | 248 mW in the workload, 203 mW of it the SRAMs' stated figures |
+| Mutants | 85% of all, 70% in control | 93.3% (28 of 30) and 95% (19 of 20) in control; the control survivor (the first enqueue's claim with its count stuck at 31) is listed under Open |
+| Coverage | 90% of lines and branches | 100% of lines and 100% of branches |
 
 ### ECO revisions
 
@@ -117,91 +75,63 @@ Each revision starts from the routed base database: macros, pins, power
 grid and clock tree stay, new flops join existing clock leaves and scan
 chains, unchanged cells are locked, and only touched nets are rerouted.
 The patch is what the synthesized netlist of the patched RTL adds to and
-removes from the base's; the disturbance is counted by comparing the
+removes from the base's, and the disturbance is counted by comparing the
 revision's routed DEF with the base's (fill cells apart).
 
 | Figure | Limit | ECO 2 (spill flags) | ECO 1 (ack flush) |
 |---|---|---|---|
-| Patch on the base netlist | | 109 cells added, 59 removed, 0 cuts | 9,625 added, 6,464 removed, 4 of 18 cuts made |
-| Cells added + cells moved | <= 250 | 129 + 0 = 129 | not laid out |
-| Cells removed, resized | | 72, 0 | |
-| Nets rerouted | | 244 of the base's | |
-| Frozen ports, pins, outline, placement, clock tree | as the base | 7 of 7 items pass, with the 4 new flops and 72 removed cells as listed exceptions | |
-| Own checks (scan shift, reset, layout, frozen list, revision mutants) | pass | scan shift, reset, layout (core_clk skew 31.6 ps at SS), frozen list (4 flops, 72 removed cells, none unlisted) and 6 of 6 revision mutants pass | revision mutants 7 of 7 caught |
-| Revision tests on RTL and netlists | pass | 3 runs on the RTL, synthesized and routed netlists | 4 runs on the RTL (two added at commit 961bceb) |
+| Patch on the base netlist | <= 250 added and moved | 120 cells added, 62 removed, 0 cuts | 9,491 cells added, 8,296 removed, 3 of 18 cuts made |
+| ECO stage on the base | own timing met | -38.4 ps of setup after the stage's repair (trial build of the same base, `runs/2026-12-23-2220-fence-repair.rst`), so not laid out | not laid out |
+| RTL, testbench, coverage and mutants | pass | design, bench, coverage and mutants pass; 6 of 6 revision mutants caught | design, bench, coverage and mutants pass; 7 of 7 revision mutants caught |
 
-ECO 2 adds the four flag flops and their logic (109 cells of the patch)
-and 20 buffers of the stage's own repair. In the runs of release 1.0 the
-patch and the repair varied by a few cells from run to run (112 and 27 in
-the run of 15:12), because the patch script tried candidate nets in the
-hash order of Python's sets. The stage now repeats. Four runs on the
-release's routed base gave the same patch, 19 buffers of repair on
-placement estimates and one of repair on routed wires, and the same routed
-DEF to the byte (record of the repeating ECO stage in `runs/`). ECO 1's
-patch rebuilds the cones
-behind the fence decisions that the flush changes, because the routed base
-has no net for most of them; three attempts and their figures are in
-`runs/2026-12-22-1535-eco1-patch-trials.rst`.
+ECO 2's patch adds the four flag flops and a select at the read hold
+register. On the base before the ack port's second register, the stage
+met its timing with it (212 cells added in all, none moved), and the
+record of the fence repairs gives each form that was tried. ECO 1's patch
+rebuilds the cones behind the fence decisions that the flush changes,
+because the routed base has no net for most of them
+(`runs/2026-12-22-1535-eco1-patch-trials.rst`).
 
-## Status
+## Closed and open
 
 Closed:
 
 - RTL of every unit at full size with four lanes, 28 SRAM macros behind
-  wrappers, clock gates, synchronizers and scan ports. The RTL froze at
-  6d39552; the fence changed after it at 0a5ce0e for the failing setup,
-  with a register stage on the connection table's writes, and for a lost
-  free slot that a review run found.
+  wrappers, clock gates, synchronizers and scan ports.
+- The fence's walker yields to waiting walks when a claim would hold it,
+  the recheck pick rotates past busy connections (DR-43), acks sampled
+  before the readies rise are dropped, and the register port no longer
+  answers the first request after its reset with an abandoned close's
+  data. Each has a part of the testbench that fails on the RTL before the
+  mend, and the ack flush revision's variants (`runs/2026-12-23-2220-fence-repair.rst`).
 - The specification, interface, floorplan, review table and integration
-  notes in `doc/`, the two protocol models (`make model`, updated to the
-  changed fence) and the Python reference model with its tests, which
-  also model both ECO revisions.
-- The testbench: twelve runs that pass on the RTL in Verilator and on the
-  netlists, with 100% line and branch coverage and the mutant bars met. The
-  review run covers the design review's DR-26, DR-27, DR-30 and DR-42.
-- The flow at full size from synthesis to GDS: scan, clock tree with the
-  SRAMs clocked ahead on their own buffers, scan chains stitched again leaf
-  by leaf after the tree, repair at both corners with SLVT kept to setup
-  repair and recovered after each step, global and detailed route with no
-  overflow and no router violation, fill, extraction and the GDS merge.
-  `make test` runs it through detailed routing and proves the routed
-  netlist equal to the RTL.
-- Setup and hold in every mode and corner on extracted wires, electrical
-  rules, DRC, LVS, IR drop, gate-level simulation, equivalence, crossings
-  and the timing audits of the base and ECO 2, in the whole run of 20:16.
-- Our own checks of the routed base: scan shift through all 16 chains, a
-  four-state reset check, and the outline, utilization, SLVT share and
-  clock tree, all passing in the whole run of 20:16, and the same checks
-  on ECO 2's layout, with its frozen list and revision mutants.
-- Both ECO revisions as patches in `eco/` that make applies to a copy of
-  the frozen RTL and testbench, with their own runs, mutants and sign-off
-  configurations. The ECO stage lays a revision onto the routed base
-  (`make eco-layout-NAME`).
-- Hand-off views of the base and ECO 2: `make handoff` writes the GDS, LEF
-  abstract, Liberty at SS, TT and FF (one corner a session), SPEF per
-  corner, the netlist and the SDC by mode, and `make signoff` builds them
-  for every laid-out revision.
+  notes in `doc/`, the two protocol models (`make model`, with the yield,
+  the rotating pick and recheck absorption) and the Python reference model
+  with its tests.
+- The testbench: twelve runs, with the four parts above inside the
+  starvation, resets and registers runs, passing on the RTL and on the
+  netlists. The fence recheck bench (`make recheck-bench`, six runs)
+  passes, its DR-43 run included; it is not part of the sign-off
+  configuration.
+- The flow from synthesis to GDS, with scan, the clock tree, repair at both
+  corners, routing with no overflow and no router violation, fill,
+  extraction and the GDS merge. `make test` runs it through detailed
+  routing and proves the routed netlist equal to the RTL.
+- Hand-off views of the base: `make handoff` writes the GDS, LEF abstract,
+  Liberty at SS, TT and FF (one corner a session), SPEF per corner, the
+  netlist and the SDC by mode.
 
-Open, each listed in `signoff/pending` with its figure where a check
-judges it:
+Open, each listed in `signoff/pending` where a check judges it:
 
-- Ack and release rates of 0.971 and 0.970 per cycle: rechecks take one
-  table read cycle in 32 under a saturating ack stream. Two forms of a side
-  read of rechecks on the banks that acks leave free reached 1.000 in the
-  workload but missed setup by 111 to 138 ps and were withdrawn. A third
-  attempt cleared the rechecks that an ack's walk covers, which reached
-  0.978 with the 32-cycle claim and 1.000 only with a 64-cycle claim and
-  acks back within it, failed the starvation run there, and missed setup
-  by 152.9 ps at placement (`runs/2026-12-22-2037-recheck-absorption-trial.rst`).
-- ECO 1's patch: 10,538 cells against the limit of 250 (whole run of ceecd97), so the revision
-  is not laid out and has no database or views.
-- core_clk skew: 47.5 ps at SS in the whole run of ceecd97, within the
-  60 ps limit but above release 1.0's 32.0 ps; the gate move trial was
-  not kept (`runs/2026-12-23-0548-clock-skew.rst`).
-- DR-43 of the design review (a recheck whose pick stays on a busy
-  connection) is not fixed. The DR-43 run of the fence recheck bench
-  (`make recheck-bench`) fails on it, where the busy connection's number
-  is below the waiting one's.
+- Ack and release rates of 0.970 and 0.970 per cycle against 1.0:
+  rechecks take one table read cycle in 32 under a saturating ack stream.
+  Four attempts are recorded in `runs/`.
+- ECO 2 is not laid out on the current base (above).
+- ECO 1's patch: 9,491 cells against 250, so it is not laid out.
+- core_clk skew: 36.5 ps at SS, within the 60 ps limit.
+- A control mutant survives the testbench: the first enqueue's claim with
+  its wait count stuck at 31, which only makes that claim come early. No
+  run yet checks the 32-cycle spacing of first-enqueue claims.
 
 There are no antenna rules in the kit, so no antenna repair runs. The
 design is one level, so flat timing across a hierarchy does not apply.
