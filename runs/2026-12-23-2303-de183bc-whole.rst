@@ -2,11 +2,14 @@ Whole run of de183bc
 ====================
 
 ``make signoff SIGNOFF_FLAGS=--record ECO_LAYOUTS=`` from a clean checkout
-of commit de183bc with an empty home folder, alone on the machine, started
+of commit de183bc with an empty home folder started
 2026-12-23 23:03 and ended 2026-12-24 02:09 with make exiting 2 from ECO 1's
-patch count. The empty ``ECO_LAYOUTS`` is the default from the next
-commit on, since ECO 2's stage misses setup on this base (see the record of
-the fence repairs). An earlier whole run of b29c59d (22:21) was stopped at
+patch count. It was alone on the machine until 01:11, after the base's
+sign-off had ended, when a check of CI's test command started beside its
+last part (ECO 1's mutants and patch count, and the hand-off views). The
+empty ``ECO_LAYOUTS`` is also the Makefile's default at this commit, since
+ECO 2's stage misses setup on this base (see the record of the fence
+repairs). An earlier whole run of b29c59d (22:21) was stopped at
 23:01, because the testbench then had sixteen runs, more than the twelve
 that the sign-off's design check allows, and a duplicate localparam kept
 ECO 1's bench from building.

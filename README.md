@@ -19,7 +19,7 @@ crossbar and arbiters in the north band.
 
 The figures in this README come from the whole run of `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of commit de183bc with an
-empty home folder, alone on the machine, which started 2026-12-23 23:03
+empty home folder, which started 2026-12-23 23:03
 and ended 2026-12-24 02:09, make exiting 2 from ECO 1's patch count (record `runs/2026-12-23-2303-de183bc-whole.rst`,
 figures in `runs/signoff.csv`). **The design is not signed off.**
 
