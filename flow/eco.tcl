@@ -551,6 +551,59 @@ foreach inst [$block getInsts] {
 puts "eco: routed repair added $repaired cells"
 check_placement -verbose
 
+# THRESHOLD VOLTAGE ON LATE BASE PATHS
+# An end can still miss the margin where its path runs through base gates
+# that the repair may not change, such as a read multiplexer that the patch
+# lengthens by a gate. Each gate on a path under the margin, other than
+# registers, clock cells and macros, then takes the fastest threshold
+# voltage of its footprint. The swap keeps the cell's footprint, pins and
+# place, so no wire moves and placement stays the base's; sign-off counts
+# such a cell as resized. Rounds repeat on extracted wires while an end
+# misses and a gate on its path can still be swapped.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/$design.spef
+read_spef $out_dir/$design.spef
+proc late_gates {margin} {
+  set names [dict create]
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set full [get_full_name [get_property $point pin]]
+      set cut [string last / $full]
+      if {$cut > 0} { dict set names [string range $full 0 [expr {$cut - 1}]] 1 }
+    }
+  }
+  set gates {}
+  foreach name [lsort [dict keys $names]] {
+    set inst [find_inst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} { set clocked 1 }
+    }
+    if {!$clocked} { lappend gates $inst }
+  }
+  return $gates
+}
+set swapped 0
+for {set round 1} {$round <= 3} {incr round} {
+  set worst [worst_slack -max -corner slow]
+  if {$worst >= $eco_setup_margin} break
+  set count 0
+  foreach inst [late_gates $eco_setup_margin] {
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> cell]} continue
+    set faster [$db findMaster ${cell}_ASAP7_75t_SL]
+    if {$faster eq "NULL"} continue
+    $inst swapMaster $faster
+    incr count
+  }
+  puts "eco: threshold round $round, worst setup slack $worst, $count gates swapped"
+  if {!$count} break
+  incr swapped $count
+}
+puts "eco: $swapped base gates swapped to a faster threshold voltage, worst setup slack [worst_slack -max -corner slow],\
+  worst hold slack [worst_slack -min -corner fast]"
+
 check_antennas -report_file $out_dir/antenna.rpt
 global_connect
 
