@@ -52,11 +52,10 @@ SIGNOFF_RUNS := $(BUILD)/signoff_runs
 SIGNOFF_JOBS ?= 5
 # A revision is laid out only once its patch on the base netlist is within
 # the revision's cell limit and the ECO stage meets timing with it. The ack
-# flush revision's patch is not within its limit, and the spill flag
-# revision's stage misses setup on the current base (see the README), so
-# each runs the checks that read its RTL and testbench, and its patch count
-# is measured against the limit. make eco-layout-eco2 lays ECO 2 out.
-ECO_LAYOUTS ?=
+# flush revision's patch is not within its limit (see the README), so its
+# sign-off runs the checks that read its RTL and testbench, and its patch
+# count is measured against the limit.
+ECO_LAYOUTS ?= eco2
 ECO_RTL_ONLY := $(filter-out $(ECO_LAYOUTS),$(ECO_NAMES))
 ECO_CELL_LIMIT := 250
 SIGNOFF_LAYOUTS := $(TOP) $(ECO_LAYOUTS)

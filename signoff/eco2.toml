@@ -16,38 +16,31 @@ gds = "build/eco/eco2/final/signal_wait_engine.gds"
 # read_hold bits 0 to 3, whose cones the patch rebuilds, with the buffers and
 # remapped gates that repair had added there. The list is printed by
 # scripts/eco_frozen.py from the two routed layouts, and make checks it
-# against each new layout of the revision. This list comes from the stage's
-# layout on the base of commit f93b134. On the current base the stage misses
-# setup, so the revision is not laid out and the list is not checked.
+# against each new layout of the revision. Gates that the stage gives a
+# faster threshold voltage keep their place and count as resized.
 [frozen]
 start = "build/flow/droute/signal_wait_engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_registers.spill_flags[0]$_DFF_P_", "u_registers.spill_flags[1]$_DFF_P_", "u_registers.spill_flags[2]$_DFF_P_", "u_registers.spill_flags[3]$_DFF_P_",
-  "_102647075876_", "_125194115398_", "_125638011374_", "_130414935071_",
-  "_147465354259_", "_161297607777_", "_174196685243_", "_177159605714_",
-  "_204500668527_", "_218089203533_", "_224658816194_", "_230550827986_",
-  "_230742158292_", "_240842383785_", "_247032520403_", "_247621694320_",
-  "_252038468170_", "_259937459186_", "_278115908730_", "_313600332025_",
-  "_399567694158_", "_402751896381_", "_411876488333_", "_419191774699_",
-  "_425253799136_", "_453480805274_", "_478451200937_", "_522725139008_",
-  "_530466885856_", "_535634783829_", "_557200576071_", "_561333431302_",
-  "_562566306443_", "_565909742749_", "_613618002454_", "_618282019026_",
-  "_654178710167_", "_682561133869_", "_707456862272_", "_719364587712_",
-  "_733677745824_", "_753789148942_", "_780971937146_", "_807589414210_",
-  "_814515903382_", "_822223193391_", "_827375971650_", "_827572689365_",
-  "_867162629861_", "_869522927965_", "_871461317575_", "_912310024118_",
-  "_946244972851_", "_974070638600_", "_980069402073_", "_993675304795_",
-  "rebuffer1060", "rebuffer12097", "rebuffer13327", "rebuffer13328",
-  "rebuffer18", "rebuffer19920", "rebuffer19921", "rebuffer20002",
-  "rebuffer20003", "rebuffer22700", "rebuffer23118", "rebuffer2384",
-  "rebuffer325", "rebuffer3321", "rebuffer3322", "rebuffer343",
-  "rebuffer344", "rebuffer3461", "rebuffer7020", "rebuffer94",
-  "remap12964", "remap12977", "remap14100", "remap14108",
-  "remap14119", "remap14120", "remap14132", "remap14133",
-  "remap14134", "remap15497", "remap15498", "remap15509",
-  "remap18916", "remap18917", "remap18918", "remap18919",
-  "remap18921", "remap18922", "remap18934",
+  "_003801539009_", "_007253896597_", "_025345356422_", "_084643677699_",
+  "_087434819269_", "_123277386728_", "_130414935071_", "_152203030998_",
+  "_169469904848_", "_181452504952_", "_199175800868_", "_212856015221_",
+  "_224628107591_", "_247032520403_", "_255222485320_", "_256991602079_",
+  "_258151065988_", "_259937459186_", "_264626937858_", "_282408203569_",
+  "_284021515702_", "_314961630538_", "_316312817311_", "_335502144115_",
+  "_338810559324_", "_341113864453_", "_345784776756_", "_424573649052_",
+  "_425253799136_", "_441973683345_", "_490520818522_", "_517579697547_",
+  "_519759696185_", "_520393800453_", "_528036588222_", "_530466885856_",
+  "_565399173929_", "_595841405481_", "_603920831465_", "_622071588809_",
+  "_636240698549_", "_654178710167_", "_694621255311_", "_728974862012_",
+  "_745013107726_", "_756119893028_", "_760227562850_", "_791391386990_",
+  "_803815381890_", "_810368503963_", "_846682245266_", "_887272487907_",
+  "_898488875634_", "_911520666361_", "_921752993884_", "_923472185915_",
+  "_927829513422_", "_936582728230_", "_948260299203_", "_955474934633_",
+  "_974070638600_", "load_slew10382", "rebuffer10726", "rebuffer10727",
+  "rebuffer11478", "rebuffer11479", "rebuffer11521", "rebuffer2576",
+  "rebuffer2577", "rebuffer6456", "remap11174", "remap11176",
 ]
 reason = "the spill flag registers are new sinks of the clock tree, and the gates of the replaced read_hold cones are removed"
 
