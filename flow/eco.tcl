@@ -59,6 +59,25 @@ proc net_named {name} {
   if {$net eq "NULL"} { set net [odb::dbNet_create [ord::get_db_block] $name] }
   return $net
 }
+# A new load on an input port's net goes behind the port's buffer, which
+# carries the same value, so that every input port still meets a buffer
+# first.
+proc behind_port_buffer {net} {
+  set input 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { set input 1 }
+  }
+  if {!$input} { return $net }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { return [$out getNet] }
+    }
+  }
+  return $net
+}
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -152,7 +171,7 @@ foreach entry $additions {
       lappend clock_pins [list $iterm $net_name]
       continue
     }
-    set net [net_named $net_name]
+    set net [behind_port_buffer [net_named $net_name]]
     $iterm connect $net
     touch $net
   }
@@ -174,7 +193,7 @@ foreach change $connections {
     lappend clock_pins [list $iterm $to]
     continue
   }
-  set net [net_named $to]
+  set net [behind_port_buffer [net_named $to]]
   $iterm connect $net
   touch $net
 }
