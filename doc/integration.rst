@@ -160,9 +160,8 @@ VDD       37.5, 87.5, 137.5, ... 337.5       20, 70, 120, 170, 220
 VSS       12.5, 62.5, 112.5, ... 312.5       20, 70, 120, 170, 220
 ========  =================================  ================================
 
-The whole run of 2026-12-22 02:08 on the layout of commit fd5aa20 read a
-static drop of 2.40% on VDD and 2.79% on VSS (about 17 and 20 mV), as the
-run of 2026-12-21 19:29 had,
+The whole run of 2026-12-23 23:03 on the layout of commit de183bc read a
+static drop of 2.43% on VDD and 2.80% on VSS (17.0 and 19.6 mV),
 measured from these feed points with ideal supplies there. The drop of the
 chip's grid from the bumps to the feed points adds to it. The
 specification's limit of 3% per rail is shared between the chip and the
@@ -179,8 +178,7 @@ into ``build/flow/handoff/``. The same targets serve each ECO revision:
 ``HANDOFF_DB`` names the routed database and ``HANDOFF_OUT`` the folder,
 and ``HANDOFF_GDS`` the layout if it does not lie beside the database.
 ``make signoff`` builds them for the base and for each revision that is
-laid out, into ``build/eco/NAME/handoff/``. No revision is laid out on the
-current base, and ECO 2's views come from the checkout of release 1.1. Each view that the layout
+laid out, into ``build/eco/NAME/handoff/``, which is ECO 2. Each view that the layout
 tool writes comes from a session of its own, with the log in ``work/``
 under the output folder.
 
@@ -201,10 +199,10 @@ SDC         ``signal_wait_engine_func.sdc``,    Constraints of each mode as sign
             ``_shift.sdc``                      with the port budgets resolved
 ==========  ==================================  ==============================================
 
-The whole run of 2026-12-22 20:16 (commit 3e05c9e) built every view of
-the base and of ECO 2. The clock-to-output of ``credit_return`` in the
-first row of its table reads 398 ps in the SS view and 233 ps in the FF
-view of both, so each corner has its own delays. The first build, from the
+The whole run of 2026-12-23 23:03 (commit de183bc) built every view of
+the base, and the sign-off of ECO 2 at commit 7b741d6 those of ECO 2. The
+late clock-to-output of ``credit_return`` reads 449.1 ps in the SS view and
+261.2 ps in the FF view of both, so each corner has its own delays. The first build, from the
 database of the run of 2026-12-21 19:27 (commit cd58d2c), was read back in
 full:
 
@@ -260,24 +258,21 @@ the layout flow reads it, so that the scan inputs get arcs too.
 View    Cells            Corner     Min period     core_clk tree path    ``credit_return``
                                                    (min to max)          clock to output (late)
 ======  ===============  =========  =============  ====================  ======================
-Base    0.63 V, 100 C    SS         794.8 ps       229.1 to 301.3 ps     417.9 ps
-Base    0.70 V, 25 C     TT         667.1 ps       174.5 to 227.6 ps     306.7 ps
-Base    0.77 V, 0 C      FF         598.1 ps       143.2 to 189.3 ps     243.2 ps
-ECO 2   0.63 V, 100 C    SS         800.6 ps       229.1 to 301.3 ps     418.3 ps
-ECO 2   0.70 V, 25 C     TT         667.4 ps       174.5 to 227.6 ps     307.0 ps
-ECO 2   0.77 V, 0 C      FF         598.3 ps       143.2 to 189.3 ps     243.3 ps
+Base    0.63 V, 100 C    SS         796.6 ps       217.4 to 305.6 ps     449.1 ps
+Base    0.70 V, 25 C     TT         660.9 ps       163.2 to 229.5 ps     330.0 ps
+Base    0.77 V, 0 C      FF         597.0 ps       132.5 to 186.3 ps     261.2 ps
+ECO 2   0.63 V, 100 C    SS         796.6 ps       217.5 to 305.6 ps     449.1 ps
+ECO 2   0.70 V, 25 C     TT         660.9 ps       163.2 to 229.5 ps     330.0 ps
+ECO 2   0.77 V, 0 C      FF         597.0 ps       132.5 to 186.3 ps     261.2 ps
 ======  ===============  =========  =============  ====================  ======================
 
-The figures come from the views of the whole run of 2026-12-22 20:16
-(commit 3e05c9e), at the rising edge with 0 ps of clock transition and,
-for the output, at the least load of its table. The base's views equal
-those of the run of 15:12. The base's SS minimum period leaves 5.2 ps of
-the 800 ps period, as the sign-off's setup slack does. ECO 2's SS view
-reads 0.6 ps above the period. The revision's own final timing reads one
-endpoint 0.62 ps short (a count of lane 2's signal queue in the crossbar),
-while the sign-off's extraction meets it. The revision's four new flops
-hang beside registers on existing leaves, so the least tree path is the
-base's.
+The base's figures come from the views of the whole run of 2026-12-23
+23:03 (commit de183bc) and ECO 2's from those of its sign-off at commit
+7b741d6, at the rising edge with 0 ps of clock transition and, for the
+output, at the least load of its table, the later of its rising and
+falling arcs. The SS minimum period leaves 3.4 ps of the 800 ps period
+in both. The revision's four new flops hang beside registers on existing
+leaves, so its tree paths are the base's within 0.1 ps.
 
 - The functional mode is modelled. Shift mode has no view, and the block's
   sign-off times it.
@@ -298,26 +293,23 @@ The 28 SRAMs have typical-only Liberty views, and the same view serves at
 SS, TT and FF under twice the cells' derate (10% against 5%). Every arc of
 the timing views that passes an SRAM, and the block's minimum period, which
 is set by paths from SRAM to SRAM, are therefore estimates. The power of
-the sign-off run (249 mW in the whole run of 20:16) and the IR drop above rest on the
+the sign-off run (248 mW in the whole run of 2026-12-23 23:03) and the IR drop above rest on the
 specification's figures for the SRAMs' power, and are estimates too.
 
 Open items
 ----------
 
 - Setup is met by a few picoseconds at SS (see the README for the figures
-  of the whole run of 20:16), on the walker's loop from queue read data to
-  the next queue read address. The timing views therefore have little room
-  on the SRAM-to-SRAM paths, which rest on the SRAMs' typical-only views.
-- The workload run measures 0.971 acks and 0.970 released signals per
+  of the whole run of 2026-12-23 23:03), on paths from the queue SRAMs'
+  read data. The timing views therefore have little room on the SRAM paths,
+  which rest on the SRAMs' typical-only views.
+- The workload run measures 0.970 acks and 0.970 released signals per
   cycle, against a goal of 1.0 each. A waiting recheck takes one table read
   cycle in 32 from the acks. The ack rate stays above the 0.952 acks per
   cycle of an 800 Gb/s port at 84-byte frames.
-- ECO 2 is laid onto the routed base and its views are built. Its own
-  final timing reads one endpoint 0.62 ps short, which the sign-off meets
-  (see Timing views). The ECO stage now repairs on routed wires, and its
-  layout meets with 4.4 ps in its own timing. An SS view written from that
-  layout has a minimum period of 795.6 ps, while the table above still
-  gives the views of the release.
+- ECO 2 is laid onto the routed base and its views are built (see the
+  README for its sign-off). The ECO stage gave 28 base gates on the read
+  path that the patch lengthens a faster threshold voltage in place.
 - ECO 1 is not laid out: its patch on the routed base exceeds the cell
   limit of the revision, so it has no database and no views. Its RTL and
   testbench pass their checks.

@@ -652,9 +652,11 @@ Register block area (um\ :sup:`2`)          500.3   503.2   +2.9
 Synthesis restructures paths across the design differently in each flat
 run, so the flat difference says nothing about the change. The register
 block's own count, 20 cells of which 4 are flops, is the estimate for the
-revision. On the routed base the patch adds 109 to 112 gates and flops
-and removes 59, and the ECO stage's repair adds its own buffers (see the
-README for the revision's disturbance).
+revision. On the routed base the patch adds about 120 gates and flops
+and removes about 60. The ECO stage's repair adds its own buffers, and
+the base gates of paths that still miss its margin take a faster
+threshold voltage in place (see the README for the revision's
+disturbance).
 
 Placement density stays low along the fence, crossbar and lane channels so
 that the new cells can be placed without moving many others.

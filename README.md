@@ -17,24 +17,30 @@ crossbar and arbiters in the north band.
 
 ## Status
 
-The figures in this README come from the whole run of `make signoff
+The figures in this README come from two runs, whose base inputs are the
+same. The base's and ECO 1's come from the whole run of `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of commit de183bc with an
-empty home folder, which started 2026-12-23 23:03
-and ended 2026-12-24 02:09, make exiting 2 from ECO 1's patch count (record `runs/2026-12-23-2303-de183bc-whole.rst`,
-figures in `runs/signoff.csv`). **The design is not signed off.**
+empty home folder, 2026-12-23 23:03 to 2026-12-24 02:09, make exiting 2
+from ECO 1's patch count (record `runs/2026-12-23-2303-de183bc-whole.rst`).
+ECO 2's come from its layout at commit 7b741d6 and from `make signoff-eco2
+SIGNOFF_FLAGS=--record` started 2026-12-24 04:33 on a build of the base
+whose stage inputs equal those of that whole run, which had not ended when
+this README was written (record `runs/2026-12-24-0433-7b741d6-eco2.rst`). The commits between change only the
+ECO stage, ECO 2's frozen list, the pending list and documents. Figures
+are in `runs/signoff.csv`. **The design is not signed off.**
 
 - Base: SIGNOFF OPEN with 26 checks passed, only the two rate goals open (0.970 and 0.970 per cycle, listed). Our own checks (scan shift through all 16 chains, four-state reset, outline, utilization, SLVT share and clock tree) pass.
-- ECO 2 (spill flags): not laid out on this base. Its ECO stage misses
-  setup there (-38.4 ps on lane 0's idle state to `read_hold` bit 3, through
-  base gates that the stage may not change), so its sign-off runs the
-  checks of its RTL and testbench: SIGNOFF PARTIAL, with design, bench, coverage and mutants passing and 6 of 6 revision mutants caught. Its patch adds 120 cells
-  on the base netlist (limit 250). `make eco-layout-eco2` still lays it out
-  and fails on that miss. ECO 2 was laid out and signed off OPEN at commit
-  ceecd97 (release 1.1), where `make signoff` builds it.
+- ECO 2 (spill flags): laid onto the routed base (130 cells added, 0 moved,
+  28 base gates given a faster threshold voltage in place; the stage's own
+  timing +3.4 ps setup, +4.4 ps hold). No verdict yet: of its sign-off,
+  lock, size, placement, structure, grid, design, frozen, lvs, equiv, rtl,
+  electrical, parasitics, slack and corners pass; drc, routing, power, ir,
+  gatesim, bench, mutants, coverage, goals and the constraint audits had
+  not reported at the time of writing.
 - ECO 1 (ack flush): SIGNOFF PARTIAL, with design, bench, coverage and mutants passing and 7 of 7 revision mutants caught. Its patch adds 9,491 cells against the
   limit of 250, so it is not laid out.
 
-Every miss that a check of that run judges is listed in `signoff/pending`
+Every miss that a check of those runs judges is listed in `signoff/pending`
 with its figure, and the others are under Open below. Earlier
 releases build from their commits with `make signoff SIGNOFF_FLAGS=--record`
 in a clean checkout: release 1.1 at ceecd97 and release 1.0 at 3e05c9e,
@@ -73,7 +79,8 @@ is an estimate.
 
 Each revision starts from the routed base database: macros, pins, power
 grid and clock tree stay, new flops join existing clock leaves and scan
-chains, unchanged cells are locked, and only touched nets are rerouted.
+chains, unchanged cells are locked (a few may take a faster threshold
+voltage in place), and only touched nets are rerouted.
 The patch is what the synthesized netlist of the patched RTL adds to and
 removes from the base's, and the disturbance is counted by comparing the
 revision's routed DEF with the base's (fill cells apart).
@@ -81,13 +88,16 @@ revision's routed DEF with the base's (fill cells apart).
 | Figure | Limit | ECO 2 (spill flags) | ECO 1 (ack flush) |
 |---|---|---|---|
 | Patch on the base netlist | <= 250 added and moved | 120 cells added, 62 removed, 0 cuts | 9,491 cells added, 8,296 removed, 3 of 18 cuts made |
-| ECO stage on the base | own timing met | -38.4 ps of setup after the stage's repair (trial build of the same base, `runs/2026-12-23-2220-fence-repair.rst`), so not laid out | not laid out |
+| ECO stage on the base | own timing met | met: +3.4 ps setup, +4.4 ps hold, 0 router violations; 130 cells added, 72 removed, 28 resized (threshold voltage), 0 moved, 267 nets rerouted | not laid out |
 | RTL, testbench, coverage and mutants | pass | design, bench, coverage and mutants pass; 6 of 6 revision mutants caught | design, bench, coverage and mutants pass; 7 of 7 revision mutants caught |
 
 ECO 2's patch adds the four flag flops and a select at the read hold
-register. On the base before the ack port's second register, the stage
-met its timing with it (212 cells added in all, none moved), and the
-record of the fence repairs gives each form that was tried. ECO 1's patch
+register, which lengthens the read multiplexer's path to bit 3 by a gate.
+The stage's repair frees only new cells and touched nets, so it now gives
+the gates of paths still under its margin the SLVT cell of the same
+footprint, which moves no wire and no cell, and puts a new load on an
+input port's net behind the port's buffer
+(`runs/2026-12-24-0433-7b741d6-eco2.rst`). ECO 1's patch
 rebuilds the cones behind the fence decisions that the flush changes,
 because the routed base has no net for most of them
 (`runs/2026-12-22-1535-eco1-patch-trials.rst`).
@@ -126,7 +136,7 @@ Open, each listed in `signoff/pending` where a check judges it:
 - Ack and release rates of 0.970 and 0.970 per cycle against 1.0:
   rechecks take one table read cycle in 32 under a saturating ack stream.
   Four attempts are recorded in `runs/`.
-- ECO 2 is not laid out on the current base (above).
+- ECO 2's sign-off at commit 7b741d6 had not ended at the time of writing (above).
 - ECO 1's patch: 9,491 cells against 250, so it is not laid out.
 - core_clk skew: 36.5 ps at SS, within the 60 ps limit.
 - A control mutant survives the testbench: the first enqueue's claim with
