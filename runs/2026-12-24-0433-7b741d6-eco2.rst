@@ -89,8 +89,8 @@ Sign-off
 
 ``make signoff-eco2 ECO_LAYOUTS=eco2 SIGNOFF_FLAGS=--record`` started
 at 04:33 in a work tree at commit 7b741d6, on the base build named above.
-It was still running when these files were committed at 07:55. The checks
-that had reported by then:
+It was still running when these files were last committed at 08:22. The
+checks that had reported by then:
 
 .. code-block:: text
 
@@ -103,13 +103,18 @@ that had reported by then:
    PASS  parasitics   3 of 3 items passed, 6749 s
    PASS  slack        36 of 36 items passed, 6754 s
    PASS  corners      11 of 11 items passed, 6754 s
+   PASS  crossings    5 of 5 items passed, 11910 s
+   PASS  coverage     3 of 3 items passed, 12028 s
+   PASS  bench        16 of 16 items passed, 12097 s
+   PASS  power        4 of 4 items passed, 12314 s
+   PASS  macros       15 of 15 items passed, 12535 s
+   PASS  ir           2 of 2 items passed, 12747 s
+   PASS  routing      5 of 5 items passed, 13044 s
+   PASS  gatesim      24 of 24 items passed, 13288 s
 
-Not reported by then: crossings, drc, routing, macros, power, ir,
-gatesim, bench, mutants, coverage, goals, clocks, sdc, constrained and
+Not reported by then: drc, mutants, goals, clocks, sdc, constrained and
 exceptions; so the revision has no verdict, no figures in
-``runs/signoff.csv`` and no own-check result from this run. The stopped
-run of 140ce39 had passed crossings on a layout that differs from this
-one only in the port buffer's load.
+``runs/signoff.csv`` and no own-check result from this run.
 
 Hand-off views
 --------------

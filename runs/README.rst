@@ -82,7 +82,7 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-24 03:10, 140ce39, ECO 2    4      ECO stage, final views   0.0       0            4.1       not kept  0       47,617 (60%)     threshold swaps, ``2026-12-24-0433-7b741d6-eco2.rst``
 2026-12-24 04:32, 140ce39, ECO 2    4      sign-off, stopped        0.0       0            4.1       not kept  0       47,617 (60%)     port buffers failed, same record
 2026-12-24 04:31, 7b741d6, ECO 2    4      ECO stage, final views   0.0       0            4.4       not kept  0       47,617 (60%)     same record
-2026-12-24 07:55, 7b741d6, ECO 2    4      sign-off, running        0.0       0            4.4       not kept  0       47,617 (60%)     no verdict at landing, same record
+2026-12-24 08:22, 7b741d6, ECO 2    4      sign-off, running        0.0       0            4.4       not kept  0       47,617 (60%)     no verdict at landing, same record
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 
 A WNS of 0.0 is reported when setup is met. The worst setup slack was

@@ -34,9 +34,9 @@ are in `runs/signoff.csv`. **The design is not signed off.**
   28 base gates given a faster threshold voltage in place; the stage's own
   timing +3.4 ps setup, +4.4 ps hold). No verdict yet: of its sign-off,
   lock, size, placement, structure, grid, design, frozen, lvs, equiv, rtl,
-  electrical, parasitics, slack and corners pass; drc, routing, power, ir,
-  gatesim, bench, mutants, coverage, goals and the constraint audits had
-  not reported at the time of writing.
+  electrical, parasitics, slack, corners, crossings, coverage, bench,
+  power, macros, ir, routing and gatesim pass; drc, mutants, goals and the
+  constraint audits had not reported at the time of writing.
 - ECO 1 (ack flush): SIGNOFF PARTIAL, with design, bench, coverage and mutants passing and 7 of 7 revision mutants caught. Its patch adds 9,491 cells against the
   limit of 250, so it is not laid out.
 
