@@ -79,6 +79,8 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-23 22:52, 5236805, ECO 2    4      ECO stage, final views   -22.9     -335.4       4.1       not kept  0       not read         kept hold input, same record
 2026-12-23 23:01, b29c59d           4      sign-off, stopped        not read  not read     not read  not read  not run not read         sixteen bench runs, ``2026-12-23-2303-de183bc-whole.rst``
 2026-12-24 02:09, de183bc           4      GDS, whole sign-off      0.0       0            3.0       0         0       47,324 (59.7%)   ``2026-12-23-2303-de183bc-whole.rst``
+2026-12-24 03:05, probe, ECO 2      4      copy of stage layout     2.9       0            4.1       not kept  0       not read         select at hold, 28 SLVT swaps, ``2026-12-24-0433-7b741d6-eco2.rst``
+2026-12-24 03:05, probe, ECO 2      4      copy of stage layout     -11.3     not read     4.1       not kept  0       not read         kept hold input, swaps, same record
 2026-12-24 03:10, 140ce39, ECO 2    4      ECO stage, final views   0.0       0            4.1       not kept  0       47,617 (60%)     threshold swaps, ``2026-12-24-0433-7b741d6-eco2.rst``
 2026-12-24 04:32, 140ce39, ECO 2    4      sign-off, stopped        0.0       0            4.1       not kept  0       47,617 (60%)     port buffers failed, same record
 2026-12-24 04:31, 7b741d6, ECO 2    4      ECO stage, final views   0.0       0            4.4       not kept  0       47,617 (60%)     same record
