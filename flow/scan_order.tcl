@@ -13,8 +13,9 @@ proc scan_driver {net} {
   return ""
 }
 
+# Repair also buffers with clock inverters and hold buffers.
 proc scan_is_buffer {inst} {
-  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]
 }
 
 # The register input or scan-out gate that a net's scan path reaches,
@@ -51,7 +52,7 @@ proc scan_feeds {first second} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {$inst eq $second && [[$iterm getMTerm] getName] eq "D"} { return 1 }
-      if {[regexp {^(INV|BUF)} [[$inst getMaster] getName]] && $next eq "NULL"} {
+      if {[scan_is_buffer $inst] && $next eq "NULL"} {
         set next [[$inst findITerm Y] getNet]
       }
     }
