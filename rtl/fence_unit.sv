@@ -42,6 +42,8 @@ module fence_unit
     logic [23:0] psn;
     logic [9:0]  head;
     logic [7:0]  distance;      // 0 unknown, else a lower bound
+    logic [9:0]  second;        // slot after the head
+    logic        second_known;  // the head has been read, so second holds
   } ack_record_t;
 
   typedef struct packed {
@@ -144,8 +146,10 @@ module fence_unit
         result.psn  = written.psn;
       end
       default: begin
-        result.head     = written.head;
-        result.distance = written.distance;
+        result.head         = written.head;
+        result.distance     = written.distance;
+        result.second       = written.second;
+        result.second_known = written.second_known;
       end
     endcase
     return result;
@@ -155,24 +159,26 @@ module fence_unit
     logic [63:0] bits;
     case (mask)
       MASK_FULL:       bits = '1;
-      MASK_ACK:        bits = {21'd0, 8'hff, 10'd0, {24{1'b1}}, 1'b1};
-      MASK_ACK_UNUSED: bits = {21'd0, 8'd0, 10'd0, {24{1'b1}}, 1'b1};
-      default:         bits = {21'd0, 8'hff, 10'h3ff, 24'd0, 1'b0};
+      MASK_ACK:        bits = {10'd0, 1'b0, 10'd0, 8'hff, 10'd0, {24{1'b1}}, 1'b1};
+      MASK_ACK_UNUSED: bits = {10'd0, 1'b0, 10'd0, 8'd0, 10'd0, {24{1'b1}}, 1'b1};
+      default:         bits = {10'd0, 1'b1, 10'h3ff, 8'hff, 10'h3ff, 24'd0, 1'b0};
     endcase
     return bits;
   endfunction
 
-  function automatic ack_record_t record_of(input logic [42:0] row);
+  function automatic ack_record_t record_of(input logic [53:0] row);
     ack_record_t value;
-    value.seen     = row[0];
-    value.psn      = row[24:1];
-    value.head     = row[34:25];
-    value.distance = row[42:35];
+    value.seen         = row[0];
+    value.psn          = row[24:1];
+    value.head         = row[34:25];
+    value.distance     = row[42:35];
+    value.second       = row[52:43];
+    value.second_known = row[53];
     return value;
   endfunction
 
   function automatic logic [63:0] row_of(input ack_record_t value);
-    return {21'd0, value.distance, value.head, value.psn, value.seen};
+    return {10'd0, value.second_known, value.second, value.distance, value.head, value.psn, value.seen};
   endfunction
 
   // ACK PORT REGISTER
@@ -493,11 +499,14 @@ module fence_unit
   logic        walker_passed;
   logic        walker_continue;
   logic        walker_onward;
+  logic        ahead_valid;
+  logic [23:0] ahead_psn;
+  logic [9:0]  ahead_next;
+  logic        ahead_passed;
+  logic        ahead_stop;
   logic        stopped;
   logic        busy;
   ack_record_t stop_value;
-  logic        read;
-  logic [9:0]  read_slot;
   logic [8:0]  next_connection;
   logic [23:0] next_psn;
   logic [9:0]  next_slot;
@@ -508,8 +517,16 @@ module fence_unit
   assign bypass_valid    = (walker_mode == WALK_READ) & buffer_hit;
   assign walker_data     = bypass_valid ? queue_row_t'(buffer_row) : queue_row_t'(queue_read_data[walker_slot[1:0]][109:0]);
   assign walker_tail_now = (enqueue & (intake_connection == walker_connection)) ? enqueue_new : walker_tail;
+
+  // A walk that starts with the row after its head already prefetched stops
+  // on that row without reading it, when the row is not passed. The test
+  // uses registers alone, so it stays off the queue's read data. A claim
+  // keeps the walk going with its later PSN.
+  assign ahead_passed = is_passed(walker_psn, ahead_psn);
+  assign ahead_stop   = ahead_valid & !ahead_passed & !walker_claimed;
+
   assign walker_passed   = is_passed(walker_psn, walker_data.psn);
-  assign walker_continue = is_after(walker_psn, walker_data.psn) & (walker_data.next != walker_tail_now);
+  assign walker_continue = is_after(walker_psn, walker_data.psn) & (walker_data.next != walker_tail_now) & !ahead_stop;
 
   always_comb begin
     stopped             = 1'b0;
@@ -519,12 +536,16 @@ module fence_unit
     stop_value.seen     = 1'b1;
     stop_value.psn      = walker_psn;
     stop_value.head     = walker_data.next;
-    stop_value.distance = 8'd0;
+    stop_value.distance = ahead_stop ? distance_to(walker_psn, ahead_psn) : 8'd0;
+    stop_value.second       = ahead_next;
+    stop_value.second_known = ahead_stop;
     if (walker_mode == WALK_READ) begin
       if (!walker_passed) begin
-        stopped             = 1'b1;
-        stop_value.head     = walker_slot;
-        stop_value.distance = distance_to(walker_psn, walker_data.psn);
+        stopped                 = 1'b1;
+        stop_value.head         = walker_slot;
+        stop_value.distance     = distance_to(walker_psn, walker_data.psn);
+        stop_value.second       = walker_data.next;
+        stop_value.second_known = 1'b1;
       end else begin
         release_push = 1'b1;
         if (walker_continue) begin
@@ -560,13 +581,21 @@ module fence_unit
   assign walker_claimed = stage_valid & (stage_kind == KIND_ACK) & (walker_mode != WALK_IDLE)
                           & (walker_connection == stage_connection) & is_after(stage_psn, walker_psn);
   assign walker_yield   = walker_claimed & walk_head_valid;
-  assign restart        = walker_claimed & !walker_yield & stopped & (stop_value.head != walker_tail_now);
+  // Both candidates for the stop slot are compared with the tail before the
+  // choice, which keeps the compare off the end of the queue read path.
+  logic stop_not_tail;
+
+  assign stop_not_tail  = ((walker_mode == WALK_READ) & !walker_passed) ? (walker_slot != walker_tail_now)
+                                                                        : (walker_data.next != walker_tail_now);
+  assign restart        = walker_claimed & !walker_yield & stopped & stop_not_tail;
 
   always_comb begin
     yield_value.seen     = 1'b1;
     yield_value.psn      = stage_psn;
     yield_value.head     = ((walker_mode == WALK_READ) & walker_passed) ? walker_data.next : walker_slot;
     yield_value.distance = 8'd0;
+    yield_value.second       = '0;
+    yield_value.second_known = 1'b0;
   end
 
   // A walk yields on a slot that holds a descriptor, or on the entry after a
@@ -577,7 +606,7 @@ module fence_unit
   // cycle, as a continuing walk does. The claim comes from registers, so the
   // read decision gains only an OR.
   assign walker_onward = walker_passed & (walker_data.next != walker_tail_now)
-                         & (is_after(walker_psn, walker_data.psn) | walker_claimed) & !walker_yield;
+                         & (is_after(walker_psn, walker_data.psn) | walker_claimed) & !walker_yield & !ahead_stop;
 
   // RELEASE ROOM
   // A close writes its record in its update cycle and frees its slot in the
@@ -641,7 +670,7 @@ module fence_unit
   assign close_accepted = !stage_in_use | (stage_value.head == stage_tail);
 
   always_comb begin
-    stage_value = record_of(table_read_data[stage_connection[1:0]][42:0]);
+    stage_value = record_of(table_read_data[stage_connection[1:0]][53:0]);
     for (int source = 0; source < 4; source++) begin
       if (forward_hit[source]) begin
         stage_value = apply_write(stage_value, forward_mask[source], forward_value[source]);
@@ -685,8 +714,10 @@ module fence_unit
       walker_psn_forward = walk_hit_head & start_from_list & list_update.changed;
       if (walk_hit_head & write_only & list_update.changed) begin
         push_request         = 1'b1;
-        walk_push_value      = list_update.value;
-        walk_push_value.head = walk_head_value.head;
+        walk_push_value              = list_update.value;
+        walk_push_value.head         = walk_head_value.head;
+        walk_push_value.second       = walk_head_value.second;
+        walk_push_value.second_known = walk_head_value.second_known;
         walk_push_head_valid = walk_head_head_valid;
         walk_push_tail       = start_tail_now;
       end
@@ -770,10 +801,73 @@ module fence_unit
     end
   end
 
+  // PREFETCH
+  // A waiting walk has the row after its head read ahead of the write
+  // buffer's drain into that bank, unless the buffer is full. The walker's
+  // own read still takes the bank first, in which case the walk asks again.
+  logic       fetch_request;
+  logic [2:0] fetch_entry;
+  logic [9:0] fetch_slot;
+  logic       fetch_held;
+  logic       fetch_ready;
+  logic       fetch_done;
+  logic [2:0] fetch_done_entry;
+  logic [1:0] fetch_done_bank;
+  logic [3:0] fetch_read_banks;
+  logic       fetch_lost;
+  logic [3:0] fetch_avoid;
+  logic       walk_head_fetched;
+  logic [23:0] walk_head_fetched_psn;
+  logic [9:0]  walk_head_fetched_next;
+
+  logic [3:0] fetch_banks;
+
+  assign fetch_avoid = buffer_full ? buffer_banks_waiting : 4'd0;
+  assign fetch_ready = fetch_request & !fetch_held;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      fetch_banks[bank] = fetch_ready & (fetch_slot[1:0] == 2'(bank));
+    end
+  end
+
+  // Whether the walker's read took the bank is known only late, so it is
+  // registered and the row is dropped in the next cycle instead.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_done       <= 1'b0;
+      fetch_read_banks <= '0;
+    end else begin
+      fetch_done       <= fetch_ready;
+      fetch_read_banks <= read_banks;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_done_entry <= fetch_entry;
+    fetch_done_bank  <= fetch_slot[1:0];
+  end
+
+  assign fetch_lost = fetch_read_banks[fetch_done_bank];
+
+  // The walker keeps the prefetched row for the first data cycle of a walk
+  // from the list.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ahead_valid <= 1'b0;
+    end else begin
+      ahead_valid <= start_from_list & walk_head_fetched;
+    end
+  end
+
+  // Loaded in every cycle, since only the cycle after a start reads them.
+  always_ff @(posedge clk) begin
+    ahead_psn  <= walk_head_fetched_psn;
+    ahead_next <= walk_head_fetched_next;
+  end
+
   // WALKER READ AND NEXT STATE
   always_comb begin
-    read            = 1'b0;
-    read_slot       = walker_data.next;
     next_mode       = WALK_IDLE;
     next_connection = walker_connection;
     next_psn        = walker_psn;
@@ -782,31 +876,22 @@ module fence_unit
     if ((walker_mode == WALK_READ) & walker_onward) begin
       next_slot = walker_data.next;
       if (release_room >= 3'd2) begin
-        read      = 1'b1;
-        read_slot = walker_data.next;
         next_mode = WALK_READ;
       end else begin
         next_mode = WALK_HOLD;
       end
     end else if ((walker_mode == WALK_HOLD) & !walker_yield) begin
-      read_slot = walker_slot;
       next_mode = WALK_HOLD;
       if (release_room != 3'd0) begin
-        read      = 1'b1;
         next_mode = WALK_READ;
       end
     end
     if (start_from_list) begin
-      read            = 1'b1;
-      read_slot       = walk_head_value.head;
       next_mode       = WALK_READ;
       next_connection = walk_head_connection;
       next_psn        = walk_head_value.psn;
       next_slot       = walk_head_value.head;
       next_tail       = start_tail_now;
-    end else if (speculative_read) begin
-      read      = 1'b1;
-      read_slot = stage_value.head;
     end
     // A walk started by an ack, or an ack forwarded to the walker, carries that
     // ack's PSN, which saves waiting for the record update.
@@ -827,6 +912,26 @@ module fence_unit
     end
     if (walker_psn_forward) begin
       next_psn = stage_psn;
+    end
+  end
+
+  // READ STEERING
+  // The four sources of a walker read exclude one another, so each bank's
+  // read and address are an AND-OR of the sources, and the late decisions
+  // meet the bank only in the last gates before the queue's pins.
+  logic       read_onward;
+  logic       read_hold;
+  logic [3:0] read_banks;
+
+  assign read_onward = (walker_mode == WALK_READ) & walker_onward & (release_room >= 3'd2);
+  assign read_hold   = (walker_mode == WALK_HOLD) & !walker_yield & (release_room != 3'd0);
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      read_banks[bank] = (read_onward & (walker_data.next[1:0] == 2'(bank)))
+                         | (read_hold & (walker_slot[1:0] == 2'(bank)))
+                         | (start_from_list & (walk_head_value.head[1:0] == 2'(bank)))
+                         | (speculative_read & (stage_value.head[1:0] == 2'(bank)));
     end
   end
 
@@ -927,6 +1032,9 @@ module fence_unit
         write_decided_mask[bank]  = walker_write_mask;
         write_decided_value[bank] = walker_write_value;
       end
+      // Only a walker write sets the slot after the head, so the slot itself
+      // skips the write choice and only its known bit waits for it.
+      write_decided_value[bank].second = walker_write_value.second;
     end
   end
 
@@ -1126,6 +1234,8 @@ module fence_unit
     .push_psn          (walk_push_value.psn),
     .push_head         (walk_push_value.head),
     .push_distance     (walk_push_value.distance),
+    .push_second       (walk_push_value.second),
+    .push_second_known (walk_push_value.second_known),
     .push_head_valid   (walk_push_head_valid),
     .push_tail         (walk_push_tail),
     .push_not_empty    (walker_yield ? yield_not_empty : (walk_push_value.head != walk_push_tail)),
@@ -1136,6 +1246,8 @@ module fence_unit
     .head_psn          (walk_head_value.psn),
     .head_head         (walk_head_value.head),
     .head_distance     (walk_head_value.distance),
+    .head_second       (walk_head_value.second),
+    .head_second_known (walk_head_value.second_known),
     .head_head_valid   (walk_head_head_valid),
     .head_tail         (walk_head_tail),
     .head_reads        (walk_head_reads),
@@ -1158,10 +1270,25 @@ module fence_unit
     .close_probe_hit   (walk_close_hit),
     .recheck_probe     (recheck_pick_connection),
     .recheck_probe_hit (walk_recheck_hit),
+    .fetch_avoid       (fetch_avoid),
+    .fetch_request     (fetch_request),
+    .fetch_entry       (fetch_entry),
+    .fetch_slot        (fetch_slot),
+    .fetch_issued      (fetch_ready),
+    .fetch_capture     (fetch_done),
+    .fetch_lost        (fetch_lost),
+    .fetch_capture_entry(fetch_done_entry),
+    .fetch_psn         (queue_read_data[fetch_done_bank][23:0]),
+    .fetch_next        (queue_read_data[fetch_done_bank][109:100]),
+    .head_fetched      (walk_head_fetched),
+    .head_fetched_psn  (walk_head_fetched_psn),
+    .head_fetched_next (walk_head_fetched_next),
     .free_entries      (walk_free)
   );
 
-  assign walk_hit_value.head = '0;
+  assign walk_hit_value.head         = '0;
+  assign walk_hit_value.second       = '0;
+  assign walk_hit_value.second_known = 1'b0;
 
   // RECHECK LIST
   fence_recheck_map u_recheck (
@@ -1200,12 +1327,14 @@ module fence_unit
     .push         (enqueue),
     .push_slot    (enqueue_slot),
     .push_row     (enqueue_row),
-    .read         (read),
-    .read_bank    (read_slot[1:0]),
+    .read_banks   (read_banks),
+    .fetch_banks  (fetch_banks),
     .lookup_slot  (lookup_slot),
     .lookup_choice(lookup_choice),
     .lookup_hit   (buffer_hit),
     .lookup_row   (buffer_row),
+    .probe_slot   (fetch_slot),
+    .probe_held   (fetch_held),
     .bank_write   (buffer_bank_write),
     .bank_address (buffer_bank_address),
     .bank_data    (buffer_bank_data),
@@ -1216,14 +1345,20 @@ module fence_unit
   // SIGNAL QUEUE
   for (genvar bank = 0; bank < 4; bank++) begin : g_queue
     logic       read_here;
+    logic       fetch_here;
     logic [7:0] address;
 
-    assign read_here = read & (read_slot[1:0] == 2'(bank));
-    assign address   = read_here ? read_slot[9:2] : buffer_bank_address[bank];
+    assign read_here  = read_banks[bank];
+    assign fetch_here = fetch_banks[bank];
+    assign address    = ({8{read_onward & (walker_data.next[1:0] == 2'(bank))}} & walker_data.next[9:2])
+                        | ({8{read_hold & (walker_slot[1:0] == 2'(bank))}} & walker_slot[9:2])
+                        | ({8{start_from_list & (walk_head_value.head[1:0] == 2'(bank))}} & walk_head_value.head[9:2])
+                        | ({8{speculative_read & (stage_value.head[1:0] == 2'(bank))}} & stage_value.head[9:2])
+                        | ({8{!read_here}} & (fetch_here ? fetch_slot[9:2] : buffer_bank_address[bank]));
 
     sram_sp_256x128 u_queue (
       .clk       (clk),
-      .enable    (read_here | buffer_bank_write[bank]),
+      .enable    (read_here | fetch_here | buffer_bank_write[bank]),
       .write     (buffer_bank_write[bank]),
       .address   (address),
       .write_data({18'd0, buffer_bank_data[bank]}),

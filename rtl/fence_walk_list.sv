@@ -11,6 +11,8 @@ module fence_walk_list (
   input  logic [23:0] push_psn,
   input  logic [9:0]  push_head,
   input  logic [7:0]  push_distance,
+  input  logic [9:0]  push_second,
+  input  logic        push_second_known,
   input  logic        push_head_valid,
   input  logic [9:0]  push_tail,
   input  logic        push_not_empty,   // push_head differs from push_tail
@@ -23,6 +25,8 @@ module fence_walk_list (
   output logic [23:0] head_psn,
   output logic [9:0]  head_head,
   output logic [7:0]  head_distance,
+  output logic [9:0]  head_second,
+  output logic        head_second_known,
   output logic        head_head_valid,
   output logic [9:0]  head_tail,
   output logic        head_reads,       // the head walk reads the queue this cycle
@@ -54,6 +58,24 @@ module fence_walk_list (
   input  logic [8:0]  recheck_probe,
   output logic        recheck_probe_hit,
 
+  // PREFETCH OF THE ROW AFTER THE HEAD
+  // One waiting walk a cycle has the row after its head read from a bank
+  // that is expected to be free. The read data comes back a cycle later,
+  // and the walk keeps its PSN and next pointer.
+  input  logic [3:0]  fetch_avoid,      // banks with a buffered write
+  output logic        fetch_request,
+  output logic [2:0]  fetch_entry,
+  output logic [9:0]  fetch_slot,
+  input  logic        fetch_issued,
+  input  logic        fetch_capture,
+  input  logic        fetch_lost,       // the walker's read took the bank
+  input  logic [2:0]  fetch_capture_entry,
+  input  logic [23:0] fetch_psn,
+  input  logic [9:0]  fetch_next,
+  output logic        head_fetched,
+  output logic [23:0] head_fetched_psn,
+  output logic [9:0]  head_fetched_next,
+
   output logic [3:0]  free_entries
 );
 
@@ -65,6 +87,8 @@ module fence_walk_list (
   logic [23:0]      psn [DEPTH];
   logic [9:0]       head [DEPTH];
   logic [7:0]       distance [DEPTH];
+  logic [9:0]       second [DEPTH];
+  logic             second_known [DEPTH];
   logic             head_ok [DEPTH];
   logic [9:0]       tail [DEPTH];
   logic             would_read [DEPTH];  // seen, head valid and distance unknown
@@ -131,6 +155,8 @@ module fence_walk_list (
     logic [23:0] entry_psn;
     logic [9:0]  entry_head;
     logic [7:0]  entry_distance;
+    logic [9:0]  entry_second;
+    logic        entry_second_known;
     logic        entry_head_valid;
     logic [9:0]  entry_tail;
     logic        entry_would_read;
@@ -143,6 +169,8 @@ module fence_walk_list (
         entry_psn        <= push_psn;
         entry_head       <= push_head;
         entry_distance   <= push_distance;
+        entry_second     <= push_second;
+        entry_second_known <= push_second_known;
         entry_head_valid <= push_head_valid;
         entry_tail       <= push_tail;
         entry_would_read <= push_seen & push_head_valid & (push_distance == 8'd0);
@@ -167,6 +195,8 @@ module fence_walk_list (
     assign psn[i]        = entry_psn;
     assign head[i]       = entry_head;
     assign distance[i]   = entry_distance;
+    assign second[i]     = entry_second;
+    assign second_known[i] = entry_second_known;
     assign head_ok[i]    = entry_head_valid;
     assign tail[i]       = entry_tail;
     assign would_read[i] = entry_would_read;
@@ -208,11 +238,88 @@ module fence_walk_list (
   assign head_psn        = psn[read_pointer];
   assign head_head       = head[read_pointer];
   assign head_distance   = distance[read_pointer];
+  assign head_second     = second[read_pointer];
+  assign head_second_known = second_known[read_pointer];
   assign head_head_valid = head_ok[read_pointer];
   assign head_tail       = tail[read_pointer];
   assign head_reads      = valid[read_pointer] & would_read[read_pointer]
                            & (not_empty[read_pointer] | enqueue_match[read_pointer]);
   assign free_entries    = 4'd8 - count;
+
+  // PREFETCH
+  // The lowest entry that wants a row goes first, and the head copies come
+  // through a pointer of their own, which keeps both off the read pointer's
+  // load.
+  logic [DEPTH-1:0] fetched;
+  logic [2:0]       fetch_pointer;
+  logic [DEPTH-1:0] fetching;
+  logic [23:0]      fetched_psn [DEPTH];
+  logic [9:0]       fetched_next [DEPTH];
+  logic [DEPTH-1:0] fetch_wanted;
+
+  // The head walk's own read is likely to take its bank in this cycle.
+  logic [3:0] fetch_busy;
+
+  always_comb begin
+    fetch_busy = fetch_avoid;
+    if (valid[fetch_pointer]) begin
+      fetch_busy[head[fetch_pointer][1:0]] = 1'b1;
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      fetch_wanted[i] = valid[i] & would_read[i] & second_known[i] & !fetched[i] & !fetching[i]
+                        & (second[i] != tail[i]) & !fetch_busy[second[i][1:0]];
+    end
+    fetch_request = 1'b0;
+    fetch_entry   = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (fetch_wanted[i]) begin
+        fetch_request = 1'b1;
+        fetch_entry   = 3'(i);
+      end
+    end
+  end
+
+  assign fetch_slot = second[fetch_entry];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_pointer <= '0;
+    end else if (pop) begin
+      fetch_pointer <= fetch_pointer + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetched  <= '0;
+      fetching <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push_here[i]) begin
+          fetched[i]  <= 1'b0;
+          fetching[i] <= 1'b0;
+        end else if (fetch_capture & (fetch_capture_entry == 3'(i))) begin
+          fetched[i]  <= fetching[i] & !fetch_lost;
+          fetching[i] <= 1'b0;
+        end else if (fetch_issued & (fetch_entry == 3'(i))) begin
+          fetching[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (fetch_capture & (fetch_capture_entry == 3'(i))) begin
+        fetched_psn[i]  <= fetch_psn;
+        fetched_next[i] <= fetch_next;
+      end
+    end
+  end
+
+  assign head_fetched      = fetched[fetch_pointer];
+  assign head_fetched_psn  = fetched_psn[fetch_pointer];
+  assign head_fetched_next = fetched_next[fetch_pointer];
 
   always_comb begin
     close_probe_hit   = 1'b0;

@@ -10,8 +10,8 @@ module fence_write_buffer (
   input  logic [109:0] push_row,
 
   // BANK READ BY THE WALKER THIS CYCLE
-  input  logic         read,
-  input  logic [1:0]   read_bank,
+  input  logic [3:0]   read_banks,
+  input  logic [3:0]   fetch_banks,      // a prefetch of the walk list goes first
 
   // ROW LOOKUP FOR THE WALKER
   // The read address is one of four slots, and the choice comes late, so
@@ -20,6 +20,11 @@ module fence_write_buffer (
   input  logic [3:0]   lookup_choice,    // one-hot
   output logic         lookup_hit,
   output logic [109:0] lookup_row,
+
+  // PREFETCH PROBE
+  // The prefetch reads a slot from its bank only while no newer copy waits here.
+  input  logic [9:0]   probe_slot,
+  output logic         probe_held,
 
   // BANK WRITES
   output logic [3:0]   bank_write,
@@ -75,7 +80,7 @@ module fence_write_buffer (
           oldest[i] = 1'b0;
         end
       end
-      drain[i] = oldest[i] & !(read & (bank_of[i] == read_bank));
+      drain[i] = oldest[i] & !read_banks[bank_of[i]] & !fetch_banks[bank_of[i]];
     end
   end
 
@@ -86,7 +91,7 @@ module fence_write_buffer (
       bank_data[bank]    = '0;
       for (int i = 0; i < DEPTH; i++) begin
         if (oldest[i] & (bank_of[i] == 2'(bank))) begin
-          bank_write[bank]   = !(read & (read_bank == 2'(bank)));
+          bank_write[bank]   = !read_banks[bank] & !fetch_banks[bank];
           bank_address[bank] = bank_address[bank] | entry_slot[i][9:2];
           bank_data[bank]    = bank_data[bank] | entry_row[i];
         end
@@ -119,7 +124,7 @@ module fence_write_buffer (
       for (int c = 0; c < 4; c++) begin
         pick[i] = pick[i] | (lookup_choice[c] & found[c][i]);
       end
-      pick[i] = read & pick[i];
+      pick[i] = (|read_banks) & pick[i];
     end
   end
 
@@ -139,6 +144,14 @@ module fence_write_buffer (
   end
 
   assign lookup_hit = |hit_entry;
+
+  // PREFETCH PROBE
+  always_comb begin
+    probe_held = push & (push_slot == probe_slot);
+    for (int i = 0; i < DEPTH; i++) begin
+      probe_held = probe_held | (entry_valid[i] & (entry_slot[i] == probe_slot));
+    end
+  end
 
   // ENTRIES
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry

@@ -86,7 +86,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
  );
  
    typedef struct packed {
-@@ -183,6 +188,7 @@
+@@ -191,6 +196,7 @@
    logic        ack_port_open;
    logic [8:0]  ack_port_connection;
    logic [23:0] ack_port_psn;
@@ -94,7 +94,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    logic        ack_port_clk;
  
    clock_gate u_ack_port_gate (
-@@ -205,6 +211,7 @@
+@@ -215,6 +221,7 @@
    always_ff @(posedge ack_port_clk) begin
      ack_port_connection <= ack_connection;
      ack_port_psn        <= ack_psn;
@@ -102,7 +102,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    end
  
    // ACK BUFFER
-@@ -212,6 +219,7 @@
+@@ -222,6 +229,7 @@
    logic        ack_head_valid;
    logic [8:0]  ack_head_connection;
    logic [23:0] ack_head_psn;
@@ -110,7 +110,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
  
    fence_ack_buffer u_ack_buffer (
      .clk            (clk),
-@@ -221,10 +229,12 @@
+@@ -231,10 +239,12 @@
      .push           (ack_port_valid & ack_port_open),
      .push_connection(ack_port_connection),
      .push_psn       (ack_port_psn),
@@ -123,7 +123,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
      .dropped        (ack_dropped),
      .credit_return  (credit_return)
    );
-@@ -290,9 +300,11 @@
+@@ -300,9 +310,11 @@
    logic        stage_in_use;
    logic [9:0]  stage_tail;
  
@@ -137,7 +137,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    logic        take_any;
    logic [8:0]  read_connection;
    logic [9:0]  read_tail;
-@@ -309,6 +321,15 @@
+@@ -319,6 +331,15 @@
    logic [8:0]  close_free_connection;
    logic [9:0]  close_free_slot;
  
@@ -153,7 +153,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    // WALKER STATE
    logic [1:0]       walker_mode;
    logic [8:0]       walker_connection;
-@@ -464,14 +485,16 @@
+@@ -474,14 +495,16 @@
    // INTAKE, NORMAL ENQUEUE
    // An enqueue writes the descriptor into the list's reserved tail slot and
    // links a newly allocated slot as the next reserved tail.
@@ -172,7 +172,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    assign enqueue_slot = intake_tail;
    assign enqueue_new  = free_slot;
  
-@@ -486,7 +509,10 @@
+@@ -496,7 +519,10 @@
    // WALKER, STEP OF THE CURRENT WALK
    queue_row_t  walker_data;
    logic [9:0]  walker_tail_now;
@@ -183,33 +183,37 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
 +  (* keep *) logic walker_beyond;
    logic        walker_continue;
    logic        walker_onward;
-   logic        stopped;
-@@ -504,8 +530,13 @@
-   assign bypass_valid    = (walker_mode == WALK_READ) & buffer_hit;
-   assign walker_data     = bypass_valid ? queue_row_t'(buffer_row) : queue_row_t'(queue_read_data[walker_slot[1:0]][109:0]);
-   assign walker_tail_now = (enqueue & (intake_connection == walker_connection)) ? enqueue_new : walker_tail;
+   logic        ahead_valid;
+@@ -522,11 +548,16 @@
+   // on that row without reading it, when the row is not passed. The test
+   // uses registers alone, so it stays off the queue's read data. A claim
+   // keeps the walk going with its later PSN.
+-  assign ahead_passed = is_passed(walker_psn, ahead_psn);
++  assign ahead_passed = is_passed(walker_psn, ahead_psn) | flush_active;
+   assign ahead_stop   = ahead_valid & !ahead_passed & !walker_claimed;
+ 
 -  assign walker_passed   = is_passed(walker_psn, walker_data.psn);
--  assign walker_continue = is_after(walker_psn, walker_data.psn) & (walker_data.next != walker_tail_now);
+-  assign walker_continue = is_after(walker_psn, walker_data.psn) & (walker_data.next != walker_tail_now) & !ahead_stop;
 +  // A flush walk takes every entry as passed and runs on to the tail, so it
 +  // stops only on the tail and never posts a recheck.
 +  assign walker_passed_base = is_passed(walker_psn, walker_data.psn);
 +  assign walker_beyond_base = is_after(walker_psn, walker_data.psn);
 +  assign walker_passed      = walker_passed_base | flush_active;
 +  assign walker_beyond      = walker_beyond_base | flush_active;
-+  assign walker_continue    = walker_beyond & (walker_data.next != walker_tail_now);
++  assign walker_continue    = walker_beyond & (walker_data.next != walker_tail_now) & !ahead_stop;
  
    always_comb begin
      stopped             = 1'b0;
-@@ -573,7 +604,7 @@
+@@ -606,7 +637,7 @@
    // cycle, as a continuing walk does. The claim comes from registers, so the
    // read decision gains only an OR.
    assign walker_onward = walker_passed & (walker_data.next != walker_tail_now)
--                         & (is_after(walker_psn, walker_data.psn) | walker_claimed) & !walker_yield;
-+                         & (walker_beyond | walker_claimed) & !walker_yield;
+-                         & (is_after(walker_psn, walker_data.psn) | walker_claimed) & !walker_yield & !ahead_stop;
++                         & (walker_beyond | walker_claimed) & !walker_yield & !ahead_stop;
  
    // RELEASE ROOM
    // A close writes its record in its update cycle and frees its slot in the
-@@ -606,13 +637,17 @@
+@@ -639,13 +670,17 @@
    logic [8:0]  walker_write_connection;
    logic [1:0]  walker_write_mask;
    ack_record_t walker_write_value;
@@ -229,7 +233,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    logic        bypass_start;
  
    logic        walker_may_write;
-@@ -646,21 +681,22 @@
+@@ -679,21 +714,22 @@
    end
  
    always_comb begin
@@ -255,7 +259,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
        ack_write_mask  = MASK_FULL;
        ack_write_value = '0;
      end else if (stage_valid & hit_walker) begin
-@@ -668,7 +704,7 @@
+@@ -701,7 +737,7 @@
        // A yield hands that copy to the walk list.
        walker_psn_forward = walker_claimed & !stopped & !walker_yield;
        if (walker_yield) begin
@@ -264,15 +268,16 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
          walk_push_value      = yield_value;
          walk_push_head_valid = 1'b1;
          walk_push_tail       = walker_tail_now;
-@@ -680,28 +716,37 @@
+@@ -713,7 +749,7 @@
        walk_update        = list_update.changed;
        walker_psn_forward = walk_hit_head & start_from_list & list_update.changed;
        if (walk_hit_head & write_only & list_update.changed) begin
 -        push_request         = 1'b1;
-+        push_request_base    = 1'b1;
-         walk_push_value      = list_update.value;
-         walk_push_value.head = walk_head_value.head;
-         walk_push_head_valid = walk_head_head_valid;
++        push_request_base            = 1'b1;
+         walk_push_value              = list_update.value;
+         walk_push_value.head         = walk_head_value.head;
+         walk_push_value.second       = walk_head_value.second;
+@@ -722,21 +758,30 @@
          walk_push_tail       = start_tail_now;
        end
      end else if (stage_valid) begin
@@ -306,7 +311,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    // RECHECK ABSORPTION
    // An ack that moves a connection's PSN on walks that connection's whole
    // list, or finds its head not passed, so a recheck of it waiting in the
-@@ -731,11 +776,15 @@
+@@ -766,11 +811,15 @@
    // decided, which keeps the walk decision off the queue address. The decision
    // then only loads the walker. The read gives way to the oldest buffered row
    // of its bank, and only a walk whose head was read this way starts at once.
@@ -327,7 +332,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    // Only a walk posted from the table record can start here, because the
    // read needs an idle walker and an empty walk list, so the test reads that
    // record and keeps a yield's queue-dependent head off the push.
-@@ -844,7 +893,8 @@
+@@ -953,7 +1002,8 @@
    // INTAKE, FIRST ENQUEUE OF A CONNECTION
    // The first descriptor after reset or close allocates the reserved slot and
    // writes the head into the ack record, in a cycle that leaves its bank free.
@@ -337,7 +342,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    logic first_starved;
    logic first_enqueue;
  
-@@ -852,8 +902,9 @@
+@@ -961,8 +1011,9 @@
    // of the walk list could write the same bank. An ack write in the same cycle
    // gives way. Acks that give way to a walk list write keep that bank's walk
    // list head busy, which only a cycle without an ack breaks.
@@ -349,7 +354,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    assign first_starved = first_wanted & walk_head_valid & (walk_head_connection[1:0] == intake_connection[1:0]);
    assign first_enqueue = first_wanted & !first_starved;
    assign free_allocate = enqueue | first_enqueue;
-@@ -1000,7 +1051,8 @@
+@@ -1112,7 +1163,8 @@
    logic       recheck_open;
    logic       recheck_held;
    logic       recheck_ready;
@@ -359,7 +364,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    logic       starved;
    logic [4:0] starved_cycles;
    logic       claim_recheck;
-@@ -1011,7 +1063,8 @@
+@@ -1123,7 +1175,8 @@
    assign recheck_held    = walk_recheck_hit | (stage_valid & (stage_connection == recheck_pick_connection));
    assign recheck_ready   = recheck_open & !recheck_held;
    assign recheck_pass    = recheck_pick_valid & recheck_held;
@@ -369,7 +374,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    assign starved         = recheck_starved | first_starved;
    assign claim_used      = (claim_recheck & recheck_ready) | (claim_first & first_starved);
  
-@@ -1039,10 +1092,15 @@
+@@ -1151,10 +1204,15 @@
  
    assign ack_may_pop     = core_ready & (walk_free >= 4'd2) & !close_active
                             & !(claim_first & first_starved) & !(claim_recheck & recheck_ready);
@@ -388,7 +393,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    assign take_any        = take_ack | take_close | take_recheck;
    assign ack_pop         = take_ack;
    assign read_connection = take_ack ? ack_head_connection : (take_close ? close_target : recheck_pick_connection);
-@@ -1059,6 +1117,7 @@
+@@ -1171,6 +1229,7 @@
      stage_kind       <= take_ack ? KIND_ACK : (take_close ? KIND_CLOSE : KIND_RECHECK);
      stage_connection <= read_connection;
      stage_psn        <= ack_head_psn;
@@ -396,7 +401,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
      stage_in_use     <= read_in_use & !(close_free & (close_free_connection == read_connection));
      stage_tail       <= (enqueue & (intake_connection == read_connection)) ? enqueue_new : read_tail;
    end
-@@ -1087,7 +1146,7 @@
+@@ -1199,7 +1258,7 @@
        end else if (close_go) begin
          close_pending <= 1'b0;
        end
@@ -405,7 +410,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
        close_done <= stage_valid & (stage_kind == KIND_CLOSE);
        if (stage_valid & (stage_kind == KIND_CLOSE)) begin
          close_refused <= !close_accepted;
-@@ -1111,6 +1170,34 @@
+@@ -1223,6 +1282,34 @@
      end
    end
  
@@ -440,15 +445,15 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    // WALK LIST
    fence_walk_list u_walk_list (
      .clk               (clk),
-@@ -1121,7 +1208,7 @@
+@@ -1233,7 +1320,7 @@
      .push_seen         (walk_push_value.seen),
      .push_psn          (walk_push_value.psn),
      .push_head         (walk_push_value.head),
 -    .push_distance     (walk_push_value.distance),
 +    .push_distance     (walk_push_distance),
+     .push_second       (walk_push_value.second),
+     .push_second_known (walk_push_value.second_known),
      .push_head_valid   (walk_push_head_valid),
-     .push_tail         (walk_push_tail),
-     .push_not_empty    (walker_yield ? yield_not_empty : (walk_push_value.head != walk_push_tail)),
 diff -ru a/rtl/signal_wait_engine.sv b/rtl/signal_wait_engine.sv
 --- a/rtl/signal_wait_engine.sv
 +++ b/rtl/signal_wait_engine.sv

@@ -15,7 +15,9 @@
 -- whenever the fence may take one), the descriptor queue in front of the
 -- intake register, the prefetch of free slots (the lowest free slot is taken
 -- at once), the aging count, the descriptor index and operand, stale acks,
--- and head distances above two. Without the count a recheck may claim the
+-- head distances above two, and the prefetch of the row after a waiting
+-- walk's head with the stop on it that the prefetch allows (each walk reads
+-- its entries one per cycle). Without the count a recheck may claim the
 -- table read stage in any cycle that takes no ack and whose pick is not held.
 -- A claim that meets a held pick leaves the ack its cycle, so it shows here
 -- as a plain cycle in which the pick is passed.
