@@ -1383,7 +1383,8 @@ module signal_wait_engine_tb;
       "close_update": return 30000;
       "close_bank":  return 40000;
       "long_walk":   return 12000;
-      "review":      return 50000;
+      "review":      return 50000 + 30000;   // the pending walks part brings its own
+      "pending_walks": return 30000;
       "walker_share": return 60000;
       "busy_recheck": return 20000;
       "init_acks":   return 8000;
@@ -1410,6 +1411,7 @@ module signal_wait_engine_tb;
       "close_bank":  test_close_bank();
       "long_walk":   test_long_walk();
       "review":      test_review();
+      "pending_walks": test_pending_walks();
       "random":      test_random();
       "walker_share": test_walker_share();
       "busy_recheck": test_busy_recheck();
@@ -3688,6 +3690,8 @@ module signal_wait_engine_tb;
     test_long_walk();
     core_reset();
     test_close_writeback();
+    core_reset();
+    test_pending_walks();
   endtask
 
   // CLOSE BESIDE A WALK LIST WRITE-BACK
@@ -3876,6 +3880,229 @@ module signal_wait_engine_tb;
     check_free_change({name, ": final acks"});
     check_registers(name);
     $display("bench: %s: %0d errors", name, error_count - errors);
+  endtask
+
+  // PENDING WALKS
+  // Sixteen connections take descriptors in turn, one per cycle, with PSNs
+  // 0x100, 0x102 and so on, and the acks follow in the same order. Each ack
+  // carries the oldest pending PSN of its connection plus one, so it passes
+  // that descriptor alone, and the walk goes on to read the connection's
+  // next descriptor, which is already queued and not passed. The releases
+  // and the waits visit the lanes in turn. The transport sends with a
+  // credit two cycles after it has seen credit_return.
+  localparam int PENDING_CONNECTIONS = 16;
+  localparam int PENDING_LIST[PENDING_CONNECTIONS] = '{0, 4, 8, 12, 16, 20, 24, 28, 133, 258, 391, 65, 198, 327, 470, 511};
+  localparam int PENDING_WARMUP   = 2000;    // traffic cycles ahead of the window
+  localparam int PENDING_WINDOW   = 4000;
+  localparam int PENDING_STALL_AT = 3000;
+  localparam int PENDING_STALL    = 30;
+  localparam int PENDING_DRAIN    = 4000;
+  localparam int CREDIT_REUSE     = 2;       // credit seen by the transport to the ack that uses it
+
+  function automatic logic [23:0] pending_psn(int descriptor);
+    return 24'h00_0100 + 24'(2 * (descriptor / PENDING_CONNECTIONS));
+  endfunction
+
+  task automatic pending_walks_round(string name, int least, int most, bit stall);
+    logic [10:0] index[PENDING_CONNECTIONS];
+    int          history_start[PENDING_CONNECTIONS];
+    logic [63:0] start_word[PENDING_CONNECTIONS];
+    int          puts[PENDING_CONNECTIONS];
+    longint      credit_due[$];                   // first edge at which each credit in hand can be sent
+    int          errors;
+    int          log_start;
+    int          traffic_cycles;
+    int          window_from;
+    int          position;
+    int          queued;
+    int          taken;
+    int          issued;
+    int          sampled;
+    int          wait_count;
+    longint      window_start;
+    longint      window_cycles;
+    longint      stall_edge;
+    int          stall_held;
+    int          fewest_ahead;
+    int          most_ahead;
+    int          window_acks;
+    int          covered;
+    longint      least_lead;
+    int          credit_stalls;
+    int          descriptor_waits;
+    real         acks;
+    real         writes;
+
+    errors    = error_count;
+    last_step = name;
+    u_wake_sink.always_ready();
+    u_word_sink.always_ready();
+    for (int j = 0; j < PENDING_CONNECTIONS; j++) begin
+      index[j]         = index_in_lane(j % LANE_COUNT, 9'(448 + j));
+      history_start[j] = reference_model::word_history[index[j]].size();
+      start_word[j]    = word_now(index[j]);
+      puts[j]          = 0;
+    end
+    settle({name, ": idle"});
+    for (int k = 0; k < u_transport.credits; k++)
+      credit_due.push_back(cycle + 1);
+
+    traffic_cycles = PENDING_WARMUP + PENDING_WINDOW + (stall ? PENDING_STALL_AT + PENDING_STALL : 0);
+    window_from    = traffic_cycles - PENDING_WINDOW;
+    log_start      = reference_model::signal_log.size();
+    queued           = 0;
+    issued           = 0;
+    sampled          = 0;
+    wait_count       = 0;
+    window_start     = 0;
+    window_cycles    = 0;
+    stall_edge       = -1;
+    stall_held       = 0;
+    fewest_ahead     = 1 << 30;
+    most_ahead       = -1;
+    window_acks      = 0;
+    covered          = 0;
+    least_lead       = NO_DEADLINE;
+    credit_stalls    = 0;
+    descriptor_waits = 0;
+
+    // Traffic, then the acks of what is left
+    for (position = 0; position < traffic_cycles + PENDING_DRAIN; position++) begin
+      bit running;
+      bit ack_ready;
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      running = position < traffic_cycles;
+      taken   = reference_model::signal_log.size() - log_start;
+
+      // Window and stall
+      if (position == window_from) begin
+        open_window(1);
+        window_start = cycle;
+      end
+      if (position == traffic_cycles) begin
+        window_open[1] = 1'b0;
+        window_cycles  = cycle - window_start;
+      end
+      if (stall && position == PENDING_STALL_AT) begin
+        u_word_sink.hold_low = 1'b1;
+        stall_edge = cycle + 1;
+      end
+      if (stall && position == PENDING_STALL_AT + PENDING_STALL)
+        u_word_sink.hold_low = 1'b0;
+      if (u_word_sink.hold_low && word_valid === 1'b1)
+        stall_held++;
+      if (!running && u_descriptors.backlog() == 0 && issued == taken)
+        break;
+
+      // Ack sampled at this edge, and what its walk finds behind it
+      if (last_ack_edge == cycle && ack_valid === 1'b1) begin
+        if (window_open[1]) begin
+          int ahead;
+          int connection;
+          ahead      = taken - sampled - 1;
+          connection = int'(ack_connection);
+          fewest_ahead = ahead < fewest_ahead ? ahead : fewest_ahead;
+          most_ahead   = ahead > most_ahead ? ahead : most_ahead;
+          window_acks++;
+          for (int k = 0; k < reference_model::connection_queue[connection].size(); k++) begin
+            int id;
+            id = reference_model::connection_queue[connection][k];
+            if (!reference_model::passed(id)) begin
+              covered++;
+              if (cycle - reference_model::signal_log[id].accepted < least_lead)
+                least_lead = cycle - reference_model::signal_log[id].accepted;
+              break;
+            end
+          end
+        end
+        sampled++;
+      end
+
+      // Credits, each usable two cycles after the transport sees it
+      if (credit_return === 1'b1)
+        credit_due.push_back(cycle + CREDIT_REUSE);
+
+      // Next ack, once enough descriptors are behind it
+      ack_ready = running ? taken >= issued + 1 + least : taken > issued;
+      if (ack_ready && credit_due.size() > 0) begin
+        longint due;
+        due = credit_due.pop_front();
+        u_transport.push(9'(PENDING_LIST[issued % PENDING_CONNECTIONS]), pending_psn(issued) + 24'd1,
+                         due > cycle + 1 ? due : cycle + 1);
+        issued++;
+      end else if (window_open[1] && ack_ready) begin
+        credit_stalls++;
+      end else if (window_open[1] && credit_due.size() > 0) begin
+        descriptor_waits++;
+      end
+
+      // Next descriptor, while the acks are close enough behind
+      if (running && u_descriptors.backlog() == 0 && queued <= sampled + most) begin
+        int j;
+        j = queued % PENDING_CONNECTIONS;
+        void'(put_at(PENDING_LIST[j], pending_psn(queued), index[j], OP_ADD, 64'd1, ACK_NONE));
+        puts[j]++;
+        queued++;
+      end
+
+      // Waits to the lanes in turn, one in four never met
+      if (running && u_waits.backlog() == 0) begin
+        int lane;
+        lane = wait_count % LANE_COUNT;
+        if ((wait_count / LANE_COUNT) % LANE_COUNT == lane) begin
+          void'(queue_wait(index_in_lane(lane, 9'(sleepers[lane] % 512)), COND_LT, 64'd0));
+          sleepers[lane]++;
+        end else begin
+          logic [10:0] met_index;
+          met_index = index[lane + LANE_COUNT * ((wait_count / LANE_COUNT) % (PENDING_CONNECTIONS / LANE_COUNT))];
+          void'(queue_wait(met_index, COND_GE, word_now(met_index)));
+        end
+        wait_count++;
+      end
+    end
+    if (position >= traffic_cycles + PENDING_DRAIN)
+      report_error($sformatf("%s: %0d of %0d descriptors still unacked %0d cycles after the traffic stopped",
+                             name, taken - issued, taken, PENDING_DRAIN));
+    settle({name, ": drained"}, 8000);
+
+    // Every descriptor written through once, and the word is the count
+    for (int j = 0; j < PENDING_CONNECTIONS; j++) begin
+      int written;
+      written = reference_model::word_history[index[j]].size() - history_start[j];
+      if (written != puts[j])
+        report_error($sformatf("%s: connection %0d index 0x%03h written through %0d times, expected %0d",
+                               name, PENDING_LIST[j], index[j], written, puts[j]));
+      if (word_now(index[j]) !== start_word[j] + 64'(puts[j]))
+        report_error($sformatf("%s: connection %0d index 0x%03h word 0x%016h, expected 0x%016h",
+                               name, PENDING_LIST[j], index[j], word_now(index[j]), start_word[j] + 64'(puts[j])));
+    end
+
+    // Rates over the window
+    acks   = real'(window_events[1][EVENT_ACK]) / real'(window_cycles);
+    writes = real'(window_events[1][EVENT_SIGNAL]) / real'(window_cycles);
+    if (covered == 0)
+      report_error($sformatf("%s: no ack in the window found its connection's next descriptor taken, so the case is not reached", name));
+    if (acks < ACK_FLOOR || writes < ACK_FLOOR)
+      report_error($sformatf("%s: %0.3f acks and %0.3f write-throughs per cycle with every walk reading a descriptor it does not pass, expected at least %0.3f",
+                             name, acks, writes, ACK_FLOOR));
+    $display("bench: %s: %0.3f acks and %0.3f write-throughs per cycle (%0d and %0d in %0d cycles from edge %0d), %0.3f descriptors, %0.3f waits and %0.3f wake-ups per cycle, descriptors %0d to %0d ahead at the acks, %0d of %0d acks with the next descriptor taken at least %0d cycles before, %0d cycles with an ack short of a credit, %0d with a credit and no ack, %0d with signal_ready low, %0d with wait_ready low%s, %0d errors",
+             name, acks, writes, window_events[1][EVENT_ACK], window_events[1][EVENT_SIGNAL], window_cycles, window_start,
+             real'(window_events[1][EVENT_DESCRIPTOR]) / real'(window_cycles), real'(window_events[1][EVENT_WAIT]) / real'(window_cycles),
+             real'(window_events[1][EVENT_WAKE]) / real'(window_cycles), fewest_ahead, most_ahead, covered, window_acks,
+             least_lead == NO_DEADLINE ? 0 : least_lead, credit_stalls, descriptor_waits,
+             window_stalls[1][STALL_SIGNAL], window_stalls[1][STALL_WAIT],
+             stall ? $sformatf(", word_ready low from edge %0d for %0d cycles with a write-through held in %0d", stall_edge, PENDING_STALL, stall_held) : "",
+             error_count - errors);
+  endtask
+
+  // Each variant starts from a core reset, so the sleepers of the first
+  // leave the buckets before the second.
+  task automatic test_pending_walks();
+    pending_walks_round("pending walks, descriptors 20 to 24 ahead", 20, 24, 1'b0);
+    core_reset();
+    pending_walks_round("pending walks, descriptors 8 to 24 ahead, word port stalled", 8, 24, 1'b1);
+    check_registers("pending walks");
   endtask
 
   // WALKER SHARE
