@@ -548,12 +548,72 @@ late change, and low a fault that the flow would catch, but late.
      - low
      - Withdrawn with the side read.
      - Placement run of the attempt
+   * - DR-58
+     - The slot after the head had no rule for when it is valid, so a
+       prefetch could read a slot left from another list after a reset, a
+       close or a stop that moved the head.
+     - high
+     - The record carries a known bit. Initialisation, a close and a first
+       enqueue clear it, and only a stop on a row that the walk read or
+       prefetched sets it (*Specification*, Walker).
+     - Testbench runs, no directed case
+   * - DR-59
+     - A prefetched row could be stale: the reserved tail, a row still in
+       the write buffer, or a slot filled after the prefetch.
+     - high
+     - No prefetch of the walk's tail, which enqueues keep current, nor of
+       a slot with a row in the write buffer or pushed in that cycle. Any
+       other slot holds a pending descriptor that only this walk releases.
+     - Testbench runs, no directed case
+   * - DR-60
+     - The pass test on the prefetched row must use the PSN at the time of
+       use, after in-place updates and a forwarded ack.
+     - medium
+     - The test runs in the walk's first data cycle with the walker's PSN,
+       and a claim turns the stop off.
+     - RTL read
+   * - DR-61
+     - One prefetch a cycle, behind the write buffer and the walker, leaves
+       no spare rate against one walk a cycle, so acks stay short of one
+       per cycle.
+     - high
+     - Partly. The prefetch goes ahead of the write buffer's drain unless
+       the buffer is full, avoids the head walk's bank and serves only
+       walks that read, which gives 0.939 acks per cycle where every walk
+       ends on a pending descriptor. Open: one port still loses cycles.
+     - Pending walks part of the review run
+   * - DR-62
+     - The recheck rule for a walk that releases an entry with its own PSN
+       and then stops on a prefetched row was not stated.
+     - low
+     - Unchanged: such a walk still posts a recheck.
+     - RTL read
+   * - DR-63
+     - The ack flush revision must take the prefetched row as passed, or a
+       flush walk stops early.
+     - medium
+     - The flush flag forces the prefetched row passed, and the flush stop
+       leaves the slot after the head unknown. The revision's patch count
+       is measured in its sign-off.
+     - Revision testbench runs
+   * - DR-64
+     - The pipeline model and the directed tests do not cover the prefetch.
+     - medium
+     - Open. The model lists the prefetch as left out.
+     - None
+   * - DR-65
+     - Field widths and costs of the change were not stated.
+     - low
+     - The record is 54 of 64 bits and each walk list entry gains 34 bits
+       and two flags (*Specification*, Walker).
+     - Synthesis report
 
 A review of the revised plan added DR-17 to DR-24. A review of the fence's
 read-port claims, close rules and SRAM clocking added DR-25 to DR-33. A
 review of the table write registers and the side read for rechecks added
 DR-34 to DR-45, and a review of the side read designed to a budget
-(the fourth attempt on the rates) DR-46 to DR-57. The first review also
+(the fourth attempt on the rates) DR-46 to DR-57. A review of the walker's
+prefetch of the row after the head added DR-58 to DR-65. The first review also
 recomputed, and found sound, the macro area
 (29,213 um\ :sup:`2`) and power (90 mW), the 330 x 220 um core at 55%, the
 lane port schedule and operation order, the one-to-one lane hash, row

@@ -529,6 +529,12 @@ Acks then run at 31 in 32 cycles, 0.969 per cycle, which is still above the
 0.952 per cycle that an 800 Gb/s port brings at 84-byte frames (1.19 G
 acks/s at 1.25 GHz).
 
+- When every ack's walk releases one signal and then meets its
+  connection's next descriptor, not yet passed, a walk whose row after the
+  head was not prefetched in time takes a second cycle. Under such traffic
+  acks and releases run at 0.93 to 0.94 per cycle rather than 0.969, as
+  the testbench's pending walks part shows (0.939 and 0.930 per cycle in
+  its two variants), which is below the 0.952 of an 800 Gb/s port.
 - A run of n descriptors with one PSN is released one recheck at a time,
   so under one ack per cycle its last signal may come up to 32 n cycles
   after the ack that passes them.

@@ -146,6 +146,36 @@ straight to the next read address.
   distance unknown. A walk that reaches the tail also stops without a read.
   A release costs one read. The next walk's head read is issued in the
   stop cycle, so walks that each release one signal follow one per cycle.
+- The ack record also holds the slot after the head and a bit that says
+  it is known. Initialisation, a close and a first enqueue clear the bit.
+  Only a walk's stop on a row that it has read, or on a prefetched row,
+  sets it, with that row's next pointer. Stops without a read, at the tail
+  or past a released entry, and yields leave it clear. The record is 54 of the table's 64 bits.
+- While a walk waits in the walk list, the row in that slot is prefetched.
+  One walk a cycle is served, the lowest entry first, and only walks that
+  will read the queue. The slot must not be the walk's tail, which
+  enqueues keep current, nor have a row in the write buffer or pushed in
+  that cycle. Its bank must not hold the head walk's head. A prefetch goes
+  ahead of the write buffer's drain into its bank, unless the buffer is
+  full. If the walker's own read takes the bank after all, the row is
+  dropped and asked for again. Every walk of one signal needs one
+  prefetch, so a cycle that serves none is not made up, and such walks
+  run somewhat below one per cycle (*Interface*, Throughput and latency). A prefetched slot holds a pending
+  descriptor that only this walk can release, so its row cannot change
+  before the walk uses it. Each walk list entry keeps the row's PSN and
+  next pointer (34 bits) and two flags.
+- In the first data cycle of a walk that has the row, the walker tests it
+  with its own PSN, which includes ack updates made while the walk waited
+  and an ack forwarded at the start. If the head is released and the
+  prefetched row is not passed, the walk stops on that row without reading
+  it and records its distance and the slot after it, so the next walk of
+  the connection can be prefetched in turn. A walk that releases one signal
+  and ends on a pending descriptor therefore takes one cycle. The test uses
+  registers only, so it adds no logic after the queue's read data. A claim
+  turns the stop off, and the walk reads on with its later PSN. The
+  recheck rule below is unchanged. A walk without the row, such as one
+  started straight from the ack stage by an idle walker, reads the second
+  entry in the next cycle.
 - When a walk stops on an entry whose PSN equals the walk's PSN and the list
   is not empty, the connection is posted on a recheck list, a 512-bit map.
   A recheck normally takes a cycle with no ack waiting and no walk posted.
@@ -575,9 +605,10 @@ after each flush. The fence runs one flush at a time, in three steps.
    head distance set to unknown. The walk does not start from the ack
    stage's early head read, because that start carries the ack's own PSN,
    and a stale PSN would then be written back at the stop. While the flag
-   is set, the walker takes every entry as passed, continues to the tail
-   and posts no recheck. Its stop write leaves the head at the tail and the
-   distance unknown.
+   is set, the walker takes every entry as passed, a prefetched row too,
+   continues to the tail and posts no recheck. Its stop write leaves the
+   head at the tail, the distance unknown and the slot after the head
+   unknown.
 #. **End.** When the signal path is empty again, the flag clears. Acks, the
    intake and closes resume in the next cycle.
 

@@ -17,6 +17,16 @@ crossbar and arbiters in the north band.
 
 ## Status
 
+The fence now prefetches the row after a waiting walk's head, so that a
+walk that releases one signal and ends on a pending descriptor takes one
+cycle (`runs/2026-12-24-1700-walker-prefetch.rst`). This changes the base's
+RTL, so the figures below, which come from the RTL before it, are not yet
+those of the current commit, whose whole sign-off has not reported at the
+time of writing. In the flow's own reports the new layout meets setup
+(0.00 ps at the final stage). Where every ack's walk meets a pending
+descriptor, acks run at 0.939 and 0.930 per cycle against 0.969 (the
+review run's pending walks part, listed in `signoff/pending`).
+
 The figures in this README come from two runs, whose base inputs are the
 same. The base's and ECO 1's come from the whole run of `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of commit de183bc with an
@@ -119,8 +129,9 @@ Closed:
   the rotating pick and recheck absorption) and the Python reference model
   with its tests.
 - The testbench: twelve runs, with the four parts above inside the
-  starvation, resets and registers runs, passing on the RTL and on the
-  netlists. The fence recheck bench (`make recheck-bench`, six runs)
+  starvation, resets and registers runs, passing on the RTL of de183bc and
+  on its netlists. The review run now also holds the pending walks part,
+  which fails (Open). The fence recheck bench (`make recheck-bench`, six runs)
   passes, its DR-43 run included; it is not part of the sign-off
   configuration.
 - The flow from synthesis to GDS, with scan, the clock tree, repair at both
@@ -136,6 +147,13 @@ Open, each listed in `signoff/pending` where a check judges it:
 - Ack and release rates of 0.970 and 0.970 per cycle against 1.0:
   rechecks take one table read cycle in 32 under a saturating ack stream.
   Four attempts are recorded in `runs/`.
+- Where every ack's walk releases one signal and then meets a pending
+  descriptor, acks and releases run at 0.939 and 0.930 per cycle against
+  0.969, because the single prefetch port cannot make up a lost cycle. The
+  review run fails on that part alone, in the base and in both revisions.
+- The pipeline model leaves the walker's prefetch out, and no directed
+  test aims at a prefetch of the tail slot, of a row in the write buffer
+  or across a yield.
 - ECO 2's sign-off at commit 7b741d6 had not ended at the time of writing (above).
 - ECO 1's patch: 9,491 cells against 250, so it is not laid out.
 - core_clk skew: 36.5 ps at SS, within the 60 ps limit.
