@@ -1383,7 +1383,7 @@ module signal_wait_engine_tb;
       "close_update": return 30000;
       "close_bank":  return 40000;
       "long_walk":   return 12000;
-      "review":      return 50000 + 30000;   // the pending walks part brings its own
+      "review":      return 50000;
       "pending_walks": return 30000;
       "walker_share": return 60000;
       "busy_recheck": return 20000;
@@ -3690,8 +3690,6 @@ module signal_wait_engine_tb;
     test_long_walk();
     core_reset();
     test_close_writeback();
-    core_reset();
-    test_pending_walks();
   endtask
 
   // CLOSE BESIDE A WALK LIST WRITE-BACK
