@@ -17,7 +17,7 @@ include eco/eco.mk
 include eco/mutants.mk
 include flow/eco.mk
 
-.PHONY: test function model-tests early slack route-check equivalence signoff own-checks layout-check versions
+.PHONY: test function model-tests early slack route-check equivalence signoff own-checks layout-check pending-walks versions
 
 # CONTINUOUS INTEGRATION
 # The flow at full size through detailed routing, then the function checks
@@ -111,7 +111,16 @@ $(addprefix eco-count-,$(ECO_NAMES)): eco-count-%: $(ECO_BUILD)/%/patch.txt
 	echo "$*: the patch adds $$added cells on the base netlist (limit $(ECO_CELL_LIMIT) added and moved)"; \
 	[ $$added -le $(ECO_CELL_LIMIT) ]
 
-own-checks: gate-checks layout-check
+own-checks: gate-checks layout-check pending-walks
+
+# PENDING WALKS
+# The testbench's run in which every ack's walk releases one signal and then
+# meets a pending descriptor. It is not among the sign-off's twelve runs,
+# because it fails on the current RTL (listed in signoff/pending), and a
+# failing run there leaves the mutant, coverage and gate-level checks with
+# nothing to judge.
+pending-walks:
+	$(MAKE) --no-print-directory -f tools/bench.mk bench-verilator BENCH_BUILD=$(BUILD)/pending_walks BENCH_RUNS=test=pending_walks
 
 layout-check: $(FLOW_FINAL)
 	python3 scripts/check_layout.py --def $(FLOW_FINAL) --spef $(FLOW_BUILD)/final/$(TOP).spef \

@@ -581,7 +581,7 @@ late change, and low a fault that the flow would catch, but late.
        the buffer is full, avoids the head walk's bank and serves only
        walks that read, which gives 0.939 acks per cycle where every walk
        ends on a pending descriptor. Open: one port still loses cycles.
-     - Pending walks part of the review run
+     - Pending walks run of the testbench
    * - DR-62
      - The recheck rule for a walk that releases an entry with its own PSN
        and then stops on a prefetched row was not stated.

@@ -533,7 +533,7 @@ acks/s at 1.25 GHz).
   connection's next descriptor, not yet passed, a walk whose row after the
   head was not prefetched in time takes a second cycle. Under such traffic
   acks and releases run at 0.93 to 0.94 per cycle rather than 0.969, as
-  the testbench's pending walks part shows (0.939 and 0.930 per cycle in
+  the testbench's pending walks run shows (0.939 and 0.930 per cycle in
   its two variants), which is below the 0.952 of an 800 Gb/s port.
 - A run of n descriptors with one PSN is released one recheck at a time,
   so under one ack per cycle its last signal may come up to 32 n cycles

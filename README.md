@@ -25,7 +25,7 @@ those of the current commit, whose whole sign-off has not reported at the
 time of writing. In the flow's own reports the new layout meets setup
 (0.00 ps at the final stage). Where every ack's walk meets a pending
 descriptor, acks run at 0.939 and 0.930 per cycle against 0.969 (the
-review run's pending walks part, listed in `signoff/pending`).
+testbench's pending walks run, listed in `signoff/pending`).
 
 The figures in this README come from two runs, whose base inputs are the
 same. The base's and ECO 1's come from the whole run of `make signoff
@@ -130,8 +130,9 @@ Closed:
   with its tests.
 - The testbench: twelve runs, with the four parts above inside the
   starvation, resets and registers runs, passing on the RTL of de183bc and
-  on its netlists. The review run now also holds the pending walks part,
-  which fails (Open). The fence recheck bench (`make recheck-bench`, six runs)
+  on its netlists. The pending walks run is the testbench's thirteenth,
+  outside the sign-off's twelve, run by `make pending-walks` among our own
+  checks, and fails (Open). The fence recheck bench (`make recheck-bench`, six runs)
   passes, its DR-43 run included; it is not part of the sign-off
   configuration.
 - The flow from synthesis to GDS, with scan, the clock tree, repair at both
@@ -150,7 +151,8 @@ Open, each listed in `signoff/pending` where a check judges it:
 - Where every ack's walk releases one signal and then meets a pending
   descriptor, acks and releases run at 0.939 and 0.930 per cycle against
   0.969, because the single prefetch port cannot make up a lost cycle. The
-  review run fails on that part alone, in the base and in both revisions.
+  pending walks run fails, so the base's own checks fail on it. It runs on
+  the base's RTL only, not on the revisions' copies.
 - The pipeline model leaves the walker's prefetch out, and no directed
   test aims at a prefetch of the tail slot, of a row in the write buffer
   or across a yield.
