@@ -23,24 +23,23 @@ start = "build/flow/droute/signal_wait_engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_registers.spill_flags[0]$_DFF_P_", "u_registers.spill_flags[1]$_DFF_P_", "u_registers.spill_flags[2]$_DFF_P_", "u_registers.spill_flags[3]$_DFF_P_",
-  "_003801539009_", "_007253896597_", "_025345356422_", "_084643677699_",
-  "_087434819269_", "_123277386728_", "_130414935071_", "_152203030998_",
-  "_169469904848_", "_181452504952_", "_199175800868_", "_212856015221_",
-  "_224628107591_", "_247032520403_", "_255222485320_", "_256991602079_",
-  "_258151065988_", "_259937459186_", "_264626937858_", "_282408203569_",
-  "_284021515702_", "_314961630538_", "_316312817311_", "_335502144115_",
-  "_338810559324_", "_341113864453_", "_345784776756_", "_424573649052_",
-  "_425253799136_", "_441973683345_", "_490520818522_", "_517579697547_",
-  "_519759696185_", "_520393800453_", "_528036588222_", "_530466885856_",
-  "_565399173929_", "_595841405481_", "_603920831465_", "_622071588809_",
-  "_636240698549_", "_654178710167_", "_694621255311_", "_728974862012_",
-  "_745013107726_", "_756119893028_", "_760227562850_", "_791391386990_",
-  "_803815381890_", "_810368503963_", "_846682245266_", "_887272487907_",
-  "_898488875634_", "_911520666361_", "_921752993884_", "_923472185915_",
-  "_927829513422_", "_936582728230_", "_948260299203_", "_955474934633_",
-  "_974070638600_", "load_slew10382", "rebuffer10726", "rebuffer10727",
-  "rebuffer11478", "rebuffer11479", "rebuffer11521", "rebuffer2576",
-  "rebuffer2577", "rebuffer6456", "remap11174", "remap11176",
+  "_006491683004_", "_068226408763_", "_073743797875_", "_079070958247_",
+  "_089771141311_", "_121482470862_", "_145484064205_", "_159506384744_",
+  "_171226567382_", "_205199299205_", "_213101111422_", "_226033678210_",
+  "_235503352731_", "_250173180511_", "_254981656911_", "_259937459186_",
+  "_269331547113_", "_269756104133_", "_286068272906_", "_286735724049_",
+  "_287709684026_", "_302300137129_", "_313600332025_", "_355136644302_",
+  "_357025773218_", "_360192710930_", "_450168923790_", "_455257487095_",
+  "_456193861589_", "_468229155516_", "_484365159414_", "_530466885856_",
+  "_584729987936_", "_598546040716_", "_606761089511_", "_635435354029_",
+  "_641828264406_", "_654382097292_", "_671022305297_", "_704640193883_",
+  "_724126200342_", "_726167575197_", "_735765758280_", "_796936610707_",
+  "_804303407196_", "_826745527324_", "_828546825689_", "_846385932606_",
+  "_849105539024_", "_860947236018_", "_865707533641_", "_886222624189_",
+  "_896849348501_", "_910513193448_", "_927351076847_", "_948260299203_",
+  "_960387694984_", "_973226252492_", "_986172324047_", "rebuffer12831",
+  "rebuffer12832", "rebuffer52895", "rebuffer6886", "rebuffer7245",
+  "rebuffer8042",
 ]
 reason = "the spill flag registers are new sinks of the clock tree, and the gates of the replaced read_hold cones are removed"
 
