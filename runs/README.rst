@@ -85,6 +85,9 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-24 04:32, 140ce39, ECO 2    4      sign-off, stopped        0.0       0            4.1       not kept  0       47,617 (60%)     port buffers failed, same record
 2026-12-24 04:31, 7b741d6, ECO 2    4      ECO stage, final views   0.0       0            4.4       not kept  0       47,617 (60%)     same record
 2026-12-24 08:22, 7b741d6, ECO 2    4      sign-off, running        0.0       0            4.4       not kept  0       47,617 (60%)     no verdict at landing, same record
+2026-12-24 15:07, 592cb96           4      placement                0.0       0            17.7      not read  not run not read         ``2026-12-24-1700-walker-prefetch.rst``
+2026-12-24 16:31, 75bfb07 RTL       4      final views              0.0       0            7.4       not read  0       not read         placed -1.27 ps, same record
+2026-12-24 16:44, two ports         4      final views              -104.5    -10,623.9    6.6       not read  unread  not read         same record
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 
 A WNS of 0.0 is reported when setup is met. The worst setup slack was

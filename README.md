@@ -21,9 +21,16 @@ The fence now prefetches the row after a waiting walk's head, so that a
 walk that releases one signal and ends on a pending descriptor takes one
 cycle (`runs/2026-12-24-1700-walker-prefetch.rst`). This changes the base's
 RTL, so the figures below, which come from the RTL before it, are not yet
-those of the current commit, whose whole sign-off has not reported at the
-time of writing. In the flow's own reports the new layout meets setup
-(0.00 ps at the final stage). Where every ack's walk meets a pending
+those of the current layout. The whole run of `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 1724636 with an
+empty home folder started 2026-12-24 18:08 and had not ended at the time of
+writing. Of it, the base's size, placement, structure, design, grid, equiv
+and lvs checks had passed, and ECO 2's size, placement, structure, design,
+crossings and lvs. ECO 2's frozen check failed, because its list of
+removed cells was that of the old base; the list is renewed from the two
+layouts of that run at commit e684d73, and its own check passes on them.
+In the flow's own reports the new layout meets setup (0.00 ps at the final
+stage, +7.4 ps hold, no router violation). Where every ack's walk meets a pending
 descriptor, acks run at 0.939 and 0.930 per cycle against 0.969 (the
 testbench's pending walks run, listed in `signoff/pending`).
 
