@@ -24,9 +24,12 @@ RTL, so the figures below, which come from the RTL before it, are not yet
 those of the current layout. The whole run of `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of commit 1724636 with an
 empty home folder started 2026-12-24 18:08 and had not ended at the time of
-writing. Of it, the base's size, placement, structure, design, grid, equiv
-and lvs checks had passed, and ECO 2's size, placement, structure, design,
-crossings and lvs. ECO 2's frozen check failed, because its list of
+writing. Of it, the base's size, placement, structure, design, grid, equiv,
+lvs, crossings, rtl, power, parasitics, electrical, slack, corners, bench,
+macros, routing, coverage, ir and gatesim checks had passed, with mutants,
+drc, goals, the constraint audits and the record still running. ECO 2's
+size, placement, structure, design, crossings, lvs and grid had passed,
+and ECO 1's design, coverage and mutants. ECO 2's frozen check failed, because its list of
 removed cells was that of the old base; the list is renewed from the two
 layouts of that run at commit e684d73, and its own check passes on them.
 In the flow's own reports the new layout meets setup (0.00 ps at the final
