@@ -19,46 +19,34 @@ crossbar and arbiters in the north band.
 
 The fence now prefetches the row after a waiting walk's head, so that a
 walk that releases one signal and ends on a pending descriptor takes one
-cycle (`runs/2026-12-24-1700-walker-prefetch.rst`). This changes the base's
-RTL, so the figures below, which come from the RTL before it, are not yet
-those of the current layout. The whole run of `make signoff
+cycle (`runs/2026-12-24-1700-walker-prefetch.rst`). The base is laid out
+anew on that RTL. Its figures come from the whole run of `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of commit 1724636 with an
-empty home folder started 2026-12-24 18:08 and had not ended at the time of
-writing. Of it, the base's size, placement, structure, design, grid, equiv,
-lvs, crossings, rtl, power, parasitics, electrical, slack, corners, bench,
-macros, routing, coverage, ir and gatesim checks had passed, with mutants,
-drc, goals, the constraint audits and the record still running. ECO 2's
-size, placement, structure, design, crossings, lvs and grid had passed,
-and ECO 1's design, coverage and mutants. ECO 2's frozen check failed, because its list of
-removed cells was that of the old base; the list is renewed from the two
-layouts of that run at commit e684d73, and its own check passes on them.
-In the flow's own reports the new layout meets setup (0.00 ps at the final
-stage, +7.4 ps hold, no router violation). Where every ack's walk meets a pending
-descriptor, acks run at 0.939 and 0.930 per cycle against 0.969 (the
-testbench's pending walks run, listed in `signoff/pending`).
+empty home folder, started 2026-12-24 18:08, whose base run ended by
+21:08. ECO 2's and ECO 1's runs in it had not ended at the time of
+writing, so the revisions' figures below are partly from that run and
+partly from the earlier base (record `runs/2026-12-23-2303-de183bc-whole.rst`
+and `runs/2026-12-24-0433-7b741d6-eco2.rst`). The commits after 1724636
+change ECO 2's frozen list, ECO 1's mutant patch, this README and the run
+table. Figures are in `runs/signoff.csv`. **The design is not signed off.**
 
-The figures in this README come from two runs, whose base inputs are the
-same. The base's and ECO 1's come from the whole run of `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit de183bc with an
-empty home folder, 2026-12-23 23:03 to 2026-12-24 02:09, make exiting 2
-from ECO 1's patch count (record `runs/2026-12-23-2303-de183bc-whole.rst`).
-ECO 2's come from its layout at commit 7b741d6 and from `make signoff-eco2
-SIGNOFF_FLAGS=--record` started 2026-12-24 04:33 on a build of the base
-whose stage inputs equal those of that whole run, which had not ended when
-this README was written (record `runs/2026-12-24-0433-7b741d6-eco2.rst`). The commits between change only the
-ECO stage, ECO 2's frozen list, the pending list and documents. Figures
-are in `runs/signoff.csv`. **The design is not signed off.**
-
-- Base: SIGNOFF OPEN with 26 checks passed, only the two rate goals open (0.970 and 0.970 per cycle, listed). Our own checks (scan shift through all 16 chains, four-state reset, outline, utilization, SLVT share and clock tree) pass.
-- ECO 2 (spill flags): laid onto the routed base (130 cells added, 0 moved,
-  28 base gates given a faster threshold voltage in place; the stage's own
-  timing +3.4 ps setup, +4.4 ps hold). No verdict yet: of its sign-off,
-  lock, size, placement, structure, grid, design, frozen, lvs, equiv, rtl,
-  electrical, parasitics, slack, corners, crossings, coverage, bench,
-  power, macros, ir, routing and gatesim pass; drc, mutants, goals and the
-  constraint audits had not reported at the time of writing.
-- ECO 1 (ack flush): SIGNOFF PARTIAL, with design, bench, coverage and mutants passing and 7 of 7 revision mutants caught. Its patch adds 9,491 cells against the
-  limit of 250, so it is not laid out.
+- Base: SIGNOFF OPEN with 26 checks passed, only the two rate goals open
+  (0.970 and 0.970 per cycle, listed). Our own checks: scan shift,
+  four-state reset, outline, utilization, SLVT share and clock tree pass;
+  the pending walks run fails (0.939 and 0.930 acks per cycle against
+  0.969, listed), so make reports the own checks as failed.
+- ECO 2 (spill flags): laid onto the new routed base. Of its sign-off, size,
+  placement, structure, design, crossings, lvs, grid, electrical,
+  parasitics, slack and corners pass, and frozen failed on the list of the
+  old base's removed cells (62 changes not listed, 69 stale names). The
+  list is renewed at e684d73 from the two layouts of this run, and its own
+  check passes on them. The other checks had not reported.
+- ECO 1 (ack flush): design, bench, coverage and mutants pass (SIGNOFF
+  PARTIAL). Its revision mutant for the walker override did not apply to
+  the new RTL and stopped its mutant target; the patch is renewed at
+  e667a30, where the mutant is caught. Its patch count on the new base had
+  not reported; on the old base it was 9,491 cells against the limit of
+  250, so it is not laid out.
 
 Every miss that a check of those runs judges is listed in `signoff/pending`
 with its figure, and the others are under Open below. Earlier
@@ -74,8 +62,8 @@ is an estimate.
 
 | Target | Specification | Base |
 |---|---|---|
-| Setup at SS 0.63 V 100 C, 800 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +5.5 ps |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +3.0 ps at FF, +14.8 ps at SS |
+| Setup at SS 0.63 V 100 C, 800 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +1.0 ps |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.4 ps, the worst of both |
 | Router DRC, sign-off DRC and LVS | no marker | 0 router violations; drc and lvs pass |
 | Drivers, loads, slew, port buffers | as specified | electrical check passes |
 | Constraints, exceptions, clock checks | as specified | sdc, constrained, exceptions and clocks pass, with the tripled time-outs |
@@ -85,13 +73,13 @@ is an estimate.
 | Wait requests per cycle | >= 1.0 | 1.000 |
 | Ack to wake-up, no contention | <= 12 cycles | 11 |
 | Release of a passed descriptor under other connections' traffic | 96 cycles plus two per signal ahead (*Interface*) | 10 to 12 cycles in the starvation run's walker share part |
-| Cells | about 80,000 placed | 93,707 synthesized; 108,419 placed and routed |
+| Cells | about 80,000 placed | 94,814 synthesized; 112,715 placed and routed |
 | Outline | 1.5:1, 55% starting utilization | 344.79 x 229.77 um, 79,222 um2 |
-| SLVT share | <= 25% of cells | 8.5% (9,184 of 108,419 cells) |
-| Clock tree (own limits) | insertion <= 450 ps, skew <= 60 ps | insertion 326.9 ps (least 290.4 ps), skew 36.5 ps at SS and 19.8 ps at FF; SRAMs 21.3 to 54.9 ps ahead at SS |
+| SLVT share | <= 25% of cells | 8.8% (9,948 of 112,715 cells) |
+| Clock tree (own limits) | insertion <= 450 ps, skew <= 60 ps | insertion 336.3 ps (least 292.1 ps), skew 44.2 ps at SS and 22.7 ps at FF; SRAMs 23.8 to 48.6 ps ahead at SS |
 | Signal layers | M1 to M7 | routing check passes |
-| Static IR drop | <= 3% per rail | 2.80% at most (19.6 mV) |
-| Power | none set | 248 mW in the workload, 203 mW of it the SRAMs' stated figures |
+| Static IR drop | <= 3% per rail | 2.81% at most (19.7 mV) |
+| Power | none set | 251 mW in the workload |
 | Mutants | 85% of all, 70% in control | 93.3% (28 of 30) and 95% (19 of 20) in control; the control survivor (the first enqueue's claim with its count stuck at 31) is listed under Open |
 | Coverage | 90% of lines and branches | 100% of lines and 100% of branches |
 
@@ -104,6 +92,9 @@ voltage in place), and only touched nets are rerouted.
 The patch is what the synthesized netlist of the patched RTL adds to and
 removes from the base's, and the disturbance is counted by comparing the
 revision's routed DEF with the base's (fill cells apart).
+
+The figures in this table come from the revisions' runs on the base before
+the prefetch (commits de183bc and 7b741d6).
 
 | Figure | Limit | ECO 2 (spill flags) | ECO 1 (ack flush) |
 |---|---|---|---|
@@ -166,9 +157,9 @@ Open, each listed in `signoff/pending` where a check judges it:
 - The pipeline model leaves the walker's prefetch out, and no directed
   test aims at a prefetch of the tail slot, of a row in the write buffer
   or across a yield.
-- ECO 2's sign-off at commit 7b741d6 had not ended at the time of writing (above).
+- ECO 2's and ECO 1's sign-offs on the new base had not ended at the time of writing (above).
 - ECO 1's patch: 9,491 cells against 250, so it is not laid out.
-- core_clk skew: 36.5 ps at SS, within the 60 ps limit.
+- core_clk skew: 44.2 ps at SS, within the 60 ps limit.
 - A control mutant survives the testbench: the first enqueue's claim with
   its wait count stuck at 31, which only makes that claim come early. No
   run yet checks the 32-cycle spacing of first-enqueue claims.
