@@ -111,7 +111,14 @@ $(addprefix eco-count-,$(ECO_NAMES)): eco-count-%: $(ECO_BUILD)/%/patch.txt
 	echo "$*: the patch adds $$added cells on the base netlist (limit $(ECO_CELL_LIMIT) added and moved)"; \
 	[ $$added -le $(ECO_CELL_LIMIT) ]
 
-own-checks: gate-checks layout-check pending-walks
+# Each check runs whatever another one reports, so that the failing pending
+# walks run stops none of them.
+own-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory gate-checks || status=1; \
+	$(MAKE) --no-print-directory layout-check || status=1; \
+	$(MAKE) --no-print-directory pending-walks || status=1; \
+	exit $$status
 
 # PENDING WALKS
 # The testbench's run in which every ack's walk releases one signal and then

@@ -31,10 +31,14 @@ change ECO 2's frozen list, ECO 1's mutant patch, this README and the run
 table. Figures are in `runs/signoff.csv`. **The design is not signed off.**
 
 - Base: SIGNOFF OPEN with 26 checks passed, only the two rate goals open
-  (0.970 and 0.970 per cycle, listed). Our own checks: scan shift,
-  four-state reset, outline, utilization, SLVT share and clock tree pass;
-  the pending walks run fails (0.939 and 0.930 acks per cycle against
-  0.969, listed), so make reports the own checks as failed.
+  (0.970 and 0.970 per cycle, listed). Our own checks: outline,
+  utilization, SLVT share and clock tree pass, and the pending walks run
+  fails (0.939 and 0.930 acks per cycle against 0.969, listed). The
+  gate-level scan shift and four-state reset checks did not run in it,
+  because make stopped at the failing pending walks run; run afterwards
+  by hand on that run's final netlist (`make gate-checks` in the same
+  checkout, 21:30), both pass. The own checks now run each whatever the
+  others report.
 - ECO 2 (spill flags): laid onto the new routed base. Of its sign-off, size,
   placement, structure, design, crossings, lvs, grid, electrical,
   parasitics, slack and corners pass, and frozen failed on the list of the
