@@ -48,9 +48,9 @@ table. Figures are in `runs/signoff.csv`. **The design is not signed off.**
 - ECO 1 (ack flush): design, bench, coverage and mutants pass (SIGNOFF
   PARTIAL). Its revision mutant for the walker override did not apply to
   the new RTL and stopped its mutant target; the patch is renewed at
-  e667a30, where the mutant is caught. Its patch count on the new base had
-  not reported; on the old base it was 9,491 cells against the limit of
-  250, so it is not laid out.
+  e667a30, where the mutant is caught. Its patch adds 11,464 cells on the
+  new base (4 cuts made) against the limit of 250, so it is not laid out
+  (9,491 on the old base).
 
 Every miss that a check of those runs judges is listed in `signoff/pending`
 with its figure, and the others are under Open below. Earlier
