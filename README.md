@@ -24,7 +24,7 @@ anew on that RTL. Its figures come from the whole run of `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of commit 1724636 with an
 empty home folder, started 2026-12-24 18:08, whose base run ended by
 21:08. ECO 2's and ECO 1's runs in it had not ended at the time of
-writing, so the revisions' figures below are partly from that run and
+writing (ECO 1's ended at 21:58), so the revisions' figures below are partly from that run and
 partly from the earlier base (record `runs/2026-12-23-2303-de183bc-whole.rst`
 and `runs/2026-12-24-0433-7b741d6-eco2.rst`). The commits after 1724636
 change ECO 2's frozen list, ECO 1's mutant patch, this README and the run
@@ -161,7 +161,7 @@ Open, each listed in `signoff/pending` where a check judges it:
 - The pipeline model leaves the walker's prefetch out, and no directed
   test aims at a prefetch of the tail slot, of a row in the write buffer
   or across a yield.
-- ECO 2's and ECO 1's sign-offs on the new base had not ended at the time of writing (above).
+- ECO 2's sign-off on the new base had not ended at the time of writing (above).
 - ECO 1's patch: 9,491 cells against 250, so it is not laid out.
 - core_clk skew: 44.2 ps at SS, within the 60 ps limit.
 - A control mutant survives the testbench: the first enqueue's claim with
