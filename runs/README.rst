@@ -88,6 +88,7 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-24 15:07, 592cb96           4      placement                0.0       0            17.7      not read  not run not read         ``2026-12-24-1700-walker-prefetch.rst``
 2026-12-24 16:31, 75bfb07 RTL       4      final views              0.0       0            7.4       not read  0       not read         placed -1.27 ps, same record
 2026-12-24 16:44, two ports         4      final views              -104.5    -10,623.9    6.6       not read  unread  not read         same record
+2026-12-24 21:08, 1724636           4      GDS, whole sign-off      0.0       0            7.4       0         0       not read         base OPEN, ``2026-12-24-1808-1724636-whole.rst``
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 
 A WNS of 0.0 is reported when setup is met. The worst setup slack was

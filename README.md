@@ -11,7 +11,7 @@ level, `signal_wait_engine`, in ASAP7 at 1.25 GHz with 28 SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The routed base from the whole run of 2026-12-23 23:03 (commit de183bc):
+The routed base from the whole run of 2026-12-24 18:08 (commit 1724636):
 the fence on the west, four lane slices of SRAM columns, and the intake,
 crossbar and arbiters in the north band.
 
@@ -23,12 +23,13 @@ cycle (`runs/2026-12-24-1700-walker-prefetch.rst`). The base is laid out
 anew on that RTL. Its figures come from the whole run of `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of commit 1724636 with an
 empty home folder, started 2026-12-24 18:08, whose base run ended by
-21:08. ECO 2's and ECO 1's runs in it had not ended at the time of
-writing (ECO 1's ended at 21:58), so the revisions' figures below are partly from that run and
-partly from the earlier base (record `runs/2026-12-23-2303-de183bc-whole.rst`
-and `runs/2026-12-24-0433-7b741d6-eco2.rst`). The commits after 1724636
-change ECO 2's frozen list, ECO 1's mutant patch, this README and the run
-table. Figures are in `runs/signoff.csv`. **The design is not signed off.**
+21:08 and ECO 1's by 21:58 (record `runs/2026-12-24-1808-1724636-whole.rst`).
+ECO 2's run in it had not ended at the time of writing. The ECO table
+below still gives the revisions' figures on the earlier base (records
+`runs/2026-12-23-2303-de183bc-whole.rst` and
+`runs/2026-12-24-0433-7b741d6-eco2.rst`). The commits after 1724636 change
+ECO 2's frozen list, ECO 1's mutant patch, the pending list, the own-checks
+target, this README, the layout picture and the run records. Figures are in `runs/signoff.csv`. **The design is not signed off.**
 
 - Base: SIGNOFF OPEN with 26 checks passed, only the two rate goals open
   (0.970 and 0.970 per cycle, listed). Our own checks: outline,
