@@ -808,7 +808,8 @@ module fence_unit
   logic       fetch_request;
   logic [2:0] fetch_entry;
   logic [9:0] fetch_slot;
-  logic       fetch_held;
+  logic [9:0] fetch_probe_slot [8];
+  logic [7:0] fetch_probe_held;
   logic       fetch_ready;
   logic       fetch_done;
   logic [2:0] fetch_done_entry;
@@ -823,7 +824,7 @@ module fence_unit
   logic [3:0] fetch_banks;
 
   assign fetch_avoid = buffer_full ? buffer_banks_waiting : 4'd0;
-  assign fetch_ready = fetch_request & !fetch_held;
+  assign fetch_ready = fetch_request;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
@@ -1271,6 +1272,8 @@ module fence_unit
     .recheck_probe     (recheck_pick_connection),
     .recheck_probe_hit (walk_recheck_hit),
     .fetch_avoid       (fetch_avoid),
+    .fetch_probe_slot  (fetch_probe_slot),
+    .fetch_probe_held  (fetch_probe_held),
     .fetch_request     (fetch_request),
     .fetch_entry       (fetch_entry),
     .fetch_slot        (fetch_slot),
@@ -1333,8 +1336,8 @@ module fence_unit
     .lookup_choice(lookup_choice),
     .lookup_hit   (buffer_hit),
     .lookup_row   (buffer_row),
-    .probe_slot   (fetch_slot),
-    .probe_held   (fetch_held),
+    .probe_slot   (fetch_probe_slot),
+    .probe_held   (fetch_probe_held),
     .bank_write   (buffer_bank_write),
     .bank_address (buffer_bank_address),
     .bank_data    (buffer_bank_data),

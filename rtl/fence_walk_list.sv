@@ -63,6 +63,8 @@ module fence_walk_list (
   // that is expected to be free. The read data comes back a cycle later,
   // and the walk keeps its PSN and next pointer.
   input  logic [3:0]  fetch_avoid,      // banks with a buffered write
+  output logic [9:0]  fetch_probe_slot [8],
+  input  logic [7:0]  fetch_probe_held, // the entry's row waits in the write buffer
   output logic        fetch_request,
   output logic [2:0]  fetch_entry,
   output logic [9:0]  fetch_slot,
@@ -97,6 +99,8 @@ module fence_walk_list (
   logic [2:0]       read_pointer;
   logic [2:0]       write_pointer;
   logic [3:0]       count;
+  logic [3:0]       count_up;
+  logic [3:0]       count_down;
   logic [DEPTH-1:0] hit;
   logic [DEPTH-1:0] load;
   logic [DEPTH-1:0] push_here;
@@ -228,9 +232,14 @@ module fence_walk_list (
         read_pointer <= read_pointer + 3'd1;
       end
 
-      count <= count + 4'(push) - 4'(pop);
+      // Push and pop come late, so both sums are formed ahead of them and
+      // the push, from the ack stage, chooses last.
+      count <= push ? (pop ? count : count_up) : (pop ? count_down : count);
     end
   end
+
+  assign count_up   = count + 4'd1;
+  assign count_down = count - 4'd1;
 
   assign head_valid      = valid[read_pointer];
   assign head_connection = connection[read_pointer];
@@ -247,9 +256,10 @@ module fence_walk_list (
   assign free_entries    = 4'd8 - count;
 
   // PREFETCH
-  // The lowest entry that wants a row goes first, and the head copies come
-  // through a pointer of their own, which keeps both off the read pointer's
-  // load.
+  // The oldest walk that wants a row goes first, from the walk after the
+  // head, since a row read in the cycle the head walk starts comes too late
+  // for it. The head copies come through a pointer of their own, which
+  // keeps them off the read pointer's load.
   logic [DEPTH-1:0] fetched;
   logic [2:0]       fetch_pointer;
   logic [DEPTH-1:0] fetching;
@@ -257,29 +267,64 @@ module fence_walk_list (
   logic [9:0]       fetched_next [DEPTH];
   logic [DEPTH-1:0] fetch_wanted;
 
-  // The head walk's own read is likely to take its bank in this cycle.
-  logic [3:0] fetch_busy;
+  // The head walk's own read is likely to take its bank in this cycle, so
+  // a walk whose row is in another bank goes first. The entries after the
+  // head are marked in a register of their own, which keeps the order off
+  // the pointer's decode.
+  logic [3:0]       head_bank;
+  logic [DEPTH-1:0] after_head;
+  logic [DEPTH-1:0] fetch_clear;
+  logic [DEPTH-1:0] pick;
+
+  function automatic logic [DEPTH-1:0] first_of(input logic [DEPTH-1:0] candidates);
+    logic [DEPTH-1:0] first;
+    first = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (candidates[i]) begin
+        first    = '0;
+        first[i] = 1'b1;
+      end
+    end
+    return first;
+  endfunction
 
   always_comb begin
-    fetch_busy = fetch_avoid;
+    head_bank = '0;
     if (valid[fetch_pointer]) begin
-      fetch_busy[head[fetch_pointer][1:0]] = 1'b1;
+      head_bank[head[fetch_pointer][1:0]] = 1'b1;
     end
     for (int i = 0; i < DEPTH; i++) begin
+      fetch_probe_slot[i] = second[i];
       fetch_wanted[i] = valid[i] & would_read[i] & second_known[i] & !fetched[i] & !fetching[i]
-                        & (second[i] != tail[i]) & !fetch_busy[second[i][1:0]];
+                        & (second[i] != tail[i]) & !fetch_avoid[second[i][1:0]] & !fetch_probe_held[i];
+      fetch_clear[i]  = fetch_wanted[i] & !head_bank[second[i][1:0]];
     end
-    fetch_request = 1'b0;
+    // Oldest first, from the walk after the head, the head walk last.
+    if (|(fetch_clear & after_head)) begin
+      pick = first_of(fetch_clear & after_head);
+    end else if (|fetch_clear) begin
+      pick = first_of(fetch_clear);
+    end else if (|(fetch_wanted & after_head)) begin
+      pick = first_of(fetch_wanted & after_head);
+    end else begin
+      pick = first_of(fetch_wanted);
+    end
+    fetch_request = |fetch_wanted;
     fetch_entry   = '0;
-    for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (fetch_wanted[i]) begin
-        fetch_request = 1'b1;
-        fetch_entry   = 3'(i);
-      end
+    fetch_slot    = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      fetch_entry = fetch_entry | ({3{pick[i]}} & 3'(i));
+      fetch_slot  = fetch_slot | ({10{pick[i]}} & second[i]);
     end
   end
 
-  assign fetch_slot = second[fetch_entry];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      after_head <= 8'hfe;
+    end else if (pop) begin
+      after_head <= (after_head == '0) ? 8'hfe : {after_head[DEPTH-2:0], 1'b0};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -317,9 +362,15 @@ module fence_walk_list (
     end
   end
 
-  assign head_fetched      = fetched[fetch_pointer];
-  assign head_fetched_psn  = fetched_psn[fetch_pointer];
-  assign head_fetched_next = fetched_next[fetch_pointer];
+  // A row that comes back in the cycle its walk starts goes to the walker
+  // straight from the read data.
+  logic head_capture;
+
+  assign head_capture      = fetch_capture & fetching[fetch_pointer] & !fetch_lost
+                             & (fetch_capture_entry == fetch_pointer);
+  assign head_fetched      = fetched[fetch_pointer] | head_capture;
+  assign head_fetched_psn  = head_capture ? fetch_psn : fetched_psn[fetch_pointer];
+  assign head_fetched_next = head_capture ? fetch_next : fetched_next[fetch_pointer];
 
   always_comb begin
     close_probe_hit   = 1'b0;

@@ -21,10 +21,11 @@ module fence_write_buffer (
   output logic         lookup_hit,
   output logic [109:0] lookup_row,
 
-  // PREFETCH PROBE
-  // The prefetch reads a slot from its bank only while no newer copy waits here.
-  input  logic [9:0]   probe_slot,
-  output logic         probe_held,
+  // PREFETCH PROBES
+  // The prefetch reads a slot from its bank only while no newer copy waits
+  // here. Each walk list entry's slot is probed at once.
+  input  logic [9:0]   probe_slot [8],
+  output logic [7:0]   probe_held,
 
   // BANK WRITES
   output logic [3:0]   bank_write,
@@ -145,11 +146,13 @@ module fence_write_buffer (
 
   assign lookup_hit = |hit_entry;
 
-  // PREFETCH PROBE
+  // PREFETCH PROBES
   always_comb begin
-    probe_held = push & (push_slot == probe_slot);
-    for (int i = 0; i < DEPTH; i++) begin
-      probe_held = probe_held | (entry_valid[i] & (entry_slot[i] == probe_slot));
+    for (int probe = 0; probe < 8; probe++) begin
+      probe_held[probe] = push & (push_slot == probe_slot[probe]);
+      for (int i = 0; i < DEPTH; i++) begin
+        probe_held[probe] = probe_held[probe] | (entry_valid[i] & (entry_slot[i] == probe_slot[probe]));
+      end
     end
   end
 
