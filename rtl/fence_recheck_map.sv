@@ -28,30 +28,64 @@ module fence_recheck_map (
   // above the current pick's group that has one, else in the lowest group.
   // A connection that sets its bit again and again therefore cannot hold the
   // pick.
+  // Each search looks at the first set bit in groups of eight or four
+  // first, which keeps the priority chains short.
+  function automatic logic [4:0] first_of_32(input logic [31:0] bits);
+    logic [3:0] part_any;
+    logic [2:0] part_first [4];
+    logic [1:0] part;
+    for (int q = 0; q < 4; q++) begin
+      part_any[q]   = |bits[q*8 +: 8];
+      part_first[q] = '0;
+      for (int b = 7; b >= 0; b--) begin
+        if (bits[q*8 + b]) begin
+          part_first[q] = 3'(b);
+        end
+      end
+    end
+    part = '0;
+    for (int q = 3; q >= 0; q--) begin
+      if (part_any[q]) begin
+        part = 2'(q);
+      end
+    end
+    return {part, part_first[part]};
+  endfunction
+
+  function automatic logic [3:0] first_of_16(input logic [15:0] bits);
+    logic [3:0] part_any;
+    logic [1:0] part_first [4];
+    logic [1:0] part;
+    for (int q = 0; q < 4; q++) begin
+      part_any[q]   = |bits[q*4 +: 4];
+      part_first[q] = '0;
+      for (int b = 3; b >= 0; b--) begin
+        if (bits[q*4 + b]) begin
+          part_first[q] = 2'(b);
+        end
+      end
+    end
+    part = '0;
+    for (int q = 3; q >= 0; q--) begin
+      if (part_any[q]) begin
+        part = 2'(q);
+      end
+    end
+    return {part, part_first[part]};
+  endfunction
+
   function automatic logic [8:0] rotated_pick(input logic [511:0] bits, input logic [3:0] base);
     logic [15:0] group_any;
     logic [15:0] group_onward;
     logic [3:0]  group;
     logic [31:0] group_bits;
-    logic [4:0]  bit_index;
     for (int g = 0; g < 16; g++) begin
       group_any[g]    = |bits[g*32 +: 32];
       group_onward[g] = group_any[g] & (4'(g) >= base);
     end
-    group = '0;
-    for (int g = 15; g >= 0; g--) begin
-      if (group_onward[g] | (!(|group_onward) & group_any[g])) begin
-        group = 4'(g);
-      end
-    end
+    group      = (|group_onward) ? first_of_16(group_onward) : first_of_16(group_any);
     group_bits = bits[group*32 +: 32];
-    bit_index = '0;
-    for (int b = 31; b >= 0; b--) begin
-      if (group_bits[b]) begin
-        bit_index = 5'(b);
-      end
-    end
-    return {group, bit_index};
+    return {group, first_of_32(group_bits)};
   endfunction
 
   // A pick that is taken loses its bit, and one that is passed keeps it, and
