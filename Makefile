@@ -61,7 +61,7 @@ ECO_CELL_LIMIT := 250
 SIGNOFF_LAYOUTS := $(TOP) $(ECO_LAYOUTS)
 ECO_GDS := $(foreach name,$(ECO_LAYOUTS),$(ECO_BUILD)/$(name)/final/$(FLOW_DESIGN).gds)
 
-.PHONY: $(addprefix signoff-,$(SIGNOFF_LAYOUTS) $(ECO_RTL_ONLY)) $(addprefix own-checks-,$(ECO_NAMES)) \
+.PHONY: $(addprefix signoff-,$(SIGNOFF_LAYOUTS) $(ECO_RTL_ONLY)) $(addprefix own-checks-,$(ECO_NAMES)) $(addprefix pending-walks-,$(ECO_NAMES)) \
   $(addprefix eco-count-,$(ECO_NAMES)) handoff-all
 
 signoff:
@@ -93,13 +93,15 @@ $(addprefix signoff-,$(ECO_LAYOUTS)): signoff-%: $(ECO_BUILD)/%/final/$(FLOW_DES
 	echo "signoff $$run own-checks $$checks" > $(SIGNOFF_RUNS)/$*.status
 
 # A revision that is not laid out: the checks of its RTL and testbench,
-# its mutants, and the cell count of its patch against the limit.
+# its mutants, the cell count of its patch against the limit, and the
+# pending walks run on its copy.
 $(addprefix signoff-,$(ECO_RTL_ONLY)): signoff-%: $(ECO_BUILD)/%/design.json
 	@echo "$@: log in $(SIGNOFF_RUNS)/$*.log"
 	@run=0; checks=0; \
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage > $(SIGNOFF_RUNS)/$*.log 2>&1 || run=$$?; \
 	$(MAKE) --no-print-directory eco-mutants-$* >> $(SIGNOFF_RUNS)/$*.log 2>&1 || checks=1; \
 	$(MAKE) --no-print-directory eco-count-$* >> $(SIGNOFF_RUNS)/$*.log 2>&1 || checks=1; \
+	$(MAKE) --no-print-directory pending-walks-$* >> $(SIGNOFF_RUNS)/$*.log 2>&1 || checks=1; \
 	echo "signoff $$run own-checks $$checks" > $(SIGNOFF_RUNS)/$*.status
 
 # The cells that a revision's patch adds on the base netlist, against the
@@ -111,8 +113,8 @@ $(addprefix eco-count-,$(ECO_NAMES)): eco-count-%: $(ECO_BUILD)/%/patch.txt
 	echo "$*: the patch adds $$added cells on the base netlist (limit $(ECO_CELL_LIMIT) added and moved)"; \
 	[ $$added -le $(ECO_CELL_LIMIT) ]
 
-# Each check runs whatever another one reports, so that the failing pending
-# walks run stops none of them.
+# Each check runs whatever another one reports, so that one failure stops
+# none of the others.
 own-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory gate-checks || status=1; \
@@ -122,22 +124,30 @@ own-checks:
 
 # PENDING WALKS
 # The testbench's run in which every ack's walk releases one signal and then
-# meets a pending descriptor. It is not among the sign-off's twelve runs,
-# because it fails on the current RTL (listed in signoff/pending), and a
-# failing run there leaves the mutant, coverage and gate-level checks with
-# nothing to judge.
+# meets a pending descriptor, and which fails below 31 acks in 32 cycles.
+# It runs among our own checks, outside the sign-off's twelve runs.
 pending-walks:
 	$(MAKE) --no-print-directory -f tools/bench.mk bench-verilator BENCH_BUILD=$(BUILD)/pending_walks BENCH_RUNS=test=pending_walks
+
+# The same run on a revision's patched copy, built as its mutants are.
+$(addprefix pending-walks-,$(ECO_NAMES)): pending-walks-%: $(ECO_BUILD)/%/design.json
+	printf '+incdir+%s/tb\n%s/tb/signal_wait_engine_tb.sv\n' $(ECO_BUILD)/$* $(ECO_BUILD)/$* > $(ECO_BUILD)/$*/pending_walks.f
+	$(MAKE) --no-print-directory -f tools/bench.mk bench-verilator $(ECO_MUTANT_BENCH_FLAGS) \
+	  BENCH_BUILD=$(ECO_BUILD)/$*/pending_walks BENCH_RUNS=test=pending_walks BENCH_FILES=$(ECO_BUILD)/$*/pending_walks.f \
+	  BENCH_DESIGN="$(ECO_BUILD)/$*/rtl/swe_pkg.sv $$(ls $(ECO_BUILD)/$*/rtl/*.sv | grep -v '/swe_pkg.sv$$' | sort | tr '\n' ' ') \
+	    $(filter macros/%,$(BENCH_DESIGN))"
 
 layout-check: $(FLOW_FINAL)
 	python3 scripts/check_layout.py --def $(FLOW_FINAL) --spef $(FLOW_BUILD)/final/$(TOP).spef \
 	  --synth-results $(FLOW_BUILD)/synth/results.txt --settings flow/settings.tcl --out $(FLOW_BUILD)/layout_check
 
 # A revision's own checks are the base's on its routed netlist and layout,
-# its [frozen] exceptions against the two layouts, and its mutants.
+# its [frozen] exceptions against the two layouts, its mutants and the
+# pending walks run on its copy.
 $(addprefix own-checks-,$(ECO_NAMES)): own-checks-%:
 	status=0; \
 	$(MAKE) --no-print-directory eco-mutants-$* || status=1; \
+	$(MAKE) --no-print-directory pending-walks-$* || status=1; \
 	$(MAKE) --no-print-directory gate-checks NETLIST=$(ECO_BUILD)/$*/final/$(TOP).v CHECK_BUILD=$(ECO_BUILD)/$*/checks || status=1; \
 	python3 scripts/check_layout.py --def $(ECO_BUILD)/$*/final/$(TOP).def --spef $(ECO_BUILD)/$*/final/$(TOP).spef \
 	  --synth-results $(ECO_BUILD)/$*/synth/results.txt --settings flow/settings.tcl --out $(ECO_BUILD)/$*/layout_check || status=1; \
