@@ -577,10 +577,13 @@ late change, and low a fault that the flow would catch, but late.
        no spare rate against one walk a cycle, so acks stay short of one
        per cycle.
      - high
-     - Partly. The prefetch goes ahead of the write buffer's drain unless
-       the buffer is full, avoids the head walk's bank and serves only
-       walks that read, which gives 0.939 acks per cycle where every walk
-       ends on a pending descriptor. Open: one port still loses cycles.
+     - The prefetch goes ahead of the write buffer's drain unless the
+       buffer is full and serves only walks that read, the oldest first
+       from the walk after the head, with walks outside the head walk's
+       bank ahead of the others. A row that returns in its walk's start
+       cycle goes to the walker at once. With acks in the order of their
+       descriptors a lost read is made up in recheck cycles, and acks run
+       at 31 in 32 cycles. For acks in other orders see DR-66.
      - Pending walks run of the testbench
    * - DR-62
      - The recheck rule for a walk that releases an entry with its own PSN
@@ -607,13 +610,40 @@ late change, and low a fault that the flow would catch, but late.
      - The record is 54 of 64 bits and each walk list entry gains 34 bits
        and two flags (*Specification*, Walker).
      - Synthesis report
+   * - DR-66
+     - With acks in another order than their descriptors, a waiting walk's
+       row shares a bank with the head walk's head about one time in four,
+       so reads are lost and walks take a second cycle. Worked with 32
+       connections and random ack orders, the rate falls well below 31 in
+       32.
+     - high
+     - Open. Walks outside the head walk's bank go first, which lowers the
+       loss but does not remove it. *Interface* states that the rate falls
+       below 31 in 32 in this case.
+     - None
+   * - DR-67
+     - A prefetch chosen in one cycle and read in the next could return
+       into a walk list entry that a new walk took in between.
+     - medium
+     - Not in the kept form, which reads the row in the cycle of the
+       choice. A push clears the entry's prefetch flags ahead of a
+       returning row.
+     - RTL read
+   * - DR-68
+     - Taking the banks in turn at allocation puts every list of a
+       round-robin intake in one bank, so a long walk keeps that bank read
+       and the intake stalls behind its buffered writes.
+     - medium
+     - Not in the kept form, which keeps the lowest free slot.
+     - RTL read
 
 A review of the revised plan added DR-17 to DR-24. A review of the fence's
 read-port claims, close rules and SRAM clocking added DR-25 to DR-33. A
 review of the table write registers and the side read for rechecks added
 DR-34 to DR-45, and a review of the side read designed to a budget
 (the fourth attempt on the rates) DR-46 to DR-57. A review of the walker's
-prefetch of the row after the head added DR-58 to DR-65. The first review also
+prefetch of the row after the head added DR-58 to DR-65, and a review of
+its order of service and of bank rotation at allocation DR-66 to DR-68. The first review also
 recomputed, and found sound, the macro area
 (29,213 um\ :sup:`2`) and power (90 mW), the 330 x 220 um core at 55%, the
 lane port schedule and operation order, the one-to-one lane hash, row

@@ -530,11 +530,12 @@ Acks then run at 31 in 32 cycles, 0.969 per cycle, which is still above the
 acks/s at 1.25 GHz).
 
 - When every ack's walk releases one signal and then meets its
-  connection's next descriptor, not yet passed, a walk whose row after the
-  head was not prefetched in time takes a second cycle. Under such traffic
-  acks and releases run at 0.93 to 0.94 per cycle rather than 0.969, as
-  the testbench's pending walks run shows (0.939 and 0.930 per cycle in
-  its two variants), which is below the 0.952 of an 800 Gb/s port.
+  connection's next descriptor, not yet passed, each walk stops on that
+  descriptor's prefetched row in its first cycle. With acks in the order
+  of their descriptors, acks and releases keep the same 31 in 32 cycles.
+  With acks in another order, a walk's row shares a bank with the walk
+  ahead of it more often, some walks take a second cycle, and the rate
+  falls below 31 in 32 by an amount that no run measures.
 - A run of n descriptors with one PSN is released one recheck at a time,
   so under one ack per cycle its last signal may come up to 32 n cycles
   after the ack that passes them.

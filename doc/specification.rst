@@ -152,15 +152,21 @@ straight to the next read address.
   sets it, with that row's next pointer. Stops without a read, at the tail
   or past a released entry, and yields leave it clear. The record is 54 of the table's 64 bits.
 - While a walk waits in the walk list, the row in that slot is prefetched.
-  One walk a cycle is served, the lowest entry first, and only walks that
-  will read the queue. The slot must not be the walk's tail, which
-  enqueues keep current, nor have a row in the write buffer or pushed in
-  that cycle. Its bank must not hold the head walk's head. A prefetch goes
-  ahead of the write buffer's drain into its bank, unless the buffer is
-  full. If the walker's own read takes the bank after all, the row is
-  dropped and asked for again. Every walk of one signal needs one
-  prefetch, so a cycle that serves none is not made up, and such walks
-  run somewhat below one per cycle (*Interface*, Throughput and latency). A prefetched slot holds a pending
+  One walk a cycle is served, the oldest first from the walk after the
+  head, and only walks that will read the queue. The head walk comes last,
+  since a row read in the cycle it starts comes too late for it. A walk
+  whose slot lies in another bank than the head walk's head goes before
+  one whose slot shares that bank, which the head walk's own read is
+  likely to take. The slot must not be the walk's tail, which enqueues
+  keep current, nor have a row in the write buffer or pushed in that
+  cycle. A prefetch goes ahead of the write buffer's drain into its bank,
+  unless the buffer is full. If the walker's own read takes the bank after
+  all, the row is dropped and asked for again. A row that comes back in
+  the cycle its walk starts goes to the walker straight from the read
+  data. Every walk of one signal needs one prefetch. With acks in the
+  order of their descriptors, the port keeps pace with the walks and makes
+  up a lost read in the cycles that rechecks take (*Interface*, Throughput
+  and latency). A prefetched slot holds a pending
   descriptor that only this walk can release, so its row cannot change
   before the walk uses it. Each walk list entry keeps the row's PSN and
   next pointer (34 bits) and two flags.
