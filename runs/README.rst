@@ -89,6 +89,15 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-24 16:31, 75bfb07 RTL       4      final views              0.0       0            7.4       not read  0       not read         placed -1.27 ps, same record
 2026-12-24 16:44, two ports         4      final views              -104.5    -10,623.9    6.6       not read  unread  not read         same record
 2026-12-24 21:08, 1724636           4      GDS, whole sign-off      0.0       0            7.4       0         0       not read         base OPEN, ``2026-12-24-1808-1724636-whole.rst``
+2026-12-25 21:41, 14b5b63           4      placement                -1.27     -5.89        18.06     0.099     not run 47,279 (60%)     ``2026-12-25-2330-prefetch-order.rst``
+2026-12-25 21:52, banks in turn     4      placement                -544.04   -1,184,693   17.69     not read  not run 46,914 (59%)     search chain, same record
+2026-12-25 22:09, banks, hint       4      placement                -81.76    -23,668      17.59     not read  not run not read         two-level search, same record
+2026-12-25 ~22:25, choice ahead     4      final views              -21.22    -723.17      6.29      not read  not read 48,267 (61%)     placed -23.56 ps, same record
+2026-12-25 ~22:41, skip buffered    4      placement                -100.65   -13,155      18.01     not read  not run 47,332 (60%)     same record
+2026-12-25 ~22:51, oldest first     4      placement                -38.58    -6,306       17.81     not read  not run not read         same record
+2026-12-25 ~23:02, count sums       4      global route, stopped    -57.43    -2,388       7.34      not read  not run not read         placed -24.44 ps, same record
+2026-12-25 23:14, one-hot pick      4      final views              -9.95     -30.83       6.56      not read  0       48,494 (61%)     placed -9.10 ps, same record
+2026-12-25 23:34, 0b81b58           4      final views              0.0       0            6.16      not read  0       48,291 (61%)     placed -3.00 ps, same record
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 
 A WNS of 0.0 is reported when setup is met. The worst setup slack was
