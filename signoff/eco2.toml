@@ -23,23 +23,27 @@ start = "build/flow/droute/signal_wait_engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_registers.spill_flags[0]$_DFF_P_", "u_registers.spill_flags[1]$_DFF_P_", "u_registers.spill_flags[2]$_DFF_P_", "u_registers.spill_flags[3]$_DFF_P_",
-  "_006491683004_", "_068226408763_", "_073743797875_", "_079070958247_",
-  "_089771141311_", "_121482470862_", "_145484064205_", "_159506384744_",
-  "_171226567382_", "_205199299205_", "_213101111422_", "_226033678210_",
-  "_235503352731_", "_250173180511_", "_254981656911_", "_259937459186_",
-  "_269331547113_", "_269756104133_", "_286068272906_", "_286735724049_",
-  "_287709684026_", "_302300137129_", "_313600332025_", "_355136644302_",
-  "_357025773218_", "_360192710930_", "_450168923790_", "_455257487095_",
-  "_456193861589_", "_468229155516_", "_484365159414_", "_530466885856_",
-  "_584729987936_", "_598546040716_", "_606761089511_", "_635435354029_",
-  "_641828264406_", "_654382097292_", "_671022305297_", "_704640193883_",
-  "_724126200342_", "_726167575197_", "_735765758280_", "_796936610707_",
-  "_804303407196_", "_826745527324_", "_828546825689_", "_846385932606_",
-  "_849105539024_", "_860947236018_", "_865707533641_", "_886222624189_",
-  "_896849348501_", "_910513193448_", "_927351076847_", "_948260299203_",
-  "_960387694984_", "_973226252492_", "_986172324047_", "rebuffer12831",
-  "rebuffer12832", "rebuffer52895", "rebuffer6886", "rebuffer7245",
-  "rebuffer8042",
+  "_023920564000_", "_035421477361_", "_078457649737_", "_093479462863_",
+  "_161161429986_", "_169020933217_", "_176996571179_", "_185239327351_",
+  "_185606308465_", "_202630105280_", "_205546900978_", "_208960288652_",
+  "_210313501733_", "_211446588147_", "_239010289699_", "_240573944850_",
+  "_264142103625_", "_305693322458_", "_313642858427_", "_345598818043_",
+  "_375013673889_", "_386761034718_", "_415992207311_", "_426073416091_",
+  "_439680641253_", "_442495359403_", "_447029150559_", "_448551621505_",
+  "_468061831641_", "_478466341749_", "_497292575588_", "_514885040481_",
+  "_515157526069_", "_515939855575_", "_551180838806_", "_558409372592_",
+  "_560695480107_", "_561131880998_", "_596862323999_", "_607544525659_",
+  "_629941255168_", "_633175850389_", "_643920183513_", "_666492298840_",
+  "_666661900281_", "_677406100997_", "_690166052888_", "_697700482168_",
+  "_754114743519_", "_760840793724_", "_777742470019_", "_820874984333_",
+  "_858470366096_", "_865344854682_", "_868931378445_", "_880309577607_",
+  "_913641936107_", "_940529920534_", "_941426303634_", "_949766902882_",
+  "_959755891034_", "_960800455269_", "_973167923700_", "_976447121126_",
+  "_978134566315_", "_986350041810_", "rebuffer13777", "rebuffer1735",
+  "rebuffer1736", "rebuffer25101", "rebuffer25102", "rebuffer25202",
+  "rebuffer3505", "rebuffer7487", "rebuffer9413", "rebuffer9414",
+  "rebuffer9537", "remap13405", "remap13418", "remap19945",
+  "remap19946", "remap19947",
 ]
 reason = "the spill flag registers are new sinks of the clock tree, and the gates of the replaced read_hold cones are removed"
 
