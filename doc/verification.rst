@@ -419,6 +419,20 @@ figures below are from that run.
   10 after the clearing write. In both rounds ``csr_ack`` rises 108 cycles
   after ``word_ready``.
 
+The pending walks run (``+test=pending_walks``) stands outside the twelve
+and runs among our own checks, ``make pending-walks`` on the base and
+``make pending-walks-NAME`` on each revision's patched copy. Sixteen
+connections send descriptors in turn, with PSNs two apart, and each ack
+passes only its connection's oldest descriptor, so every walk releases one
+signal and then meets a pending descriptor. Descriptors run 20 to 24 ahead
+of the acks in the first variant, and 8 to 24 ahead with a 30-cycle stall
+of ``word_ready`` in the second, with wait requests beside them. Over a
+window of 4,000 cycles acks and write-throughs must reach 31 in 32 cycles,
+and every descriptor must be written through once. On the RTL of commit
+14b5b63 it ran at 0.939 and 0.930. On that of commit 0b81b58 it gives
+3,877 and 3,879 acks in 4,000 cycles (0.969 and 0.970), where the
+rechecks' claims leave no more.
+
 Coverage and mutants
 --------------------
 
