@@ -98,6 +98,7 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-25 ~23:02, count sums       4      global route, stopped    -57.43    -2,388       7.34      not read  not run not read         placed -24.44 ps, same record
 2026-12-25 23:14, one-hot pick      4      final views              -9.95     -30.83       6.56      not read  0       48,494 (61%)     placed -9.10 ps, same record
 2026-12-25 23:34, 0b81b58           4      final views              0.0       0            6.16      not read  0       48,291 (61%)     placed -3.00 ps, same record
+2026-12-26 02:15, a5d6c9a           4      GDS, whole sign-off      0.0       0            8.1       not read  0       48,291 (61%)     base OPEN, ``2026-12-25-2343-a5d6c9a-whole.rst``
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 
 A WNS of 0.0 is reported when setup is met. The worst setup slack was
@@ -154,6 +155,6 @@ revision's final views.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures that its record check compares. The base's rows come
-from the whole run of 2026-12-23 23:03 (commit de183bc), and no laid-out
-ECO 2 row is current: its sign-off at commit 7b741d6 had not ended when
-this table was written.
+from the whole run of 2026-12-25 23:43 (commit a5d6c9a), and there is no
+ECO 2 row: its sign-off in that run had not ended when this table was
+written.

@@ -11,47 +11,43 @@ level, `signal_wait_engine`, in ASAP7 at 1.25 GHz with 28 SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The routed base from the whole run of 2026-12-24 18:08 (commit 1724636):
-the fence on the west, four lane slices of SRAM columns, and the intake,
-crossbar and arbiters in the north band.
+The routed base from the flow of commit 0b81b58 (the layout of the whole
+run of 2026-12-25 23:43): the fence on the west, four lane slices of SRAM
+columns, and the intake, crossbar and arbiters in the north band.
 
 ## Status
 
-The fence now prefetches the row after a waiting walk's head, so that a
+The fence's prefetch now serves the oldest waiting walk first and hands a
+row that returns in its walk's start cycle straight to the walker, so a
 walk that releases one signal and ends on a pending descriptor takes one
-cycle (`runs/2026-12-24-1700-walker-prefetch.rst`). The base is laid out
-anew on that RTL. Its figures come from the whole run of `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 1724636 with an
-empty home folder, started 2026-12-24 18:08, whose base run ended by
-21:08 and ECO 1's by 21:58 (record `runs/2026-12-24-1808-1724636-whole.rst`).
-ECO 2's run in it had not ended at the time of writing. The ECO table
-below still gives the revisions' figures on the earlier base (records
-`runs/2026-12-23-2303-de183bc-whole.rst` and
-`runs/2026-12-24-0433-7b741d6-eco2.rst`). The commits after 1724636 change
-ECO 2's frozen list, ECO 1's mutant patch, the pending list, the own-checks
-target, this README, the layout picture and the run records. Figures are in `runs/signoff.csv`. **The design is not signed off.**
+cycle and acks keep 31 in 32 cycles in the testbench's pending walks run
+(`runs/2026-12-25-2330-prefetch-order.rst`). The base is laid out anew on
+that RTL and ECO 2 is laid onto it. Figures come from the whole run of
+2026-12-25 23:43 on the checkout of commit a5d6c9a, whose base and ECO 2
+layouts its own build had made from the same commits (record
+`runs/2026-12-25-2343-a5d6c9a-whole.rst`). The base's run ended at 02:15;
+ECO 1's and ECO 2's had not ended when this was written (03:20). The
+commits after a5d6c9a change only documents, the layout picture and run
+records, and `.ci/run` passed on a clean checkout of a5d6c9a with an empty
+home folder (33 min). Figures are in `runs/signoff.csv`. **The design is
+not signed off.**
 
-- Base: SIGNOFF OPEN with 26 checks passed, only the two rate goals open
-  (0.970 and 0.970 per cycle, listed). Our own checks: outline,
-  utilization, SLVT share and clock tree pass, and the pending walks run
-  fails (0.939 and 0.930 acks per cycle against 0.969, listed). The
-  gate-level scan shift and four-state reset checks did not run in it,
-  because make stopped at the failing pending walks run; run afterwards
-  by hand on that run's final netlist (`make gate-checks` in the same
-  checkout, 21:30), both pass. The own checks now run each whatever the
-  others report.
-- ECO 2 (spill flags): laid onto the new routed base. Of its sign-off, size,
-  placement, structure, design, crossings, lvs, grid, electrical,
-  parasitics, slack and corners pass, and frozen failed on the list of the
-  old base's removed cells (62 changes not listed, 69 stale names). The
-  list is renewed at e684d73 from the two layouts of this run, and its own
-  check passes on them. The other checks had not reported.
+- Base: SIGNOFF OPEN with 26 checks passed, only the two workload rate
+  goals open (0.970 and 0.970 per cycle against 1.0, listed). Setup +4.0 ps
+  and hold +8.1 ps. Our own checks all pass: scan shift through 16 chains,
+  the four-state reset run, the layout check and the pending walks run
+  (0.969 and 0.970 acks per cycle, 3,877 and 3,879 in 4,000 cycles).
+- ECO 2 (spill flags): laid onto the new routed base with setup and hold
+  met and no router violation, its frozen list renewed from the two
+  layouts. Of its sign-off, size, placement, structure, design, frozen,
+  lvs, grid, electrical, parasitics, slack, corners, crossings and equiv
+  pass; the others, and its own checks, had not reported, so it has no
+  verdict yet.
 - ECO 1 (ack flush): design, bench, coverage and mutants pass (SIGNOFF
-  PARTIAL). Its revision mutant for the walker override did not apply to
-  the new RTL and stopped its mutant target; the patch is renewed at
-  e667a30, where the mutant is caught. Its patch adds 11,464 cells on the
-  new base (4 cuts made) against the limit of 250, so it is not laid out
-  (9,491 on the old base).
+  PARTIAL), and all 7 of its revision mutants are caught. Its patch count
+  on the new base and its pending walks run had not reported, so the
+  patch still stands at 11,464 cells against 250 from the run of 1724636
+  (listed), and it is not laid out.
 
 Every miss that a check of those runs judges is listed in `signoff/pending`
 with its figure, and the others are under Open below. Earlier
@@ -67,25 +63,26 @@ is an estimate.
 
 | Target | Specification | Base |
 |---|---|---|
-| Setup at SS 0.63 V 100 C, 800 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +1.0 ps |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.4 ps, the worst of both |
+| Setup at SS 0.63 V 100 C, 800 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +4.0 ps |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +8.1 ps, the worst of both |
 | Router DRC, sign-off DRC and LVS | no marker | 0 router violations; drc and lvs pass |
 | Drivers, loads, slew, port buffers | as specified | electrical check passes |
 | Constraints, exceptions, clock checks | as specified | sdc, constrained, exceptions and clocks pass, with the tripled time-outs |
 | Equivalence, crossings, gate-level runs | as specified | equiv, rtl, crossings and gatesim pass |
 | Acks per cycle | >= 1.0 | 0.970 |
 | Released signals per cycle | >= 1.0 | 0.970 |
+| Acks per cycle when every walk releases one signal and meets a pending descriptor | 31 in 32 (*Interface*) | 0.969 and 0.970 in the pending walks run (3,877 and 3,879 in 4,000 cycles), one of our own checks |
 | Wait requests per cycle | >= 1.0 | 1.000 |
 | Ack to wake-up, no contention | <= 12 cycles | 11 |
 | Release of a passed descriptor under other connections' traffic | 96 cycles plus two per signal ahead (*Interface*) | 10 to 12 cycles in the starvation run's walker share part |
-| Cells | about 80,000 placed | 94,814 synthesized; 112,715 placed and routed |
+| Cells | about 80,000 placed | 96,756 synthesized; 114,082 placed and routed |
 | Outline | 1.5:1, 55% starting utilization | 344.79 x 229.77 um, 79,222 um2 |
-| SLVT share | <= 25% of cells | 8.8% (9,948 of 112,715 cells) |
-| Clock tree (own limits) | insertion <= 450 ps, skew <= 60 ps | insertion 336.3 ps (least 292.1 ps), skew 44.2 ps at SS and 22.7 ps at FF; SRAMs 23.8 to 48.6 ps ahead at SS |
+| SLVT share | <= 25% of cells | 9.8% (11,143 of 114,082 cells) |
+| Clock tree (own limits) | insertion <= 450 ps, skew <= 60 ps | insertion 345.7 ps (least 300.9 ps), skew 44.8 ps at SS and 24.5 ps at FF; SRAMs 23.4 to 46.9 ps ahead at SS |
 | Signal layers | M1 to M7 | routing check passes |
 | Static IR drop | <= 3% per rail | 2.81% at most (19.7 mV) |
-| Power | none set | 251 mW in the workload |
-| Mutants | 85% of all, 70% in control | 93.3% (28 of 30) and 95% (19 of 20) in control; the control survivor (the first enqueue's claim with its count stuck at 31) is listed under Open |
+| Power | none set | 252 mW in the workload |
+| Mutants | 85% of all, 70% in control | 93.3% (28 of 30) and 95% (19 of 20, one more proved equivalent) in control; the survivors are listed under Open |
 | Coverage | 90% of lines and branches | 100% of lines and 100% of branches |
 
 ### ECO revisions
@@ -98,14 +95,15 @@ The patch is what the synthesized netlist of the patched RTL adds to and
 removes from the base's, and the disturbance is counted by comparing the
 revision's routed DEF with the base's (fill cells apart).
 
-The figures in this table come from the revisions' runs on the base before
-the prefetch (commits de183bc and 7b741d6).
+The patch and stage figures come from the layouts of the whole run named
+above, on the base of 0b81b58; the check results are that run's, as far
+as each had reported (Status).
 
 | Figure | Limit | ECO 2 (spill flags) | ECO 1 (ack flush) |
 |---|---|---|---|
-| Patch on the base netlist | <= 250 added and moved | 120 cells added, 62 removed, 0 cuts | 9,491 cells added, 8,296 removed, 3 of 18 cuts made |
-| ECO stage on the base | own timing met | met: +3.4 ps setup, +4.4 ps hold, 0 router violations; 130 cells added, 72 removed, 28 resized (threshold voltage), 0 moved, 267 nets rerouted | not laid out |
-| RTL, testbench, coverage and mutants | pass | design, bench, coverage and mutants pass; 6 of 6 revision mutants caught | design, bench, coverage and mutants pass; 7 of 7 revision mutants caught |
+| Patch on the base netlist | <= 250 added and moved | 159 cells added, 67 removed, 0 cuts | not measured on this base when written; 11,464 cells added on the base of 1724636 |
+| ECO stage on the base | own timing met | met: +2.3 ps setup, +6.2 ps hold, 0 router violations; 163 cells added, 82 removed, 0 resized, 0 moved, 285 nets rerouted | not laid out |
+| RTL, testbench, coverage and mutants | pass | design passes; bench, coverage and mutants had not reported | design, bench, coverage and mutants pass; 7 of 7 revision mutants caught |
 
 ECO 2's patch adds the four flag flops and a select at the read hold
 register, which lengthens the read multiplexer's path to bit 3 by a gate.
@@ -135,10 +133,13 @@ Closed:
   the rotating pick and recheck absorption) and the Python reference model
   with its tests.
 - The testbench: twelve runs, with the four parts above inside the
-  starvation, resets and registers runs, passing on the RTL of de183bc and
+  starvation, resets and registers runs, passing on the RTL of 0b81b58 and
   on its netlists. The pending walks run is the testbench's thirteenth,
-  outside the sign-off's twelve, run by `make pending-walks` among our own
-  checks, and fails (Open). The fence recheck bench (`make recheck-bench`, six runs)
+  outside the sign-off's twelve, run by `make pending-walks` on the base
+  and `make pending-walks-NAME` on each revision's copy among our own
+  checks. It passes on the base in the whole run (3,877 and 3,879 acks in
+  4,000 cycles) and passed on both revisions' copies when run by hand
+  before it. The fence recheck bench (`make recheck-bench`, six runs)
   passes, its DR-43 run included; it is not part of the sign-off
   configuration.
 - The flow from synthesis to GDS, with scan, the clock tree, repair at both
@@ -154,20 +155,28 @@ Open, each listed in `signoff/pending` where a check judges it:
 - Ack and release rates of 0.970 and 0.970 per cycle against 1.0:
   rechecks take one table read cycle in 32 under a saturating ack stream.
   Four attempts are recorded in `runs/`.
-- Where every ack's walk releases one signal and then meets a pending
-  descriptor, acks and releases run at 0.939 and 0.930 per cycle against
-  0.969, because the single prefetch port cannot make up a lost cycle. The
-  pending walks run fails, so the base's own checks fail on it. It runs on
-  the base's RTL only, not on the revisions' copies.
+- Where every ack's walk releases one signal and meets a pending
+  descriptor but acks come in another order than their descriptors, a
+  walk's row shares a bank with the head walk's head more often, and the
+  rate falls below 31 in 32 by an amount that no run measures (DR-66).
 - The pipeline model leaves the walker's prefetch out, and no directed
   test aims at a prefetch of the tail slot, of a row in the write buffer
-  or across a yield.
-- ECO 2's sign-off on the new base had not ended at the time of writing (above).
-- ECO 1's patch: 9,491 cells against 250, so it is not laid out.
-- core_clk skew: 44.2 ps at SS, within the 60 ps limit.
-- A control mutant survives the testbench: the first enqueue's claim with
-  its wait count stuck at 31, which only makes that claim come early. No
-  run yet checks the 32-cycle spacing of first-enqueue claims.
+  or across a yield (DR-64).
+- ECO 2's sign-off and own checks, and ECO 1's patch count and pending
+  walks run, on the new base had not ended at the time of writing (above),
+  and the run's hand-off views were not written.
+- ECO 1's patch: 11,464 cells against 250 on the base of 1724636, so it is
+  not laid out.
+- Three mutants survive the sign-off's twelve runs. The first enqueue's
+  claim with its wait count stuck at 31 (control) only makes that claim
+  come early, and no run yet checks the 32-cycle spacing of first-enqueue
+  claims. The write buffer's drain that ignores a prefetch of the same
+  bank drops a row: the pending walks run catches it (20,338 errors when
+  run by hand on the mutated RTL), but that run is not among the twelve
+  that the mutant check uses. The third keeps the ack stage's forwarding hit
+  of the held write out of reset; by our reading no run can see it, since
+  the stage holds nothing in the cycle after a reset, but no proof was
+  run.
 
 There are no antenna rules in the kit, so no antenna repair runs. The
 design is one level, so flat timing across a hierarchy does not apply.
@@ -188,8 +197,8 @@ the RTL. `make model` runs the two protocol models, and `make signoff`
 base and each laid-out ECO revision to GDS, runs the whole sign-off and our
 own checks on each side by side, checks the RTL, testbench, mutants and
 patch count of a revision that is not laid out, and writes the hand-off
-views. Both run outside CI; the whole run takes about two and a half
-hours.
+views. Both run outside CI. In the run of 2026-12-25 the base's part took
+2 h 32 min, and ECO 2's had not ended after 3 h 25 min.
 
 The project needs the installed `signoff` command (the project's sign-off),
 the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, Verilator,
