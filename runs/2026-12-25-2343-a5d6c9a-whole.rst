@@ -62,12 +62,20 @@ slack, corners, crossings and equiv had passed when this record was
 written (03:20). The rest of its checks, its own checks and its verdict
 had not reported.
 
-ECO 1's sign-off of its RTL and testbench passed design, bench, coverage
-and mutants (SIGNOFF PARTIAL, as for a revision that is not laid out), and
-all 7 of its revision mutants were caught. Its patch count on the new
-base and its pending walks run had not reported; both revisions' copies
-passed the pending walks run when it was run by hand before the whole
-run.
+ECO 1's run ended at 03:17. Its sign-off of its RTL and testbench passed
+design, bench, coverage and mutants (SIGNOFF PARTIAL, as for a revision
+that is not laid out), all 7 of its revision mutants were caught, and the
+pending walks run passed on its copy (3,877 and 3,879 acks in 4,000
+cycles). Its patch adds 12,218 cells on the new base and removes 9,222,
+with 4 of its cuts made, against the limit of 250 (11,464 on the base of
+1724636), so its own checks fail on the count, which is listed.
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL eco1 (not signed off): 4 passed
+   eco1: 0 mutants survived
+   eco1: the patch adds 12218 cells on the base netlist (limit 250 added and moved)
+   eco1: signoff 0 own-checks 1
 
 Not run: the hand-off views (``make handoff-all``), which ``make signoff``
 writes after the three targets, and the summary that it prints.

@@ -25,8 +25,8 @@ cycle and acks keep 31 in 32 cycles in the testbench's pending walks run
 that RTL and ECO 2 is laid onto it. Figures come from the whole run of
 2026-12-25 23:43 on the checkout of commit a5d6c9a, whose base and ECO 2
 layouts its own build had made from the same commits (record
-`runs/2026-12-25-2343-a5d6c9a-whole.rst`). The base's run ended at 02:15;
-ECO 1's and ECO 2's had not ended when this was written (03:20). The
+`runs/2026-12-25-2343-a5d6c9a-whole.rst`). The base's run ended at 02:15 and
+ECO 1's at 03:17; ECO 2's had not ended when this was written (03:20). The
 commits after a5d6c9a change only documents, the layout picture and run
 records, and `.ci/run` passed on a clean checkout of a5d6c9a with an empty
 home folder (33 min). Figures are in `runs/signoff.csv`. **The design is
@@ -44,10 +44,11 @@ not signed off.**
   pass; the others, and its own checks, had not reported, so it has no
   verdict yet.
 - ECO 1 (ack flush): design, bench, coverage and mutants pass (SIGNOFF
-  PARTIAL), and all 7 of its revision mutants are caught. Its patch count
-  on the new base and its pending walks run had not reported, so the
-  patch still stands at 11,464 cells against 250 from the run of 1724636
-  (listed), and it is not laid out.
+  PARTIAL), all 7 of its revision mutants are caught, and the pending
+  walks run passes on its copy (3,877 and 3,879 acks in 4,000 cycles). Its
+  patch adds 12,218 cells on the new base (4 cuts made) against the limit
+  of 250 (listed), so its own checks fail on the count and it is not laid
+  out.
 
 Every miss that a check of those runs judges is listed in `signoff/pending`
 with its figure, and the others are under Open below. Earlier
@@ -101,7 +102,7 @@ as each had reported (Status).
 
 | Figure | Limit | ECO 2 (spill flags) | ECO 1 (ack flush) |
 |---|---|---|---|
-| Patch on the base netlist | <= 250 added and moved | 159 cells added, 67 removed, 0 cuts | not measured on this base when written; 11,464 cells added on the base of 1724636 |
+| Patch on the base netlist | <= 250 added and moved | 159 cells added, 67 removed, 0 cuts | 12,218 cells added, 9,222 removed, 4 cuts made |
 | ECO stage on the base | own timing met | met: +2.3 ps setup, +6.2 ps hold, 0 router violations; 163 cells added, 82 removed, 0 resized, 0 moved, 285 nets rerouted | not laid out |
 | RTL, testbench, coverage and mutants | pass | design passes; bench, coverage and mutants had not reported | design, bench, coverage and mutants pass; 7 of 7 revision mutants caught |
 
@@ -137,9 +138,9 @@ Closed:
   on its netlists. The pending walks run is the testbench's thirteenth,
   outside the sign-off's twelve, run by `make pending-walks` on the base
   and `make pending-walks-NAME` on each revision's copy among our own
-  checks. It passes on the base in the whole run (3,877 and 3,879 acks in
-  4,000 cycles) and passed on both revisions' copies when run by hand
-  before it. The fence recheck bench (`make recheck-bench`, six runs)
+  checks. It passes on the base and on ECO 1's copy in the whole run
+  (3,877 and 3,879 acks in 4,000 cycles each) and passed on ECO 2's copy
+  when run by hand before it. The fence recheck bench (`make recheck-bench`, six runs)
   passes, its DR-43 run included; it is not part of the sign-off
   configuration.
 - The flow from synthesis to GDS, with scan, the clock tree, repair at both
@@ -162,11 +163,9 @@ Open, each listed in `signoff/pending` where a check judges it:
 - The pipeline model leaves the walker's prefetch out, and no directed
   test aims at a prefetch of the tail slot, of a row in the write buffer
   or across a yield (DR-64).
-- ECO 2's sign-off and own checks, and ECO 1's patch count and pending
-  walks run, on the new base had not ended at the time of writing (above),
-  and the run's hand-off views were not written.
-- ECO 1's patch: 11,464 cells against 250 on the base of 1724636, so it is
-  not laid out.
+- ECO 2's sign-off and own checks on the new base had not ended at the
+  time of writing (above), and the run's hand-off views were not written.
+- ECO 1's patch: 12,218 cells against 250, so it is not laid out.
 - Three mutants survive the sign-off's twelve runs. The first enqueue's
   claim with its wait count stuck at 31 (control) only makes that claim
   come early, and no run yet checks the 32-cycle spacing of first-enqueue
@@ -198,7 +197,7 @@ base and each laid-out ECO revision to GDS, runs the whole sign-off and our
 own checks on each side by side, checks the RTL, testbench, mutants and
 patch count of a revision that is not laid out, and writes the hand-off
 views. Both run outside CI. In the run of 2026-12-25 the base's part took
-2 h 32 min, and ECO 2's had not ended after 3 h 25 min.
+2 h 32 min, ECO 1's 3 h 34 min, and ECO 2's had not ended after 3 h 25 min.
 
 The project needs the installed `signoff` command (the project's sign-off),
 the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, Verilator,
