@@ -99,6 +99,8 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-25 23:14, one-hot pick      4      final views              -9.95     -30.83       6.56      not read  0       48,494 (61%)     placed -9.10 ps, same record
 2026-12-25 23:34, 0b81b58           4      final views              0.0       0            6.16      not read  0       48,291 (61%)     placed -3.00 ps, same record
 2026-12-26 02:15, a5d6c9a           4      GDS, whole sign-off      0.0       0            8.1       not read  0       48,291 (61%)     base OPEN, ``2026-12-25-2343-a5d6c9a-whole.rst``
+2026-12-25 23:52, a5d6c9a, ECO 2    4      ECO stage, final views   0.0       0            6.2       not read  0       48,300 (61%)     sign-off had not ended, ``2026-12-25-2343-a5d6c9a-whole.rst``
+2026-12-26 03:17, a5d6c9a, ECO 1    4      RTL checks only                                                                              PARTIAL, patch 12,218 cells, same record
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 
 A WNS of 0.0 is reported when setup is met. The worst setup slack was
