@@ -1385,6 +1385,7 @@ module signal_wait_engine_tb;
       "long_walk":   return 12000;
       "review":      return 50000;
       "pending_walks": return 30000;
+      "reordered_acks": return 30000;
       "walker_share": return 60000;
       "busy_recheck": return 20000;
       "init_acks":   return 8000;
@@ -1412,6 +1413,7 @@ module signal_wait_engine_tb;
       "long_walk":   test_long_walk();
       "review":      test_review();
       "pending_walks": test_pending_walks();
+      "reordered_acks": test_reordered_acks();
       "random":      test_random();
       "walker_share": test_walker_share();
       "busy_recheck": test_busy_recheck();
@@ -4101,6 +4103,276 @@ module signal_wait_engine_tb;
     core_reset();
     pending_walks_round("pending walks, descriptors 8 to 24 ahead, word port stalled", 8, 24, 1'b1);
     check_registers("pending walks");
+  endtask
+
+  // REORDERED ACKS
+  // The pending walks traffic with the sixteen acks of each round in an
+  // order drawn from the seed. An ack goes only once its connection's
+  // descriptor of the next round is taken, so its walk releases one signal
+  // and then meets a pending descriptor as before. A descriptor's index
+  // follows its place in the ack order of its round, so that the releases
+  // still visit the lanes in turn, and the order is drawn before the round's
+  // first descriptor goes.
+  localparam int REORDER_LEAST   = 20;      // descriptors ahead of the next ack
+  localparam int REORDER_MOST    = 40;
+  localparam int REORDER_SPACING = 8;       // acks between a connection's acks of consecutive rounds, second form
+
+  // A round's order, drawn again while one connection's acks of this round
+  // and the one before would come fewer than spacing acks apart.
+  function automatic int draw_ack_order(ref int ack_order[$], ref int ack_place[$], input int spacing);
+    int order[PENDING_CONNECTIONS];
+    int place[PENDING_CONNECTIONS];
+    int round;
+    int draws;
+    bit spaced;
+
+    round = ack_place.size() / PENDING_CONNECTIONS;
+    draws = 0;
+    do begin
+      for (int p = 0; p < PENDING_CONNECTIONS; p++)
+        order[p] = p;
+      for (int p = PENDING_CONNECTIONS - 1; p > 0; p--) begin
+        int k;
+        int slot;
+        k        = int'(random_below(p + 1));
+        slot     = order[p];
+        order[p] = order[k];
+        order[k] = slot;
+      end
+      spaced = 1'b1;
+      for (int p = 0; p < PENDING_CONNECTIONS; p++)
+        if (round > 0 && PENDING_CONNECTIONS + p - ack_place[(round - 1) * PENDING_CONNECTIONS + order[p]] < spacing)
+          spaced = 1'b0;
+      draws++;
+    end while (!spaced);
+
+    for (int p = 0; p < PENDING_CONNECTIONS; p++) begin
+      ack_order.push_back(order[p]);
+      place[order[p]] = p;
+    end
+    for (int j = 0; j < PENDING_CONNECTIONS; j++)
+      ack_place.push_back(place[j]);
+    return draws;
+  endfunction
+
+  task automatic reordered_acks_round(string name, int spacing);
+    logic [10:0] index[PENDING_CONNECTIONS];     // by place in the ack order
+    int          history_start[PENDING_CONNECTIONS];
+    logic [63:0] start_word[PENDING_CONNECTIONS];
+    int          puts[PENDING_CONNECTIONS];
+    int          ack_order[$];                   // slot of each ack, round by round
+    int          ack_place[$];                   // place of each descriptor in its round's acks
+    longint      credit_due[$];
+    int          errors;
+    int          log_start;
+    int          traffic_cycles;
+    int          window_from;
+    int          position;
+    int          queued;
+    int          taken;
+    int          issued;
+    int          sampled;
+    int          wait_count;
+    int          draws;
+    int          closest;
+    longint      window_start;
+    longint      window_cycles;
+    int          fewest_ahead;
+    int          most_ahead;
+    int          window_acks;
+    int          covered;
+    int          shuffled;
+    longint      least_lead;
+    int          credit_stalls;
+    int          descriptor_waits;
+    real         acks;
+    real         writes;
+
+    errors    = error_count;
+    last_step = name;
+    u_wake_sink.always_ready();
+    u_word_sink.always_ready();
+    for (int p = 0; p < PENDING_CONNECTIONS; p++) begin
+      index[p]         = index_in_lane(p % LANE_COUNT, 9'(448 + p));
+      history_start[p] = reference_model::word_history[index[p]].size();
+      start_word[p]    = word_now(index[p]);
+      puts[p]          = 0;
+    end
+    settle({name, ": idle"});
+    for (int k = 0; k < u_transport.credits; k++)
+      credit_due.push_back(cycle + 1);
+
+    traffic_cycles   = PENDING_WARMUP + PENDING_WINDOW;
+    window_from      = traffic_cycles - PENDING_WINDOW;
+    log_start        = reference_model::signal_log.size();
+    queued           = 0;
+    issued           = 0;
+    sampled          = 0;
+    wait_count       = 0;
+    draws            = 0;
+    closest          = 2 * PENDING_CONNECTIONS;
+    window_start     = 0;
+    window_cycles    = 0;
+    fewest_ahead     = 1 << 30;
+    most_ahead       = -1;
+    window_acks      = 0;
+    covered          = 0;
+    shuffled         = 0;
+    least_lead       = NO_DEADLINE;
+    credit_stalls    = 0;
+    descriptor_waits = 0;
+
+    // Traffic, then the acks of what is left. The last round is sent whole.
+    for (position = 0; position < traffic_cycles + PENDING_DRAIN; position++) begin
+      bit running;
+      bit sending;
+      bit ack_ready;
+      int slot;
+      int behind;
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      running = position < traffic_cycles;
+      sending = running || queued % PENDING_CONNECTIONS != 0;
+      taken   = reference_model::signal_log.size() - log_start;
+
+      // Window
+      if (position == window_from) begin
+        open_window(1);
+        window_start = cycle;
+      end
+      if (position == traffic_cycles) begin
+        window_open[1] = 1'b0;
+        window_cycles  = cycle - window_start;
+      end
+      if (!sending && u_descriptors.backlog() == 0 && issued == queued && issued == taken)
+        break;
+
+      // Ack sampled at this edge, and whether the connection's next descriptor was taken
+      if (last_ack_edge == cycle && ack_valid === 1'b1) begin
+        slot = ack_order[sampled];
+        if (int'(ack_connection) != PENDING_LIST[slot])
+          report_error($sformatf("%s: ack %0d sampled for connection %0d, expected %0d",
+                                 name, sampled, ack_connection, PENDING_LIST[slot]));
+        if (window_open[1]) begin
+          int ahead;
+          ahead        = taken - sampled - 1;
+          fewest_ahead = ahead < fewest_ahead ? ahead : fewest_ahead;
+          most_ahead   = ahead > most_ahead ? ahead : most_ahead;
+          behind       = sampled - sampled % PENDING_CONNECTIONS + PENDING_CONNECTIONS + slot;
+          window_acks++;
+          if (slot != sampled % PENDING_CONNECTIONS)
+            shuffled++;
+          if (behind < taken && !reference_model::passed(log_start + behind)) begin
+            covered++;
+            if (cycle - reference_model::signal_log[log_start + behind].accepted < least_lead)
+              least_lead = cycle - reference_model::signal_log[log_start + behind].accepted;
+          end
+        end
+        sampled++;
+      end
+
+      // Credits, each usable two cycles after the transport sees it
+      if (credit_return === 1'b1)
+        credit_due.push_back(cycle + CREDIT_REUSE);
+
+      // Next ack, once its connection's descriptor of the next round is taken
+      ack_ready = 1'b0;
+      if (issued < ack_order.size()) begin
+        slot   = ack_order[issued];
+        behind = issued - issued % PENDING_CONNECTIONS + PENDING_CONNECTIONS + slot;
+        if (!sending && behind >= queued)
+          behind -= PENDING_CONNECTIONS;
+        ack_ready = taken > behind && (!running || taken >= issued + 1 + REORDER_LEAST);
+      end
+      if (ack_ready && credit_due.size() > 0) begin
+        longint due;
+        due = credit_due.pop_front();
+        u_transport.push(9'(PENDING_LIST[slot]), pending_psn(issued) + 24'd1, due > cycle + 1 ? due : cycle + 1);
+        issued++;
+      end else if (window_open[1] && ack_ready) begin
+        credit_stalls++;
+      end else if (window_open[1] && credit_due.size() > 0) begin
+        descriptor_waits++;
+      end
+
+      // Next descriptor, with the round's order drawn at its first
+      if (sending && u_descriptors.backlog() == 0 && queued <= sampled + REORDER_MOST) begin
+        int j;
+        int place;
+        j = queued % PENDING_CONNECTIONS;
+        if (j == 0) begin
+          draws += draw_ack_order(ack_order, ack_place, spacing);
+          if (queued > 0)
+            for (int c = 0; c < PENDING_CONNECTIONS; c++) begin
+              int gap;
+              gap = PENDING_CONNECTIONS + ack_place[queued + c] - ack_place[queued - PENDING_CONNECTIONS + c];
+              closest = gap < closest ? gap : closest;
+            end
+        end
+        place = ack_place[queued];
+        void'(put_at(PENDING_LIST[j], pending_psn(queued), index[place], OP_ADD, 64'd1, ACK_NONE));
+        puts[place]++;
+        queued++;
+      end
+
+      // Waits to the lanes in turn, one in four never met
+      if (running && u_waits.backlog() == 0) begin
+        int lane;
+        lane = wait_count % LANE_COUNT;
+        if ((wait_count / LANE_COUNT) % LANE_COUNT == lane) begin
+          void'(queue_wait(index_in_lane(lane, 9'(sleepers[lane] % 512)), COND_LT, 64'd0));
+          sleepers[lane]++;
+        end else begin
+          logic [10:0] met_index;
+          met_index = index[lane + LANE_COUNT * ((wait_count / LANE_COUNT) % (PENDING_CONNECTIONS / LANE_COUNT))];
+          void'(queue_wait(met_index, COND_GE, word_now(met_index)));
+        end
+        wait_count++;
+      end
+    end
+    if (position >= traffic_cycles + PENDING_DRAIN)
+      report_error($sformatf("%s: %0d of %0d descriptors still unacked %0d cycles after the traffic stopped",
+                             name, queued - issued, queued, PENDING_DRAIN));
+    settle({name, ": drained"}, 8000);
+
+    // Every descriptor written through once, and the word is the count
+    for (int p = 0; p < PENDING_CONNECTIONS; p++) begin
+      int written;
+      written = reference_model::word_history[index[p]].size() - history_start[p];
+      if (written != puts[p])
+        report_error($sformatf("%s: place %0d index 0x%03h written through %0d times, expected %0d",
+                               name, p, index[p], written, puts[p]));
+      if (word_now(index[p]) !== start_word[p] + 64'(puts[p]))
+        report_error($sformatf("%s: place %0d index 0x%03h word 0x%016h, expected 0x%016h",
+                               name, p, index[p], word_now(index[p]), start_word[p] + 64'(puts[p])));
+    end
+
+    // Rates over the window
+    acks   = real'(window_events[1][EVENT_ACK]) / real'(window_cycles);
+    writes = real'(window_events[1][EVENT_SIGNAL]) / real'(window_cycles);
+    if (window_acks == 0 || covered < window_acks)
+      report_error($sformatf("%s: %0d of %0d acks in the window found their connection's next descriptor taken and pending, so the case is not reached",
+                             name, covered, window_acks));
+    if (shuffled == 0)
+      report_error($sformatf("%s: every ack in the window came in the order of its descriptor", name));
+    if (acks < ACK_FLOOR || writes < ACK_FLOOR)
+      report_error($sformatf("%s: %0.3f acks and %0.3f write-throughs per cycle with acks out of descriptor order, expected at least %0.3f",
+                             name, acks, writes, ACK_FLOOR));
+    $display("bench: %s: %0.3f acks and %0.3f write-throughs per cycle (%0d and %0d in %0d cycles from edge %0d), %0.3f descriptors, %0.3f waits and %0.3f wake-ups per cycle, %0d of %0d acks out of descriptor order, a connection's acks of consecutive rounds at least %0d apart, %0d draws for %0d rounds, descriptors %0d to %0d ahead at the acks, %0d of %0d acks with the next descriptor taken at least %0d cycles before, %0d cycles with an ack short of a credit, %0d with a credit and no ack, %0d with signal_ready low, %0d with wait_ready low, %0d errors",
+             name, acks, writes, window_events[1][EVENT_ACK], window_events[1][EVENT_SIGNAL], window_cycles, window_start,
+             real'(window_events[1][EVENT_DESCRIPTOR]) / real'(window_cycles), real'(window_events[1][EVENT_WAIT]) / real'(window_cycles),
+             real'(window_events[1][EVENT_WAKE]) / real'(window_cycles), shuffled, window_acks, closest, draws,
+             ack_order.size() / PENDING_CONNECTIONS, fewest_ahead, most_ahead, covered, window_acks,
+             least_lead == NO_DEADLINE ? 0 : least_lead, credit_stalls, descriptor_waits,
+             window_stalls[1][STALL_SIGNAL], window_stalls[1][STALL_WAIT], error_count - errors);
+  endtask
+
+  // The second form starts from a core reset, as the pending walks variants do.
+  task automatic test_reordered_acks();
+    reordered_acks_round("reordered acks, a fresh order each round", 0);
+    core_reset();
+    reordered_acks_round($sformatf("reordered acks, a connection's acks at least %0d apart", REORDER_SPACING), REORDER_SPACING);
+    check_registers("reordered acks");
   endtask
 
   // WALKER SHARE
