@@ -123,17 +123,22 @@ own-checks:
 	exit $$status
 
 # PENDING WALKS
-# The testbench's run in which every ack's walk releases one signal and then
-# meets a pending descriptor, and which fails below 31 acks in 32 cycles.
-# It runs among our own checks, outside the sign-off's twelve runs.
-pending-walks:
-	$(MAKE) --no-print-directory -f tools/bench.mk bench-verilator BENCH_BUILD=$(BUILD)/pending_walks BENCH_RUNS=test=pending_walks
+# The testbench's runs in which every ack's walk releases one signal and then
+# meets a pending descriptor, and which fail below 31 acks in 32 cycles. The
+# pending walks run sends the acks in the order of their descriptors, the
+# reordered acks run in an order drawn from its seed. They run among our own
+# checks, outside the sign-off's twelve runs.
+PENDING_WALK_RUNS := test=pending_walks test=reordered_acks,seed=1 test=reordered_acks,seed=2 \
+                     test=reordered_acks,seed=3 test=reordered_acks,seed=4
 
-# The same run on a revision's patched copy, built as its mutants are.
+pending-walks:
+	$(MAKE) --no-print-directory -f tools/bench.mk bench-verilator BENCH_BUILD=$(BUILD)/pending_walks BENCH_RUNS="$(PENDING_WALK_RUNS)"
+
+# The same runs on a revision's patched copy, built as its mutants are.
 $(addprefix pending-walks-,$(ECO_NAMES)): pending-walks-%: $(ECO_BUILD)/%/design.json
 	printf '+incdir+%s/tb\n%s/tb/signal_wait_engine_tb.sv\n' $(ECO_BUILD)/$* $(ECO_BUILD)/$* > $(ECO_BUILD)/$*/pending_walks.f
 	$(MAKE) --no-print-directory -f tools/bench.mk bench-verilator $(ECO_MUTANT_BENCH_FLAGS) \
-	  BENCH_BUILD=$(ECO_BUILD)/$*/pending_walks BENCH_RUNS=test=pending_walks BENCH_FILES=$(ECO_BUILD)/$*/pending_walks.f \
+	  BENCH_BUILD=$(ECO_BUILD)/$*/pending_walks BENCH_RUNS="$(PENDING_WALK_RUNS)" BENCH_FILES=$(ECO_BUILD)/$*/pending_walks.f \
 	  BENCH_DESIGN="$(ECO_BUILD)/$*/rtl/swe_pkg.sv $$(ls $(ECO_BUILD)/$*/rtl/*.sv | grep -v '/swe_pkg.sv$$' | sort | tr '\n' ' ') \
 	    $(filter macros/%,$(BENCH_DESIGN))"
 
