@@ -433,6 +433,25 @@ and every descriptor must be written through once. On the RTL of commit
 3,877 and 3,879 acks in 4,000 cycles (0.969 and 0.970), where the
 rechecks' claims leave no more.
 
+The reordered acks run (``+test=reordered_acks``) follows it in both make
+targets, with seeds 1 to 4. Its descriptors are those of the pending walks
+run, and each ack still passes only its connection's oldest descriptor, but
+the sixteen acks of each round go in an order drawn from the seed. An ack
+goes only once its connection's descriptor of the next round has been
+taken, so each walk still meets a pending descriptor, and descriptors run 20
+to 40 ahead of the acks. A descriptor's index follows its place in the ack
+order of its round, so the releases still visit the lanes in turn. In the
+second form, after a core reset, a round's order is drawn again until every
+connection's acks of two consecutive rounds are at least 8 acks apart. Each
+form must keep 31 acks and write-throughs in 32 cycles over a 4,000-cycle
+window, in which every ack must find its connection's next descriptor
+pending and some acks must come out of descriptor order. The end checks are
+those of the pending walks run. On the RTL of commit 0b81b58 the run fails
+for all four seeds, at 0.887 to 0.899 acks per cycle in the first form and
+0.962 to 0.964 in the second. Between 93% and 95% of the acks come out of
+descriptor order. In no cycle of the window does the transport hold a
+credit with no ack ready, and the shortfall is therefore the block's.
+
 Coverage and mutants
 --------------------
 
