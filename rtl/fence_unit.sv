@@ -594,8 +594,8 @@ module fence_unit
     yield_value.psn      = stage_psn;
     yield_value.head     = ((walker_mode == WALK_READ) & walker_passed) ? walker_data.next : walker_slot;
     yield_value.distance = 8'd0;
-    yield_value.second       = '0;
-    yield_value.second_known = 1'b0;
+    yield_value.second       = walker_passed ? ahead_next : walker_data.next;
+    yield_value.second_known = (walker_mode == WALK_READ) & (!walker_passed | ahead_valid);
   end
 
   // A walk yields on a slot that holds a descriptor, or on the entry after a
@@ -646,6 +646,7 @@ module fence_unit
   logic        walker_psn_forward;
   logic        close_accepted;
   logic        push_request;
+  logic        push_from_record;
   logic        bypass_start;
 
   logic        walker_may_write;
@@ -680,6 +681,7 @@ module fence_unit
 
   always_comb begin
     push_request         = 1'b0;
+    push_from_record     = 1'b0;
     walk_push_connection = stage_connection;
     walk_push_value      = table_update.value;
     walk_push_head_valid = stage_in_use;
@@ -723,7 +725,8 @@ module fence_unit
       end
     end else if (stage_valid) begin
       if (walk_needed(stage_kind, table_update, stage_in_use)) begin
-        push_request = 1'b1;
+        push_request     = 1'b1;
+        push_from_record = 1'b1;
       end else if (table_update.changed) begin
         // The walker and a first enqueue write first. An ack that may meet
         // either on the same bank goes to the walk list as a write of its own.
@@ -820,8 +823,22 @@ module fence_unit
   logic       walk_head_fetched;
   logic [23:0] walk_head_fetched_psn;
   logic [9:0]  walk_head_fetched_next;
+  logic        walk_head_far;
+  logic        walk_head_far_read;
+  logic [9:0]  walk_head_far_slot;
+  logic [23:0] walk_head_far_psn;
+  logic [9:0]  walk_head_far_next;
 
   logic [3:0] fetch_banks;
+  logic       extra_ready;
+  logic [9:0] extra_slot;
+  logic [2:0] extra_entry;
+  logic       extra_done;
+  logic [2:0] extra_done_entry;
+  logic [1:0] extra_done_bank;
+  logic       extra_lost;
+  logic [3:0] extra_banks;
+  logic [3:0] any_fetch_banks;
 
   assign fetch_avoid = buffer_full ? buffer_banks_waiting : 4'd0;
   assign fetch_ready = fetch_request;
@@ -829,8 +846,37 @@ module fence_unit
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       fetch_banks[bank] = fetch_ready & (fetch_slot[1:0] == 2'(bank));
+      extra_banks[bank] = extra_ready & (extra_slot[1:0] == 2'(bank));
     end
   end
+
+  // STAGE FETCH
+  // The row after the head of the ack stage's record is read in the cycle its
+  // walk is posted, in a bank left by the other reads, the head walk's start
+  // and, with the write buffer full, any buffered write.
+  logic       stage_fetch;
+  logic [3:0] stage_banks;
+  logic [1:0] stage_fetch_bank;
+  logic       stage_fetch_lost;
+  logic [3:0] head_walk_bank;
+  logic [3:0] stage_busy_banks;
+
+  assign stage_busy_banks = fetch_banks | extra_banks | head_walk_bank | fetch_avoid;
+  assign stage_fetch      = stage_valid & (stage_kind != KIND_CLOSE) & stage_in_use & stage_value.second_known
+                            & (stage_value.second != stage_tail) & !stage_busy_banks[stage_value.second[1:0]];
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      stage_banks[bank] = stage_fetch & (stage_value.second[1:0] == 2'(bank));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_fetch_bank <= stage_value.second[1:0];
+  end
+
+  assign stage_fetch_lost = fetch_read_banks[stage_fetch_bank];
+  assign any_fetch_banks  = fetch_banks | extra_banks | stage_banks | far_read_banks;
 
   // Whether the walker's read took the bank is known only late, so it is
   // registered and the row is dropped in the next cycle instead.
@@ -840,32 +886,93 @@ module fence_unit
       fetch_read_banks <= '0;
     end else begin
       fetch_done       <= fetch_ready;
-      fetch_read_banks <= read_banks;
+      fetch_read_banks <= read_banks | far_read_banks;
+      extra_done       <= extra_ready;
     end
   end
 
   always_ff @(posedge clk) begin
     fetch_done_entry <= fetch_entry;
     fetch_done_bank  <= fetch_slot[1:0];
+    extra_done_entry <= extra_entry;
+    extra_done_bank  <= extra_slot[1:0];
   end
+
+  assign extra_lost = fetch_read_banks[extra_done_bank];
 
   assign fetch_lost = fetch_read_banks[fetch_done_bank];
 
   // The walker keeps the prefetched row for the first data cycle of a walk
-  // from the list.
+  // from the list, and the row after it for the second, once the first
+  // read goes on to the prefetched row.
+  logic        near_valid;
+  logic [23:0] near_psn;
+  logic [9:0]  near_next;
+  logic        far_valid;
+  logic        far_turn;
+  logic [23:0] far_psn;
+  logic [9:0]  far_next;
+
+  // FAR READ
+  // A head walk whose prefetched row is already passed, but without the row
+  // after it, reads that row in another bank than its head. The read is
+  // made from registers whether or not the walk starts, which keeps the
+  // start decision off the queue's pins. When the walk starts in that
+  // cycle, the row comes back in its first data cycle and serves the stop
+  // in the second, as one fetched by the walk list does.
+  logic       far_read;
+  logic [3:0] far_read_banks;
+  logic       far_read_done;
+  logic [1:0] far_read_bank;
+  logic [3:0] walker_read_banks;
+
+  assign far_read = walk_head_valid & walk_head_far_read;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      far_read_banks[bank] = far_read & (walk_head_far_slot[1:0] == 2'(bank));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    far_read_bank     <= walk_head_far_slot[1:0];
+    walker_read_banks <= read_banks;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      ahead_valid <= 1'b0;
+      near_valid    <= 1'b0;
+      far_valid     <= 1'b0;
+      far_turn      <= 1'b0;
+      far_read_done <= 1'b0;
     end else begin
-      ahead_valid <= start_from_list & walk_head_fetched;
+      near_valid    <= start_from_list & walk_head_fetched;
+      far_valid     <= start_from_list & walk_head_fetched & walk_head_far;
+      far_read_done <= far_read & start_from_list;
+      far_turn      <= read_onward & near_valid
+                       & (far_valid | (far_read_done & !walker_read_banks[far_read_bank]));
     end
   end
 
   // Loaded in every cycle, since only the cycle after a start reads them.
   always_ff @(posedge clk) begin
-    ahead_psn  <= walk_head_fetched_psn;
-    ahead_next <= walk_head_fetched_next;
+    near_psn  <= walk_head_fetched_psn;
+    near_next <= walk_head_fetched_next;
   end
+
+  always_ff @(posedge clk) begin
+    if (start_from_list) begin
+      far_psn  <= walk_head_far_psn;
+      far_next <= walk_head_far_next;
+    end else if (far_read_done) begin
+      far_psn  <= queue_read_data[far_read_bank][23:0];
+      far_next <= queue_read_data[far_read_bank][109:100];
+    end
+  end
+
+  assign ahead_valid = near_valid | far_turn;
+  assign ahead_psn   = far_turn ? far_psn : near_psn;
+  assign ahead_next  = far_turn ? far_next : near_next;
 
   // WALKER READ AND NEXT STATE
   always_comb begin
@@ -1240,6 +1347,7 @@ module fence_unit
     .push_head_valid   (walk_push_head_valid),
     .push_tail         (walk_push_tail),
     .push_not_empty    (walker_yield ? yield_not_empty : (walk_push_value.head != walk_push_tail)),
+    .push_fetching     (stage_fetch & push_from_record),
     .pop               (walk_pop),
     .head_valid        (walk_head_valid),
     .head_connection   (walk_head_connection),
@@ -1264,6 +1372,8 @@ module fence_unit
     .update_seen       (list_update.value.seen),
     .update_psn        (list_update.value.psn),
     .update_distance   (list_update.value.distance),
+    .update_ack        (stage_valid & (stage_kind == KIND_ACK)),
+    .update_ack_psn    (stage_psn),
     .enqueue           (enqueue),
     .enqueue_connection(intake_connection),
     .enqueue_tail      (enqueue_new),
@@ -1283,9 +1393,27 @@ module fence_unit
     .fetch_capture_entry(fetch_done_entry),
     .fetch_psn         (queue_read_data[fetch_done_bank][23:0]),
     .fetch_next        (queue_read_data[fetch_done_bank][109:100]),
+    .extra_avoid       (buffer_banks_waiting),
+    .extra_request     (extra_ready),
+    .extra_slot        (extra_slot),
+    .extra_capture     (extra_done),
+    .extra_lost        (extra_lost),
+    .extra_capture_entry(extra_done_entry),
+    .extra_psn         (queue_read_data[extra_done_bank][23:0]),
+    .extra_next        (queue_read_data[extra_done_bank][109:100]),
+    .extra_entry       (extra_entry),
+    .push_lost         (stage_fetch_lost),
+    .push_fetch_psn    (queue_read_data[stage_fetch_bank][23:0]),
+    .push_fetch_next   (queue_read_data[stage_fetch_bank][109:100]),
+    .head_walk_bank    (head_walk_bank),
     .head_fetched      (walk_head_fetched),
     .head_fetched_psn  (walk_head_fetched_psn),
     .head_fetched_next (walk_head_fetched_next),
+    .head_far_read     (walk_head_far_read),
+    .head_far_slot     (walk_head_far_slot),
+    .head_far          (walk_head_far),
+    .head_far_psn      (walk_head_far_psn),
+    .head_far_next     (walk_head_far_next),
     .free_entries      (walk_free)
   );
 
@@ -1331,7 +1459,7 @@ module fence_unit
     .push_slot    (enqueue_slot),
     .push_row     (enqueue_row),
     .read_banks   (read_banks),
-    .fetch_banks  (fetch_banks),
+    .fetch_banks  (any_fetch_banks),
     .lookup_slot  (lookup_slot),
     .lookup_choice(lookup_choice),
     .lookup_hit   (buffer_hit),
@@ -1349,19 +1477,27 @@ module fence_unit
   for (genvar bank = 0; bank < 4; bank++) begin : g_queue
     logic       read_here;
     logic       fetch_here;
+    logic       extra_here;
+    logic       stage_here;
+    logic       far_here;
     logic [7:0] address;
 
     assign read_here  = read_banks[bank];
     assign fetch_here = fetch_banks[bank];
+    assign extra_here = extra_banks[bank];
+    assign stage_here = stage_banks[bank];
+    assign far_here   = far_read_banks[bank];
     assign address    = ({8{read_onward & (walker_data.next[1:0] == 2'(bank))}} & walker_data.next[9:2])
                         | ({8{read_hold & (walker_slot[1:0] == 2'(bank))}} & walker_slot[9:2])
                         | ({8{start_from_list & (walk_head_value.head[1:0] == 2'(bank))}} & walk_head_value.head[9:2])
                         | ({8{speculative_read & (stage_value.head[1:0] == 2'(bank))}} & stage_value.head[9:2])
-                        | ({8{!read_here}} & (fetch_here ? fetch_slot[9:2] : buffer_bank_address[bank]));
+                        | ({8{!read_here}} & (far_here ? walk_head_far_slot[9:2] : (fetch_here ? fetch_slot[9:2]
+                                              : (extra_here ? extra_slot[9:2] : (stage_here ? stage_value.second[9:2]
+                                              : buffer_bank_address[bank])))));
 
     sram_sp_256x128 u_queue (
       .clk       (clk),
-      .enable    (read_here | fetch_here | buffer_bank_write[bank]),
+      .enable    (read_here | far_here | fetch_here | extra_here | stage_here | buffer_bank_write[bank]),
       .write     (buffer_bank_write[bank]),
       .address   (address),
       .write_data({18'd0, buffer_bank_data[bank]}),

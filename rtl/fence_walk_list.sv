@@ -16,6 +16,7 @@ module fence_walk_list (
   input  logic        push_head_valid,
   input  logic [9:0]  push_tail,
   input  logic        push_not_empty,   // push_head differs from push_tail
+  input  logic        push_fetching,    // the row after push_head is read this cycle
 
   // HEAD ENTRY
   input  logic        pop,
@@ -46,6 +47,8 @@ module fence_walk_list (
   input  logic        update_seen,
   input  logic [23:0] update_psn,
   input  logic [7:0]  update_distance,
+  input  logic        update_ack,       // the stage holds an ack, whose PSN follows
+  input  logic [23:0] update_ack_psn,
 
   // TAIL FORWARDING FROM THE INTAKE
   input  logic        enqueue,
@@ -74,10 +77,31 @@ module fence_walk_list (
   input  logic [2:0]  fetch_capture_entry,
   input  logic [23:0] fetch_psn,
   input  logic [9:0]  fetch_next,
+
+  // A second read in another bank, for a walk that the first one leaves,
+  // while no buffered write waits for that bank
+  input  logic [3:0]  extra_avoid,
+  output logic        extra_request,
+  output logic [9:0]  extra_slot,
+  input  logic        extra_capture,
+  input  logic        extra_lost,
+  input  logic [2:0]  extra_capture_entry,
+  input  logic [23:0] extra_psn,
+  input  logic [9:0]  extra_next,
+  output logic [2:0]  extra_entry,
+  input  logic        push_lost,        // the read of push_fetching lost its bank
+  input  logic [23:0] push_fetch_psn,
+  input  logic [9:0]  push_fetch_next,
   output logic        head_fetched,
   output logic [23:0] head_fetched_psn,
   output logic [9:0]  head_fetched_next,
+  output logic        head_far_read,    // the head walk may read the row after its fetched one
+  output logic [9:0]  head_far_slot,
+  output logic        head_far,         // the row after that one is fetched too
+  output logic [23:0] head_far_psn,
+  output logic [9:0]  head_far_next,
 
+  output logic [3:0]  head_walk_bank,   // one-hot bank of the head walk's head
   output logic [3:0]  free_entries
 );
 
@@ -267,14 +291,52 @@ module fence_walk_list (
   logic [9:0]       fetched_next [DEPTH];
   logic [DEPTH-1:0] fetch_wanted;
 
+  // A walk updated in place may pass its fetched row. Its next row is then
+  // fetched as well, so that the walk still ends without a read of its own.
+  logic [DEPTH-1:0] far_fetched;
+  logic [DEPTH-1:0] far_wanted;
+  logic [23:0]      far_psn [DEPTH];
+  logic [9:0]       far_next [DEPTH];
+  logic [9:0]       target [DEPTH];
+  logic [23:0]      far_difference [DEPTH];
+  logic [23:0]      hit_fetched_psn;
+  logic [23:0]      hit_difference;
+  logic             hit_passes;
+
+  // An ack that updates a waiting walk may pass its fetched row. The test
+  // is made in the update cycle from the ack's own PSN, so that the row
+  // after it can be read in that cycle already.
+  always_comb begin
+    hit_fetched_psn = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      hit_fetched_psn = hit_fetched_psn | ({24{hit[i]}} & fetched_psn[i]);
+    end
+    hit_difference = update_ack_psn - hit_fetched_psn;
+    hit_passes     = update_ack & !hit_difference[23];
+  end
+
   // The head walk's own read is likely to take its bank in this cycle, so
   // a walk whose row is in another bank goes first. The entries after the
   // head are marked in a register of their own, which keeps the order off
   // the pointer's decode.
   logic [3:0]       head_bank;
+
+  assign head_walk_bank = head_bank;
   logic [DEPTH-1:0] after_head;
   logic [DEPTH-1:0] fetch_clear;
   logic [DEPTH-1:0] pick;
+
+  function automatic logic [DEPTH-1:0] last_of(input logic [DEPTH-1:0] candidates);
+    logic [DEPTH-1:0] last;
+    last = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (candidates[i]) begin
+        last    = '0;
+        last[i] = 1'b1;
+      end
+    end
+    return last;
+  endfunction
 
   function automatic logic [DEPTH-1:0] first_of(input logic [DEPTH-1:0] candidates);
     logic [DEPTH-1:0] first;
@@ -294,28 +356,53 @@ module fence_walk_list (
       head_bank[head[fetch_pointer][1:0]] = 1'b1;
     end
     for (int i = 0; i < DEPTH; i++) begin
-      fetch_probe_slot[i] = second[i];
-      fetch_wanted[i] = valid[i] & would_read[i] & second_known[i] & !fetched[i] & !fetching[i]
-                        & (second[i] != tail[i]) & !fetch_avoid[second[i][1:0]] & !fetch_probe_held[i];
-      fetch_clear[i]  = fetch_wanted[i] & !head_bank[second[i][1:0]];
+      far_difference[i]   = psn[i] - fetched_psn[i];
+      far_wanted[i]       = fetched[i] & !far_fetched[i] & (!far_difference[i][23] | (hit[i] & hit_passes));
+      target[i]           = fetched[i] ? fetched_next[i] : second[i];
+      fetch_probe_slot[i] = target[i];
+      fetch_wanted[i] = valid[i] & would_read[i] & !fetching[i] & (fetched[i] ? far_wanted[i] : second_known[i])
+                        & (target[i] != tail[i]) & !fetch_avoid[target[i][1:0]] & !fetch_probe_held[i];
+      fetch_clear[i]  = fetch_wanted[i] & !head_bank[target[i][1:0]];
     end
     // Oldest first, from the walk after the head, the head walk last.
     if (|(fetch_clear & after_head)) begin
       pick = first_of(fetch_clear & after_head);
-    end else if (|fetch_clear) begin
-      pick = first_of(fetch_clear);
-    end else if (|(fetch_wanted & after_head)) begin
-      pick = first_of(fetch_wanted & after_head);
     end else begin
-      pick = first_of(fetch_wanted);
+      pick = first_of(fetch_clear);
     end
-    fetch_request = |fetch_wanted;
+    fetch_request = |fetch_clear;
     fetch_entry   = '0;
     fetch_slot    = '0;
     for (int i = 0; i < DEPTH; i++) begin
       fetch_entry = fetch_entry | ({3{pick[i]}} & 3'(i));
-      fetch_slot  = fetch_slot | ({10{pick[i]}} & second[i]);
+      fetch_slot  = fetch_slot | ({10{pick[i]}} & target[i]);
     end
+  end
+
+  // The second read takes the newest waiting walk outside the head walk's
+  // bank, so it differs from the first whenever two such walks wait.
+  logic [DEPTH-1:0] extra_clear;
+  logic [DEPTH-1:0] extra_pick;
+  logic [DEPTH-1:0] head_entry;
+
+  always_comb begin
+    head_entry = '0;
+    head_entry[fetch_pointer] = 1'b1;
+    for (int i = 0; i < DEPTH; i++) begin
+      extra_clear[i] = fetch_clear[i] & !head_entry[i] & !extra_avoid[target[i][1:0]];
+    end
+    if (|(extra_clear & ~after_head)) begin
+      extra_pick = last_of(extra_clear & ~after_head);
+    end else begin
+      extra_pick = last_of(extra_clear);
+    end
+    extra_entry = '0;
+    extra_slot  = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      extra_entry = extra_entry | ({3{extra_pick[i]}} & 3'(i));
+      extra_slot  = extra_slot | ({10{extra_pick[i]}} & target[i]);
+    end
+    extra_request = (|extra_clear) & !(|(extra_pick & pick)) & (extra_slot[1:0] != fetch_slot[1:0]);
   end
 
   always_ff @(posedge clk) begin
@@ -334,19 +421,74 @@ module fence_walk_list (
     end
   end
 
+  // A walk posted from the ack stage may have its row read in that cycle,
+  // and it returns with the new entry. That read is made without a probe of
+  // the write buffer, so a row that still waits there is dropped. It cannot
+  // drain in the read cycle, since the read takes its bank.
+  logic       push_capture;
+  logic [2:0] push_capture_entry;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      fetched  <= '0;
-      fetching <= '0;
+      push_capture <= 1'b0;
+    end else begin
+      push_capture <= push & push_fetching;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_capture_entry <= write_pointer;
+  end
+
+  // Each entry has one read in flight at most. A read that returns to an
+  // entry whose row is already fetched is the row after it.
+  logic [DEPTH-1:0] capture_here;
+  logic [DEPTH-1:0] capture_good;
+  logic [23:0]      capture_psn [DEPTH];
+  logic [9:0]       capture_next [DEPTH];
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      capture_here[i] = 1'b1;
+      capture_good[i] = 1'b0;
+      capture_psn[i]  = fetch_psn;
+      capture_next[i] = fetch_next;
+      if (push_capture & (push_capture_entry == 3'(i))) begin
+        capture_good[i] = !push_lost & !fetch_probe_held[i];
+        capture_psn[i]  = push_fetch_psn;
+        capture_next[i] = push_fetch_next;
+      end else if (fetch_capture & (fetch_capture_entry == 3'(i))) begin
+        capture_good[i] = !fetch_lost;
+      end else if (extra_capture & (extra_capture_entry == 3'(i))) begin
+        capture_good[i] = !extra_lost;
+        capture_psn[i]  = extra_psn;
+        capture_next[i] = extra_next;
+      end else begin
+        capture_here[i] = 1'b0;
+      end
+      capture_good[i] = capture_good[i] & fetching[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetched     <= '0;
+      far_fetched <= '0;
+      fetching    <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
         if (push_here[i]) begin
-          fetched[i]  <= 1'b0;
+          fetched[i]     <= 1'b0;
+          far_fetched[i] <= 1'b0;
+          fetching[i]    <= push_fetching;
+        end else if (capture_here[i]) begin
+          if (fetched[i]) begin
+            far_fetched[i] <= capture_good[i];
+          end else begin
+            fetched[i] <= capture_good[i];
+          end
           fetching[i] <= 1'b0;
-        end else if (fetch_capture & (fetch_capture_entry == 3'(i))) begin
-          fetched[i]  <= fetching[i] & !fetch_lost;
-          fetching[i] <= 1'b0;
-        end else if (fetch_issued & (fetch_entry == 3'(i))) begin
+        end else if ((fetch_issued & (fetch_entry == 3'(i))) | (extra_request & (extra_entry == 3'(i)))) begin
           fetching[i] <= 1'b1;
         end
       end
@@ -355,9 +497,13 @@ module fence_walk_list (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (fetch_capture & (fetch_capture_entry == 3'(i))) begin
-        fetched_psn[i]  <= fetch_psn;
-        fetched_next[i] <= fetch_next;
+      if (capture_here[i] & !fetched[i]) begin
+        fetched_psn[i]  <= capture_psn[i];
+        fetched_next[i] <= capture_next[i];
+      end
+      if (capture_here[i] & fetched[i]) begin
+        far_psn[i]  <= capture_psn[i];
+        far_next[i] <= capture_next[i];
       end
     end
   end
@@ -365,12 +511,28 @@ module fence_walk_list (
   // A row that comes back in the cycle its walk starts goes to the walker
   // straight from the read data.
   logic head_capture;
+  logic head_extra_capture;
+  logic head_push_capture;
 
-  assign head_capture      = fetch_capture & fetching[fetch_pointer] & !fetch_lost
-                             & (fetch_capture_entry == fetch_pointer);
-  assign head_fetched      = fetched[fetch_pointer] | head_capture;
-  assign head_fetched_psn  = head_capture ? fetch_psn : fetched_psn[fetch_pointer];
-  assign head_fetched_next = head_capture ? fetch_next : fetched_next[fetch_pointer];
+  assign head_push_capture  = push_capture & fetching[fetch_pointer] & !push_lost & !fetch_probe_held[fetch_pointer]
+                              & (push_capture_entry == fetch_pointer);
+  assign head_capture       = fetch_capture & fetching[fetch_pointer] & !fetch_lost & !fetched[fetch_pointer]
+                              & (fetch_capture_entry == fetch_pointer);
+  assign head_extra_capture = extra_capture & fetching[fetch_pointer] & !extra_lost & !fetched[fetch_pointer]
+                              & (extra_capture_entry == fetch_pointer);
+  assign head_fetched       = fetched[fetch_pointer] | head_capture | head_extra_capture | head_push_capture;
+  assign head_fetched_psn   = head_capture ? fetch_psn : (head_extra_capture ? extra_psn
+                              : (head_push_capture ? push_fetch_psn : fetched_psn[fetch_pointer]));
+  assign head_fetched_next  = head_capture ? fetch_next : (head_extra_capture ? extra_next
+                              : (head_push_capture ? push_fetch_next : fetched_next[fetch_pointer]));
+  assign head_far_read      = fetched[fetch_pointer] & fetch_clear[fetch_pointer];
+  assign head_far_slot      = fetched_next[fetch_pointer];
+  logic head_far_capture;
+
+  assign head_far_capture   = capture_here[fetch_pointer] & capture_good[fetch_pointer] & fetched[fetch_pointer];
+  assign head_far           = far_fetched[fetch_pointer] | head_far_capture;
+  assign head_far_psn       = head_far_capture ? capture_psn[fetch_pointer] : far_psn[fetch_pointer];
+  assign head_far_next      = head_far_capture ? capture_next[fetch_pointer] : far_next[fetch_pointer];
 
   always_comb begin
     close_probe_hit   = 1'b0;

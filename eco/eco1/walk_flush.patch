@@ -230,15 +230,16 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
 +  (* keep *) logic push_request;
 +  (* keep *) logic [7:0] walk_push_distance_base;
 +  (* keep *) logic [7:0] walk_push_distance;
+   logic        push_from_record;
    logic        bypass_start;
  
-   logic        walker_may_write;
-@@ -679,21 +714,22 @@
+@@ -680,22 +715,23 @@
    end
  
    always_comb begin
 -    push_request         = 1'b0;
 +    push_request_base    = 1'b0;
+     push_from_record     = 1'b0;
 +    flush_push           = 1'b0;
      walk_push_connection = stage_connection;
      walk_push_value      = table_update.value;
@@ -259,7 +260,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
        ack_write_mask  = MASK_FULL;
        ack_write_value = '0;
      end else if (stage_valid & hit_walker) begin
-@@ -701,7 +737,7 @@
+@@ -703,7 +739,7 @@
        // A yield hands that copy to the walk list.
        walker_psn_forward = walker_claimed & !stopped & !walker_yield;
        if (walker_yield) begin
@@ -268,7 +269,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
          walk_push_value      = yield_value;
          walk_push_head_valid = 1'b1;
          walk_push_tail       = walker_tail_now;
-@@ -713,7 +749,7 @@
+@@ -715,7 +751,7 @@
        walk_update        = list_update.changed;
        walker_psn_forward = walk_hit_head & start_from_list & list_update.changed;
        if (walk_hit_head & write_only & list_update.changed) begin
@@ -277,14 +278,16 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
          walk_push_value              = list_update.value;
          walk_push_value.head         = walk_head_value.head;
          walk_push_value.second       = walk_head_value.second;
-@@ -722,21 +758,30 @@
+@@ -724,22 +760,31 @@
          walk_push_tail       = start_tail_now;
        end
      end else if (stage_valid) begin
 +      flush_push = stage_flush & stage_in_use;
        if (walk_needed(stage_kind, table_update, stage_in_use)) begin
--        push_request = 1'b1;
+-        push_request     = 1'b1;
+-        push_from_record = 1'b1;
 +        push_request_base = 1'b1;
++        push_from_record  = 1'b1;
        end else if (table_update.changed) begin
          // The walker and a first enqueue write first. An ack that may meet
          // either on the same bank goes to the walk list as a write of its own.
@@ -311,7 +314,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    // RECHECK ABSORPTION
    // An ack that moves a connection's PSN on walks that connection's whole
    // list, or finds its head not passed, so a recheck of it waiting in the
-@@ -766,11 +811,15 @@
+@@ -769,11 +814,15 @@
    // decided, which keeps the walk decision off the queue address. The decision
    // then only loads the walker. The read gives way to the oldest buffered row
    // of its bank, and only a walk whose head was read this way starts at once.
@@ -332,7 +335,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    // Only a walk posted from the table record can start here, because the
    // read needs an idle walker and an empty walk list, so the test reads that
    // record and keeps a yield's queue-dependent head off the push.
-@@ -953,7 +1002,8 @@
+@@ -1059,7 +1108,8 @@
    // INTAKE, FIRST ENQUEUE OF A CONNECTION
    // The first descriptor after reset or close allocates the reserved slot and
    // writes the head into the ack record, in a cycle that leaves its bank free.
@@ -342,7 +345,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    logic first_starved;
    logic first_enqueue;
  
-@@ -961,8 +1011,9 @@
+@@ -1067,8 +1117,9 @@
    // of the walk list could write the same bank. An ack write in the same cycle
    // gives way. Acks that give way to a walk list write keep that bank's walk
    // list head busy, which only a cycle without an ack breaks.
@@ -354,7 +357,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    assign first_starved = first_wanted & walk_head_valid & (walk_head_connection[1:0] == intake_connection[1:0]);
    assign first_enqueue = first_wanted & !first_starved;
    assign free_allocate = enqueue | first_enqueue;
-@@ -1112,7 +1163,8 @@
+@@ -1218,7 +1269,8 @@
    logic       recheck_open;
    logic       recheck_held;
    logic       recheck_ready;
@@ -364,7 +367,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    logic       starved;
    logic [4:0] starved_cycles;
    logic       claim_recheck;
-@@ -1123,7 +1175,8 @@
+@@ -1229,7 +1281,8 @@
    assign recheck_held    = walk_recheck_hit | (stage_valid & (stage_connection == recheck_pick_connection));
    assign recheck_ready   = recheck_open & !recheck_held;
    assign recheck_pass    = recheck_pick_valid & recheck_held;
@@ -374,7 +377,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    assign starved         = recheck_starved | first_starved;
    assign claim_used      = (claim_recheck & recheck_ready) | (claim_first & first_starved);
  
-@@ -1151,10 +1204,15 @@
+@@ -1257,10 +1310,15 @@
  
    assign ack_may_pop     = core_ready & (walk_free >= 4'd2) & !close_active
                             & !(claim_first & first_starved) & !(claim_recheck & recheck_ready);
@@ -393,7 +396,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    assign take_any        = take_ack | take_close | take_recheck;
    assign ack_pop         = take_ack;
    assign read_connection = take_ack ? ack_head_connection : (take_close ? close_target : recheck_pick_connection);
-@@ -1171,6 +1229,7 @@
+@@ -1277,6 +1335,7 @@
      stage_kind       <= take_ack ? KIND_ACK : (take_close ? KIND_CLOSE : KIND_RECHECK);
      stage_connection <= read_connection;
      stage_psn        <= ack_head_psn;
@@ -401,7 +404,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
      stage_in_use     <= read_in_use & !(close_free & (close_free_connection == read_connection));
      stage_tail       <= (enqueue & (intake_connection == read_connection)) ? enqueue_new : read_tail;
    end
-@@ -1199,7 +1258,7 @@
+@@ -1305,7 +1364,7 @@
        end else if (close_go) begin
          close_pending <= 1'b0;
        end
@@ -410,7 +413,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
        close_done <= stage_valid & (stage_kind == KIND_CLOSE);
        if (stage_valid & (stage_kind == KIND_CLOSE)) begin
          close_refused <= !close_accepted;
-@@ -1223,6 +1282,34 @@
+@@ -1329,6 +1388,34 @@
      end
    end
  
@@ -445,7 +448,7 @@ diff -ru a/rtl/fence_unit.sv b/rtl/fence_unit.sv
    // WALK LIST
    fence_walk_list u_walk_list (
      .clk               (clk),
-@@ -1233,7 +1320,7 @@
+@@ -1339,7 +1426,7 @@
      .push_seen         (walk_push_value.seen),
      .push_psn          (walk_push_value.psn),
      .push_head         (walk_push_value.head),
