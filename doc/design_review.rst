@@ -579,8 +579,7 @@ late change, and low a fault that the flow would catch, but late.
      - high
      - The prefetch goes ahead of the write buffer's drain unless the
        buffer is full and serves only walks that read, the oldest first
-       from the walk after the head, with walks outside the head walk's
-       bank ahead of the others. A row that returns in its walk's start
+       from the walk after the head, never in the head walk's bank. A row that returns in its walk's start
        cycle goes to the walker at once. With acks in the order of their
        descriptors a lost read is made up in recheck cycles, and acks run
        at 31 in 32 cycles. For acks in other orders see DR-66.
@@ -617,10 +616,13 @@ late change, and low a fault that the flow would catch, but late.
        connections and random ack orders, the rate falls well below 31 in
        32.
      - high
-     - Open. Walks outside the head walk's bank go first, which lowers the
-       loss but does not remove it. *Interface* states that the rate falls
-       below 31 in 32 in this case.
-     - None
+     - Three prefetch reads a cycle, one of them from the ack stage as the
+       walk is posted, none in the head walk's bank. A walk updated in place
+       has the row after its prefetched one fetched too, asked for by the
+       updating ack and read at the start if still missing, so a walk of
+       two signals also ends without a read of its own. The yield keeps the
+       slot after its head (*Specification*, Walker).
+     - Reordered acks run, seeds 1 to 4
    * - DR-67
      - A prefetch chosen in one cycle and read in the next could return
        into a walk list entry that a new walk took in between.
@@ -636,14 +638,52 @@ late change, and low a fault that the flow would catch, but late.
      - medium
      - Not in the kept form, which keeps the lowest free slot.
      - RTL read
+   * - DR-69
+     - Two connections whose lists lie in one queue bank, acknowledged in
+       turn, need two reads of that bank per walk, and a bank gives one a
+       cycle, so acks fall to one in two cycles whatever the prefetch does.
+       A random-bank estimate without the stage read's timing gave 0.953.
+     - high
+     - Open for lists in one bank, which the lowest-first allocation makes
+       likely under a round-robin intake. *Interface* states the limit. The
+       random-bank estimate is not borne out by the reordered acks run,
+       which keeps 31 in 32 with random orders.
+     - Reordered acks run, seeds 1 to 4
+   * - DR-70
+     - A read of the row after a passed prefetched row, in the walk's
+       start cycle, could read the reserved tail and stop on a stale row.
+     - high
+     - Not in the kept form. That read, like every prefetch read, is made
+       only when its slot is not the walk list entry's tail, and without
+       the row the walk reads on and stops at the tail as before. The plan
+       now says so.
+     - RTL read
+   * - DR-71
+     - With the write buffer full, a drain could take the bank of the ack
+       stage's read and write the slot it read, so a stale row would be
+       kept.
+     - high
+     - Not in the kept form. While the buffer is full no prefetch read
+       takes a bank that a buffered row waits for, and otherwise the read
+       goes ahead of the drain. The plan now says so.
+     - RTL read
+   * - DR-72
+     - The pipeline model does not cover the prefetch reads, the second
+       prefetched row or the start-cycle read.
+     - medium
+     - Open, as DR-64. The model's list of what it leaves out now names
+       them.
+     - None
 
 A review of the revised plan added DR-17 to DR-24. A review of the fence's
 read-port claims, close rules and SRAM clocking added DR-25 to DR-33. A
 review of the table write registers and the side read for rechecks added
 DR-34 to DR-45, and a review of the side read designed to a budget
 (the fourth attempt on the rates) DR-46 to DR-57. A review of the walker's
-prefetch of the row after the head added DR-58 to DR-65, and a review of
-its order of service and of bank rotation at allocation DR-66 to DR-68. The first review also
+prefetch of the row after the head added DR-58 to DR-65, a review of
+its order of service and of bank rotation at allocation DR-66 to DR-68, and
+a review of the three prefetch reads and the second prefetched row DR-69
+to DR-72. The first review also
 recomputed, and found sound, the macro area
 (29,213 um\ :sup:`2`) and power (90 mW), the 330 x 220 um core at 55%, the
 lane port schedule and operation order, the one-to-one lane hash, row

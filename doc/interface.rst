@@ -530,12 +530,17 @@ Acks then run at 31 in 32 cycles, 0.969 per cycle, which is still above the
 acks/s at 1.25 GHz).
 
 - When every ack's walk releases one signal and then meets its
-  connection's next descriptor, not yet passed, each walk stops on that
-  descriptor's prefetched row in its first cycle. With acks in the order
-  of their descriptors, acks and releases keep the same 31 in 32 cycles.
-  With acks in another order, a walk's row shares a bank with the walk
-  ahead of it more often, some walks take a second cycle, and the rate
-  falls below 31 in 32 by an amount that no run measures.
+  connection's next descriptor, not yet passed, acks and releases keep the
+  same 31 in 32 cycles, in whatever order the connections are
+  acknowledged. This holds also when a connection's next ack comes while
+  its last walk still waits, so that the walk releases two signals. Each
+  such walk reads two rows of its connection's list, and a queue bank
+  gives one read a cycle, so the rate needs the lists of consecutive walks
+  to lie in different banks most of the time. Lists fill their slots
+  lowest first, so with a round-robin intake each list tends to stay in
+  one bank. When all walks for a while come from lists in one bank, such
+  as two connections of one bank acknowledged in turn, acks fall towards
+  one in two cycles.
 - A run of n descriptors with one PSN is released one recheck at a time,
   so under one ack per cycle its last signal may come up to 32 n cycles
   after the ack that passes them.

@@ -148,40 +148,60 @@ straight to the next read address.
   stop cycle, so walks that each release one signal follow one per cycle.
 - The ack record also holds the slot after the head and a bit that says
   it is known. Initialisation, a close and a first enqueue clear the bit.
-  Only a walk's stop on a row that it has read, or on a prefetched row,
-  sets it, with that row's next pointer. Stops without a read, at the tail
-  or past a released entry, and yields leave it clear. The record is 54 of the table's 64 bits.
-- While a walk waits in the walk list, the row in that slot is prefetched.
-  One walk a cycle is served, the oldest first from the walk after the
-  head, and only walks that will read the queue. The head walk comes last,
-  since a row read in the cycle it starts comes too late for it. A walk
-  whose slot lies in another bank than the head walk's head goes before
-  one whose slot shares that bank, which the head walk's own read is
-  likely to take. The slot must not be the walk's tail, which enqueues
-  keep current, nor have a row in the write buffer or pushed in that
-  cycle. A prefetch goes ahead of the write buffer's drain into its bank,
-  unless the buffer is full. If the walker's own read takes the bank after
-  all, the row is dropped and asked for again. A row that comes back in
-  the cycle its walk starts goes to the walker straight from the read
-  data. Every walk of one signal needs one prefetch. With acks in the
-  order of their descriptors, the port keeps pace with the walks and makes
-  up a lost read in the cycles that rechecks take (*Interface*, Throughput
-  and latency). A prefetched slot holds a pending
+  A walk's stop on a row that it has read, or on a prefetched row, sets
+  it, with that row's next pointer. A yield sets it when the walker holds
+  the row after the yield's head. Stops without a read, at the tail or
+  past a released entry, leave it clear. The record is 54 of the table's
+  64 bits.
+- While a walk waits in the walk list, the row in that slot is
+  prefetched. Three reads a cycle serve the walk list, each in a bank
+  that no other read of the cycle takes:
+
+  - the oldest waiting walk, counted from the walk after the head, with
+    the head walk last, since a row read in the cycle it starts comes too
+    late for it;
+  - the newest other waiting walk, in a bank without a buffered write;
+  - the walk that the ack stage posts from the connection's record, read
+    at the record's slot in the cycle it is posted.
+
+  A read never takes the bank of the head walk's head, which the head
+  walk's start is likely to read. The slot must not be the walk's tail,
+  which enqueues keep current, nor have a row in the write buffer or
+  pushed in that cycle. The reads go ahead of the write buffer's drain
+  into their banks. While the buffer is full, no read takes a bank that a
+  buffered row waits for, so the drain is never held up. The read from the
+  ack stage has no time to probe the write buffer, so its row is dropped
+  when it returns if the slot then has a row in the buffer. That row
+  cannot drain in between, because either the read holds its bank or the
+  buffer is full and the read was not made. If the walker's own read
+  takes a bank after all, the row is dropped and asked for again. A row
+  that comes back in the cycle its walk starts goes to the walker
+  straight from the read data. A prefetched slot holds a pending
   descriptor that only this walk can release, so its row cannot change
-  before the walk uses it. Each walk list entry keeps the row's PSN and
-  next pointer (34 bits) and two flags.
+  before the walk uses it.
+- An ack that updates a waiting walk in place may pass the walk's
+  prefetched row. The row after it is then prefetched as well, by the
+  same reads. The ack asks for it in its own update cycle, from its own
+  PSN, and later the walk's PSN keeps asking. A walk that starts with its
+  prefetched row passed but without the row after it reads that row in
+  its start cycle, in a bank other than its head's. Both reads follow the
+  rules above, so the row after the prefetched one is never the walk's
+  tail. Each walk list entry
+  keeps the PSN and next pointer of both rows (68 bits) and three flags.
 - In the first data cycle of a walk that has the row, the walker tests it
   with its own PSN, which includes ack updates made while the walk waited
   and an ack forwarded at the start. If the head is released and the
   prefetched row is not passed, the walk stops on that row without reading
   it and records its distance and the slot after it, so the next walk of
-  the connection can be prefetched in turn. A walk that releases one signal
-  and ends on a pending descriptor therefore takes one cycle. The test uses
-  registers only, so it adds no logic after the queue's read data. A claim
-  turns the stop off, and the walk reads on with its later PSN. The
-  recheck rule below is unchanged. A walk without the row, such as one
-  started straight from the ack stage by an idle walker, reads the second
-  entry in the next cycle.
+  the connection can be prefetched in turn. If the prefetched row is
+  passed, the walk reads it, and in the second data cycle tests the row
+  after it in the same way. A walk that releases one signal and ends on a
+  pending descriptor therefore takes one cycle, and one that releases two
+  signals takes two. The tests use registers only, so they add no logic
+  after the queue's read data. A claim turns the stop off, and the walk
+  reads on with its later PSN. The recheck rule below is unchanged. A
+  walk without the row, such as one started straight from the ack stage
+  by an idle walker, reads the second entry in the next cycle.
 - When a walk stops on an entry whose PSN equals the walk's PSN and the list
   is not empty, the connection is posted on a recheck list, a 512-bit map.
   A recheck normally takes a cycle with no ack waiting and no walk posted.
@@ -765,6 +785,10 @@ Left out
 
 The pipeline model leaves out:
 
+- the walk list's prefetch reads, the row after a prefetched row, the read
+  in a walk's start cycle, and the stops on prefetched rows that they
+  allow. Each modelled walk reads its rows itself, and the slot after the
+  head is never known.
 - the ack buffer and credits, so an ack enters the table read stage in any
   cycle in which the fence may take one
 - the descriptor queue in front of the intake and the free-slot prefetch

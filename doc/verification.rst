@@ -428,10 +428,7 @@ signal and then meets a pending descriptor. Descriptors run 20 to 24 ahead
 of the acks in the first variant, and 8 to 24 ahead with a 30-cycle stall
 of ``word_ready`` in the second, with wait requests beside them. Over a
 window of 4,000 cycles acks and write-throughs must reach 31 in 32 cycles,
-and every descriptor must be written through once. On the RTL of commit
-14b5b63 it ran at 0.939 and 0.930. On that of commit 0b81b58 it gives
-3,877 and 3,879 acks in 4,000 cycles (0.969 and 0.970), where the
-rechecks' claims leave no more.
+and every descriptor must be written through once.
 
 The reordered acks run (``+test=reordered_acks``) follows it in both make
 targets, with seeds 1 to 4. Its descriptors are those of the pending walks
@@ -439,18 +436,21 @@ run, and each ack still passes only its connection's oldest descriptor, but
 the sixteen acks of each round go in an order drawn from the seed. An ack
 goes only once its connection's descriptor of the next round has been
 taken, so each walk still meets a pending descriptor, and descriptors run 20
-to 40 ahead of the acks. A descriptor's index follows its place in the ack
-order of its round, so the releases still visit the lanes in turn. In the
-second form, after a core reset, a round's order is drawn again until every
-connection's acks of two consecutive rounds are at least 8 acks apart. Each
-form must keep 31 acks and write-throughs in 32 cycles over a 4,000-cycle
-window, in which every ack must find its connection's next descriptor
-pending and some acks must come out of descriptor order. The end checks are
-those of the pending walks run. On the RTL of commit 0b81b58 the run fails
-for all four seeds, at 0.887 to 0.899 acks per cycle in the first form and
-0.962 to 0.964 in the second. Between 93% and 95% of the acks come out of
-descriptor order. In no cycle of the window does the transport hold a
-credit with no ack ready, and the shortfall is therefore the block's.
+to 40 ahead of the acks. A connection's next ack can therefore come while
+its last walk still waits, and that walk then releases two signals. A
+descriptor's index follows its place in the ack order of its round, so the
+releases still visit the lanes in turn. In the second form, after a core
+reset, a round's order is drawn again until every connection's acks of two
+consecutive rounds are at least 8 acks apart. Each form must keep 31 acks
+and write-throughs in 32 cycles over a 4,000-cycle window, in which every
+ack must find its connection's next descriptor pending and some acks must
+come out of descriptor order. The end checks are those of the pending walks
+run. Between 93% and 95% of the acks come out of descriptor order, and in
+no cycle of the window does the transport hold a credit with no ack ready.
+
+Both runs sit at the ceiling that the rechecks' claims leave, one claim
+every 33 cycles, which gives 3,879 acks in 4,000 cycles against 3,875 for
+31 in 32. Figures of the last run are in the README.
 
 Coverage and mutants
 --------------------
