@@ -1373,7 +1373,7 @@ module fence_unit
     .update_psn        (list_update.value.psn),
     .update_distance   (list_update.value.distance),
     .update_ack        (stage_valid & (stage_kind == KIND_ACK)),
-    .update_ack_psn    (stage_psn),
+    .next_ack_psn      (ack_head_psn),
     .enqueue           (enqueue),
     .enqueue_connection(intake_connection),
     .enqueue_tail      (enqueue_new),

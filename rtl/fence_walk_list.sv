@@ -47,8 +47,8 @@ module fence_walk_list (
   input  logic        update_seen,
   input  logic [23:0] update_psn,
   input  logic [7:0]  update_distance,
-  input  logic        update_ack,       // the stage holds an ack, whose PSN follows
-  input  logic [23:0] update_ack_psn,
+  input  logic        update_ack,       // the stage holds an ack
+  input  logic [23:0] next_ack_psn,     // PSN of the ack entering the table read stage
 
   // TAIL FORWARDING FROM THE INTAKE
   input  logic        enqueue,
@@ -298,21 +298,37 @@ module fence_walk_list (
   logic [23:0]      far_psn [DEPTH];
   logic [9:0]       far_next [DEPTH];
   logic [9:0]       target [DEPTH];
+  logic [DEPTH-1:0] capture_here;
+  logic [DEPTH-1:0] capture_good;
+  logic [23:0]      capture_psn [DEPTH];
+  logic [9:0]       capture_next [DEPTH];
   logic [23:0]      far_difference [DEPTH];
-  logic [23:0]      hit_fetched_psn;
-  logic [23:0]      hit_difference;
-  logic             hit_passes;
+  logic [23:0]      ack_difference [DEPTH];
+  logic [DEPTH-1:0] ack_passes;
+  logic [23:0]      fetched_psn_next [DEPTH];
+  logic [DEPTH-1:0] far_now;
+  logic [DEPTH-1:0] far_passed;
 
-  // An ack that updates a waiting walk may pass its fetched row. The test
-  // is made in the update cycle from the ack's own PSN, so that the row
-  // after it can be read in that cycle already.
+  // An ack that updates a waiting walk may pass its fetched row. Each entry
+  // tests the PSN of the ack entering the table read stage, so that in the
+  // update cycle the row after it is asked for already, and the entry's
+  // own PSN from the next cycle on. Both tests are registered, which keeps
+  // them off the queue's address pins, and take a row captured in the same
+  // cycle from the read data.
   always_comb begin
-    hit_fetched_psn = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      hit_fetched_psn = hit_fetched_psn | ({24{hit[i]}} & fetched_psn[i]);
+      fetched_psn_next[i] = (capture_here[i] & !fetched[i]) ? capture_psn[i] : fetched_psn[i];
+      far_difference[i]   = psn[i] - fetched_psn_next[i];
+      ack_difference[i]   = next_ack_psn - fetched_psn_next[i];
+      far_now[i]        = hit[i] & update_ack & ack_passes[i];
     end
-    hit_difference = update_ack_psn - hit_fetched_psn;
-    hit_passes     = update_ack & !hit_difference[23];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      ack_passes[i] <= !ack_difference[i][23];
+      far_passed[i] <= !far_difference[i][23] | far_now[i];
+    end
   end
 
   // The head walk's own read is likely to take its bank in this cycle, so
@@ -356,8 +372,7 @@ module fence_walk_list (
       head_bank[head[fetch_pointer][1:0]] = 1'b1;
     end
     for (int i = 0; i < DEPTH; i++) begin
-      far_difference[i]   = psn[i] - fetched_psn[i];
-      far_wanted[i]       = fetched[i] & !far_fetched[i] & (!far_difference[i][23] | (hit[i] & hit_passes));
+      far_wanted[i]       = fetched[i] & !far_fetched[i] & (far_passed[i] | far_now[i]);
       target[i]           = fetched[i] ? fetched_next[i] : second[i];
       fetch_probe_slot[i] = target[i];
       fetch_wanted[i] = valid[i] & would_read[i] & !fetching[i] & (fetched[i] ? far_wanted[i] : second_known[i])
@@ -442,10 +457,6 @@ module fence_walk_list (
 
   // Each entry has one read in flight at most. A read that returns to an
   // entry whose row is already fetched is the row after it.
-  logic [DEPTH-1:0] capture_here;
-  logic [DEPTH-1:0] capture_good;
-  logic [23:0]      capture_psn [DEPTH];
-  logic [9:0]       capture_next [DEPTH];
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
