@@ -108,7 +108,7 @@ set clock_leaf_diameter 40
 set clock_leaf_load 0.7
 set macro_clock_terms {clk rclk wclk}
 set macro_clock_advance 40.0             ;# ps ahead of the mean register arrival
-set macro_clock_reach 80.0               ;# um from an SRAM clock buffer to its tree net's driver
+set macro_clock_reach 150.0              ;# um from an SRAM clock buffer to its tree net's driver
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set macro_clock_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_clock_wire 0.3                 ;# ps per um, first estimate
