@@ -92,7 +92,7 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-25 21:41, 14b5b63           4      placement                -1.27     -5.89        18.06     0.099     not run 47,279 (60%)     ``2026-12-25-2330-prefetch-order.rst``
 2026-12-25 21:52, banks in turn     4      placement                -544.04   -1,184,693   17.69     not read  not run 46,914 (59%)     search chain, same record
 2026-12-25 22:09, banks, hint       4      placement                -81.76    -23,668      17.59     not read  not run not read         two-level search, same record
-2026-12-25 ~22:25, choice ahead     4      final views              -21.22    -723.17      6.29      not read  not read 48,267 (61%)     placed -23.56 ps, same record
+2026-12-25 ~22:25, choice ahead     4      final views              -21.22    -723.17      6.29      not read  unread  48,267 (61%)     placed -23.56 ps, same record
 2026-12-25 ~22:41, skip buffered    4      placement                -100.65   -13,155      18.01     not read  not run 47,332 (60%)     same record
 2026-12-25 ~22:51, oldest first     4      placement                -38.58    -6,306       17.81     not read  not run not read         same record
 2026-12-25 ~23:02, count sums       4      global route, stopped    -57.43    -2,388       7.34      not read  not run not read         placed -24.44 ps, same record
@@ -101,6 +101,11 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-26 02:15, a5d6c9a           4      GDS, whole sign-off      0.0       0            8.1       not read  0       48,291 (61%)     base OPEN, ``2026-12-25-2343-a5d6c9a-whole.rst``
 2026-12-25 23:52, a5d6c9a, ECO 2    4      ECO stage, final views   0.0       0            6.2       not read  0       48,300 (61%)     sign-off had not ended, ``2026-12-25-2343-a5d6c9a-whole.rst``
 2026-12-26 03:17, a5d6c9a, ECO 1    4      RTL checks only                                                                              PARTIAL, patch 12,218 cells, same record
+2026-12-28 16:55, data cycle read   4      placement                -56.90    -4,610.7     17.7      not read  not run not read         ``2026-12-28-1900-reordered-acks.rst``
+2026-12-28 18:47, start read late   4      final views              -28.97    -385.8       7.5       not read  0       not read         placed -20.58 ps, same record
+2026-12-28 19:05, 80 um reach       4      final views              -43.56    -25,531.9    4.3       not read  0       not read         placed -31.79 ps, same record
+2026-12-28 19:27, 150 um reach      4      final views              -19.48    -1,464.7     4.4       not read  0       not read         same record
+2026-12-28 19:45, 568aaf0           4      final views              0.0       0            7.96      not read  0       48,806 (62%)     placed +14.06 ps, same record
 =================================== ====== ======================== ========= ============ ========= ========= ======= ================ ==============================================
 
 A WNS of 0.0 is reported when setup is met. The worst setup slack was

@@ -11,26 +11,29 @@ level, `signal_wait_engine`, in ASAP7 at 1.25 GHz with 28 SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The routed base from the flow of commit 0b81b58 (the layout of the whole
-run of 2026-12-25 23:43): the fence on the west, four lane slices of SRAM
-columns, and the intake, crossbar and arbiters in the north band.
+The routed base from the flow of commit 568aaf0 (2026-12-28 19:45): the
+fence on the west, four lane slices of SRAM columns, and the intake,
+crossbar and arbiters in the north band.
 
 ## Status
 
-The fence's prefetch now serves the oldest waiting walk first and hands a
-row that returns in its walk's start cycle straight to the walker, so a
-walk that releases one signal and ends on a pending descriptor takes one
-cycle and acks keep 31 in 32 cycles in the testbench's pending walks run
-(`runs/2026-12-25-2330-prefetch-order.rst`). The base is laid out anew on
-that RTL and ECO 2 is laid onto it. Figures come from the whole run of
-2026-12-25 23:43 on the checkout of commit a5d6c9a, whose base and ECO 2
-layouts its own build had made from the same commits (record
-`runs/2026-12-25-2343-a5d6c9a-whole.rst`). The base's run ended at 02:15 and
-ECO 1's at 03:17; ECO 2's had not ended when this was written (03:20). The
-commits after a5d6c9a change only documents, the layout picture and run
-records, and `.ci/run` passed on a clean checkout of a5d6c9a with an empty
-home folder (33 min). Figures are in `runs/signoff.csv`. **The design is
-not signed off.**
+The fence's walk list now prefetches with three reads a cycle, one of them
+from the ack stage as a walk is posted, and keeps a second row for a walk
+that a later ack updates in place, so acks and releases keep 31 in 32
+cycles in whatever order the connections are acknowledged
+(`runs/2026-12-28-1900-reordered-acks.rst`). The testbench's reordered
+acks run, with seeds 1 to 4, gives 3,876 to 3,880 acks and write-throughs
+in 4,000 cycles, and the pending walks run 3,877 to 3,879 (runs of
+2026-12-28 on the RTL of 9906f7a, built without the C++ optimiser). The
+flow of commit 568aaf0 meets setup (+3.00 ps) and hold (+7.96 ps) with no
+router violation and 100,196 synthesized cells.
+
+That RTL has had no whole sign-off yet, and ECO 2 has not been laid onto
+it. The sign-off figures below come from the whole run of 2026-12-25 23:43
+on the checkout of commit a5d6c9a, on the RTL of 0b81b58 (record
+`runs/2026-12-25-2343-a5d6c9a-whole.rst`), and ECO 2's from its run on the
+checkout of a0fc669 (same RTL), started 2026-12-28 16:05. Figures are in
+`runs/signoff.csv`. **The design is not signed off.**
 
 - Base: SIGNOFF OPEN with 26 checks passed, only the two workload rate
   goals open (0.970 and 0.970 per cycle against 1.0, listed). Setup +4.0 ps
@@ -72,7 +75,7 @@ is an estimate.
 | Equivalence, crossings, gate-level runs | as specified | equiv, rtl, crossings and gatesim pass |
 | Acks per cycle | >= 1.0 | 0.970 |
 | Released signals per cycle | >= 1.0 | 0.970 |
-| Acks per cycle when every walk releases one signal and meets a pending descriptor | 31 in 32 (*Interface*) | 0.969 and 0.970 in the pending walks run (3,877 and 3,879 in 4,000 cycles), one of our own checks |
+| Acks per cycle when every walk releases one signal and meets a pending descriptor, in any ack order | 31 in 32 (*Interface*) | 3,877 to 3,879 in 4,000 cycles in the pending walks run and 3,876 to 3,880 in the reordered acks run, seeds 1 to 4 (our own checks, on the RTL of 9906f7a) |
 | Wait requests per cycle | >= 1.0 | 1.000 |
 | Ack to wake-up, no contention | <= 12 cycles | 11 |
 | Release of a passed descriptor under other connections' traffic | 96 cycles plus two per signal ahead (*Interface*) | 10 to 12 cycles in the starvation run's walker share part |
@@ -135,12 +138,11 @@ Closed:
   with its tests.
 - The testbench: twelve runs, with the four parts above inside the
   starvation, resets and registers runs, passing on the RTL of 0b81b58 and
-  on its netlists. The pending walks run is the testbench's thirteenth,
-  outside the sign-off's twelve, run by `make pending-walks` on the base
-  and `make pending-walks-NAME` on each revision's copy among our own
-  checks. It passes on the base and on ECO 1's copy in the whole run
-  (3,877 and 3,879 acks in 4,000 cycles each) and passed on ECO 2's copy
-  when run by hand before it. The fence recheck bench (`make recheck-bench`, six runs)
+  on its netlists, and on the RTL of 9906f7a in the simulator. The pending
+  walks run and the reordered acks run (seeds 1 to 4) stand outside the
+  sign-off's twelve, run by `make pending-walks` on the base and
+  `make pending-walks-NAME` on each revision's copy among our own checks.
+  Both pass on the RTL of 9906f7a and on both revisions' copies of it. The fence recheck bench (`make recheck-bench`, six runs)
   passes, its DR-43 run included; it is not part of the sign-off
   configuration.
 - The flow from synthesis to GDS, with scan, the clock tree, repair at both
@@ -156,16 +158,23 @@ Open, each listed in `signoff/pending` where a check judges it:
 - Ack and release rates of 0.970 and 0.970 per cycle against 1.0:
   rechecks take one table read cycle in 32 under a saturating ack stream.
   Four attempts are recorded in `runs/`.
-- Where every ack's walk releases one signal and meets a pending
-  descriptor but acks come in another order than their descriptors, a
-  walk's row shares a bank with the head walk's head more often, and the
-  rate falls below 31 in 32 by an amount that no run measures (DR-66).
+- The fence RTL of 9906f7a has had no whole sign-off: the base's sign-off
+  and own checks, ECO 2 laid onto its routed base with a renewed frozen
+  list, and ECO 1's patch count on it are still to run (`make signoff`).
+- A walk that releases one signal reads two rows of its connection's
+  list, and a queue bank gives one read a cycle. When for a while all
+  walks come from lists in one bank, such as two connections of one bank
+  acknowledged in turn, acks fall towards one in two cycles (DR-69). No
+  run covers that case.
+- The pending walks and reordered acks runs sit 0 to 5 acks above 31 in
+  32 over their 4,000-cycle windows, since the rechecks' claims leave one
+  cycle in 33. Both run among our own checks, outside the sign-off's
+  twelve runs.
 - The pipeline model leaves the walker's prefetch out, and no directed
   test aims at a prefetch of the tail slot, of a row in the write buffer
-  or across a yield (DR-64).
-- ECO 2's sign-off and own checks on the new base had not ended at the
-  time of writing (above), and the run's hand-off views were not written.
-- ECO 1's patch: 12,218 cells against 250, so it is not laid out.
+  or across a yield (DR-64, DR-72).
+- ECO 1's patch: 12,218 cells against 250 on the base of a5d6c9a, so it
+  is not laid out.
 - Three mutants survive the sign-off's twelve runs. The first enqueue's
   claim with its wait count stuck at 31 (control) only makes that claim
   come early, and no run yet checks the 32-cycle spacing of first-enqueue
