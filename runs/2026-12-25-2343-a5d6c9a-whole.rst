@@ -79,3 +79,31 @@ with 4 of its cuts made, against the limit of 250 (11,464 on the base of
 
 Not run: the hand-off views (``make handoff-all``), which ``make signoff``
 writes after the three targets, and the summary that it prints.
+
+ECO 2 on the same base, again
+-----------------------------
+
+ECO 2's run was made again on 2026-12-28 from a clean checkout of a0fc669,
+whose RTL, scripts and patches are those of a5d6c9a: ``make signoff-eco2
+SIGNOFF_FLAGS=--record`` and then ``make handoff-all``, started at 15:41,
+with the base's flow and ECO 2's stage rebuilt by its own build (the ECO
+stage gave the same 163 cells added, 82 removed and 285 nets rerouted).
+Its sign-off ended at 20:15 and its own checks at 20:41, and the hand-off
+views of the base and of ECO 2 were written by 20:42. The lock check had
+no copy of the specification's limits beside that checkout and was not
+applicable.
+
+.. code-block:: text
+
+   OPEN  goals        5 of 7 items passed, 0 s
+   SIGNOFF OPEN eco2 (not signed off): 27 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+   frozen exceptions of signoff/eco2.toml: 4 added flops, 82 removed cells, 0 not listed, 0 listed but unchanged, PASS
+   scan shift: 16 chains, PASS
+   RESET X PASS
+   signoff 0 own-checks 0
+
+The two open goals are the listed workload rates (0.970 acks and 0.970
+signals per cycle). Setup +4.2 ps and hold +8.1 ps on extracted wires,
+163 cells placed against 250, 251.6 mW, and all 6 of its revision
+mutants caught; the pending walks run on its copy gave 3,877 and 3,879
+acks in 4,000 cycles.

@@ -101,6 +101,7 @@ Run                                 Lanes  Stage reached            WNS (ps)  TN
 2026-12-26 02:15, a5d6c9a           4      GDS, whole sign-off      0.0       0            8.1       not read  0       48,291 (61%)     base OPEN, ``2026-12-25-2343-a5d6c9a-whole.rst``
 2026-12-25 23:52, a5d6c9a, ECO 2    4      ECO stage, final views   0.0       0            6.2       not read  0       48,300 (61%)     sign-off had not ended, ``2026-12-25-2343-a5d6c9a-whole.rst``
 2026-12-26 03:17, a5d6c9a, ECO 1    4      RTL checks only                                                                              PARTIAL, patch 12,218 cells, same record
+2026-12-28 20:15, a0fc669, ECO 2    4      GDS, whole sign-off      0.0       0            8.1       not read  0       48,300 (61%)     ECO 2 OPEN, ``2026-12-25-2343-a5d6c9a-whole.rst``
 2026-12-28 16:55, data cycle read   4      placement                -56.90    -4,610.7     17.7      not read  not run not read         ``2026-12-28-1900-reordered-acks.rst``
 2026-12-28 18:47, start read late   4      final views              -28.97    -385.8       7.5       not read  0       not read         placed -20.58 ps, same record
 2026-12-28 19:05, 80 um reach       4      final views              -43.56    -25,531.9    4.3       not read  0       not read         placed -31.79 ps, same record

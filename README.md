@@ -32,7 +32,7 @@ That RTL has had no whole sign-off yet, and ECO 2 has not been laid onto
 it. The sign-off figures below come from the whole run of 2026-12-25 23:43
 on the checkout of commit a5d6c9a, on the RTL of 0b81b58 (record
 `runs/2026-12-25-2343-a5d6c9a-whole.rst`), and ECO 2's from its run on the
-checkout of a0fc669 (same RTL), started 2026-12-28 16:05. Figures are in
+checkout of a0fc669 (same RTL and scripts), 2026-12-28 15:41 to 20:42. Figures are in
 `runs/signoff.csv`. **The design is not signed off.**
 
 - Base: SIGNOFF OPEN with 26 checks passed, only the two workload rate
@@ -40,12 +40,12 @@ checkout of a0fc669 (same RTL), started 2026-12-28 16:05. Figures are in
   and hold +8.1 ps. Our own checks all pass: scan shift through 16 chains,
   the four-state reset run, the layout check and the pending walks run
   (0.969 and 0.970 acks per cycle, 3,877 and 3,879 in 4,000 cycles).
-- ECO 2 (spill flags): laid onto the new routed base with setup and hold
-  met and no router violation, its frozen list renewed from the two
-  layouts. Of its sign-off, size, placement, structure, design, frozen,
-  lvs, grid, electrical, parasitics, slack, corners, crossings and equiv
-  pass; the others, and its own checks, had not reported, so it has no
-  verdict yet.
+- ECO 2 (spill flags): SIGNOFF OPEN with 27 checks passed, only the two
+  workload rate goals open (listed), on the routed base of 0b81b58. Setup
+  +4.2 ps and hold +8.1 ps, 163 cells placed against 250. Our own checks
+  all pass: its 6 revision mutants are caught, the pending walks run on
+  its copy, scan shift, the reset run, the layout check and the frozen
+  list. The hand-off views of the base and of ECO 2 were written.
 - ECO 1 (ack flush): design, bench, coverage and mutants pass (SIGNOFF
   PARTIAL), all 7 of its revision mutants are caught, and the pending
   walks run passes on its copy (3,877 and 3,879 acks in 4,000 cycles). Its
@@ -100,14 +100,14 @@ removes from the base's, and the disturbance is counted by comparing the
 revision's routed DEF with the base's (fill cells apart).
 
 The patch and stage figures come from the layouts of the whole run named
-above, on the base of 0b81b58; the check results are that run's, as far
-as each had reported (Status).
+above, on the base of 0b81b58, and ECO 2's check results from its run on
+the checkout of a0fc669 (Status).
 
 | Figure | Limit | ECO 2 (spill flags) | ECO 1 (ack flush) |
 |---|---|---|---|
 | Patch on the base netlist | <= 250 added and moved | 159 cells added, 67 removed, 0 cuts | 12,218 cells added, 9,222 removed, 4 cuts made |
 | ECO stage on the base | own timing met | met: +2.3 ps setup, +6.2 ps hold, 0 router violations; 163 cells added, 82 removed, 0 resized, 0 moved, 285 nets rerouted | not laid out |
-| RTL, testbench, coverage and mutants | pass | design passes; bench, coverage and mutants had not reported | design, bench, coverage and mutants pass; 7 of 7 revision mutants caught |
+| RTL, testbench, coverage and mutants | pass | design, bench, coverage and mutants pass; 6 of 6 revision mutants caught | design, bench, coverage and mutants pass; 7 of 7 revision mutants caught |
 
 ECO 2's patch adds the four flag flops and a select at the read hold
 register, which lengthens the read multiplexer's path to bit 3 by a gate.
@@ -206,7 +206,8 @@ base and each laid-out ECO revision to GDS, runs the whole sign-off and our
 own checks on each side by side, checks the RTL, testbench, mutants and
 patch count of a revision that is not laid out, and writes the hand-off
 views. Both run outside CI. In the run of 2026-12-25 the base's part took
-2 h 32 min, ECO 1's 3 h 34 min, and ECO 2's had not ended after 3 h 25 min.
+2 h 32 min and ECO 1's 3 h 34 min. ECO 2's part, run alone on 2026-12-28,
+took 4 h 35 min after its layout and 5 h 0 min with the hand-off views.
 
 The project needs the installed `signoff` command (the project's sign-off),
 the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, Verilator,
