@@ -132,6 +132,13 @@ Closed:
   answers the first request after its reset with an abandoned close's
   data. Each has a part of the testbench that fails on the RTL before the
   mend, and the ack flush revision's variants (`runs/2026-12-23-2220-fence-repair.rst`).
+- The fence keeps 31 acks in 32 cycles when every walk releases one
+  signal and meets a pending descriptor, in any ack order: three prefetch
+  reads a cycle and a second prefetched row (8745a9e, 9906f7a). The
+  reordered acks run failed on the RTL of 0b81b58 (0.887 to 0.964 acks
+  per cycle) and passes on 9906f7a, and the flow of 568aaf0 meets setup
+  and hold (`runs/2026-12-28-1900-reordered-acks.rst`). Its whole sign-off
+  is open (below).
 - The specification, interface, floorplan, review table and integration
   notes in `doc/`, the two protocol models (`make model`, with the yield,
   the rotating pick and recheck absorption) and the Python reference model
